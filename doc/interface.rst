@@ -1,0 +1,251 @@
+Interface
+=========
+
+``turin_mvdr`` takes segments of 128 sample vectors of eight complex channels on
+a 256-bit AXI4-Stream input and returns four nulled beams a sample on a 128-bit
+AXI4-Stream output. A 32-bit AXI4-Lite slave on ``cfg_clk`` programs the
+steering vectors and the diagonal loading, and reads status and weights.
+
+Clocks
+------
+
+============  =========  ===================================================
+clock         period     notes
+============  =========  ===================================================
+``core_clk``  1176 ps    everything but the AXI4-Lite slave
+``cfg_clk``   2352 ps    divided from the source of ``core_clk`` outside the
+                         block, rising with every other ``core_clk`` rise
+============  =========  ===================================================
+
+The two clocks are synchronous, and every path between them is timed. The
+``core_clk`` edges on which ``cfg_clk`` also rises are called shared edges
+below.
+
+Ports
+-----
+
+=====================  ====  =====  ==========  =====================================
+port                   dir   width  clock       function
+=====================  ====  =====  ==========  =====================================
+``core_clk``           in    1                  core clock
+``cfg_clk``            in    1                  configuration clock
+``core_rst_n``         in    1      core_clk    synchronous reset of the core, low
+``cfg_rst_n``          in    1      cfg_clk     synchronous reset of the slave, low
+``s_axis_tdata``       in    256    core_clk    sample vector
+``s_axis_tvalid``      in    1      core_clk
+``s_axis_tlast``       in    1      core_clk    last beat of a segment
+``s_axis_tready``      out   1      core_clk
+``m_axis_tdata``       out   128    core_clk    four beams
+``m_axis_tvalid``      out   1      core_clk
+``m_axis_tlast``       out   1      core_clk    last beat of a segment
+``m_axis_tready``      in    1      core_clk
+``s_axil_awaddr``      in    12     cfg_clk
+``s_axil_awvalid``     in    1      cfg_clk
+``s_axil_awready``     out   1      cfg_clk
+``s_axil_wdata``       in    32     cfg_clk
+``s_axil_wstrb``       in    4      cfg_clk
+``s_axil_wvalid``      in    1      cfg_clk
+``s_axil_wready``      out   1      cfg_clk
+``s_axil_bresp``       out   2      cfg_clk     OKAY (0) or SLVERR (2)
+``s_axil_bvalid``      out   1      cfg_clk
+``s_axil_bready``      in    1      cfg_clk
+``s_axil_araddr``      in    12     cfg_clk
+``s_axil_arvalid``     in    1      cfg_clk
+``s_axil_arready``     out   1      cfg_clk
+``s_axil_rdata``       out   32     cfg_clk
+``s_axil_rresp``       out   2      cfg_clk     OKAY (0) or SLVERR (2)
+``s_axil_rvalid``      out   1      cfg_clk
+``s_axil_rready``      in    1      cfg_clk
+``scan_en``            in    1                  scan shift enable, 0 in operation
+``scan_in``            in    16                 scan chain inputs
+``scan_out``           out   16                 scan chain outputs
+=====================  ====  =====  ==========  =====================================
+
+Every stream and slave port follows the AXI4 handshake rules: a transfer
+happens on a rising edge of its clock where valid and ready are both high, and
+the block never makes its valid wait for a ready. ``scan_out`` is driven low in
+operation. The ports hold no ``tkeep``, ``tuser`` or ``prot`` signals.
+
+Sample stream
+-------------
+
+Channel c of a beat is ``s_axis_tdata[32c+31:32c]``, with I in the lower 16
+bits and Q in the upper 16, both two's complement. One beat is one sample time.
+A segment is 128 beats, and ``s_axis_tlast`` must be high on beat 127 and on
+no other.
+
+The ingest counts beats from 0. A segment whose ``tlast`` comes early is
+dropped at that beat, and the next beat is beat 0 of a new segment. A segment
+whose beat 127 has no ``tlast`` is dropped, and the beats that follow are
+dropped up to and including the next beat with ``tlast``, after which the next
+beat is beat 0. Each dropped segment adds one to ``FRAMING_ERRORS``. After a
+core reset the next accepted beat is beat 0, so a front-end caught in mid
+segment is dropped once and then framed again.
+
+``s_axis_tready`` is high when a sample bank is free and ``CONTROL.ENABLE`` is
+set. Two banks each hold one segment: one fills while the other is processed.
+Ready falls only when both banks are taken, which happens only when the beam
+output is held back.
+
+Beam stream
+-----------
+
+Beam b of a beat is ``m_axis_tdata[32b+31:32b]``, with I in the lower 16 bits
+and Q in the upper 16. Beat t of a segment carries the four beams of sample t,
+and ``m_axis_tlast`` marks beat 127. The words follow the rules of the
+arithmetic chapter bit for bit. Beats leave in sample order through a four-beat
+FIFO, and while ``m_axis_tready`` is low the block stops computing beams once
+the FIFO is full, without losing any. A segment that starts with no valid
+steering bank is taken in and dropped without beams, and adds one to
+``NO_STEERING``.
+
+Segment start
+-------------
+
+A segment starts when its bank is full and the previous segment's beams have
+all been computed. This is the first cycle of the covariance phase. At that
+cycle, in this order:
+
+1. If a commit is pending, the banks swap: the committed bank becomes active,
+   ``COMMITS`` counts up, and ``PENDING`` clears.
+2. The segment takes the active bank, its valid bit, the commit count and
+   ``LOADING``. It uses these to its end, whatever the host writes later.
+
+The segment period is at most 3,544 ``core_clk`` cycles when the sink is
+always ready.
+
+Registers
+---------
+
+Addresses are byte offsets, and bits 1:0 of an address are ignored. Writes
+honor ``wstrb`` a byte at a time, in the store too. A write to a read-only or
+unmapped address, or a refused write, gives SLVERR and changes nothing. A read
+of an unmapped address gives SLVERR with data 0.
+
+========  =================  ======  ==========  =====================================
+offset    name               access  reset       contents
+========  =================  ======  ==========  =====================================
+0x000     ``ID``             RO      0x4D564452  block identifier
+0x004     ``CONTROL``        RW      0           bit 0 ENABLE: accept samples
+0x008     ``STATUS``         RO      0           see below
+0x00C     ``LOADING``        RW      0           diagonal loading, unsigned
+0x010     ``COMMIT``         WO      \-          bit 0 written as 1: commit the
+                                                 inactive steering bank
+0x014     ``SEGMENTS``       RO      0           segments whose beams are complete
+0x018     ``FRAMING_ERRORS`` RO      0           segments dropped by framing
+0x01C     ``NO_STEERING``    RO      0           segments dropped with no valid bank
+0x020     ``SUBSTITUTES``    RO      0           segments with a substitute pivot or
+                                                 quadratic form
+0x024     ``MATRIX_EXP``     RO      0           matrix exponent e of the last
+                                                 factored segment, signed
+0x028     ``COMMITS``        RO      0           bank swaps since reset
+0x02C     ``WEIGHT_SEQ``     RO      0           ``SEGMENTS`` number of the segment
+                                                 that solved the readable weights,
+                                                 0 for none
+0x030     ``WEIGHT_COMMIT``  RO      0           ``COMMITS`` at that segment's start
+0x034     ``WEIGHT_EXP01``   RO      0           Ew_0 in bits 11:0, Ew_1 in 27:16,
+                                                 signed
+0x038     ``WEIGHT_EXP23``   RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16
+0x100     ``STEER[b][i]``    RW      none        steering element i of beam b at
+                                                 0x100 + 32b + 4i, I in bits 15:0,
+                                                 Q in 31:16
+0x200     ``WEIGHT[b][i]``   RO      none        weight mantissa w_bi at
+                                                 0x200 + 32b + 4i, same format
+========  =================  ======  ==========  =====================================
+
+``STATUS`` holds VALID0 (bit 0), VALID1 (bit 1), PENDING (bit 2), ACTIVE
+(bit 3, the active bank), BUSY (bit 4, a segment is in progress) and
+CORE_RESET (bit 5, the core is in reset).
+
+``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
+and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP`` and
+the weight registers belong to the ``core_clk`` domain and count modulo 2^32.
+
+Steering banks
+--------------
+
+The steering store holds two banks of 32 elements. The host reads and writes
+only the inactive bank. Writing 1 to ``COMMIT`` sets the inactive bank's valid
+bit and ``PENDING``, and the banks swap at the next segment start. While
+``PENDING`` is set, a write to ``STEER`` or ``COMMIT`` is refused. A write to
+``STEER`` is also refused while a running segment took the inactive bank, which
+can happen only after a configuration reset alone.
+
+The store has no write mask. A host write reads the 64-bit word that holds two
+elements, merges the enabled bytes and writes it back, so neither element is
+disturbed by a write to the other.
+
+Weights
+-------
+
+A solve writes its weights into the weight bank that the host is not reading,
+then swaps the weight banks and updates ``WEIGHT_SEQ``, ``WEIGHT_COMMIT`` and
+the exponents in one cycle. A single read returns the bank current when the
+store serves it. To read one consistent set, the host reads ``WEIGHT_SEQ``, the
+32 words and ``WEIGHT_SEQ`` again, and repeats while the two differ.
+
+Where requests meet
+-------------------
+
+=============================================  ===========================================
+case                                           outcome
+=============================================  ===========================================
+write to ``STEER`` while ``PENDING``           SLVERR, no change
+``COMMIT`` while ``PENDING``                   SLVERR, no change
+``COMMIT`` and a segment start in one cycle    the commit is seen at the next segment
+                                               start, since the swap reads ``PENDING``
+                                               before the write takes effect
+write to ``LOADING`` during a segment          the running segment keeps the value it
+                                               took at its start
+host store access and the sequencer in one     the sequencer goes first, and the host
+cycle                                          access waits for a free cycle
+weight read during a weight-bank swap          the read returns the old or the new bank
+                                               whole, never a mix within one word
+write and read presented together              the write is served first
+two elements of one store word written in      each write is a read-modify-write, so the
+turn                                           second sees the first
+=============================================  ===========================================
+
+The slave serves one transfer at a time, and a store access takes at most 48
+``core_clk`` cycles.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low. The block
+registers each on entry and carries each into the other domain through one
+register.
+
+=====================  ================================  ================================
+                       ``core_rst_n`` alone              ``cfg_rst_n`` alone
+=====================  ================================  ================================
+minimum length         4 ``core_clk`` cycles             2 ``cfg_clk`` cycles
+cleared                sample banks, the segment in      ``CONTROL``, ``LOADING``,
+                       progress, the beam FIFO, all      ``COMMITS``, ACTIVE, VALID0,
+                       counters, ``MATRIX_EXP``, the     VALID1, PENDING, and the slave
+                       weight registers
+kept                   ``CONTROL``, ``LOADING``, the     the segment in progress, which
+                       bank bits, ``COMMITS``, the       finishes with the settings it
+                       steering store                    took; the store's contents
+ports held             ``s_axis_tready``,                all AXI4-Lite readies and
+                       ``m_axis_tvalid`` and all         valids
+                       AXI4-Lite readies low
+=====================  ================================  ================================
+
+The core's own logic is reset from the third ``core_clk`` edge after the first
+edge that samples ``core_rst_n`` low, so that the slave has lowered its readies
+before it, and leaves reset on the third edge after the first that samples it
+high. No port completes a transfer while the logic behind it is in reset. A
+store access that the slave accepted before a core reset is answered with
+SLVERR and read data 0. After the resets end, ``s_axis_tready`` can rise after
+at most 4 ``core_clk`` cycles and the slave's readies after at most 4
+``cfg_clk`` cycles. A transfer offered in the first cycle after a reset ends
+waits until then and completes normally.
+
+Scan
+----
+
+Scan shifts at 100 MHz on both clocks with ``scan_en`` high and both resets
+inactive, through 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The chains
+are stitched in the layout, and the integration notes list their lengths and
+domains.

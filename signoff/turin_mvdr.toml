@@ -1,0 +1,25 @@
+include = "signoff/turin_mvdr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/turin_mvdr/synth/turin_mvdr.v"
+def = "build/turin_mvdr/final/turin_mvdr.def"
+gds = "build/turin_mvdr/final/turin_mvdr.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
