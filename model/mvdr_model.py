@@ -633,8 +633,9 @@ def schedule(lanes=LANES, latency=LANE_LATENCY, recip_latency=RECIP_LATENCY, nor
         "segment": next_start,
     }
     if verbose:
-        for operation in program:
-            print(f"{operation.start:6d}  {operation.name}")
+        for operation in sorted(program, key=lambda op: (op.start, program.index(op))):
+            unit = "recip" if operation.recip else f"lane {operation.lane}"
+            print(f"{operation.start:6d}  {unit:7s}  {len(operation.reads)} terms  {operation.name}")
     return phases
 
 
@@ -757,11 +758,23 @@ def self_test():
     return largest_error, worst, report
 
 
-if __name__ == "__main__":
+def main(arguments):
+    if "--schedule" in arguments:
+        schedule(verbose=True)
+        return 0
+    if "--tables" in arguments:
+        for name, table in (("T_even", T_EVEN), ("T_odd", T_ODD)):
+            print(name + " " + " ".join(str(value) for value in table))
+        return 0
     error, reciprocal_error, report = self_test()
     print(f"reciprocal and rsqrt: largest relative error {reciprocal_error:.2e} (limit 2^-13)")
     print(f"weights against floating point: largest relative error {error:.2e} "
           f"(tolerance {WEIGHT_TOLERANCE:.2e})")
     print(report)
     print("self-test passed")
-    sys.exit(0)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.dont_write_bytecode = True
+    sys.exit(main(sys.argv[1:]))
