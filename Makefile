@@ -1,0 +1,90 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := turin_mvdr
+BUILD := build/$(TOP)
+THREADS ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL),)
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SDC := constraints/flow.sdc
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+EQ_DIR := $(BUILD)/eqcheck
+EQ_NETLIST ?= $(EQ_DIR)/placed.v
+SIGNOFF := signoff/$(TOP).toml
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: all ci synth eqcheck bench early check-floorplan signoff clean FORCE
+
+all: ci
+
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
+
+# stages rebuild when the content of an input changes, not its time
+HASH_DIR := build/hash
+hashed = $(patsubst %,$(HASH_DIR)/%.sha1,$(1))
+
+$(HASH_DIR)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+FORCE:
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+
+# equivalence of the rtl and the last netlist
+eqcheck: $(EQ_DIR)/equivalent
+
+$(EQ_DIR)/placed.v: $(PLACED_DEF)
+	@mkdir -p $(EQ_DIR)
+	$(DEF_TO_VERILOG)
+
+$(EQ_DIR)/equivalent: $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) tools/eqcheck.yaml tools/tools.mk scripts/remove_output.py)
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	python3 scripts/remove_output.py $(TOP) scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	$(EQ_REFERENCE)
+	$(EQ_JOB)
+	$(EQCHECK)
+	touch $@
+
+# sign-off checks
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+check-floorplan: $(PLACED_DEF)
+	$(if $(CHECK_FLOORPLAN),$(CHECK_FLOORPLAN),$(error CHECK_FLOORPLAN is not set by flow/layout.mk))
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+
+signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	signoff run $(SIGNOFF) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD) $(HASH_DIR) build/signoff
