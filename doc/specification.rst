@@ -1,0 +1,541 @@
+Specification
+=============
+
+``turin_mvdr`` is one flat ASAP7 hard macro, closed at 850 MHz, that nulls
+interference across the eight receive channels of a radar front-end. Every
+segment of 128 sample vectors is written into one half of a ping-pong sample
+buffer while the other half is processed. For the segment being processed, the
+MAC lanes accumulate the 36 entries of the 8 x 8 complex covariance from the
+buffer. The entries are loaded on the diagonal, normalized to 16-bit mantissas
+under one exponent and written into a multi-port register file, where the
+matrix is Cholesky-factored in place. The four steering vectors are solved
+against the factor, and the four weight vectors are applied to the same
+segment to give four beams.
+
+The bit-exact arithmetic is fixed in the chapter *Arithmetic*, and the ports,
+registers and resets in the chapter *Interface*. This chapter gives the
+structure that implements them, its schedule and its physical plan. The lane
+count L is the sizing parameter. The block is built at L = 3, and every figure
+below is for L = 3 unless it says otherwise.
+
+Data flow
+---------
+
+#. The sample ingest registers each beat at the north pins, checks the framing
+   and writes the beat into the filling bank of the sample buffer.
+#. At segment start the sequencer takes the other bank, the active steering
+   bank, its valid bit, the commit count and ``LOADING``.
+#. Twelve covariance passes read the 128 sample vectors of the bank. The
+   channel crossbar gives each lane its two channels, and each lane
+   accumulates one entry a pass, exactly in 40 bits a part.
+#. The raw entries go to the covariance store. Once the diagonal passes are
+   done, the normalizer adds the loading, sets the matrix exponent and writes
+   every entry into the register file as a Q15 word. The 32 steering elements
+   are copied from the steering store into the file in the same phase.
+#. The lanes factor the matrix, solve the four vectors forward and back, and
+   scale the four weight vectors, with the reciprocal unit giving each pivot's
+   reciprocal square root and each quadratic form's reciprocal.
+#. The weights are written into the steering store's weight bank for the host
+   and applied to the 128 samples of the segment. The beam output adds the
+   parts of the split beam, rounds, saturates and sends one beat of four beams
+   a sample south through a four-beat FIFO.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Internal resets are synchronous and
+active high, and every SRAM and clock gate sits behind its wrapper
+(``sram_128x64`` and ``clock_gate``).
+
+=====================  =====================  ==================================================  ========
+unit                   module                 contents                                            cells
+=====================  =====================  ==================================================  ========
+top                    ``turin_mvdr``         ports as in *Interface*, unit connections
+reset control          ``reset_ctrl``         entry registers, core reset delay, carried resets 
+host control           ``host_ctrl``          AXI4-Lite slave, host-owned registers and bank      2,000
+                                              bits in ``cfg_clk``, store request handshake
+steering store         ``steering_store``     one SRAM, host read-modify-write, sequencer port    500
+sample ingest          ``sample_ingest``      beat register at the north pins, bank and address   1,500
+                                              counters, framing check
+sample buffer          ``sample_buffer``      eight SRAMs in two banks, read-vector register      500
+channel crossbar       ``channel_crossbar``   2L registered 32-bit outputs from any channel       2,500
+MAC lanes              ``mac_lane``           operand registers, multiplier, align, 40-bit        18,500
+                                              accumulators, write-back (L instances)
+register file          ``register_file``      72 x 32 bits in flip-flops, 2L read and L write     16,000
+                                              ports, one clock gate per entry
+reciprocal unit        ``recip_unit``         table seed and two Newton steps, pipelined          3,000
+sequencer              ``mvdr_core`` and      phase control, lane issue, exponent table           2,500
+                       ``sequencer``
+covariance store       ``covariance_store``   one SRAM, holding registers for a pass              500
+normalizer             ``normalizer``         loading, matrix exponent, rounding to Q15
+beam output            ``beam_output``        split-beam sum, rounding, four-beat FIFO            2,000
+test and repair                               scan, clock tree, hold and repair buffers           3,000
+=====================  =====================  ==================================================  ========
+
+The estimates add to about 52,500 cells. Trial synthesis sets L within 2 to 4
+to come nearest 52,000 placed cells.
+
+MAC lane
+~~~~~~~~
+
+A lane takes one term a cycle and accumulates back to back, so a new
+accumulation may start in the cycle after the last term of the previous one.
+Its pipeline is fixed, counted from the issue cycle c in which the file read
+address is presented.
+
+=====  ===========================================================================
+cycle  stage
+=====  ===========================================================================
+c      file read or crossbar output into the operand registers
+c+1    complex multiply, first stage (partial products)
+c+2    complex multiply, second stage, conjugation folded into the adders
+c+3    complex multiply, third stage, sign applied to the product
+c+4    arithmetic right shift by the alignment E - t (clamped to 40)
+c+5    accumulate into 40 bits a part, cleared by the first term
+c+6    normalizing shift or fixed shift S (clamped to -17 to 41)
+c+7    round to nearest even, saturate, write register, raw result out
+=====  ===========================================================================
+
+The file captures the write at the end of c+7, so a read presented in c+8
+returns the result. This is the latency of 8 that the schedule assumes, and the
+lane carries an assertion that a write-back never lands later. No operand is
+negated anywhere, so an operand of -32768 is multiplied exactly. The raw 40-bit
+result goes to the beam output in the same cycle as a write-back would.
+
+Register file
+~~~~~~~~~~~~~
+
+The file holds 72 entries of 32 bits ({im, re}) in flip-flops, with no reset.
+Each lane has two read ports, registered in its operand registers, and one
+write port. Where two ports write one entry in one cycle the lowest-numbered
+port wins. The sequencer never issues such a pair, and an assertion flags it.
+
+=========  ========================================================================
+entries    contents
+=========  ========================================================================
+0 to 35    lower triangle of the matrix, column by column, factored in place
+36 to 67   solve vector b, element i at 36 + 8b + i (steering, forward, back,
+           weights in turn)
+68 to 71   quadratic form b, then its reciprocal
+=========  ========================================================================
+
+Each diagonal entry holds its pivot, then the pivot's reciprocal square root
+with rm_j in the real half and re_j in the imaginary half. The exponent of
+every other float lives in the sequencer's exponent table, one 12-bit field an
+entry, written from the lane's normalizing shift as the write lands.
+
+Reciprocal unit
+~~~~~~~~~~~~~~~
+
+The unit is fully pipelined and gives its result exactly 10 cycles after it
+starts. It takes its operand from the lane write-back that writes the pivot or
+the quadratic form, after the sequencer has put in the substitute where the
+mantissa is at or below zero. The result is written into the file through a
+write port in a cycle when that port's lane writes nothing, and the sequencer
+reserves that slot. The 64 seed words are the tables of the chapter
+*Arithmetic*, and ``python3 model/mvdr_model.py --tables`` prints them.
+
+Covariance store and normalizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entries are accumulated in this order: the eight diagonal entries, then the
+28 others column by column (R10 to R70, R21 to R71, and so on to R76). A pass
+takes three entries, so passes 0 to 2 hold the diagonal. At the end of a pass
+the L raw results wait in holding registers while the store takes one 40-bit
+part a word, one word a cycle. After pass 2 the normalizer adds ``LOADING`` to
+the diagonal and sets the matrix exponent, and from then on it reads each entry
+back and writes it into the file as a Q15 word. The entries of the last pass
+(R65, R75 and R76) reach the file at most 30 cycles after that pass's last
+issue, and they are first read by column 5 of the factor, 101 cycles later.
+
+Beam output
+~~~~~~~~~~~
+
+At L = 3 lanes 0 to 2 each take one whole beam (beams 0 to 2) and a part of
+beam 3. The beam output adds the raw parts of beam 3 in 40 bits before it
+rounds with the shift 15 - Ew_b, so the order of the parts cannot change a bit.
+The shift is clamped to -17 to 41, which changes no result because the sum
+fits 40 bits. Each sample's four words form one beat, which enters a four-beat
+FIFO at the south pins.
+
+========  ============  ===================================  ========
+lane      whole beam    part of beam 3                       cycles
+========  ============  ===================================  ========
+0         0             channels 0 to 2                      11
+1         1             channels 3 to 5                      11
+2         2             channels 6 and 7                     10
+========  ============  ===================================  ========
+
+The core issues a sample's terms only while the beam output can take two more
+whole samples, and it keeps at most two samples issued and not yet ended, so
+backpressure never loses a beat.
+
+Phase schedule
+--------------
+
+A segment starts when its bank is full and the previous segment's last result
+has left the lanes. Segment start is the first cycle of the covariance phase,
+and it is the one instant at which the banks swap, the steering bank and
+``LOADING`` are taken and the valid bit is checked. The phases follow each
+other on the lanes without overlap.
+
+===================  ==================================================  ===========
+phase                work                                                cycles
+===================  ==================================================  ===========
+start                buffer read and crossbar register before the first  3
+                     issue
+covariance           12 passes of 128 sample vectors                     1,536
+normalize tail       last pass into the file, under the factor           (30)
+factor and solve     dependency chain below                              398
+apply                128 samples of 11 cycles                            1,408
+drain                last apply term to the next segment start           7
+segment                                                                  3,352
+===================  ==================================================  ===========
+
+The requirement is 128(⌈36/L⌉ + ⌈32/L⌉) + 600 = 3,544 cycles, so the schedule
+has 192 cycles to spare. The reference model counts the schedule and stops if
+it exceeds the limit, and the workload run of the testbench measures it as
+``segment_cycles``.
+
+Factor and solve
+~~~~~~~~~~~~~~~~
+
+The factor is left-looking and bordered by the four steering vectors, so each
+column step also gives the four forward elements of that column. An
+accumulation whose E is fixed at 0 (a pivot or a column numerator) may issue
+its early terms before its last operand is written, with the last-written
+operand as its last term. Every other accumulation starts only when every
+operand and every exponent it uses has been written, because its alignment
+depends on the largest of them. Among the accumulations that can start, the
+sequencer issues them in program order: per column the pivot, the column
+numerators, the forward numerators, the column entries and the forward
+elements, then the quadratic forms and their reciprocals, the back
+substitution from element 7 down to 0, and the weights. A write into an entry
+never lands before every earlier read of the old value.
+
+The critical chain through a column is one lane latency from the pivot's last
+term to the reciprocal unit, 11 cycles to a readable reciprocal, and one lane
+latency from the column entry l(j+1)j to the next pivot's last term: 8 + 11 + 8
+= 27 cycles a column. The phase then runs as follows, from the first cycle
+after the covariance (cycle 1,539 of the segment).
+
+===============================  ======  ======  ==========================================
+step                             from    to      note
+===============================  ======  ======  ==========================================
+eight columns                    1,539   1,755   8 x 27 cycles, forward elements of column 7
+                                                 readable at the end
+quadratic forms                  1,755   1,771   32 terms on three lanes
+back substitution                1,771   1,927   last element readable at the end
+weights                          1,919   1,937   32 single terms, under the last back
+                                                 substitution steps
+===============================  ======  ======  ==========================================
+
+``python3 model/mvdr_model.py --schedule`` prints every accumulation with its
+lane and issue cycle. Each extra cycle of lane latency adds about 34 cycles to
+the segment (3,420 cycles at a latency of 10), and the limit is exceeded from a
+latency of 14 (3,556 cycles).
+
+No data-dependent cycles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every element of a solve vector keeps its own exponent, and an older element is
+aligned to a newer, larger exponent by the shift E - t inside the lane. Nothing
+already written is rewritten, so the schedule above is the same for every
+segment, including a matrix whose back-substituted elements grow fourfold a
+step. The price is precision. A small element shifted against a large running
+exponent loses its low bits (at most one LSB of the accumulation a term), as it
+would have in a rescale.
+
+Memories
+--------
+
+All ten SRAMs are ``fakeram7_128x64`` (16.72 x 21.6 um, signal pins on the left
+edge on M4, no write mask). The kit gives a typical view only, with 218 ps from
+clock to output and 50 ps setup and hold, so the SRAMs are derated by 10% and
+every budget uses 240 ps and 55 ps. Figures that rest on this view are
+estimates.
+
+=================  ======  =====================================================
+memory             macros  contents
+=================  ======  =====================================================
+sample buffer      8       two banks of four macros at one address, channel pair
+                           p of bank k in macro 4k + p, one sample vector a word
+covariance store   1       36 raw entries, one 40-bit part a word
+steering store     1       two steering banks in words 0 to 31, two weight
+                           banks in words 32 to 63
+=================  ======  =====================================================
+
+In the steering store, element (b, i) of steering bank k is in word
+16k + 4b + i/2 and weight (b, i) of weight bank k in word 32 + 16k + 4b + i/2,
+in bits 32(i mod 2) + 31 to 32(i mod 2) as {Q, I}. The sequencer has priority
+at the port, and a host access waits for a free cycle. A host write reads the
+word, merges the enabled bytes and writes it back.
+
+One sample bank fills while the other is read, so no macro is read and written
+in one cycle. The chip enables of every macro are held off while ``scan_en`` is
+high.
+
+Steering banks
+~~~~~~~~~~~~~~
+
+The active-bank bit, the two valid bits and ``PENDING`` are ``cfg_clk``
+registers, updated together on the shared edge while ``segment_start`` is high.
+A core reset alone therefore keeps the active bank, and a configuration reset
+alone returns it to bank 0 with both valid bits clear. A segment that is
+running when the configuration is reset keeps the bank it took. The host
+addresses only the inactive bank, and a write to ``STEER`` is refused while
+``PENDING`` is set or while the running segment took the inactive bank. The
+second refusal can arise only after a configuration reset alone, and it ends
+with that segment.
+
+Timing
+------
+
+Both clocks come from one source outside the block and every path between them
+is timed as synchronous, with no synchronizer and no exception.
+
+======  =============  ===============  ==============================
+mode    constraints    clocks (ps)      held
+======  =============  ===============  ==============================
+func    ``func.sdc``   1176 and 2352    ``scan_en`` = 0
+shift   ``shift.sdc``  10000 and 10000  ``scan_en`` = 1, resets inactive
+======  =============  ===============  ==============================
+
+Setup and hold are checked at SS (0.63 V, 100 C) and FF, with 35 ps setup
+and 8 ps hold uncertainty, 5% derates on cells and nets, and 10% on the SRAMs.
+Power and IR drop use TT.
+
+One-cycle paths
+~~~~~~~~~~~~~~~
+
+The requirements make three paths one cycle with no exception. Every
+core_clk path starts from the same allowance at SS, taken from the kit's LVT
+libraries (``DFFHQNx1`` clock to output about 62 ps at a light load and setup
+about 40 ps) and a 5% derate on about 100 ps of unshared clock branch at each
+end.
+
+===================================================  ==========
+item                                                 ps
+===================================================  ==========
+period                                               1176
+setup uncertainty                                    -35
+clock derate on the unshared branches                -10
+flip-flop setup                                      -40
+flip-flop clock to output                            -62
+logic and wire, derated by 5%                        1029
+logic and wire before derate                         980
+===================================================  ==========
+
+The three paths are budgeted against the 980 ps below. Wire is taken as about
+45 ps per 100 um of buffered M4 or M5 at SS, from the kit's layer resistance
+and capacitance. These are estimates for the first placement to confirm.
+
+=======================  =====================================================  ====  ======
+path                     elements                                               ps    margin
+=======================  =====================================================  ====  ======
+file read to lane        sequencer address register, decode and select          150
+operand register         fan-out to 72 entries
+                         72:1 mux, four levels                                  160
+                         wire along the file band to the lane, up to 220 um     100
+                         operand select (file, crossbar, constant, as real)     40
+                         total                                                  450   530
+lane write-back into     write register to the file band, up to 220 um          100
+the file                 fan-out of each bit to 72 entries                      90
+                         entry input select among three ports                   40
+                         total                                                  230   750
+accumulator loop         clear gate                                             20
+                         40-bit parallel-prefix adder, about nine levels        300
+                         fan-out to the loop and the next stage                 40
+                         total                                                  360   620
+=======================  =====================================================  ====  ======
+
+The write enable of an entry goes to its clock gate, whose clock pin is reached
+earlier than the entry flops. That path has about 60 ps less than the data path
+and is still the easier of the two. The read path is the one at risk, through
+wire, and it sets the floorplan below.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAM clock pins are clocked ahead of the flip-flops that drive them, by at
+least 40 ps at FF (about 60 ps at SS). The lead meets the derated 55 ps hold at
+the macro inputs without buffer chains, since a flip-flop's launch then comes
+at least 40 ps plus its clock to output after the macro's clock. It costs
+setup at the macro inputs, where there is room: 1176 - 35 - 62 - 55 - 60 = 964
+ps for wire and logic. A read leaves 1176 - 35 - 240 - 40 = 861 ps, plus the
+lead, to the read-vector register or the holding registers.
+
+Ports
+~~~~~
+
+Every data port is registered next to its pin, and the port registers lie
+within 30 ps of the mean clock arrival.
+
+==================  ==========  ========================================  ====
+port group          external    remaining inside the block                ps
+==================  ==========  ========================================  ====
+samples in, north   470         1176 - 470 - 35 - 30 - 40                 601
+beams out, south    470         1176 - 470 - 35 - 30 - 62                 579
+AXI4-Lite, west     1290        2352 - 1290 - 35 - 30 - 40                957
+resets, west        470         1176 - 470 - 35 - 30 - 40                 601
+==================  ==========  ========================================  ====
+
+The minimum input delay is 0 ps, so each input register needs about one hold
+buffer at FF, about 400 in all.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+``cfg_clk`` rises with every other ``core_clk`` rise, so a crossing path has one
+``core_clk`` period for setup and a zero-cycle hold check. The two clock pins
+are fed from separate branches of the SoC tree, and the integration notes
+require their arrivals to differ by at most 10 ps. The constraints must add
+those 10 ps to the uncertainty of every path between the clocks, giving 45 ps
+for setup and 18 ps for hold. Inside the block the two trees share no buffer,
+and they are balanced against each other at the crossing registers. The
+crossing bits, a few hundred, are budgeted for hold buffers.
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle at 48% utilization, counted as cells and macros
+over the core.
+
+=====================================  ================
+item                                   value
+=====================================  ================
+cells, 52,000 at about 0.13 um2        6,760 um2
+macros, 10 x 16.72 x 21.6 um           3,612 um2
+core at 48%                            21,607 um2
+core, 5:1                              about 329 x 66 um
+=====================================  ================
+
+The outline is fixed from the measured area at RTL freeze.
+
+The data flow runs north to south. The eight sample macros stand in a row
+along the north edge as four facing pairs, one pair a channel pair, holding
+that pair in both banks. One macro of each pair is mirrored so that both pin
+edges face a shared channel about 8 um wide, into which the matching 64
+``s_axis_tdata`` bits drop from the pins directly above. A pair is 41.4 um wide
+and 21.6 um tall. The read-vector register and the crossbar lie in a band under
+the macros. The register file is a band across the middle of the die, and the
+lanes sit under it side by side, so each lane reaches every read port across
+the band's height rather than along the die. The beam assembly and its FIFO lie
+along the south edge under the lanes. The west end holds the control logic,
+the clock and reset entry, the sequencer, the reciprocal unit, and the
+covariance and steering macros stacked one above the other with their pin
+edges facing east. The first placement's congestion map, wire length and worst
+paths refine this plan.
+
+=====  ============================================================  =====  ======
+edge   ports                                                         pins   layer
+=====  ============================================================  =====  ======
+north  ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,        259    M5
+       ``s_axis_tready``
+south  ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,        131    M5
+       ``m_axis_tready``
+west   AXI4-Lite (106), ``core_clk``, ``cfg_clk``, ``core_rst_n``,   143    M4, M6
+       ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+east   none                                                          0
+=====  ============================================================  =====  ======
+
+The 143 west pins need 0.46 um each along a 66 um edge, well above the M4
+pitch of 0.048 um. Signals route on M1 to M7, and M8 and M9 stay empty for the
+SoC grid.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the west end and runs along the die on a trunk with
+branches, built on M5 and M6 with double spacing. ``cfg_clk`` serves only the
+west end. The registers at the ports lie within 30 ps of the mean arrival, and
+the SRAM clock pins are taken from high on the tree to give the lead above.
+Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
+``scan_en``.
+
+Resets
+------
+
+Each reset is registered on entry and carried into the other domain through
+one register. The core's logic reset is delayed by two further ``core_clk``
+registers, so that the carried copy has lowered the AXI4-Lite readies before
+any core logic is in reset. Counting ``core_clk`` edges from the first edge that
+samples ``core_rst_n`` low as edge 1:
+
+======  ============================================================================
+edge    event
+======  ============================================================================
+1       entry register set, so no stream transfer completes from edge 2 on
+2       second register set, and the carried copy is set if ``cfg_clk`` rises
+        on even edges
+3       third register set, and the carried copy is set if ``cfg_clk`` rises on
+        odd edges
+4       core logic in reset, with every ready already low
+======  ============================================================================
+
+The stream readies and valids are held low from the entry register until the
+delayed reset has ended, and the AXI4-Lite readies from the carried copy until
+then. A store access that the slave accepted before edge 4 is answered with
+SLVERR and data 0. The minimum lengths of the chapter *Interface* (four
+``core_clk`` and two ``cfg_clk`` cycles) cover the delay and give the carried
+copy a full ``cfg_clk`` cycle.
+
+Scan
+----
+
+Every flip-flop is scanned, in 16 chains stitched by location after global
+placement. Each chain lies in one clock domain and starts and ends at the west
+end, so the ``scan_out`` paths that ``func`` times are short. The design holds
+about 7,000 flip-flops, of which about 300 are in ``cfg_clk``, so one chain
+serves ``cfg_clk`` and 15 of at most about 470 serve ``core_clk``. The scan
+cells' inverted output is accounted for in the chains. Scan shifts at 100 MHz
+on both clocks.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. The SRAMs connect to the M5 and M6 straps through their M4
+pins. M8 and M9 carry the SoC grid and nothing of the block's.
+
+Static IR drop is limited to 3% of the supply per rail (21 mV at TT, 0.7 V),
+and that is the block's own share. The drop in the SoC grid above M7 is
+budgeted at SoC level. The block's figure is taken with ideal sources where the
+SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
+the integration notes state, and not with the whole strap as a source. Every
+SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
+the workload run's activity gives.
+
+Cell budgets
+------------
+
+=====================  =================  ===========================================
+budget                 limit              plan
+=====================  =================  ===========================================
+hold buffers           under 8% of cell   about 3,000 ``HB1xp67`` (0.058 um2 each),
+                       area (540 um2 at   about 175 um2: 400 at the input registers,
+                       the estimate)      600 on crossing bits, 1,500 on scan hops,
+                                          500 on file write paths
+SLVT                   35% of cells       LVT by default, SLVT only where a path
+                                          needs it
+cells                  104,000 in the     52,000 placed, held by the placed-cell
+                       limits             script
+=====================  =================  ===========================================
+
+The hold-buffer figures are estimates until the clock tree is built.
+
+Verification
+------------
+
+The reference model in ``model/`` implements the chapter *Arithmetic* with
+unbounded integers, checks every range it names, counts the phase schedule and
+writes the vectors in ``tests/cases``. Its self-test compares the weights with
+a floating-point MVDR solution and requires a relative error below 2^-7.
+
+The top-level testbench is written from this specification and the chapter
+*Interface*. Its runs are ``workload`` (four segments back to back with an
+always-ready sink, printing ``FIGURE segment_cycles``), ``backpressure``,
+``framing``, ``registers``, ``loading``, ``no_steering``, ``core_reset``,
+``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``.
+``segment_cycles`` is the largest interval in ``core_clk`` cycles between the
+last beats of consecutive segments after the first, held to 3,544.
