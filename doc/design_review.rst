@@ -1,0 +1,190 @@
+Design review
+=============
+
+Each serious finding against the plan is listed with the case that showed it,
+its fix and the test or run that covers it. R1 to R12 came from the first
+review of the plan, S1 to S5 from a second reading, and A1 is the change to
+per-element exponents, which was reviewed in the same way. A covering run
+marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 26 6 22 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - Apply at three lanes took 2,048 cycles a segment, not 1,408.
+     - With one accumulator a lane, beam 3 ran on one lane after beams 0 to 2,
+       so a sample took 16 cycles and a segment 4,184.
+     - high
+     - The 32 products of a sample run in 11 cycles, with beam 3 split over the
+       lanes as channels 0 to 2, 3 to 5 and 6 to 7, and its 40-bit parts added
+       exactly before rounding.
+     - model schedule (3,352 cycles), ``test=workload`` ``segment_cycles``
+       (planned), ``split_carry`` in ``test=extremes`` (planned)
+   * - R2
+     - Conjugating an operand of -32768 overflowed.
+     - A channel at (0, -32768) conjugates to +32768, which wraps to give
+       R00 = -2^37 or saturates to leave R00 short by 2^22.
+     - high
+     - Conjugation is a flag folded into the multiplier's adders, and no
+       operand is ever negated.
+     - ``full_scale`` in ``test=extremes`` (planned)
+   * - R3
+     - A steering write after a commit landed in the pending set.
+     - The host commits set B and writes set C before the next segment start,
+       and the swap makes a mix of B and C live.
+     - high
+     - ``PENDING`` is set by a commit, and ``STEER`` and ``COMMIT`` writes are
+       refused with SLVERR while it is set.
+     - ``test=registers`` (planned)
+   * - R4
+     - Solve-vector exponents were fixed before the largest element existed.
+     - With an interferer 40 dB above noise, element 7 of a forward vector is
+       8.3 times element 0, which was rounded about 190 cycles earlier, so a
+       fixed exponent saturates it. Pivot reciprocals span 6 bits.
+     - high
+     - Every pivot reciprocal keeps its own exponent, and every solve element
+       keeps its own (A1).
+     - model (forward elements span 29 exponent steps), ``ill_conditioned``
+       in ``test=extremes`` (planned)
+   * - R5
+     - Diagonal loading was not latched per segment.
+     - A host write between the diagonal passes and normalization changed the
+       loading after the exponent was set and saturated every diagonal entry.
+     - high
+     - ``LOADING`` is taken at segment start and used to the segment's end.
+     - ``test=loading`` (planned)
+   * - R6
+     - Ports accepted transfers while the logic behind them was in reset.
+     - With ``core_rst_n`` low alone the slave kept its readies high, and a
+       stream ready registered one cycle after the reset accepted a beat that
+       the resetting ingest dropped.
+     - high
+     - Each reset is carried into the other domain, the AXI4-Lite readies are
+       low while either domain is in reset, and each stream ready is gated
+       with the registered reset (see also S5).
+     - ``test=core_reset``, ``test=cfg_reset``, ``test=both_resets``,
+       ``test=crossing_resets`` with handshake assertions (planned)
+   * - R7
+     - No steering set was valid after reset, and a core reset lost host
+       settings.
+     - Segments before the first commit were solved against unwritten SRAM,
+       and a core reset alone cleared the loading and the active bank.
+     - high
+     - Host-owned registers and bank bits are in ``cfg_clk``, each bank has a
+       valid bit, and a segment with no valid bank is dropped and counted in
+       ``NO_STEERING``.
+     - ``test=no_steering``, ``test=core_reset`` (planned)
+   * - R8
+     - Negative pivots and zero quadratic forms reached the reciprocal unit.
+     - One source of 30,000 with 40 LSB of noise and no loading gives a pivot
+       at or below zero, and an all-zero steering vector a form of 0.
+     - high
+     - Such a value is replaced by a stated substitute, and ``SUBSTITUTES``
+       counts the segment.
+     - model (both ``strong_no_loading`` segments substitute),
+       ``strong_no_loading``, ``zero_steering`` and ``all_zero`` in
+       ``test=extremes`` (planned)
+   * - R9
+     - The locked cell count is 104,000, twice the estimate.
+     - The size check allows 1.5 times the setting, so a design of twice the
+       planned size would pass.
+     - low
+     - No change. The setting is a ceiling on synthesis. The size is set by
+       choosing L nearest 52,000 placed cells, held by the placed-cell script.
+     - trial synthesis and placement cell counts in ``runs/`` (planned)
+   * - R10
+     - The two clocks were unrelated for the crossing check, and their trees
+       share no path.
+     - Every handshake bit counted as an unsynchronized crossing, and hold at
+       FF left about 6 ps for mismatch between the trees.
+     - high
+     - The limits declare the clocks related, the trees are balanced at the
+       crossing registers, and the crossing bits are budgeted for hold
+       buffers.
+     - sign-off ``crossings`` and hold at FF (planned)
+   * - R11
+     - The SRAMs were derated by 5%, where a typical-only view needs 10%.
+     - The ``sdc`` check fails, and the read path is 240 ps, not 218.
+     - medium
+     - The macro is derated by 10%, and every budget uses 240 ps.
+     - sign-off ``sdc`` and ``slack`` (planned)
+   * - R12
+     - The steering store's macro has no write mask.
+     - A 32-bit host write to the second element of a word overwrites the
+       first, and partial strobes fail alike.
+     - high
+     - Host writes are read-modify-write in the store's controller.
+     - ``test=registers``, both elements of a word in turn and partial
+       ``wstrb`` (planned)
+   * - S1
+     - Segment start had two meanings.
+     - Taken as the first beat, segment n latches bank 0, the host commits
+       bank 1, and the first beat of segment n+1 swaps the banks while n still
+       needs bank 0 for about 1,566 cycles. The host rewrites bank 0 and n is
+       solved against a half-written set.
+     - high
+     - Segment start is the first cycle of the covariance phase for the swap,
+       the loading and the valid check, so a commit made while n fills applies
+       to n.
+     - ``test=registers`` commit during fill (planned)
+   * - S2
+     - A core reset alone could select a half-written or never-valid bank.
+     - With the active bit in ``core_clk``, a core reset returns it to bank 0
+       while ``VALID0`` stays set and the host is writing bank 0.
+     - high
+     - The active bit is a ``cfg_clk`` register updated with ``PENDING``, and
+       writes to the bank that a running segment took are refused.
+     - ``test=core_reset``, ``test=cfg_reset`` (planned)
+   * - S3
+     - The skew between the two clock pins was not budgeted.
+     - With 200 ps of unshared SoC tree to each pin, 5% OCV gives 20 ps of
+       arrival difference, and a crossing path repaired to zero hold slack at
+       FF misses by 12 ps in silicon.
+     - high
+     - The integration notes limit the arrival difference to 10 ps, and the
+       constraints add it to the crossing uncertainty (45 ps setup, 18 ps
+       hold).
+     - sign-off ``slack`` at FF with the crossing uncertainty (planned), SoC
+       clock check of the arrival difference
+   * - S4
+     - Data-dependent rescales exceeded the segment cycle limit.
+     - Uncorrelated channels whose amplitude doubles from channel 0 to 7 force
+       seven rescales in back substitution, which add at least 56 cycles and
+       give 3,565 cycles against 3,544.
+     - high
+     - No rescale (A1).
+     - model schedule (3,352 cycles for every segment), ``rising_power`` in
+       ``test=extremes`` and ``test=workload`` ``segment_cycles`` (planned)
+   * - S5
+     - AXI4-Lite accepted a transfer while the core logic was in reset.
+     - The entry register captures the reset at edge 1, the core logic is
+       reset at edge 2, and the carried copy lowers the readies only after
+       edge 2, so a transfer at edge 2 is accepted.
+     - high
+     - The core logic reset is delayed to edge 4, after the carried copy has
+       lowered the readies, and the readies stay low until it ends. The
+       minimum reset length covers the delay.
+     - ``test=core_reset``, ``test=crossing_resets`` in each cycle of a
+       transfer (planned)
+   * - A1
+     - Solve vectors keep an exponent per element, aligned in the lane, in
+       place of running exponents with rescales.
+     - Removes S4. New hazards: a small old element shifted against a large
+       running exponent loses its low bits (alignment reaches 58 in
+       ``ill_conditioned``), an accumulation cannot start until every
+       exponent it uses is known, and the exponent fields must hold the
+       spread.
+     - medium
+     - The loss is at most one LSB of the accumulation a term, as a rescale
+       would give. The wait is counted in the schedule, and the model stops on
+       an exponent outside 12 bits (largest seen -128 to 130).
+     - model self-test (weights within 2^-7 of floating point), model range
+       report, ``ill_conditioned``, ``rising_power`` and
+       ``strong_no_loading`` in ``test=extremes`` (planned)
