@@ -1,0 +1,140 @@
+Integration notes
+=================
+
+``turin_mvdr`` is a flat ASAP7 hard macro of about 329 x 66 um that sits in
+the channel between the digital front-end on its north edge and the range-FFT
+cluster on its south edge. The SoC carries four of them, one for each
+receiver group of eight channels. Its ports, registers and reset behavior are
+given in the chapter *Interface*, and its structure in the chapter
+*Specification*.
+
+Views
+-----
+
+Every view is built by ``make`` from one signed-off run.
+
+===========================  ========================================================
+view                         notes
+===========================  ========================================================
+GDS                          merged with the standard cells and the SRAM macros
+abstract LEF                 outline, pins, supply straps on M7, obstructions on M1
+                             to M7
+Liberty                      SS (0.63 V, 100 C), TT and FF, mode ``func``
+netlist                      scan-stitched, as placed and routed
+SPEF                         extracted at SS and FF
+SDC                          one per mode, ``func`` and ``shift``
+===========================  ========================================================
+
+The SRAM macros have a typical view only and are derated by 10%. Any figure
+that rests on them, in the Liberty views too, is an estimate.
+
+Clocks
+------
+
+==============  ========  ==============================================================
+clock           period    requirement
+==============  ========  ==============================================================
+``core_clk``    1176 ps   850 MHz
+``cfg_clk``     2352 ps   divided from the source of ``core_clk``, rising with every
+                          other ``core_clk`` rise
+==============  ========  ==============================================================
+
+The two clocks are timed as synchronous inside the block, with no
+synchronizer. The rising edges of ``core_clk`` and ``cfg_clk`` must arrive at
+their pins within 10 ps of each other on the shared edges, at every corner.
+The block's crossing paths are timed with those 10 ps added to their setup and
+hold uncertainty. The Liberty view does not show these internal paths, so
+the SoC must check the arrival difference at the two pins itself. A difference
+above 10 ps can fail hold on a crossing path in silicon at any clock speed.
+
+Resets
+------
+
+Both resets are synchronous and active low, and the SoC's reset controller
+times each to its own clock. Either can be asserted alone or both together,
+at any time.
+
+==============  ======================  ==============================================
+reset           minimum length          ports ready again after the reset ends
+==============  ======================  ==============================================
+``core_rst_n``  4 ``core_clk`` cycles   ``s_axis_tready`` within 4 ``core_clk``
+                                        cycles, the slave within 4 ``cfg_clk`` cycles
+``cfg_rst_n``   2 ``cfg_clk`` cycles    the slave within 4 ``cfg_clk`` cycles
+==============  ======================  ==============================================
+
+A core reset alone keeps the host settings and the steering store, so the
+host need not program the block again. A configuration reset alone clears the
+host settings and the bank bits, so the host must commit a steering set and
+set ``LOADING`` and ``CONTROL`` again before segments give beams.
+
+Pins
+----
+
+All signal pins are on M4, M5 or M6. The east edge has no pins.
+
+=====  =======================================================  ====  =======  ==========
+edge   ports                                                    pins  layer    external
+                                                                               delay
+=====  =======================================================  ====  =======  ==========
+north  ``s_axis_*``                                             259   M5       470 ps
+south  ``m_axis_*``                                             131   M5       470 ps
+west   ``s_axil_*``                                             106   M4, M6   1290 ps
+west   ``core_clk``, ``cfg_clk``, ``core_rst_n``,               37    M4, M6   470 ps
+       ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                   (resets)
+=====  =======================================================  ====  =======  ==========
+
+The block's constraints assume a minimum input and output delay of 0 ps on
+every port, inputs driven by ``BUFx2_ASAP7_75t_L``, and output loads of 4 fF
+(10 fF on ``s_axil_*``). The ``s_axis_tdata`` pins of each channel pair lie
+directly above the SRAM pair that stores it. Every data port is registered
+next to its pin.
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M7, which run north to
+south. The block uses no metal above M7, and M8 and M9 over the block are free
+for the SoC grid.
+
+The block's static IR drop is held to 3% of the supply per rail (21 mV at TT,
+0.7 V), from its M7 pins down to the cells. That figure assumes ideal sources
+where the SoC's M8 straps cross the block's M7 straps, with an M8 strap of
+each rail every 20 um across the block's height, which gives at least three
+rows of feed points. The drop in the SoC grid above M7, from the bumps to those
+crossings, is budgeted at SoC level and adds to the block's share. A sparser M8
+grid than stated invalidates the block's figure.
+
+For the SoC's own analysis every SRAM draws 3 mW (30 mW for the ten), and the
+logic draws what the workload activity gives in the TT power report.
+
+Scan
+----
+
+Scan shifts at 100 MHz on both clocks with ``scan_en`` high and both resets
+inactive. Each of the 16 chains runs from ``scan_in[n]`` to ``scan_out[n]``,
+lies in one clock domain and starts and ends at the west edge. One chain serves
+``cfg_clk`` and 15 serve ``core_clk``. The SRAM chip enables are held off
+during shift, and ``scan_out`` is driven low in operation.
+
+=====  ===================  ===================
+chain  domain               length (flip-flops)
+=====  ===================  ===================
+0      to be measured       to be measured
+1      to be measured       to be measured
+2      to be measured       to be measured
+3      to be measured       to be measured
+4      to be measured       to be measured
+5      to be measured       to be measured
+6      to be measured       to be measured
+7      to be measured       to be measured
+8      to be measured       to be measured
+9      to be measured       to be measured
+10     to be measured       to be measured
+11     to be measured       to be measured
+12     to be measured       to be measured
+13     to be measured       to be measured
+14     to be measured       to be measured
+15     to be measured       to be measured
+=====  ===================  ===================
+
+The table is filled in from the stitched netlist of the signed-off run.
