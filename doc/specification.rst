@@ -170,6 +170,15 @@ The core issues a sample's terms only while the beam output can take two more
 whole samples, and it keeps at most two samples issued and not yet ended, so
 backpressure never loses a beat.
 
+Host control
+~~~~~~~~~~~~
+
+The slave and the host-owned registers run on ``cfg_clk``, and store accesses
+cross to ``core_clk`` by a four-phase request and acknowledge. ``MATRIX_EXP``
+reads as the 8-bit exponent sign-extended to 32 bits. ``WEIGHT_EXP01`` and
+``WEIGHT_EXP23`` hold two 12-bit two's complement fields each, and bits 15:12
+and 31:28 read as 0.
+
 Phase schedule
 --------------
 
