@@ -219,4 +219,5 @@ error if any exponent or shift leaves its field: an exponent outside -2048 to
 2047, or an accumulator outside 40 bits. A shift ``E - t`` of 40 or more gives 0
 or -1, and the hardware clamps it at 40. A fixed write-back shift above 40 gives
 0, and one below -16 saturates any nonzero value, so the hardware clamps S to
--17 to 41.
+-17 to 41. The same clamp applies to the beam shift ``15 - Ew_b``, which
+reaches 69 in the test cases.

@@ -84,8 +84,9 @@ segment is dropped once and then framed again.
 
 ``s_axis_tready`` is high when a sample bank is free and ``CONTROL.ENABLE`` is
 set. Two banks each hold one segment: one fills while the other is processed.
-Ready falls only when both banks are taken, which happens only when the beam
-output is held back.
+Ready falls when both banks are taken, which happens when segments arrive
+faster than one a segment period or when the beam output is held back. At the
+front-end's rate of one segment every 5,440 cycles it stays high.
 
 Beam stream
 -----------
@@ -144,8 +145,9 @@ offset    name               access  reset       contents
                                                  0 for none
 0x030     ``WEIGHT_COMMIT``  RO      0           ``COMMITS`` at that segment's start
 0x034     ``WEIGHT_EXP01``   RO      0           Ew_0 in bits 11:0, Ew_1 in 27:16,
-                                                 signed
-0x038     ``WEIGHT_EXP23``   RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16
+                                                 signed, other bits 0
+0x038     ``WEIGHT_EXP23``   RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
+                                                 other bits 0
 0x100     ``STEER[b][i]``    RW      none        steering element i of beam b at
                                                  0x100 + 32b + 4i, I in bits 15:0,
                                                  Q in 31:16
