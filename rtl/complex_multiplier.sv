@@ -104,7 +104,7 @@ module complex_multiplier (
   assign rows_im[16] = SIGN_CORRECTION | even_bits(plus_im_re);
   assign rows_im[17] = even_bits(plus_re_im);
 
-  // first stage: 18 rows to 4
+  // first stage: 18 rows to 3
   logic [11:0][32:0] level1_re;
   logic [11:0][32:0] level1_im;
   logic [7:0][32:0]  level2_re;
@@ -147,32 +147,33 @@ module complex_multiplier (
     assign level4_im[2 * k + 1] = carry_save_carry(level3_im[3 * k], level3_im[3 * k + 1], level3_im[3 * k + 2]);
   end
 
-  logic [3:0][32:0] partial_re;
-  logic [3:0][32:0] partial_im;
-
-  always_ff @(posedge clk) begin
-    partial_re <= level4_re;
-    partial_im <= level4_im;
-  end
-
-  // second stage: 4 rows to 2
   logic [32:0] level5_re_sum;
   logic [32:0] level5_re_carry;
   logic [32:0] level5_im_sum;
   logic [32:0] level5_im_carry;
+
+  assign level5_re_sum = carry_save_sum(level4_re[0], level4_re[1], level4_re[2]);
+  assign level5_re_carry = carry_save_carry(level4_re[0], level4_re[1], level4_re[2]);
+  assign level5_im_sum = carry_save_sum(level4_im[0], level4_im[1], level4_im[2]);
+  assign level5_im_carry = carry_save_carry(level4_im[0], level4_im[1], level4_im[2]);
+
+  logic [2:0][32:0] partial_re;
+  logic [2:0][32:0] partial_im;
+
+  always_ff @(posedge clk) begin
+    partial_re <= {level4_re[3], level5_re_carry, level5_re_sum};
+    partial_im <= {level4_im[3], level5_im_carry, level5_im_sum};
+  end
+
+  // second stage: 3 rows to 2
   logic [1:0][32:0] redundant_re;
   logic [1:0][32:0] redundant_im;
 
-  assign level5_re_sum = carry_save_sum(partial_re[0], partial_re[1], partial_re[2]);
-  assign level5_re_carry = carry_save_carry(partial_re[0], partial_re[1], partial_re[2]);
-  assign level5_im_sum = carry_save_sum(partial_im[0], partial_im[1], partial_im[2]);
-  assign level5_im_carry = carry_save_carry(partial_im[0], partial_im[1], partial_im[2]);
-
   always_ff @(posedge clk) begin
-    redundant_re[0] <= carry_save_sum(level5_re_sum, level5_re_carry, partial_re[3]);
-    redundant_re[1] <= carry_save_carry(level5_re_sum, level5_re_carry, partial_re[3]);
-    redundant_im[0] <= carry_save_sum(level5_im_sum, level5_im_carry, partial_im[3]);
-    redundant_im[1] <= carry_save_carry(level5_im_sum, level5_im_carry, partial_im[3]);
+    redundant_re[0] <= carry_save_sum(partial_re[0], partial_re[1], partial_re[2]);
+    redundant_re[1] <= carry_save_carry(partial_re[0], partial_re[1], partial_re[2]);
+    redundant_im[0] <= carry_save_sum(partial_im[0], partial_im[1], partial_im[2]);
+    redundant_im[1] <= carry_save_carry(partial_im[0], partial_im[1], partial_im[2]);
   end
 
   // third stage: carry-propagate add

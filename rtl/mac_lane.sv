@@ -196,42 +196,35 @@ module mac_lane (
   assign clamped_re = quotient_re > 57'sd65535 ? 17'h0ffff : (quotient_re < -57'sd65536 ? 17'h10000 : quotient_re[16:0]);
   assign clamped_im = quotient_im > 57'sd65535 ? 17'h0ffff : (quotient_im < -57'sd65536 ? 17'h10000 : quotient_im[16:0]);
 
-  // write-back register
-  // It holds the raw accumulator in raw mode. In the other modes its low 18 bits hold the round-up bit and
-  // the limited quotient, and the rest is unused.
-  logic [39:0] held_re;
-  logic [39:0] held_im;
-  logic [5:0]  held_shift;
-
-  always_ff @(posedge clk) begin
-    held_re[39:18] <= accumulator_re[39:18];
-    held_im[39:18] <= accumulator_im[39:18];
-    if (mode_stage[6] == MODE_RAW) begin
-      held_re[17:0] <= accumulator_re[17:0];
-      held_im[17:0] <= accumulator_im[17:0];
-    end
-    else begin
-      held_re[17:0] <= {increment_re, clamped_re};
-      held_im[17:0] <= {increment_im, clamped_im};
-    end
-    held_shift <= normal_shift;
-  end
-
   // round and saturate
   logic signed [17:0] rounded_re;
   logic signed [17:0] rounded_im;
   logic [15:0]        result_re;
   logic [15:0]        result_im;
 
-  assign rounded_re = signed'({held_re[16], held_re[16:0]}) + signed'({17'b0, held_re[17]});
-  assign rounded_im = signed'({held_im[16], held_im[16:0]}) + signed'({17'b0, held_im[17]});
+  assign rounded_re = signed'({clamped_re[16], clamped_re}) + signed'({17'b0, increment_re});
+  assign rounded_im = signed'({clamped_im[16], clamped_im}) + signed'({17'b0, increment_im});
   assign result_re = rounded_re > 18'sd32767 ? 16'h7fff : (rounded_re < -18'sd32768 ? 16'h8000 : rounded_re[15:0]);
   assign result_im = rounded_im > 18'sd32767 ? 16'h7fff : (rounded_im < -18'sd32768 ? 16'h8000 : rounded_im[15:0]);
+
+  // write register
+  // In raw mode it holds the whole accumulator. Otherwise its low 16 bits a part hold the write data.
+  logic [39:0] held_re;
+  logic [39:0] held_im;
+  logic [5:0]  held_shift;
+
+  always_ff @(posedge clk) begin
+    held_re[39:16] <= accumulator_re[39:16];
+    held_im[39:16] <= accumulator_im[39:16];
+    held_re[15:0] <= mode_stage[6] == MODE_RAW ? accumulator_re[15:0] : result_re;
+    held_im[15:0] <= mode_stage[6] == MODE_RAW ? accumulator_im[15:0] : result_im;
+    held_shift <= normal_shift;
+  end
 
   // outputs
   assign write_enable = last_stage[7] & (mode_stage[7] != MODE_RAW);
   assign write_address = destination_stage[7];
-  assign write_data = {result_im, result_re};
+  assign write_data = {held_im[15:0], held_re[15:0]};
   assign write_shift = held_shift;
   assign write_tag = tag_stage[7];
   assign raw_valid = last_stage[7] & (mode_stage[7] == MODE_RAW);
