@@ -126,7 +126,6 @@ module recip_unit (
       6'd61: seed = 15'd23637;
       6'd62: seed = 15'd23447;
       6'd63: seed = 15'd23262;
-      default: seed = 15'd0;
     endcase
   end
 
@@ -144,9 +143,10 @@ module recip_unit (
   end
 
   // Newton steps
-  // The exhaustive run over every normalized input keeps c = 49152 - b between 32517 and 33021 in the
-  // first step and between 32767 and 32773 in the second. The clamp at zero never acts, so y * c / 2^15
-  // is taken as y plus y times the small deviation of c from 2^15, which is exact.
+  // For every normalized mantissa of either parity c = 49152 - b lies between 32517 and 33021 in the
+  // first step and between 32767 and 32773 in the second. The clamp at zero never acts, and y * c / 2^15
+  // is formed exactly as y plus y times the small deviation of c from 2^15, on a far smaller multiplier.
+  // The final y stays below 32768 and its square a2 below 65536, so the limits at 32767 are left out too.
   logic [29:0]        square_3;
   logic [15:0]        scale_3;
   logic [14:0]        estimate_3;
