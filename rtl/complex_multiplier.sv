@@ -10,8 +10,8 @@ module complex_multiplier (
   output logic signed [32:0] product_im
 );
 
-  // Every partial product row is kept as an unsigned 17-bit field with its sign bit inverted, and the
-  // -2^16 that this leaves on each of the 32 rows is added back here as one constant, modulo 2^33.
+  // Each partial product row is kept as an unsigned 17-bit field with its sign bit inverted. The -2^16
+  // that this leaves on each of the 16 rows of a part is added back as this one constant, modulo 2^33.
   localparam logic [32:0] SIGN_CORRECTION = 33'h1_5556_0000;
 
   function automatic logic [32:0] booth_row(
