@@ -87,13 +87,15 @@ address is presented.
 cycle  stage
 =====  ===========================================================================
 c      file read or crossbar output into the operand registers
-c+1    complex multiply, first stage (partial products)
-c+2    complex multiply, second stage, conjugation folded into the adders
-c+3    complex multiply, third stage, sign applied to the product
+c+1    radix-4 Booth partial products, with the conjugation and the sign applied
+       to the Booth digits, reduced to three rows
+c+2    reduction to two rows
+c+3    carry-propagate add
 c+4    arithmetic right shift by the alignment E - t (clamped to 40)
 c+5    accumulate into 40 bits a part, cleared by the first term
-c+6    normalizing shift or fixed shift S (clamped to -17 to 41)
-c+7    round to nearest even, saturate, write register, raw result out
+c+6    normalizing or fixed shift S (clamped to -17 to 41), round to nearest
+       even and saturate into the write register
+c+7    write register and raw result presented to the file and beam output
 =====  ===========================================================================
 
 The file captures the write at the end of c+7, so a read presented in c+8
