@@ -1,0 +1,38 @@
+include tools/layout.mk
+
+LAYOUT_SETTINGS := flow/settings.tcl flow/checks.tcl tools/layout.mk
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+POWER_DB := $(BUILD)/power/$(TOP).odb
+GLOBAL_PLACE_DB := $(BUILD)/global_place/$(TOP).odb
+SCAN_DB := $(BUILD)/scan/$(TOP).odb
+
+.PHONY: place picture
+
+place: $(PLACED_DEF)
+
+$(FLOORPLAN_DB): $(NETLIST) $(call hashed,flow/floorplan.tcl $(LAYOUT_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,floorplan,floorplan)
+
+$(POWER_DB): $(FLOORPLAN_DB) $(call hashed,flow/power.tcl $(LAYOUT_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,power,power)
+
+$(GLOBAL_PLACE_DB): $(POWER_DB) $(call hashed,flow/global_place.tcl $(SDC) $(LAYOUT_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,global_place,global_place)
+
+$(SCAN_DB): $(GLOBAL_PLACE_DB) $(call hashed,flow/scan_stitch.tcl $(LAYOUT_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,scan_stitch,scan)
+
+$(PLACED_DEF): $(SCAN_DB) $(call hashed,flow/detail_place.tcl $(SDC) $(LAYOUT_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,detail_place,place)
+
+# floorplan and scan targets on the placed layout
+CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the picture in the readme
+picture: $(PLACED_DEF) $(call hashed,scripts/picture.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl

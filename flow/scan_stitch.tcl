@@ -1,0 +1,205 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_db $build_dir/global_place/$design.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock domains
+# A flop's domain is the clock port that its clock pin traces back to, through
+# clock gates, buffers and inverters.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "clock of [$net getName] passes through [$driver getName] ($master)"
+    }
+  }
+  error "clock of [$net getName] is deeper than 32 cells"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    dict lappend flops $domain $inst
+  } elseif {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    error "[$inst getName] is not a scan flop"
+  }
+}
+
+# chains per domain
+# Each domain takes as many chains as its length limit needs, and the rest go one by
+# one to the domain whose chains are longest.
+set share {}
+set used 0
+dict for {domain members} $flops {
+  set count [expr {max(1, int(ceil(double([llength $members]) / $scan_chain_limit)))}]
+  dict set share $domain $count
+  incr used $count
+}
+if {$used > $scan_chains} {
+  error "the domains need $used chains, more than $scan_chains"
+}
+for {} {$used < $scan_chains} {incr used} {
+  set longest ""
+  set length 0
+  dict for {domain count} $share {
+    set each [expr {double([llength [dict get $flops $domain]]) / $count}]
+    if {$each > $length} {
+      set longest $domain
+      set length $each
+    }
+  }
+  dict incr share $longest
+}
+
+# chain ends
+# Chains are numbered by the height of their scan_in pin on the west edge. Domains
+# take runs of chains from north to south in the order of their flops' mean height.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend pins [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pins [lsort -integer -decreasing -index 1 $pins]
+
+set heights {}
+dict for {domain members} $flops {
+  set sum 0.0
+  foreach inst $members {
+    set sum [expr {$sum + [lindex [centre $inst] 1]}]
+  }
+  lappend heights [list $domain [expr {$sum / [llength $members]}]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [$db findMaster $scan_gate_cell]
+set report [list [format "%-6s %-10s %6s  %s" chain domain flops ends]]
+set next_pin 0
+foreach entry [lsort -real -decreasing -index 1 $heights] {
+  set domain [lindex $entry 0]
+  set count [dict get $share $domain]
+  set members {}
+  foreach inst [dict get $flops $domain] {
+    lappend members [concat [list $inst] [centre $inst]]
+  }
+  set members [lsort -integer -decreasing -index 2 $members]
+  set total [llength $members]
+
+  for {set band 0} {$band < $count} {incr band} {
+    set chain [lindex $pins $next_pin 0]
+    incr next_pin
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set cells [lrange $members $first $last]
+
+    # East along the upper flop of each neighbouring pair and back along the lower,
+    # so that both ends lie at the west end of the band.
+    set outward {}
+    set back {}
+    set cells [lsort -integer -increasing -index 1 $cells]
+    for {set index 0} {$index < [llength $cells]} {incr index 2} {
+      set pair [lsort -integer -decreasing -index 2 [lrange $cells $index [expr {$index + 1}]]]
+      lappend outward [lindex $pair 0]
+      if {[llength $pair] > 1} {
+        set back [linsert $back 0 [lindex $pair 1]]
+      }
+    }
+    set order [concat $outward $back]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach cell $order {
+      set inst [lindex $cell 0]
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+      }
+    }
+
+    # scan_out is held low in operation, so the last flop reaches the port through
+    # an AND with scan_en in place of the tie that synthesis left there.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$scan_out getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set inputs {}
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+          if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+            set tie [[lindex [$input getITerms] 0] getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+              odb::dbInst_destroy $tie
+              odb::dbNet_destroy $input
+            }
+          }
+        }
+      }
+    }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    set box [$scan_out getBBox]
+    $gate setLocation [[$block getCoreArea] xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+
+    set head [[lindex $order 0 0] getName]
+    set tail [[lindex $order end 0] getName]
+    lappend report [format "%-6d %-10s %6d  %s .. %s" $chain $domain [llength $order] $head $tail]
+  }
+}
+global_connect
+
+file mkdir $build_dir/scan
+set stream [open $build_dir/scan/chains.rpt w]
+puts $stream [join $report \n]
+close $stream
+puts [join $report \n]
+
+write_db $build_dir/scan/$design.odb

@@ -1,0 +1,72 @@
+set design turin_mvdr
+set build_dir build/$design
+set threads 6
+if {[info exists ::env(THREADS)]} {
+  set threads [expr {min($threads, $::env(THREADS))}]
+}
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
+  }
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+# flops stay lvt and only the scan flops that the swap chose, as synthesis keeps them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* SDF*_ASAP7_75t_SL}
+set sram_master fakeram7_128x64
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+# macro roles by instance name
+set sample_buffer_macros {u_buffer.*}
+set covariance_store_macro {u_core.*}
+set steering_store_macro {u_store.*}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# inputs
+set netlist $build_dir/synth/$design.v
+set flow_sdc constraints/flow.sdc
+
+# floorplan
+set target_utilization 0.48
+set aspect_ratio 5.0
+# timing-driven placement, repair and taps add about 5% to the synthesized cells
+set placed_growth 1.05
+set core_margin_rows 4
+set channel_width 8.0
+set macro_halo 1.08
+set west_end_space 12.0
+
+# pins
+set pin_layer_west M4
+set pin_layer_north_south M5
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 16
+set scan_chain_limit 450
+set scan_gate_cell AND2x2_ASAP7_75t_L

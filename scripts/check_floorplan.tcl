@@ -1,0 +1,362 @@
+source flow/settings.tcl
+
+set layout $build_dir/place/$design.def
+if {[info exists ::env(LAYOUT_DEF)]} {
+  set layout $::env(LAYOUT_DEF)
+}
+
+# targets of the specification
+set utilization_target 0.48
+set utilization_band 0.015
+set outline_ratio 5.0
+set outline_tolerance 0.01
+set chain_count 16
+set chain_length_limit 450
+set top_layer M7
+set end_share 0.02
+set channel_tolerance 1.0
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_def $layout
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set passed 0
+set failed 0
+proc verdict {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# utilization
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$used / $core_area}]
+verdict [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization \
+  [format "%.1f%% of a %.1f um2 core, target %.0f%% within %.1f points" [expr {100 * $utilization}] \
+  $core_area [expr {100 * $utilization_target}] [expr {100 * $utilization_band}]]
+
+# outline
+foreach {name box} [list die $die core $core] {
+  set ratio [expr {double([$box dx]) / [$box dy]}]
+  verdict [expr {abs($ratio / $outline_ratio - 1) <= $outline_tolerance}] "$name outline" \
+    [format "%.3f x %.3f um, %.3f to 1" [um [$box dx]] [um [$box dy]] $ratio]
+}
+
+# macro keep-outs
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+verdict [expr {[llength $intruders] == 0}] "macro keep-outs" \
+  "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
+
+# macro orientation
+# The pin edge is the side of the macro that its signal pins touch after placement.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      return west
+    }
+    if {[$pin xMax] == [$box xMax]} {
+      return east
+    }
+    return other
+  }
+}
+set sample_macros {}
+set wrong {}
+foreach macro $macros {
+  set name [$macro getName]
+  set edge [pin_edge $macro]
+  if {[string match $sample_buffer_macros $name]} {
+    lappend sample_macros $macro
+  } elseif {[string match $covariance_store_macro $name] || [string match $steering_store_macro $name]} {
+    if {$edge ne "east" || [[$macro getBBox] xMin] != [$core xMin]} {
+      lappend wrong "$name faces $edge"
+    }
+  } else {
+    lappend wrong "$name has no role"
+  }
+}
+verdict [expr {[llength $wrong] == 0 && [llength $macros] == 10}] "west macros" \
+  "[llength $macros] macros, covariance and steering stores at the west edge facing east [join $wrong {, }]"
+
+set channels {}
+foreach macro $sample_macros {
+  if {[pin_edge $macro] ne "east"} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach other $sample_macros {
+    set facing [$other getBBox]
+    set gap [um [expr {[$facing xMin] - [$box xMax]}]]
+    if {[pin_edge $other] eq "west" && [$facing yMin] == [$box yMin] && abs($gap - $channel_width) <= $channel_tolerance} {
+      lappend channels [list [$box xMax] [$facing xMin]]
+    }
+  }
+}
+set north_row 1
+foreach macro $sample_macros {
+  if {[$core yMax] - [[$macro getBBox] yMax] > $row_height * $dbu} {
+    set north_row 0
+  }
+}
+verdict [expr {[llength $sample_macros] == 8 && [llength $channels] == 4 && $north_row}] "sample macros" \
+  "[llength $sample_macros] macros along the north edge in [llength $channels] facing pairs"
+
+# pin sides
+proc side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box yMax] == [$die yMax]} {
+    return north
+  }
+  if {[$box yMin] == [$die yMin]} {
+    return south
+  }
+  if {[$box xMin] == [$die xMin]} {
+    return west
+  }
+  return east
+}
+set misplaced {}
+set strays {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  incr ports
+  set name [$bterm getName]
+  set expected west
+  if {[string match s_axis_* $name]} {
+    set expected north
+  } elseif {[string match m_axis_* $name]} {
+    set expected south
+  }
+  if {[side $bterm] ne $expected} {
+    lappend misplaced "$name [side $bterm]"
+  }
+  if {[regexp {^s_axis_tdata\[(\d+)\]$} $name -> bit]} {
+    set box [$bterm getBBox]
+    set over ""
+    foreach channel $channels {
+      if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
+        set over [lindex $channel 0]
+      }
+    }
+    dict lappend over_channel [expr {$bit / 64}] $over
+    if {$over eq ""} {
+      lappend strays $name
+    }
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides" \
+  "$ports ports, samples north, beams south, the rest west [lrange $misplaced 0 3]"
+set split 0
+dict for {group places} $over_channel {
+  if {[llength [lsort -unique $places]] != 1} {
+    incr split
+  }
+}
+verdict [expr {[llength $strays] == 0 && $split == 0}] "sample pins" \
+  "[llength $strays] s_axis_tdata pins outside a channel, $split channel pairs split [lrange $strays 0 3]"
+
+# scan chains
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
+# The walk from a flop's output passes repair buffers and inverters, and the AND
+# that holds scan_out low, and stops at scan inputs.
+proc scan_fanout {net} {
+  global scan_gate_cell
+  set inputs {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0 && [llength $seen] < 64} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || $master eq $scan_gate_cell} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $inputs $seen]
+}
+
+set on_chain {}
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    lappend chain_faults "$chain has no ports"
+    continue
+  }
+  set net [$scan_in getNet]
+  set members {}
+  set domains {}
+  while {[llength $members] <= 2 * $chain_length_limit} {
+    lassign [scan_fanout $net] inputs seen
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set next [lindex $inputs 0]
+    lappend members $next
+    lappend domains [clock_port [[$next findITerm CLK] getNet]]
+    set net [[$next findITerm QN] getNet]
+  }
+  if {[llength $inputs] > 1} {
+    lappend chain_faults "$chain forks after [llength $members] flops"
+  }
+  if {[lsearch -exact $seen [$scan_out getNet]] < 0} {
+    lappend chain_faults "$chain does not reach scan_out\[$chain\]"
+  }
+  set domains [lsort -unique $domains]
+  lappend lengths [llength $members]
+  if {[llength $domains] != 1 || $domains eq "none"} {
+    lappend chain_faults "$chain spans {$domains}"
+  }
+  if {[llength $members] == 0 || [llength $members] > $chain_length_limit} {
+    lappend chain_faults "$chain holds [llength $members] flops"
+    continue
+  }
+  set by_x [lsort -integer -index 0 [lmap member $members {list [[$member getBBox] xMin] $member}]]
+  set westmost [lmap entry [lrange $by_x 0 [expr {max(1, int($end_share * [llength $members]))}]] {lindex $entry 1}]
+  foreach end [list [lindex $members 0] [lindex $members end]] {
+    if {$end ni $westmost} {
+      lappend chain_faults "$chain ends at [$end getName], away from its west end"
+    }
+  }
+  foreach member $members {
+    dict incr on_chain [$member getName]
+  }
+}
+set scan_flops 0
+set off_chain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend chain_faults "[$inst getName] is not a scan flop"
+  }
+  if {[regexp {^SDF[HL]x} $master]} {
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]] || [dict get $on_chain [$inst getName]] != 1} {
+      incr off_chain
+    }
+  }
+}
+if {$off_chain > 0} {
+  lappend chain_faults "$off_chain scan flops on no chain or on several"
+}
+verdict [expr {[llength $chain_faults] == 0}] "scan chains" \
+  "$scan_flops flops in $chain_count chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], each in one domain and ending at its west end [join [lrange $chain_faults 0 3] {; }]"
+
+# routing layers
+# Wires, vias and pins are read from the DEF's text, where every layer is named.
+set above {}
+set section ""
+set stream [open $layout]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(VIAS|PINS|SPECIALNETS|NETS) } $line -> name]} {
+    set section $name
+  } elseif {[regexp {^END (VIAS|PINS|SPECIALNETS|NETS)} $line]} {
+    set section ""
+  } elseif {$section ne "" && [regexp {\m(M8|M9|Pad|VIA78\w*|VIA89\w*|VIA9Pad\w*)\M} $line -> layer]} {
+    lappend above "$section $layer"
+  }
+}
+close $stream
+set levels [list [[$tech findLayer $min_routing_layer] getRoutingLevel] [[$tech findLayer $max_routing_layer] getRoutingLevel]]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set above [lsort -unique $above]
+verdict [expr {[lindex $levels 1] <= $top_level && [lindex $levels 0] >= 1 && [llength $above] == 0}] "routing layers" \
+  "the flow routes on $min_routing_layer to $max_routing_layer, [llength $above] kinds of shape above $top_layer [lrange $above 0 3]"
+
+puts "floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
