@@ -1,0 +1,169 @@
+module normalizer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [5:0]  stored,
+  input  logic        exponent_valid,
+  input  logic [7:0]  exponent,
+  output logic        read,
+  output logic [6:0]  read_address,
+  input  logic        read_ready,
+  input  logic [39:0] read_data,
+  output logic        write,
+  output logic [6:0]  write_address,
+  output logic [31:0] write_data,
+  input  logic        grant
+);
+
+  localparam logic [2:0] STATE_REAL = 3'd0;
+  localparam logic [2:0] STATE_IMAGINARY = 3'd1;
+  localparam logic [2:0] STATE_WAIT = 3'd2;
+  localparam logic [2:0] STATE_ROUND = 3'd3;
+  localparam logic [2:0] STATE_WRITE = 3'd4;
+  localparam logic [2:0] STATE_DONE = 3'd5;
+
+  // covariance entries are stored diagonal first, then the lower triangle column by column
+  function automatic logic [6:0] file_address(input logic [5:0] e);
+    case (e)
+      6'd0: file_address = 7'd0;
+      6'd1: file_address = 7'd2;
+      6'd2: file_address = 7'd5;
+      6'd3: file_address = 7'd9;
+      6'd4: file_address = 7'd14;
+      6'd5: file_address = 7'd20;
+      6'd6: file_address = 7'd27;
+      6'd7: file_address = 7'd35;
+      6'd8: file_address = 7'd1;
+      6'd9: file_address = 7'd3;
+      6'd10: file_address = 7'd6;
+      6'd11: file_address = 7'd10;
+      6'd12: file_address = 7'd15;
+      6'd13: file_address = 7'd21;
+      6'd14: file_address = 7'd28;
+      6'd15: file_address = 7'd4;
+      6'd16: file_address = 7'd7;
+      6'd17: file_address = 7'd11;
+      6'd18: file_address = 7'd16;
+      6'd19: file_address = 7'd22;
+      6'd20: file_address = 7'd29;
+      6'd21: file_address = 7'd8;
+      6'd22: file_address = 7'd12;
+      6'd23: file_address = 7'd17;
+      6'd24: file_address = 7'd23;
+      6'd25: file_address = 7'd30;
+      6'd26: file_address = 7'd13;
+      6'd27: file_address = 7'd18;
+      6'd28: file_address = 7'd24;
+      6'd29: file_address = 7'd31;
+      6'd30: file_address = 7'd19;
+      6'd31: file_address = 7'd25;
+      6'd32: file_address = 7'd32;
+      6'd33: file_address = 7'd26;
+      6'd34: file_address = 7'd33;
+      default: file_address = 7'd34;
+    endcase
+  endfunction
+
+  // sat16(rne(v, e)), taken as rne(v * 2^14, e + 14) so that a negative e needs no left shift
+  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [7:0] e);
+    logic signed [53:0] wide;
+    logic signed [53:0] quotient;
+    logic [5:0]         amount;
+    logic               half;
+    logic               sticky;
+    logic               up;
+    logic signed [54:0] rounded;
+    wide = {value, 14'd0};
+    amount = 6'(e + 8'd14);
+    quotient = wide >>> amount;
+    half = 1'b0;
+    sticky = 1'b0;
+    for (int i = 0; i < 54; i++) begin
+      if (i + 1 == int'(amount))
+        half = wide[i];
+      if (i + 2 <= int'(amount) && wide[i])
+        sticky = 1'b1;
+    end
+    up = half && (sticky || quotient[0]);
+    rounded = {quotient[53], quotient} + 55'(up);
+    if (rounded > 55'sd32767)
+      round_part = 16'h7fff;
+    else if (rounded < -55'sd32768)
+      round_part = 16'h8000;
+    else
+      round_part = rounded[15:0];
+  endfunction
+
+  logic [2:0]  state;
+  logic [5:0]  entry;
+  logic [1:0]  real_arrival;
+  logic [1:0]  imaginary_arrival;
+  logic [39:0] real_part;
+  logic [39:0] imaginary_part;
+
+  assign read = (state == STATE_REAL && entry < stored && exponent_valid && read_ready)
+             || (state == STATE_IMAGINARY && read_ready);
+  assign read_address = {entry, state == STATE_IMAGINARY};
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      state <= STATE_REAL;
+      entry <= 6'd0;
+    end
+    else begin
+      case (state)
+        STATE_REAL: begin
+          if (read)
+            state <= STATE_IMAGINARY;
+        end
+        STATE_IMAGINARY: begin
+          if (read)
+            state <= STATE_WAIT;
+        end
+        STATE_WAIT: begin
+          if (imaginary_arrival[1])
+            state <= STATE_ROUND;
+        end
+        STATE_ROUND: begin
+          state <= STATE_WRITE;
+        end
+        STATE_WRITE: begin
+          if (grant) begin
+            entry <= entry + 6'd1;
+            state <= entry == 6'd35 ? STATE_DONE : STATE_REAL;
+          end
+        end
+        default: state <= STATE_DONE;
+      endcase
+    end
+  end
+
+  // read data arrives two cycles after the request
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      real_arrival <= 2'b00;
+      imaginary_arrival <= 2'b00;
+    end
+    else begin
+      real_arrival <= {real_arrival[0], read && state == STATE_REAL};
+      imaginary_arrival <= {imaginary_arrival[0], read && state == STATE_IMAGINARY};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (real_arrival[1])
+      real_part <= read_data;
+    if (imaginary_arrival[1])
+      imaginary_part <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_ROUND) begin
+      write_address <= file_address(entry);
+      write_data <= {round_part(imaginary_part, exponent), round_part(real_part, exponent)};
+    end
+  end
+
+  assign write = state == STATE_WRITE;
+
+endmodule

@@ -1,0 +1,529 @@
+module sequencer #(
+  parameter int LANES = 3
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [1:0]                    bank_full,
+  output logic                          bank_release,
+  output logic                          release_bank,
+  output logic                          buffer_read,
+  output logic                          buffer_bank,
+  output logic [6:0]                    buffer_address,
+  output logic                          segment_start,
+  input  logic [31:0]                   loading,
+  input  logic                          active_bank,
+  input  logic                          active_valid,
+  input  logic [31:0]                   commit_count,
+  output logic                          store_request,
+  output logic                          store_write,
+  output logic [6:0]                    store_address,
+  output logic [63:0]                   store_write_data,
+  input  logic [63:0]                   store_read_data,
+  input  logic                          beam_ready,
+  input  logic                          sample_end,
+  input  logic                          segment_end,
+  output logic                          busy,
+  output logic                          running_bank,
+  output logic                          weight_bank,
+  output logic [31:0]                   segment_count,
+  output logic [31:0]                   no_steering_count,
+  output logic [31:0]                   substitute_count,
+  output logic [7:0]                    matrix_exponent,
+  output logic [31:0]                   weight_sequence,
+  output logic [31:0]                   weight_commit,
+  output logic [3:0][11:0]              weight_exponent,
+  output logic [3:0][11:0]              beam_exponent,
+  output logic                          begin_segment,
+  output logic [31:0]                   segment_loading,
+  output logic                          solve_enable,
+  input  logic                          weights_ready,
+  input  logic [3:0][11:0]              solved_exponent,
+  input  logic                          substituted,
+  input  logic [7:0]                    factored_exponent,
+  output logic [2*LANES-1:0][2:0]       select,
+  output logic [LANES-1:0]              prep_issue,
+  output logic [LANES-1:0][1:0]         prep_b_source,
+  output logic [LANES-1:0]              prep_first,
+  output logic [LANES-1:0]              prep_last,
+  output logic [LANES-1:0][7:0]         prep_tag,
+  output logic [LANES-1:0][6:0]         prep_read_a,
+  output logic [LANES-1:0][6:0]         prep_read_b,
+  output logic                          copy_write,
+  output logic [6:0]                    copy_address,
+  output logic [31:0]                   copy_data,
+  input  logic                          copy_grant,
+  input  logic [31:0]                   weight_read_data
+);
+
+  localparam int PASSES = (36 + LANES - 1) / LANES;
+  localparam int ROUNDS = 4 / LANES;
+  localparam int PART = (8 + LANES - 1) / LANES;
+  localparam int SAMPLE_CYCLES = 8 * ROUNDS + (4 % LANES != 0 ? PART : 0);
+
+  localparam logic [1:0] SOURCE_FILE = 2'd0;
+  localparam logic [1:0] SOURCE_CROSSBAR = 2'd1;
+
+  // covariance entries, diagonal first, then the lower triangle column by column
+  function automatic logic [5:0] entry_channels(input int e);
+    logic [5:0] pair;
+    int         n;
+    pair = 6'd0;
+    n = 8;
+    if (e < 8) begin
+      pair = {3'(e), 3'(e)};
+    end
+    else begin
+      for (int j = 0; j < 8; j++)
+        for (int i = j + 1; i < 8; i++) begin
+          if (n == e)
+            pair = {3'(i), 3'(j)};
+          n++;
+        end
+    end
+    entry_channels = pair;
+  endfunction
+
+  // segment control
+  logic       bank_pointer;
+  logic [2:0] start_count;
+  logic       latched;
+  logic       abort;
+  logic       apply_done;
+  logic       covariance_reading;
+
+  logic [31:0] weight_commit_next;
+
+  assign begin_segment = !busy && bank_full[bank_pointer];
+  assign abort = busy && start_count == 3'd4 && !latched && !active_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      bank_pointer <= 1'b0;
+      start_count <= 3'd0;
+      latched <= 1'b0;
+      segment_start <= 1'b0;
+    end
+    else begin
+      segment_start <= begin_segment || (segment_start && start_count == 3'd0);
+      if (begin_segment) begin
+        busy <= 1'b1;
+        start_count <= 3'd0;
+        latched <= 1'b0;
+      end
+      else if (busy && !latched) begin
+        start_count <= start_count + 3'd1;
+        if (start_count == 3'd4)
+          latched <= 1'b1;
+      end
+      if (abort || (busy && segment_end))
+        busy <= 1'b0;
+      if (abort || apply_done)
+        bank_pointer <= ~bank_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && start_count == 3'd4 && !latched) begin
+      segment_loading <= loading;
+      running_bank <= active_bank;
+      weight_commit_next <= commit_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_release <= 1'b0;
+      release_bank <= 1'b0;
+    end
+    else begin
+      bank_release <= abort || apply_done;
+      release_bank <= bank_pointer;
+    end
+  end
+
+  assign buffer_bank = bank_pointer;
+
+  // covariance passes, from the buffer read to the issue preparation
+  logic [3:0] covariance_pass;
+  logic [6:0] covariance_sample;
+  logic       stage1_valid;
+  logic [3:0] stage1_pass;
+  logic [6:0] stage1_sample;
+  logic       stage2_valid;
+  logic [3:0] stage2_pass;
+  logic [6:0] stage2_sample;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      covariance_reading <= 1'b0;
+    end
+    else if (begin_segment) begin
+      covariance_reading <= 1'b1;
+      covariance_pass <= 4'd0;
+      covariance_sample <= 7'd0;
+    end
+    else if (covariance_reading) begin
+      covariance_sample <= covariance_sample + 7'd1;
+      if (covariance_sample == 7'd127) begin
+        covariance_pass <= covariance_pass + 4'd1;
+        if (int'(covariance_pass) == PASSES - 1)
+          covariance_reading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end
+    else begin
+      stage1_valid <= covariance_reading;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_pass <= covariance_pass;
+    stage1_sample <= covariance_sample;
+    stage2_pass <= stage1_pass;
+    stage2_sample <= stage1_sample;
+  end
+
+  // the lanes pass to the solve once the last covariance term is prepared
+  always_ff @(posedge clk) begin
+    if (rst || abort || begin_segment)
+      solve_enable <= 1'b0;
+    else if (stage2_valid && int'(stage2_pass) == PASSES - 1 && stage2_sample == 7'd127)
+      solve_enable <= 1'b1;
+  end
+
+  // apply, one sample in SAMPLE_CYCLES cycles
+  logic       applying;
+  logic [6:0] apply_sample;
+  logic [4:0] apply_cycle;
+  logic       apply_read;
+  logic [1:0] apply_arrival;
+  logic       sample_loaded;
+  logic [1:0] outstanding;
+  logic       go;
+  logic       apply_step;
+  logic       apply_last;
+  logic       first_read;
+  logic       apply_done_flag;
+
+  assign go = applying && weights_ready && apply_cycle == 5'd0 && sample_loaded && beam_ready
+           && outstanding != 2'd2;
+  assign apply_step = applying && weights_ready && (apply_cycle != 5'd0 || go);
+  assign apply_last = apply_step && apply_sample == 7'd127 && int'(apply_cycle) == SAMPLE_CYCLES - 1;
+  assign apply_done = apply_last;
+  assign first_read = solve_enable && !applying && !apply_done_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || begin_segment) begin
+      applying <= 1'b0;
+      apply_done_flag <= 1'b0;
+    end
+    else if (first_read) begin
+      applying <= 1'b1;
+    end
+    else if (apply_last) begin
+      applying <= 1'b0;
+      apply_done_flag <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_read) begin
+      apply_sample <= 7'd0;
+      apply_cycle <= 5'd0;
+    end
+    else if (apply_step) begin
+      if (int'(apply_cycle) == SAMPLE_CYCLES - 1) begin
+        apply_cycle <= 5'd0;
+        apply_sample <= apply_sample + 7'd1;
+      end
+      else begin
+        apply_cycle <= apply_cycle + 5'd1;
+      end
+    end
+  end
+
+  // the next sample is read so that it replaces this one just after its last crossbar selection
+  assign apply_read = first_read
+                   || (apply_step && int'(apply_cycle) == SAMPLE_CYCLES - 2 && apply_sample != 7'd127);
+
+  // a read shows in the read-vector register two cycles later
+  always_ff @(posedge clk) begin
+    if (rst || begin_segment)
+      apply_arrival <= 2'b00;
+    else
+      apply_arrival <= {apply_arrival[0], apply_read};
+  end
+
+  assign sample_loaded = !apply_arrival[0];
+
+  always_ff @(posedge clk) begin
+    if (rst || begin_segment)
+      outstanding <= 2'd0;
+    else
+      outstanding <= outstanding + 2'(go) - 2'(sample_end);
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !(outstanding == 2'd0 && sample_end && !go));
+
+  assign buffer_read = covariance_reading || apply_read;
+  assign buffer_address = covariance_reading ? covariance_sample : (first_read ? 7'd0 : apply_sample + 7'd1);
+
+  // lane terms of the apply cycle m
+  function automatic logic [7:0] apply_term(input int k, input logic [4:0] m);
+    logic       valid;
+    logic [1:0] beam;
+    logic [2:0] channel;
+    logic       first;
+    logic       last;
+    int         part_cycle;
+    int         part_channel;
+    valid = 1'b0;
+    beam = 2'd0;
+    channel = 3'd0;
+    first = 1'b0;
+    last = 1'b0;
+    if (int'(m) < 8 * ROUNDS) begin
+      valid = 1'b1;
+      beam = 2'((int'(m) / 8) * LANES + k);
+      channel = 3'(int'(m) % 8);
+      first = channel == 3'd0;
+      last = channel == 3'd7;
+    end
+    else begin
+      part_cycle = int'(m) - 8 * ROUNDS;
+      part_channel = k * PART + part_cycle;
+      if (part_channel < 8 && part_cycle < PART) begin
+        valid = 1'b1;
+        beam = 2'(ROUNDS * LANES);
+        channel = 3'(part_channel);
+        first = part_cycle == 0;
+        last = part_cycle == PART - 1 || part_channel == 7;
+      end
+    end
+    apply_term = {valid, first, last, beam, channel};
+  endfunction
+
+  logic [4:0] next_cycle;
+
+  assign next_cycle = apply_step ? (int'(apply_cycle) == SAMPLE_CYCLES - 1 ? 5'd0 : apply_cycle + 5'd1) : apply_cycle;
+
+  // weight copy into the steering store, through the first read port that the apply leaves free
+  logic [5:0]  copy_count;
+  logic        copy_reading;
+  logic        copy_arrival;
+  logic [4:0]  copy_index;
+  logic [31:0] copy_even;
+
+  always_ff @(posedge clk) begin
+    if (rst || begin_segment) begin
+      copy_count <= 6'd0;
+      copy_reading <= 1'b0;
+    end
+    else if (applying && weights_ready && copy_count == 6'd0 && !copy_reading) begin
+      copy_reading <= 1'b1;
+      copy_count <= 6'd1;
+    end
+    else if (copy_reading) begin
+      copy_count <= copy_count + 6'd1;
+      if (copy_count == 6'd32)
+        copy_reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || begin_segment)
+      copy_arrival <= 1'b0;
+    else
+      copy_arrival <= copy_reading;
+    copy_index <= 5'(copy_count - 6'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_arrival && !copy_index[0])
+      copy_even <= weight_read_data;
+  end
+
+  logic       weight_store;
+  logic [6:0] weight_store_address;
+
+  assign weight_store = copy_arrival && copy_index[0];
+  assign weight_store_address = 7'd32 + {2'b00, ~weight_bank, copy_index[4:1]};
+
+  logic weights_swap;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      weights_swap <= 1'b0;
+    else
+      weights_swap <= weight_store && copy_index == 5'd31;
+  end
+
+  // lane issue preparation for the covariance and the apply
+  for (genvar k = 0; k < LANES; k++) begin : g_prep
+    logic [7:0] term;
+    logic [5:0] pair;
+
+    assign term = apply_term(k, apply_cycle);
+    assign pair = entry_channels(int'(stage2_pass) * LANES + k);
+
+    always_comb begin
+      prep_issue[k] = 1'b0;
+      prep_b_source[k] = SOURCE_FILE;
+      prep_first[k] = 1'b0;
+      prep_last[k] = 1'b0;
+      prep_tag[k] = 8'd0;
+      prep_read_a[k] = 7'd0;
+      prep_read_b[k] = 7'd0;
+      if (stage2_valid) begin
+        prep_issue[k] = int'(stage2_pass) * LANES + k < 36;
+        prep_b_source[k] = SOURCE_CROSSBAR;
+        prep_first[k] = stage2_sample == 7'd0;
+        prep_last[k] = stage2_sample == 7'd127;
+        prep_tag[k] = {3'b111, 5'd0};
+      end
+      else if (apply_step) begin
+        prep_issue[k] = term[7];
+        prep_first[k] = term[6];
+        prep_last[k] = term[5];
+        prep_tag[k] = {3'b111, 1'b1, apply_sample == 7'd127, k == 0 && int'(apply_cycle) == SAMPLE_CYCLES - 1,
+                       term[4:3]};
+        prep_read_b[k] = 7'd36 + {2'b00, term[4:0]};
+      end
+      if (k == 0 && copy_reading)
+        prep_read_a[k] = 7'd36 + 7'(copy_count - 6'd1);
+    end
+  end
+
+  // crossbar selection, one cycle ahead of the issue preparation
+  for (genvar k = 0; k < LANES; k++) begin : g_select
+    logic [5:0] pair;
+    logic [7:0] term;
+
+    assign pair = entry_channels(int'(stage1_pass) * LANES + k);
+    assign term = apply_term(k, next_cycle);
+
+    always_ff @(posedge clk) begin
+      if (stage1_valid) begin
+        select[2 * k] <= pair[5:3];
+        select[2 * k + 1] <= pair[2:0];
+      end
+      else begin
+        select[2 * k] <= term[2:0];
+        select[2 * k + 1] <= 3'd0;
+      end
+    end
+  end
+
+  // steering copy into the file during the covariance
+  logic [4:0] steer_word;
+  logic [2:0] steer_state;
+  logic       steer_half;
+  logic [63:0] steer_data;
+
+  localparam logic [2:0] STEER_IDLE = 3'd0;
+  localparam logic [2:0] STEER_READ = 3'd1;
+  localparam logic [2:0] STEER_WAIT = 3'd2;
+  localparam logic [2:0] STEER_ARRIVE = 3'd3;
+  localparam logic [2:0] STEER_WRITE = 3'd4;
+
+  logic steer_request;
+
+  assign steer_request = steer_state == STEER_READ;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || begin_segment) begin
+      steer_state <= STEER_IDLE;
+      steer_word <= 5'd0;
+      steer_half <= 1'b0;
+    end
+    else begin
+      case (steer_state)
+        STEER_IDLE: begin
+          if (busy && latched && steer_word == 5'd0 && !solve_enable)
+            steer_state <= STEER_READ;
+        end
+        STEER_READ: steer_state <= STEER_WAIT;
+        STEER_WAIT: steer_state <= STEER_ARRIVE;
+        STEER_ARRIVE: steer_state <= STEER_WRITE;
+        STEER_WRITE: begin
+          if (copy_grant) begin
+            steer_half <= ~steer_half;
+            if (steer_half) begin
+              steer_word <= steer_word + 5'd1;
+              steer_state <= steer_word == 5'd15 ? STEER_IDLE : STEER_READ;
+            end
+          end
+        end
+        default: steer_state <= STEER_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (steer_state == STEER_ARRIVE)
+      steer_data <= store_read_data;
+  end
+
+  assign copy_write = steer_state == STEER_WRITE;
+  assign copy_address = 7'd36 + {1'b0, steer_word[3:0], steer_half};
+  assign copy_data = steer_half ? steer_data[63:32] : steer_data[31:0];
+
+  // steering store port
+  assign store_request = steer_request || weight_store;
+  assign store_write = weight_store;
+  assign store_address = weight_store ? weight_store_address : {2'b00, running_bank, steer_word[3:0]};
+  assign store_write_data = {weight_read_data, copy_even};
+
+  // counters and weight registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_count <= 32'd0;
+      no_steering_count <= 32'd0;
+      substitute_count <= 32'd0;
+      matrix_exponent <= 8'd0;
+      weight_sequence <= 32'd0;
+      weight_commit <= 32'd0;
+      weight_exponent <= '0;
+      weight_bank <= 1'b0;
+    end
+    else begin
+      if (busy && segment_end)
+        segment_count <= segment_count + 32'd1;
+      if (abort)
+        no_steering_count <= no_steering_count + 32'd1;
+      if (weights_swap) begin
+        weight_bank <= ~weight_bank;
+        weight_sequence <= segment_count + 32'd1;
+        weight_commit <= weight_commit_next;
+        weight_exponent <= solved_exponent;
+        matrix_exponent <= factored_exponent;
+        if (substituted)
+          substitute_count <= substitute_count + 32'd1;
+      end
+    end
+  end
+
+  // the beam exponents are taken once the weights are solved, before the first apply term
+  logic weights_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || begin_segment)
+      weights_seen <= 1'b0;
+    else if (weights_ready)
+      weights_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (weights_ready && !weights_seen)
+      beam_exponent <= solved_exponent;
+  end
+
+endmodule
