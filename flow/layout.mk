@@ -6,7 +6,7 @@ POWER_DB := $(BUILD)/power/$(TOP).odb
 GLOBAL_PLACE_DB := $(BUILD)/global_place/$(TOP).odb
 SCAN_DB := $(BUILD)/scan/$(TOP).odb
 
-.PHONY: place picture
+.PHONY: place congestion picture
 
 place: $(PLACED_DEF)
 
@@ -29,6 +29,12 @@ $(SCAN_DB): $(GLOBAL_PLACE_DB) $(call hashed,flow/scan_stitch.tcl $(LAYOUT_SETTI
 $(PLACED_DEF): $(SCAN_DB) $(call hashed,flow/detail_place.tcl $(SDC) $(LAYOUT_SETTINGS))
 	@mkdir -p $(@D)
 	$(call run_layout,detail_place,place)
+
+# global routing of the placed layout, for its overflow only
+congestion: $(BUILD)/place/congestion.rpt
+
+$(BUILD)/place/congestion.rpt: $(PLACED_DEF) $(call hashed,flow/congestion.tcl $(LAYOUT_SETTINGS))
+	$(call run_layout,congestion,place)
 
 # floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl

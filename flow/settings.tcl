@@ -52,6 +52,7 @@ set pin_layer_north_south M5
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.25
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
