@@ -123,6 +123,8 @@ module exponent_table #(
     for (int p = 0; p < LANES; p++)
       for (int q = p + 1; q < LANES; q++)
         if (update_valid[p] && update_valid[q] && update_kind[p] == update_kind[q]
+            && (update_kind[p] == KIND_NUMERATOR || update_kind[p] == KIND_SLOT
+                || update_kind[p] == KIND_FORWARD || update_kind[p] == KIND_BACK)
             && (update_kind[p] == KIND_NUMERATOR ? update_index[p] == update_index[q]
                                                  : update_slot[p] == update_slot[q]
                                                    || (update_kind[p] != KIND_SLOT

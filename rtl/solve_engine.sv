@@ -639,6 +639,32 @@ module solve_engine #(
                                            - {{2{pivot_exponent[job_column][11]}}, pivot_exponent[job_column]})
                      : 7'd0;
 
+  // an operand is never read while its writer is in flight, unless it is the job's own destination
+  logic [LANES-1:0] hazard;
+
+  always_comb begin
+    logic clearing_a;
+    logic clearing_b;
+    hazard = '0;
+    for (int k = 0; k < LANES; k++) begin
+      clearing_a = 1'b0;
+      clearing_b = 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        if (clear_valid[p] && clear_address[p] == prep_read_a[k])
+          clearing_a = 1'b1;
+        if (clear_valid[p] && clear_address[p] == prep_read_b[k])
+          clearing_b = 1'b1;
+      end
+      if (prep_issue[k] && pending[prep_read_a[k]] && !clearing_a && prep_read_a[k] != prep_destination[k])
+        hazard[k] = 1'b1;
+      if (prep_issue[k] && prep_b_source[k] != SOURCE_CONSTANT && pending[prep_read_b[k]] && !clearing_b
+          && prep_read_b[k] != prep_destination[k])
+        hazard[k] = 1'b1;
+    end
+  end
+
+  read_after_write : assert property (@(posedge clk) disable iff (rst) hazard == '0);
+
   // weight pass
   // Every weight of beam b is scaled under Ew_b, so the pass waits until every back element and every
   // form reciprocal has landed, which the scoreboard shows as no pending entry.
@@ -776,6 +802,7 @@ module solve_engine #(
         prep_align[k] = clamp_align({lane_term_exponent[k][12], lane_term_exponent[k]}
                                     - {term_exponent[12], term_exponent});
         prep_last[k] = lane_remaining[k] == 3'd1;
+        prep_mode[k] = MODE_NORMALIZE;
         prep_destination[k] = lane_destination[k];
         prep_tag[k] = lane_job_tag[k];
         prep_read_a[k] = lane_pointer_a[k];
