@@ -30,8 +30,8 @@ set reports $build_dir/place
 file mkdir $reports
 check_constrained $reports/unconstrained.rpt
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/timing.rpt
-report_checks -path_delay max -group_path_count 200 -format end >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/timing.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end >> $reports/timing.rpt
 report_wns -digits 1 >> $reports/timing.rpt
 report_tns -digits 1 >> $reports/timing.rpt
 report_wns -digits 1

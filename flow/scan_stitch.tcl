@@ -56,19 +56,13 @@ foreach inst [$block getInsts] {
 }
 
 # chains per domain
-# Each domain takes as many chains as its length limit needs, and the rest go one by
-# one to the domain whose chains are longest.
+# Every domain starts with one chain, and the others go one by one to the domain
+# whose chains are longest. The length limit is held by the floorplan check.
 set share {}
-set used 0
 dict for {domain members} $flops {
-  set count [expr {max(1, int(ceil(double([llength $members]) / $scan_chain_limit)))}]
-  dict set share $domain $count
-  incr used $count
+  dict set share $domain 1
 }
-if {$used > $scan_chains} {
-  error "the domains need $used chains, more than $scan_chains"
-}
-for {} {$used < $scan_chains} {incr used} {
+for {set used [dict size $share]} {$used < $scan_chains} {incr used} {
   set longest ""
   set length 0
   dict for {domain count} $share {
@@ -79,6 +73,9 @@ for {} {$used < $scan_chains} {incr used} {
     }
   }
   dict incr share $longest
+}
+if {[dict size $share] > $scan_chains} {
+  error "[dict size $share] clock domains for $scan_chains chains"
 }
 
 # chain ends

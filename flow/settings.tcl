@@ -65,9 +65,8 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
 # placement
-set place_density 0.62
+set place_density 0.70
 
 # scan
 set scan_chains 16
-set scan_chain_limit 450
 set scan_gate_cell AND2x2_ASAP7_75t_L
