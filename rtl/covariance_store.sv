@@ -125,15 +125,24 @@ module covariance_store #(
   logic [39:0] largest;
   logic        diagonals_stored;
 
+  // taken from the registered macro word, one cycle after it is formed
+  logic diagonal_write;
+  logic last_diagonal;
+
+  always_ff @(posedge clk) begin
+    diagonal_write <= entry_valid && !imaginary && entry < 6'd8;
+    last_diagonal <= entry == 6'd7;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       largest <= 40'd0;
       diagonals_stored <= 1'b0;
     end
-    else if (entry_valid && !imaginary && entry < 6'd8) begin
-      if (loaded > largest)
-        largest <= loaded;
-      if (entry == 6'd7)
+    else if (diagonal_write) begin
+      if (macro_write_data[39:0] > largest)
+        largest <= macro_write_data[39:0];
+      if (last_diagonal)
         diagonals_stored <= 1'b1;
     end
   end

@@ -60,7 +60,7 @@ module mvdr_core #(
   end
 
   // control
-  logic                        begin_segment;
+  logic                        segment_begun;
   logic [31:0]                 segment_loading;
   logic                        solve_enable;
   logic                        weights_ready;
@@ -114,7 +114,7 @@ module mvdr_core #(
     .weight_commit     (weight_commit),
     .weight_exponent   (weight_exponent),
     .beam_exponent     (beam_exponent),
-    .begin_segment     (begin_segment),
+    .segment_begun     (segment_begun),
     .segment_loading   (segment_loading),
     .solve_enable      (solve_enable),
     .weights_ready     (weights_ready),
@@ -171,7 +171,7 @@ module mvdr_core #(
   solve_engine #(.LANES(LANES)) u_solve (
     .clk                   (clk),
     .rst                   (rst),
-    .start                 (begin_segment),
+    .start                 (segment_begun),
     .enable                (solve_enable),
     .clear_valid           (clear_valid),
     .clear_address         (clear_address),
@@ -246,7 +246,7 @@ module mvdr_core #(
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .start           (begin_segment),
+    .start           (segment_begun),
     .loading         (segment_loading),
     .capture         (capture),
     .capture_data    (lane_raw_data),
@@ -262,7 +262,7 @@ module mvdr_core #(
   normalizer u_normalizer (
     .clk            (clk),
     .rst            (rst),
-    .start          (begin_segment),
+    .start          (segment_begun),
     .stored         (stored),
     .exponent_valid (exponent_valid),
     .exponent       (factored_exponent),

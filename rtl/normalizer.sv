@@ -18,9 +18,10 @@ module normalizer (
   localparam logic [2:0] STATE_REAL = 3'd0;
   localparam logic [2:0] STATE_IMAGINARY = 3'd1;
   localparam logic [2:0] STATE_WAIT = 3'd2;
-  localparam logic [2:0] STATE_ROUND = 3'd3;
-  localparam logic [2:0] STATE_WRITE = 3'd4;
-  localparam logic [2:0] STATE_DONE = 3'd5;
+  localparam logic [2:0] STATE_SHIFT = 3'd3;
+  localparam logic [2:0] STATE_ROUND = 3'd4;
+  localparam logic [2:0] STATE_WRITE = 3'd5;
+  localparam logic [2:0] STATE_DONE = 3'd6;
 
   // covariance entries are stored diagonal first, then the lower triangle column by column
   function automatic logic [6:0] file_address(input logic [5:0] e);
@@ -64,17 +65,16 @@ module normalizer (
     endcase
   endfunction
 
-  // sat16(rne(v, e)), taken as rne(v * 2^14, e + 14) so that a negative e needs no left shift
-  function automatic logic [15:0] round_part(input logic [39:0] value, input logic [7:0] e);
+  // sat16(rne(v, e)) is taken as rne(v * 2^14, e + 14) so that a negative e needs no left shift. The
+  // first step keeps the quotient limited to 17 bits with its round-up bit, and the second adds and
+  // saturates.
+  function automatic logic [17:0] shift_part(input logic [39:0] value, input logic [5:0] amount);
     logic signed [53:0] wide;
     logic signed [53:0] quotient;
-    logic [5:0]         amount;
     logic               half;
     logic               sticky;
-    logic               up;
-    logic signed [54:0] rounded;
+    logic [16:0]        limited;
     wide = {value, 14'd0};
-    amount = 6'(e + 8'd14);
     quotient = wide >>> amount;
     half = 1'b0;
     sticky = 1'b0;
@@ -84,14 +84,24 @@ module normalizer (
       if (i + 2 <= int'(amount) && wide[i])
         sticky = 1'b1;
     end
-    up = half && (sticky || quotient[0]);
-    rounded = {quotient[53], quotient} + 55'(up);
-    if (rounded > 55'sd32767)
-      round_part = 16'h7fff;
-    else if (rounded < -55'sd32768)
-      round_part = 16'h8000;
+    if (quotient > 54'sd65535)
+      limited = 17'h0ffff;
+    else if (quotient < -54'sd65536)
+      limited = 17'h10000;
     else
-      round_part = rounded[15:0];
+      limited = quotient[16:0];
+    shift_part = {half && (sticky || quotient[0]), limited};
+  endfunction
+
+  function automatic logic [15:0] finish_part(input logic [17:0] shifted);
+    logic signed [17:0] rounded;
+    rounded = signed'({shifted[16], shifted[16:0]}) + signed'({17'd0, shifted[17]});
+    if (rounded > 18'sd32767)
+      finish_part = 16'h7fff;
+    else if (rounded < -18'sd32768)
+      finish_part = 16'h8000;
+    else
+      finish_part = rounded[15:0];
   endfunction
 
   logic [2:0]  state;
@@ -122,7 +132,10 @@ module normalizer (
         end
         STATE_WAIT: begin
           if (imaginary_arrival[1])
-            state <= STATE_ROUND;
+            state <= STATE_SHIFT;
+        end
+        STATE_SHIFT: begin
+          state <= STATE_ROUND;
         end
         STATE_ROUND: begin
           state <= STATE_WRITE;
@@ -157,10 +170,25 @@ module normalizer (
       imaginary_part <= read_data;
   end
 
+  logic [5:0]  amount;
+  logic [17:0] real_shifted;
+  logic [17:0] imaginary_shifted;
+
+  always_ff @(posedge clk) begin
+    amount <= 6'(exponent + 8'd14);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_SHIFT) begin
+      real_shifted <= shift_part(real_part, amount);
+      imaginary_shifted <= shift_part(imaginary_part, amount);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == STATE_ROUND) begin
       write_address <= file_address(entry);
-      write_data <= {round_part(imaginary_part, exponent), round_part(real_part, exponent)};
+      write_data <= {finish_part(imaginary_shifted), finish_part(real_shifted)};
     end
   end
 

@@ -33,7 +33,7 @@ module sequencer #(
   output logic [31:0]                   weight_commit,
   output logic [3:0][11:0]              weight_exponent,
   output logic [3:0][11:0]              beam_exponent,
-  output logic                          begin_segment,
+  output logic                          segment_begun,
   output logic [31:0]                   segment_loading,
   output logic                          solve_enable,
   input  logic                          weights_ready,
@@ -92,6 +92,7 @@ module sequencer #(
   logic       covariance_reading;
 
   logic [31:0] weight_commit_next;
+  logic        begin_segment;
 
   assign begin_segment = !busy && bank_full[bank_pointer];
   assign abort = busy && start_count == 3'd4 && !latched && !active_valid;
@@ -121,6 +122,14 @@ module sequencer #(
       if (abort || apply_done)
         bank_pointer <= ~bank_pointer;
     end
+  end
+
+  // the units outside are cleared a cycle later, off a flop
+  always_ff @(posedge clk) begin
+    if (rst)
+      segment_begun <= 1'b0;
+    else
+      segment_begun <= begin_segment;
   end
 
   always_ff @(posedge clk) begin
@@ -515,7 +524,7 @@ module sequencer #(
   logic weights_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || begin_segment)
+    if (rst || segment_begun)
       weights_seen <= 1'b0;
     else if (weights_ready)
       weights_seen <= 1'b1;

@@ -595,7 +595,6 @@ module solve_engine #(
 
   // first term of the next job
   logic [12:0] first_exponent;
-  logic [13:0] first_term_exponent;
   logic [5:0]  first_align;
   logic [6:0]  first_shift;
   logic [12:0] element_exponent;
@@ -609,31 +608,39 @@ module solve_engine #(
 
   always_comb begin
     first_exponent = 13'd0;
-    first_term_exponent = 14'd0;
     case (job_type)
       JOB_FORWARD_NUMERATOR: begin
         first_exponent = larger(13'd0, beam_forward);
       end
       JOB_FORWARD, JOB_BACK: begin
         first_exponent = element_exponent + widen(pivot_exponent[job_column]);
-        first_term_exponent = {first_exponent[12], first_exponent};
       end
       JOB_FORM: begin
         first_exponent = {beam_forward[11:0], 1'b0};
-        first_term_exponent = {element_exponent, 1'b0};
       end
       JOB_BACK_NUMERATOR: begin
         first_exponent = larger(element_exponent, beam_back);
-        first_term_exponent = {element_exponent[12], element_exponent};
       end
-      default: begin
-        first_exponent = 13'd0;
-        first_term_exponent = 14'd0;
-      end
+      default: first_exponent = 13'd0;
     endcase
   end
 
-  assign first_align = clamp_align({first_exponent[12], first_exponent} - first_term_exponent);
+  // the align of the first term is taken from one difference, without the larger of above
+  logic [12:0] minuend;
+  logic [12:0] subtrahend;
+  logic [13:0] difference;
+
+  assign minuend = job_type == JOB_BACK_NUMERATOR ? beam_back : beam_forward;
+  assign subtrahend = job_type == JOB_FORWARD_NUMERATOR ? 13'd0 : element_exponent;
+  assign difference = {minuend[12], minuend} - {subtrahend[12], subtrahend};
+
+  always_comb begin
+    case (job_type)
+      JOB_FORWARD_NUMERATOR, JOB_BACK_NUMERATOR: first_align = clamp_align(difference);
+      JOB_FORM: first_align = clamp_align({difference[12:0], 1'b0});
+      default: first_align = 6'd0;
+    endcase
+  end
   assign first_shift = job_type == JOB_COLUMN
                      ? clamp_shift(14'sd15 - {{2{numerator_exponent[job_row][11]}}, numerator_exponent[job_row]}
                                            - {{2{pivot_exponent[job_column][11]}}, pivot_exponent[job_column]})
@@ -675,7 +682,13 @@ module solve_engine #(
   logic [LANES-1:0][5:0] weight_index;
 
   for (genvar k = 0; k < LANES; k++) begin : g_weight
-    assign weight_index[k] = 6'(int'(weight_cycle) * LANES + k);
+    always_ff @(posedge clk) begin
+      if (!weights_started)
+        weight_index[k] <= 6'(k);
+      else
+        weight_index[k] <= weight_index[k] + 6'(LANES);
+    end
+
     assign weight_issue[k] = weights_started && !weights_done && weight_index[k] < 6'd32;
     assign weight_destination[k] = 7'd36 + 7'(weight_index[k][4:0]);
   end
