@@ -52,9 +52,10 @@ FORCE:
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk)
+$(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk scripts/slvt_share.py)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
+	python3 scripts/slvt_share.py $@
 
 # equivalence of the rtl and the last netlist
 eqcheck: $(EQ_DIR)/equivalent
