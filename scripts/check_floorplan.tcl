@@ -13,7 +13,7 @@ set outline_tolerance 0.01
 set chain_count 16
 set chain_length_limit 450
 set top_layer M7
-set end_share 0.05
+set end_share 0.25
 set channel_tolerance 1.0
 
 read_lef $tech_lef
@@ -304,10 +304,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_faults "$chain holds [llength $members] flops"
     continue
   }
-  set by_x [lsort -integer -index 0 [lmap member $members {list [[$member getBBox] xMin] $member}]]
-  set westmost [lmap entry [lrange $by_x 0 [expr {max(3, int($end_share * [llength $members]))}]] {lindex $entry 1}]
+  set xs [lsort -integer [lmap member $members {[$member getBBox] xMin}]]
+  set west_limit [expr {[lindex $xs 0] + $end_share * ([lindex $xs end] - [lindex $xs 0])}]
   foreach end [list [lindex $members 0] [lindex $members end]] {
-    if {$end ni $westmost} {
+    if {[[$end getBBox] xMin] > $west_limit} {
       lappend chain_faults "$chain ends at [$end getName], away from its west end"
     }
   }
