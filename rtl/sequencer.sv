@@ -154,13 +154,13 @@ module sequencer #(
   assign buffer_bank = bank_pointer;
 
   // covariance passes, from the buffer read to the issue preparation
-  logic [3:0] covariance_pass;
+  logic [4:0] covariance_pass;
   logic [6:0] covariance_sample;
   logic       stage1_valid;
-  logic [3:0] stage1_pass;
+  logic [4:0] stage1_pass;
   logic [6:0] stage1_sample;
   logic       stage2_valid;
-  logic [3:0] stage2_pass;
+  logic [4:0] stage2_pass;
   logic [6:0] stage2_sample;
 
   always_ff @(posedge clk) begin
@@ -169,13 +169,13 @@ module sequencer #(
     end
     else if (begin_segment) begin
       covariance_reading <= 1'b1;
-      covariance_pass <= 4'd0;
+      covariance_pass <= 5'd0;
       covariance_sample <= 7'd0;
     end
     else if (covariance_reading) begin
       covariance_sample <= covariance_sample + 7'd1;
       if (covariance_sample == 7'd127) begin
-        covariance_pass <= covariance_pass + 4'd1;
+        covariance_pass <= covariance_pass + 5'd1;
         if (int'(covariance_pass) == PASSES - 1)
           covariance_reading <= 1'b0;
       end
