@@ -32,8 +32,10 @@ check_constrained $reports/unconstrained.rpt
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/timing.rpt
 report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end >> $reports/timing.rpt
+report_worst_slack -max -digits 1 >> $reports/timing.rpt
 report_wns -digits 1 >> $reports/timing.rpt
 report_tns -digits 1 >> $reports/timing.rpt
+report_worst_slack -max -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_design_area

@@ -65,7 +65,7 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
 # placement
-set place_density 0.70
+set place_density 0.55
 
 # scan
 set scan_chains 16
