@@ -41,4 +41,4 @@ CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # the picture in the readme
 picture: $(PLACED_DEF) $(call hashed,scripts/picture.tcl)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+	openroad -no_splash -exit scripts/picture.tcl
