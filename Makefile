@@ -58,13 +58,15 @@ $(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools
 	python3 scripts/slvt_share.py $@
 
 # equivalence of the rtl and the last netlist
-eqcheck: $(EQ_DIR)/equivalent
+EQ_STAMP := $(EQ_DIR)/$(notdir $(EQ_NETLIST)).equivalent
+
+eqcheck: $(EQ_STAMP)
 
 $(EQ_DIR)/placed.v: $(PLACED_DEF)
 	@mkdir -p $(EQ_DIR)
 	$(DEF_TO_VERILOG)
 
-$(EQ_DIR)/equivalent: $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) tools/eqcheck.yaml tools/tools.mk scripts/remove_output.py)
+$(EQ_STAMP): $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) tools/eqcheck.yaml tools/tools.mk scripts/remove_output.py)
 	rm -rf $(EQ_DIR)/in $@
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
