@@ -79,35 +79,36 @@ if {[dict size $share] > $scan_chains} {
 }
 
 # chain ends
-# Chains are numbered by the height of their scan_in pin on the west edge. Domains
-# take runs of chains from north to south in the order of their flops' mean height.
+# Each domain, the smallest first, takes the free scan_in pins nearest the mean
+# height of its flops, and its bands follow those pins from north to south.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set pins {}
+set free {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  lappend pins [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend free [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set pins [lsort -integer -decreasing -index 1 $pins]
 
-set heights {}
-dict for {domain members} $flops {
+set pins {}
+foreach entry [lsort -integer -index 1 [lmap {domain count} $share {list $domain $count}]] {
+  lassign $entry domain count
   set sum 0.0
-  foreach inst $members {
+  foreach inst [dict get $flops $domain] {
     set sum [expr {$sum + [lindex [centre $inst] 1]}]
   }
-  lappend heights [list $domain [expr {$sum / [llength $members]}]]
+  set mean [expr {$sum / [llength [dict get $flops $domain]]}]
+  set nearest [lsort -real -index 2 [lmap pin $free {list {*}$pin [expr {abs([lindex $pin 1] - $mean)}]}]]
+  set taken [lrange $nearest 0 [expr {$count - 1}]]
+  dict set pins $domain [lsort -integer -decreasing -index 1 $taken]
+  set free [lmap pin [lrange $nearest $count end] {lrange $pin 0 1}]
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [$db findMaster $scan_gate_cell]
-set report [list [format "%-6s %-10s %6s  %s" chain domain flops ends]]
-set next_pin 0
-foreach entry [lsort -real -decreasing -index 1 $heights] {
-  set domain [lindex $entry 0]
-  set count [dict get $share $domain]
+set report {}
+dict for {domain count} $share {
   set members {}
   foreach inst [dict get $flops $domain] {
     lappend members [concat [list $inst] [centre $inst]]
@@ -116,8 +117,7 @@ foreach entry [lsort -real -decreasing -index 1 $heights] {
   set total [llength $members]
 
   for {set band 0} {$band < $count} {incr band} {
-    set chain [lindex $pins $next_pin 0]
-    incr next_pin
+    set chain [lindex [dict get $pins $domain] $band 0]
     set first [expr {$band * $total / $count}]
     set last [expr {($band + 1) * $total / $count - 1}]
     set cells [lrange $members $first $last]
@@ -194,6 +194,7 @@ foreach entry [lsort -real -decreasing -index 1 $heights] {
 global_connect
 
 file mkdir $build_dir/scan
+set report [linsert [lsort -dictionary $report] 0 [format "%-6s %-10s %6s  %s" chain domain flops ends]]
 set stream [open $build_dir/scan/chains.rpt w]
 puts $stream [join $report \n]
 close $stream
