@@ -17,7 +17,7 @@ foreach vt {L SL} {
   }
   lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-# flops stay lvt and only the scan flops that the swap chose, as synthesis keeps them
+# repairs keep the flip-flops as the scan swap left them, in lvt
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* SDF*_ASAP7_75t_SL}
 set sram_master fakeram7_128x64
 set sram_lef $platform/lef/$sram_master.lef
