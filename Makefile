@@ -25,7 +25,6 @@ EQ_NETLIST ?= $(EQ_DIR)/placed.v
 SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
--include flow/layout.mk
 
 .PHONY: all ci synth eqcheck bench early check-floorplan signoff clean FORCE
 
@@ -48,6 +47,8 @@ $(HASH_DIR)/%.sha1: % FORCE
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 
 FORCE:
+
+-include flow/layout.mk
 
 # synthesis
 synth: $(NETLIST)
