@@ -122,13 +122,13 @@ module mvdr_core #(
     .substituted       (substituted),
     .factored_exponent (factored_exponent),
     .select            (select),
-    .prep_issue        (sequence_issue),
-    .prep_b_source     (sequence_b_source),
-    .prep_first        (sequence_first),
-    .prep_last         (sequence_last),
-    .prep_tag          (sequence_tag),
-    .prep_read_a       (sequence_read_a),
-    .prep_read_b       (sequence_read_b),
+    .term_issue        (sequence_issue),
+    .term_b_source     (sequence_b_source),
+    .term_first        (sequence_first),
+    .term_last         (sequence_last),
+    .term_tag          (sequence_tag),
+    .term_read_a       (sequence_read_a),
+    .term_read_b       (sequence_read_b),
     .copy_write        (copy_write),
     .copy_address      (copy_address),
     .copy_data         (copy_data),
@@ -181,20 +181,20 @@ module mvdr_core #(
     .lane_shift            (lane_write_shift),
     .lane_tag              (lane_write_tag),
     .lane_exponent         (write_exponent),
-    .prep_issue            (solve_issue),
-    .prep_b_source         (solve_b_source),
-    .prep_conjugate        (solve_conjugate),
-    .prep_negate           (solve_negate),
-    .prep_align            (solve_align),
-    .prep_first            (solve_first),
-    .prep_last             (solve_last),
-    .prep_mode             (solve_mode),
-    .prep_shift            (solve_shift),
-    .prep_destination      (solve_destination),
-    .prep_tag              (solve_tag),
-    .prep_read_a           (solve_read_a),
-    .prep_read_b           (solve_read_b),
-    .prep_exponent         (solve_exponent),
+    .term_issue            (solve_issue),
+    .term_b_source         (solve_b_source),
+    .term_conjugate        (solve_conjugate),
+    .term_negate           (solve_negate),
+    .term_align            (solve_align),
+    .term_first            (solve_first),
+    .term_last             (solve_last),
+    .term_mode             (solve_mode),
+    .term_shift            (solve_shift),
+    .term_destination      (solve_destination),
+    .term_tag              (solve_tag),
+    .term_read_a           (solve_read_a),
+    .term_read_b           (solve_read_b),
+    .term_exponent         (solve_exponent),
     .recip_start           (recip_start),
     .recip_reciprocal      (recip_reciprocal),
     .recip_mantissa        (recip_mantissa),
@@ -335,8 +335,8 @@ module mvdr_core #(
   end
 
   // file write ports
-  // A lane writes back through its own port. The reciprocal result, the normalizer and the steering copy
-  // take, in that order, the lowest ports that no lane uses in the cycle.
+  // a lane writes back through its own port, and the reciprocal result, the normalizer and the steering
+  // copy take, in that order, the lowest ports that no lane uses in the cycle
   logic [LANES-1:0]       port_write;
   logic [LANES-1:0][6:0]  port_address;
   logic [LANES-1:0][31:0] port_data;

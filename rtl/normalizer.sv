@@ -65,9 +65,8 @@ module normalizer (
     endcase
   endfunction
 
-  // sat16(rne(v, e)) is taken as rne(v * 2^14, e + 14) so that a negative e needs no left shift. The
-  // first step keeps the quotient limited to 17 bits with its round-up bit, and the second adds and
-  // saturates.
+  // sat16(rne(v, e)) is taken as rne(v * 2^14, e + 14), so a negative e needs no left shift. the first
+  // step keeps the quotient limited to 17 bits with its round-up bit, and the second adds and saturates.
   function automatic logic [17:0] shift_part(input logic [39:0] value, input logic [5:0] amount);
     logic signed [53:0] wide;
     logic signed [53:0] quotient;

@@ -41,13 +41,13 @@ module sequencer #(
   input  logic                          substituted,
   input  logic [7:0]                    factored_exponent,
   output logic [2*LANES-1:0][2:0]       select,
-  output logic [LANES-1:0]              prep_issue,
-  output logic [LANES-1:0][1:0]         prep_b_source,
-  output logic [LANES-1:0]              prep_first,
-  output logic [LANES-1:0]              prep_last,
-  output logic [LANES-1:0][7:0]         prep_tag,
-  output logic [LANES-1:0][6:0]         prep_read_a,
-  output logic [LANES-1:0][6:0]         prep_read_b,
+  output logic [LANES-1:0]              term_issue,
+  output logic [LANES-1:0][1:0]         term_b_source,
+  output logic [LANES-1:0]              term_first,
+  output logic [LANES-1:0]              term_last,
+  output logic [LANES-1:0][7:0]         term_tag,
+  output logic [LANES-1:0][6:0]         term_read_a,
+  output logic [LANES-1:0][6:0]         term_read_b,
   output logic                          copy_write,
   output logic [6:0]                    copy_address,
   output logic [31:0]                   copy_data,
@@ -135,9 +135,15 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (busy && start_count == 3'd4 && !latched) begin
       segment_loading <= loading;
-      running_bank <= active_bank;
       weight_commit_next <= commit_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      running_bank <= 1'b0;
+    else if (busy && start_count == 3'd4 && !latched)
+      running_bank <= active_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -153,7 +159,7 @@ module sequencer #(
 
   assign buffer_bank = bank_pointer;
 
-  // covariance passes, from the buffer read to the issue preparation
+  // covariance passes, from the buffer read to the term
   logic [4:0] covariance_pass;
   logic [6:0] covariance_sample;
   logic       stage1_valid;
@@ -213,7 +219,7 @@ module sequencer #(
   logic [6:0] apply_sample;
   logic [4:0] apply_cycle;
   logic       apply_read;
-  logic [1:0] apply_arrival;
+  logic       apply_arrival;
   logic       sample_loaded;
   logic [1:0] outstanding;
   logic       go;
@@ -266,12 +272,12 @@ module sequencer #(
   // a read shows in the read-vector register two cycles later
   always_ff @(posedge clk) begin
     if (rst || begin_segment)
-      apply_arrival <= 2'b00;
+      apply_arrival <= 1'b0;
     else
-      apply_arrival <= {apply_arrival[0], apply_read};
+      apply_arrival <= apply_read;
   end
 
-  assign sample_loaded = !apply_arrival[0];
+  assign sample_loaded = !apply_arrival;
 
   always_ff @(posedge clk) begin
     if (rst || begin_segment)
@@ -375,43 +381,41 @@ module sequencer #(
       weights_swap <= weight_store && copy_index == 5'd31;
   end
 
-  // lane issue preparation for the covariance and the apply
-  for (genvar k = 0; k < LANES; k++) begin : g_prep
+  // covariance and apply terms
+  for (genvar k = 0; k < LANES; k++) begin : g_term
     logic [7:0] term;
-    logic [5:0] pair;
 
     assign term = apply_term(k, apply_cycle);
-    assign pair = entry_channels(int'(stage2_pass) * LANES + k);
 
     always_comb begin
-      prep_issue[k] = 1'b0;
-      prep_b_source[k] = SOURCE_FILE;
-      prep_first[k] = 1'b0;
-      prep_last[k] = 1'b0;
-      prep_tag[k] = 8'd0;
-      prep_read_a[k] = 7'd0;
-      prep_read_b[k] = 7'd0;
+      term_issue[k] = 1'b0;
+      term_b_source[k] = SOURCE_FILE;
+      term_first[k] = 1'b0;
+      term_last[k] = 1'b0;
+      term_tag[k] = 8'd0;
+      term_read_a[k] = 7'd0;
+      term_read_b[k] = 7'd0;
       if (stage2_valid) begin
-        prep_issue[k] = int'(stage2_pass) * LANES + k < 36;
-        prep_b_source[k] = SOURCE_CROSSBAR;
-        prep_first[k] = stage2_sample == 7'd0;
-        prep_last[k] = stage2_sample == 7'd127;
-        prep_tag[k] = {3'b111, 5'd0};
+        term_issue[k] = int'(stage2_pass) * LANES + k < 36;
+        term_b_source[k] = SOURCE_CROSSBAR;
+        term_first[k] = stage2_sample == 7'd0;
+        term_last[k] = stage2_sample == 7'd127;
+        term_tag[k] = {3'b111, 5'd0};
       end
       else if (apply_step) begin
-        prep_issue[k] = term[7];
-        prep_first[k] = term[6];
-        prep_last[k] = term[5];
-        prep_tag[k] = {3'b111, 1'b1, apply_sample == 7'd127, k == 0 && int'(apply_cycle) == SAMPLE_CYCLES - 1,
+        term_issue[k] = term[7];
+        term_first[k] = term[6];
+        term_last[k] = term[5];
+        term_tag[k] = {3'b111, 1'b1, apply_sample == 7'd127, k == 0 && int'(apply_cycle) == SAMPLE_CYCLES - 1,
                        term[4:3]};
-        prep_read_b[k] = 7'd36 + {2'b00, term[4:0]};
+        term_read_b[k] = 7'd36 + {2'b00, term[4:0]};
       end
       if (k == 0 && copy_reading)
-        prep_read_a[k] = 7'd36 + 7'(copy_count - 6'd1);
+        term_read_a[k] = 7'd36 + 7'(copy_count - 6'd1);
     end
   end
 
-  // crossbar selection, one cycle ahead of the issue preparation
+  // crossbar selection, a cycle ahead of the term
   for (genvar k = 0; k < LANES; k++) begin : g_select
     logic [5:0] pair;
     logic [7:0] term;
@@ -432,63 +436,63 @@ module sequencer #(
   end
 
   // steering copy into the file during the covariance
-  logic [4:0] steer_word;
-  logic [2:0] steer_state;
-  logic       steer_half;
-  logic [63:0] steer_data;
+  logic [4:0] steering_word;
+  logic [2:0] steering_state;
+  logic       steering_half;
+  logic [63:0] steering_data;
 
-  localparam logic [2:0] STEER_IDLE = 3'd0;
-  localparam logic [2:0] STEER_READ = 3'd1;
-  localparam logic [2:0] STEER_WAIT = 3'd2;
-  localparam logic [2:0] STEER_ARRIVE = 3'd3;
-  localparam logic [2:0] STEER_WRITE = 3'd4;
+  localparam logic [2:0] STEERING_IDLE = 3'd0;
+  localparam logic [2:0] STEERING_READ = 3'd1;
+  localparam logic [2:0] STEERING_WAIT = 3'd2;
+  localparam logic [2:0] STEERING_ARRIVE = 3'd3;
+  localparam logic [2:0] STEERING_WRITE = 3'd4;
 
-  logic steer_request;
+  logic steering_request;
 
-  assign steer_request = steer_state == STEER_READ;
+  assign steering_request = steering_state == STEERING_READ;
 
   always_ff @(posedge clk) begin
     if (rst || abort || begin_segment) begin
-      steer_state <= STEER_IDLE;
-      steer_word <= 5'd0;
-      steer_half <= 1'b0;
+      steering_state <= STEERING_IDLE;
+      steering_word <= 5'd0;
+      steering_half <= 1'b0;
     end
     else begin
-      case (steer_state)
-        STEER_IDLE: begin
-          if (busy && latched && steer_word == 5'd0 && !solve_enable)
-            steer_state <= STEER_READ;
+      case (steering_state)
+        STEERING_IDLE: begin
+          if (busy && latched && steering_word == 5'd0 && !solve_enable)
+            steering_state <= STEERING_READ;
         end
-        STEER_READ: steer_state <= STEER_WAIT;
-        STEER_WAIT: steer_state <= STEER_ARRIVE;
-        STEER_ARRIVE: steer_state <= STEER_WRITE;
-        STEER_WRITE: begin
+        STEERING_READ: steering_state <= STEERING_WAIT;
+        STEERING_WAIT: steering_state <= STEERING_ARRIVE;
+        STEERING_ARRIVE: steering_state <= STEERING_WRITE;
+        STEERING_WRITE: begin
           if (copy_grant) begin
-            steer_half <= ~steer_half;
-            if (steer_half) begin
-              steer_word <= steer_word + 5'd1;
-              steer_state <= steer_word == 5'd15 ? STEER_IDLE : STEER_READ;
+            steering_half <= ~steering_half;
+            if (steering_half) begin
+              steering_word <= steering_word + 5'd1;
+              steering_state <= steering_word == 5'd15 ? STEERING_IDLE : STEERING_READ;
             end
           end
         end
-        default: steer_state <= STEER_IDLE;
+        default: steering_state <= STEERING_IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (steer_state == STEER_ARRIVE)
-      steer_data <= store_read_data;
+    if (steering_state == STEERING_ARRIVE)
+      steering_data <= store_read_data;
   end
 
-  assign copy_write = steer_state == STEER_WRITE;
-  assign copy_address = 7'd36 + {1'b0, steer_word[3:0], steer_half};
-  assign copy_data = steer_half ? steer_data[63:32] : steer_data[31:0];
+  assign copy_write = steering_state == STEERING_WRITE;
+  assign copy_address = 7'd36 + {1'b0, steering_word[3:0], steering_half};
+  assign copy_data = steering_half ? steering_data[63:32] : steering_data[31:0];
 
   // steering store port
-  assign store_request = steer_request || weight_store;
+  assign store_request = steering_request || weight_store;
   assign store_write = weight_store;
-  assign store_address = weight_store ? weight_store_address : {2'b00, running_bank, steer_word[3:0]};
+  assign store_address = weight_store ? weight_store_address : {2'b00, running_bank, steering_word[3:0]};
   assign store_write_data = {weight_read_data, copy_even};
 
   // counters and weight registers
@@ -531,7 +535,9 @@ module sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (weights_ready && !weights_seen)
+    if (rst)
+      beam_exponent <= '0;
+    else if (weights_ready && !weights_seen)
       beam_exponent <= solved_exponent;
   end
 

@@ -13,20 +13,20 @@ module solve_engine #(
   input  logic [LANES-1:0][5:0]       lane_shift,
   input  logic [LANES-1:0][7:0]       lane_tag,
   input  logic [LANES-1:0][12:0]      lane_exponent,
-  output logic [LANES-1:0]            prep_issue,
-  output logic [LANES-1:0][1:0]       prep_b_source,
-  output logic [LANES-1:0]            prep_conjugate,
-  output logic [LANES-1:0]            prep_negate,
-  output logic [LANES-1:0][5:0]       prep_align,
-  output logic [LANES-1:0]            prep_first,
-  output logic [LANES-1:0]            prep_last,
-  output logic [LANES-1:0][1:0]       prep_mode,
-  output logic [LANES-1:0][6:0]       prep_shift,
-  output logic [LANES-1:0][6:0]       prep_destination,
-  output logic [LANES-1:0][7:0]       prep_tag,
-  output logic [LANES-1:0][6:0]       prep_read_a,
-  output logic [LANES-1:0][6:0]       prep_read_b,
-  output logic [LANES-1:0][12:0]      prep_exponent,
+  output logic [LANES-1:0]            term_issue,
+  output logic [LANES-1:0][1:0]       term_b_source,
+  output logic [LANES-1:0]            term_conjugate,
+  output logic [LANES-1:0]            term_negate,
+  output logic [LANES-1:0][5:0]       term_align,
+  output logic [LANES-1:0]            term_first,
+  output logic [LANES-1:0]            term_last,
+  output logic [LANES-1:0][1:0]       term_mode,
+  output logic [LANES-1:0][6:0]       term_shift,
+  output logic [LANES-1:0][6:0]       term_destination,
+  output logic [LANES-1:0][7:0]       term_tag,
+  output logic [LANES-1:0][6:0]       term_read_a,
+  output logic [LANES-1:0][6:0]       term_read_b,
+  output logic [LANES-1:0][12:0]      term_exponent,
   output logic                        recip_start,
   output logic                        recip_reciprocal,
   output logic [14:0]                 recip_mantissa,
@@ -467,7 +467,13 @@ module solve_engine #(
   assign advance = stage != STAGE_END && (!job_valid || dispatch);
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst) begin
+      stage <= STAGE_END;
+      block <= -5'sd1;
+      group <= 3'd0;
+      member <= 3'd0;
+    end
+    else if (start) begin
       stage <= STAGE_FORWARD;
       block <= -5'sd1;
       group <= 3'd1;
@@ -517,8 +523,8 @@ module solve_engine #(
   end
 
   // scoreboard
-  // An entry is pending from the dispatch of its writer until the file has taken the word, and a job is
-  // dispatched only when the entries its newest terms read are no longer pending.
+  // an entry is pending from the dispatch of its writer until the file takes the word, and a job leaves
+  // only when the entries that its newest terms read are no longer pending
   logic [127:0]       pending;
   logic               stream_done;
   logic               weights_started;
@@ -625,7 +631,7 @@ module solve_engine #(
     endcase
   end
 
-  // the align of the first term is taken from one difference, without the larger of above
+  // first align from one difference
   logic [12:0] minuend;
   logic [12:0] subtrahend;
   logic [13:0] difference;
@@ -657,15 +663,15 @@ module solve_engine #(
       clearing_a = 1'b0;
       clearing_b = 1'b0;
       for (int p = 0; p < LANES; p++) begin
-        if (clear_valid[p] && clear_address[p] == prep_read_a[k])
+        if (clear_valid[p] && clear_address[p] == term_read_a[k])
           clearing_a = 1'b1;
-        if (clear_valid[p] && clear_address[p] == prep_read_b[k])
+        if (clear_valid[p] && clear_address[p] == term_read_b[k])
           clearing_b = 1'b1;
       end
-      if (prep_issue[k] && pending[prep_read_a[k]] && !clearing_a && prep_read_a[k] != prep_destination[k])
+      if (term_issue[k] && pending[term_read_a[k]] && !clearing_a && term_read_a[k] != term_destination[k])
         hazard[k] = 1'b1;
-      if (prep_issue[k] && prep_b_source[k] != SOURCE_CONSTANT && pending[prep_read_b[k]] && !clearing_b
-          && prep_read_b[k] != prep_destination[k])
+      if (term_issue[k] && term_b_source[k] != SOURCE_CONSTANT && pending[term_read_b[k]] && !clearing_b
+          && term_read_b[k] != term_destination[k])
         hazard[k] = 1'b1;
     end
   end
@@ -673,8 +679,7 @@ module solve_engine #(
   read_after_write : assert property (@(posedge clk) disable iff (rst) hazard == '0);
 
   // weight pass
-  // Every weight of beam b is scaled under Ew_b, so the pass waits until every back element and every
-  // form reciprocal has landed, which the scoreboard shows as no pending entry.
+  // every weight of a beam is scaled under its Ew_b, so the pass waits until no entry is pending
   logic [4:0] weight_cycle;
   logic [3:0] weight_wait;
   logic       weights_done;
@@ -722,7 +727,7 @@ module solve_engine #(
   assign dispatch = enable && job_ready && |lane_free;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [12:0] term_exponent;
+    logic [12:0] lookup_exponent;
     logic [13:0] doubled;
     logic [12:0] weight_top;
 
@@ -733,9 +738,9 @@ module solve_engine #(
 
     always_comb begin
       case (weights_started ? LOOKUP_A : lane_lookup[k])
-        LOOKUP_NONE: term_exponent = 13'd0;
-        LOOKUP_DOUBLE: term_exponent = doubled[12:0];
-        default: term_exponent = widen(read_value[k]);
+        LOOKUP_NONE: lookup_exponent = 13'd0;
+        LOOKUP_DOUBLE: lookup_exponent = doubled[12:0];
+        default: lookup_exponent = widen(read_value[k]);
       endcase
     end
 
@@ -775,64 +780,64 @@ module solve_engine #(
       end
     end
 
-    // issue preparation
+    // term preparation
     always_comb begin
-      prep_issue[k] = 1'b0;
-      prep_b_source[k] = SOURCE_FILE;
-      prep_conjugate[k] = 1'b0;
-      prep_negate[k] = 1'b0;
-      prep_align[k] = 6'd0;
-      prep_first[k] = 1'b0;
-      prep_last[k] = 1'b0;
-      prep_mode[k] = 2'd0;
-      prep_shift[k] = 7'd0;
-      prep_destination[k] = 7'd0;
-      prep_tag[k] = 8'd0;
-      prep_read_a[k] = 7'd0;
-      prep_read_b[k] = 7'd0;
-      prep_exponent[k] = 13'd0;
+      term_issue[k] = 1'b0;
+      term_b_source[k] = SOURCE_FILE;
+      term_conjugate[k] = 1'b0;
+      term_negate[k] = 1'b0;
+      term_align[k] = 6'd0;
+      term_first[k] = 1'b0;
+      term_last[k] = 1'b0;
+      term_mode[k] = 2'd0;
+      term_shift[k] = 7'd0;
+      term_destination[k] = 7'd0;
+      term_tag[k] = 8'd0;
+      term_read_a[k] = 7'd0;
+      term_read_b[k] = 7'd0;
+      term_exponent[k] = 13'd0;
       if (dispatch && target[k]) begin
-        prep_issue[k] = 1'b1;
-        prep_b_source[k] = job_b_source;
-        prep_conjugate[k] = job_conjugate;
-        prep_negate[k] = job_negate;
-        prep_align[k] = first_align;
-        prep_first[k] = 1'b1;
-        prep_last[k] = job_length == 4'd1;
-        prep_mode[k] = job_type == JOB_COLUMN ? MODE_FIXED : MODE_NORMALIZE;
-        prep_shift[k] = first_shift;
-        prep_destination[k] = job_destination;
-        prep_tag[k] = job_tag;
-        prep_read_a[k] = job_read_a;
-        prep_read_b[k] = job_read_b;
-        prep_exponent[k] = first_exponent;
+        term_issue[k] = 1'b1;
+        term_b_source[k] = job_b_source;
+        term_conjugate[k] = job_conjugate;
+        term_negate[k] = job_negate;
+        term_align[k] = first_align;
+        term_first[k] = 1'b1;
+        term_last[k] = job_length == 4'd1;
+        term_mode[k] = job_type == JOB_COLUMN ? MODE_FIXED : MODE_NORMALIZE;
+        term_shift[k] = first_shift;
+        term_destination[k] = job_destination;
+        term_tag[k] = job_tag;
+        term_read_a[k] = job_read_a;
+        term_read_b[k] = job_read_b;
+        term_exponent[k] = first_exponent;
       end
       else if (lane_active[k]) begin
-        prep_issue[k] = 1'b1;
-        prep_b_source[k] = SOURCE_FILE;
-        prep_conjugate[k] = lane_conjugate[k];
-        prep_negate[k] = lane_negate[k];
-        prep_align[k] = clamp_align({lane_term_exponent[k][12], lane_term_exponent[k]}
-                                    - {term_exponent[12], term_exponent});
-        prep_last[k] = lane_remaining[k] == 3'd1;
-        prep_mode[k] = MODE_NORMALIZE;
-        prep_destination[k] = lane_destination[k];
-        prep_tag[k] = lane_job_tag[k];
-        prep_read_a[k] = lane_pointer_a[k];
-        prep_read_b[k] = lane_pointer_b[k];
-        prep_exponent[k] = lane_term_exponent[k];
+        term_issue[k] = 1'b1;
+        term_b_source[k] = SOURCE_FILE;
+        term_conjugate[k] = lane_conjugate[k];
+        term_negate[k] = lane_negate[k];
+        term_align[k] = clamp_align({lane_term_exponent[k][12], lane_term_exponent[k]}
+                                    - {lookup_exponent[12], lookup_exponent});
+        term_last[k] = lane_remaining[k] == 3'd1;
+        term_mode[k] = MODE_NORMALIZE;
+        term_destination[k] = lane_destination[k];
+        term_tag[k] = lane_job_tag[k];
+        term_read_a[k] = lane_pointer_a[k];
+        term_read_b[k] = lane_pointer_b[k];
+        term_exponent[k] = lane_term_exponent[k];
       end
       else if (weight_issue[k]) begin
-        prep_issue[k] = 1'b1;
-        prep_b_source[k] = SOURCE_REAL;
-        prep_first[k] = 1'b1;
-        prep_last[k] = 1'b1;
-        prep_mode[k] = MODE_FIXED;
-        prep_shift[k] = clamp_shift({weight_top[12], weight_top} - {term_exponent[12], term_exponent} + 14'sd15);
-        prep_destination[k] = weight_destination[k];
-        prep_tag[k] = {KIND_PLAIN, 5'd0};
-        prep_read_a[k] = weight_destination[k];
-        prep_read_b[k] = 7'd68 + 7'(weight_index[k][4:3]);
+        term_issue[k] = 1'b1;
+        term_b_source[k] = SOURCE_REAL;
+        term_first[k] = 1'b1;
+        term_last[k] = 1'b1;
+        term_mode[k] = MODE_FIXED;
+        term_shift[k] = clamp_shift({weight_top[12], weight_top} - {lookup_exponent[12], lookup_exponent} + 14'sd15);
+        term_destination[k] = weight_destination[k];
+        term_tag[k] = {KIND_PLAIN, 5'd0};
+        term_read_a[k] = weight_destination[k];
+        term_read_b[k] = 7'd68 + 7'(weight_index[k][4:3]);
       end
     end
   end
@@ -848,7 +853,7 @@ module solve_engine #(
       weights_ready <= 1'b0;
     end
     else begin
-      if (!weights_started && stream_done && pending == '0)
+      if (enable && !weights_started && stream_done && pending == '0)
         weights_started <= 1'b1;
       if (weights_started && !weights_done) begin
         weight_cycle <= weight_cycle + 5'd1;
@@ -873,7 +878,7 @@ module solve_engine #(
   logic [LANES-1:0] request;
   logic             request_any;
   logic [15:0]      request_mantissa;
-  logic [12:0]      request_exponent;
+  logic [11:0]      request_exponent;
   logic             request_form;
   logic [2:0]       request_index;
 
@@ -883,13 +888,13 @@ module solve_engine #(
 
   always_comb begin
     request_mantissa = 16'd0;
-    request_exponent = 13'd0;
+    request_exponent = 12'd0;
     request_form = 1'b0;
     request_index = 3'd0;
     for (int k = 0; k < LANES; k++) begin
       if (request[k]) begin
         request_mantissa = lane_real[k];
-        request_exponent = 13'(update_value[k]);
+        request_exponent = update_value[k];
         request_form = lane_tag[k][7:5] == KIND_FORM;
         request_index = lane_tag[k][2:0];
       end
@@ -914,7 +919,7 @@ module solve_engine #(
     if (request_any) begin
       recip_reciprocal <= request_form;
       recip_mantissa <= request_substitute ? 15'd16384 : request_mantissa[14:0];
-      recip_exponent <= request_substitute ? (request_form ? 12'sd1 : -12'sd19) : request_exponent[11:0];
+      recip_exponent <= request_substitute ? (request_form ? 12'sd1 : -12'sd19) : request_exponent;
       recip_tag <= {request_form, 4'd0, request_index};
     end
   end
