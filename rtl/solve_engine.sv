@@ -525,7 +525,7 @@ module solve_engine #(
   // scoreboard
   // an entry is pending from the dispatch of its writer until the file takes the word, and a job leaves
   // only when the entries that its newest terms read are no longer pending
-  logic [127:0]       pending;
+  logic [71:0]        pending;
   logic               stream_done;
   logic               weights_started;
   logic [LANES-1:0]   weight_issue;
@@ -533,23 +533,29 @@ module solve_engine #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pending <= {{(128 - 68){1'b0}}, {68{1'b1}}};
+      pending <= {4'b0000, {68{1'b1}}};
     end
     else begin
-      for (int p = 0; p < LANES; p++)
-        if (clear_valid[p])
-          pending[clear_address[p]] <= 1'b0;
-      if (dispatch)
-        pending[job_destination] <= 1'b1;
-      for (int k = 0; k < LANES; k++)
-        if (weight_issue[k])
-          pending[weight_destination[k]] <= 1'b1;
+      for (int e = 0; e < 72; e++) begin
+        for (int p = 0; p < LANES; p++)
+          if (clear_valid[p] && clear_address[p] == 7'(e))
+            pending[e] <= 1'b0;
+        if (dispatch && job_destination == 7'(e))
+          pending[e] <= 1'b1;
+      end
     end
   end
 
   logic job_ready;
 
-  assign job_ready = job_valid && !pending[job_source_0] && !pending[job_source_1];
+  function automatic logic pending_entry(input logic [71:0] flags, input logic [6:0] address);
+    pending_entry = 1'b0;
+    for (int e = 0; e < 72; e++)
+      if (address == 7'(e))
+        pending_entry = flags[e];
+  endfunction
+
+  assign job_ready = job_valid && !pending_entry(pending, job_source_0) && !pending_entry(pending, job_source_1);
 
   // exponents
   logic [LANES-1:0]        update_valid;
@@ -668,9 +674,9 @@ module solve_engine #(
         if (clear_valid[p] && clear_address[p] == term_read_b[k])
           clearing_b = 1'b1;
       end
-      if (term_issue[k] && pending[term_read_a[k]] && !clearing_a && term_read_a[k] != term_destination[k])
+      if (term_issue[k] && pending_entry(pending, term_read_a[k]) && !clearing_a && term_read_a[k] != term_destination[k])
         hazard[k] = 1'b1;
-      if (term_issue[k] && term_b_source[k] != SOURCE_CONSTANT && pending[term_read_b[k]] && !clearing_b
+      if (term_issue[k] && term_b_source[k] != SOURCE_CONSTANT && pending_entry(pending, term_read_b[k]) && !clearing_b
           && term_read_b[k] != term_destination[k])
         hazard[k] = 1'b1;
     end
@@ -724,7 +730,27 @@ module solve_engine #(
         target = LANES'(1) << k;
   end
 
-  assign dispatch = enable && job_ready && |lane_free;
+  // A job whose first term is aligned to a running exponent waits a cycle after it becomes ready, and
+  // its first align comes from a register loaded in that cycle. This keeps the exponent table out of
+  // the dispatch path, at one cycle on each back substitution step.
+  logic       job_aligned;
+  logic       job_settled;
+  logic [5:0] job_align;
+
+  assign job_aligned = job_type == JOB_FORWARD_NUMERATOR || job_type == JOB_FORM || job_type == JOB_BACK_NUMERATOR;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      job_settled <= 1'b0;
+    else
+      job_settled <= job_ready && !advance;
+  end
+
+  always_ff @(posedge clk) begin
+    job_align <= first_align;
+  end
+
+  assign dispatch = enable && job_ready && (job_settled || !job_aligned) && |lane_free;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [12:0] lookup_exponent;
@@ -733,11 +759,11 @@ module solve_engine #(
 
     assign weight_top = widen(back_max[weight_index[k][4:3]]);
 
-    assign read_slot[k] = weights_started ? weight_index[k][4:0] : lane_slot[k];
+    assign read_slot[k] = lane_slot[k];
     assign doubled = {widen(read_value[k]), 1'b0};
 
     always_comb begin
-      case (weights_started ? LOOKUP_A : lane_lookup[k])
+      case (lane_lookup[k])
         LOOKUP_NONE: lookup_exponent = 13'd0;
         LOOKUP_DOUBLE: lookup_exponent = doubled[12:0];
         default: lookup_exponent = widen(read_value[k]);
@@ -778,6 +804,11 @@ module solve_engine #(
         lane_step[k] <= lane_step[k] + 4'(lane_grow[k]);
         lane_slot[k] <= lane_slot[k] + 5'd1;
       end
+      else begin
+        // an idle lane walks the weight entries, so the weight pass reads through the same port
+        lane_slot[k] <= weights_started ? lane_slot[k] + 5'(LANES) : 5'(k);
+        lane_lookup[k] <= LOOKUP_A;
+      end
     end
 
     // term preparation
@@ -801,7 +832,7 @@ module solve_engine #(
         term_b_source[k] = job_b_source;
         term_conjugate[k] = job_conjugate;
         term_negate[k] = job_negate;
-        term_align[k] = first_align;
+        term_align[k] = job_aligned ? job_align : 6'd0;
         term_first[k] = 1'b1;
         term_last[k] = job_length == 4'd1;
         term_mode[k] = job_type == JOB_COLUMN ? MODE_FIXED : MODE_NORMALIZE;
