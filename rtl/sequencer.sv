@@ -88,7 +88,6 @@ module sequencer #(
   logic [2:0] start_count;
   logic       latched;
   logic       abort;
-  logic       apply_done;
   logic       covariance_reading;
 
   logic [31:0] weight_commit_next;
@@ -119,7 +118,7 @@ module sequencer #(
       end
       if (abort || (busy && segment_end))
         busy <= 1'b0;
-      if (abort || apply_done)
+      if (abort || apply_last)
         bank_pointer <= ~bank_pointer;
     end
   end
@@ -152,7 +151,7 @@ module sequencer #(
       release_bank <= 1'b0;
     end
     else begin
-      bank_release <= abort || apply_done;
+      bank_release <= abort || apply_last;
       release_bank <= bank_pointer;
     end
   end
@@ -232,7 +231,6 @@ module sequencer #(
            && outstanding != 2'd2;
   assign apply_step = applying && weights_ready && (apply_cycle != 5'd0 || go);
   assign apply_last = apply_step && apply_sample == 7'd127 && int'(apply_cycle) == SAMPLE_CYCLES - 1;
-  assign apply_done = apply_last;
   assign first_read = solve_enable && !applying && !apply_done_flag;
 
   always_ff @(posedge clk) begin
