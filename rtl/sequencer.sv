@@ -88,6 +88,7 @@ module sequencer #(
   logic [2:0] start_count;
   logic       latched;
   logic       abort;
+  logic       apply_last;
   logic       covariance_reading;
 
   logic [31:0] weight_commit_next;
@@ -223,7 +224,6 @@ module sequencer #(
   logic [1:0] outstanding;
   logic       go;
   logic       apply_step;
-  logic       apply_last;
   logic       first_read;
   logic       apply_done_flag;
 
