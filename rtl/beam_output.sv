@@ -3,7 +3,6 @@ module beam_output #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   hold,
   input  logic                   scan_en,
 
   input  logic [LANES-1:0]       result_valid,
@@ -20,38 +19,66 @@ module beam_output #(
   input  logic                   m_axis_tready
 );
 
+  // result registers, with the beam decoded ahead
+  logic [3:0][LANES-1:0]  hit;
+  logic [LANES-1:0][79:0] part;
+  logic                   part_end;
+  logic                   part_last;
+  logic                   part_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit <= '0;
+      part_end <= 1'b0;
+      part_last <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          hit[b][lane] <= result_valid[lane] & (result_beam[lane] == 2'(b));
+        end
+      end
+      part_end <= result_end;
+      part_last <= result_last;
+    end
+  end
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (|result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part <= result_data;
+  end
+
   // split-beam sums
   logic [3:0][79:0] sum;
   logic [3:0][79:0] completed;
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
-    logic [LANES-1:0] hit;
-    logic [79:0]      accumulator;
-    logic             accumulator_clk;
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-      assign hit[lane] = result_valid[lane] & (result_beam[lane] == 2'(b));
-    end
+    logic [79:0] accumulator;
+    logic        accumulator_clk;
 
     always_comb begin
-      sum[b] = accumulator;
+      sum[b][39:0] = accumulator[39:0];
+      sum[b][79:40] = accumulator[79:40];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (hit[lane]) begin
-          sum[b][39:0] = sum[b][39:0] + result_data[lane][39:0];
-          sum[b][79:40] = sum[b][79:40] + result_data[lane][79:40];
-        end
+        sum[b][39:0] = sum[b][39:0] + (part[lane][39:0] & {40{hit[b][lane]}});
+        sum[b][79:40] = sum[b][79:40] + (part[lane][79:40] & {40{hit[b][lane]}});
       end
     end
 
     clock_gate u_accumulator_gate (
       .clk         (clk),
-      .enable      ((|hit) | result_end | rst),
+      .enable      ((|hit[b]) | part_end | rst),
       .test_enable (scan_en),
       .gated_clk   (accumulator_clk)
     );
 
     always_ff @(posedge accumulator_clk) begin
-      if (rst || result_end) begin
+      if (rst || part_end) begin
         accumulator <= '0;
       end else begin
         accumulator <= sum[b];
@@ -66,7 +93,7 @@ module beam_output #(
 
   clock_gate u_completed_gate (
     .clk         (clk),
-    .enable      (result_end),
+    .enable      (part_end),
     .test_enable (scan_en),
     .gated_clk   (completed_clk)
   );
@@ -75,7 +102,7 @@ module beam_output #(
   // 40-bit sum already saturates or rounds to zero.
   always_ff @(posedge completed_clk) begin
     completed <= sum;
-    completed_last <= result_last;
+    completed_last <= part_last;
     for (int b = 0; b < 4; b++) begin
       if ($signed(beam_exponent[b]) > 12'sd32) begin
         completed_shift[b] <= -7'sd17;
@@ -105,7 +132,7 @@ module beam_output #(
     if (rst) begin
       rounding <= 1'b0;
       round_beam <= '0;
-    end else if (result_end) begin
+    end else if (part_end) begin
       rounding <= 1'b1;
       round_beam <= '0;
     end else begin
@@ -196,7 +223,8 @@ module beam_output #(
   // output register at the pins
   logic out_clk;
 
-  assign m_axis_tvalid = out_valid & ~hold;
+  // valid may only fall with the reset of the logic behind it, never ahead of it
+  assign m_axis_tvalid = out_valid & ~rst;
   assign pop = m_axis_tvalid & m_axis_tready;
   assign load = (~out_valid | pop) & (ring_count != 2'd0);
 
@@ -248,8 +276,8 @@ module beam_output #(
     end
   end
 
-  // Beats held or on their way, counted from the end of a sample. The core starts a sample
-  // only with room for it and for one more still in its lanes.
+  // Beats held or on their way, counted from the end of a sample at the core. The core starts
+  // a sample only with room for it and for one more still in its lanes.
   logic [2:0] occupancy_next;
 
   assign occupancy_next = occupancy + 3'(result_end) - 3'(pop);
@@ -264,7 +292,7 @@ module beam_output #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_end && rounding && round_beam != 2'd3))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(part_end && rounding && round_beam != 2'd3))
     else $error("beam_output: a sample ended while the last was still rounding");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_end && occupancy == 3'd4 && !pop))

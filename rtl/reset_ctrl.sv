@@ -20,8 +20,8 @@ module reset_ctrl (
     core_reset <= core_delay;
   end
 
-  // Ports and host accesses are held from the first edge that sees the reset, two edges
-  // before the core logic enters it, until the core logic leaves it.
+  // Readies and host store accesses are held from the first edge that sees the reset, two
+  // edges before the core logic enters it, until the core logic leaves it.
   assign core_hold = core_entry | core_delay | core_reset;
 
   // configuration reset entry

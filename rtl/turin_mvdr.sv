@@ -269,7 +269,6 @@ module turin_mvdr #(
   ) u_beams (
     .clk           (core_clk),
     .rst           (core_reset),
-    .hold          (core_hold),
     .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_beam   (result_beam),
