@@ -50,7 +50,7 @@ module covariance_store #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) capture |-> !writing);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) capture |-> !writing);
 
   // one 40-bit part a word, with the loading added to each diagonal real part
   logic [5:0]  entry;
@@ -112,7 +112,7 @@ module covariance_store #(
 
   assign read_data = macro_read_data[39:0];
 
-  assert property (@(posedge clk) disable iff (rst) !(read && entry_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && entry_valid));
 
   always_ff @(posedge clk) begin
     if (rst || start)

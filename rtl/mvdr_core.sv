@@ -317,7 +317,7 @@ module mvdr_core #(
     exponent <= solve_exponent;
   end
 
-  one_source : assert property (@(posedge clk) disable iff (rst) (sequence_issue & solve_issue) == '0);
+  one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0) (sequence_issue & solve_issue) == '0);
 
   // accumulation exponent, carried to the write-back
   logic [LANES-1:0][DELAY-1:0][12:0] exponent_delay;

@@ -284,7 +284,7 @@ module sequencer #(
       outstanding <= outstanding + 2'(go) - 2'(sample_end);
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(outstanding == 2'd0 && sample_end && !go));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(outstanding == 2'd0 && sample_end && !go));
 
   assign buffer_read = covariance_reading || apply_read;
   assign buffer_address = covariance_reading ? covariance_sample : (first_read ? 7'd0 : apply_sample + 7'd1);

@@ -682,7 +682,7 @@ module solve_engine #(
     end
   end
 
-  read_after_write : assert property (@(posedge clk) disable iff (rst) hazard == '0);
+  read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) hazard == '0);
 
   // weight pass
   // every weight of a beam is scaled under its Ew_b, so the pass waits until no entry is pending
@@ -962,7 +962,7 @@ module solve_engine #(
       substituted <= 1'b1;
   end
 
-  one_request : assert property (@(posedge clk) disable iff (rst) $onehot0(request));
+  one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(request));
 
   // reciprocal results into the diagonal entry or the form entry
   logic        held;
@@ -995,6 +995,6 @@ module solve_engine #(
     end
   end
 
-  no_result_lost : assert property (@(posedge clk) disable iff (rst) !(held && recip_done));
+  no_result_lost : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(held && recip_done));
 
 endmodule
