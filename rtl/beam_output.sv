@@ -19,6 +19,16 @@ module beam_output #(
   input  logic                   m_axis_tready
 );
 
+  // assertions wait for the first reset, because the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // result registers, with the beam decoded ahead
   logic [3:0][LANES-1:0]  hit;
   logic [LANES-1:0][79:0] part;
@@ -292,10 +302,9 @@ module beam_output #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(part_end && rounding && round_beam != 2'd3))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(part_end && rounding && round_beam != 2'd3))
     else $error("beam_output: a sample ended while the last was still rounding");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_end && occupancy == 3'd4 && !pop))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(result_end && occupancy == 3'd4 && !pop))
     else $error("beam_output: a sample ended with no room for its beat");
-
 endmodule

@@ -17,6 +17,16 @@ module covariance_store #(
   output logic [7:0]                  matrix_exponent
 );
 
+  // assertions wait for the first reset, because the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   localparam int ENTRIES = 36;
   localparam int WORDS = 2 * LANES;
 
@@ -50,7 +60,7 @@ module covariance_store #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) capture |-> !writing);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) capture |-> !writing);
 
   // one 40-bit part a word, with the loading added to each diagonal real part
   logic [5:0]  entry;
@@ -112,7 +122,7 @@ module covariance_store #(
 
   assign read_data = macro_read_data[39:0];
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read && entry_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(read && entry_valid));
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -166,5 +176,4 @@ module covariance_store #(
       matrix_exponent <= largest == 40'd0 ? 8'd0 : 8'(length) - 8'd15;
     end
   end
-
 endmodule

@@ -40,6 +40,16 @@ module mvdr_core #(
   output logic [3:0][11:0]         weight_exponent
 );
 
+  // assertions wait for the first reset, because the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   localparam int DELAY = 7;
   localparam logic [2:0] KIND_PIVOT = 3'd2;
   localparam logic [2:0] KIND_FORM = 3'd3;
@@ -317,7 +327,7 @@ module mvdr_core #(
     exponent <= solve_exponent;
   end
 
-  one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0) (sequence_issue & solve_issue) == '0);
+  one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (sequence_issue & solve_issue) == '0);
 
   // accumulation exponent, carried to the write-back
   logic [LANES-1:0][DELAY-1:0][12:0] exponent_delay;
@@ -449,5 +459,4 @@ module mvdr_core #(
 
   assign result_end = result_valid[0] && lane_raw_tag[0][2];
   assign result_last = result_end && lane_raw_tag[0][3];
-
 endmodule

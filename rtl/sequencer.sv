@@ -55,6 +55,16 @@ module sequencer #(
   input  logic [31:0]                   weight_read_data
 );
 
+  // assertions wait for the first reset, because the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   localparam int PASSES = (36 + LANES - 1) / LANES;
   localparam int ROUNDS = 4 / LANES;
   localparam int PART = (8 + LANES - 1) / LANES;
@@ -284,7 +294,7 @@ module sequencer #(
       outstanding <= outstanding + 2'(go) - 2'(sample_end);
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(outstanding == 2'd0 && sample_end && !go));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(outstanding == 2'd0 && sample_end && !go));
 
   assign buffer_read = covariance_reading || apply_read;
   assign buffer_address = covariance_reading ? covariance_sample : (first_read ? 7'd0 : apply_sample + 7'd1);
@@ -538,5 +548,4 @@ module sequencer #(
     else if (weights_ready && !weights_seen)
       beam_exponent <= solved_exponent;
   end
-
 endmodule

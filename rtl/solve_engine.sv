@@ -45,6 +45,16 @@ module solve_engine #(
   output logic                        substituted
 );
 
+  // assertions wait for the first reset, because the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   localparam int WEIGHT_CYCLES = (32 + LANES - 1) / LANES;
 
   localparam logic [1:0] STAGE_FORWARD = 2'd0;
@@ -682,7 +692,7 @@ module solve_engine #(
     end
   end
 
-  read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) hazard == '0);
+  read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) hazard == '0);
 
   // weight pass
   // every weight of a beam is scaled under its Ew_b, so the pass waits until no entry is pending
@@ -962,7 +972,7 @@ module solve_engine #(
       substituted <= 1'b1;
   end
 
-  one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(request));
+  one_request : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(request));
 
   // reciprocal results into the diagonal entry or the form entry
   logic        held;
@@ -995,6 +1005,5 @@ module solve_engine #(
     end
   end
 
-  no_result_lost : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(held && recip_done));
-
+  no_result_lost : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(held && recip_done));
 endmodule
