@@ -112,8 +112,9 @@ cycle, in this order:
 2. The segment takes the active bank, its valid bit, the commit count and
    ``LOADING``. It uses these to its end, whatever the host writes later.
 
-The segment period is at most 3,544 ``core_clk`` cycles when the sink is
-always ready.
+The segment period, the number of ``core_clk`` cycles between the last beats
+of two consecutive segments when segments wait at the input and the sink is
+always ready, is at most 3,544.
 
 Registers
 ---------
@@ -157,7 +158,11 @@ offset    name               access  reset       contents
 
 ``STATUS`` holds VALID0 (bit 0), VALID1 (bit 1), PENDING (bit 2), ACTIVE
 (bit 3, the active bank), BUSY (bit 4, a segment is in progress) and
-CORE_RESET (bit 5, the core is in reset).
+CORE_RESET (bit 5, the core is in reset). The slave takes no transfer while the
+core is in reset, so CORE_RESET reads as 1 only in a read that was accepted
+just before the reset reached the slave. Bits that no field names read as 0,
+in every register, and writes to them are ignored. A read of ``COMMIT``
+returns 0 with OKAY.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
 and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP`` and
@@ -237,11 +242,22 @@ ports held             ``s_axis_tready``,                all AXI4-Lite readies a
 The core's own logic is reset from the third ``core_clk`` edge after the first
 edge that samples ``core_rst_n`` low, so that the slave has lowered its readies
 before it, and leaves reset on the third edge after the first that samples it
-high. No port completes a transfer while the logic behind it is in reset. A
-store access that the slave accepted before a core reset is answered with
-SLVERR and read data 0. After the resets end, ``s_axis_tready`` can rise after
-at most 4 ``core_clk`` cycles and the slave's readies after at most 4
-``cfg_clk`` cycles. A transfer offered in the first cycle after a reset ends
+high. The slave is reset from the ``cfg_clk`` edge after the first edge that
+samples ``cfg_rst_n`` low, and leaves reset on the edge after the first that
+samples it high. No port completes a transfer while the logic behind it is in
+reset.
+
+A store access that the slave accepted before a core reset is answered with
+OKAY if the store had served it before the reset reached the slave, and
+otherwise with SLVERR and read data 0, in which case a write changed nothing.
+A transfer that the slave accepted before a configuration reset gets no
+response after it, since the master shares that reset. A core reset leaves the
+store's contents as they were, and ``WEIGHT_SEQ`` reads 0 after it until a new
+weight set is complete.
+
+Counted from the first edge that samples the reset high, ``s_axis_tready`` can
+rise after at most 4 ``core_clk`` cycles and the slave's readies after at most
+4 ``cfg_clk`` cycles. A transfer offered in the first cycle after a reset ends
 waits until then and completes normally.
 
 Scan
