@@ -26,11 +26,13 @@ SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all ci synth eqcheck bench early check-floorplan signoff clean FORCE
+.PHONY: all ci model units synth eqcheck bench early check-floorplan signoff clean FORCE
 
 all: ci
 
 ci:
+	$(MAKE) model
+	$(MAKE) units
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
@@ -76,6 +78,17 @@ $(EQ_STAMP): $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) tools/eqcheck.yaml to
 	$(EQ_JOB)
 	$(EQCHECK)
 	touch $@
+
+# reference model self-test and the committed vectors against a fresh run
+model:
+	python3 model/mvdr_model.py
+	python3 model/make_cases.py --check
+
+# unit testbenches of the lane, the reciprocal unit, the beam output and the core
+units:
+	tests/unit/run.sh build/unit
+	tests/unit/beam_output.sh build/unit
+	tests/unit/mvdr_core.sh build/unit
 
 # sign-off checks
 bench:
