@@ -97,8 +97,11 @@ module steering_store (
   always_comb begin
     merged_word = store_read_data;
     for (int i = 0; i < 4; i++) begin
-      if (host_write && host_strobe[i]) begin
-        merged_word[32 * host_element[0] + 8 * i +: 8] = host_write_data[8*i +: 8];
+      if (host_write && host_strobe[i] && host_element[0]) begin
+        merged_word[32 + 8*i +: 8] = host_write_data[8*i +: 8];
+      end
+      if (host_write && host_strobe[i] && !host_element[0]) begin
+        merged_word[8*i +: 8] = host_write_data[8*i +: 8];
       end
     end
   end
