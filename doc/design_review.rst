@@ -5,7 +5,8 @@ Each serious finding against the plan is listed with the case that showed it,
 its fix and the test or run that covers it. R1 to R12 came from the first
 review of the plan, S1 to S5 from a second reading, and A1 is the change to
 per-element exponents, which was reviewed in the same way. A covering run
-marked planned does not exist yet.
+marked planned does not exist yet. Every testbench run named here passes on
+the RTL, and the sign-off checks named are run with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ marked planned does not exist yet.
        lanes as channels 0 to 2, 3 to 5 and 6 to 7, and its 40-bit parts added
        exactly before rounding.
      - model schedule (3,352 cycles), ``test=workload`` ``segment_cycles``
-       (planned), ``split_carry`` in ``test=extremes`` (planned)
+      , ``split_carry`` in ``test=extremes``
    * - R2
      - Conjugating an operand of -32768 overflowed.
      - A channel at (0, -32768) conjugates to +32768, which wraps to give
@@ -34,7 +35,7 @@ marked planned does not exist yet.
      - high
      - Conjugation is a flag folded into the multiplier's adders, and no
        operand is ever negated.
-     - ``full_scale`` in ``test=extremes`` (planned)
+     - ``full_scale`` in ``test=extremes``
    * - R3
      - A steering write after a commit landed in the pending set.
      - The host commits set B and writes set C before the next segment start,
@@ -42,7 +43,7 @@ marked planned does not exist yet.
      - high
      - ``PENDING`` is set by a commit, and ``STEER`` and ``COMMIT`` writes are
        refused with SLVERR while it is set.
-     - ``test=registers`` (planned)
+     - ``test=registers``
    * - R4
      - Solve-vector exponents were fixed before the largest element existed.
      - With an interferer 40 dB above noise, element 7 of a forward vector is
@@ -52,14 +53,14 @@ marked planned does not exist yet.
      - Every pivot reciprocal keeps its own exponent, and every solve element
        keeps its own (A1).
      - model (forward elements span 29 exponent steps), ``ill_conditioned``
-       in ``test=extremes`` (planned)
+       in ``test=extremes``
    * - R5
      - Diagonal loading was not latched per segment.
      - A host write between the diagonal passes and normalization changed the
        loading after the exponent was set and saturated every diagonal entry.
      - high
      - ``LOADING`` is taken at segment start and used to the segment's end.
-     - ``test=loading`` (planned)
+     - ``test=loading``
    * - R6
      - Ports accepted transfers while the logic behind them was in reset.
      - With ``core_rst_n`` low alone the slave kept its readies high, and a
@@ -70,7 +71,7 @@ marked planned does not exist yet.
        low while either domain is in reset, and each stream ready is gated
        with the registered reset (see also S5).
      - ``test=core_reset``, ``test=cfg_reset``, ``test=both_resets``,
-       ``test=crossing_resets`` with handshake assertions (planned)
+       ``test=crossing_resets`` with handshake assertions
    * - R7
      - No steering set was valid after reset, and a core reset lost host
        settings.
@@ -80,7 +81,7 @@ marked planned does not exist yet.
      - Host-owned registers and bank bits are in ``cfg_clk``, each bank has a
        valid bit, and a segment with no valid bank is dropped and counted in
        ``NO_STEERING``.
-     - ``test=no_steering``, ``test=core_reset`` (planned)
+     - ``test=no_steering``, ``test=core_reset``
    * - R8
      - Negative pivots and zero quadratic forms reached the reciprocal unit.
      - One source of 30,000 with 40 LSB of noise and no loading gives a pivot
@@ -90,7 +91,7 @@ marked planned does not exist yet.
        counts the segment.
      - model (both ``strong_no_loading`` segments substitute),
        ``strong_no_loading``, ``zero_steering`` and ``all_zero`` in
-       ``test=extremes`` (planned)
+       ``test=extremes``
    * - R9
      - The locked cell count is 104,000, twice the estimate.
      - The size check allows 1.5 times the setting, so a design of twice the
@@ -98,7 +99,7 @@ marked planned does not exist yet.
      - low
      - No change. The setting is a ceiling on synthesis. The size is set by
        choosing L nearest 52,000 placed cells, held by the placed-cell script.
-     - trial synthesis and placement cell counts in ``runs/`` (planned)
+     - trial synthesis and placement cell counts in ``runs/``
    * - R10
      - The two clocks were unrelated for the crossing check, and their trees
        share no path.
@@ -114,7 +115,8 @@ marked planned does not exist yet.
      - The ``sdc`` check fails, and the read path is 240 ps, not 218.
      - medium
      - The macro is derated by 10%, and every budget uses 240 ps.
-     - sign-off ``sdc`` and ``slack`` (planned)
+     - sign-off ``sdc`` (passes in the early run of the placed layout) and
+       ``slack`` (planned)
    * - R12
      - The steering store's macro has no write mask.
      - A 32-bit host write to the second element of a word overwrites the
@@ -122,7 +124,7 @@ marked planned does not exist yet.
      - high
      - Host writes are read-modify-write in the store's controller.
      - ``test=registers``, both elements of a word in turn and partial
-       ``wstrb`` (planned)
+       ``wstrb``
    * - S1
      - Segment start had two meanings.
      - Taken as the first beat, segment n latches bank 0, the host commits
@@ -133,7 +135,7 @@ marked planned does not exist yet.
      - Segment start is the first cycle of the covariance phase for the swap,
        the loading and the valid check, so a commit made while n fills applies
        to n.
-     - ``test=registers`` commit during fill (planned)
+     - ``test=registers`` commit during fill
    * - S2
      - A core reset alone could select a half-written or never-valid bank.
      - With the active bit in ``core_clk``, a core reset returns it to bank 0
@@ -141,7 +143,7 @@ marked planned does not exist yet.
      - high
      - The active bit is a ``cfg_clk`` register updated with ``PENDING``, and
        writes to the bank that a running segment took are refused.
-     - ``test=core_reset``, ``test=cfg_reset`` (planned)
+     - ``test=core_reset``, ``test=cfg_reset``
    * - S3
      - The skew between the two clock pins was not budgeted.
      - With 200 ps of unshared SoC tree to each pin, 5% OCV gives 20 ps of
@@ -161,7 +163,7 @@ marked planned does not exist yet.
      - high
      - No rescale (A1).
      - model schedule (3,352 cycles for every segment), ``rising_power`` in
-       ``test=extremes`` and ``test=workload`` ``segment_cycles`` (planned)
+       ``test=extremes`` and ``test=workload`` ``segment_cycles``
    * - S5
      - AXI4-Lite accepted a transfer while the core logic was in reset.
      - The entry register captures the reset at edge 1, the core logic is
@@ -172,7 +174,7 @@ marked planned does not exist yet.
        lowered the readies, and the readies stay low until it ends. The
        minimum reset length covers the delay.
      - ``test=core_reset``, ``test=crossing_resets`` in each cycle of a
-       transfer (planned)
+       transfer
    * - A1
      - Solve vectors keep an exponent per element, aligned in the lane, in
        place of running exponents with rescales.
@@ -187,4 +189,4 @@ marked planned does not exist yet.
        an exponent outside 12 bits (largest seen -128 to 130).
      - model self-test (weights within 2^-7 of floating point), model range
        report, ``ill_conditioned``, ``rising_power`` and
-       ``strong_no_loading`` in ``test=extremes`` (planned)
+       ``strong_no_loading`` in ``test=extremes``
