@@ -496,11 +496,11 @@ Scan
 
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
-end, so the ``scan_out`` paths that ``func`` times are short. The first
-synthesis holds about 10,600 flip-flops, of which about 220 are in ``cfg_clk``,
+end, so the ``scan_out`` paths that ``func`` times are short. The synthesized
+design holds about 10,800 flip-flops, of which about 220 are in ``cfg_clk``,
 against the 7,000 of the first estimate. One chain serves ``cfg_clk`` and 15
-serve ``core_clk``, so a chain holds at most 700 flip-flops, and shifting a
-full pattern takes 7 us at 100 MHz. The scan
+serve ``core_clk``, which gives about 710 flip-flops a chain. A chain may hold
+at most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The scan
 cells' inverted output is accounted for in the chains. Scan shifts at 100 MHz
 on both clocks.
 

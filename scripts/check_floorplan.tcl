@@ -11,7 +11,7 @@ set utilization_band 0.015
 set outline_ratio 5.0
 set outline_tolerance 0.01
 set chain_count 16
-set chain_length_limit 700
+set chain_length_limit 750
 set top_layer M7
 set end_share 0.25
 set channel_tolerance 1.0
