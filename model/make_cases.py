@@ -148,6 +148,70 @@ def case_all_zero():
     return data, 0, steering
 
 
+# Pivot inputs at the edges of the second Newton step. For each seed entry of either table, one mantissa
+# whose product y * c in that step lies just above a multiple of 2^15 and one just below it.
+def newton_remainder(normal, odd):
+    g = normal if odd else 2 * normal
+    y = (model.T_ODD if odd else model.T_EVEN)[(normal >> 9) - 32]
+    for step in range(2):
+        a = (y * y) >> 14
+        c = max(0, 49152 - ((g * a) >> 16))
+        if step == 1:
+            return (y * c) % (1 << 15)
+        y = (y * c) >> 15
+
+
+def newton_edges():
+    edges = {False: [], True: []}
+    for odd in (False, True):
+        for index in range(32):
+            # an odd exponent comes from a diagonal word below 16384, so its normalized mantissa is even
+            normals = range(16384 + 512 * index, 16896 + 512 * index, 2 if odd else 1)
+            remainders = [(newton_remainder(normal, odd), normal) for normal in normals]
+            above = min((r, normal) for r, normal in remainders if r > 0)[1]
+            below = max(remainders)[1]
+            for normal in (above, below):
+                edges[odd].append(normal // 2 if odd else normal)
+    return edges
+
+
+def four_squares(value):
+    for a in range(math.isqrt(value), -1, -1):
+        rest = value - a * a
+        for b in range(math.isqrt(rest), -1, -1):
+            rest_b = rest - b * b
+            for c in range(math.isqrt(rest_b), -1, -1):
+                d = math.isqrt(rest_b - c * c)
+                if c * c + d * d == rest_b:
+                    return [a, b, c, d]
+    raise AssertionError(f"no four squares for {value}")
+
+
+def case_reciprocal_sweep():
+    generator = random.Random(9)
+    edges = newton_edges()
+    for odd in (False, True):
+        generator.shuffle(edges[odd])
+    segments = len(edges[False]) // 4
+    data = []
+    for segment_index in range(segments):
+        chosen = slice(4 * segment_index, 4 * segment_index + 4)
+        diagonal = edges[False][chosen] + edges[True][chosen]
+        generator.shuffle(diagonal)
+        segment = [[(0, 0)] * model.CHANNELS for _ in range(model.SAMPLES)]
+        for channel, power in enumerate(diagonal):
+            # channel i is nonzero only on samples 8k + i, so the covariance is diagonal and each pivot
+            # is exactly the diagonal word
+            parts = [generator.randint(-16, 16) for _ in range(28)]
+            parts += [generator.choice([-1, 1]) * value for value in four_squares(power - sum(p * p for p in parts))]
+            generator.shuffle(parts)
+            for k in range(16):
+                segment[8 * k + channel][channel] = (parts[2 * k], parts[2 * k + 1])
+        data.append(segment)
+    steering = [steering_vector(generator.uniform(-1.2, 1.2)) for _ in range(model.BEAMS)]
+    return data, 0, steering
+
+
 # case properties that the generator holds
 
 def split_carry_counts(results, exponents_of):
@@ -206,6 +270,13 @@ def check_case(name, results, loading, steering):
         if not all(len([s for s in result.solution.substitutes if s.startswith("pivot")]) == 8
                    for result in results):
             raise AssertionError("all_zero: every pivot must be substituted")
+    elif name == "reciprocal_sweep":
+        edges = newton_edges()
+        wanted = sorted((normal, 0) for normal in edges[False]) + sorted((2 * word, -1) for word in edges[True])
+        pivots = sorted((pivot[0][0], pivot[1]) for result in results for pivot in result.solution.pivots)
+        if sorted(wanted) != pivots:
+            raise AssertionError("reciprocal_sweep: the pivots are not the chosen Newton edges")
+        notes.append(f"{len(pivots)} pivots, two for each seed entry of either table")
     elif name not in ("workload",):
         raise AssertionError(f"unknown case {name}")
     if name not in ("ill_conditioned", "strong_no_loading", "zero_steering", "all_zero") and any(substituted):
@@ -224,6 +295,7 @@ CASES = {
     "zero_steering": case_zero_steering,
     "rising_power": case_rising_power,
     "all_zero": case_all_zero,
+    "reciprocal_sweep": case_reciprocal_sweep,
 }
 
 
