@@ -1207,7 +1207,8 @@ module turin_mvdr_tb;
     int commits = 0;
     longint interval;
 
-    order = '{FULL_SCALE, ILL_CONDITIONED, STRONG_NO_LOADING, ZERO_STEERING, RISING_POWER, ALL_ZERO, SPLIT_CARRY};
+    order = '{FULL_SCALE, ILL_CONDITIONED, STRONG_NO_LOADING, ZERO_STEERING, RISING_POWER, ALL_ZERO, SPLIT_CARRY,
+             RECIPROCAL_SWEEP};
     foreach (order[k])
       load_case(order[k]);
     start_run(1'b0);
@@ -1365,6 +1366,30 @@ module turin_mvdr_tb;
     check_register(STEER + 12'd4, bank_content[1][1]);
   endtask
 
+  // A core reset lands at each cycle of one sample period while beams leave, and the next segment must
+  // be exact, so no partial beam sum may outlive the reset.
+  task automatic resets_across_sample(int index);
+    longint target;
+    for (int offset = 0; offset < APPLY_SAMPLE_CYCLES; offset++) begin
+      expect_segment(index, 0, 1);
+      send_segment(index, 0);
+      target = beats_received + 40;
+      wait_beats(target);
+      repeat (offset) @(posedge core_clk);
+      core_rst_n_next = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      core_rst_n_next = 1'b1;
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      while (core_in_reset)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      expect_segment(index, 0, 1);
+      send_segment(index, 0);
+      wait_idle();
+      check_segment_status(completed.size());
+    end
+  endtask
+
   task automatic test_resets(int domain);
     bit core = domain != CFG_DOMAIN;
     bit cfg = domain != CORE_DOMAIN;
@@ -1470,6 +1495,9 @@ module turin_mvdr_tb;
     expect_segment(index, 0, 1);
     wait_idle();
     check_segment_status(completed.size());
+
+    if (domain == CORE_DOMAIN)
+      resets_across_sample(index);
   endtask
 
   // a reset of one domain or both at each core_clk offset within a transfer

@@ -5,7 +5,7 @@ package turin_mvdr_tb_pkg;
   localparam int ELEMENTS = 32;
   localparam int WEIGHT_LINES = 34;
   localparam int CONFIG_LINES = 34;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 16;
   localparam int MAX_BEATS = MAX_SEGMENTS * SAMPLES;
 
   // limits from the specification
@@ -14,6 +14,7 @@ package turin_mvdr_tb_pkg;
   localparam int CFG_RESET_CYCLES = 2;
   localparam int READY_AFTER_RESET = 4;
   localparam int STORE_ACCESS_CYCLES = 48;
+  localparam int APPLY_SAMPLE_CYCLES = 11;
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -57,7 +58,7 @@ package turin_mvdr_tb_pkg;
   localparam int BOTH_DOMAINS = 3;
 
   // cases in tests/cases
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   localparam int WORKLOAD = 0;
   localparam int SPLIT_CARRY = 1;
   localparam int FULL_SCALE = 2;
@@ -66,6 +67,7 @@ package turin_mvdr_tb_pkg;
   localparam int ZERO_STEERING = 5;
   localparam int RISING_POWER = 6;
   localparam int ALL_ZERO = 7;
+  localparam int RECIPROCAL_SWEEP = 8;
 
   function automatic string case_name(int index);
     case (index)
@@ -77,6 +79,7 @@ package turin_mvdr_tb_pkg;
       ZERO_STEERING: return "zero_steering";
       RISING_POWER: return "rising_power";
       ALL_ZERO: return "all_zero";
+      RECIPROCAL_SWEEP: return "reciprocal_sweep";
       default: return "unknown";
     endcase
   endfunction
