@@ -30,7 +30,8 @@ EQ_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) --remove-
 EQ_JOB = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
   -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 
-EQCHECK = cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+EQUIVALENCE = cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml
+EQUIVALENCE_FILES := tools/eqcheck.yaml tools/tools.mk
 
 # the placed netlist, as the router's database holds it
 DEF_TO_VERILOG = LEF="$(LEF)" DEF=$(PLACED_DEF) VERILOG=$(EQ_DIR)/placed.v \
