@@ -20,13 +20,13 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC := constraints/flow.sdc
 PLACED_DEF := $(BUILD)/place/$(TOP).def
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST ?= $(EQ_DIR)/placed.v
 SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all ci model units synth eqcheck bench early check-floorplan signoff clean FORCE
+.PHONY: all ci model units synth equivalence bench early check-floorplan signoff clean FORCE
 
 all: ci
 
@@ -37,7 +37,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # stages rebuild when the content of an input changes, not its time
@@ -63,20 +63,20 @@ $(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools
 # equivalence of the rtl and the last netlist
 EQ_STAMP := $(EQ_DIR)/$(notdir $(EQ_NETLIST)).equivalent
 
-eqcheck: $(EQ_STAMP)
+equivalence: $(EQ_STAMP)
 
 $(EQ_DIR)/placed.v: $(PLACED_DEF)
 	@mkdir -p $(EQ_DIR)
 	$(DEF_TO_VERILOG)
 
-$(EQ_STAMP): $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) tools/eqcheck.yaml tools/tools.mk scripts/remove_output.py)
+$(EQ_STAMP): $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) $(EQUIVALENCE_FILES) scripts/remove_output.py)
 	rm -rf $(EQ_DIR)/in $@
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	python3 scripts/remove_output.py $(TOP) scan_out $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	$(EQ_REFERENCE)
 	$(EQ_JOB)
-	$(EQCHECK)
+	$(EQUIVALENCE)
 	touch $@
 
 # reference model self-test and the committed vectors against a fresh run
