@@ -1,0 +1,74 @@
+# turin_mvdr
+
+`turin_mvdr` is the spatial interference-nulling stage of a 77 GHz imaging
+radar: one flat ASAP7 hard macro, closed at 850 MHz, that takes segments of 128
+sample vectors from eight receive channels, accumulates their 8 x 8 complex
+covariance, adds diagonal loading, Cholesky-factors it in a 72-entry
+multi-port register file, solves MVDR weights for four steering vectors and
+applies them to the same segment to give four nulled beams. Three complex MAC
+lanes, a reciprocal and reciprocal-square-root unit and ten 128 x 64 SRAMs do
+the work. The beams match the reference model in `model/` bit for bit.
+
+![placed layout](doc/layout.png)
+
+The picture is the placed layout (cell density, macros and pins), from
+`make picture`.
+
+## Status
+
+The design is placed, not routed, and **not signed off**. Figures come from
+commit `5631059` unless the row says otherwise.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | testbench `test=workload` |
+| core_clk | 1176.4 ps (850 MHz) at SS, 5% OCV, 35 ps setup uncertainty | worst slack -2.4 ps at detailed placement, before the clock tree | `runs/first_placement.rst` |
+| cfg_clk | 2352.8 ps, synchronous | timed with core_clk, no exception | `constraints/` |
+| hold at FF, 8 ps uncertainty | 0 ps or more | not run (no clock tree yet) | |
+| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 48% | `runs/first_placement.rst` |
+| placed cells | about 52,000 | 64,104 (L = 3), open | `runs/trial_synthesis.rst` |
+| SLVT share | 35% of cells at most | 0.1% at synthesis | `make synth` |
+| hold buffers | under 8% of cell area | not run | |
+| static IR drop | 3% per rail | not run | |
+| bench, design, lock | pass | pass | `make bench` |
+| equivalence, RTL to placed netlist | proved | proved | `make equivalence` |
+
+What is closed: the specification, the bit-exact model and its vectors, the
+RTL at L = 3, a testbench whose eleven runs pass, synthesis, floorplan, power
+grid, scan swap and stitching, and placement within the target for this stage.
+What is open: clock tree, hold repair, routing, GDS, the whole sign-off run,
+the cell count above the plan, and the items in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, arithmetic, interface, integration notes, design review |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | behavioural model of the SRAM macro, for simulation only |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | generated vectors (`cases/`) and unit testbenches (`unit/`) |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `flow/` | layout scripts, one a stage, with their settings |
+| `scripts/` | the project's own checks and the picture |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | run table and run records |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's self-test and the vector check, the unit testbenches, the
+sign-off command's lock, design and bench checks, synthesis, the layout flow
+through detailed placement, the floorplan and scan check, the equivalence
+proof of the placed netlist against the RTL, and the early sign-off of the
+placed layout. `make signoff` runs the whole sign-off.
+
+Tools needed: the sign-off command `signoff`, Verilator, Python 3, OpenROAD
+for pictures, the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`,
+and the four tools listed with their versions and steps in
+[tools/README.rst](tools/README.rst). Build outputs go to `build/`.
