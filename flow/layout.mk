@@ -42,3 +42,14 @@ CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
 # the picture in the readme
 picture: $(PLACED_DEF) $(call hashed,scripts/picture.tcl)
 	openroad -no_splash -exit scripts/picture.tcl
+
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+CORNER_SETTINGS := flow/corners.tcl scripts/clock_report.tcl
+
+.PHONY: cts
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DEF) $(call hashed,flow/clock_tree.tcl $(SDC) $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,clock_tree,cts)

@@ -1,0 +1,262 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+read_corners
+read_db $build_dir/place/$design.odb
+read_sdc $flow_sdc
+set_dont_use $dont_use
+source $platform/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+set clock_layers M5-M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# sram clock pins off the tree
+# The builder would balance the SRAMs against the flops that drive them and leave their
+# hold to buffers. They are hung back on the tree once it stands, ahead of those flops.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# trees
+set tree_skew 25
+clock_tree_synthesis -max_skew $tree_skew
+estimate_parasitics -placement
+
+proc arrival {pin corner clock} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins corner clock} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [arrival $pin $corner $clock]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+# sram clock pins back on the tree
+# Each macro gets its own buffer, since its 25 fF pin would slow the trunk, fed from the
+# nearest strong core_clk tree net that arrives early enough at the fast corner. The
+# wire to the buffer and the buffer take about 40 ps there.
+set sram_lead 60.0
+set sram_buffer BUFx6f_ASAP7_75t_L
+set sram_buffer_delay 40.0
+set tap_drivers {BUFx10_* BUFx12*_* BUFx16f_* BUFx24_*}
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set strong 0
+  foreach pattern $tap_drivers {
+    if {[string match $pattern [$master getName]]} {
+      set strong 1
+    }
+  }
+  if {!$strong} {
+    continue
+  }
+  set time [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast core_clk]
+  if {$time eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend taps [list $net $time $x $y]
+}
+foreach {inst net} $sram_clocks {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set earliest ""
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set time [arrival $pin fast core_clk]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
+    }
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  set best ""
+  set best_distance ""
+  foreach tap $taps {
+    lassign $tap tap_net time tap_x tap_y
+    if {$time > $earliest - $sram_lead - $sram_buffer_delay} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no core_clk tree net leads the drivers of $name by $sram_lead ps"
+  }
+  $clock_pin connect [lindex $best 0]
+  set buffer_xy [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
+  set cell [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $sram_buffer -location $buffer_xy \
+    -buffer_name sram_clock -net_name sram_clock]
+  set_dont_touch $cell
+  puts [format "%s from %s: %.1f ps, drivers from %.1f ps, %.1f um away" \
+    $name [[lindex $best 0] getName] [lindex $best 1] $earliest [expr {$best_distance / $dbu}]]
+}
+estimate_parasitics -placement
+
+# cfg_clk against core_clk
+# The two trees share no buffer, and cfg_clk's tree is short because it serves only the
+# west end. A chain at its root brings its registers to the arrival of the core_clk
+# registers on the crossing paths. The chain scales less than the trunk from slow to
+# fast, so the offset is split between the corners.
+set cfg_pins [all_registers -clock cfg_clk -clock_pins]
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  dict set core_pins [get_full_name [$pin instance]] $pin
+}
+set crossing_pins {}
+foreach pin [concat \
+    [get_fanout -from [all_registers -clock cfg_clk -output_pins] -endpoints_only] \
+    [get_fanin -to [all_registers -clock cfg_clk -data_pins] -startpoints_only]] {
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $core_pins $name]} {
+    dict set crossing_pins $name [dict get $core_pins $name]
+  }
+}
+set crossing_pins [dict values $crossing_pins]
+
+proc clock_offset {core_pins cfg_pins} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[mean_arrival $core_pins $corner core_clk] - [mean_arrival $cfg_pins $corner cfg_clk]}]
+  }
+  return $offsets
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set cfg_port [$block findBTerm cfg_clk]
+set port_box [$cfg_port getBBox]
+set port_xy [list [expr {double([$port_box xMax]) / $dbu + 2.0}] [expr {double([$port_box yMin]) / $dbu}]]
+set offsets [clock_offset $crossing_pins $cfg_pins]
+set chain 0
+while {[tcl::mathop::+ {*}$offsets] / 2.0 > 8.0 && $chain < 40} {
+  set root [sta::db_net_to_sta [$cfg_port getNet]]
+  set cell [insert_buffer -net $root -buffer_cell $delay_cell -location $port_xy \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay]
+  set_dont_touch $cell
+  incr chain
+  estimate_parasitics -placement
+  set offsets [clock_offset $crossing_pins $cfg_pins]
+}
+puts [format "cfg_clk chain of %d: core_clk leads by %.1f ps at slow and %.1f ps at fast at %d crossing registers" \
+  $chain {*}$offsets [llength $crossing_pins]]
+
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+repair_design
+
+# setup at slow
+repair_timing -setup -setup_margin 5
+detailed_placement
+
+# hold at fast
+# The hold buffers come from the HB cells, which the repairs are otherwise barred from.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+set reports $build_dir/cts
+file mkdir $reports
+estimate_parasitics -placement
+check_constrained $reports/unconstrained.rpt
+
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {![dict exists $before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set summary [format "hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f %%)\nslvt %d of %d cells (%.1f %%)" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] \
+  $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts $summary
+
+set stream [open $reports/timing.rpt w]
+puts $stream $summary
+close $stream
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/timing.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/timing.rpt
+}
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    puts "$corner $delay"
+    report_checks -path_delay $delay -corner $corner -format slack_only -digits 1
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_design_area > $reports/area.rpt
+report_cell_usage > $reports/cells.rpt
+
+source scripts/clock_report.tcl
+
+write_db $reports/$design.odb
+write_def $reports/$design.def
