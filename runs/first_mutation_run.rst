@@ -44,4 +44,30 @@ survivors             \-              4
 
 The four survivors were a scoreboard compare in the solve engine, one bit of a
 Newton product in the reciprocal unit, the sample buffer's read-enable register
-and the reset term of a beam-output clock-gate enable. Each gets a better test.
+and the reset term of a beam-output clock-gate enable.
+
+================================  ==========================================  ================
+survivor                          test added                                  now
+================================  ==========================================  ================
+``recip_unit.sv:229``,            case ``reciprocal_sweep`` in                caught
+``estimate_7[9]`` stuck at 1      ``test=extremes``: 16 segments with
+                                  diagonal matrices whose 128 pivots sit on
+                                  both sides of each seed entry's rounding
+                                  step
+``beam_output.sv:85``, reset      ``test=core_reset`` resets the core at each  caught
+term of the beam 0 accumulator    of the 11 cycles of a sample period and
+gate inverted                     requires the next segment to be exact
+``solve_engine.sv:551``,          none                                        survives
+scoreboard clear inverted
+``sample_buffer.sv:46``,          none                                        survives
+``read_q`` stuck at 1
+================================  ==========================================  ================
+
+Two survivors remain, and they are listed as weaknesses of the testbench. The
+solve engine's schedule does not depend on the data, so no job ever waits on
+its scoreboard, and the inverted clear shows only as a segment period of 3,469
+cycles in place of 3,472. Every result stays exact. The specification bounds
+the period at 3,544 and does not fix it, so no check of the exact figure was
+added. The stuck read enable of the sample buffer reloads the read-vector
+register every cycle from a read port that holds its last value, so nothing
+that the core reads changes. It costs power only.
