@@ -15,7 +15,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 4    5631059  synthesis         -90.5      -21,580    \-      \-           \-     8,785       59,814        :doc:`first_placement`
 5    5631059  detailed place    -2.4       -2.4       \-      89 tracks    \-     10,005      64,104        :doc:`first_placement`
 6    92849bd  synthesis         -117.4     \-         \-      \-           \-     \-          59,864        :doc:`first_mutation_run`
-7    92849bd  detailed place    -5.4       -5.4       \-      \-           \-     \-          \-            :doc:`first_mutation_run`
+7    92849bd  detailed place    -5.4       -5.4       \-      \-           \-     9,942       63,936        :doc:`first_mutation_run`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
