@@ -51,6 +51,7 @@ $(HASH_DIR)/%.sha1: % FORCE
 FORCE:
 
 -include flow/layout.mk
+-include scripts/own.mk
 
 # synthesis
 synth: $(NETLIST)

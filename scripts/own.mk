@@ -1,0 +1,53 @@
+include tools/poppy.mk
+
+OWN_DIR := build/own
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 900
+STDCELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(OWN_DIR)/cells/asap7_cells.v
+SRAM_MODEL := sim/fakeram7_128x64.sv
+SIM_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_DEF ?= $(PLACED_DEF)
+SCAN_DIR := $(OWN_DIR)/scan
+RESET_DIR := $(OWN_DIR)/reset
+
+.PHONY: scan-shift reset-x placed-cells
+
+# cell models
+# The kit models its cells in one flavor only. The copy takes the lvt names, and
+# the netlist's slvt cells are renamed to match, since both flavors have the same logic.
+$(CELL_MODELS): $(wildcard $(STDCELL_MODELS)/*.v)
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(STDCELL_MODELS)/asap7sc7p5t_*.v $(STDCELL_MODELS)/empty.v > $@
+
+# run one testbench, then print its log and pass only on exit 0 and its summary line
+simulate = status=0; timeout $(SIM_TIMEOUT) $(call SIMULATE,$(1),$(2)) > $(3) 2>&1 || status=$$?; \
+  grep -v -e '^\s*$$' -e 'warning:' $(3) | tail -n 60; \
+  if [ $$status -ne 0 ] || ! grep -q '^$(4)' $(3); then echo "FAIL $(1) on $(2), exit $$status"; exit 1; fi
+
+# scan shift through every chain of the placed netlist, chains traced in the layout
+scan-shift: $(SCAN_DEF) $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	LAYOUT_DEF=$(SCAN_DEF) SCAN_DIR=$(SCAN_DIR) openroad -no_splash -exit scripts/scan_chains.tcl \
+	  > $(SCAN_DIR)/chains.log 2>&1 || { tail -n 30 $(SCAN_DIR)/chains.log; exit 1; }
+	sed -E 's/_ASAP7_75t_SL\b/_ASAP7_75t_L/g' $(SIM_NETLIST) > $(SCAN_DIR)/netlist.v
+	printf '%s\n' +incdir+$(SCAN_DIR) $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_DIR)/netlist.v \
+	  tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call simulate,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log,scan shift: )
+
+# no control output unknown after the minimum resets, on the rtl and the placed netlist
+reset-x: $(CELL_MODELS) $(PLACED_DEF)
+	@mkdir -p $(RESET_DIR)
+	sed -E 's/_ASAP7_75t_SL\b/_ASAP7_75t_L/g' $(SIM_NETLIST) > $(RESET_DIR)/netlist.v
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(RTL) tests/reset/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(RESET_DIR)/netlist.v tests/reset/reset_x_tb.sv > $(RESET_DIR)/netlist.f
+	status=0; \
+	for view in rtl netlist; do \
+	  echo "reset check on the $$view"; \
+	  ( $(call simulate,reset_x_tb,$(RESET_DIR)/$$view.f,$(RESET_DIR)/$$view.log,reset x: 24 of 24 ) ) || status=1; \
+	done; \
+	exit $$status
+
+# placed standard cells against the planned size
+placed-cells: $(PLACED_DEF)
+	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
