@@ -116,25 +116,30 @@ lies in one clock domain and starts and ends at the west edge. One chain serves
 ``cfg_clk`` and 15 serve ``core_clk``. The SRAM chip enables are held off
 during shift, and ``scan_out`` is driven low in operation.
 
-=====  ===================  ===================
-chain  domain               length (flip-flops)
-=====  ===================  ===================
-0      to be measured       to be measured
-1      to be measured       to be measured
-2      to be measured       to be measured
-3      to be measured       to be measured
-4      to be measured       to be measured
-5      to be measured       to be measured
-6      to be measured       to be measured
-7      to be measured       to be measured
-8      to be measured       to be measured
-9      to be measured       to be measured
-10     to be measured       to be measured
-11     to be measured       to be measured
-12     to be measured       to be measured
-13     to be measured       to be measured
-14     to be measured       to be measured
-15     to be measured       to be measured
-=====  ===================  ===================
+=====  ============  ===================  ===============
+chain  domain        length (flip-flops)  ``scan_out``
+=====  ============  ===================  ===============
+0      ``core_clk``  706                  as shifted in
+1      ``core_clk``  706                  as shifted in
+2      ``core_clk``  706                  as shifted in
+3      ``core_clk``  706                  as shifted in
+4      ``core_clk``  706                  as shifted in
+5      ``core_clk``  706                  as shifted in
+6      ``core_clk``  706                  as shifted in
+7      ``core_clk``  707                  inverted
+8      ``cfg_clk``   223                  inverted
+9      ``core_clk``  706                  as shifted in
+10     ``core_clk``  706                  as shifted in
+11     ``core_clk``  706                  as shifted in
+12     ``core_clk``  706                  as shifted in
+13     ``core_clk``  706                  as shifted in
+14     ``core_clk``  706                  as shifted in
+15     ``core_clk``  707                  inverted
+=====  ============  ===================  ===============
 
-The table is filled in from the stitched netlist of the signed-off run.
+Every scan flip-flop passes its scan input on inverted, and no inverter lies
+between the flip-flops of a chain, so a chain of odd length delivers the bits
+at ``scan_out`` inverted. The 16 chains hold all 10,815 flip-flops. The lengths
+were measured by ``make scan-shift`` on the placed layout of commit
+``92849bd``, which is not signed off, and must be measured again on the
+signed-off run.
