@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/corners.tcl
+source flow/shares.tcl
 set_thread_count $threads
 
 read_corners
@@ -16,6 +17,39 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# A port that meets logic directly gets a buffer of its own, so that its load and drive
+# are the same at every port. It is kept out of the repairs.
+set port_buffer BUFx2_ASAP7_75t_L
+proc bare_port {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] ne [expr {[$bterm getIoType] eq "OUTPUT"}]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_sequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk cfg_clk} || ![bare_port $bterm]} {
+    continue
+  }
+  set cell [insert_buffer -net [sta::db_net_to_sta [$bterm getNet]] -buffer_cell $port_buffer \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $cell
+  incr port_buffers
+}
+puts "$port_buffers port buffers"
 
 # sram clock pins off the tree
 # The builder would balance the SRAMs against the flops that drive them and leave their
@@ -36,7 +70,7 @@ clock_tree_synthesis -max_skew $tree_skew
 estimate_parasitics -placement
 
 proc arrival {pin corner clock} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }
@@ -190,12 +224,6 @@ repair_timing -setup -setup_margin 5
 detailed_placement
 
 # hold at fast
-# The hold buffers come from the HB cells, which the repairs are otherwise barred from.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
@@ -210,48 +238,8 @@ file mkdir $reports
 estimate_parasitics -placement
 check_constrained $reports/unconstrained.rpt
 
-set hold_area 0.0
-set hold_count 0
-set cell_area 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-  if {![dict exists $before [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-set summary [format "hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f %%)\nslvt %d of %d cells (%.1f %%)" \
-  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] \
-  $slvt $cells [expr {100.0 * $slvt / $cells}]]
-puts $summary
-
-set stream [open $reports/timing.rpt w]
-puts $stream $summary
-close $stream
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/timing.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/timing.rpt
-}
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    puts "$corner $delay"
-    report_checks -path_delay $delay -corner $corner -format slack_only -digits 1
-  }
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_shares $reports/shares.rpt
+report_corners $reports/timing.rpt
 report_design_area
 report_design_area > $reports/area.rpt
 report_cell_usage > $reports/cells.rpt

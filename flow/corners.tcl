@@ -7,6 +7,10 @@ foreach vt {L SL} {
   lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
 }
 
+# hold buffers
+# Hold repair takes the HB delay cells, which the settings bar from every other repair.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # The SRAM has only a typical view, so both corners read it and the SDC derates it.
 proc read_corners {} {
   global tech_lef cell_lefs sram_lef slow_libs fast_libs sram_lib

@@ -44,7 +44,7 @@ picture: $(PLACED_DEF) $(call hashed,scripts/picture.tcl)
 	openroad -no_splash -exit scripts/picture.tcl
 
 CTS_DB := $(BUILD)/cts/$(TOP).odb
-CORNER_SETTINGS := flow/corners.tcl scripts/clock_report.tcl
+CORNER_SETTINGS := flow/corners.tcl flow/shares.tcl scripts/clock_report.tcl
 
 .PHONY: cts
 
@@ -53,3 +53,57 @@ cts: $(CTS_DB)
 $(CTS_DB): $(PLACED_DEF) $(call hashed,flow/clock_tree.tcl $(SDC) $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
 	@mkdir -p $(@D)
 	$(call run_layout,clock_tree,cts)
+
+GLOBAL_ROUTE_DB := $(BUILD)/global_route/$(TOP).odb
+
+.PHONY: global_route
+
+global_route: $(GLOBAL_ROUTE_DB)
+
+$(GLOBAL_ROUTE_DB): $(CTS_DB) $(call hashed,flow/global_route.tcl $(SDC) $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,global_route,global_route)
+
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+
+.PHONY: route
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GLOBAL_ROUTE_DB) $(call hashed,flow/detail_route.tcl $(SDC) $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,detail_route,route)
+
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+FINAL_LYT := $(BUILD)/final/$(TOP).lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+.PHONY: final gds clock-report
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ROUTE_DB) $(call hashed,flow/final.tcl constraints/func.sdc $(SDC) $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
+	@mkdir -p $(@D)
+	$(call run_layout,final,final)
+
+# The technology's LEF paths count from the folder of the DEF, so the copy names them in full.
+$(FINAL_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' $< > $@
+
+# The SRAMs have no layout in the kit and stay empty cells.
+$(FINAL_GDS): $(FINAL_DEF) $(FINAL_LYT)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(FINAL_LYT) \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/gds.log
+
+clock-report: $(FINAL_DEF)
+	openroad -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report.log

@@ -27,6 +27,9 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   }
   if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $def] clock_report.spef]
+    write_spef $spef
+    read_spef $spef
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -34,7 +37,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
 }
 
 proc arrival {pin corner clock} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }

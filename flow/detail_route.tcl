@@ -1,0 +1,21 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+read_corners
+read_db $build_dir/global_route/$design.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+
+set reports $build_dir/route
+file mkdir $reports
+
+set clock_layers M5-M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so this reports none rather than proving any.
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $reports/$design.odb

@@ -1,0 +1,49 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+source flow/shares.tcl
+set_thread_count $threads
+
+read_corners
+read_db $build_dir/cts/$design.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_dont_use $dont_use
+source $platform/setRC.tcl
+
+set reports $build_dir/global_route
+file mkdir $reports
+
+# Signals stay off M8 and M9, which carry the SoC grid. Clock wires keep to M5 and M6,
+# whose resistance the tree was built for.
+set clock_layers M5-M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on routed estimates
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# reports
+estimate_parasitics -global_routing
+check_constrained $reports/unconstrained.rpt
+report_shares $reports/shares.rpt
+report_corners $reports/timing.rpt
+report_design_area
+source scripts/clock_report.tcl
+
+write_db $reports/$design.odb
