@@ -101,8 +101,12 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
+# the whole sign-off, then the project's own checks, all of which run even when one fails
 signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
-	signoff run $(SIGNOFF) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift reset-x placed-cells || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(HASH_DIR) build/signoff
