@@ -16,9 +16,18 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 5    5631059  detailed place    -2.4       -2.4       \-      89 tracks    \-     10,005      64,104        :doc:`first_placement`
 6    92849bd  synthesis         -117.4     \-         \-      \-           \-     \-          59,864        :doc:`first_mutation_run`
 7    92849bd  detailed place    -5.4       -5.4       \-      \-           \-     9,942       63,936        :doc:`first_mutation_run`
+8    dfcbf74  clock tree        +10.9      0          +5.0    \-           \-     10,216      66,087        :doc:`clock_tree`
+9    dfcbf74  final DEF, GDS    +50.3      0          +5.0    272 tracks   0      10,300      67,513        :doc:`first_route`
+10   ddca331  final DEF, GDS    +35.0      0          +6.0    225 tracks   0      10,326      67,675        :doc:`first_route`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
 placed cell count excludes the 3,534 tap cells and the ten macros. Overflow is
 that of a global route of the placed layout, and hold and router DRC wait for
 the clock tree and routing.
+
+From the clock tree on, hold is the worst hold slack at FF and cell counts
+exclude fillers too. The clock tree row is timed on placement estimates. The
+routed rows give sign-off's slacks on its own extraction, and their overflow
+is the tracks over the global router's derated capacity after its last
+incremental route, with none over the real capacity.
