@@ -15,9 +15,17 @@ set reports $build_dir/global_route
 file mkdir $reports
 
 # Signals stay off M8 and M9, which carry the SoC grid. Clock wires keep to M5 and M6,
-# whose resistance the tree was built for.
+# whose resistance the tree was built for. The clock layer range covers only the trunk,
+# so the nets into the registers get the same range one by one.
 set clock_layers M5-M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [sta::db_net_to_sta $net]
+  }
+}
+set_net_routing -layers $clock_layers $clock_nets
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 
