@@ -1,7 +1,7 @@
 module mvdr_core_tb;
 
   localparam int LANES = 3;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 16;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
