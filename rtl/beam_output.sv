@@ -249,17 +249,33 @@ module beam_output #(
     case (head)
       2'd0: begin
         m_axis_tdata <= ring_data[0];
-        m_axis_tlast <= ring_last[0];
       end
       2'd1: begin
         m_axis_tdata <= ring_data[1];
-        m_axis_tlast <= ring_last[1];
       end
       default: begin
         m_axis_tdata <= ring_data[2];
-        m_axis_tlast <= ring_last[2];
       end
     endcase
+  end
+
+  // tlast is reset, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      case (head)
+        2'd0: begin
+          m_axis_tlast <= ring_last[0];
+        end
+        2'd1: begin
+          m_axis_tlast <= ring_last[1];
+        end
+        default: begin
+          m_axis_tlast <= ring_last[2];
+        end
+      endcase
+    end
   end
 
   function automatic logic [1:0] next_entry(input logic [1:0] entry);
