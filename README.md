@@ -16,28 +16,37 @@ The picture is the placed layout (cell density, macros and pins), from
 
 ## Status
 
-The design is placed, not routed, and **not signed off**. Figures come from
-commit `5631059` unless the row says otherwise.
+The design is routed to GDS and **not signed off**: no whole sign-off run has
+been made. Layout figures are from the routed layout of run 11 in
+[runs/runs.rst](runs/runs.rst) (commit `2ee8d35`), which passed the sign-off
+command's slack, clocks, electrical, routing, drc, lvs, placement, grid and
+macros checks when run alone. Bench figures are from commit `e2c981e`, whose
+RTL differs from run 11 only by the reset of `m_axis_tlast`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | testbench `test=workload` |
-| core_clk | 1176.4 ps (850 MHz) at SS, 5% OCV, 35 ps setup uncertainty | worst slack -2.4 ps at detailed placement, before the clock tree | `runs/first_placement.rst` |
-| cfg_clk | 2352.8 ps, synchronous | timed with core_clk, no exception | `constraints/` |
-| hold at FF, 8 ps uncertainty | 0 ps or more | not run (no clock tree yet) | |
-| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 48% | `runs/first_placement.rst` |
-| placed cells | about 52,000 | 64,104 (L = 3), open | `runs/trial_synthesis.rst` |
-| SLVT share | 35% of cells at most | 0.1% at synthesis | `make synth` |
-| hold buffers | under 8% of cell area | not run | |
+| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +44.2 ps | sign-off `slack`, run 11 |
+| hold at FF, 8 ps uncertainty | 0 ps or more | +6.4 ps (the flow's own report reads -0.7 ps on one path) | sign-off `slack`, run 11 |
+| cfg_clk 2352.8 ps, synchronous | timed with core_clk | no exception between the clocks | `constraints/` |
+| port registers against the mean clock arrival | within 30 ps | 12.7 ps | sign-off `clocks`, run 11 |
+| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 48% at placement | `runs/first_placement.rst` |
+| placed cells | about 52,000 | 63,936 at L = 3, open | `runs/trial_synthesis.rst` |
+| SLVT share | 35% of cells at most | 4.7% | run 11 |
+| hold buffers | under 8% of cell area | 2.35% | run 11 |
+| router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | sign-off `routing`, run 11 |
 | static IR drop | 3% per rail | not run | |
-| bench, design, lock | pass | pass | `make bench` |
 | equivalence, RTL to placed netlist | proved | proved | `make equivalence` |
 
 What is closed: the specification, the bit-exact model and its vectors, the
-RTL at L = 3, a testbench whose eleven runs pass, synthesis, floorplan, power
-grid, scan swap and stitching, and placement within the target for this stage.
-What is open: clock tree, hold repair, routing, GDS, the whole sign-off run,
-the cell count above the plan, and the items in `signoff/pending`.
+RTL at L = 3, a testbench whose eleven runs pass with the mutation check, the
+flow from synthesis to a routed GDS, the floorplan and scan checks, the scan
+shift simulation through all 16 chains and the four-state reset check on the
+RTL. What is open: a whole sign-off run (power, IR drop, gate-level
+simulation, crossings, equivalence of the final netlist and the rest were not
+run on the routed layout), coverage, the cell count above the plan, two
+mutation survivors listed in `runs/first_mutation_run.rst`, and the items in
+`signoff/pending`. Only the sign-off command's SIGNOFF PASS signs the block off.
 
 ## Layout of the repository
 
