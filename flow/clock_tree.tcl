@@ -94,7 +94,7 @@ proc mean_arrival {pins corner clock} {
 # Each macro gets its own buffer, since its 25 fF pin would slow the trunk, fed from the
 # nearest strong core_clk tree net that arrives early enough at the fast corner. The
 # wire to the buffer and the buffer take about 40 ps there.
-set sram_lead 60.0
+set sram_lead 85.0
 set sram_buffer BUFx6f_ASAP7_75t_L
 set sram_buffer_delay 40.0
 set tap_drivers {BUFx10_* BUFx12*_* BUFx16f_* BUFx24_*}
