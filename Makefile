@@ -93,7 +93,7 @@ units:
 
 # sign-off checks
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench
 
 check-floorplan: $(PLACED_DEF)
 	$(if $(CHECK_FLOORPLAN),$(CHECK_FLOORPLAN),$(error CHECK_FLOORPLAN is not set by flow/layout.mk))
