@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test and the vector check, the unit testbenches, the
-sign-off command's lock, design and bench checks, synthesis, the layout flow
+sign-off command's lock, design, bench, mutants and coverage checks, synthesis, the layout flow
 through detailed placement, the floorplan and scan check, the equivalence
 proof of the placed netlist against the RTL, and the early sign-off of the
 placed layout. `make signoff` runs the whole sign-off.
