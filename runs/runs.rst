@@ -20,6 +20,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 9    dfcbf74  final DEF, GDS    +50.3      0          +5.0    272 tracks   0      10,300      67,513        :doc:`first_route`
 10   ddca331  final DEF, GDS    +35.0      0          +6.0    225 tracks   0      10,326      67,675        :doc:`first_route`
 11   2ee8d35  final DEF, GDS    +44.2      0          +6.4    280 tracks   0      10,304      67,667        :doc:`clock_layers`
+12   cdb8536  whole sign-off    +19.8      0          +8.2    \-           0      10,318      67,762        :doc:`first_signoff`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
