@@ -16,37 +16,40 @@ The picture is the placed layout (cell density, macros and pins), from
 
 ## Status
 
-The design is routed to GDS and **not signed off**: no whole sign-off run has
-been made. Layout figures are from the routed layout of run 11 in
-[runs/runs.rst](runs/runs.rst) (commit `2ee8d35`), which passed the sign-off
-command's slack, clocks, electrical, routing, drc, lvs, placement, grid and
-macros checks when run alone. Bench figures are from commit `e2c981e`, whose
-RTL differs from run 11 only by the reset of `m_axis_tlast`.
+The design is routed to GDS and **not signed off**. The first whole run of the
+sign-off command, on the layout of commit `cdb8536` (run 12 in
+[runs/runs.rst](runs/runs.rst), record in
+[runs/first_signoff.rst](runs/first_signoff.rst)), ended in SIGNOFF FAIL with
+26 checks passed and three failed: `structure` (the two ignored address bits,
+since allowed), `electrical` (the input slew of six SRAM clock buffers) and
+`record` (no recorded figures yet). The open items are in `signoff/pending`.
+Only the sign-off command's SIGNOFF PASS signs the block off.
 
-| target | specification | measured | source |
+| target | specification | measured (run 12) | source |
 |---|---|---|---|
-| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | testbench `test=workload` |
-| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +44.2 ps | sign-off `slack`, run 11 |
-| hold at FF, 8 ps uncertainty | 0 ps or more | +6.4 ps (the flow's own report reads -0.7 ps on one path) | sign-off `slack`, run 11 |
-| cfg_clk 2352.8 ps, synchronous | timed with core_clk | no exception between the clocks | `constraints/` |
-| port registers against the mean clock arrival | within 30 ps | 12.7 ps | sign-off `clocks`, run 11 |
-| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 48% at placement | `runs/first_placement.rst` |
-| placed cells | about 52,000 | 63,936 at L = 3, open | `runs/trial_synthesis.rst` |
-| SLVT share | 35% of cells at most | 4.7% | run 11 |
-| hold buffers | under 8% of cell area | 2.35% | run 11 |
-| router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | sign-off `routing`, run 11 |
-| static IR drop | 3% per rail | not run | |
-| equivalence, RTL to placed netlist | proved | proved | `make equivalence` |
+| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | `goals`, testbench `test=workload` |
+| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +19.8 ps | `slack` |
+| hold at FF, 8 ps uncertainty | 0 ps or more | +8.2 ps | `slack` |
+| cfg_clk 2352.8 ps, synchronous | timed with core_clk | timed, no exception between the clocks | `sdc`, `crossings` |
+| scan shift at 100 MHz | 0 ps or more | +5,478 ps setup, +8.2 ps hold | `slack` |
+| port registers against the mean clock arrival | within 30 ps | 15.7 ps | `clocks` |
+| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 49.1% | `placement` |
+| placed cells | about 52,000 | 67,762 after the tree and repairs (63,575 at placement), open | `placement`, `make placed-cells` |
+| SLVT share | 35% of cells at most | 4.4% | flow report |
+| hold buffers | under 8% of cell area | 2.87% | flow report |
+| static IR drop | 3% per rail | 1.04%, fed over every M7 pin shape, not yet at the SoC feed points | `ir` |
+| power, workload at TT | | 74.2 mW (SRAMs 54.2 mW, an estimate) | `power` |
+| router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | `routing`, `drc` |
+| slew, capacitance, fanout | Liberty's limits | 7 pins over slew (SRAM clock buffers), open | `electrical` |
 
 What is closed: the specification, the bit-exact model and its vectors, the
-RTL at L = 3, a testbench whose eleven runs pass with the mutation check, the
-flow from synthesis to a routed GDS, the floorplan and scan checks, the scan
-shift simulation through all 16 chains and the four-state reset check on the
-RTL. What is open: a whole sign-off run (power, IR drop, gate-level
-simulation, crossings, equivalence of the final netlist and the rest were not
-run on the routed layout), coverage, the cell count above the plan, two
-mutation survivors listed in `runs/first_mutation_run.rst`, and the items in
-`signoff/pending`. Only the sign-off command's SIGNOFF PASS signs the block off.
+RTL at L = 3, a testbench whose eleven runs pass with coverage and the
+mutation check, gate-level simulation, equivalence, the flow from synthesis to
+a routed and merged GDS, DRC, LVS, timing at every mode and corner, the
+floorplan and scan checks, the scan shift simulation through all 16 chains and
+the four-state reset check. What is open: the SRAM clock buffer slew, IR drop
+at the SoC feed points, the cell count above the plan, two mutation survivors
+listed in `runs/first_mutation_run.rst`, the hand-off views, and RTL freeze.
 
 ## Layout of the repository
 
