@@ -59,3 +59,11 @@ on the SRAM's typical-only view and its 3 mW, and are estimates.
 Gate-level simulation, equivalence, the RTL match, crossings, coverage,
 mutants, DRC, LVS, the grid, placement, macros, clocks, timing constraints and
 the segment goal (3,472 against 3,544) all passed.
+
+A second whole run on the same layout, after the allowance and with
+``--record``, gave the same figures and wrote them to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL turin_mvdr (not signed off): 27 passed; failed: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -20,9 +20,10 @@ The design is routed to GDS and **not signed off**. The first whole run of the
 sign-off command, on the layout of commit `cdb8536` (run 12 in
 [runs/runs.rst](runs/runs.rst), record in
 [runs/first_signoff.rst](runs/first_signoff.rst)), ended in SIGNOFF FAIL with
-26 checks passed and three failed: `structure` (the two ignored address bits,
-since allowed), `electrical` (the input slew of six SRAM clock buffers) and
-`record` (no recorded figures yet). The open items are in `signoff/pending`.
+26 checks passed and three failed. A second run on the same layout, with the
+two ignored address bits allowed and the figures recorded in
+`runs/signoff.csv`, failed only `electrical` (the input slew of six SRAM clock
+buffers), with 27 checks passed. The open items are in `signoff/pending`.
 Only the sign-off command's SIGNOFF PASS signs the block off.
 
 | target | specification | measured (run 12) | source |
