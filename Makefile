@@ -52,6 +52,7 @@ FORCE:
 
 -include flow/layout.mk
 -include scripts/own.mk
+-include flow/views.mk
 
 # synthesis
 synth: $(NETLIST)

@@ -1,0 +1,87 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+# VIEW names the session: a corner (ss, tt, ff), a mode (func, shift) or the abstract.
+set view $::env(VIEW)
+set views $build_dir/views
+set final_db $build_dir/final/$design.odb
+file mkdir $views
+
+if {$view in {ss tt ff}} {
+  # one corner
+  # Each corner has a session of its own. With several corners loaded, the fast timing
+  # model takes the slow clock-to-output and hides hold misses at the SoC.
+  set corner_libs [dict get [dict create ss $slow_libs tt [string map {_SS_ _TT_} $slow_libs] ff $fast_libs] $view]
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
+  read_liberty $sram_lib
+  read_db $final_db
+
+  # parasitics
+  set spef $views/${design}_$view.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+
+  # timing model
+  set ::clock_tree_built 1
+  read_sdc constraints/views.sdc
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+  # timing in func
+  # func.sdc repeats every constraint of views.sdc, so reading it on top leaves exactly func.
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  set report $views/timing_$view.rpt
+  set header [open $report w]
+  puts $header "$design, mode func, corner $view"
+  puts $header "libraries: [lmap lib $corner_libs {file tail $lib}]\n"
+  close $header
+  report_wns -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_wns -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_checks -path_delay max -format slack_only -digits 1 >> $report
+  report_checks -path_delay min -format slack_only -digits 1 >> $report
+
+  # worst paths of the check that binds at the corner
+  set paths [dict get {ss max tt min_max ff min} $view]
+  report_checks -path_delay $paths -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+} elseif {$view in {func shift}} {
+  # constraints of one mode
+  # The mode's SDC places port budgets against the mean clock arrival on the routed tree,
+  # with both corners loaded as in the final stage. write_sdc gives the result as plain
+  # commands that read without the sign-off helper.
+  read_corners
+  read_db $final_db
+  read_spef -corner slow $views/${design}_ss.spef
+  read_spef -corner fast $views/${design}_ff.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$view.sdc
+  write_sdc $views/${design}_$view.sdc
+
+} elseif {$view eq "abstract"} {
+  # abstract and netlist
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  read_db $final_db
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
+
+} else {
+  error "VIEW is $view, not one of ss tt ff func shift abstract"
+}
