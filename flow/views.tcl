@@ -11,7 +11,7 @@ file mkdir $views
 if {$view in {ss tt ff}} {
   # one corner
   # Each corner has a session of its own. With several corners loaded, the fast timing
-  # model takes the slow clock-to-output and hides hold misses at the SoC.
+  # model can take the slow clock-to-output and hide hold misses at the SoC.
   set corner_libs [dict get [dict create ss $slow_libs tt [string map {_SS_ _TT_} $slow_libs] ff $fast_libs] $view]
   read_lef $tech_lef
   foreach lef $cell_lefs {
