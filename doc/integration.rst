@@ -28,6 +28,74 @@ SDC                          one per mode, ``func`` and ``shift``
 The SRAM macros have a typical view only and are derated by 10%. Any figure
 that rests on them, in the Liberty views too, is an estimate.
 
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/turin_mvdr/views/``, all from
+the final database of one run, and ends with a check of them.
+
+========================  ==================================================  ==================  ========================
+file                      content                                             corner              made by
+========================  ==================================================  ==================  ========================
+``turin_mvdr.gds``        layout merged with the standard cells                                   copy of the final GDS
+``turin_mvdr.lef``        outline, signal pins, VDD and VSS straps on M7                          ``write_abstract_lef``
+                          as pins, M1 to M7 obstructed over the block
+``turin_mvdr.v``          scan-stitched routed netlist, without filler and                        ``write_verilog``
+                          tap cells or supply connections
+``turin_mvdr_ss.lib``     timing model of the block as one cell               SS (0.63 V, 100 C)  ``write_timing_model``
+``turin_mvdr_tt.lib``     timing model of the block as one cell               TT (0.7 V, 25 C)    ``write_timing_model``
+``turin_mvdr_ff.lib``     timing model of the block as one cell               FF (0.77 V, 0 C)    ``write_timing_model``
+``turin_mvdr_ss.spef``    resistance and capacitance of every routed net,     SS                  ``extract_parasitics``
+                          couplings included
+``turin_mvdr_tt.spef``    the same                                            TT                  ``extract_parasitics``
+``turin_mvdr_ff.spef``    the same                                            FF                  ``extract_parasitics``
+``turin_mvdr_func.sdc``   constraints of mode ``func`` as plain commands                          ``write_sdc``
+``turin_mvdr_shift.sdc``  constraints of mode ``shift`` as plain commands                         ``write_sdc``
+``timing_ss.rpt``         ``func`` worst slack and TNS of setup and hold,     SS                  ``report_checks``
+                          the five worst setup paths of each clock
+``timing_tt.rpt``         the same, with the worst paths of both checks       TT                  ``report_checks``
+``timing_ff.rpt``         the same, with the worst hold paths                 FF                  ``report_checks``
+========================  ==================================================  ==================  ========================
+
+Each corner is timed in a session of its own with only that corner's
+libraries loaded, because with several corners loaded a fast timing model can
+take the slow clock-to-output and hide hold faults at the SoC. The session
+extracts the routed wires, writes the SPEF and reads it back, writes the
+timing model and then times mode ``func`` for the report.
+
+The timing models are written from the flow constraints without the driving
+cell of the inputs (``constraints/views.sdc``), so that no driving cell on the
+clock ports can count into every arc of the model. ``scan_en`` is left free
+in them, so the models also hold the ``scan_in`` and ``scan_en`` checks and
+the arcs to ``scan_out``, and the SoC sets ``scan_en`` in its own modes. The
+arcs include the block's on-chip variation derate of 5% and the SRAM derate,
+but no clock uncertainty, which appears only in the minimum period of each
+clock. The SoC should therefore leave the block's cell out of its own derate.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics. They differ only in the last digit of a few hundred of about four
+million values.
+
+The mode constraints are read with both corners loaded, as in the final stage
+of the flow, and written out by ``write_sdc``. The project's own SDC files
+source a helper of the sign-off tool and place the port budgets against the
+clock pin of the register whose arrival lies nearest the mean of its clock.
+The written files name that pin with ``-reference_pin`` and read without the
+helper. Because they name internal pins, they apply to the block's netlist
+(flat timing and budgeting) and not to its Liberty view.
+
+The check (also ``make check-views``) fails when any of the following holds:
+
+* a view is missing, empty or older than the final database
+* the GDS differs from the final GDS
+* a Liberty file is not at its corner's nominal voltage, or a report was not
+  timed with its corner's libraries
+* the LEF differs from the final DEF in size or in the number of M7 straps of
+  VDD or VSS, or it has shapes above M7
+* a mode's SDC gives ``core_clk`` another period or ``scan_en`` another value,
+  or sources another file
+* the netlist holds filler or tap cells
+
 Clocks
 ------
 
