@@ -91,9 +91,9 @@ proc mean_arrival {pins corner clock} {
 }
 
 # sram clock pins back on the tree
-# Each macro gets its own buffer, since its 25 fF pin would slow the trunk, fed from the
-# nearest strong core_clk tree net that arrives early enough at the fast corner. The
-# wire to the buffer and the buffer take about 40 ps there.
+# Each macro near the root gets its own buffer, since its 25 fF pin would slow the trunk,
+# fed from the nearest strong core_clk tree net that arrives early enough at the fast
+# corner. The wire to the buffer and the buffer take about 40 ps there.
 set sram_lead 85.0
 set sram_buffer BUFx6f_ASAP7_75t_L
 set sram_buffer_delay 40.0
@@ -124,8 +124,20 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found x y
   lappend taps [list $net $time $x $y]
 }
+set root [lindex [lsort -real -index 1 $taps] 0]
+lassign $root root_net root_time root_x root_y
+
+# Macros farther than this from the root go on the spine below.
+set spine_reach 60.0
+set spine_macros {}
 foreach {inst net} $sram_clocks {
   set name [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  if {abs($x - $root_x) + abs($y - $root_y) > $spine_reach * $dbu} {
+    lappend spine_macros [list $inst $x $y]
+    continue
+  }
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set earliest ""
   foreach pin [get_fanin -to $inputs -startpoints_only] {
@@ -137,8 +149,6 @@ foreach {inst net} $sram_clocks {
       set earliest $time
     }
   }
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found x y
   set best ""
   set best_distance ""
   foreach tap $taps {
@@ -163,7 +173,97 @@ foreach {inst net} $sram_clocks {
   puts [format "%s from %s: %.1f ps, drivers from %.1f ps, %.1f um away" \
     $name [[lindex $best 0] getName] [lindex $best 1] $earliest [expr {$best_distance / $dbu}]]
 }
+
+# sample buffer clock spine
+# The sample macros stand in pairs along the north edge, 70 to 340 um east of the root. A
+# bare wire from the root to each of them broke the slew limit at their buffers, so they
+# share one repeated spine from the root.
+set spine_buffer BUFx12f_ASAP7_75t_L
+set spine_groups {}
+set last_x ""
+foreach macro [lsort -integer -index 1 $spine_macros] {
+  lassign $macro inst x y
+  if {$last_x eq "" || $x - $last_x > 20.0 * $dbu} {
+    lappend spine_groups {}
+  }
+  lset spine_groups end [concat [lindex $spine_groups end] [list $macro]]
+  set last_x $x
+}
+set group_pins {}
+foreach group $spine_groups {
+  set pins {}
+  foreach macro $group {
+    set inst [lindex $macro 0]
+    [$inst findITerm clk] connect $root_net
+    lappend pins [get_pins [$inst getName]/clk]
+  }
+  lappend group_pins $pins
+}
+
+# The spine runs on M5 to M7 at five times the least width, a fifth of the resistance of
+# the tree's wires, so a repeater is needed only every other pair. The first one stands
+# beside the root buffer, since the root net is the tree's and keeps its narrow wires. At
+# each pair the spine feeds a driver for the pair's two macros, so that their 25 fF pins
+# load no stage of the spine. The cells are kept from the repairs only once the spine
+# stands, since a cell under dont_touch takes no buffer ahead of it.
+set spine_step 180.0
+set spine_cells {}
+set spine_nets {}
+set group_points {}
+foreach group $spine_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach macro $group {
+    set sum_x [expr {$sum_x + double([lindex $macro 1]) / $dbu}]
+    set sum_y [expr {$sum_y + double([lindex $macro 2]) / $dbu - 1.5}]
+  }
+  set count [llength $group]
+  lappend group_points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+proc spine_repeater {loads xy} {
+  global spine_buffer spine_cells spine_nets
+  set cell [insert_buffer -load_pins $loads -buffer_cell $spine_buffer -location $xy \
+    -buffer_name sram_spine -net_name sram_spine]
+  lappend spine_cells $cell
+  lappend spine_nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+}
+set start_xy [list [expr {double($root_x) / $dbu + 2.0}] [expr {double($root_y) / $dbu}]]
+spine_repeater [concat {*}$group_pins] $start_xy
+set driver_xy $start_xy
+for {set index 0} {$index < [llength $spine_groups]} {incr index} {
+  lassign [lindex $group_points $index] group_x group_y
+  set cell [insert_buffer -load_pins [lindex $group_pins $index] -buffer_cell $spine_buffer \
+    -location [list $group_x $group_y] -buffer_name sram_clock -net_name sram_clock]
+  lappend spine_cells $cell
+  if {$index + 1 < [llength $spine_groups]} {
+    lassign [lindex $group_points [expr {$index + 1}]] next_x next_y
+    lassign $driver_xy driver_x driver_y
+    if {abs($next_x - $driver_x) + abs($next_y - $driver_y) > $spine_step} {
+      spine_repeater [concat {*}[lrange $group_pins [expr {$index + 1}] end]] [list $group_x $group_y]
+      set driver_xy [list $group_x $group_y]
+    }
+  }
+}
+foreach cell $spine_cells {
+  set_dont_touch $cell
+}
+keep_nets_on_layers $spine_layers $spine_nets
+set widths {}
+set spacings {}
+foreach {layer width} $spine_widths {
+  lappend widths $layer $width
+  lappend spacings $layer $spine_spacing
+}
+create_ndr -name sram_spine -width $widths -spacing $spacings
+foreach net $spine_nets {
+  assign_ndr -ndr sram_spine -net [get_full_name $net]
+}
 estimate_parasitics -placement
+puts "sample buffer clock spine: [llength $spine_nets] repeaters"
+foreach macro $spine_macros {
+  set name [[lindex $macro 0] getName]
+  puts [format "%s on the spine: %.1f ps at fast" $name [arrival [get_pins $name/clk] fast core_clk]]
+}
 
 # cfg_clk against core_clk
 # The two trees share no buffer, and cfg_clk's tree is short because it serves only the

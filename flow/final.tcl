@@ -27,6 +27,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/$design.spef
+# The timer reads the file once for each corner, as sign-off does. Extracted once for
+# both, the fast corner's hold read about 7 ps worse than sign-off's.
+read_spef -corner slow $reports/$design.spef
+read_spef -corner fast $reports/$design.spef
 
 report_shares $reports/shares.rpt
 report_corners $reports/timing.rpt

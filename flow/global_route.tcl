@@ -19,13 +19,23 @@ file mkdir $reports
 # so the nets into the registers get the same range one by one.
 set clock_layers M5-M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+# The sample buffer clock spine keeps to its own wide wires.
 set clock_nets {}
+set spine_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "sram_spine"} {
+    lappend spine_nets [sta::db_net_to_sta $net]
+  } else {
     lappend clock_nets [sta::db_net_to_sta $net]
   }
 }
-set_net_routing -layers $clock_layers $clock_nets
+keep_nets_on_layers $clock_layers $clock_nets
+keep_nets_on_layers $spine_layers $spine_nets
+puts "[llength $clock_nets] clock nets on $clock_layers, [llength $spine_nets] spine nets on $spine_layers"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 

@@ -49,10 +49,18 @@ set pin_layer_west M4
 set pin_layer_north_south M5
 
 # routing
+# per-net layer ranges come from the layout tool's own command
+source tools/layout_hooks.tcl
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
+
+# sample buffer clock spine
+# Wires at the kit's next allowed width, five times the least, and its wide-wire spacing.
+set spine_layers M5-M7
+set spine_widths {M5 0.12 M6 0.16 M7 0.16}
+set spine_spacing 0.072
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
