@@ -26,7 +26,7 @@ SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all ci model units synth equivalence bench early check-floorplan signoff clean FORCE
+.PHONY: all ci model units synth equivalence bench early check-floorplan signoff feed-points clean FORCE
 
 all: ci
 
@@ -105,9 +105,14 @@ early: $(PLACED_DEF)
 # the whole sign-off, then the project's own checks, all of which run even when one fails
 signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
+	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift reset-x placed-cells || status=1; \
 	exit $$status
+
+# supply feed points of the IR drop analysis, where the SoC's M8 straps cross the M7 pins
+feed-points: $(BUILD)/final/$(TOP).def
+	python3 scripts/feed_points.py $< signoff/feed_points.toml
 
 clean:
 	rm -rf $(BUILD) $(HASH_DIR) build/signoff

@@ -168,7 +168,10 @@ The block's static IR drop is held to 3% of the supply per rail (21 mV at TT,
 0.7 V), from its M7 pins down to the cells. That figure assumes ideal sources
 where the SoC's M8 straps cross the block's M7 straps, with an M8 strap of
 each rail every 20 um across the block's height, which gives at least three
-rows of feed points. The drop in the SoC grid above M7, from the bumps to those
+rows of feed points. The analysis centers the VDD straps at y = 10, 30, 50 and
+70 um and the VSS straps at y = 20, 40 and 60 um, which gives 140 VDD and 105
+VSS feed points on the 35 M7 straps of each rail (signoff/feed_points.toml,
+written from the final DEF by ``make feed-points``). The drop in the SoC grid above M7, from the bumps to those
 crossings, is budgeted at SoC level and adds to the block's share. A sparser M8
 grid than stated invalidates the block's figure.
 

@@ -1,4 +1,4 @@
-include = "signoff/turin_mvdr.limits.toml"
+include = ["signoff/turin_mvdr.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
