@@ -29,77 +29,86 @@ module beam_output #(
       reset_seen <= 1'b1;
   end
 
-  // result registers, with the beam decoded ahead
-  logic [3:0][LANES-1:0]  hit;
-  logic [LANES-1:0][79:0] part;
-  logic                   part_end;
-  logic                   part_last;
-  logic                   part_clk;
+  // Beams 0 to WHOLE - 1 each come whole from lane b mod LANES, and the rest are split across the
+  // lanes. A whole beam is taken straight from its lane's result register.
+  localparam int WHOLE = (4 / LANES) * LANES;
+
+  logic [3:0][LANES-1:0] hit;
+  logic                  part_end;
+  logic                  part_last;
+  logic                  round_done;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        hit[b][lane] = result_valid[lane] & (result_beam[lane] == 2'(b)) & (b >= WHOLE || lane == b % LANES);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit <= '0;
       part_end <= 1'b0;
       part_last <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          hit[b][lane] <= result_valid[lane] & (result_beam[lane] == 2'(b));
-        end
-      end
       part_end <= result_end;
       part_last <= result_last;
     end
   end
 
-  clock_gate u_part_gate (
-    .clk         (clk),
-    .enable      (|result_valid),
-    .test_enable (scan_en),
-    .gated_clk   (part_clk)
-  );
-
-  always_ff @(posedge part_clk) begin
-    part <= result_data;
-  end
-
-  // split-beam sums
-  logic [3:0][79:0] sum;
+  // beam values, held until they are rounded
   logic [3:0][79:0] completed;
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
-    logic [79:0] accumulator;
-    logic        accumulator_clk;
+    logic        beam_clk;
+    logic [79:0] value;
 
-    always_comb begin
-      sum[b][39:0] = accumulator[39:0];
-      sum[b][79:40] = accumulator[79:40];
-      for (int lane = 0; lane < LANES; lane++) begin
-        sum[b][39:0] = sum[b][39:0] + (part[lane][39:0] & {40{hit[b][lane]}});
-        sum[b][79:40] = sum[b][79:40] + (part[lane][79:40] & {40{hit[b][lane]}});
+    assign completed[b] = value;
+
+    if (b < WHOLE) begin : g_whole
+      clock_gate u_beam_gate (
+        .clk         (clk),
+        .enable      (hit[b][b % LANES]),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+      );
+
+      always_ff @(posedge beam_clk) begin
+        value <= result_data[b % LANES];
       end
-    end
+    end else begin : g_split
+      logic [79:0] sum;
 
-    clock_gate u_accumulator_gate (
-      .clk         (clk),
-      .enable      ((|hit[b]) | part_end | rst),
-      .test_enable (scan_en),
-      .gated_clk   (accumulator_clk)
-    );
+      always_comb begin
+        sum[39:0] = value[39:0];
+        sum[79:40] = value[79:40];
+        for (int lane = 0; lane < LANES; lane++) begin
+          sum[39:0] = sum[39:0] + (result_data[lane][39:0] & {40{hit[b][lane]}});
+          sum[79:40] = sum[79:40] + (result_data[lane][79:40] & {40{hit[b][lane]}});
+        end
+      end
 
-    always_ff @(posedge accumulator_clk) begin
-      if (rst || part_end) begin
-        accumulator <= '0;
-      end else begin
-        accumulator <= sum[b];
+      clock_gate u_beam_gate (
+        .clk         (clk),
+        .enable      ((|hit[b]) | round_done | rst),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+      );
+
+      // the sum is cleared once it has been rounded, which is before the first part of the next sample
+      always_ff @(posedge beam_clk) begin
+        if (rst || round_done) begin
+          value <= '0;
+        end else begin
+          value <= sum;
+        end
       end
     end
   end
 
-  // completed sample
-  logic            completed_clk;
-  logic            completed_last;
-  logic [3:0][6:0] completed_shift;
+  // last flag of the completed sample
+  logic completed_clk;
+  logic completed_last;
 
   clock_gate u_completed_gate (
     .clk         (clk),
@@ -108,25 +117,13 @@ module beam_output #(
     .gated_clk   (completed_clk)
   );
 
-  // The rounding shift 15 - Ew is clamped to -17..41, where every value of the
-  // 40-bit sum already saturates or rounds to zero.
   always_ff @(posedge completed_clk) begin
-    completed <= sum;
     completed_last <= part_last;
-    for (int b = 0; b < 4; b++) begin
-      if ($signed(beam_exponent[b]) > 12'sd32) begin
-        completed_shift[b] <= -7'sd17;
-      end else if ($signed(beam_exponent[b]) < -12'sd26) begin
-        completed_shift[b] <= 7'sd41;
-      end else begin
-        completed_shift[b] <= 7'(13'sd15 - 13'($signed(beam_exponent[b])));
-      end
-    end
   end
 
-  // rounding, one beam a cycle
+  // rounding, one beam a cycle, with the beam selected by a one-hot register
+  logic [3:0] round_select;
   logic       rounding;
-  logic [1:0] round_beam;
   logic [1:0] tail;
   logic [1:0] head;
   logic [1:0] ring_count;
@@ -134,20 +131,55 @@ module beam_output #(
   logic       out_valid;
   logic       load;
   logic       pop;
-  logic       round_done;
 
-  assign round_done = rounding & (round_beam == 2'd3);
+  assign rounding = |round_select;
+  assign round_done = round_select[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rounding <= 1'b0;
-      round_beam <= '0;
+      round_select <= '0;
     end else if (part_end) begin
-      rounding <= 1'b1;
-      round_beam <= '0;
+      round_select <= 4'b0001;
     end else begin
-      rounding <= rounding & ~round_done;
-      round_beam <= round_beam + 2'(rounding);
+      round_select <= {round_select[2:0], 1'b0};
+    end
+  end
+
+  // The rounding shift 15 - Ew is clamped to -17..41, where every value of the 40-bit sum already
+  // saturates or rounds to zero. It is registered a cycle ahead of its beam. The exponents change
+  // only when the next segment's weights are solved, long after the last beat of this one.
+  function automatic logic [6:0] beam_shift(input logic [11:0] exponent);
+    if ($signed(exponent) > 12'sd32) begin
+      return -7'sd17;
+    end
+    if ($signed(exponent) < -12'sd26) begin
+      return 7'sd41;
+    end
+    return 7'(13'sd15 - 13'($signed(exponent)));
+  endfunction
+
+  logic [1:0]        next_beam;
+  logic signed [6:0] round_shift;
+
+  always_comb begin
+    next_beam = 2'd0;
+    for (int b = 0; b < 3; b++) begin
+      if (round_select[b]) begin
+        next_beam = 2'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_shift <= beam_shift(beam_exponent[next_beam]);
+  end
+
+  logic [79:0] round_value;
+
+  always_comb begin
+    round_value = '0;
+    for (int b = 0; b < 4; b++) begin
+      round_value = round_value | (completed[b] & {80{round_select[b]}});
     end
   end
 
@@ -193,8 +225,8 @@ module beam_output #(
     return quotient[15:0] + 16'(round_up);
   endfunction
 
-  assign round_re = rounded(completed[round_beam][39:0], completed_shift[round_beam]);
-  assign round_im = rounded(completed[round_beam][79:40], completed_shift[round_beam]);
+  assign round_re = rounded(round_value[39:0], round_shift);
+  assign round_im = rounded(round_value[79:40], round_shift);
 
   // ring of three beats behind the output register
   logic [2:0][127:0] ring_data;
@@ -207,7 +239,7 @@ module beam_output #(
 
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (rounding & (tail == 2'(entry)) & (round_beam == 2'(b))),
+        .enable      (round_select[b] & (tail == 2'(entry))),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -318,9 +350,26 @@ module beam_output #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(part_end && rounding && round_beam != 2'd3))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(part_end && (|round_select[2:0])))
     else $error("beam_output: a sample ended while the last was still rounding");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(result_end && occupancy == 3'd4 && !pop))
     else $error("beam_output: a sample ended with no room for its beat");
+
+  // a beam value must not change before it has been rounded
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    localparam logic [3:0] UNREAD = b >= WHOLE ? 4'b1111 : 4'((1 << b) - 1);
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      !((|hit[b]) && (part_end || (|(round_select & UNREAD)))))
+      else $error("beam_output: a result for beam %0d arrived before its last value was rounded", b);
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      if (b < WHOLE && lane != b % LANES) begin : g_other
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+          !(result_valid[lane] && result_beam[lane] == 2'(b)))
+          else $error("beam_output: beam %0d came from lane %0d", b, lane);
+      end
+    end
+  end
 endmodule

@@ -2,6 +2,7 @@ module beam_output_tb;
 
   localparam int LANES = 3;
   localparam int LATENCY = 8;
+  localparam int GAP = 6;
 
   logic                   clk = 1'b0;
   logic                   rst = 1'b1;
@@ -89,7 +90,8 @@ module beam_output_tb;
   end
 
   // Lane model: a sample issues only with beam_ready high and fewer than two samples in flight, where a
-  // sample stays in flight through the cycle of its result_end. Its results start LATENCY cycles later.
+  // sample stays in flight through the cycle of its result_end. Its results start LATENCY cycles later,
+  // and at the earliest GAP cycles after the previous sample's end (the core leaves at least eight).
   int cycle;
   int issued;
   int ended;
@@ -125,7 +127,7 @@ module beam_output_tb;
     result_end = 1'b0;
     result_last = 1'b0;
     if (!rst && ended < issued && next_result < results.size()) begin
-      if (cycle >= issue_cycle[ended] + LATENCY && (next_result != first_result[ended] || cycle >= last_end + 4)) begin
+      if (cycle >= issue_cycle[ended] + LATENCY && (next_result != first_result[ended] || cycle >= last_end + GAP)) begin
         if (next_result == first_result[ended])
           beam_exponent = results[next_result].exponent;
         result_valid = results[next_result].valid;

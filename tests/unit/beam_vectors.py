@@ -16,8 +16,7 @@ def beam_exponents(rng):
     return [rng.choice(choices) if rng.random() < 0.4 else rng.randint(-30, 36) for _ in range(4)]
 
 
-def beam_parts(rng, exponent):
-    count = rng.randint(1, LANES)
+def beam_parts(rng, exponent, count):
     wide = rng.random() < 0.5
     parts = []
     for _ in range(count):
@@ -42,22 +41,31 @@ def main():
     for sample in range(SAMPLES):
         if sample % 128 == 0:
             exponents = beam_exponents(rng)
-        parts = [beam_parts(rng, exponents[b]) for b in range(4)]
+        # beams 0 to 2 come whole from lanes 0 to 2, and beam 3 in up to three parts from any lanes
+        parts = [beam_parts(rng, exponents[b], 1) for b in range(3)]
+        parts.append(beam_parts(rng, exponents[3], rng.randint(1, LANES)))
 
-        lane_results = [(b, part) for b in range(4) for part in parts[b]]
+        lane_results = [(b, b, parts[b][0]) for b in range(3)]
+        split_lanes = rng.sample(range(LANES), len(parts[3]))
+        lane_results += [(lane, 3, part) for lane, part in zip(split_lanes, parts[3])]
         rng.shuffle(lane_results)
         cycles = []
-        while lane_results:
-            count = rng.randint(1, LANES)
-            cycles.append(lane_results[:count])
-            lane_results = lane_results[count:]
+        for lane, beam, part in lane_results:
+            index = rng.randint(0, len(cycles))
+            while index < len(cycles) and lane in cycles[index]:
+                index += 1
+            if index == len(cycles):
+                cycles.append({})
+            cycles[index][lane] = (beam, part)
+        if rng.random() < 0.3:
+            cycles.insert(rng.randint(1, len(cycles) - 1) if len(cycles) > 1 else 0, {})
         last = int(sample % 128 == 127)
         for index, cycle in enumerate(cycles):
             end = int(index == len(cycles) - 1)
             fields = [str(end), str(end and last)]
             fields += [f"{exponent & 0xFFF:03x}" for exponent in exponents]
             for lane in range(LANES):
-                if lane < len(cycle):
+                if lane in cycle:
                     beam, (re, im) = cycle[lane]
                     fields.append(f"1 {beam} {im & MASK40:010x}{re & MASK40:010x}")
                 else:
