@@ -121,7 +121,9 @@ module beam_output #(
     completed_last <= part_last;
   end
 
-  // rounding, one beam a cycle, with the beam selected by a one-hot register
+  // Rounding takes one beam a cycle in two steps, the shift in the cycle after the sample ends (or
+  // after the beam before) and the round into the ring in the next. One-hot registers select the beam.
+  logic [3:0] shift_select;
   logic [3:0] round_select;
   logic       rounding;
   logic [1:0] tail;
@@ -132,16 +134,15 @@ module beam_output #(
   logic       load;
   logic       pop;
 
+  assign shift_select = {round_select[2:0], part_end};
   assign rounding = |round_select;
   assign round_done = round_select[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       round_select <= '0;
-    end else if (part_end) begin
-      round_select <= 4'b0001;
     end else begin
-      round_select <= {round_select[2:0], 1'b0};
+      round_select <= shift_select;
     end
   end
 
@@ -164,7 +165,7 @@ module beam_output #(
   always_comb begin
     next_beam = 2'd0;
     for (int b = 0; b < 3; b++) begin
-      if (round_select[b]) begin
+      if (shift_select[b]) begin
         next_beam = 2'(b + 1);
       end
     end
@@ -174,29 +175,25 @@ module beam_output #(
     round_shift <= beam_shift(beam_exponent[next_beam]);
   end
 
-  logic [79:0] round_value;
+  logic [79:0] shift_value;
 
   always_comb begin
-    round_value = '0;
+    shift_value = '0;
     for (int b = 0; b < 4; b++) begin
-      round_value = round_value | (completed[b] & {80{round_select[b]}});
+      shift_value = shift_value | (completed[b] & {80{shift_select[b]}});
     end
   end
 
-  logic [15:0] round_re;
-  logic [15:0] round_im;
-
-  // sat16(rne(value, shift)) for shift -17..41, with the value placed 18 bits up so that
-  // one right shift by shift + 17 covers both directions
-  function automatic logic [15:0] rounded(input logic [39:0] value, input logic signed [6:0] shift);
+  // First step of sat16(rne(value, shift)) for shift -17..41. The value is placed 18 bits up, so that
+  // one right shift by shift + 17 covers both directions. It gives the low 16 bits of the quotient,
+  // the round and sticky bits, and whether the quotient lies above or below 16 bits.
+  function automatic logic [19:0] shifted(input logic [39:0] value, input logic signed [6:0] shift);
     logic [57:0] word;
     logic [5:0]  distance;
     logic        sticky;
-    logic        guard;
     logic [56:0] quotient;
-    logic        round_up;
-    logic        high_ones;
-    logic        high_zeros;
+    logic        above;
+    logic        below;
 
     word = {value, 18'd0};
     distance = 6'(shift + 7'sd17);
@@ -207,26 +204,47 @@ module beam_output #(
         word = 58'($signed(word) >>> (1 << stage));
       end
     end
-    guard = word[0];
     quotient = word[57:1];
-    round_up = guard & (sticky | quotient[0]);
-
-    high_ones = &quotient[56:15];
-    high_zeros = ~|quotient[56:15];
-    if (!quotient[56] && !high_zeros) begin
-      return 16'h7FFF;
-    end
-    if (quotient[56] && !high_ones) begin
-      return 16'h8000;
-    end
-    if (quotient[15:0] == 16'h7FFF) begin
-      return 16'h7FFF;
-    end
-    return quotient[15:0] + 16'(round_up);
+    above = !quotient[56] && quotient[56:15] != '0;
+    below = quotient[56] && quotient[56:15] != '1;
+    return {above, below, word[0], sticky, quotient[15:0]};
   endfunction
 
-  assign round_re = rounded(round_value[39:0], round_shift);
-  assign round_im = rounded(round_value[79:40], round_shift);
+  // second step, round to nearest even and saturate
+  function automatic logic [15:0] rounded(input logic [19:0] part);
+    logic        above;
+    logic        below;
+    logic        guard;
+    logic        sticky;
+    logic [15:0] quotient;
+    logic        round_up;
+
+    {above, below, guard, sticky, quotient} = part;
+    round_up = guard & (sticky | quotient[0]);
+    if (above) begin
+      return 16'h7FFF;
+    end
+    if (below) begin
+      return 16'h8000;
+    end
+    if (quotient == 16'h7FFF) begin
+      return 16'h7FFF;
+    end
+    return quotient + 16'(round_up);
+  endfunction
+
+  logic [19:0] shifted_re;
+  logic [19:0] shifted_im;
+  logic [15:0] round_re;
+  logic [15:0] round_im;
+
+  always_ff @(posedge clk) begin
+    shifted_re <= shifted(shift_value[39:0], round_shift);
+    shifted_im <= shifted(shift_value[79:40], round_shift);
+  end
+
+  assign round_re = rounded(shifted_re);
+  assign round_im = rounded(shifted_im);
 
   // ring of three beats behind the output register
   logic [2:0][127:0] ring_data;
@@ -358,10 +376,10 @@ module beam_output #(
 
   // a beam value must not change before it has been rounded
   for (genvar b = 0; b < 4; b++) begin : g_hold
-    localparam logic [3:0] UNREAD = b >= WHOLE ? 4'b1111 : 4'((1 << b) - 1);
+    localparam logic [3:0] UNREAD = 4'((1 << b) - 1);
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-      !((|hit[b]) && (part_end || (|(round_select & UNREAD)))))
+      !((|hit[b]) && (b >= WHOLE ? part_end || rounding : |(shift_select & UNREAD))))
       else $error("beam_output: a result for beam %0d arrived before its last value was rounded", b);
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
