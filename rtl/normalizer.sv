@@ -177,11 +177,18 @@ module normalizer (
     amount <= 6'(exponent + 8'd14);
   end
 
+  // one shifter, the real part in the cycle that the imaginary part arrives and that part a cycle later
+  logic        shift_real;
+  logic [17:0] shifted;
+
+  assign shift_real = state == STATE_WAIT && imaginary_arrival[1];
+  assign shifted = shift_part(shift_real ? real_part : imaginary_part, amount);
+
   always_ff @(posedge clk) begin
-    if (state == STATE_SHIFT) begin
-      real_shifted <= shift_part(real_part, amount);
-      imaginary_shifted <= shift_part(imaginary_part, amount);
-    end
+    if (shift_real)
+      real_shifted <= shifted;
+    if (state == STATE_SHIFT)
+      imaginary_shifted <= shifted;
   end
 
   always_ff @(posedge clk) begin
