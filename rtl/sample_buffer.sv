@@ -13,6 +13,21 @@ module sample_buffer (
   output logic [255:0] read_data
 );
 
+  // The read is registered and reaches the macros a cycle later. The read bank is never written, so
+  // its macros hold the vector at their outputs until the next read, where a read-vector register
+  // would have held it, and a read still shows two cycles after its request.
+  logic       read_held;
+  logic       read_bank_held;
+  logic [6:0] read_address_held;
+
+  always_ff @(posedge clk) begin
+    read_held <= read;
+    if (read) begin
+      read_bank_held <= read_bank;
+      read_address_held <= read_address;
+    end
+  end
+
   logic [1:0][255:0] bank_data;
 
   // two banks of four macros, two channels a macro
@@ -22,8 +37,8 @@ module sample_buffer (
     logic [6:0] bank_address;
 
     assign bank_write = write & (write_bank == bank[0]);
-    assign bank_enable = bank_write | (read & (read_bank == bank[0]));
-    assign bank_address = bank_write ? write_address : read_address;
+    assign bank_enable = bank_write | (read_held & (read_bank_held == bank[0]));
+    assign bank_address = bank_write ? write_address : read_address_held;
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       sram_128x64 u_sram (
@@ -38,29 +53,18 @@ module sample_buffer (
     end
   end
 
-  // read-vector register
-  logic read_q;
-  logic read_bank_q;
-  logic vector_clk;
+  // the bank select changes with the data
+  logic data_bank;
 
   always_ff @(posedge clk) begin
-    read_q <= read;
-    read_bank_q <= read_bank;
+    if (read_held)
+      data_bank <= read_bank_held;
   end
 
-  clock_gate u_vector_gate (
-    .clk         (clk),
-    .enable      (read_q),
-    .test_enable (scan_en),
-    .gated_clk   (vector_clk)
-  );
-
-  always_ff @(posedge vector_clk) begin
-    read_data <= bank_data[read_bank_q];
-  end
+  assign read_data = bank_data[data_bank];
 
   // the ingest only fills a bank that the core does not hold
-  assert property (@(posedge clk) (write && read && write_bank == read_bank) !== 1'b1)
+  assert property (@(posedge clk) (write && read_held && write_bank == read_bank_held) !== 1'b1)
     else $error("sample_buffer: one bank read and written in one cycle");
 
 endmodule

@@ -277,7 +277,7 @@ module sequencer #(
   assign apply_read = first_read
                    || (apply_step && int'(apply_cycle) == SAMPLE_CYCLES - 2 && apply_sample != 7'd127);
 
-  // a read shows in the read-vector register two cycles later
+  // a read shows at the sample buffer output two cycles later
   always_ff @(posedge clk) begin
     if (rst || begin_segment)
       apply_arrival <= 1'b0;
