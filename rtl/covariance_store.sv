@@ -100,10 +100,15 @@ module covariance_store #(
     end
   end
 
+  // the part is registered once and its sign extended at the macro pins
+  logic [39:0] macro_part;
+
+  assign macro_write_data = {{24{macro_part[39]}}, macro_part};
+
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       macro_address <= {entry, imaginary};
-      macro_write_data <= {{24{loaded[39]}}, loaded};
+      macro_part <= loaded;
     end
     else if (read) begin
       macro_address <= read_address;
