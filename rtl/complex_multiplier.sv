@@ -44,6 +44,25 @@ module complex_multiplier (
     return {(x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]), 1'b0};
   endfunction
 
+  // first stage: the operands and signs again
+  // Booth selection and the whole reduction fit in one cycle, so the first register is placed where
+  // the term is narrowest, which keeps the lane latency with the fewest flip-flops.
+  logic [15:0] x_re;
+  logic [15:0] x_im;
+  logic [15:0] y_re;
+  logic [15:0] y_im;
+  logic        conjugate_held;
+  logic        negate_held;
+
+  always_ff @(posedge clk) begin
+    x_re <= a_re;
+    x_im <= a_im;
+    y_re <= b_re;
+    y_im <= b_im;
+    conjugate_held <= conjugate;
+    negate_held <= negate;
+  end
+
   // radix-4 booth digits of b
   logic [16:0] b_re_padded;
   logic [16:0] b_im_padded;
@@ -54,8 +73,8 @@ module complex_multiplier (
   logic [7:0]  two_im;
   logic [7:0]  minus_im;
 
-  assign b_re_padded = {b_re, 1'b0};
-  assign b_im_padded = {b_im, 1'b0};
+  assign b_re_padded = {y_re, 1'b0};
+  assign b_im_padded = {y_im, 1'b0};
 
   for (genvar j = 0; j < 8; j++) begin : g_digit
     assign one_re[j] = b_re_padded[2 * j + 1] ^ b_re_padded[2 * j];
@@ -75,10 +94,10 @@ module complex_multiplier (
   logic flip_im_re;
   logic flip_re_im;
 
-  assign flip_re_re = negate;
-  assign flip_im_im = negate ^ ~conjugate;
-  assign flip_im_re = negate;
-  assign flip_re_im = negate ^ conjugate;
+  assign flip_re_re = negate_held;
+  assign flip_im_im = negate_held ^ ~conjugate_held;
+  assign flip_im_re = negate_held;
+  assign flip_re_im = negate_held ^ conjugate_held;
 
   // partial products
   logic [17:0][32:0] rows_re;
@@ -93,10 +112,10 @@ module complex_multiplier (
     assign plus_im_im[j] = minus_im[j] ^ flip_im_im;
     assign plus_im_re[j] = minus_re[j] ^ flip_im_re;
     assign plus_re_im[j] = minus_im[j] ^ flip_re_im;
-    assign rows_re[j] = booth_row(a_re, one_re[j], two_re[j], plus_re_re[j], 2 * j);
-    assign rows_re[8 + j] = booth_row(a_im, one_im[j], two_im[j], plus_im_im[j], 2 * j);
-    assign rows_im[j] = booth_row(a_im, one_re[j], two_re[j], plus_im_re[j], 2 * j);
-    assign rows_im[8 + j] = booth_row(a_re, one_im[j], two_im[j], plus_re_im[j], 2 * j);
+    assign rows_re[j] = booth_row(x_re, one_re[j], two_re[j], plus_re_re[j], 2 * j);
+    assign rows_re[8 + j] = booth_row(x_im, one_im[j], two_im[j], plus_im_im[j], 2 * j);
+    assign rows_im[j] = booth_row(x_im, one_re[j], two_re[j], plus_im_re[j], 2 * j);
+    assign rows_im[8 + j] = booth_row(x_re, one_im[j], two_im[j], plus_re_im[j], 2 * j);
   end
 
   assign rows_re[16] = SIGN_CORRECTION | even_bits(plus_re_re);
@@ -104,7 +123,7 @@ module complex_multiplier (
   assign rows_im[16] = SIGN_CORRECTION | even_bits(plus_im_re);
   assign rows_im[17] = even_bits(plus_re_im);
 
-  // first stage: 18 rows to 3
+  // second stage: 18 rows to 2
   logic [11:0][32:0] level1_re;
   logic [11:0][32:0] level1_im;
   logic [7:0][32:0]  level2_re;
@@ -157,23 +176,14 @@ module complex_multiplier (
   assign level5_im_sum = carry_save_sum(level4_im[0], level4_im[1], level4_im[2]);
   assign level5_im_carry = carry_save_carry(level4_im[0], level4_im[1], level4_im[2]);
 
-  logic [2:0][32:0] partial_re;
-  logic [2:0][32:0] partial_im;
-
-  always_ff @(posedge clk) begin
-    partial_re <= {level4_re[3], level5_re_carry, level5_re_sum};
-    partial_im <= {level4_im[3], level5_im_carry, level5_im_sum};
-  end
-
-  // second stage: 3 rows to 2
   logic [1:0][32:0] redundant_re;
   logic [1:0][32:0] redundant_im;
 
   always_ff @(posedge clk) begin
-    redundant_re[0] <= carry_save_sum(partial_re[0], partial_re[1], partial_re[2]);
-    redundant_re[1] <= carry_save_carry(partial_re[0], partial_re[1], partial_re[2]);
-    redundant_im[0] <= carry_save_sum(partial_im[0], partial_im[1], partial_im[2]);
-    redundant_im[1] <= carry_save_carry(partial_im[0], partial_im[1], partial_im[2]);
+    redundant_re[0] <= carry_save_sum(level5_re_sum, level5_re_carry, level4_re[3]);
+    redundant_re[1] <= carry_save_carry(level5_re_sum, level5_re_carry, level4_re[3]);
+    redundant_im[0] <= carry_save_sum(level5_im_sum, level5_im_carry, level4_im[3]);
+    redundant_im[1] <= carry_save_carry(level5_im_sum, level5_im_carry, level4_im[3]);
   end
 
   // third stage: carry-propagate add
