@@ -123,7 +123,6 @@ module mvdr_core #(
     .weight_sequence   (weight_sequence),
     .weight_commit     (weight_commit),
     .weight_exponent   (weight_exponent),
-    .beam_exponent     (beam_exponent),
     .segment_begun     (segment_begun),
     .segment_loading   (segment_loading),
     .solve_enable      (solve_enable),
@@ -222,6 +221,10 @@ module mvdr_core #(
     .weight_exponent       (solved_exponent),
     .substituted           (substituted)
   );
+
+  // The beams round under the exponents that the solve leaves in its weight pass. They hold through
+  // the apply, since the next segment reaches its weight pass only after this one's last beat.
+  assign beam_exponent = solved_exponent;
 
   recip_unit u_recip (
     .clk             (clk),

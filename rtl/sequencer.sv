@@ -32,7 +32,6 @@ module sequencer #(
   output logic [31:0]                   weight_sequence,
   output logic [31:0]                   weight_commit,
   output logic [3:0][11:0]              weight_exponent,
-  output logic [3:0][11:0]              beam_exponent,
   output logic                          segment_begun,
   output logic [31:0]                   segment_loading,
   output logic                          solve_enable,
@@ -530,22 +529,5 @@ module sequencer #(
           substitute_count <= substitute_count + 32'd1;
       end
     end
-  end
-
-  // the beam exponents are taken once the weights are solved, before the first apply term
-  logic weights_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst || segment_begun)
-      weights_seen <= 1'b0;
-    else if (weights_ready)
-      weights_seen <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      beam_exponent <= '0;
-    else if (weights_ready && !weights_seen)
-      beam_exponent <= solved_exponent;
   end
 endmodule
