@@ -15,12 +15,14 @@ module mac_lane (
   input  logic               last,
   input  logic [1:0]         mode,
   input  logic signed [6:0]  shift,
+  input  logic [12:0]        exponent,
   input  logic [6:0]         destination,
   input  logic [7:0]         tag,
   output logic               write_enable,
   output logic [6:0]         write_address,
   output logic [31:0]        write_data,
   output logic [5:0]         write_shift,
+  output logic [12:0]        write_exponent,
   output logic [7:0]         write_tag,
   output logic               raw_valid,
   output logic [79:0]        raw_data,
@@ -46,7 +48,8 @@ module mac_lane (
 
   // term control
   // Only the last flag is reset. Stale valid or first bits from before a reset leave the pipeline before
-  // any new term reaches the accumulator, and every accumulation starts with first.
+  // any new term reaches the accumulator, and every accumulation starts with first. A fixed write-back
+  // needs its shift and a normalizing one its exponent, never both, so the two share one field.
   logic [4:1]           valid_stage;
   logic [5:1]           first_stage;
   logic [7:1]           last_stage;
@@ -54,7 +57,7 @@ module mac_lane (
   logic                 negate_stage;
   logic [4:1][5:0]      align_stage;
   logic [7:1][1:0]      mode_stage;
-  logic [6:1][6:0]      shift_stage;
+  logic [7:1][12:0]     scale_stage;
   logic [7:1][6:0]      destination_stage;
   logic [7:1][7:0]      tag_stage;
 
@@ -65,7 +68,7 @@ module mac_lane (
     negate_stage <= negate;
     align_stage <= {align_stage[3:1], align};
     mode_stage <= {mode_stage[6:1], mode};
-    shift_stage <= {shift_stage[5:1], shift};
+    scale_stage <= {scale_stage[6:1], mode == MODE_NORMALIZE ? exponent : {{6{shift[6]}}, shift}};
     destination_stage <= {destination_stage[6:1], destination};
     tag_stage <= {tag_stage[6:1], tag};
   end
@@ -142,7 +145,7 @@ module mac_lane (
   logic [40:0]        below_round;
 
   assign normalize = mode_stage[6] == MODE_NORMALIZE;
-  assign amount = normalize ? signed'({1'b0, normal_shift}) : shift_stage[6];
+  assign amount = normalize ? signed'({1'b0, normal_shift}) : signed'(scale_stage[6][6:0]);
 
   always_comb begin
     for (int i = 0; i < 41; i++)
@@ -226,6 +229,7 @@ module mac_lane (
   assign write_address = destination_stage[7];
   assign write_data = {held_im[15:0], held_re[15:0]};
   assign write_shift = held_shift;
+  assign write_exponent = scale_stage[7];
   assign write_tag = tag_stage[7];
   assign raw_valid = last_stage[7] & (mode_stage[7] == MODE_RAW);
   assign raw_data = {held_im, held_re};

@@ -50,7 +50,6 @@ module mvdr_core #(
       reset_seen <= 1'b1;
   end
 
-  localparam int DELAY = 7;
   localparam logic [2:0] KIND_PIVOT = 3'd2;
   localparam logic [2:0] KIND_FORM = 3'd3;
 
@@ -332,21 +331,6 @@ module mvdr_core #(
 
   one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (sequence_issue & solve_issue) == '0);
 
-  // accumulation exponent, carried to the write-back
-  logic [LANES-1:0][DELAY-1:0][12:0] exponent_delay;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      exponent_delay[k][0] <= exponent[k];
-      for (int d = 1; d < DELAY; d++)
-        exponent_delay[k][d] <= exponent_delay[k][d - 1];
-    end
-  end
-
-  for (genvar k = 0; k < LANES; k++) begin : g_exponent
-    assign write_exponent[k] = exponent_delay[k][DELAY - 1];
-  end
-
   // file write ports
   // a lane writes back through its own port, and the reciprocal result, the normalizer and the steering
   // copy take, in that order, the lowest ports that no lane uses in the cycle
@@ -443,12 +427,14 @@ module mvdr_core #(
       .last            (last[k]),
       .mode            (mode[k]),
       .shift           (shift[k]),
+      .exponent        (exponent[k]),
       .destination     (destination[k]),
       .tag             (tag[k]),
       .write_enable    (lane_write_enable[k]),
       .write_address   (lane_write_address[k]),
       .write_data      (lane_write_data[k]),
       .write_shift     (lane_write_shift[k]),
+      .write_exponent  (write_exponent[k]),
       .write_tag       (lane_write_tag[k]),
       .raw_valid       (lane_raw_valid[k]),
       .raw_data        (lane_raw_data[k]),

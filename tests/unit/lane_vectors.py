@@ -42,6 +42,7 @@ def random_fields(rng):
         last=0,
         mode=rng.randint(0, 3),
         shift=rng.randint(-17, 41),
+        exponent=rng.choice([rng.randint(0, 8191), 0, 4095, 4096, 8191]),
         destination=rng.randint(0, 127),
         tag=rng.randint(0, 255),
     )
@@ -100,15 +101,15 @@ def rounding_up_accumulation(rng, sign):
 
 
 def expected_outputs(fields, accumulator):
-    outputs = dict(write_enable=0, write_address=0, write_data=0, write_shift=0, check_shift=0, write_tag=0,
-                   raw_valid=0, raw_data=0, raw_tag=0)
+    outputs = dict(write_enable=0, write_address=0, write_data=0, write_shift=0, write_exponent=0, check_shift=0,
+                   write_tag=0, raw_valid=0, raw_data=0, raw_tag=0)
     if fields["mode"] == RAW:
         re, im = accumulator
         outputs.update(raw_valid=1, raw_data=((im & (1 << 40) - 1) << 40) | (re & (1 << 40) - 1), raw_tag=fields["tag"])
         return outputs
     if fields["mode"] == NORMALIZE:
         (re, im), shift = normalizing_write_back(accumulator)
-        outputs.update(write_shift=shift, check_shift=1)
+        outputs.update(write_shift=shift, write_exponent=fields["exponent"], check_shift=1)
     else:
         re, im = fixed_write_back(accumulator, fields["shift"])
     outputs.update(write_enable=1, write_address=fields["destination"], write_data=word(re, im), write_tag=fields["tag"])
@@ -127,14 +128,14 @@ def stimulus_word(f):
         (f["issue"], 1), (f["a_from_crossbar"], 1), (f["b_source"], 2),
         (word(*f["file_a"]), 32), (word(*f["file_b"]), 32), (word(*f["crossbar_a"]), 32), (word(*f["crossbar_b"]), 32),
         (f["conjugate"], 1), (f["negate"], 1), (f["align"], 6), (f["first"], 1), (f["last"], 1), (f["mode"], 2),
-        (f["shift"], 7), (f["destination"], 7), (f["tag"], 8),
+        (f["shift"], 7), (f["exponent"], 13), (f["destination"], 7), (f["tag"], 8),
     ])
 
 
 def expected_word(o):
     return pack([
         (o["write_enable"], 1), (o["write_address"], 7), (o["write_data"], 32), (o["write_shift"], 6),
-        (o["check_shift"], 1), (o["write_tag"], 8), (o["raw_valid"], 1), (o["raw_data"], 80), (o["raw_tag"], 8),
+        (o["write_exponent"], 13), (o["check_shift"], 1), (o["write_tag"], 8), (o["raw_valid"], 1), (o["raw_data"], 80), (o["raw_tag"], 8),
     ])
 
 
@@ -169,11 +170,11 @@ def main():
         if fields["last"]:
             expected[cycle + LATENCY] = expected_outputs(fields, accumulator)
 
-    empty = expected_outputs(dict(mode=FIXED, shift=0, destination=0, tag=0), (0, 0))
+    empty = expected_outputs(dict(mode=FIXED, shift=0, exponent=0, destination=0, tag=0), (0, 0))
     empty.update(write_enable=0, write_tag=0)
     with open(path, "w") as out:
         for fields, outputs in zip(cycles, expected):
-            out.write("%042x %036x\n" % (stimulus_word(fields), expected_word(outputs or empty)))
+            out.write("%046x %040x\n" % (stimulus_word(fields), expected_word(outputs or empty)))
 
 
 if __name__ == "__main__":

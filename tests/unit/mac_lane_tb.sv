@@ -16,12 +16,14 @@ module mac_lane_tb;
   logic               last;
   logic [1:0]         mode;
   logic signed [6:0]  shift;
+  logic [12:0]        exponent;
   logic [6:0]         destination;
   logic [7:0]         tag;
   logic               write_enable;
   logic [6:0]         write_address;
   logic [31:0]        write_data;
   logic [5:0]         write_shift;
+  logic [12:0]        write_exponent;
   logic [7:0]         write_tag;
   logic               raw_valid;
   logic [79:0]        raw_data;
@@ -31,8 +33,8 @@ module mac_lane_tb;
 
   mac_lane dut (.*);
 
-  logic [167:0] stimulus;
-  logic [143:0] expected;
+  logic [183:0] stimulus;
+  logic [159:0] expected;
   string        path;
   int           file;
   int           cycles;
@@ -43,7 +45,7 @@ module mac_lane_tb;
   task automatic check();
     logic        expect_write;
     logic        expect_raw;
-    expect_write = expected[143];
+    expect_write = expected[156];
     expect_raw = expected[88];
     if (write_enable !== expect_write || raw_valid !== expect_raw) begin
       errors++;
@@ -51,11 +53,12 @@ module mac_lane_tb;
     end
     if (expect_write) begin
       writes++;
-      if (write_address !== expected[142:136] || write_data !== expected[135:104] || write_tag !== expected[96:89]
-          || (expected[97] && write_shift !== expected[103:98])) begin
+      if (write_address !== expected[155:149] || write_data !== expected[148:117] || write_tag !== expected[96:89]
+          || (expected[97] && (write_shift !== expected[116:111] || write_exponent !== expected[110:98]))) begin
         errors++;
-        $display("cycle %0d: write %h %h %h %h, expected %h %h %h %h", cycles, write_address, write_data, write_shift,
-                 write_tag, expected[142:136], expected[135:104], expected[103:98], expected[96:89]);
+        $display("cycle %0d: write %h %h %h %h %h, expected %h %h %h %h %h", cycles, write_address, write_data,
+                 write_shift, write_exponent, write_tag, expected[155:149], expected[148:117], expected[116:111],
+                 expected[110:98], expected[96:89]);
       end
     end
     if (expect_raw) begin
@@ -69,7 +72,7 @@ module mac_lane_tb;
 
   task automatic apply();
     {issue, a_from_crossbar, b_source, file_a, file_b, crossbar_a, crossbar_b, conjugate, negate, align,
-     first, last, mode, shift, destination, tag} = stimulus[165:0];
+     first, last, mode, shift, exponent, destination, tag} = stimulus[178:0];
   endtask
 
   initial begin
