@@ -29,77 +29,86 @@ module beam_output #(
       reset_seen <= 1'b1;
   end
 
-  // result registers, with the beam decoded ahead
-  logic [3:0][LANES-1:0]  hit;
-  logic [LANES-1:0][79:0] part;
-  logic                   part_end;
-  logic                   part_last;
-  logic                   part_clk;
+  // Beams 0 to WHOLE - 1 each come whole from lane b mod LANES, and the rest are split across the
+  // lanes. A whole beam is taken straight from its lane's result register.
+  localparam int WHOLE = (4 / LANES) * LANES;
+
+  logic [3:0][LANES-1:0] hit;
+  logic                  part_end;
+  logic                  part_last;
+  logic                  round_done;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        hit[b][lane] = result_valid[lane] & (result_beam[lane] == 2'(b)) & (b >= WHOLE || lane == b % LANES);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit <= '0;
       part_end <= 1'b0;
       part_last <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          hit[b][lane] <= result_valid[lane] & (result_beam[lane] == 2'(b));
-        end
-      end
       part_end <= result_end;
       part_last <= result_last;
     end
   end
 
-  clock_gate u_part_gate (
-    .clk         (clk),
-    .enable      (|result_valid),
-    .test_enable (scan_en),
-    .gated_clk   (part_clk)
-  );
-
-  always_ff @(posedge part_clk) begin
-    part <= result_data;
-  end
-
-  // split-beam sums
-  logic [3:0][79:0] sum;
+  // beam values, held until they are rounded
   logic [3:0][79:0] completed;
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
-    logic [79:0] accumulator;
-    logic        accumulator_clk;
+    logic        beam_clk;
+    logic [79:0] value;
 
-    always_comb begin
-      sum[b][39:0] = accumulator[39:0];
-      sum[b][79:40] = accumulator[79:40];
-      for (int lane = 0; lane < LANES; lane++) begin
-        sum[b][39:0] = sum[b][39:0] + (part[lane][39:0] & {40{hit[b][lane]}});
-        sum[b][79:40] = sum[b][79:40] + (part[lane][79:40] & {40{hit[b][lane]}});
+    assign completed[b] = value;
+
+    if (b < WHOLE) begin : g_whole
+      clock_gate u_beam_gate (
+        .clk         (clk),
+        .enable      (hit[b][b % LANES]),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+      );
+
+      always_ff @(posedge beam_clk) begin
+        value <= result_data[b % LANES];
       end
-    end
+    end else begin : g_split
+      logic [79:0] sum;
 
-    clock_gate u_accumulator_gate (
-      .clk         (clk),
-      .enable      ((|hit[b]) | part_end | rst),
-      .test_enable (scan_en),
-      .gated_clk   (accumulator_clk)
-    );
+      always_comb begin
+        sum[39:0] = value[39:0];
+        sum[79:40] = value[79:40];
+        for (int lane = 0; lane < LANES; lane++) begin
+          sum[39:0] = sum[39:0] + (result_data[lane][39:0] & {40{hit[b][lane]}});
+          sum[79:40] = sum[79:40] + (result_data[lane][79:40] & {40{hit[b][lane]}});
+        end
+      end
 
-    always_ff @(posedge accumulator_clk) begin
-      if (rst || part_end) begin
-        accumulator <= '0;
-      end else begin
-        accumulator <= sum[b];
+      clock_gate u_beam_gate (
+        .clk         (clk),
+        .enable      ((|hit[b]) | round_done | rst),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+      );
+
+      // the sum is cleared once it has been rounded, which is before the first part of the next sample
+      always_ff @(posedge beam_clk) begin
+        if (rst || round_done) begin
+          value <= '0;
+        end else begin
+          value <= sum;
+        end
       end
     end
   end
 
-  // completed sample
-  logic            completed_clk;
-  logic            completed_last;
-  logic [3:0][6:0] completed_shift;
+  // last flag of the completed sample
+  logic completed_clk;
+  logic completed_last;
 
   clock_gate u_completed_gate (
     .clk         (clk),
@@ -108,25 +117,15 @@ module beam_output #(
     .gated_clk   (completed_clk)
   );
 
-  // The rounding shift 15 - Ew is clamped to -17..41, where every value of the
-  // 40-bit sum already saturates or rounds to zero.
   always_ff @(posedge completed_clk) begin
-    completed <= sum;
     completed_last <= part_last;
-    for (int b = 0; b < 4; b++) begin
-      if ($signed(beam_exponent[b]) > 12'sd32) begin
-        completed_shift[b] <= -7'sd17;
-      end else if ($signed(beam_exponent[b]) < -12'sd26) begin
-        completed_shift[b] <= 7'sd41;
-      end else begin
-        completed_shift[b] <= 7'(13'sd15 - 13'($signed(beam_exponent[b])));
-      end
-    end
   end
 
-  // rounding, one beam a cycle
+  // Rounding takes one beam a cycle in two steps, the shift in the cycle after the sample ends (or
+  // after the beam before) and the round into the ring in the next. One-hot registers select the beam.
+  logic [3:0] shift_select;
+  logic [3:0] round_select;
   logic       rounding;
-  logic [1:0] round_beam;
   logic [1:0] tail;
   logic [1:0] head;
   logic [1:0] ring_count;
@@ -134,37 +133,67 @@ module beam_output #(
   logic       out_valid;
   logic       load;
   logic       pop;
-  logic       round_done;
 
-  assign round_done = rounding & (round_beam == 2'd3);
+  assign shift_select = {round_select[2:0], part_end};
+  assign rounding = |round_select;
+  assign round_done = round_select[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rounding <= 1'b0;
-      round_beam <= '0;
-    end else if (part_end) begin
-      rounding <= 1'b1;
-      round_beam <= '0;
+      round_select <= '0;
     end else begin
-      rounding <= rounding & ~round_done;
-      round_beam <= round_beam + 2'(rounding);
+      round_select <= shift_select;
     end
   end
 
-  logic [15:0] round_re;
-  logic [15:0] round_im;
+  // The rounding shift 15 - Ew is clamped to -17..41, where every value of the 40-bit sum already
+  // saturates or rounds to zero. It is registered a cycle ahead of its beam. The exponents change
+  // only when the next segment's weights are solved, long after the last beat of this one.
+  function automatic logic [6:0] beam_shift(input logic [11:0] exponent);
+    if ($signed(exponent) > 12'sd32) begin
+      return -7'sd17;
+    end
+    if ($signed(exponent) < -12'sd26) begin
+      return 7'sd41;
+    end
+    return 7'(13'sd15 - 13'($signed(exponent)));
+  endfunction
 
-  // sat16(rne(value, shift)) for shift -17..41, with the value placed 18 bits up so that
-  // one right shift by shift + 17 covers both directions
-  function automatic logic [15:0] rounded(input logic [39:0] value, input logic signed [6:0] shift);
+  logic [1:0]        next_beam;
+  logic signed [6:0] round_shift;
+
+  always_comb begin
+    next_beam = 2'd0;
+    for (int b = 0; b < 3; b++) begin
+      if (shift_select[b]) begin
+        next_beam = 2'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_shift <= beam_shift(beam_exponent[next_beam]);
+  end
+
+  logic [79:0] shift_value;
+
+  always_comb begin
+    shift_value = '0;
+    for (int b = 0; b < 4; b++) begin
+      shift_value = shift_value | (completed[b] & {80{shift_select[b]}});
+    end
+  end
+
+  // First step of sat16(rne(value, shift)) for shift -17..41. The value is placed 18 bits up, so that
+  // one right shift by shift + 17 covers both directions. It gives the low 16 bits of the quotient,
+  // the round and sticky bits, and whether the quotient lies above or below 16 bits.
+  function automatic logic [19:0] shifted(input logic [39:0] value, input logic signed [6:0] shift);
     logic [57:0] word;
     logic [5:0]  distance;
     logic        sticky;
-    logic        guard;
     logic [56:0] quotient;
-    logic        round_up;
-    logic        high_ones;
-    logic        high_zeros;
+    logic        above;
+    logic        below;
 
     word = {value, 18'd0};
     distance = 6'(shift + 7'sd17);
@@ -175,26 +204,47 @@ module beam_output #(
         word = 58'($signed(word) >>> (1 << stage));
       end
     end
-    guard = word[0];
     quotient = word[57:1];
-    round_up = guard & (sticky | quotient[0]);
-
-    high_ones = &quotient[56:15];
-    high_zeros = ~|quotient[56:15];
-    if (!quotient[56] && !high_zeros) begin
-      return 16'h7FFF;
-    end
-    if (quotient[56] && !high_ones) begin
-      return 16'h8000;
-    end
-    if (quotient[15:0] == 16'h7FFF) begin
-      return 16'h7FFF;
-    end
-    return quotient[15:0] + 16'(round_up);
+    above = !quotient[56] && quotient[56:15] != '0;
+    below = quotient[56] && quotient[56:15] != '1;
+    return {above, below, word[0], sticky, quotient[15:0]};
   endfunction
 
-  assign round_re = rounded(completed[round_beam][39:0], completed_shift[round_beam]);
-  assign round_im = rounded(completed[round_beam][79:40], completed_shift[round_beam]);
+  // second step, round to nearest even and saturate
+  function automatic logic [15:0] rounded(input logic [19:0] part);
+    logic        above;
+    logic        below;
+    logic        guard;
+    logic        sticky;
+    logic [15:0] quotient;
+    logic        round_up;
+
+    {above, below, guard, sticky, quotient} = part;
+    round_up = guard & (sticky | quotient[0]);
+    if (above) begin
+      return 16'h7FFF;
+    end
+    if (below) begin
+      return 16'h8000;
+    end
+    if (quotient == 16'h7FFF) begin
+      return 16'h7FFF;
+    end
+    return quotient + 16'(round_up);
+  endfunction
+
+  logic [19:0] shifted_re;
+  logic [19:0] shifted_im;
+  logic [15:0] round_re;
+  logic [15:0] round_im;
+
+  always_ff @(posedge clk) begin
+    shifted_re <= shifted(shift_value[39:0], round_shift);
+    shifted_im <= shifted(shift_value[79:40], round_shift);
+  end
+
+  assign round_re = rounded(shifted_re);
+  assign round_im = rounded(shifted_im);
 
   // ring of three beats behind the output register
   logic [2:0][127:0] ring_data;
@@ -207,7 +257,7 @@ module beam_output #(
 
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (rounding & (tail == 2'(entry)) & (round_beam == 2'(b))),
+        .enable      (round_select[b] & (tail == 2'(entry))),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -318,9 +368,26 @@ module beam_output #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(part_end && rounding && round_beam != 2'd3))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(part_end && (|round_select[2:0])))
     else $error("beam_output: a sample ended while the last was still rounding");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(result_end && occupancy == 3'd4 && !pop))
     else $error("beam_output: a sample ended with no room for its beat");
+
+  // a beam value must not change before it has been rounded
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    localparam logic [3:0] UNREAD = 4'((1 << b) - 1);
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      !((|hit[b]) && (b >= WHOLE ? part_end || rounding : |(shift_select & UNREAD))))
+      else $error("beam_output: a result for beam %0d arrived before its last value was rounded", b);
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      if (b < WHOLE && lane != b % LANES) begin : g_other
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+          !(result_valid[lane] && result_beam[lane] == 2'(b)))
+          else $error("beam_output: beam %0d came from lane %0d", b, lane);
+      end
+    end
+  end
 endmodule
