@@ -57,7 +57,7 @@ host control           ``host_ctrl``          AXI4-Lite slave, host-owned regist
 steering store         ``steering_store``     one SRAM, host read-modify-write, sequencer port    500
 sample ingest          ``sample_ingest``      beat register at the north pins, bank and address   1,500
                                               counters, framing check
-sample buffer          ``sample_buffer``      eight SRAMs in two banks, read-vector register      500
+sample buffer          ``sample_buffer``      eight SRAMs in two banks, registered read request   500
 channel crossbar       ``channel_crossbar``   2L registered 32-bit outputs from any channel       2,500
 MAC lanes              ``mac_lane``           operand registers, multiplier, align, 40-bit        18,500
                                               accumulators, write-back (L instances)
@@ -87,9 +87,9 @@ address is presented.
 cycle  stage
 =====  ===========================================================================
 c      file read or crossbar output into the operand registers
-c+1    radix-4 Booth partial products, with the conjugation and the sign applied
-       to the Booth digits, reduced to three rows
-c+2    reduction to two rows
+c+1    operands and signs held in the multiplier
+c+2    radix-4 Booth partial products, with the conjugation and the sign applied
+       to the Booth digits, reduced to two rows
 c+3    carry-propagate add
 c+4    arithmetic right shift by the alignment E - t (clamped to 40)
 c+5    accumulate into 40 bits a part, cleared by the first term
@@ -374,7 +374,7 @@ the macro inputs without buffer chains, since a flip-flop's launch then comes
 at least 40 ps plus its clock to output after the macro's clock. It costs
 setup at the macro inputs, where there is room: 1176 - 35 - 62 - 55 - 60 = 964
 ps for wire and logic. A read leaves 1176 - 35 - 240 - 40 = 861 ps, plus the
-lead, to the read-vector register or the holding registers.
+lead, to the crossbar registers or the holding registers.
 
 Ports
 ~~~~~
@@ -428,10 +428,10 @@ along the north edge as four facing pairs, one pair a channel pair, holding
 that pair in both banks. One macro of each pair is mirrored so that both pin
 edges face a shared channel about 8 um wide, into which the matching 64
 ``s_axis_tdata`` bits drop from the pins directly above. A pair is 41.4 um wide
-and 21.6 um tall. The read-vector register and the crossbar lie in a band under
-the macros. The register file is a band across the middle of the die, and the
-lanes sit under it side by side, so each lane reaches every read port across
-the band's height rather than along the die. The beam assembly and its FIFO lie
+and 21.6 um tall. The crossbar lies in a band under the macros. The register
+file is a band across the middle of the die, and the lanes sit under it side by
+side, so each lane reaches every read port across the band's height rather than
+along the die. The beam assembly and its FIFO lie
 along the south edge under the lanes. The west end holds the control logic,
 the clock and reset entry, the sequencer, the reciprocal unit, and the
 covariance and steering macros stacked one above the other with their pin
