@@ -1,38 +1,21 @@
 Integration notes
 =================
 
-``turin_mvdr`` is a flat ASAP7 hard macro of about 329 x 66 um that sits in
+``turin_mvdr`` is a flat ASAP7 hard macro of 388.8 x 77.76 um that sits in
 the channel between the digital front-end on its north edge and the range-FFT
 cluster on its south edge. The SoC carries four of them, one for each
 receiver group of eight channels. Its ports, registers and reset behavior are
 given in the chapter *Interface*, and its structure in the chapter
 *Specification*.
 
-Views
------
-
-Every view is built by ``make`` from one signed-off run.
-
-===========================  ========================================================
-view                         notes
-===========================  ========================================================
-GDS                          merged with the standard cells and the SRAM macros
-abstract LEF                 outline, pins, supply straps on M7, obstructions on M1
-                             to M7
-Liberty                      SS (0.63 V, 100 C), TT and FF, mode ``func``
-netlist                      scan-stitched, as placed and routed
-SPEF                         extracted at SS and FF
-SDC                          one per mode, ``func`` and ``shift``
-===========================  ========================================================
-
-The SRAM macros have a typical view only and are derated by 10%. Any figure
-that rests on them, in the Liberty views too, is an estimate.
-
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/turin_mvdr/views/``, all from
-the final database of one run, and ends with a check of them.
+the final database of one run, and ends with a check of them. The SRAM macros
+have a typical view only and are derated by 10%, and they are empty cells in
+the GDS. Any figure that rests on them, in the timing models too, is an
+estimate.
 
 ========================  ==================================================  ==================  ========================
 file                      content                                             corner              made by
@@ -138,7 +121,8 @@ set ``LOADING`` and ``CONTROL`` again before segments give beams.
 Pins
 ----
 
-All signal pins are on M4, M5 or M6. The east edge has no pins.
+All signal pins are on M4 or M5, and the supply pins are the M7 straps. The
+east edge has no pins.
 
 =====  =======================================================  ====  =======  ==========
 edge   ports                                                    pins  layer    external
@@ -146,8 +130,8 @@ edge   ports                                                    pins  layer    e
 =====  =======================================================  ====  =======  ==========
 north  ``s_axis_*``                                             259   M5       470 ps
 south  ``m_axis_*``                                             131   M5       470 ps
-west   ``s_axil_*``                                             106   M4, M6   1290 ps
-west   ``core_clk``, ``cfg_clk``, ``core_rst_n``,               37    M4, M6   470 ps
+west   ``s_axil_*``                                             106   M4       1290 ps
+west   ``core_clk``, ``cfg_clk``, ``core_rst_n``,               37    M4       470 ps
        ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                   (resets)
 =====  =======================================================  ====  =======  ==========
 
@@ -171,9 +155,10 @@ each rail every 20 um across the block's height, which gives at least three
 rows of feed points. The analysis centers the VDD straps at y = 10, 30, 50 and
 70 um and the VSS straps at y = 20, 40 and 60 um, which gives 140 VDD and 105
 VSS feed points on the 35 M7 straps of each rail (signoff/feed_points.toml,
-written from the final DEF by ``make feed-points``). The drop in the SoC grid above M7, from the bumps to those
-crossings, is budgeted at SoC level and adds to the block's share. A sparser M8
-grid than stated invalidates the block's figure.
+written from the final DEF by ``make feed-points``). The drop in the SoC grid
+above M7, from the bumps to those crossings, is budgeted at SoC level and adds
+to the block's share. A sparser M8 grid than stated invalidates the block's
+figure.
 
 For the SoC's own analysis every SRAM draws 3 mW (30 mW for the ten), and the
 logic draws what the workload activity gives in the TT power report.
