@@ -102,12 +102,13 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# the whole sign-off, then the project's own checks, all of which run even when one fails
+# the whole sign-off, then the project's own checks and the hand-off views, all of which
+# run even when one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
-	signoff run $(SIGNOFF) -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift reset-x placed-cells || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift reset-x placed-cells views || status=1; \
 	exit $$status
 
 # supply feed points of the IR drop analysis, where the SoC's M8 straps cross the M7 pins

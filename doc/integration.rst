@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``turin_mvdr`` is a flat ASAP7 hard macro of 388.8 x 77.76 um that sits in
+``turin_mvdr`` is a flat ASAP7 hard macro of 375.3 x 75.06 um that sits in
 the channel between the digital front-end on its north edge and the range-FFT
 cluster on its south edge. The SoC carries four of them, one for each
 receiver group of eight channels. Its ports, registers and reset behavior are
@@ -153,8 +153,8 @@ The block's static IR drop is held to 3% of the supply per rail (21 mV at TT,
 where the SoC's M8 straps cross the block's M7 straps, with an M8 strap of
 each rail every 20 um across the block's height, which gives at least three
 rows of feed points. The analysis centers the VDD straps at y = 10, 30, 50 and
-70 um and the VSS straps at y = 20, 40 and 60 um, which gives 140 VDD and 105
-VSS feed points on the 35 M7 straps of each rail (signoff/feed_points.toml,
+70 um and the VSS straps at y = 20, 40 and 60 um, which gives 136 VDD and 102
+VSS feed points on the 34 M7 straps of each rail (signoff/feed_points.toml,
 written from the final DEF by ``make feed-points``). The drop in the SoC grid
 above M7, from the bumps to those crossings, is budgeted at SoC level and adds
 to the block's share. A sparser M8 grid than stated invalidates the block's
