@@ -21,6 +21,23 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set faults {}
 
+# scan_en and the nets of its buffer tree
+set scan_enable_nets [dict create [$scan_enable getName] 1]
+set open [list $scan_enable]
+while {[llength $open] > 0} {
+  set open [lassign $open net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL" && ![dict exists $scan_enable_nets [$out getName]]} {
+        dict set scan_enable_nets [$out getName] 1
+        lappend open $out
+      }
+    }
+  }
+}
+
 # clock domain of a flop
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -50,9 +67,10 @@ proc clock_source {net} {
 
 # scan loads of a net
 # Buffers, inverters and the AND that holds scan_out low in operation are
-# followed, and the inversions on the way are counted.
+# followed, and the inversions on the way are counted. The AND's other input
+# may hang on any buffer of scan_en's tree.
 proc scan_loads {net} {
-  global scan_enable
+  global scan_enable_nets
   set loads {}
   set open [list [list $net 0]]
   while {[llength $open] > 0} {
@@ -78,7 +96,8 @@ proc scan_loads {net} {
         lappend open [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
         lappend open [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
-      } elseif {[string match AND2* $master] && $pin eq "A" && [[$inst findITerm B] getNet] eq $scan_enable} {
+      } elseif {[string match AND2* $master] && $pin eq "A"
+                && [dict exists $scan_enable_nets [[[$inst findITerm B] getNet] getName]]} {
         lappend open [list [[$inst findITerm Y] getNet] $inversions]
       }
     }
