@@ -175,27 +175,26 @@ during shift, and ``scan_out`` is driven low in operation.
 =====  ============  ===================  ===============
 chain  domain        length (flip-flops)  ``scan_out``
 =====  ============  ===================  ===============
-0      ``core_clk``  706                  as shifted in
-1      ``core_clk``  706                  as shifted in
-2      ``core_clk``  706                  as shifted in
-3      ``core_clk``  706                  as shifted in
-4      ``core_clk``  706                  as shifted in
-5      ``core_clk``  706                  as shifted in
-6      ``core_clk``  706                  as shifted in
-7      ``core_clk``  707                  inverted
+0      ``core_clk``  613                  inverted
+1      ``core_clk``  613                  inverted
+2      ``core_clk``  614                  as shifted in
+3      ``core_clk``  613                  inverted
+4      ``core_clk``  613                  inverted
+5      ``core_clk``  614                  as shifted in
+6      ``core_clk``  613                  inverted
+7      ``core_clk``  613                  inverted
 8      ``cfg_clk``   223                  inverted
-9      ``core_clk``  706                  as shifted in
-10     ``core_clk``  706                  as shifted in
-11     ``core_clk``  706                  as shifted in
-12     ``core_clk``  706                  as shifted in
-13     ``core_clk``  706                  as shifted in
-14     ``core_clk``  706                  as shifted in
-15     ``core_clk``  707                  inverted
+9      ``core_clk``  614                  as shifted in
+10     ``core_clk``  613                  inverted
+11     ``core_clk``  613                  inverted
+12     ``core_clk``  614                  as shifted in
+13     ``core_clk``  613                  inverted
+14     ``core_clk``  613                  inverted
+15     ``core_clk``  614                  as shifted in
 =====  ============  ===================  ===============
 
 Every scan flip-flop passes its scan input on inverted, and no inverter lies
 between the flip-flops of a chain, so a chain of odd length delivers the bits
-at ``scan_out`` inverted. The 16 chains hold all 10,815 flip-flops. The lengths
-were measured by ``make scan-shift`` on the placed layout of commit
-``92849bd``, which is not signed off, and must be measured again on the
-signed-off run.
+at ``scan_out`` inverted. The 16 chains hold all 9,423 flip-flops. The lengths
+were measured by ``make scan-shift`` on the layout of the signed-off run of
+commit ``cfcd358``.
