@@ -21,6 +21,9 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 10   ddca331  final DEF, GDS    +35.0      0          +6.0    225 tracks   0      10,326      67,675        :doc:`first_route`
 11   2ee8d35  final DEF, GDS    +44.2      0          +6.4    280 tracks   0      10,304      67,667        :doc:`clock_layers`
 12   cdb8536  whole sign-off    +19.8      0          +8.2    \-           0      10,318      67,762        :doc:`first_signoff`
+13   e128ad1  final DEF, GDS    +38.6      0          +3.7    71 tracks    0      10,261      66,831        :doc:`sram_clock_spine`
+14   2155933  synthesis         -74.5      -5,974     \-      \-           \-     \-          55,635        :doc:`rtl_area`
+15   cfcd358  whole sign-off    +45.5      0          +5.1    81 tracks    0      9,424       62,131        :doc:`release_signoff`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
