@@ -11,46 +11,65 @@ the work. The beams match the reference model in `model/` bit for bit.
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed layout (cell density, macros and pins), from
-`make picture`.
+The picture is the placed layout of commit `cfcd358` (cell density, macros and
+pins), from `make picture`.
 
 ## Status
 
-The design is routed to GDS and **not signed off**. The first whole run of the
-sign-off command, on the layout of commit `cdb8536` (run 12 in
+The sign-off command passes on the layout of commit `cfcd358`: one `make
+signoff` from a fresh clone rebuilt synthesis, the layout and the GDS and ended
+in **SIGNOFF PASS** with 28 checks passed and six not applicable (run 15 in
 [runs/runs.rst](runs/runs.rst), record in
-[runs/first_signoff.rst](runs/first_signoff.rst)), ended in SIGNOFF FAIL with
-26 checks passed and three failed. A second run on the same layout, with the
-two ignored address bits allowed and the figures recorded in
-`runs/signoff.csv`, failed only `electrical` (the input slew of six SRAM clock
-buffers), with 27 checks passed. The open items are in `signoff/pending`.
-Only the sign-off command's SIGNOFF PASS signs the block off.
+[runs/release_signoff.rst](runs/release_signoff.rst)). The block is **not
+signed off**, because one of the project's own checks fails: the layout holds
+59,338 placed cells against the plan's 52,000 and the check's 57,200, listed in
+`signoff/pending`. The other own checks pass on the same build: floorplan and
+scan targets, four-state reset on RTL and netlist, the hand-off views, and the
+scan shift through all 16 chains (after a fix to the chain trace in `ceedbf9`,
+which changes no input of the layout).
 
-| target | specification | measured (run 12) | source |
+| target | specification | measured (run 15, `cfcd358`) | source |
 |---|---|---|---|
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | `goals`, testbench `test=workload` |
-| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +19.8 ps | `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps or more | +8.2 ps | `slack` |
+| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +45.5 ps | `slack` |
+| hold at FF, 8 ps uncertainty | 0 ps or more | +5.1 ps | `slack` |
 | cfg_clk 2352.8 ps, synchronous | timed with core_clk | timed, no exception between the clocks | `sdc`, `crossings` |
-| scan shift at 100 MHz | 0 ps or more | +5,478 ps setup, +8.2 ps hold | `slack` |
-| port registers against the mean clock arrival | within 30 ps | 15.7 ps | `clocks` |
-| outline | 5 : 1 at 48% utilization | 388.8 x 77.76 um die, 49.1% | `placement` |
-| placed cells | about 52,000 | 67,762 after the tree and repairs (63,575 at placement), open | `placement`, `make placed-cells` |
-| SLVT share | 35% of cells at most | 4.4% | flow report |
-| hold buffers | under 8% of cell area | 2.87% | flow report |
-| static IR drop | 3% per rail | 1.04%, fed over every M7 pin shape, not yet at the SoC feed points | `ir` |
-| power, workload at TT | | 74.2 mW (SRAMs 54.2 mW, an estimate) | `power` |
+| scan shift at 100 MHz | 0 ps or more | +5,534 ps setup, +5.1 ps hold | `slack` |
+| port registers against the mean clock arrival | within 30 ps | 12.8 ps | `clocks` |
+| SRAM clock lead over the driving flip-flops at FF | 40 ps or more | 52.7 ps | layout's clock report |
+| outline | 5 : 1 at 48% utilization | 375.3 x 75.06 um die, 5.00 : 1, 48.2% placed | `placement`, `make check-floorplan` |
+| placed cells | about 52,000 | 59,338 at placement, 62,131 after the tree and repairs, **open** | `make placed-cells` |
+| SLVT share | 35% of cells at most | 2.6% | flow report |
+| hold buffers | under 8% of cell area | 1.85% | flow report |
+| static IR drop | 3% per rail | 1.75% (12.2 mV), fed at the SoC's M8 crossings (estimate) | `ir` |
+| power, workload at TT | | 73.9 mW, of which SRAMs 54.2 mW (estimate) | `power` |
 | router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | `routing`, `drc` |
-| slew, capacitance, fanout | Liberty's limits | 7 pins over slew (SRAM clock buffers), open | `electrical` |
+| slew, capacitance | Liberty's limits | none over | `electrical` |
+| coverage | 90% of lines and branches | 99.3%, 98.7% | `coverage` |
+
+Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
 What is closed: the specification, the bit-exact model and its vectors, the
-RTL at L = 3, a testbench whose eleven runs pass with coverage and the
-mutation check, gate-level simulation, equivalence, the flow from synthesis to
-a routed and merged GDS, DRC, LVS, timing at every mode and corner, the
-floorplan and scan checks, the scan shift simulation through all 16 chains and
-the four-state reset check. What is open: the SRAM clock buffer slew, IR drop
-at the SoC feed points, the cell count above the plan, two mutation survivors
-listed in `runs/first_mutation_run.rst`, the hand-off views, and RTL freeze.
+RTL at L = 3, a testbench whose eleven runs pass with coverage and the mutation
+check, gate-level simulation, equivalence, the flow from synthesis to a routed
+and merged GDS, DRC, LVS, timing in both modes at every corner, electrical
+limits, IR drop at the SoC's feed points, the floorplan and scan checks, the
+scan shift simulation, the four-state reset check and the hand-off views
+(`make views`: GDS, abstract LEF, scan-stitched netlist, Liberty and SPEF at SS,
+TT and FF, SDC by mode, SS and FF timing reports). What is open: the placed
+cell count (two attempts are recorded, the lane count in
+`runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), two
+mutation survivors that no test catches (listed in
+`runs/release_signoff.rst`), and a hold margin at FF of only 5 ps.
+
+### RTL freeze
+
+The RTL is frozen as of commit `fe1659e`, which brought in the cell count
+reductions; no RTL file has changed since. Measured on the layout of
+`cfcd358`: 55,625 synthesized cells (9,423 flip-flops), 59,338 placed, cell
+area 9,424 um2 with ten SRAMs of 3,612 um2, core 364.5 x 72.9 um (26,572 um2),
+die 375.3 x 75.06 um (28,170 um2), a 5.00 : 1 outline at 48.2% placed
+utilization.
 
 ## Layout of the repository
 
@@ -79,7 +98,8 @@ It runs the model's self-test and the vector check, the unit testbenches, the
 sign-off command's lock, design, bench, mutants and coverage checks, synthesis, the layout flow
 through detailed placement, the floorplan and scan check, the equivalence
 proof of the placed netlist against the RTL, and the early sign-off of the
-placed layout. `make signoff` runs the whole sign-off.
+placed layout. `make signoff` rebuilds everything from synthesis to GDS, runs
+the whole sign-off, then the project's own checks and the hand-off views.
 
 Tools needed: the sign-off command `signoff`, Verilator, Python 3, OpenROAD
 for pictures, the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`,
