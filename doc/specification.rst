@@ -552,3 +552,26 @@ always-ready sink, printing ``FIGURE segment_cycles``), ``backpressure``,
 ``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``.
 ``segment_cycles`` is the largest interval in ``core_clk`` cycles between the
 last beats of consecutive segments after the first, held to 3,544.
+
+The sign-off command judges the testbench on the RTL and the netlists,
+coverage, mutants, equivalence, crossings, timing, the layout and its decks.
+The project's own checks cover the rest of the targets. Each was seen to fail
+once on a bad input.
+
+===================  ============================================================  ==========================
+check                what it holds                                                 run by
+===================  ============================================================  ==========================
+floorplan and scan   utilization within 1.5 points of 48%, the 5:1 die and core,   ``make check-floorplan``
+                     macro keep-outs and sides, pin sides, chains, routing layers
+scan shift           a pattern through every chain to its ``scan_out``             ``make scan-shift``
+reset                no control output unknown after each reset, four-state,       ``make reset-x``
+                     on the RTL and the netlist
+placed cells         at most 57,200 placed cells (52,000 and 10%)                  ``make placed-cells``
+SLVT share           at most 35% of cells, after synthesis and every layout stage  ``make synth``, the stages
+hold buffers         under 8% of cell area, at every layout stage from the tree    the stages
+SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
+hand-off views       every view present, of its corner, matching the final layout  ``make views``
+===================  ============================================================  ==========================
+
+The block is flat, so timing across a hierarchy of partitions does not apply
+to it.

@@ -324,9 +324,11 @@ repair_timing -setup -setup_margin 5
 detailed_placement
 
 # hold at fast
+# The block keeps about 10 ps of hold at FF, because timing at the SoC's top can read
+# hold inside a block a few picoseconds worse than the block alone.
 unset_dont_use $hold_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ foreach vt {L SL} {
 }
 
 # hold buffers
+set hold_margin 10
 # Hold repair takes the HB delay cells, which the settings bar from every other repair.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -18,9 +18,9 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # repair on extracted wires
 # Hold at FF stood within a picosecond of zero on the first routes, so timing is
-# checked and repaired once more on extracted wires with a small hold margin.
+# checked and repaired once more on extracted wires.
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin 3 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-output_drc $reports/drc.rpt"
 set_dont_use $hold_cells
 report_worst_slack -max -digits 1

@@ -49,7 +49,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

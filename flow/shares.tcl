@@ -32,6 +32,14 @@ proc report_shares {file} {
   set stream [open $file w]
   puts $stream $summary
   close $stream
+
+  # targets of the specification
+  if {$hold_area >= 0.08 * $cell_area} {
+    error "hold buffers take 8% of cell area or more"
+  }
+  if {$slvt > 0.35 * $cells} {
+    error "slvt holds more than 35% of cells"
+  }
 }
 
 proc report_corners {file} {
