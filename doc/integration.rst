@@ -196,5 +196,5 @@ chain  domain        length (flip-flops)  ``scan_out``
 Every scan flip-flop passes its scan input on inverted, and no inverter lies
 between the flip-flops of a chain, so a chain of odd length delivers the bits
 at ``scan_out`` inverted. The 16 chains hold all 9,423 flip-flops. The lengths
-were measured by ``make scan-shift`` on the layout of the signed-off run of
-commit ``cfcd358``.
+were measured by ``make scan-shift`` on the layout of the sign-off run of
+commit ``f3a7d93``.

@@ -62,7 +62,7 @@ placed netlist with one scan input of chain 6 tied low     chain 6: 613 flops ex
                                                            400 cycles, 147 of 257 bits wrong (exit 1)
 =========================================================  ====================================================
 
-The reset check failed on the RTL of ``e2c981e`` (``m_axis_tlast`` unknown
+The reset check failed on the RTL before ``e2c981e`` (``m_axis_tlast`` unknown
 after reset), the placed cell check fails on this layout, the SRAM clock lead
 check stopped the stages of ``sram_clock_spine`` and ``first_route``, and the
 views check failed on swapped SS and FF Liberty files and a missing SDC view

@@ -11,36 +11,35 @@ the work. The beams match the reference model in `model/` bit for bit.
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed layout of commit `cfcd358` (cell density, macros and
+The picture is the placed layout of commit `f3a7d93` (cell density, macros and
 pins), from `make picture`.
 
 ## Status
 
-The sign-off command passes on the layout of commit `cfcd358`: one `make
+The sign-off command passes on the layout of commit `f3a7d93`: one `make
 signoff` from a fresh clone rebuilt synthesis, the layout and the GDS and ended
-in **SIGNOFF PASS** with 28 checks passed and six not applicable (run 15 in
+in **SIGNOFF PASS** with 28 checks passed and six not applicable (run 16 in
 [runs/runs.rst](runs/runs.rst), record in
-[runs/release_signoff.rst](runs/release_signoff.rst)). The block is **not
-signed off**, because one of the project's own checks fails: the layout holds
-59,338 placed cells against the plan's 52,000 and the check's 57,200, listed in
-`signoff/pending`. The other own checks pass on the same build: floorplan and
-scan targets, four-state reset on RTL and netlist, the hand-off views, and the
-scan shift through all 16 chains (after a fix to the chain trace in `ceedbf9`,
-which changes no input of the layout).
+[runs/hold_margin.rst](runs/hold_margin.rst)). The block is **not signed
+off**, because one of the project's own checks fails: the layout holds 59,338
+placed cells against the plan's 52,000 and the check's 57,200, listed in
+`signoff/pending`. The other own checks passed in the same run: floorplan and
+scan targets, the scan shift through all 16 chains, four-state reset on RTL and
+netlist, and the hand-off views.
 
-| target | specification | measured (run 15, `cfcd358`) | source |
+| target | specification | measured (run 16, `f3a7d93`) | source |
 |---|---|---|---|
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | `goals`, testbench `test=workload` |
-| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +45.5 ps | `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps or more | +5.1 ps | `slack` |
+| setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +48.8 ps | `slack` |
+| hold at FF, 8 ps uncertainty | 0 ps or more | +10.8 ps | `slack` |
 | cfg_clk 2352.8 ps, synchronous | timed with core_clk | timed, no exception between the clocks | `sdc`, `crossings` |
-| scan shift at 100 MHz | 0 ps or more | +5,534 ps setup, +5.1 ps hold | `slack` |
-| port registers against the mean clock arrival | within 30 ps | 12.8 ps | `clocks` |
-| SRAM clock lead over the driving flip-flops at FF | 40 ps or more | 52.7 ps | layout's clock report |
+| scan shift at 100 MHz | 0 ps or more | +5,535 ps setup, +10.8 ps hold | `slack` |
+| port registers against the mean clock arrival | within 30 ps | 8.7 ps | `clocks` |
+| SRAM clock lead over the driving flip-flops at FF | 40 ps or more | 54.6 ps | layout's clock report |
 | outline | 5 : 1 at 48% utilization | 375.3 x 75.06 um die, 5.00 : 1, 48.2% placed | `placement`, `make check-floorplan` |
-| placed cells | about 52,000 | 59,338 at placement, 62,131 after the tree and repairs, **open** | `make placed-cells` |
-| SLVT share | 35% of cells at most | 2.6% | flow report |
-| hold buffers | under 8% of cell area | 1.85% | flow report |
+| placed cells | about 52,000 | 59,338 at placement, 63,962 after the tree and repairs, **open** | `make placed-cells` |
+| SLVT share | 35% of cells at most | 2.8% | flow report |
+| hold buffers | under 8% of cell area | 2.97% | flow report |
 | static IR drop | 3% per rail | 1.75% (12.2 mV), fed at the SoC's M8 crossings (estimate) | `ir` |
 | power, workload at TT | | 73.9 mW, of which SRAMs 54.2 mW (estimate) | `power` |
 | router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | `routing`, `drc` |
@@ -58,16 +57,16 @@ scan shift simulation, the four-state reset check and the hand-off views
 (`make views`: GDS, abstract LEF, scan-stitched netlist, Liberty and SPEF at SS,
 TT and FF, SDC by mode, SS and FF timing reports). What is open: the placed
 cell count (two attempts are recorded, the lane count in
-`runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), two
-mutation survivors that no test catches (listed in
-`runs/release_signoff.rst`), and a hold margin at FF of only 5 ps.
+`runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), and
+two mutation survivors that no test catches (listed in
+`runs/release_signoff.rst`).
 
 ### RTL freeze
 
 The RTL is frozen as of commit `fe1659e`, which brought in the cell count
 reductions; no RTL file has changed since. Measured on the layout of
-`cfcd358`: 55,625 synthesized cells (9,423 flip-flops), 59,338 placed, cell
-area 9,424 um2 with ten SRAMs of 3,612 um2, core 364.5 x 72.9 um (26,572 um2),
+`f3a7d93`: 55,625 synthesized cells (9,423 flip-flops), 59,338 placed, cell
+area 9,535 um2 after routing with ten SRAMs of 3,612 um2 in all, core 364.5 x 72.9 um (26,572 um2),
 die 375.3 x 75.06 um (28,170 um2), a 5.00 : 1 outline at 48.2% placed
 utilization.
 
