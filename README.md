@@ -66,9 +66,9 @@ two mutation survivors that no test catches (listed in
 The RTL is frozen as of commit `fe1659e`, which brought in the cell count
 reductions; no RTL file has changed since. Measured on the layout of
 `f3a7d93`: 55,625 synthesized cells (9,423 flip-flops), 59,338 placed, cell
-area 9,535 um2 after routing with ten SRAMs of 3,612 um2 in all, core 364.5 x 72.9 um (26,572 um2),
-die 375.3 x 75.06 um (28,170 um2), a 5.00 : 1 outline at 48.2% placed
-utilization.
+area 9,535 um2 after routing beside the ten SRAMs' 3,612 um2, core 364.5 x
+72.9 um (26,572 um2), die 375.3 x 75.06 um (28,170 um2), a 5.00 : 1 outline at
+48.2% placed utilization.
 
 ## Layout of the repository
 
