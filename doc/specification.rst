@@ -459,8 +459,18 @@ Clock structure
 
 ``core_clk`` enters at the west end and runs along the die on a trunk with
 branches, built on M5 and M6 with double spacing. ``cfg_clk`` serves only the
-west end. The registers at the ports lie within 30 ps of the mean arrival, and
-the SRAM clock pins are taken from high on the tree to give the lead above.
+west end. The registers at the ports lie within 30 ps of the mean arrival.
+
+The SRAM clock pins are taken off the tree and fed ahead of it to give the
+lead above. The two stores at the west end hang, each behind a buffer, on an
+early tree net near the root. The eight sample macros share a spine from the
+root along the north edge, with a repeater beside the root buffer and one at
+every other pair, and a buffer at each pair that drives the pair's two clock
+pins. The spine is routed on M5 to M7 at five times the least width (0.12 um
+on M5, 0.16 um on M6 and M7, 0.072 um spacing), so that its wires have a fifth
+of the resistance of the tree's. It reaches the east pair about 55 ps before
+that pair's driving flip-flops at FF.
+
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
 ``scan_en``.
 
