@@ -73,3 +73,24 @@ um to 375.3 x 75.06 um. Mutation survivors changed: the sample buffer's read
 enable has no register left to mutate, and a new survivor in ``mvdr_core``
 (the raw-tag compare held at 1) loads covariance results into the whole-beam
 registers, where they are overwritten before any rounding, so no port shows it.
+
+Placement repairs
+-----------------
+
+Timing-driven global placement keeps the buffers and inverters of its repair
+passes (321 um2, 3.7% of the cell area, about 3,700 cells). With
+``-keep_resize_below_overflow 0`` it leaves the netlist alone, which was tried
+from the placement of ``f3a7d93`` in a scratch build:
+
+===============================  ================  ==============================
+figure                           kept repairs      repairs dropped
+===============================  ================  ==============================
+placed cells, taps aside         59,338            57,371
+setup slack after placement      +11.4 ps          -87.0 ps
+setup, hold after the tree       +15.8, +10.0 ps   +6.1, +10.0 ps
+least SRAM clock lead, tree, FF  68.4 ps           39.6 ps, the stage stopped
+===============================  ================  ==============================
+
+The count still misses 57,200, and the tree stage stopped on the SRAM clock
+lead, so the placer keeps its repairs. With the lane count and the RTL
+reductions this is the third attempt at the placed cell count.

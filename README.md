@@ -56,7 +56,7 @@ limits, IR drop at the SoC's feed points, the floorplan and scan checks, the
 scan shift simulation, the four-state reset check and the hand-off views
 (`make views`: GDS, abstract LEF, scan-stitched netlist, Liberty and SPEF at SS,
 TT and FF, SDC by mode, SS and FF timing reports). What is open: the placed
-cell count (two attempts are recorded, the lane count in
+cell count (three attempts are recorded, the lane count in
 `runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), and
 two mutation survivors that no test catches (listed in
 `runs/release_signoff.rst`).
