@@ -4,7 +4,8 @@ Design review
 Each serious finding against the plan is listed with the case that showed it,
 its fix and the test or run that covers it. R1 to R12 came from the first
 review of the plan, S1 to S5 from a second reading, and A1 is the change to
-per-element exponents, which was reviewed in the same way. A covering run
+per-element exponents, which was reviewed in the same way. L1 to L3 came from
+a review of the SRAM clock spine and of the changes that cut the cell count. A covering run
 marked planned does not exist yet. Every testbench run named here passes on
 the RTL, and the sign-off checks named are run with the layout.
 
@@ -153,7 +154,7 @@ the RTL, and the sign-off checks named are run with the layout.
      - The integration notes limit the arrival difference to 10 ps, and the
        constraints add it to the crossing uncertainty (45 ps setup, 18 ps
        hold).
-     - sign-off ``slack`` at FF with the crossing uncertainty (planned), SoC
+     - sign-off ``slack`` at FF with the crossing uncertainty (run 16), SoC
        clock check of the arrival difference
    * - S4
      - Data-dependent rescales exceeded the segment cycle limit.
@@ -190,3 +191,41 @@ the RTL, and the sign-off checks named are run with the layout.
      - model self-test (weights within 2^-7 of floating point), model range
        report, ``ill_conditioned``, ``rising_power`` and
        ``strong_no_loading`` in ``test=extremes``
+   * - L1
+     - The apply phase reads each sample vector once and takes its channels
+       from the idle macros' outputs for 11 cycles, so the beams rest on the
+       macro holding its read data, which no view states.
+     - A macro model that drives its outputs unknown while its chip enable is
+       low gives unknown terms in 10 of the 11 apply cycles of every sample,
+       and every beam is corrupted. The covariance phase, which reads every
+       cycle, is not affected.
+     - medium
+     - Output hold is stated as a requirement on the macro in the
+       specification (Memories) and the integration notes, since single-port
+       SRAMs usually hold their outputs. Keeping the read enabled for the 11
+       cycles would remove the need, but changes the frozen RTL.
+     - ``test=workload`` and ``test=backpressure`` with the project's macro
+       model, which holds its outputs; no run with a macro that does not
+   * - L2
+     - A 40 ps SRAM clock lead alone does not show the macros' input hold,
+       and nothing bounds the lead from above.
+     - With about 14 ps of derate on the unshared clock paths at FF, a plain
+       flip-flop's 28 to 36 ps clock to output gives 53 to 60 ps against the
+       63 ps that hold needs; a lead above about 160 ps fails hold from the
+       macro outputs at FF.
+     - low
+     - The SRAM paths section gives the inequality with the derate. The
+       drivers are scan flip-flops with an inverter (about 45 ps), and the
+       built leads are 54.6 to 124 ps.
+     - sign-off ``slack``, hold at FF at the macro pins and from the macro
+       outputs (run 16)
+   * - L3
+     - Lane stage c+1 only holds the operands, 66 flip-flops a lane, and keeps
+       the result latency at 8 where 7 might do.
+     - Booth selection and the reduction fit in stage c+2, and the file read
+       has about 530 ps to spare, so the operand register could feed the
+       multiplier directly and save about 34 cycles a segment.
+     - low
+     - None. The segment already meets its limit with 72 cycles to spare, and
+       a latency of 7 changes the schedule of the model and the frozen RTL.
+     - ``test=workload`` ``segment_cycles`` (3,472)

@@ -17,6 +17,12 @@ have a typical view only and are derated by 10%, and they are empty cells in
 the GDS. Any figure that rests on them, in the timing models too, is an
 estimate.
 
+The ten ``fakeram7_128x64`` macros stand in for the SoC's production SRAM. A
+macro that replaces them must hold its read data while its chip enable is low,
+until the next read, because the beams are computed from those held outputs
+(chapter *Specification*, Memories). Its timing must also fit the budgets of
+that chapter's SRAM paths.
+
 ========================  ==================================================  ==================  ========================
 file                      content                                             corner              made by
 ========================  ==================================================  ==================  ========================

@@ -286,6 +286,14 @@ One sample bank fills while the other is read, so no macro is read and written
 in one cycle. The chip enables of every macro are held off while ``scan_en`` is
 high.
 
+A sample vector is read once for the 11 cycles in which the lanes take its
+terms, and the crossbar takes the channels from the macro outputs in every one
+of them. The design therefore requires each macro to hold its read data while
+its chip enable is low, until the next read, as single-port SRAMs usually do.
+The kit's view states no function, and the project's model of the macro holds
+its outputs. A macro whose outputs change while it is idle corrupts every
+beam.
+
 Steering banks
 ~~~~~~~~~~~~~~
 
@@ -369,9 +377,14 @@ SRAM paths
 ~~~~~~~~~~
 
 The SRAM clock pins are clocked ahead of the flip-flops that drive them, by at
-least 40 ps at FF (about 60 ps at SS). The lead meets the derated 55 ps hold at
-the macro inputs without buffer chains, since a flip-flop's launch then comes
-at least 40 ps plus its clock to output after the macro's clock. It costs
+least 40 ps at FF (about 60 ps at SS). Hold at a macro input needs the lead,
+less the derate on the unshared clock paths (about 14 ps at FF, since the SRAM
+clock spine and the tree share only the root), plus the driver's clock to
+output and wire, to reach 55 ps and the 8 ps uncertainty. The drivers are
+``SDFHx1`` flip-flops with an inverter (about 45 ps at FF), so a 40 ps lead
+gives about 71 ps against 63 ps. The lead must also stay below about 160 ps,
+or the macro's own outputs fail hold at the crossbar and holding registers at
+FF. Sign-off's hold check at FF judges both paths. It costs
 setup at the macro inputs, where there is room: 1176 - 35 - 62 - 55 - 60 = 964
 ps for wire and logic. A read leaves 1176 - 35 - 240 - 40 = 861 ps, plus the
 lead, to the crossbar registers or the holding registers.

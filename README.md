@@ -59,7 +59,9 @@ TT and FF, SDC by mode, SS and FF timing reports). What is open: the placed
 cell count (three attempts are recorded, the lane count in
 `runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), and
 two mutation survivors that no test catches (listed in
-`runs/release_signoff.rst`).
+`runs/release_signoff.rst`). The beams rely on the SRAM holding its read data
+while deselected, which the design review (L1 in `doc/design_review.rst`)
+found and the specification now requires of the production macro.
 
 ### RTL freeze
 
