@@ -58,3 +58,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_segment_cycles"
 max = 3544
+
+[[goal]]
+figure = "die_area_um2"
+max = 28300
