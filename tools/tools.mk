@@ -36,3 +36,9 @@ EQUIVALENCE_FILES := tools/eqcheck.yaml tools/tools.mk
 # the placed netlist, as the router's database holds it
 DEF_TO_VERILOG = LEF="$(LEF)" DEF=$(PLACED_DEF) VERILOG=$(EQ_DIR)/placed.v \
   laypnr -no_splash -threads $(THREADS) -exit tools/def_to_verilog.tcl > $(EQ_DIR)/def_to_verilog.log 2>&1
+
+# cells by unit, from a synthesis that keeps every module's border
+UNIT_CELLS = UNIT_DIR=$(UNIT_DIR) SYNTH_SDC=constraints/func.sdc RTL="$(RTL)" THREADS=$(THREADS) \
+  SLVT_PRICE=$(SLVT_PRICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+  gatesyn tools/unit_cells.tcl > $(UNIT_DIR)/synthesis.log 2>&1 && \
+  python3 tools/unit_cells.py $(UNIT_DIR)/units.v | tee $(UNIT_DIR)/units.rpt
