@@ -26,7 +26,7 @@ SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all ci model units synth equivalence bench early check-floorplan signoff feed-points clean FORCE
+.PHONY: all ci model units unit-cells synth equivalence bench early check-floorplan signoff feed-points clean FORCE
 
 all: ci
 
@@ -61,6 +61,13 @@ $(NETLIST): $(call hashed,$(RTL) constraints/func.sdc constraints/flow.sdc tools
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
 	python3 scripts/slvt_share.py $@
+
+# cells of each unit, for the size table of the specification
+UNIT_DIR := $(BUILD)/units
+
+unit-cells:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_CELLS)
 
 # equivalence of the rtl and the last netlist
 EQ_STAMP := $(EQ_DIR)/$(notdir $(EQ_NETLIST)).equivalent

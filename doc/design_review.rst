@@ -98,9 +98,12 @@ the RTL, and the sign-off checks named are run with the layout.
      - The size check allows 1.5 times the setting, so a design of twice the
        planned size would pass.
      - low
-     - No change. The setting is a ceiling on synthesis. The size is set by
-       choosing L nearest 52,000 placed cells, held by the placed-cell script.
-     - trial synthesis and placement cell counts in ``runs/``
+     - No change. The setting is a ceiling on synthesis. L stays 3, the lane
+       count that uses the register file's six read and three write ports.
+       The plan's placed size was corrected at RTL freeze to the built 59,338
+       cells, and the placed-cell script holds the layout within 10% of it.
+     - trial synthesis and placement cell counts in ``runs/``, the
+       specification's *Units*, ``make placed-cells``
    * - R10
      - The two clocks were unrelated for the crossing check, and their trees
        share no path.

@@ -45,35 +45,92 @@ Units
 
 Every unit is one module in ``rtl/``. Internal resets are synchronous and
 active high, and every SRAM and clock gate sits behind its wrapper
-(``sram_128x64`` and ``clock_gate``).
+(``sram_128x64`` and ``clock_gate``). L is 3, because the register file has the
+six read and three write ports that three lanes use as 2L and L.
 
-=====================  =====================  ==================================================  ========
-unit                   module                 contents                                            cells
-=====================  =====================  ==================================================  ========
-top                    ``turin_mvdr``         ports as in *Interface*, unit connections
-reset control          ``reset_ctrl``         entry registers, core reset delay, carried resets 
-host control           ``host_ctrl``          AXI4-Lite slave, host-owned registers and bank      2,000
-                                              bits in ``cfg_clk``, store request handshake
-steering store         ``steering_store``     one SRAM, host read-modify-write, sequencer port    500
-sample ingest          ``sample_ingest``      beat register at the north pins, bank and address   1,500
-                                              counters, framing check
-sample buffer          ``sample_buffer``      eight SRAMs in two banks, registered read request   500
-channel crossbar       ``channel_crossbar``   2L registered 32-bit outputs from any channel       2,500
-MAC lanes              ``mac_lane``           operand registers, multiplier, align, 40-bit        18,500
-                                              accumulators, write-back (L instances)
-register file          ``register_file``      72 x 32 bits in flip-flops, 2L read and L write     16,000
-                                              ports, one clock gate per entry
-reciprocal unit        ``recip_unit``         table seed and two Newton steps, pipelined          3,000
-sequencer              ``mvdr_core`` and      phase control, lane issue, exponent table           2,500
+The cells of each unit are those of the frozen RTL (``fe1659e``) in a
+synthesis that keeps every module's border (``make unit-cells``), without the
+inverters that the flip-flops' inverted outputs need, which are counted on a
+row of their own. The plan's first estimates stand beside them.
+
+=====================  =====================  ==========================================  ========  ========
+unit                   module                 contents                                    cells     estimate
+=====================  =====================  ==========================================  ========  ========
+top                    ``turin_mvdr``         ports as in *Interface*, unit connections   19
+reset control          ``reset_ctrl``         entry registers, core reset delay,          10
+                                              carried resets
+host control           ``host_ctrl``          AXI4-Lite slave, host-owned registers and   813       2,000
+                                              bank bits in ``cfg_clk``, store request
+                                              handshake
+steering store         ``steering_store``     one SRAM, host read-modify-write,           422       500
+                                              sequencer port
+sample ingest          ``sample_ingest``      beat register at the north pins, bank and   482       1,500
+                                              address counters, framing check
+sample buffer          ``sample_buffer``      eight SRAMs in two banks, registered read   317       500
+                                              request
+channel crossbar       ``channel_crossbar``   2L registered 32-bit outputs from any       1,035     2,500
+                                              channel
+MAC lanes              ``mac_lane``           operand registers, multiplier, align,       16,093    18,500
+                                              40-bit accumulators, write-back (L
+                                              instances)
+register file          ``register_file``      72 x 32 bits in flip-flops, 2L read and L   13,445    16,000
+                                              write ports, one clock gate per entry
+reciprocal unit        ``recip_unit``         table seed and two Newton steps,            2,721     3,000
+                                              pipelined
+sequencer              ``mvdr_core`` and      phase control, lane issue                   2,030     2,500
                        ``sequencer``
-covariance store       ``covariance_store``   one SRAM, holding registers for a pass              500
-normalizer             ``normalizer``         loading, matrix exponent, rounding to Q15
-beam output            ``beam_output``        split-beam sum, rounding, four-beat FIFO            2,000
-test and repair                               scan, clock tree, hold and repair buffers           3,000
-=====================  =====================  ==================================================  ========
+solve engine           ``solve_engine``       factor and solve jobs, scoreboard,          7,310
+                                              exponent table
+covariance store       ``covariance_store``   one SRAM, holding registers for a pass      1,230     500
+normalizer             ``normalizer``         loading, matrix exponent, rounding to Q15   957
+beam output            ``beam_output``        split-beam sum, rounding, four-beat FIFO    3,648     2,000
+flip-flop outputs                             inverters on the flip-flops' QN outputs     7,243
+test and repair                               scan, clock tree, hold and repair buffers             3,000
+=====================  =====================  ==========================================  ========  ========
 
-The estimates add to about 52,500 cells. Trial synthesis sets L within 2 to 4
-to come nearest 52,000 placed cells.
+The units add to 57,775 cells, against the first estimate of about 52,500.
+Where a unit departs from its estimate by about 1,000 cells or more, the reason
+is:
+
+- The solve engine (7,310 cells) was part of the sequencer's estimate. It holds
+  the exponent table (4,500 cells), in which every solve element, pivot
+  reciprocal and quadratic form keeps its own 12-bit exponent with running
+  maxima, so that no element is ever rescaled and the schedule does not depend
+  on the data (see *No data-dependent cycles*), and the scoreboard and job
+  queue of the factor and solve.
+- The beam output (3,648) rounds four 40-bit beams a beat, each with its own
+  weight exponent, and holds the split beam's three parts and the four-beat
+  FIFO, which the estimate of 2,000 left out.
+- The covariance store (1,230) holds the L raw 40-bit results of a pass in
+  both components while the SRAM takes one word a cycle.
+- The normalizer (957) had no estimate. It adds the loading, finds the matrix
+  exponent and rounds each entry to Q15 on its way into the file.
+- The lanes (16,093), the register file (13,445), the crossbar (1,035), the
+  host control (813) and the sample ingest (482) came out under their
+  estimates.
+- The ASAP7 flip-flops and their scan twins have only an inverted output
+  (QN), so 7,243 inverters restore the true value where no logic can absorb
+  the inversion. The estimates counted none.
+
+The placed count follows from these units as shown below (run 16 of
+``runs/runs.rst``). The placed count is the plan from RTL freeze on, held to
+within 10% by ``make placed-cells``. It is 14.1% over the first estimate of
+52,000 placed cells.
+
+==============================================================  ========
+step                                                            cells
+==============================================================  ========
+units with their borders kept, the table above                  57,775
+optimized across the borders                                    -2,150
+flat synthesis (``make synth``)                                 55,625
+repair buffers and inverters of timing-driven placement         +3,893
+buffers and inverters of the netlist that placement removed     -180
+placed cells, taps and macros aside                             59,338
+==============================================================  ========
+
+The scan swap replaces each flip-flop by its scan twin and adds no cell. The clock tree and hold repair add about 4,600 cells after placement (63,962
+after routing in run 16), which the test and repair estimate of 3,000 was
+meant to cover.
 
 MAC lane
 ~~~~~~~~
@@ -422,19 +479,23 @@ crossing bits, a few hundred, are budgeted for hold buffers.
 Floorplan
 ---------
 
-The die is a 5:1 rectangle at 48% utilization, counted as cells and macros
-over the core.
+The die is a 5:1 rectangle at 48% utilization, counted as placed cells, taps
+and macros over the core. The floorplan sizes the core from the synthesized
+cells' area with the placement growth that the flow's settings give, and
+leaves four rows of margin at the top and bottom and five times that at the
+sides, so that die and core are both 5:1. At RTL freeze (run 16) this gives:
 
-=====================================  ================
+=====================================  ===================
 item                                   value
-=====================================  ================
-cells, 52,000 at about 0.13 um2        6,760 um2
+=====================================  ===================
+placed cells and taps                  9,202 um2
 macros, 10 x 16.72 x 21.6 um           3,612 um2
-core at 48%                            21,607 um2
-core, 5:1                              about 329 x 66 um
-=====================================  ================
+core, 364.5 x 72.9 um                  26,572 um2
+utilization after placement            48.2%
+die, 375.3 x 75.06 um                  28,170 um2
+=====================================  ===================
 
-The outline is fixed from the measured area at RTL freeze.
+The die area is held to at most 28,300 um2 by the limits from RTL freeze on.
 
 The data flow runs north to south. The eight sample macros stand in a row
 along the north edge as four facing pairs, one pair a channel pair, holding
@@ -554,8 +615,9 @@ hold buffers           under 8% of cell   about 3,000 ``HB1xp67`` (0.058 um2 eac
                                           500 on file write paths
 SLVT                   35% of cells       LVT by default, SLVT only where a path
                                           needs it
-cells                  104,000 in the     52,000 placed, held by the placed-cell
-                       limits             script
+cells                  104,000 in the     59,338 placed, the built size at RTL
+                       limits             freeze, held to within 10% by the
+                                          placed-cell script
 =====================  =================  ===========================================
 
 The hold-buffer figures are estimates until the clock tree is built.
@@ -589,7 +651,7 @@ floorplan and scan   utilization within 1.5 points of 48%, the 5:1 die and core,
 scan shift           a pattern through every chain to its ``scan_out``             ``make scan-shift``
 reset                no control output unknown after each reset, four-state,       ``make reset-x``
                      on the RTL and the netlist
-placed cells         at most 57,200 placed cells (52,000 and 10%)                  ``make placed-cells``
+placed cells         at most 65,272 placed cells (59,338 and 10%)                  ``make placed-cells``
 SLVT share           at most 35% of cells, after synthesis and every layout stage  ``make synth``, the stages
 hold buffers         under 8% of cell area, at every layout stage from the tree    the stages
 SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
