@@ -39,8 +39,8 @@ $(BUILD)/place/congestion.rpt: $(PLACED_DEF) $(call hashed,flow/congestion.tcl $
 # floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# the picture in the readme
-picture: $(PLACED_DEF) $(call hashed,scripts/picture.tcl)
+# the picture in the readme, of the routed layout
+picture: $(BUILD)/final/$(TOP).def $(call hashed,scripts/picture.tcl)
 	openroad -no_splash -exit scripts/picture.tcl
 
 CTS_DB := $(BUILD)/cts/$(TOP).odb

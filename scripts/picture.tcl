@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set layout $build_dir/place/$design.def
+set layout $build_dir/final/$design.def
 set picture doc/layout.png
 if {[info exists ::env(LAYOUT_DEF)]} {
   set layout $::env(LAYOUT_DEF)
@@ -32,7 +32,7 @@ array set covered {}
 array set macro {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   set box [$inst getBBox]
@@ -73,6 +73,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# sram clock spine and its pair drivers, from their routed wires
+array set spine {}
+set spine_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  set on_spine [expr {$rule ne "NULL" && [$rule getName] eq "sram_spine"}]
+  if {!$on_spine && ![string match sram_clock* [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts "FAIL spine net [$net getName] has no routed wire"
+    exit 1
+  }
+  incr spine_nets
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        continue
+      }
+      for {set y [expr {[$box yMin] / $pixel}]} {$y <= [$box yMax] / $pixel} {incr y} {
+        for {set x [expr {[$box xMin] / $pixel}]} {$x <= [$box xMax] / $pixel} {incr x} {
+          set spine($x,$y) 1
+        }
+      }
+    }
+  }
+}
+if {$spine_nets == 0} {
+  puts "FAIL no sram clock spine in $layout"
+  exit 1
+}
+
 # rows of RGB pixels, north first, each with a filter byte of 0
 set core [$block getCoreArea]
 set rows {}
@@ -82,6 +120,8 @@ for {set y [expr {$height - 1}]} {$y >= 0} {incr y -1} {
     set inside [expr {$x * $pixel >= [$core xMin] && $x * $pixel < [$core xMax] && $y * $pixel >= [$core yMin] && $y * $pixel < [$core yMax]}]
     if {[info exists port($x,$y)]} {
       set color {255 214 0}
+    } elseif {[info exists spine($x,$y)]} {
+      set color {0 200 255}
     } elseif {[info exists macro($x,$y)]} {
       set color {110 160 70}
     } elseif {[info exists covered([expr {$x / $bin}],[expr {$y / $bin}])]} {
@@ -109,4 +149,4 @@ append png [chunk IEND ""]
 set stream [open $picture wb]
 puts -nonewline $stream $png
 close $stream
-puts "picture: $picture, $width x $height pixels"
+puts "picture: $picture, $width x $height pixels, $spine_nets spine nets"
