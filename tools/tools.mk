@@ -42,3 +42,5 @@ UNIT_CELLS = UNIT_DIR=$(UNIT_DIR) SYNTH_SDC=constraints/func.sdc RTL="$(RTL)" TH
   SLVT_PRICE=$(SLVT_PRICE) PLATFORM_DIR=$(PLATFORM_DIR) \
   gatesyn tools/unit_cells.tcl > $(UNIT_DIR)/synthesis.log 2>&1 && \
   python3 tools/unit_cells.py $(UNIT_DIR)/units.v | tee $(UNIT_DIR)/units.rpt
+
+include tools/poppy.mk
