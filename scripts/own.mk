@@ -1,5 +1,3 @@
-include tools/poppy.mk
-
 OWN_DIR := build/own
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 900
