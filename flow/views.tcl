@@ -2,29 +2,34 @@ source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count $threads
 
-# VIEW names the session: a corner (ss, tt, ff), a mode (func, shift) or the abstract.
+# VIEW names the session: a corner (ss, tt, ff), a mode at a corner (func_ss), a mode
+# (func, shift) or the abstract.
 set view $::env(VIEW)
 set views $build_dir/views
 set final_db $build_dir/final/$design.odb
 file mkdir $views
 
-if {$view in {ss tt ff}} {
-  # one corner
-  # Each corner has a session of its own. With several corners loaded, the fast timing
-  # model can take the slow clock-to-output and hide hold misses at the SoC.
-  set corner_libs [dict get [dict create ss $slow_libs tt [string map {_SS_ _TT_} $slow_libs] ff $fast_libs] $view]
+# Each corner has a session of its own. With several corners loaded, the fast timing
+# model can take the slow clock-to-output and hide hold misses at the SoC.
+proc read_corner {corner} {
+  global tech_lef cell_lefs sram_lef sram_lib slow_libs fast_libs
+  set libs [dict get [dict create ss $slow_libs tt [string map {_SS_ _TT_} $slow_libs] ff $fast_libs] $corner]
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $sram_lef
-  foreach lib $corner_libs {
+  foreach lib $libs {
     read_liberty $lib
   }
   read_liberty $sram_lib
-  read_db $final_db
+  return $libs
+}
 
+if {$view in {ss tt ff}} {
   # parasitics
+  read_corner $view
+  read_db $final_db
   set spef $views/${design}_$view.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
@@ -36,25 +41,45 @@ if {$view in {ss tt ff}} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
-  # timing in func
-  # func.sdc repeats every constraint of views.sdc, so reading it on top leaves exactly func.
-  read_sdc constraints/func.sdc
+} elseif {[regexp {^(func|shift)_(ss|tt|ff)$} $view -> mode corner]} {
+  # timing of one mode at one corner
+  set libs [read_corner $corner]
+  read_db $final_db
+  read_spef $views/${design}_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+
   set report $views/timing_$view.rpt
-  set header [open $report w]
-  puts $header "$design, mode func, corner $view"
-  puts $header "libraries: [lmap lib $corner_libs {file tail $lib}]\n"
-  close $header
-  report_wns -max -digits 1 >> $report
+  set stream [open $report w]
+  puts $stream "$design, mode $mode, corner $corner"
+  puts $stream "libraries: [lmap lib $libs {file tail $lib}]"
+  puts $stream "parasitics: ${design}_$corner.spef"
+  puts $stream ""
+  close $stream
+  report_clock_properties >> $report
+
+  # insertion delay
+  # The mean is taken over the flip-flops, as the port budgets are. The earliest arrivals
+  # are at the SRAM clock pins, which are fed ahead of the tree.
+  set stream [open $report a]
+  puts $stream ""
+  foreach clock {core_clk cfg_clk} {
+    puts $stream [format "mean insertion %s %.1f" $clock [mean_clock_arrival $clock]]
+  }
+  puts $stream ""
+  close $stream
+  report_clock_latency -digits 1 >> $report
+
+  # slack
+  report_worst_slack -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
   report_tns -max -digits 1 >> $report
-  report_wns -min -digits 1 >> $report
   report_tns -min -digits 1 >> $report
   report_checks -path_delay max -format slack_only -digits 1 >> $report
   report_checks -path_delay min -format slack_only -digits 1 >> $report
-
-  # worst paths of the check that binds at the corner
-  set paths [dict get {ss max tt min_max ff min} $view]
-  report_checks -path_delay $paths -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
@@ -83,5 +108,5 @@ if {$view in {ss tt ff}} {
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
 
 } else {
-  error "VIEW is $view, not one of ss tt ff func shift abstract"
+  error "VIEW is $view, not one of ss tt ff, func_ss to shift_ff, func shift or abstract"
 }
