@@ -1,0 +1,371 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+DESIGN = "turin_mvdr"
+CORNERS = ("ss", "tt", "ff")
+TIMINGS = (("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff"))
+RAILS = ("VDD", "VSS")
+SUPPLY_VOLTS = 0.7
+IR_LIMIT_PERCENT = 3.0
+
+# ports in the order of the pin table, s_axis_tdata by channel pair
+PORTS = (
+    ("north", "s_axis_tdata[63:0]"), ("north", "s_axis_tdata[127:64]"),
+    ("north", "s_axis_tdata[191:128]"), ("north", "s_axis_tdata[255:192]"),
+    ("north", "s_axis_tvalid"), ("north", "s_axis_tlast"), ("north", "s_axis_tready"),
+    ("south", "m_axis_tdata"), ("south", "m_axis_tvalid"), ("south", "m_axis_tlast"),
+    ("south", "m_axis_tready"),
+    ("west", "core_clk"), ("west", "cfg_clk"), ("west", "core_rst_n"), ("west", "cfg_rst_n"),
+    ("west", "s_axil_awaddr"), ("west", "s_axil_awvalid"), ("west", "s_axil_awready"),
+    ("west", "s_axil_wdata"), ("west", "s_axil_wstrb"), ("west", "s_axil_wvalid"),
+    ("west", "s_axil_wready"), ("west", "s_axil_bresp"), ("west", "s_axil_bvalid"),
+    ("west", "s_axil_bready"), ("west", "s_axil_araddr"), ("west", "s_axil_arvalid"),
+    ("west", "s_axil_arready"), ("west", "s_axil_rdata"), ("west", "s_axil_rresp"),
+    ("west", "s_axil_rvalid"), ("west", "s_axil_rready"),
+    ("west", "scan_en"), ("west", "scan_in"), ("west", "scan_out"),
+)
+
+
+class BadSource(Exception):
+    pass
+
+
+def read(path):
+    try:
+        return pathlib.Path(path).read_text()
+    except OSError as error:
+        raise BadSource(f"cannot read {path}: {error.strerror}")
+
+
+def find(pattern, text, source, flags=re.M):
+    match = re.search(pattern, text, flags)
+    if not match:
+        raise BadSource(f"{source} has no line that matches {pattern!r}")
+    return match
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def table(header, rows):
+    widths = [max(len(str(row[i])) for row in [header, *rows]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda row: "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+    return [rule, line(header), rule, *[line(row) for row in rows], rule]
+
+
+def span(low, high, digits=3):
+    return f"{low:.{digits}f}" if abs(high - low) < 1e-9 else f"{low:.{digits}f} to {high:.{digits}f}"
+
+
+# views: manifest, abstract, mode constraints, timing reports
+def read_manifest(views):
+    commits, sources = set(), set()
+    for line in read(views / "manifest.txt").splitlines():
+        if line and not line.startswith("#"):
+            fields = line.split()
+            if len(fields) != 5:
+                raise BadSource(f"manifest.txt has an unread line: {line}")
+            commits.add(fields[3])
+            sources.add(fields[4])
+    if len(sources) != 1:
+        raise BadSource("the views were built from more than one final DEF")
+    return sorted(commits), sources.pop()
+
+
+def read_lef(path):
+    text = read(path)
+    width, height = map(float, find(r"SIZE (\S+) BY (\S+) ;", text, path).groups())
+    pins, name = {}, None
+    for line in text.splitlines():
+        match = re.match(r"^  PIN (\S+)$", line)
+        if match:
+            name = match.group(1)
+            pins[name] = {"rects": []}
+        elif name and line == f"  END {name}":
+            name = None
+        elif name:
+            for key, pattern in (("direction", r"DIRECTION (\S+) ;"), ("layer", r"LAYER (\S+) ;")):
+                match = re.search(pattern, line)
+                if match:
+                    pins[name][key] = match.group(1)
+            match = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if match:
+                pins[name]["rects"].append(tuple(map(float, match.groups())))
+    for pin in pins.values():
+        x0, y0, x1, y1 = pin["rects"][0]
+        if x0 == 0:
+            pin["side"], pin["at"] = "west", (y0 + y1) / 2
+        elif y0 == 0:
+            pin["side"], pin["at"] = "south", (x0 + x1) / 2
+        elif abs(y1 - height) < 1e-6:
+            pin["side"], pin["at"] = "north", (x0 + x1) / 2
+        else:
+            pin["side"], pin["at"] = "east", (y0 + y1) / 2
+    return width, height, pins
+
+
+def members(port, pins):
+    match = re.match(r"^(\w+)\[(\d+):(\d+)\]$", port)
+    if match:
+        base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+        names = [f"{base}[{bit}]" for bit in range(low, high + 1)]
+    else:
+        names = [name for name in pins if name == port or re.fullmatch(rf"{re.escape(port)}\[\d+\]", name)]
+    missing = [name for name in names if name not in pins]
+    if not names or missing:
+        raise BadSource(f"the abstract lacks {port}")
+    return names
+
+
+def read_budgets(path):
+    budgets = {}
+    text = read(path)
+    for kind, delay, clock, side, port in re.findall(
+            r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(max|min) .*\[get_ports \{(\S+)\}\]$", text, re.M):
+        budgets.setdefault(port, {})[(kind, side)] = (float(delay), clock)
+    for load, port in re.findall(r"^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", text, re.M):
+        budgets.setdefault(port, {})["load"] = float(load)
+    return budgets
+
+
+def read_timing(path, mode, corner):
+    text = read(path)
+    if not text.startswith(f"{DESIGN}, mode {mode}, corner {corner}\n"):
+        raise BadSource(f"{path} is not of mode {mode} at corner {corner}")
+    figures = {}
+    for check in ("max", "min"):
+        figures[check] = float(find(rf"^worst slack {check} (\S+)$", text, path).group(1))
+    for clock in ("core_clk", "cfg_clk"):
+        figures[f"mean_{clock}"] = float(find(rf"^mean insertion {clock} (\S+)$", text, path).group(1))
+        block = find(rf"^Clock {clock}\nrise -> rise\n(.*?)\n\s*(\S+)\s+(\S+) latency$", text, path, re.M | re.S)
+        figures[f"range_{clock}"] = (float(block.group(2)), float(block.group(3)))
+    return figures
+
+
+# final stage: clock report
+def read_clock_report(path):
+    text = read(path)
+    spread = {}
+    for clock, corner, spread_ps in re.findall(r"^(core_clk|cfg_clk)\s+(slow|fast)\s+\d+\s+\S+\s+(\S+)\s+\S+$", text, re.M):
+        spread[(clock, corner)] = float(spread_ps)
+    if len(spread) != 4:
+        raise BadSource(f"{path} gives no port register spread for both clocks at both corners")
+    offsets = dict(re.findall(r"^(slow|fast)\s+\S+\s+\S+\s+(-?[0-9.]+)$", text, re.M))
+    if set(offsets) != {"slow", "fast"}:
+        raise BadSource(f"{path} gives no clock offset at the crossing registers")
+    leads = [float(lead) for lead in re.findall(r"^u_\S+\.u_macro\s+\S+\s+\S+\s+(\S+)$", text, re.M)]
+    if len(leads) != 10:
+        raise BadSource(f"{path} gives the clock lead of {len(leads)} SRAMs, not 10")
+    return spread, {corner: float(value) for corner, value in offsets.items()}, min(leads)
+
+
+# sign-off run: power and the static drop of each rail
+def read_signoff(folder, final_def):
+    judged = folder / "layout" / "final.def"
+    if not judged.is_file() or sha256(judged) != final_def:
+        raise BadSource(f"the sign-off run in {folder} did not judge the final DEF of the views")
+    report = json.loads(read(folder / "report.json"))
+    for check in ("power", "ir"):
+        status = report.get("checks", {}).get(check, {}).get("status")
+        if status != "pass":
+            raise BadSource(f"the sign-off run in {folder} gives check {check} as {status}")
+    power = [report.get("figures", {}).get(name) for name in ("power_mw", "macro_power_mw")]
+    if None in power:
+        raise BadSource(f"{folder}/report.json has no power_mw or macro_power_mw")
+    drops = {}
+    for rail in RAILS:
+        log = read(folder / "ir" / f"{rail}.log")
+        volts = float(find(r"^Worstcase IR drop:\s*(\S+) V$", log, f"{rail}.log").group(1))
+        percent = float(find(r"^Percentage drop\s*:\s*(\S+) %$", log, f"{rail}.log").group(1))
+        drops[rail] = (volts * 1000, percent)
+    return power, drops
+
+
+def read_feed_points(path):
+    text = read(path)
+    points = {}
+    for rail in RAILS:
+        entries = find(rf"^sources\.{rail} = \[(.*)\]$", text, path).group(1)
+        points[rail] = [tuple(map(float, pair)) for pair in re.findall(r'\["M7", (\S+), (\S+)\]', entries)]
+    return points
+
+
+def read_chains(path):
+    rows = re.findall(r"^(\d+)\s+(core_clk|cfg_clk)\s+(\d+)\s+(yes|no)$", read(path), re.M)
+    if len(rows) != 16:
+        raise BadSource(f"{path} lists {len(rows)} chains, not 16")
+    total = find(r"^(\d+) of (\d+) scan flops in 16 chains", read(path), path)
+    return rows, int(total.group(1))
+
+
+def figures(args):
+    build = pathlib.Path(args.build)
+    views = build / "views"
+    regions, values = {}, {}
+
+    # run
+    commits, final_def = read_manifest(views)
+    values["views_commit"] = ", ".join(commit[:12] + ("-dirty" if commit.endswith("-dirty") else "") for commit in commits)
+    values["final_def"] = final_def[:12]
+
+    # outline and pins
+    width, height, pins = read_lef(views / f"{DESIGN}.lef")
+    values.update(die_width=f"{width:.2f}", die_height=f"{height:.2f}", die_area=f"{width * height:,.0f}",
+                  die_ratio=f"{width / height:.2f}")
+    budgets = read_budgets(views / f"{DESIGN}_func.sdc")
+    rows = []
+    for side, port in PORTS:
+        names = members(port, pins)
+        first = pins[names[0]]
+        if any(pins[name]["side"] != side or pins[name]["layer"] != first["layer"] for name in names):
+            raise BadSource(f"{port} is not wholly on the {side} edge on one layer")
+        where = [pins[name]["at"] for name in names]
+        direction = {"INPUT": "in", "OUTPUT": "out"}[first["direction"]]
+        constraint = budgets.get(names[0], {})
+        kind = "input" if direction == "in" else "output"
+        if port in ("core_clk", "cfg_clk"):
+            clock, budget = f"``{port}``", "\\-"
+        elif (kind, "max") in constraint and (kind, "min") in constraint:
+            delay, clock = constraint[(kind, "max")]
+            minimum, _ = constraint[(kind, "min")]
+            clock = f"``{clock}``"
+            budget = f"{delay:.0f}, {minimum:.0f}"
+        else:
+            raise BadSource(f"the func constraints give {port} no {kind} delay")
+        rows.append((side, f"``{port}``", direction, len(names), first["layer"], span(min(where), max(where)),
+                     clock, budget))
+    regions["pins"] = table(("edge", "port", "dir", "pins", "layer", "position (um)", "clock", "max, min (ps)"), rows)
+    for side in ("north", "south", "west"):
+        where = sorted(pin["at"] for name, pin in pins.items() if name not in RAILS and pin["side"] == side)
+        steps = [round(b - a, 3) for a, b in zip(where, where[1:])]
+        values[f"pins_{side}"] = str(len(where))
+        values[f"pitch_{side}"] = f"{min(steps):.3f}"
+    if any(pin["side"] == "east" for name, pin in pins.items() if name not in RAILS):
+        raise BadSource("the abstract has pins on the east edge")
+    loads = sorted({round(entry["load"], 1) for entry in budgets.values() if "load" in entry})
+    values["output_loads"] = " and ".join(f"{load:g}" for load in loads)
+
+    # supply pins
+    for rail in RAILS:
+        straps = sorted((x0 + x1) / 2 for x0, y0, x1, y1 in pins[rail]["rects"] if y0 == 0 and abs(y1 - height) < 1e-6)
+        strap_width = {round(x1 - x0, 3) for x0, y0, x1, y1 in pins[rail]["rects"] if y0 == 0 and abs(y1 - height) < 1e-6}
+        steps = {round(b - a, 3) for a, b in zip(straps, straps[1:])}
+        if len(steps) != 1 or len(strap_width) != 1:
+            raise BadSource(f"the {rail} straps of the abstract are not evenly spaced and equally wide")
+        values[f"straps_{rail.lower()}"] = str(len(straps))
+        values[f"strap_first_{rail.lower()}"] = f"{straps[0]:.3f}"
+        values[f"strap_last_{rail.lower()}"] = f"{straps[-1]:.3f}"
+        values["strap_pitch"] = f"{steps.pop():.1f}"
+        values["strap_width"] = f"{strap_width.pop():.3f}"
+
+    # timing and insertion delay
+    timing = {(mode, corner): read_timing(views / f"timing_{mode}_{corner}.rpt", mode, corner) for mode, corner in TIMINGS}
+    regions["slack"] = table(
+        ("mode", "corner", "setup (ps)", "hold (ps)", "report"),
+        [(mode, corner.upper(), f"{timing[(mode, corner)]['max']:+.1f}", f"{timing[(mode, corner)]['min']:+.1f}",
+          f"``timing_{mode}_{corner}.rpt``") for mode, corner in TIMINGS])
+    rows = []
+    for corner in CORNERS:
+        entry = timing[("func", corner)]
+        rows.append((corner.upper(), *[value for clock in ("core_clk", "cfg_clk") for value in
+                                       (f"{entry[f'mean_{clock}']:.1f}", span(*entry[f"range_{clock}"], digits=1))]))
+    regions["insertion"] = table(("corner", "core_clk mean", "core_clk range", "cfg_clk mean", "cfg_clk range"), rows)
+
+    # final stage clock report
+    spread, offsets, lead = read_clock_report(build / "final" / "final.log")
+    values["port_spread"] = f"{max(spread.values()):.1f}"
+    values["crossing_offset_ss"] = f"{offsets['slow']:+.1f}"
+    values["crossing_offset_ff"] = f"{offsets['fast']:+.1f}"
+    values["sram_lead"] = f"{lead:.1f}"
+
+    # power
+    final_def_path = build / "final" / f"{DESIGN}.def"
+    check = subprocess.run([sys.executable, "scripts/feed_points.py", str(final_def_path), "signoff/feed_points.toml",
+                            "--check"], capture_output=True, text=True)
+    if check.returncode != 0:
+        raise BadSource(check.stderr.strip() or check.stdout.strip())
+    points = read_feed_points("signoff/feed_points.toml")
+    for rail in RAILS:
+        rows_at = sorted({y for _, y in points[rail]})
+        values[f"feed_{rail.lower()}"] = str(len(points[rail]))
+        values[f"feed_rows_{rail.lower()}"] = ", ".join(f"{y:g}" for y in rows_at[:-1]) + f" and {rows_at[-1]:g}"
+    power, drops = read_signoff(pathlib.Path(args.signoff), final_def)
+    values["power_mw"] = f"{power[0]:.1f}"
+    values["sram_power_mw"] = f"{power[1]:.1f}"
+    rows = []
+    for rail in RAILS:
+        millivolts, percent = drops[rail]
+        rows.append((rail, f"{millivolts:.1f}", f"{percent:.2f}", f"{100 * percent / IR_LIMIT_PERCENT:.0f}"))
+    regions["drop"] = table(("rail", "worst drop (mV)", "of 0.7 V (%)", "of the 3% budget (%)"), rows)
+    worst = max(percent for _, percent in drops.values())
+    values["ir_left"] = f"{IR_LIMIT_PERCENT - worst:.2f}% ({(IR_LIMIT_PERCENT - worst) / 100 * SUPPLY_VOLTS * 1000:.1f} mV)"
+    values["signoff_run"] = f"``{args.signoff}``"
+
+    # scan
+    chains, flops = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt")
+    if read(views / f"{DESIGN}.v").count(".SI(") != flops:
+        raise BadSource(f"the chain report of {args.own} counts {flops} scan flip-flops, and the netlist of the views others")
+    regions["chains"] = table(("chain", "domain", "flip-flops", "``scan_out``"),
+                              [(chain, f"``{domain}``", length, "inverted" if inverted == "yes" else "as shifted in")
+                               for chain, domain, length, inverted in chains])
+    values["scan_flops"] = f"{flops:,}"
+
+    regions["values"] = [f".. |{name}| replace:: {value}" for name, value in values.items()]
+    return regions
+
+
+REGION = re.compile(r"^\.\. figures: (\w+), written by scripts/integration_figures\.py\n(.*?)^\.\. end of figures\n",
+                    re.M | re.S)
+
+
+def update(path, regions):
+    text = pathlib.Path(path).read_text()
+    found = set()
+
+    def replace(match):
+        name = match.group(1)
+        if name not in regions:
+            raise BadSource(f"{path} has a region {name} that the script does not write")
+        found.add(name)
+        return f"{match.group(0).splitlines()[0]}\n\n" + "\n".join(regions[name]) + "\n\n.. end of figures\n"
+
+    text = REGION.sub(replace, text)
+    if found != set(regions):
+        raise BadSource(f"{path} lacks the regions {', '.join(sorted(set(regions) - found))}")
+    pathlib.Path(path).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=f"build/{DESIGN}")
+    parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}")
+    parser.add_argument("--own", default="build/own")
+    parser.add_argument("--update", metavar="RST")
+    args = parser.parse_args()
+    try:
+        regions = figures(args)
+        if args.update:
+            update(args.update, regions)
+            print(f"integration_figures: {args.update} renewed from {args.build} and {args.signoff}")
+        else:
+            for name, lines in regions.items():
+                print(f"{name}:\n" + "\n".join(lines) + "\n")
+    except BadSource as error:
+        sys.exit(f"integration_figures: {error}")
+
+
+if __name__ == "__main__":
+    main()
