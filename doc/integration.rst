@@ -1,206 +1,459 @@
 Integration notes
 =================
 
-``turin_mvdr`` is a flat ASAP7 hard macro of 375.3 x 75.06 um that sits in
-the channel between the digital front-end on its north edge and the range-FFT
-cluster on its south edge. The SoC carries four of them, one for each
-receiver group of eight channels. Its ports, registers and reset behavior are
-given in the chapter *Interface*, and its structure in the chapter
-*Specification*.
+``turin_mvdr`` is a flat ASAP7 hard macro of |die_width| x |die_height| um that
+fills the channel between the digital front-end on its north edge and the
+range-FFT cluster on its south edge. The SoC carries four of them, one for each
+receiver group of eight channels. Its ports, registers and resets are specified
+in *Interface*, and its structure in *Specification*. Every figure in these
+notes is taken from the hand-off views and final reports of one run, which the
+section Source of the figures names.
 
-Hand-off views
---------------
+Outline
+-------
 
-``make views`` writes the views into ``build/turin_mvdr/views/``, all from
-the final database of one run, and ends with a check of them. The SRAM macros
-have a typical view only and are derated by 10%, and they are empty cells in
-the GDS. Any figure that rests on them, in the timing models too, is an
-estimate.
+The die is |die_width| um wide and |die_height| um tall (|die_area| um2, a
+|die_ratio| to 1 rectangle). The views describe the block in orientation N,
+with the sample pins on the north edge toward the front-end and the control,
+clock and scan pins on the west end. FN, mirrored about the vertical axis, puts
+the west pins on the east end and can be used where the control and clocks
+come from that side. Any other orientation turns the sample pins away from the
+front-end or the rows across the kit's preferred direction.
 
-The ten ``fakeram7_128x64`` macros stand in for the SoC's production SRAM. A
-macro that replaces them must hold its read data while its chip enable is low,
-until the next read, because the beams are computed from those held outputs
-(chapter *Specification*, Memories). Its timing must also fit the budgets of
-that chapter's SRAM paths.
-
-========================  ==================================================  ==================  ========================
-file                      content                                             corner              made by
-========================  ==================================================  ==================  ========================
-``turin_mvdr.gds``        layout merged with the standard cells                                   copy of the final GDS
-``turin_mvdr.lef``        outline, signal pins, VDD and VSS straps on M7                          ``write_abstract_lef``
-                          as pins, M1 to M7 obstructed over the block
-``turin_mvdr.v``          scan-stitched routed netlist, without filler and                        ``write_verilog``
-                          tap cells or supply connections
-``turin_mvdr_ss.lib``     timing model of the block as one cell               SS (0.63 V, 100 C)  ``write_timing_model``
-``turin_mvdr_tt.lib``     timing model of the block as one cell               TT (0.7 V, 25 C)    ``write_timing_model``
-``turin_mvdr_ff.lib``     timing model of the block as one cell               FF (0.77 V, 0 C)    ``write_timing_model``
-``turin_mvdr_ss.spef``    resistance and capacitance of every routed net,     SS                  ``extract_parasitics``
-                          couplings included
-``turin_mvdr_tt.spef``    the same                                            TT                  ``extract_parasitics``
-``turin_mvdr_ff.spef``    the same                                            FF                  ``extract_parasitics``
-``turin_mvdr_func.sdc``   constraints of mode ``func`` as plain commands                          ``write_sdc``
-``turin_mvdr_shift.sdc``  constraints of mode ``shift`` as plain commands                         ``write_sdc``
-``timing_ss.rpt``         ``func`` worst slack and TNS of setup and hold,     SS                  ``report_checks``
-                          the five worst setup paths of each clock
-``timing_tt.rpt``         the same, with the worst paths of both checks       TT                  ``report_checks``
-``timing_ff.rpt``         the same, with the worst hold paths                 FF                  ``report_checks``
-========================  ==================================================  ==================  ========================
-
-Each corner is timed in a session of its own with only that corner's
-libraries loaded, because with several corners loaded a fast timing model can
-take the slow clock-to-output and hide hold faults at the SoC. The session
-extracts the routed wires, writes the SPEF and reads it back, writes the
-timing model and then times mode ``func`` for the report.
-
-The timing models are written from the flow constraints without the driving
-cell of the inputs (``constraints/views.sdc``), so that no driving cell on the
-clock ports can count into every arc of the model. ``scan_en`` is left free
-in them, so the models also hold the ``scan_in`` and ``scan_en`` checks and
-the arcs to ``scan_out``, and the SoC sets ``scan_en`` in its own modes. The
-arcs include the block's on-chip variation derate of 5% and the SRAM derate,
-but no clock uncertainty, which appears only in the minimum period of each
-clock. The SoC should therefore leave the block's cell out of its own derate.
-
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-parasitics. They differ only in the last digit of a few hundred of about four
-million values.
-
-The mode constraints are read with both corners loaded, as in the final stage
-of the flow, and written out by ``write_sdc``. The project's own SDC files
-source a helper of the sign-off tool and place the port budgets against the
-clock pin of the register whose arrival lies nearest the mean of its clock.
-The written files name that pin with ``-reference_pin`` and read without the
-helper. Because they name internal pins, they apply to the block's netlist
-(flat timing and budgeting) and not to its Liberty view.
-
-The check (also ``make check-views``) fails when any of the following holds:
-
-* a view is missing, empty or older than the final database
-* the GDS differs from the final GDS
-* a Liberty file is not at its corner's nominal voltage, or a report was not
-  timed with its corner's libraries
-* the LEF differs from the final DEF in size or in the number of M7 straps of
-  VDD or VSS, or it has shapes above M7
-* a mode's SDC gives ``core_clk`` another period or ``scan_en`` another value,
-  or sources another file
-* the netlist holds filler or tap cells
-
-Clocks
-------
-
-==============  ========  ==============================================================
-clock           period    requirement
-==============  ========  ==============================================================
-``core_clk``    1176 ps   850 MHz
-``cfg_clk``     2352 ps   divided from the source of ``core_clk``, rising with every
-                          other ``core_clk`` rise
-==============  ========  ==============================================================
-
-The two clocks are timed as synchronous inside the block, with no
-synchronizer. The rising edges of ``core_clk`` and ``cfg_clk`` must arrive at
-their pins within 10 ps of each other on the shared edges, at every corner.
-The block's crossing paths are timed with those 10 ps added to their setup and
-hold uncertainty. The Liberty view does not show these internal paths, so
-the SoC must check the arrival difference at the two pins itself. A difference
-above 10 ps can fail hold on a crossing path in silicon at any clock speed.
-
-Resets
-------
-
-Both resets are synchronous and active low, and the SoC's reset controller
-times each to its own clock. Either can be asserted alone or both together,
-at any time.
-
-==============  ======================  ==============================================
-reset           minimum length          ports ready again after the reset ends
-==============  ======================  ==============================================
-``core_rst_n``  4 ``core_clk`` cycles   ``s_axis_tready`` within 4 ``core_clk``
-                                        cycles, the slave within 4 ``cfg_clk`` cycles
-``cfg_rst_n``   2 ``cfg_clk`` cycles    the slave within 4 ``cfg_clk`` cycles
-==============  ======================  ==============================================
-
-A core reset alone keeps the host settings and the steering store, so the
-host need not program the block again. A configuration reset alone clears the
-host settings and the bank bits, so the host must commit a steering set and
-set ``LOADING`` and ``CONTROL`` again before segments give beams.
+The abstract obstructs M1 to M7 over the whole block, so the SoC crosses it on
+M8 and M9 only. The block itself uses no metal above M7.
 
 Pins
 ----
 
-All signal pins are on M4 or M5, and the supply pins are the M7 straps. The
-east edge has no pins.
+Every signal pin is on M5 on the north and south edges and on M4 on the west
+edge, and the east edge has none. The north edge holds |pins_north| pins, the
+south edge |pins_south| and the west edge |pins_west|. Positions are pin
+centers measured from the lower left corner of the block, along the edge (x on
+the north and south edges, y on the west edge). The clock column names the
+clock that a port is timed to, and the last column gives the maximum and
+minimum external delay that the block's constraints leave to the SoC, as input
+delay on inputs and output delay on outputs.
 
-=====  =======================================================  ====  =======  ==========
-edge   ports                                                    pins  layer    external
-                                                                               delay
-=====  =======================================================  ====  =======  ==========
-north  ``s_axis_*``                                             259   M5       470 ps
-south  ``m_axis_*``                                             131   M5       470 ps
-west   ``s_axil_*``                                             106   M4       1290 ps
-west   ``core_clk``, ``cfg_clk``, ``core_rst_n``,               37    M4       470 ps
-       ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                   (resets)
-=====  =======================================================  ====  =======  ==========
+.. figures: pins, written by scripts/integration_figures.py
 
-The block's constraints assume a minimum input and output delay of 0 ps on
-every port, inputs driven by ``BUFx2_ASAP7_75t_L``, and output loads of 4 fF
-(10 fF on ``s_axil_*``). The ``s_axis_tdata`` pins of each channel pair lie
-directly above the SRAM pair that stores it. Every data port is registered
-next to its pin.
+=====  =========================  ===  ====  =====  ==================  ============  =============
+edge   port                       dir  pins  layer  position (um)       clock         max, min (ps)
+=====  =========================  ===  ====  =====  ==================  ============  =============
+north  ``s_axis_tdata[63:0]``     in   64    M5     73.212 to 78.924    ``core_clk``  470, 0
+north  ``s_axis_tdata[127:64]``   in   64    M5     157.164 to 162.924  ``core_clk``  470, 0
+north  ``s_axis_tdata[191:128]``  in   64    M5     241.068 to 246.828  ``core_clk``  470, 0
+north  ``s_axis_tdata[255:192]``  in   64    M5     325.068 to 330.780  ``core_clk``  470, 0
+north  ``s_axis_tvalid``          in   1     M5     200.988             ``core_clk``  470, 0
+north  ``s_axis_tlast``           in   1     M5     201.996             ``core_clk``  470, 0
+north  ``s_axis_tready``          out  1     M5     203.004             ``core_clk``  470, 0
+south  ``m_axis_tdata``           out  128   M5     35.388 to 368.604   ``core_clk``  470, 0
+south  ``m_axis_tvalid``          out  1     M5     199.452             ``core_clk``  470, 0
+south  ``m_axis_tlast``           out  1     M5     201.996             ``core_clk``  470, 0
+south  ``m_axis_tready``          in   1     M5     204.588             ``core_clk``  470, 0
+west   ``core_clk``               in   1     M4     36.492              ``core_clk``  \-
+west   ``cfg_clk``                in   1     M4     35.484              ``cfg_clk``   \-
+west   ``core_rst_n``             in   1     M4     37.020              ``core_clk``  470, 0
+west   ``cfg_rst_n``              in   1     M4     35.004              ``cfg_clk``   470, 0
+west   ``s_axil_awaddr``          in   12    M4     59.964 to 65.580    ``cfg_clk``   1290, 0
+west   ``s_axil_awvalid``         in   1     M4     58.956              ``cfg_clk``   1290, 0
+west   ``s_axil_awready``         out  1     M4     59.436              ``cfg_clk``   1290, 0
+west   ``s_axil_wdata``           in   32    M4     42.636 to 58.428    ``cfg_clk``   1290, 0
+west   ``s_axil_wstrb``           in   4     M4     40.092 to 41.628    ``cfg_clk``   1290, 0
+west   ``s_axil_wvalid``          in   1     M4     39.564              ``cfg_clk``   1290, 0
+west   ``s_axil_wready``          out  1     M4     42.108              ``cfg_clk``   1290, 0
+west   ``s_axil_bresp``           out  2     M4     38.028 to 38.556    ``cfg_clk``   1290, 0
+west   ``s_axil_bvalid``          out  1     M4     37.548              ``cfg_clk``   1290, 0
+west   ``s_axil_bready``          in   1     M4     39.036              ``cfg_clk``   1290, 0
+west   ``s_axil_araddr``          in   12    M4     28.860 to 34.476    ``cfg_clk``   1290, 0
+west   ``s_axil_arvalid``         in   1     M4     27.852              ``cfg_clk``   1290, 0
+west   ``s_axil_arready``         out  1     M4     28.332              ``cfg_clk``   1290, 0
+west   ``s_axil_rdata``           out  32    M4     11.532 to 27.324    ``cfg_clk``   1290, 0
+west   ``s_axil_rresp``           out  2     M4     9.996 to 10.524     ``cfg_clk``   1290, 0
+west   ``s_axil_rvalid``          out  1     M4     9.516               ``cfg_clk``   1290, 0
+west   ``s_axil_rready``          in   1     M4     11.004              ``cfg_clk``   1290, 0
+west   ``scan_en``                in   1     M4     36.012              ``core_clk``  470, 0
+west   ``scan_in``                in   16    M4     1.836 to 73.740     ``core_clk``  470, 0
+west   ``scan_out``               out  16    M4     1.356 to 73.212     ``core_clk``  470, 0
+=====  =========================  ===  ====  =====  ==================  ============  =============
+
+.. end of figures
+
+The least distance between pin centers is |pitch_north| um on the north edge,
+|pitch_south| um on the south edge and |pitch_west| um on the west edge. The 64
+``s_axis_tdata`` bits of each channel pair drop straight into the channel
+between the pair of SRAMs that stores them. The constraints drive every input
+with ``BUFx2_ASAP7_75t_L`` and load the outputs with |output_loads| fF, the
+larger load on the AXI4-Lite outputs.
+
+Every data port is registered next to its pin. The ready and valid outputs
+are gated by the reset of the logic behind them, so that they fall with it.
+The names are those of the netlist, without the suffix that synthesis adds.
+Hold buffers sit between an input pin and its register where the 0 ps minimum
+input delay needs them.
+
+======================================  ==============================================  ==========================
+ports                                   register at the pin                             between pin and register
+======================================  ==============================================  ==========================
+``s_axis_tdata``, ``s_axis_tlast``      ``u_ingest.write_data``, ``u_ingest.tlast_q``   none, on a gated clock
+``s_axis_tvalid``                       ``u_ingest.tvalid_q``                           none
+``s_axis_tready``                       ``u_ingest.ready_reg``                          gated by the core reset
+``m_axis_tdata``, ``m_axis_tlast``      ``u_beams.m_axis_tdata``,                       none, on a gated clock
+                                        ``u_beams.m_axis_tlast``
+``m_axis_tvalid``                       ``u_beams.out_valid``                           gated by the core reset
+``m_axis_tready``                       beam FIFO state and output clock gate           the FIFO's pop logic
+``s_axil_awaddr``, ``s_axil_wdata``,    ``u_host.aw_word``, ``u_host.w_data``,          load enable from the ready
+``s_axil_wstrb``, ``s_axil_araddr``     ``u_host.w_strobe``, ``u_host.ar_word``
+``s_axil_awvalid``, ``s_axil_wvalid``,  ``u_host.awvalid_q``, ``u_host.wvalid_q``,      none
+``s_axil_arvalid``                      ``u_host.arvalid_q``
+``s_axil_awready``, ``s_axil_wready``,  ``u_host.awready_reg``, ``u_host.wready_reg``,  gated by both resets
+``s_axil_arready``                      ``u_host.arready_reg``
+``s_axil_bvalid``, ``s_axil_rvalid``    ``u_host.bvalid_reg``, ``u_host.rvalid_reg``    gated by the slave reset
+``s_axil_bresp``, ``s_axil_rdata``,     ``u_host.s_axil_bresp``,                        none
+``s_axil_rresp``                        ``u_host.s_axil_rdata``,
+                                        ``u_host.s_axil_rresp``
+``s_axil_bready``, ``s_axil_rready``    slave response state                            the response handshake
+``core_rst_n``, ``cfg_rst_n``           ``u_reset.core_entry``, ``u_reset.cfg_reset``   inversion
+``scan_in``                             first flip-flop of its chain                    none
+``scan_out``                            last flip-flop of its chain                     gated by ``scan_en``
+======================================  ==============================================  ==========================
+
+Clocks
+------
+
+============  =========  =========  ======================================
+clock         period     frequency  source
+============  =========  =========  ======================================
+``core_clk``  1176.4 ps  850 MHz    the SoC's clock source
+``cfg_clk``   2352.8 ps  425 MHz    the same source, divided by two
+============  =========  =========  ======================================
+
+``cfg_clk`` rises with every other rise of ``core_clk``, and both come from one
+source, so the block times every path between them as synchronous, with no
+synchronizer and no exception. The ``core_clk`` edges on which ``cfg_clk`` also
+rises are the shared edges.
+
+The SoC must deliver the rising edges of the two clocks to the ``core_clk`` and
+``cfg_clk`` pins within 10 ps of each other on every shared edge, at every
+corner. The block's constraints add these 10 ps to the uncertainty of every
+path between the clocks (45 ps for setup and 18 ps for hold), and the two trees
+inside the block are balanced against each other at the crossing registers.
+The abstract can't show the requirement, because the Liberty model holds only
+the arcs between each clock pin and the ports, and none of the paths inside the
+block that run from one clock to the other. Timing at the SoC therefore sees
+nothing that ties the two clock pins together, and the SoC must build and check
+the 10 ps itself, as skew between the two pins. A larger difference can fail
+hold on a crossing path in silicon at any clock frequency.
+
+The insertion delay from each clock pin, in ``func`` at each corner, is given
+below in ps. The mean is taken over the flip-flops and the range runs from the
+earliest to the latest clock pin with the 5% derates. The earliest ``core_clk``
+pins are those of the SRAMs, which are fed ahead of the tree so that they lead
+their driving flip-flops by |sram_lead| ps or more at FF. The Liberty models
+hold the same latencies in their arcs.
+
+.. figures: insertion, written by scripts/integration_figures.py
+
+======  =============  ==============  ============  ==============
+corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
+======  =============  ==============  ============  ==============
+SS      279.5          79.1 to 315.9   290.7         271.0 to 310.8
+TT      212.3          57.1 to 237.6   214.4         199.9 to 228.9
+FF      174.8          44.8 to 195.6   169.4         158.0 to 180.8
+======  =============  ==============  ============  ==============
+
+.. end of figures
+
+The registers at the ports lie within |port_spread| ps of their clock's mean
+arrival at SS and FF. The mean arrival of ``cfg_clk`` less that of the
+``core_clk`` registers on crossing paths is |crossing_offset_ss| ps at SS and
+|crossing_offset_ff| ps at FF.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is timed to its own clock
+with the budgets of the pin table. Either can be asserted alone or both
+together, at any time.
+
+==============  ======================  ========================================================
+reset           minimum length          asserted alone
+==============  ======================  ========================================================
+``core_rst_n``  4 ``core_clk`` cycles   clears the data path, the segment in progress and the
+                                        counters, and keeps the host settings and the steering
+                                        store
+``cfg_rst_n``   2 ``cfg_clk`` cycles    clears the host settings and the bank bits, and lets the
+                                        segment in progress finish
+==============  ======================  ========================================================
+
+What each reset clears and keeps, which ports it holds, and how soon the ports
+are ready after it ends are specified in *Interface*, section Resets. The
+order of events inside the block is in *Specification*, section Resets. After
+a configuration reset alone the host must commit a steering set and write
+``LOADING`` and ``CONTROL`` again before segments give beams.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M7, which run north to
-south. The block uses no metal above M7, and M8 and M9 over the block are free
-for the SoC grid.
+The supply pins are |straps_vdd| VDD and |straps_vss| VSS straps on M7, each
+|strap_width| um wide and running the full height of the block. Straps of one
+rail are |strap_pitch| um apart, with centers from x = |strap_first_vdd| to
+|strap_last_vdd| um for VDD and from x = |strap_first_vss| to |strap_last_vss|
+um for VSS.
 
-The block's static IR drop is held to 3% of the supply per rail (21 mV at TT,
-0.7 V), from its M7 pins down to the cells. That figure assumes ideal sources
-where the SoC's M8 straps cross the block's M7 straps, with an M8 strap of
-each rail every 20 um across the block's height, which gives at least three
-rows of feed points. The analysis centers the VDD straps at y = 10, 30, 50 and
-70 um and the VSS straps at y = 20, 40 and 60 um, which gives 136 VDD and 102
-VSS feed points on the 34 M7 straps of each rail (signoff/feed_points.toml,
-written from the final DEF by ``make feed-points``). The drop in the SoC grid
-above M7, from the bumps to those crossings, is budgeted at SoC level and adds
-to the block's share. A sparser M8 grid than stated invalidates the block's
-figure.
+The SoC's M8 straps cross them. The block's IR drop is taken with ideal
+sources where they cross, for one M8 strap of each rail every 20 um across the
+block's height, centered at y = |feed_rows_vdd| um for VDD and y =
+|feed_rows_vss| um for VSS. That gives |feed_vdd| VDD and |feed_vss| VSS feed
+points, which ``signoff/feed_points.toml`` lists and ``make signoff`` checks
+against the final layout. A sparser M8 grid, or one whose straps miss those
+rows, invalidates the figures below.
 
-For the SoC's own analysis every SRAM draws 3 mW (30 mW for the ten), and the
-logic draws what the workload activity gives in the TT power report.
+The static drop from the feed points to the cells, at the workload's power, is:
+
+.. figures: drop, written by scripts/integration_figures.py
+
+====  ===============  ============  ====================
+rail  worst drop (mV)  of 0.7 V (%)  of the 3% budget (%)
+====  ===============  ============  ====================
+VDD   10.0             1.43          48
+VSS   12.2             1.75          58
+====  ===============  ============  ====================
+
+.. end of figures
+
+*Specification*, section Power, gives the block 3% of the supply per rail.
+The drop in the SoC grid from the bumps to the feed points adds to the
+block's, so where the SoC holds 3% at the cells its own grid may take at most
+|ir_left| above the block.
+
+The workload of the testbench, four segments back to back, draws |power_mw| mW
+at TT, of which the SRAMs draw |sram_power_mw| mW. The SRAMs have a
+typical-only view, so the power and the drop are estimates.
 
 Scan
 ----
 
-Scan shifts at 100 MHz on both clocks with ``scan_en`` high and both resets
-inactive. Each of the 16 chains runs from ``scan_in[n]`` to ``scan_out[n]``,
-lies in one clock domain and starts and ends at the west edge. One chain serves
-``cfg_clk`` and 15 serve ``core_clk``. The SRAM chip enables are held off
-during shift, and ``scan_out`` is driven low in operation.
+Scan shifts at 100 MHz on both clocks, in phase, with ``scan_en`` high and
+both resets held inactive. ``scan_en`` selects the scan input of every
+flip-flop, opens every clock gate through its test enable, holds the chip
+enables of every SRAM off so that their contents stay as they are, and opens
+the gates that drive ``scan_out``, which is held low in operation. Each of the 16
+chains runs from ``scan_in[n]`` to ``scan_out[n]`` and lies in one clock
+domain. The 10 ps limit between the clock pins holds in shift too.
 
-=====  ============  ===================  ===============
-chain  domain        length (flip-flops)  ``scan_out``
-=====  ============  ===================  ===============
-0      ``core_clk``  613                  inverted
-1      ``core_clk``  613                  inverted
-2      ``core_clk``  614                  as shifted in
-3      ``core_clk``  613                  inverted
-4      ``core_clk``  613                  inverted
-5      ``core_clk``  614                  as shifted in
-6      ``core_clk``  613                  inverted
-7      ``core_clk``  613                  inverted
-8      ``cfg_clk``   223                  inverted
-9      ``core_clk``  614                  as shifted in
-10     ``core_clk``  613                  inverted
-11     ``core_clk``  613                  inverted
-12     ``core_clk``  614                  as shifted in
-13     ``core_clk``  613                  inverted
-14     ``core_clk``  613                  inverted
-15     ``core_clk``  614                  as shifted in
-=====  ============  ===================  ===============
+.. figures: chains, written by scripts/integration_figures.py
+
+=====  ============  ==========  =============
+chain  domain        flip-flops  ``scan_out``
+=====  ============  ==========  =============
+0      ``core_clk``  613         inverted
+1      ``core_clk``  613         inverted
+2      ``core_clk``  614         as shifted in
+3      ``core_clk``  613         inverted
+4      ``core_clk``  613         inverted
+5      ``core_clk``  614         as shifted in
+6      ``core_clk``  613         inverted
+7      ``core_clk``  613         inverted
+8      ``cfg_clk``   223         inverted
+9      ``core_clk``  614         as shifted in
+10     ``core_clk``  613         inverted
+11     ``core_clk``  613         inverted
+12     ``core_clk``  614         as shifted in
+13     ``core_clk``  613         inverted
+14     ``core_clk``  613         inverted
+15     ``core_clk``  614         as shifted in
+=====  ============  ==========  =============
+
+.. end of figures
 
 Every scan flip-flop passes its scan input on inverted, and no inverter lies
 between the flip-flops of a chain, so a chain of odd length delivers the bits
-at ``scan_out`` inverted. The 16 chains hold all 9,423 flip-flops. The lengths
-were measured by ``make scan-shift`` on the layout of the sign-off run of
-commit ``f3a7d93``.
+at ``scan_out`` inverted. The chains hold all |scan_flops| flip-flops.
+
+Production SRAM
+---------------
+
+The ten ``fakeram7_128x64`` macros stand in for the SoC's production
+single-port SRAM of 128 words of 64 bits. The production macro must hold its
+read data at its outputs while its chip enable is low, until the next read.
+The block reads each sample vector once and takes the channels from the idle
+macros' outputs for the next 11 cycles (*Specification*, section Memories), so
+outputs that change or become unknown while the macro is deselected corrupt
+every beam. The covariance phase reads every cycle and is not affected. The
+testbench runs only with the project's model of the macro, which holds its
+outputs. The macro's timing must also fit the budgets of *Specification*,
+sections Memories and SRAM paths, and its clock pin must accept the clock lead
+given there.
+
+Timing
+------
+
+Each mode is timed at each corner in a session with only that corner's
+libraries and that corner's extracted parasitics loaded, with 5% derates on
+cells and nets, 10% on the SRAMs, and the uncertainties of *Specification*,
+section Timing. Setup at SS and hold at SS and FF are the sign-off checks, and
+the other figures are for information. Slacks are the worst over both clocks.
+
+.. figures: slack, written by scripts/integration_figures.py
+
+=====  ======  ==========  =========  =======================
+mode   corner  setup (ps)  hold (ps)  report
+=====  ======  ==========  =========  =======================
+func   SS      +37.9       +34.0      ``timing_func_ss.rpt``
+func   TT      +358.7      +19.8      ``timing_func_tt.rpt``
+func   FF      +419.2      +11.4      ``timing_func_ff.rpt``
+shift  SS      +5518.6     +34.0      ``timing_shift_ss.rpt``
+shift  FF      +5703.3     +11.4      ``timing_shift_ff.rpt``
+=====  ======  ==========  =========  =======================
+
+.. end of figures
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/turin_mvdr/views/``, all from the
+final database of one run, and ends with ``make check-views``. ``make
+signoff`` builds and checks them after the sign-off command.
+
+========================  ===============================================  ===========  =========================
+file                      content                                          corner       made by
+========================  ===============================================  ===========  =========================
+``turin_mvdr.gds``        layout merged with the standard cells                         copy of the final GDS
+``turin_mvdr.lef``        outline, signal pins, VDD and VSS straps on M7                ``write_abstract_lef``
+                          as pins, M1 to M7 obstructed over the block
+``turin_mvdr.v``          scan-stitched routed netlist, without filler                  ``write_verilog``
+                          and tap cells or supply connections
+``turin_mvdr_ss.lib``     timing model of the block as one cell            SS           ``write_timing_model``
+``turin_mvdr_tt.lib``     the same                                         TT           ``write_timing_model``
+``turin_mvdr_ff.lib``     the same                                         FF           ``write_timing_model``
+``turin_mvdr_ss.spef``    resistance and capacitance of every routed net,  SS           ``extract_parasitics``
+                          couplings included
+``turin_mvdr_tt.spef``    the same                                         TT           ``extract_parasitics``
+``turin_mvdr_ff.spef``    the same                                         FF           ``extract_parasitics``
+``turin_mvdr_func.sdc``   constraints of mode ``func`` as plain commands                ``write_sdc``
+``turin_mvdr_shift.sdc``  constraints of mode ``shift`` as plain commands               ``write_sdc``
+``timing_func_ss.rpt``    ``func`` setup and hold, five worst paths of     SS           ``report_checks``
+                          each check and clock, insertion delay
+``timing_func_tt.rpt``    the same                                         TT           ``report_checks``
+``timing_func_ff.rpt``    the same                                         FF           ``report_checks``
+``timing_shift_ss.rpt``   the same in ``shift``                            SS           ``report_checks``
+``timing_shift_ff.rpt``   the same in ``shift``                            FF           ``report_checks``
+``manifest.txt``          every view with its size, SHA-256, the commit                 ``views_manifest.py``
+                          it was built at and the final DEF it came from
+========================  ===============================================  ===========  =========================
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Each corner is read in a session of its own, because with several corners
+loaded a fast timing model can take the slow clock-to-output and hide hold
+faults at the SoC. The corner's session extracts the routed wires, writes the
+SPEF and the timing model, and each timing report reads that SPEF back in a
+session of its own. A step that writes views records the commit (marked
+``-dirty`` when tracked files differed from it) and the SHA-256 of the final
+DEF, and the manifest is written again whenever a view changes.
+
+The check fails when a view is missing or empty, when a file in the folder is
+no view, or when a view differs from the manifest or was built from another
+final DEF. It also compares each view with the final layout where that is
+cheap:
+
+* the GDS equals the final GDS
+* the abstract has the die size, the signal pins with their direction, layer
+  and shape, and the M7 straps of the final DEF, and nothing above M7
+* the netlist has the final DEF's cells without fill and taps, its nets and
+  scan flip-flops
+* each SPEF is of ``turin_mvdr`` and has a net for every net of the final DEF
+  that has wires or reaches a pin
+* each Liberty model is at its corner's voltage and has the final DEF's signal
+  pins
+* each mode's SDC has the mode's clock periods and ``scan_en`` value, sources
+  nothing, and names only cells of the final DEF
+* each timing report names its mode and corner, was timed with that corner's
+  libraries and parasitics alone, and has the mode's clock periods, the
+  insertion delay and both checks
+
+Known limits of the views:
+
+* The SRAMs have a typical view only and are derated by 10%, and they are
+  empty cells in the GDS, where the production macro's layout must be merged.
+  Every figure that rests on them, in the timing models too, is an estimate.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics and differ only in the last digit of some values.
+* The timing models are written from the flow constraints without the driving
+  cell of the inputs, so that no driving cell on the clock pins counts into
+  every arc. ``scan_en`` is left free in them, so they also hold the
+  ``scan_in`` and ``scan_en`` checks and the arcs to ``scan_out``, and the SoC
+  sets ``scan_en`` in its own modes. Their arcs include the block's 5% derate
+  and the SRAM derate but no clock uncertainty, which appears only in the
+  minimum period of each clock. The SoC should leave the block's cell out of
+  its own derate.
+* The mode constraints place the port budgets against the clock pin of the
+  register whose arrival lies nearest the mean of its clock, and name that pin
+  with ``-reference_pin``. They apply to the block's netlist in flat timing
+  and budgeting, not to its Liberty view.
+* The timing reports give five paths of each check and clock, not every
+  endpoint.
+
+Source of the figures
+---------------------
+
+The views of these figures were built at commit |views_commit| from the final
+DEF whose SHA-256 begins with |final_def|, as their manifest gives. The other
+figures come from the final reports of the same layout.
+
+==================================================  ============================================================
+figures                                             source
+==================================================  ============================================================
+outline, pins, pitch, supply straps                 ``turin_mvdr.lef`` of the views
+clocks and budgets of the ports, output loads       ``turin_mvdr_func.sdc`` of the views
+slack and insertion delay                           ``timing_*.rpt`` of the views
+port register spread, crossing offset, SRAM lead    clock report in the final stage's log, ``final/final.log``
+feed points                                         ``signoff/feed_points.toml``, checked against the final DEF
+IR drop and power                                   sign-off run in |signoff_run|, which judged the same final DEF
+scan chains                                         ``make scan-shift``, traced in the placed layout
+==================================================  ============================================================
+
+``python3 scripts/integration_figures.py --update doc/integration.rst``
+renews every figure of these notes from the build folder, and ``--signoff``
+names the folder of the sign-off run. Without ``--update`` it prints them. It
+stops without a change when a source is missing, when the views come from more
+than one final DEF, or when the sign-off run judged another layout.
+
+.. figures: values, written by scripts/integration_figures.py
+
+.. |views_commit| replace:: 0f6fbcf0bf1a-dirty
+.. |final_def| replace:: a1a84cc2df1d
+.. |die_width| replace:: 375.30
+.. |die_height| replace:: 75.06
+.. |die_area| replace:: 28,170
+.. |die_ratio| replace:: 5.00
+.. |pins_north| replace:: 259
+.. |pitch_north| replace:: 0.048
+.. |pins_south| replace:: 131
+.. |pitch_south| replace:: 2.544
+.. |pins_west| replace:: 143
+.. |pitch_west| replace:: 0.480
+.. |output_loads| replace:: 4 and 10
+.. |straps_vdd| replace:: 34
+.. |strap_first_vdd| replace:: 8.584
+.. |strap_last_vdd| replace:: 364.984
+.. |strap_pitch| replace:: 10.8
+.. |strap_width| replace:: 0.544
+.. |straps_vss| replace:: 34
+.. |strap_first_vss| replace:: 7.400
+.. |strap_last_vss| replace:: 363.800
+.. |port_spread| replace:: 7.1
+.. |crossing_offset_ss| replace:: +14.9
+.. |crossing_offset_ff| replace:: -3.3
+.. |sram_lead| replace:: 54.6
+.. |feed_vdd| replace:: 136
+.. |feed_rows_vdd| replace:: 10, 30, 50 and 70
+.. |feed_vss| replace:: 102
+.. |feed_rows_vss| replace:: 20, 40 and 60
+.. |power_mw| replace:: 73.9
+.. |sram_power_mw| replace:: 54.2
+.. |ir_left| replace:: 1.25% (8.7 mV)
+.. |signoff_run| replace:: ``build/signoff/power_ir``
+.. |scan_flops| replace:: 9,423
+
+.. end of figures
