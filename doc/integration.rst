@@ -421,7 +421,7 @@ than one final DEF, or when the sign-off run judged another layout.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 0f6fbcf0bf1a-dirty
+.. |views_commit| replace:: 116a08790565
 .. |final_def| replace:: a1a84cc2df1d
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
