@@ -112,9 +112,22 @@ cycle, in this order:
 2. The segment takes the active bank, its valid bit, the commit count and
    ``LOADING``. It uses these to its end, whatever the host writes later.
 
-The segment period, the number of ``core_clk`` cycles between the last beats
-of two consecutive segments when segments wait at the input and the sink is
-always ready, is at most 3,544.
+The segment period is the number of ``core_clk`` cycles between the last beam
+beats of two consecutive segments. When segments wait at the input and the sink
+is always ready, it is exactly 3,472 cycles, within the specification's limit
+of 3,544, because the phase schedule does not depend on the data. The period is
+the sum of the phases: 1,536 cycles of covariance, 517 of factor and solve,
+1,408 of apply and 11 of hand-over (the start and the drain).
+
+A segment finds the core idle when, at the edge that takes its beat 127, no
+segment is in progress and the other bank holds no segment. It then starts two
+cycles after that edge, its first apply term follows 2,056 cycles after the
+start, and the first sample takes 25 cycles through the lanes, the rounding and
+the FIFO. The first beam beat is therefore offered (``m_axis_tvalid`` high)
+exactly 2,083 cycles after the edge that took beat 127. When segments are sent
+back to back to an idle block with an always-ready sink, the first has this
+latency, the second 5,427 cycles and every later one 5,433 cycles, because each
+of these waits for a free bank and for the segment ahead.
 
 Registers
 ---------

@@ -339,12 +339,15 @@ module turin_mvdr_tb;
   longint source_accepted = 0;
   longint source_pushed = 0;
   longint source_first_accept = -1;
+  longint input_end_cycle[$];
 
   always @(posedge core_clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
       if (source_queue.size() != 0)
         void'(source_queue.pop_front());
       source_accepted++;
+      if (s_axis_tlast)
+        input_end_cycle.push_back(core_cycle);
       if (source_first_accept < core_release_cycle)
         source_first_accept = core_cycle;
     end
@@ -382,6 +385,7 @@ module turin_mvdr_tb;
   expectation_t completed[$];
   int completed_substitutes[$];
   longint completion_cycle[$];
+  longint beam_start_cycle[$];
   int substitutes_total = 0;
   int beat_index = 0;
   longint beats_received = 0;
@@ -423,6 +427,8 @@ module turin_mvdr_tb;
       return;
     end
     head = expected_queue[0];
+    if (beat_index == 0)
+      beam_start_cycle.push_back(core_cycle);
     expected = case_beam(head.case_index, head.segment, beat_index);
     if (data !== expected) begin
       mismatched_beats++;
@@ -883,6 +889,25 @@ module turin_mvdr_tb;
     return largest;
   endfunction
 
+  // Segments streamed back to back into an idle core, with an always-ready sink and no core reset,
+  // have a fixed schedule. The first indices are those of the stream's first segment.
+  task automatic check_stream_timing(int first_input, int first_beam, int first_completion, int count, string label);
+    longint latency;
+    longint expected;
+    longint period;
+    for (int k = 0; k < count; k++) begin
+      latency = beam_start_cycle[first_beam + k] - input_end_cycle[first_input + k];
+      expected = k == 0 ? IDLE_LATENCY : k == 1 ? SECOND_LATENCY : STREAM_LATENCY;
+      if (latency != expected)
+        fail($sformatf("%s: segment %0d of the stream has a latency of %0d cycles, expected %0d", label, k, latency, expected));
+    end
+    for (int k = first_completion + 1; k < first_completion + count; k++) begin
+      period = completion_cycle[k] - completion_cycle[k - 1];
+      if (period != SEGMENT_CYCLES)
+        fail($sformatf("%s: segment period %0d cycles, expected %0d", label, period, SEGMENT_CYCLES));
+    end
+  endtask
+
   task automatic start_run(bit minimum_reset);
     logic [31:0] value;
     repeat (minimum_reset ? CORE_RESET_CYCLES : 4 * CORE_RESET_CYCLES)
@@ -900,6 +925,8 @@ module turin_mvdr_tb;
     int segments;
     int count;
     int first;
+    int first_input;
+    int first_beam;
     longint interval;
 
     load_case(WORKLOAD);
@@ -910,6 +937,8 @@ module turin_mvdr_tb;
     segments = case_segments[WORKLOAD];
     count = segments < 4 ? 4 : segments;
     first = int'(segments_completed);
+    first_input = input_end_cycle.size();
+    first_beam = beam_start_cycle.size();
     for (int k = 0; k < count; k++) begin
       expect_segment(WORKLOAD, k % segments, 1);
       send_segment(WORKLOAD, k % segments);
@@ -923,7 +952,11 @@ module turin_mvdr_tb;
     $display("segment periods:");
     for (int k = first + 1; k < first + count; k++)
       $display("  %0d", completion_cycle[k] - completion_cycle[k - 1]);
+    $display("latencies from the last sample beat to the first beam beat:");
+    for (int k = 0; k < count; k++)
+      $display("  %0d", beam_start_cycle[first_beam + k] - input_end_cycle[first_input + k]);
     $display("FIGURE segment_cycles %0d", interval);
+    check_stream_timing(first_input, first_beam, first, count, "workload");
   endtask
 
   task automatic test_backpressure();
@@ -932,6 +965,7 @@ module turin_mvdr_tb;
     write_register(CONTROL, 32'd1);
     program_case(WORKLOAD, 1);
 
+    // gaps and stalls move the schedule, so no exact timing is checked here
     source_gap_percent = 30;
     sink_ready_percent = 55;
     for (int k = 0; k < 3; k++) begin
@@ -1203,6 +1237,8 @@ module turin_mvdr_tb;
     int segments;
     int count;
     int first;
+    int first_input;
+    int first_beam;
     int number;
     int commits = 0;
     longint interval;
@@ -1221,6 +1257,8 @@ module turin_mvdr_tb;
       segments = case_segments[order[k]];
       count = order[k] == RISING_POWER && segments < 2 ? 2 : segments;
       first = int'(segments_completed);
+      first_input = input_end_cycle.size();
+      first_beam = beam_start_cycle.size();
       number = completed.size();
       for (int s = 0; s < count; s++) begin
         expect_segment(order[k], s % segments, commits);
@@ -1230,6 +1268,7 @@ module turin_mvdr_tb;
         wait_segments(first + s);
         check_segment_status(number + s);
       end
+      check_stream_timing(first_input, first_beam, first, count, case_name(order[k]));
       if (count < 2)
         continue;
       interval = largest_interval(first, count);

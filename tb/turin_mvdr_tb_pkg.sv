@@ -16,6 +16,12 @@ package turin_mvdr_tb_pkg;
   localparam int STORE_ACCESS_CYCLES = 48;
   localparam int APPLY_SAMPLE_CYCLES = 11;
 
+  // exact timing from the interface chapter
+  localparam int SEGMENT_CYCLES = 3472;
+  localparam int IDLE_LATENCY = 2083;
+  localparam int SECOND_LATENCY = 5427;
+  localparam int STREAM_LATENCY = 5433;
+
   // register map
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
