@@ -34,6 +34,7 @@ ci:
 	$(MAKE) model
 	$(MAKE) units
 	$(MAKE) bench
+	$(MAKE) bench-assertions
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan

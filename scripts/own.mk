@@ -10,8 +10,9 @@ SIM_NETLIST ?= $(BUILD)/place/$(TOP).v
 SCAN_DEF ?= $(PLACED_DEF)
 SCAN_DIR := $(OWN_DIR)/scan
 RESET_DIR := $(OWN_DIR)/reset
+BOUND_DIR := $(OWN_DIR)/bound
 
-.PHONY: scan-shift reset-x placed-cells
+.PHONY: scan-shift reset-x placed-cells bench-assertions
 
 # cell models
 # The kit models its cells in one flavor only. The copy takes the lvt names, and
@@ -46,6 +47,23 @@ reset-x: $(CELL_MODELS) $(PLACED_DEF)
 	  echo "reset check on the $$view"; \
 	  ( $(call simulate,reset_x_tb,$(RESET_DIR)/$$view.f,$(RESET_DIR)/$$view.log,reset x: 24 of 24 ) ) || status=1; \
 	done; \
+	exit $$status
+
+# every run of the top-level testbench with the assertions of tb/beam_load_check.sv bound into the core,
+# which the sign-off bench may not hold because a bind reaches inside the design
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-assertions: $(CELL_MODELS)
+	@mkdir -p $(BOUND_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BOUND_DIR)/runs.txt
+	status=0; number=0; \
+	while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  echo "run $$number: $$plusargs"; \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(RTL) $(BENCH_FILES) tb/beam_load_check.sv $$plusargs \
+	    > $(BOUND_DIR)/run$$number.f; \
+	  ( $(call simulate,turin_mvdr_tb,$(BOUND_DIR)/run$$number.f,$(BOUND_DIR)/run$$number.log,BENCH PASS) ) || status=1; \
+	done < $(BOUND_DIR)/runs.txt; \
 	exit $$status
 
 # placed standard cells against the planned size
