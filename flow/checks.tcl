@@ -1,5 +1,6 @@
-# Pins on no net, such as scan inputs before stitching, are left out: they lack a
-# wire, not a constraint.
+# unconstrained endpoints
+# Pins on no net, such as scan inputs before stitching, are skipped because they lack
+# a wire rather than a constraint.
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints > $report
   set open {}

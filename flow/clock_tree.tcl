@@ -10,7 +10,8 @@ read_sdc $flow_sdc
 set_dont_use $dont_use
 source $platform/setRC.tcl
 
-# The platform prices clock wires at 51 ohm/um, where M5 has 19.
+# Clock wires are estimated with the resistance of M5 (19 ohm/um) in place of the
+# platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 set clock_layers M5-M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -52,8 +53,9 @@ foreach bterm [$block getBTerms] {
 puts "$port_buffers port buffers"
 
 # sram clock pins off the tree
-# The builder would balance the SRAMs against the flops that drive them and leave their
-# hold to buffers. They are hung back on the tree once it stands, ahead of those flops.
+# The SRAM clock pins are taken off the net before the tree is built, because the builder
+# would balance them against the flops that drive them and leave their hold to buffers.
+# They are connected again afterwards, ahead of those flops.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -175,9 +177,9 @@ foreach {inst net} $sram_clocks {
 }
 
 # sample buffer clock spine
-# The sample macros stand in pairs along the north edge, 70 to 340 um east of the root. A
-# bare wire from the root to each of them broke the slew limit at their buffers, so they
-# share one repeated spine from the root.
+# The sample macros are placed in pairs along the north edge, 70 to 340 um east of the
+# root. A bare wire from the root to each of them broke the slew limit at their buffers,
+# so they share one repeated spine from the root.
 set spine_buffer BUFx12f_ASAP7_75t_L
 set spine_groups {}
 set last_x ""
@@ -201,11 +203,11 @@ foreach group $spine_groups {
 }
 
 # The spine runs on M5 to M7 at five times the least width, a fifth of the resistance of
-# the tree's wires, so a repeater is needed only every other pair. The first one stands
+# the tree's wires, so a repeater is needed only every other pair. The first one is placed
 # beside the root buffer, since the root net is the tree's and keeps its narrow wires. At
 # each pair the spine feeds a driver for the pair's two macros, so that their 25 fF pins
 # load no stage of the spine. The cells are kept from the repairs only once the spine
-# stands, since a cell under dont_touch takes no buffer ahead of it.
+# is complete, since a cell under dont_touch takes no buffer ahead of it.
 set spine_step 180.0
 set spine_cells {}
 set spine_nets {}

@@ -87,7 +87,7 @@ if {$view in {ss tt ff}} {
   # constraints of one mode
   # The mode's SDC places port budgets against the mean clock arrival on the routed tree,
   # with both corners loaded as in the final stage. write_sdc gives the result as plain
-  # commands that read without the sign-off helper.
+  # commands that read without the sign-off SDC procedures.
   read_corners
   read_db $final_db
   read_spef -corner slow $views/${design}_ss.spef
