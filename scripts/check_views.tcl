@@ -345,7 +345,7 @@ if {[present $design.lef]} {
     }
   }
 
-  # signal pins: direction, layer and shape
+  # direction, layer and shape of the signal pins
   set moved 0
   foreach pin $signal_pins {
     if {![dict exists $lef_pins $pin]} {

@@ -70,7 +70,7 @@ def span(low, high, digits=3):
     return f"{low:.{digits}f}" if abs(high - low) < 1e-9 else f"{low:.{digits}f} to {high:.{digits}f}"
 
 
-# views: manifest, abstract, mode constraints, timing reports
+# manifest, abstract, mode constraints and timing reports of the views
 def read_manifest(views):
     commits, sources = set(), set()
     for line in read(views / "manifest.txt").splitlines():
@@ -155,7 +155,7 @@ def read_timing(path, mode, corner):
     return figures
 
 
-# final stage: clock report
+# clock report of the final stage
 def read_clock_report(path):
     text = read(path)
     spread = {}
@@ -172,7 +172,7 @@ def read_clock_report(path):
     return spread, {corner: float(value) for corner, value in offsets.items()}, min(leads)
 
 
-# sign-off run: power and the static drop of each rail
+# power and static drop of each rail from the sign-off run
 def read_signoff(folder, final_def):
     judged = folder / "layout" / "final.def"
     if not judged.is_file() or sha256(judged) != final_def:

@@ -47,8 +47,9 @@ reset-x: $(CELL_MODELS) $(PLACED_DEF)
 	done; \
 	exit $$status
 
-# every run of the top-level testbench with the assertions of tb/beam_load_check.sv bound into the core,
-# which the sign-off bench may not hold because a bind reaches inside the design
+# top-level testbench runs with the beam load assertions bound into the core
+# The bind reaches inside the design, so the sign-off bench leaves it out and every run
+# is repeated here with tb/beam_load_check.sv.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 bench-assertions: $(CELL_MODELS)

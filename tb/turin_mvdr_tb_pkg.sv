@@ -16,7 +16,7 @@ package turin_mvdr_tb_pkg;
   localparam int STORE_ACCESS_CYCLES = 48;
   localparam int APPLY_SAMPLE_CYCLES = 11;
 
-  // exact timing from the interface chapter
+  // exact timing at the ports
   localparam int SEGMENT_CYCLES = 3472;
   localparam int IDLE_LATENCY = 2083;
   localparam int SECOND_LATENCY = 5427;

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Beam output against the integer reference: split beams, the rounding shift and its clamp, ties, and sink stalls.
-# usage: tests/unit/beam_output.sh [work folder]
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/unit}

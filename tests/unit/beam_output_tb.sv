@@ -89,9 +89,10 @@ module beam_output_tb;
       $fatal(1, "vector files %s disagree", path);
   end
 
-  // Lane model: a sample issues only with beam_ready high and fewer than two samples in flight, where a
-  // sample stays in flight through the cycle of its result_end. Its results start LATENCY cycles later,
-  // and at the earliest GAP cycles after the previous sample's end (the core leaves at least eight).
+  // lane model
+  // A sample issues only with beam_ready high and fewer than two samples in flight, and it stays in
+  // flight through the cycle of its result_end. Its results start LATENCY cycles later, and at the
+  // earliest GAP cycles after the previous sample's end, because the core leaves at least eight.
   int cycle;
   int issued;
   int ended;

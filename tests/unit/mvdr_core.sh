@@ -1,6 +1,4 @@
 #!/bin/sh
-# Core against every case of the reference model, at full rate, with beam stalls and with a dropped segment.
-# usage: tests/unit/mvdr_core.sh [work folder]
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/unit}

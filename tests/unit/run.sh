@@ -1,6 +1,4 @@
 #!/bin/sh
-# Unit testbenches of the lane and the reciprocal unit against the Python reference.
-# usage: tests/unit/run.sh [work folder]
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/unit}
