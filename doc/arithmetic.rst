@@ -169,9 +169,9 @@ Beams
 -----
 
 For each sample vector x(t) of the segment and each beam b,
-``y_b(t) = sum over i of x_i(t) * conj(w_bi)``: A = x_i, B = w_bi, conjugate
-flag 1, sg = +1, t = 0, raw. Where a beam is split across lanes, the raw parts
-are added exactly in 40 bits. The output word is
+``y_b(t) = sum over i of x_i(t) * conj(w_bi)``, with A = x_i, B = w_bi,
+conjugate flag 1, sg = +1, t = 0 and raw write-back. Where a beam is split
+across lanes, the raw parts are added exactly in 40 bits. The output word is
 ``sat16(rne(acc, 15 - Ew_b))`` for each part, so a signal from a steered
 direction leaves with the amplitude it entered with.
 

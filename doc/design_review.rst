@@ -4,10 +4,10 @@ Design review
 Each serious finding against the plan is listed with the case that showed it,
 its fix and the test or run that covers it. R1 to R12 came from the first
 review of the plan, S1 to S5 from a second reading, and A1 is the change to
-per-element exponents, which was reviewed in the same way. L1 to L3 came from
-a review of the SRAM clock spine and of the changes that cut the cell count. A covering run
-marked planned does not exist yet. Every testbench run named here passes on
-the RTL, and the sign-off checks named are run with the layout.
+per-element exponents, which was reviewed in the same way. L1 to L3 came from a
+review of the SRAM clock spine and of the changes that cut the cell count. A
+covering run marked planned does not exist yet. Every testbench run named here
+passes on the RTL, and the sign-off checks named are run with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ the RTL, and the sign-off checks named are run with the layout.
      - The 32 products of a sample run in 11 cycles, with beam 3 split over the
        lanes as channels 0 to 2, 3 to 5 and 6 to 7, and its 40-bit parts added
        exactly before rounding.
-     - model schedule (3,352 cycles), ``test=workload`` ``segment_cycles``
-      , ``split_carry`` in ``test=extremes``
+     - model schedule (3,352 cycles), ``test=workload`` ``segment_cycles``,
+       ``split_carry`` in ``test=extremes``
    * - R2
      - Conjugating an operand of -32768 overflowed.
      - A channel at (0, -32768) conjugates to +32768, which wraps to give
@@ -94,7 +94,7 @@ the RTL, and the sign-off checks named are run with the layout.
        ``strong_no_loading``, ``zero_steering`` and ``all_zero`` in
        ``test=extremes``
    * - R9
-     - The locked cell count is 104,000, twice the estimate.
+     - The cell-count limit is 104,000, twice the estimate.
      - The size check allows 1.5 times the setting, so a design of twice the
        planned size would pass.
      - low
@@ -157,8 +157,8 @@ the RTL, and the sign-off checks named are run with the layout.
      - The integration notes limit the arrival difference to 10 ps, and the
        constraints add it to the crossing uncertainty (45 ps setup, 18 ps
        hold).
-     - sign-off ``slack`` at FF with the crossing uncertainty (run 16), SoC
-       clock check of the arrival difference
+     - sign-off ``slack`` at FF with the crossing uncertainty (run record *Hold
+       margin and final sign-off*), SoC clock check of the arrival difference
    * - S4
      - Data-dependent rescales exceeded the segment cycle limit.
      - Uncorrelated channels whose amplitude doubles from channel 0 to 7 force
@@ -208,20 +208,20 @@ the RTL, and the sign-off checks named are run with the layout.
        SRAMs usually hold their outputs. Keeping the read enabled for the 11
        cycles would remove the need, but changes the frozen RTL.
      - ``test=workload`` and ``test=backpressure`` with the project's macro
-       model, which holds its outputs; no run with a macro that does not
+       model, which holds its outputs. No run uses a macro that does not.
    * - L2
      - A 40 ps SRAM clock lead alone does not show the macros' input hold,
        and nothing bounds the lead from above.
      - With about 14 ps of derate on the unshared clock paths at FF, a plain
        flip-flop's 28 to 36 ps clock to output gives 53 to 60 ps against the
-       63 ps that hold needs; a lead above about 160 ps fails hold from the
+       63 ps that hold needs. A lead above about 160 ps fails hold from the
        macro outputs at FF.
      - low
-     - The SRAM paths section gives the inequality with the derate. The
-       drivers are scan flip-flops with an inverter (about 45 ps), and the
-       built leads are 54.6 to 124 ps.
+     - The specification gives the inequality with the derate (section SRAM
+       paths). The drivers are scan flip-flops with an inverter (about 45 ps),
+       and the built leads are 54.6 to 124 ps.
      - sign-off ``slack``, hold at FF at the macro pins and from the macro
-       outputs (run 16)
+       outputs (run record *Hold margin and final sign-off*)
    * - L3
      - Lane stage c+1 only holds the operands, 66 flip-flops a lane, and keeps
        the result latency at 8 where 7 might do.

@@ -61,9 +61,8 @@ port                   dir   width  clock       function
 ``scan_out``           out   16                 scan chain outputs
 =====================  ====  =====  ==========  =====================================
 
-Every stream and slave port follows the AXI4 handshake rules: a transfer
-happens on a rising edge of its clock where valid and ready are both high, and
-the block never makes its valid wait for a ready. ``scan_out`` is driven low in
+Every stream and slave port follows the AXI4 handshake rules, and the block
+never makes its valid wait for a ready. ``scan_out`` is driven low in
 operation. The ports hold no ``tkeep``, ``tuser`` or ``prot`` signals.
 
 Sample stream
@@ -83,22 +82,21 @@ core reset the next accepted beat is beat 0, so a front-end caught in mid
 segment is dropped once and then framed again.
 
 ``s_axis_tready`` is high when a sample bank is free and ``CONTROL.ENABLE`` is
-set. Two banks each hold one segment: one fills while the other is processed.
-Ready falls when both banks are taken, which happens when segments arrive
-faster than one a segment period or when the beam output is held back. At the
-front-end's rate of one segment every 5,440 cycles it stays high.
+set. Two banks each hold one segment, and one fills while the other is
+processed. Ready falls when both banks are taken, which happens when segments
+arrive faster than one a segment period or when the beam output is held back.
+At the front-end's rate of one segment every 5,440 cycles it stays high.
 
 Beam stream
 -----------
 
 Beam b of a beat is ``m_axis_tdata[32b+31:32b]``, with I in the lower 16 bits
 and Q in the upper 16. Beat t of a segment carries the four beams of sample t,
-and ``m_axis_tlast`` marks beat 127. The words follow the rules of the
-arithmetic chapter bit for bit. Beats leave in sample order through a four-beat
-FIFO, and while ``m_axis_tready`` is low the block stops computing beams once
-the FIFO is full, without losing any. A segment that starts with no valid
-steering bank is taken in and dropped without beams, and adds one to
-``NO_STEERING``.
+and ``m_axis_tlast`` marks beat 127. The words follow Arithmetic, section
+Beams, bit for bit. Beats leave in sample order through a four-beat FIFO, and
+while ``m_axis_tready`` is low the block stops computing beams once the FIFO is
+full, without losing any. A segment that starts with no valid steering bank is
+taken in and dropped without beams, and adds one to ``NO_STEERING``.
 
 Segment start
 -------------
@@ -137,45 +135,55 @@ honor ``wstrb`` a byte at a time, in the store too. A write to a read-only or
 unmapped address, or a refused write, gives SLVERR and changes nothing. A read
 of an unmapped address gives SLVERR with data 0.
 
-========  =================  ======  ==========  =====================================
-offset    name               access  reset       contents
-========  =================  ======  ==========  =====================================
-0x000     ``ID``             RO      0x4D564452  block identifier
-0x004     ``CONTROL``        RW      0           bit 0 ENABLE: accept samples
-0x008     ``STATUS``         RO      0           see below
-0x00C     ``LOADING``        RW      0           diagonal loading, unsigned
-0x010     ``COMMIT``         WO      \-          bit 0 written as 1: commit the
-                                                 inactive steering bank
-0x014     ``SEGMENTS``       RO      0           segments whose beams are complete
-0x018     ``FRAMING_ERRORS`` RO      0           segments dropped by framing
-0x01C     ``NO_STEERING``    RO      0           segments dropped with no valid bank
-0x020     ``SUBSTITUTES``    RO      0           segments with a substitute pivot or
-                                                 quadratic form
-0x024     ``MATRIX_EXP``     RO      0           matrix exponent e of the last
-                                                 factored segment, signed
-0x028     ``COMMITS``        RO      0           bank swaps since reset
-0x02C     ``WEIGHT_SEQ``     RO      0           ``SEGMENTS`` number of the segment
-                                                 that solved the readable weights,
-                                                 0 for none
-0x030     ``WEIGHT_COMMIT``  RO      0           ``COMMITS`` at that segment's start
-0x034     ``WEIGHT_EXP01``   RO      0           Ew_0 in bits 11:0, Ew_1 in 27:16,
-                                                 signed, other bits 0
-0x038     ``WEIGHT_EXP23``   RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
-                                                 other bits 0
-0x100     ``STEER[b][i]``    RW      none        steering element i of beam b at
-                                                 0x100 + 32b + 4i, I in bits 15:0,
-                                                 Q in 31:16
-0x200     ``WEIGHT[b][i]``   RO      none        weight mantissa w_bi at
-                                                 0x200 + 32b + 4i, same format
-========  =================  ======  ==========  =====================================
+========  ===================  ======  ==========  =====================================
+offset    name                 access  reset       contents
+========  ===================  ======  ==========  =====================================
+0x000     ``ID``               RO      0x4D564452  block identifier
+0x004     ``CONTROL``          RW      0           bit 0 ENABLE: accept samples
+0x008     ``STATUS``           RO      0           see below
+0x00C     ``LOADING``          RW      0           diagonal loading, unsigned
+0x010     ``COMMIT``           WO      \-          bit 0 written as 1: commit the
+                                                   inactive steering bank
+0x014     ``SEGMENTS``         RO      0           segments whose beams are complete
+0x018     ``FRAMING_ERRORS``   RO      0           segments dropped by framing
+0x01C     ``NO_STEERING``      RO      0           segments dropped with no valid bank
+0x020     ``SUBSTITUTES``      RO      0           segments with a substitute pivot or
+                                                   quadratic form
+0x024     ``MATRIX_EXP``       RO      0           matrix exponent e of the last
+                                                   factored segment, signed
+0x028     ``COMMITS``          RO      0           bank swaps since reset
+0x02C     ``WEIGHT_SEQ``       RO      0           ``SEGMENTS`` number of the segment
+                                                   that solved the readable weights,
+                                                   0 for none
+0x030     ``WEIGHT_COMMIT``    RO      0           ``COMMITS`` at that segment's start
+0x034     ``WEIGHT_EXP01``     RO      0           Ew_0 in bits 11:0, Ew_1 in 27:16,
+                                                   signed, other bits 0
+0x038     ``WEIGHT_EXP23``     RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
+                                                   other bits 0
+0x100     ``STEER[b][i]``      RW      none        steering element i of beam b at
+                                                   0x100 + 32b + 4i, I in bits 15:0,
+                                                   Q in 31:16
+0x200     ``WEIGHT[b][i]``     RO      none        weight mantissa w_bi at
+                                                   0x200 + 32b + 4i, same format
+========  ===================  ======  ==========  =====================================
 
-``STATUS`` holds VALID0 (bit 0), VALID1 (bit 1), PENDING (bit 2), ACTIVE
-(bit 3, the active bank), BUSY (bit 4, a segment is in progress) and
-CORE_RESET (bit 5, the core is in reset). The slave takes no transfer while the
-core is in reset, so CORE_RESET reads as 1 only in a read that was accepted
-just before the reset reached the slave. Bits that no field names read as 0,
-in every register, and writes to them are ignored. A read of ``COMMIT``
-returns 0 with OKAY.
+The bits of ``STATUS`` are the following.
+
+===  ==============  ===============================================
+bit  name            meaning
+===  ==============  ===============================================
+0    VALID0          steering bank 0 holds a committed set
+1    VALID1          steering bank 1 holds a committed set
+2    PENDING         a commit waits for the next segment start
+3    ACTIVE          the active steering bank
+4    BUSY            a segment is in progress
+5    CORE_RESET      the core is in reset
+===  ==============  ===============================================
+
+The slave takes no transfer while the core is in reset, so CORE_RESET reads as
+1 only in a read that was accepted just before the reset reached the slave.
+Bits that no field names read as 0, in every register, and writes to them are
+ignored. A read of ``COMMIT`` returns 0 with OKAY.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
 and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP`` and
@@ -244,9 +252,10 @@ cleared                sample banks, the segment in      ``CONTROL``, ``LOADING`
                        progress, the beam FIFO, all      ``COMMITS``, ACTIVE, VALID0,
                        counters, ``MATRIX_EXP``, the     VALID1, PENDING, and the slave
                        weight registers
-kept                   ``CONTROL``, ``LOADING``, the     the segment in progress, which
-                       bank bits, ``COMMITS``, the       finishes with the settings it
-                       steering store                    took; the store's contents
+kept                   ``CONTROL``, ``LOADING``, the     the store's contents, and the
+                       bank bits, ``COMMITS``, the       segment in progress, which
+                       steering store                    finishes with the settings it
+                                                         took
 ports held             ``s_axis_tready``,                all AXI4-Lite readies and
                        ``m_axis_tvalid`` and all         valids
                        AXI4-Lite readies low
@@ -278,5 +287,5 @@ Scan
 
 Scan shifts at 100 MHz on both clocks with ``scan_en`` high and both resets
 inactive, through 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The chains
-are stitched in the layout, and the integration notes list their lengths and
-domains.
+are stitched in the layout. Their lengths and domains are listed in Integration
+notes, section Scan.
