@@ -441,16 +441,31 @@ def weight_exponent_register(low, high):
 
 # phase schedule
 
-class Operation:
-    def __init__(self, name, reads, destination, fixed_exponent=False, recip=False, waits=()):
+class Job:
+    def __init__(self, name, kind, length, destination, sources, reads, aligned=False, reciprocal=False):
         self.name = name
-        self.reads = reads
-        self.waits = list(waits)
+        self.kind = kind
+        self.length = length
         self.destination = destination
-        self.fixed_exponent = fixed_exponent
-        self.recip = recip
-        self.start = None
-        self.read_cycles = []
+        self.sources = sources
+        self.reads = reads
+        self.aligned = aligned
+        self.reciprocal = reciprocal
+        self.dispatch = None
+        self.lane = None
+        self.written = None
+
+
+def matrix_entry(i, j):
+    return i * (i + 1) // 2 + j
+
+
+def solve_entry(b, i):
+    return 36 + 8 * b + i
+
+
+def form_entry(b):
+    return 68 + b
 
 
 def covariance_order():
@@ -460,194 +475,212 @@ def covariance_order():
 
 
 def solve_program():
-    """Factor and solve as a list of lane accumulations and reciprocal operations, in issue priority."""
-    program = []
+    """Factor and solve jobs in the order of the solve engine's job stream."""
+    a = matrix_entry
+    s = solve_entry
 
-    def a(i, j):
-        return f"a{i}{j}"
+    def pivot(c):
+        reads = [[a(c, c)]] + [[a(c, k)] for k in range(c)]
+        return Job(f"pivot {c}", "pivot", c + 1, a(c, c), (a(c, c - 1) if c else a(0, 0), a(c, c)), reads,
+                   reciprocal=True)
 
-    def s(b, j):
-        return f"s{b}{j}"
+    def numerator(r, c):
+        reads = [[a(r, c)]] + [[a(r, k), a(c, k)] for k in range(c)]
+        sources = (a(r, c - 1), a(c, c - 1)) if c else (a(r, 0), a(r, 0))
+        return Job(f"numerator {r}{c}", "numerator", c + 1, a(r, c), sources, reads)
+
+    def column(r, c):
+        return Job(f"column {r}{c}", "column", 1, a(r, c), (a(r, c), a(c, c)), [[a(r, c), a(c, c)]])
+
+    def forward_numerator(b, c):
+        reads = [[s(b, c)]] + [[a(c, k), s(b, k)] for k in range(c)]
+        return Job(f"forward numerator {b}{c}", "forward numerator", c + 1, s(b, c),
+                   (s(b, c - 1) if c else s(b, 0), s(b, c)), reads, aligned=True)
+
+    def forward(b, c):
+        return Job(f"forward {b}{c}", "forward", 1, s(b, c), (s(b, c), a(c, c)), [[s(b, c), a(c, c)]])
 
     def form(b):
-        return f"q{b}"
+        reads = [[s(b, k)] for k in range(CHANNELS)]
+        return Job(f"form {b}", "form", CHANNELS, form_entry(b), (s(b, 7), form_entry(b)), reads,
+                   aligned=True, reciprocal=True)
 
-    for j in range(CHANNELS):
-        program.append(Operation(f"pivot {j}", [[a(j, j)]] + [[a(j, k)] for k in range(j)], a(j, j),
-                                 fixed_exponent=True))
-        program.append(Operation(f"rsqrt {j}", [[a(j, j)]], a(j, j), recip=True))
-        for i in range(j + 1, CHANNELS):
-            program.append(Operation(f"numerator {i}{j}", [[a(i, j)]] + [[a(i, k), a(j, k)] for k in range(j)],
-                                     a(i, j), fixed_exponent=True))
-        for b in range(BEAMS):
-            program.append(Operation(f"forward numerator {b}{j}",
-                                     [[s(b, j)]] + [[a(j, k), s(b, k)] for k in range(j)], s(b, j)))
-        for i in range(j + 1, CHANNELS):
-            program.append(Operation(f"column {i}{j}", [[a(i, j), a(j, j)]], a(i, j)))
-        for b in range(BEAMS):
-            program.append(Operation(f"forward {b}{j}", [[s(b, j), a(j, j)]], s(b, j)))
-    for b in range(BEAMS):
-        program.append(Operation(f"form {b}", [[s(b, k)] for k in reversed(range(CHANNELS))], form(b)))
-        program.append(Operation(f"form reciprocal {b}", [[form(b)]], form(b), recip=True))
-    for j in reversed(range(CHANNELS)):
-        for b in range(BEAMS):
-            program.append(Operation(f"back numerator {b}{j}",
-                                     [[s(b, j)]] + [[s(b, k), a(k, j)] for k in range(j + 1, CHANNELS)], s(b, j)))
-        for b in range(BEAMS):
-            program.append(Operation(f"back {b}{j}", [[s(b, j), a(j, j)]], s(b, j)))
-    for b in range(BEAMS):
-        for i in range(CHANNELS):
-            # the shift of every weight needs Ew_b, so the whole vector must be solved first
-            program.append(Operation(f"weight {b}{i}", [[s(b, i), form(b)]], s(b, i),
-                                     waits=[f"back {b}{k}" for k in range(CHANNELS)]))
+    def back_numerator(b, c):
+        reads = [[s(b, c)]] + [[s(b, k), a(k, c)] for k in range(c + 1, CHANNELS)]
+        return Job(f"back numerator {b}{c}", "back numerator", CHANNELS - c, s(b, c),
+                   (s(b, c + 1) if c < 7 else s(b, 7), s(b, c)), reads, aligned=True)
+
+    def back(b, c):
+        return Job(f"back {b}{c}", "back", 1, s(b, c), (s(b, c), a(c, c)), [[s(b, c), a(c, c)]])
+
+    # each forward block leads with the next column's first entry and pivot, ahead of this column's
+    # solve steps and entries and the next column's numerators
+    program = []
+    for j in range(-1, CHANNELS):
+        if 0 <= j <= 6:
+            program.append(column(j + 1, j))
+        if j <= 6:
+            program.append(pivot(j + 1))
+        if j >= 0:
+            program += [forward(b, j) for b in range(BEAMS)]
+        if 0 <= j <= 5:
+            program += [column(i, j) for i in range(j + 2, CHANNELS)]
+        if j <= 5:
+            program += [numerator(i, j + 1) for i in range(j + 2, CHANNELS)]
+        if j <= 6:
+            program += [forward_numerator(b, j + 1) for b in range(BEAMS)]
+    program += [form(b) for b in range(BEAMS)]
+
+    # back blocks, with beam 3 a step behind beams 0 to 2
+    for j in range(CHANNELS - 1, -2, -1):
+        if j >= 0:
+            program += [back_numerator(b, j) for b in range(3)]
+        if j <= 6:
+            program.append(back(3, j + 1))
+        if j >= 0:
+            program += [back(b, j) for b in range(3)]
+            program.append(back_numerator(3, j))
     return program
 
 
-def schedule(lanes=LANES, latency=LANE_LATENCY, recip_latency=RECIP_LATENCY, normalize_tail=30,
+def schedule(lanes=LANES, latency=LANE_LATENCY, recip_latency=RECIP_LATENCY, normalize_tail=34,
              buffer_lead=3, verbose=False):
-    """Cycle count of one segment, from its start to the start of the next with an always-ready sink."""
+    """Cycle count of one segment, from its start to the start of the next with an always-ready sink.
+
+    Cycles are those in which a term is handed to the lanes' issue registers, one ahead of its file read.
+    """
     passes = -(-len(lower_entries()) // lanes)
     apply_cycles = -(-BEAMS * CHANNELS // lanes)
-    covariance_end = buffer_lead + passes * SAMPLES
+    weight_cycles = -(-BEAMS * CHANNELS // lanes)
+    solve_start = buffer_lead + passes * SAMPLES
 
-    ready = {}
-    order = covariance_order()
-    for index, (i, j) in enumerate(order):
-        last_issue = buffer_lead + (index // lanes + 1) * SAMPLES - 1
-        ready[f"a{i}{j}"] = last_issue + normalize_tail
-    for b in range(BEAMS):
-        for j in range(CHANNELS):
-            ready[f"s{b}{j}"] = covariance_end
-    last_pass_ready = covariance_end - 1 + normalize_tail
+    # the last pass is still being normalized when the solve starts, every other entry is in the file
+    pending = {}
+    last_pass = [matrix_entry(i, j) for i, j in covariance_order()[(passes - 1) * lanes:]]
+    for entry in last_pass:
+        pending[entry] = solve_start + normalize_tail
 
     program = solve_program()
-    writer = {}
-    for operation in program:
-        operation.sources = [[(entry, writer.get(entry)) for entry in term] for term in operation.reads]
-        operation.ready = math.inf
-        writer[operation.destination] = operation
-    named = {operation.name: operation for operation in program}
-    for operation in program:
-        operation.wait_sources = [named[name] for name in operation.waits]
+    lane_busy = [solve_start] * lanes
+    writes = {}
+    recip_requests = []
+    held = []
+    position = 0
+    job = None
+    settled = False
+    cycle = solve_start
+    last_dispatch = None
+    weights_start = None
 
-    pending = list(program)
-    lane_free = [covariance_end] * lanes
-    landings = {}
-    recip_results = []
-    cycle = covariance_end
-    first_use = {}
+    def lane_writes(at):
+        return writes.get(at, 0)
 
-    def term_ready(operation, k):
-        return max(ready[entry] if source is None else source.ready for entry, source in operation.sources[k])
+    while weights_start is None:
+        # the job register loads in the cycle after the stream advances
+        if job is None and position < len(program):
+            job = program[position]
+            position += 1
+            settled = False
 
-    def can_start(operation, index):
-        for earlier in program[:index]:
-            if earlier.start is None and any(operation.destination in term for term in earlier.reads):
-                return None
-        times = [term_ready(operation, k) for k in range(len(operation.reads))]
-        if any(source.ready > cycle for source in operation.wait_sources):
-            return None
-        if operation.fixed_exponent:
-            ordered = sorted(range(len(times)), key=lambda k: times[k])
-            if all(times[k] <= cycle + position for position, k in enumerate(ordered)):
-                return ordered
-            return None
-        if max(times) <= cycle:
-            return list(range(len(times)))
-        return None
+        ready = job is not None and all(pending.get(entry, -1) < cycle for entry in job.sources)
+        free = [lane for lane in range(lanes) if lane_busy[lane] <= cycle]
+        dispatched = ready and (settled or not job.aligned) and bool(free)
+        if dispatched:
+            job.dispatch = cycle
+            job.lane = free[0]
+            lane_busy[free[0]] = cycle + job.length
+            write = cycle + job.length - 1 + latency
+            writes[write] = writes.get(write, 0) + 1
+            if job.reciprocal:
+                recip_requests.append((write + 1 + recip_latency, job))
+                pending[job.destination] = math.inf
+            else:
+                job.written = write
+                pending[job.destination] = write
+            last_dispatch = job
+            job = None
+        else:
+            # a job aligned to a running exponent leaves only in a cycle after the one that found it ready
+            settled = ready
 
-    def write_reciprocal():
-        waiting = sorted((done, op.name, op) for done, op in recip_results if done <= cycle)
-        if waiting and landings.get(cycle, 0) < lanes:
-            operation = waiting[0][2]
-            recip_results.remove((waiting[0][0], operation))
-            landings[cycle] = landings.get(cycle, 0) + 1
-            operation.ready = cycle + 1
+        # reciprocal results take a write port that no lane uses in the cycle
+        for done, operation in list(recip_requests):
+            if done == cycle:
+                recip_requests.remove((done, operation))
+                held.append(operation)
+        if held and lane_writes(cycle) < lanes:
+            operation = held.pop(0)
+            operation.written = cycle
+            pending[operation.destination] = cycle
+            writes[cycle] = writes.get(cycle, 0) + 1
 
-    while pending or recip_results:
-        recip_started = False
-        for operation in list(pending):
-            index = program.index(operation)
-            if operation.recip:
-                if recip_started or can_start(operation, index) is None:
-                    continue
-                operation.start = cycle
-                operation.read_cycles = [cycle]
-                recip_results.append((cycle + recip_latency, operation))
-                recip_started = True
-                pending.remove(operation)
-                continue
-            free = [lane for lane in range(lanes) if lane_free[lane] <= cycle]
-            if not free:
-                continue
-            ordered = can_start(operation, index)
-            if ordered is None:
-                continue
-            operation.start = cycle
-            operation.lane = free[0]
-            operation.read_cycles = [None] * len(ordered)
-            for position, k in enumerate(ordered):
-                operation.read_cycles[k] = cycle + position
-                for entry, source in operation.sources[k]:
-                    if source is None:
-                        first_use.setdefault(entry, cycle + position)
-            last = cycle + len(ordered) - 1
-            lane_free[free[0]] = last + 1
-            operation.ready = last + latency
-            landings[last + latency - 1] = landings.get(last + latency - 1, 0) + 1
-            pending.remove(operation)
-
-        # a reciprocal result takes a file write port that no lane uses in this cycle
-        write_reciprocal()
+        # the weight pass starts once the stream is empty, every lane idle and nothing pending
+        stream_done = position == len(program) and job is None and not dispatched \
+            and all(busy <= cycle for busy in lane_busy)
+        if stream_done and not recip_requests and not held \
+                and all(written < cycle for written in pending.values()):
+            weights_start = cycle + 1
         cycle += 1
-        if cycle > covariance_end + 10000:
+        if cycle > solve_start + 10000:
             raise AssertionError("schedule does not finish")
 
-    # every read sees its own writer's value, never an older or a later one
-    for index, operation in enumerate(program):
-        for k, read_cycle in enumerate(operation.read_cycles):
-            for entry, source in operation.sources[k]:
-                if source is not None and read_cycle < source.ready:
-                    raise AssertionError(f"{operation.name} reads {entry} before {source.name} writes it")
-        if operation.recip:
-            continue
-        landing = operation.ready - 1
-        for reader in program[:index]:
-            for term, read_cycle in zip(reader.reads, reader.read_cycles):
-                if operation.destination in term and read_cycle > landing:
-                    raise AssertionError(f"{operation.name} overwrites {operation.destination} "
-                                         f"before {reader.name} reads it")
+    # every term reads its own writer's value, never an older or a later one
+    writer = {}
+    for index, job in enumerate(program):
+        for k, term in enumerate(job.reads):
+            read = job.dispatch + k
+            for entry in term:
+                source = writer.get(entry)
+                if source is not None and source.written > read:
+                    raise AssertionError(f"{job.name} reads entry {entry} before {source.name} writes it")
+        for earlier in program[:index]:
+            if earlier is job:
+                continue
+            for k, term in enumerate(earlier.reads):
+                if job.destination in term and earlier.dispatch + k >= job.written \
+                        and writer.get(job.destination) is not job:
+                    raise AssertionError(f"{job.name} overwrites entry {job.destination} "
+                                         f"before {earlier.name} reads it")
+        writer[job.destination] = job
 
-    weights_ready = max(operation.ready for operation in program if operation.name.startswith("weight"))
-    apply_start = max(weights_ready, max(lane_free))
-    apply_last_issue = apply_start + SAMPLES * apply_cycles - 1
-    next_start = apply_last_issue + (latency - 1) + 1
-    last_pass_first_use = min(first_use[f"a{i}{j}"] for i, j in order[-lanes:])
+    apply_start = weights_start + weight_cycles + latency
+    apply_last = apply_start + SAMPLES * apply_cycles - 1
+    next_start = apply_last + 1 + latency
+    first_use = min(job.dispatch + k for job in program for k, term in enumerate(job.reads)
+                    if any(entry in last_pass for entry in term))
     phases = {
+        "start": buffer_lead,
         "covariance": passes * SAMPLES,
         "normalize tail": normalize_tail,
-        "normalize slack": last_pass_first_use - last_pass_ready,
-        "factor and solve": apply_start - covariance_end,
+        "normalize slack": first_use - (solve_start + normalize_tail + 1),
+        "factor and solve": apply_start - solve_start,
+        "stream": last_dispatch.dispatch + 1 - solve_start,
+        "weight wait": weights_start - (last_dispatch.dispatch + 1),
+        "weights": weight_cycles + latency,
         "apply": SAMPLES * apply_cycles,
-        "hand-over": buffer_lead + next_start - (apply_last_issue + 1),
+        "drain": latency,
+        "hand-over": buffer_lead + latency,
         "segment": next_start,
     }
     if verbose:
-        for operation in sorted(program, key=lambda op: (op.start, program.index(op))):
-            unit = "recip" if operation.recip else f"lane {operation.lane}"
-            print(f"{operation.start:6d}  {unit:7s}  {len(operation.reads)} terms  {operation.name}")
+        for job in program:
+            print(f"{job.dispatch:6d}  lane {job.lane}  {job.length} terms  {job.name}")
+        print(f"{weights_start:6d}  weight pass, {weight_cycles} cycles on every lane")
+        print(f"{apply_start:6d}  first apply step")
     return phases
 
 
-def schedule_report(lanes=LANES):
-    phases = schedule(lanes)
-    lines = [f"phase schedule at L = {lanes}"]
+def schedule_report(lanes=LANES, latency=LANE_LATENCY):
+    phases = schedule(lanes, latency)
+    lines = [f"phase schedule at L = {lanes}, lane latency {latency}"]
+    lines.append(f"  start             {phases['start']:5d}")
     lines.append(f"  covariance        {phases['covariance']:5d}  ({-(-36 // lanes)} passes x {SAMPLES})")
     lines.append(f"  normalize tail    {phases['normalize tail']:5d}  "
                  f"(hidden under factoring, {phases['normalize slack']} cycles to spare)")
-    lines.append(f"  factor and solve  {phases['factor and solve']:5d}")
+    lines.append(f"  factor and solve  {phases['factor and solve']:5d}  "
+                 f"(job stream {phases['stream']}, wait {phases['weight wait']}, weights {phases['weights']})")
     lines.append(f"  apply             {phases['apply']:5d}")
-    lines.append(f"  hand-over         {phases['hand-over']:5d}")
+    lines.append(f"  drain             {phases['drain']:5d}")
     lines.append(f"  segment           {phases['segment']:5d}  (limit {SEGMENT_LIMIT})")
     return phases, "\n".join(lines)
 
