@@ -245,72 +245,137 @@ A segment starts when its bank is full and the previous segment's last result
 has left the lanes. Segment start is the first cycle of the covariance phase,
 and it is the one instant at which the banks swap, the steering bank and
 ``LOADING`` are taken and the valid bit is checked. The phases follow each
-other on the lanes without overlap.
+other on the lanes without overlap. Cycles are counted from segment start as
+cycle 0, and a term is counted in the cycle in which it is handed to the issue
+registers, one cycle before its file read address is presented.
 
 ===================  ==================================================  ===========
 phase                work                                                cycles
 ===================  ==================================================  ===========
 start                buffer read and crossbar register before the first  3
-                     issue
+                     term
 covariance           12 passes of 128 sample vectors                     1,536
-normalize tail       last pass into the file, under the factor           (30)
-factor and solve     dependency chain below                              398
+normalize tail       last pass into the file, under the factor           (34)
+factor and solve     job stream, weight pass, below                      517
 apply                128 samples of 11 cycles                            1,408
-drain                last apply term to the next segment start           7
-segment                                                                  3,352
+drain                last apply term through the lane to the next        8
+                     segment start
+segment                                                                  3,472
 ===================  ==================================================  ===========
 
 The requirement is 128(⌈36/L⌉ + ⌈32/L⌉) + 600 = 3,544 cycles, so the schedule
-has 192 cycles to spare. The reference model counts the schedule and stops if
-it exceeds the limit, and the workload run of the testbench measures it as
-``segment_cycles``.
+has 72 cycles to spare. The first apply term is handed to the lanes 2,056
+cycles after segment start, and the latency from the last sample to the first
+beam in the chapter *Interface* follows from it. The reference model counts the
+schedule and stops if it exceeds the limit, and the workload run of the
+testbench measures it as ``segment_cycles``.
 
 Factor and solve
 ~~~~~~~~~~~~~~~~
 
 The factor is left-looking and bordered by the four steering vectors, so each
-column step also gives the four forward elements of that column. An
-accumulation whose E is fixed at 0 (a pivot or a column numerator) may issue
-its early terms before its last operand is written, with the last-written
-operand as its last term. Every other accumulation starts only when every
-operand and every exponent it uses has been written, because its alignment
-depends on the largest of them. Among the accumulations that can start, the
-sequencer issues them in program order: per column the pivot, the column
-numerators, the forward numerators, the column entries and the forward
-elements, then the quadratic forms and their reciprocals, the back
-substitution from element 7 down to 0, and the weights. A write into an entry
-never lands before every earlier read of the old value.
+column step also gives the four forward elements of that column. The solve
+engine holds the factor and solve as a fixed stream of 196 jobs, each one
+accumulation, and hands them out in order from a single job register. A job
+goes to the lowest-numbered free lane, at most one job a cycle, and a lane
+takes the n terms of its job in n consecutive cycles. A job that cannot leave
+holds every job behind it. The names are those of the chapter *Arithmetic*.
 
-The critical chain through a column is one lane latency from the pivot's last
-term to the reciprocal unit, 11 cycles to a readable reciprocal, and one lane
-latency from the column entry l(j+1)j to the next pivot's last term: 8 + 11 + 8
-= 27 cycles a column. The phase then runs as follows, from the first cycle
-after the covariance (cycle 1,539 of the segment).
+==================  ==============================================================
+block               jobs, in order
+==================  ==============================================================
+forward j,          column entry l_(j+1)j (j >= 0), pivot p_(j+1) (j <= 6), forward
+j = -1 to 7         elements z_bj for b = 0 to 3 (j >= 0), column entries l_ij for
+                    i = j+2 to 7 (j >= 0), column numerators n_i(j+1) for i = j+2
+                    to 7, forward numerators t_b(j+1) for b = 0 to 3 (j <= 6)
+quadratic forms     q_b for b = 0 to 3
+back j,             back numerators v_bj for b = 0 to 2 (j >= 0), back element u_3(j+1)
+j = 7 to -1         (j <= 6), back elements u_bj for b = 0 to 2 and back numerator
+                    v_3j (j >= 0)
+==================  ==============================================================
 
-===============================  ======  ======  ==========================================
-step                             from    to      note
-===============================  ======  ======  ==========================================
-eight columns                    1,539   1,755   8 x 27 cycles, forward elements of column 7
-                                                 readable at the end
-quadratic forms                  1,755   1,771   32 terms on three lanes
-back substitution                1,771   1,927   last element readable at the end
-weights                          1,919   1,937   32 single terms, under the last back
-                                                 substitution steps
-===============================  ======  ======  ==========================================
+A scoreboard holds one pending bit an entry. An entry is pending from the
+cycle in which the job that writes it leaves until the file takes the word. A
+pivot or quadratic form stays pending through its own write-back until its
+reciprocal is written. At segment start every matrix and solve entry is
+pending until the normalizer or the steering copy writes it. A job leaves only
+in a cycle in which the two entries of the table below, which its newest terms
+read, are not pending. Its other operands come from jobs earlier in the stream
+that land first, which the reference model checks for every term.
 
-``python3 model/mvdr_model.py --schedule`` prints every accumulation with its
-lane and issue cycle. Each extra cycle of lane latency adds about 34 cycles to
-the segment (3,420 cycles at a latency of 10), and the limit is exceeded from a
-latency of 14 (3,556 cycles).
+=======================  ====================================================
+job                      entries it waits for
+=======================  ====================================================
+pivot p_j                l_j(j-1) and a_jj (a_00 alone for j = 0)
+column numerator n_ij    l_i(j-1) and l_j(j-1) (a_i0 alone for j = 0)
+column entry l_ij        n_ij and the reciprocal of p_j
+forward numerator t_bj   z_b(j-1) and its own entry (its own entry for j = 0)
+forward element z_bj     t_bj and the reciprocal of p_j
+quadratic form q_b       z_b7 and its own entry
+back numerator v_bj      u_b(j+1) and its own entry (z_b7 alone for j = 7)
+back element u_bj        v_bj and the reciprocal of p_j
+=======================  ====================================================
+
+The pending bits are read as registered in the cycle in which a job leaves,
+one cycle ahead of its first file read, and a bit clears only in the cycle in
+which the file takes the word. A dependent job therefore leaves 9 cycles after
+the last term of its writer at the earliest, and its first read comes 9 cycles
+after the writer's last read, one cycle more than the lane latency. The further
+rules are these:
+
+* A forward numerator, quadratic form or back numerator takes the align of its
+  first term from a register, so it leaves at the earliest in the cycle after
+  the one in which it was found ready.
+* The write-back of a pivot or quadratic form starts the reciprocal unit in the
+  next cycle. The result, 10 cycles later, is written through the
+  lowest-numbered port that no lane writes in that cycle, or held to the next
+  such cycle. The jobs that wait for a reciprocal leave at the earliest 20
+  cycles after the last term of the pivot or form.
+* The weight pass starts in the cycle after the stream is empty, every lane is
+  idle and no entry is pending. The lanes take the 32 single-term weights in 11
+  cycles, and the apply starts 8 cycles after the last of them, when the last
+  weight is in the file.
+
+A write into an entry never lands before every earlier read of the old value,
+because the last term of a job is handed out at most 7 cycles after the job
+leaves, while the write of a later job lands at least 9 cycles after that
+earlier job leaves.
+
+Through a column, pivot p_j with its j + 1 terms gives its reciprocal after
+j + 20 cycles, and l_(j+1)j gives p_(j+1) 9 cycles after it leaves, so a column
+takes at least 29 + j cycles. From column 1 on, l_(j+1)j also waits in the
+stream behind the four forward numerators of column j, which take two cycles
+each, and the columns take 29 to 38 cycles. The phase runs as follows from
+cycle 1,539 (each step ends in the cycle before the next begins).
+
+==========================  ======  ======  ==============================================
+step                        from    to      note
+==========================  ======  ======  ==============================================
+columns 0 to 6              1,539   1,788   p_0 to p_7 leave at 1,539, 1,568, 1,605, 1,641,
+                                            1,677, 1,713, 1,750 and 1,788
+column 7                    1,788   1,825   forward elements z_b7 leave at 1,815 to 1,823
+quadratic forms             1,825   1,835   four jobs of 8 terms
+back substitution           1,835   2,028   u_30 leaves last, at 2,027
+empty scoreboard            2,028   2,037   last write and the registered start
+weight pass                 2,037   2,056   11 cycles of terms and 8 to the last write
+==========================  ======  ======  ==============================================
+
+``python3 model/mvdr_model.py --schedule`` prints every job with its lane and
+the cycle in which it leaves. In the model, with the drain and the weight
+pass's wait following the lane latency and the reciprocal unit unchanged, each
+extra cycle of lane latency adds 39 to 41 cycles to the segment. The segment
+takes 3,511 cycles at a latency of 9, and the limit is exceeded from a latency
+of 10 (3,551 cycles).
 
 No data-dependent cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every element of a solve vector keeps its own exponent, and an older element is
 aligned to a newer, larger exponent by the shift E - t inside the lane. Nothing
-already written is rewritten, so the schedule above is the same for every
-segment, including a matrix whose back-substituted elements grow fourfold a
-step. The price is precision. A small element shifted against a large running
+already written is rewritten, and the scoreboard holds a job on entries and
+never on their values, so the schedule above is the same for every segment,
+including a matrix whose back-substituted elements grow fourfold a step. The
+price is precision. A small element shifted against a large running
 exponent loses its low bits (at most one LSB of the accumulation a term), as it
 would have in a rescale.
 
