@@ -27,7 +27,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - The 32 products of a sample run in 11 cycles, with beam 3 split over the
        lanes as channels 0 to 2, 3 to 5 and 6 to 7, and its 40-bit parts added
        exactly before rounding.
-     - model schedule (3,352 cycles), ``test=workload`` ``segment_cycles``,
+     - model schedule (3,472 cycles), ``test=workload`` ``segment_cycles``,
        ``split_carry`` in ``test=extremes``
    * - R2
      - Conjugating an operand of -32768 overflowed.
@@ -166,7 +166,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        give 3,565 cycles against 3,544.
      - high
      - No rescale (A1).
-     - model schedule (3,352 cycles for every segment), ``rising_power`` in
+     - model schedule (3,472 cycles for every segment), ``rising_power`` in
        ``test=extremes`` and ``test=workload`` ``segment_cycles``
    * - S5
      - AXI4-Lite accepted a transfer while the core logic was in reset.

@@ -189,9 +189,9 @@ Reciprocal unit
 The unit is fully pipelined and gives its result exactly 10 cycles after it
 starts. It takes its operand from the lane write-back that writes the pivot or
 the quadratic form, after the sequencer has put in the substitute where the
-mantissa is at or below zero. The result is written into the file through a
-write port in a cycle when that port's lane writes nothing, and the sequencer
-reserves that slot. The 64 seed words are the tables of the chapter
+mantissa is at or below zero. The result waits in the unit until a write port
+has a cycle in which its lane writes nothing, and is written into the file
+then. The entry stays pending until that write. The 64 seed words are the tables of the chapter
 *Arithmetic*, and ``python3 model/mvdr_model.py --tables`` prints them.
 
 Covariance store and normalizer
@@ -204,8 +204,8 @@ the L raw results wait in holding registers while the store takes one 40-bit
 part a word, one word a cycle. After pass 2 the normalizer adds ``LOADING`` to
 the diagonal and sets the matrix exponent, and from then on it reads each entry
 back and writes it into the file as a Q15 word. The entries of the last pass
-(R65, R75 and R76) reach the file at most 30 cycles after that pass's last
-issue, and they are first read by column 5 of the factor, 101 cycles later.
+(R65, R75 and R76) reach the file at most 34 cycles after that pass's last
+issue, and they are first read by column 5 of the factor, 154 cycles later.
 
 Beam output
 ~~~~~~~~~~~
