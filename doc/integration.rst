@@ -397,9 +397,12 @@ Known limits of the views:
 Source of the figures
 ---------------------
 
-The views of these figures were built at commit |views_commit| from the final
-DEF whose SHA-256 begins with |final_def|, as their manifest gives. The other
-figures come from the final reports of the same layout.
+The figures come from run 18 of ``runs/runs.rst``, the release run of
+release 1.0, which ``make signoff`` with ``--release`` made in a fresh clone
+of commit |views_commit| and which ended in SIGNOFF PASS. Its views were built
+from the final DEF whose SHA-256 begins with |final_def|, as their manifest
+gives, and the other figures come from the final reports and the sign-off
+report of the same layout.
 
 ==================================================  ============================================================
 figures                                             source
@@ -421,7 +424,7 @@ than one final DEF, or when the sign-off run judged another layout.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 116a08790565
+.. |views_commit| replace:: b3ab9b3135b5
 .. |final_def| replace:: a1a84cc2df1d
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
@@ -453,7 +456,7 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |power_mw| replace:: 73.9
 .. |sram_power_mw| replace:: 54.2
 .. |ir_left| replace:: 1.25% (8.7 mV)
-.. |signoff_run| replace:: ``build/signoff/power_ir``
+.. |signoff_run| replace:: ``build/signoff/turin_mvdr``
 .. |scan_flops| replace:: 9,423
 
 .. end of figures

@@ -26,6 +26,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 15   cfcd358  whole sign-off    +45.5      0          +5.1    81 tracks    0      9,424       62,131        :doc:`release_signoff`
 16   f3a7d93  whole sign-off    +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`hold_margin`
 17   6e1e4d1  whole sign-off    +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`closure`
+18   b3ab9b3  release sign-off  +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`release_1_0`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The

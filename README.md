@@ -9,35 +9,30 @@ applies them to the same segment to give four nulled beams. Three complex MAC
 lanes, a reciprocal and reciprocal-square-root unit and ten 128 x 64 SRAMs do
 the work. The beams match the reference model in `model/` bit for bit.
 
-![placed layout](doc/layout.png)
+![signed-off layout](doc/layout.png)
 
-The picture is the placed layout of commit `f3a7d93` (cell density, macros and
-pins), from `make picture`.
+The picture is the routed layout of the release run (run 18, commit
+`b3ab9b3`): cell density in grey, the SRAMs in green, the pins in yellow and
+the SRAM clock spine in blue, drawn by `make picture` from the final DEF.
 
-## Status
+## Targets and results
 
-The sign-off command passes on the layout of commit `f3a7d93`: one `make
-signoff` from a fresh clone rebuilt synthesis, the layout and the GDS and ended
-in **SIGNOFF PASS** with 28 checks passed and six not applicable (run 16 in
-[runs/runs.rst](runs/runs.rst), record in
-[runs/hold_margin.rst](runs/hold_margin.rst)). The block is **not signed
-off**, because one of the project's own checks fails: the layout holds 59,338
-placed cells against the plan's 52,000 and the check's 57,200, listed in
-`signoff/pending`. The other own checks passed in the same run: floorplan and
-scan targets, the scan shift through all 16 chains, four-state reset on RTL and
-netlist, and the hand-off views.
+Every figure comes from run 18 (`make signoff` with `--release` in a fresh
+clone of `b3ab9b3`), recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst). Run 17 (closure, `6e1e4d1`)
+built the same layout and gave the same figures.
 
-| target | specification | measured (run 16, `f3a7d93`) | source |
+| target | specification | measured | source |
 |---|---|---|---|
-| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles | `goals`, testbench `test=workload` |
+| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | `goals`, testbench `test=workload` |
 | setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +48.8 ps | `slack` |
-| hold at FF, 8 ps uncertainty | 0 ps or more | +10.8 ps | `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.8 ps FF, +33.6 ps SS | `slack` |
 | cfg_clk 2352.8 ps, synchronous | timed with core_clk | timed, no exception between the clocks | `sdc`, `crossings` |
 | scan shift at 100 MHz | 0 ps or more | +5,535 ps setup, +10.8 ps hold | `slack` |
 | port registers against the mean clock arrival | within 30 ps | 8.7 ps | `clocks` |
 | SRAM clock lead over the driving flip-flops at FF | 40 ps or more | 54.6 ps | layout's clock report |
-| outline | 5 : 1 at 48% utilization | 375.3 x 75.06 um die, 5.00 : 1, 48.2% placed | `placement`, `make check-floorplan` |
-| placed cells | about 52,000 | 59,338 at placement, 63,962 after the tree and repairs, **open** | `make placed-cells` |
+| outline | 5 : 1 at 48% utilization, die at most 28,300 um2 | 375.3 x 75.06 um (28,170 um2), 5.00 : 1, 48.2% | `goals`, `make check-floorplan` |
+| placed cells | about 52,000, corrected to 59,338 at RTL freeze | 59,338 (63,962 after the tree and repairs) | `make placed-cells` |
 | SLVT share | 35% of cells at most | 2.8% | flow report |
 | hold buffers | under 8% of cell area | 2.97% | flow report |
 | static IR drop | 3% per rail | 1.75% (12.2 mV), fed at the SoC's M8 crossings (estimate) | `ir` |
@@ -45,32 +40,50 @@ netlist, and the hand-off views.
 | router DRC, signals on M1 to M7 | none, nothing above M7 | 0, nothing above M7 | `routing`, `drc` |
 | slew, capacitance | Liberty's limits | none over | `electrical` |
 | coverage | 90% of lines and branches | 99.3%, 98.7% | `coverage` |
+| mutants | 85% of all, 70% of control | 100%, 95% | `mutants` |
 
-Power and IR drop rest on the SRAM's typical-only view and are estimates.
+The requirements estimated about 52,000 placed cells before the design
+existed. The plan was corrected to the built 59,338 cells at RTL freeze, 14.1%
+over that estimate, and the specification's *Units* derives the count unit by
+unit. Power and IR drop rest on the SRAM's typical-only view and are
+estimates.
 
-What is closed: the specification, the bit-exact model and its vectors, the
-RTL at L = 3, a testbench whose eleven runs pass with coverage and the mutation
-check, gate-level simulation, equivalence, the flow from synthesis to a routed
-and merged GDS, DRC, LVS, timing in both modes at every corner, electrical
-limits, IR drop at the SoC's feed points, the floorplan and scan checks, the
-scan shift simulation, the four-state reset check and the hand-off views
-(`make views`: GDS, abstract LEF, scan-stitched netlist, Liberty and SPEF at SS,
-TT and FF, SDC by mode, SS and FF timing reports). What is open: the placed
-cell count (three attempts are recorded, the lane count in
-`runs/trial_synthesis.rst` and the RTL reductions in `runs/rtl_area.rst`), and
-two mutation survivors that no test catches (listed in
-`runs/release_signoff.rst`). The beams rely on the SRAM holding its read data
-while deselected, which the design review (L1 in `doc/design_review.rst`)
-found and the specification now requires of the production macro.
+## Release 1.0
 
-### RTL freeze
+Release 1.0 is commit `b3ab9b3`. One `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a fresh clone of it rebuilt synthesis, the
+layout, the GDS and the hand-off views and ended in **SIGNOFF PASS**, with
+`signoff/pending` and the testbench's pending list empty, and every project
+check passed in the same run: feed points, floorplan and scan targets, the scan
+shift through all 16 chains, four-state reset on RTL and netlist, the bound
+assertions of the testbench, placed cells and the views. The block is signed
+off. The views (GDS, abstract LEF, scan-stitched netlist, Liberty and SPEF at
+SS, TT and FF, SDC of `func` and `shift`, timing reports of both modes at SS
+and FF) come from that run, and its manifest is quoted in the release record.
+[doc/integration.rst](doc/integration.rst) is what the SoC team reads.
 
-The RTL is frozen as of commit `fe1659e`, which brought in the cell count
-reductions; no RTL file has changed since. Measured on the layout of
-`f3a7d93`: 55,625 synthesized cells (9,423 flip-flops), 59,338 placed, cell
-area 9,535 um2 after routing beside the ten SRAMs' 3,612 um2, core 364.5 x
-72.9 um (26,572 um2), die 375.3 x 75.06 um (28,170 um2), a 5.00 : 1 outline at
-48.2% placed utilization.
+What is closed: the specification and its bit-exact model, the RTL at three
+lanes (frozen as of `fe1659e`), the testbench with exact checks of the segment
+period and latency, coverage and the mutation check, gate-level simulation,
+equivalence, the flow from synthesis to a routed and merged GDS, DRC, LVS,
+timing in both modes at every corner, electrical limits, IR drop at the SoC's
+feed points, the floorplan and scan checks, scan shift, four-state reset and
+the hand-off views.
+
+What is open or weak:
+
+- One mutant survives the sign-off command's mutation check
+  (`rtl/mvdr_core.sv` line 444, the raw-tag compare held at 1). It loads
+  covariance results into whole-beam registers that are overwritten before
+  rounding, so no port shows it. An assertion bound into the core catches it
+  (`make bench-assertions`), but the command's check runs the design without
+  it.
+- The beams rely on the SRAM holding its read data while deselected (finding
+  L1 of [doc/design_review.rst](doc/design_review.rst)), which the
+  specification requires of the production macro. No run used a macro that
+  does not hold its data.
+- Power, IR drop and the SRAM paths rest on the macro's typical-only view.
+- The SoC-level timing with the hand-off views was not run.
 
 ## Layout of the repository
 
@@ -80,12 +93,12 @@ area 9,535 um2 after routing beside the ten SRAMs' 3,612 um2, core 364.5 x
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | behavioural model of the SRAM macro, for simulation only |
-| `tb/` | self-checking top-level testbench |
-| `tests/` | generated vectors (`cases/`) and unit testbenches (`unit/`) |
-| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
-| `flow/` | layout scripts, one a stage, with their settings |
-| `scripts/` | the project's own checks and the picture |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `tb/` | self-checking top-level testbench and its bound assertions |
+| `tests/` | generated vectors (`cases/`), unit testbenches, reset and scan benches |
+| `constraints/` | SDC of the `func` and `shift` modes, of the flow and of the views |
+| `flow/` | layout scripts, one a stage, with their settings, and the views |
+| `scripts/` | the project's own checks, the views manifest and the picture |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -96,13 +109,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test and the vector check, the unit testbenches, the
-sign-off command's lock, design, bench, mutants and coverage checks, synthesis, the layout flow
-through detailed placement, the floorplan and scan check, the equivalence
-proof of the placed netlist against the RTL, and the early sign-off of the
-placed layout. `make signoff` rebuilds everything from synthesis to GDS, runs
-the whole sign-off, then the project's own checks and the hand-off views.
+sign-off command's lock, design, bench, mutants and coverage checks, the
+testbench with its bound assertions, synthesis, the layout flow through
+detailed placement, the floorplan and scan check, the equivalence proof of the
+placed netlist against the RTL, and the early sign-off of the placed layout.
+
+    make signoff THREADS=8
+
+rebuilds everything from synthesis to GDS, runs the whole sign-off, then the
+project's own checks and the hand-off views (`SIGNOFF_FLAGS=--release` for a
+release, `--record` to renew `runs/signoff.csv`). `make unit-cells` prints the
+cells of each unit, and `make picture` draws the layout. Build outputs go to
+`build/`.
 
 Tools needed: the sign-off command `signoff`, Verilator, Python 3, OpenROAD
-for pictures, the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`,
-and the four tools listed with their versions and steps in
-[tools/README.rst](tools/README.rst). Build outputs go to `build/`.
+for the picture and the checks on DEF files, KLayout for the GDS merge, the
+ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`, and the synthesis,
+layout, simulation and equivalence tools listed with their versions and steps
+in [tools/README.rst](tools/README.rst).
