@@ -29,7 +29,10 @@ commit ``6e1e4d1`` in 23 minutes on 8 cores, with an empty build folder:
    16 views of turin_mvdr in build/turin_mvdr/views match the final DEF (sha256 a1a84cc2df1d), built at 6e1e4d153ed3
 
 Every own check passed in the same run, so the block is signed off at
-``6e1e4d1``. The run wrote ``runs/signoff.csv`` afresh, and it came out equal
+``6e1e4d1``. The placed-cell check was seen to fail on a bad input
+before the run: on a copy of the placed DEF with 6,000 cells added (and the
+cell report's total raised to match) it printed ``FAIL placed cells 65338
+against 59338 planned (+10.1%), limit 65272`` and exited 1. The run wrote ``runs/signoff.csv`` afresh, and it came out equal
 to the committed file, so no figure moved.
 
 =================================  ==============  ==============
