@@ -701,7 +701,14 @@ always-ready sink, printing ``FIGURE segment_cycles``), ``backpressure``,
 ``framing``, ``registers``, ``loading``, ``no_steering``, ``core_reset``,
 ``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``.
 ``segment_cycles`` is the largest interval in ``core_clk`` cycles between the
-last beats of consecutive segments after the first, held to 3,544.
+last beats of consecutive segments after the first, held to 3,544. The
+workload and extremes runs also require every period to be exactly 3,472
+cycles and every latency from beat 127 to the first beam to be the one that
+*Interface* states. An assertion bound into ``mvdr_core`` from
+``tb/beam_load_check.sv`` requires every load of a whole-beam register to come
+from a lane result of the apply kind. The sign-off command's bench may not
+reach inside the design, so ``make bench-assertions`` runs every testbench run
+with it.
 
 The sign-off command judges the testbench on the RTL and the netlists,
 coverage, mutants, equivalence, crossings, timing, the layout and its decks.
@@ -716,11 +723,13 @@ floorplan and scan   utilization within 1.5 points of 48%, the 5:1 die and core,
 scan shift           a pattern through every chain to its ``scan_out``             ``make scan-shift``
 reset                no control output unknown after each reset, four-state,       ``make reset-x``
                      on the RTL and the netlist
+bound assertions     whole-beam registers load only apply results, in every run    ``make bench-assertions``
 placed cells         at most 65,272 placed cells (59,338 and 10%)                  ``make placed-cells``
 SLVT share           at most 35% of cells, after synthesis and every layout stage  ``make synth``, the stages
 hold buffers         under 8% of cell area, at every layout stage from the tree    the stages
 SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
-hand-off views       every view present, of its corner, matching the final layout  ``make views``
+hand-off views       every view present, of its corner and mode, built from the    ``make views``
+                     final DEF, in the manifest with its checksum
 ===================  ============================================================  ==========================
 
 The block is flat, so timing across a hierarchy of partitions does not apply
