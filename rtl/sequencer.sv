@@ -7,6 +7,7 @@ module sequencer #(
   output logic                          bank_release,
   output logic                          release_bank,
   output logic                          buffer_read,
+  output logic [3:0]                    buffer_pairs,
   output logic                          buffer_bank,
   output logic [6:0]                    buffer_address,
   output logic                          segment_start,
@@ -90,6 +91,19 @@ module sequencer #(
         end
     end
     entry_channels = pair;
+  endfunction
+
+  // channel pairs that a pass reads, two channels a pair
+  function automatic logic [3:0] pass_pairs(input int pass);
+    logic [5:0] channels;
+    pass_pairs = 4'd0;
+    for (int k = 0; k < LANES; k++) begin
+      if (pass * LANES + k < 36) begin
+        channels = entry_channels(pass * LANES + k);
+        pass_pairs[channels[5:4]] = 1'b1;
+        pass_pairs[channels[2:1]] = 1'b1;
+      end
+    end
   endfunction
 
   // segment control
@@ -296,6 +310,7 @@ module sequencer #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(outstanding == 2'd0 && sample_end && !go));
 
   assign buffer_read = covariance_reading || apply_read;
+  assign buffer_pairs = covariance_reading ? pass_pairs(int'(covariance_pass)) : 4'b1111;
   assign buffer_address = covariance_reading ? covariance_sample : (first_read ? 7'd0 : apply_sample + 7'd1);
 
   // lane terms of the apply cycle m

@@ -195,6 +195,7 @@ module turin_mvdr #(
   );
 
   logic         buffer_read;
+  logic [3:0]   buffer_pairs;
   logic         buffer_bank;
   logic [6:0]   buffer_address;
   logic [255:0] buffer_data;
@@ -207,6 +208,7 @@ module turin_mvdr #(
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data),
     .read          (buffer_read),
+    .read_pairs    (buffer_pairs),
     .read_bank     (buffer_bank),
     .read_address  (buffer_address),
     .read_data     (buffer_data)
@@ -231,6 +233,7 @@ module turin_mvdr #(
     .bank_release      (bank_release),
     .release_bank      (release_bank),
     .buffer_read       (buffer_read),
+    .buffer_pairs      (buffer_pairs),
     .buffer_bank       (buffer_bank),
     .buffer_address    (buffer_address),
     .buffer_data       (buffer_data),
