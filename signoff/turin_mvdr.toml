@@ -28,3 +28,7 @@ reason = "scan chains are stitched by location after global placement"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, and the interface ignores bits 1:0 of every address"
+
+[[goal]]
+figure = "power_mw"
+max = 52
