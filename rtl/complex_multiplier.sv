@@ -1,5 +1,7 @@
 module complex_multiplier (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic [2:0]         load,
   input  logic [15:0]        a_re,
   input  logic [15:0]        a_im,
   input  logic [15:0]        b_re,
@@ -54,7 +56,14 @@ module complex_multiplier (
   logic        conjugate_held;
   logic        negate_held;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     x_re <= a_re;
     x_im <= a_im;
     y_re <= b_re;
@@ -176,10 +185,18 @@ module complex_multiplier (
   assign level5_im_sum = carry_save_sum(level4_im[0], level4_im[1], level4_im[2]);
   assign level5_im_carry = carry_save_carry(level4_im[0], level4_im[1], level4_im[2]);
 
+  logic             redundant_clk;
   logic [1:0][32:0] redundant_re;
   logic [1:0][32:0] redundant_im;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_redundant_gate (
+    .clk         (clk),
+    .enable      (load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (redundant_clk)
+  );
+
+  always_ff @(posedge redundant_clk) begin
     redundant_re[0] <= carry_save_sum(level5_re_sum, level5_re_carry, level4_re[3]);
     redundant_re[1] <= carry_save_carry(level5_re_sum, level5_re_carry, level4_re[3]);
     redundant_im[0] <= carry_save_sum(level5_im_sum, level5_im_carry, level4_im[3]);
@@ -187,7 +204,16 @@ module complex_multiplier (
   end
 
   // third stage: carry-propagate add
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (load[2]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_re <= redundant_re[0] + redundant_re[1];
     product_im <= redundant_im[0] + redundant_im[1];
   end

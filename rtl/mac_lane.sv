@@ -1,6 +1,7 @@
 module mac_lane (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               issue,
   input  logic               a_from_crossbar,
   input  logic [1:0]         b_source,
@@ -33,10 +34,21 @@ module mac_lane (
   localparam logic [1:0] MODE_NORMALIZE = 2'd2;
 
   // operand registers
+  logic        operand_clk;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
+  logic        conjugate_stage;
+  logic        negate_stage;
+  logic [5:0]  operand_align;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_a <= a_from_crossbar ? crossbar_a : file_a;
     case (b_source)
       2'd0: operand_b <= file_b;
@@ -44,33 +56,23 @@ module mac_lane (
       2'd2: operand_b <= {16'h0000, 16'h8000};
       default: operand_b <= {16'h0000, file_b[15:0]};
     endcase
+    conjugate_stage <= conjugate;
+    negate_stage <= negate;
+    operand_align <= align;
   end
 
   // term control
   // Only the last flag is reset. Stale valid or first bits from before a reset leave the pipeline before
-  // any new term reaches the accumulator, and every accumulation starts with first. A fixed write-back
-  // needs its shift and a normalizing one its exponent, never both, so the two share one field.
-  logic [4:1]           valid_stage;
-  logic [5:1]           first_stage;
-  logic [7:1]           last_stage;
-  logic                 conjugate_stage;
-  logic                 negate_stage;
-  logic [4:1][5:0]      align_stage;
-  logic [7:1][1:0]      mode_stage;
-  logic [7:1][12:0]     scale_stage;
-  logic [7:1][6:0]      destination_stage;
-  logic [7:1][7:0]      tag_stage;
+  // any new term reaches the accumulator, and every accumulation starts with first.
+  logic [5:1]      valid_stage;
+  logic [5:1]      first_stage;
+  logic [7:1]      last_stage;
+  logic [4:2][5:0] align_stage;
 
   always_ff @(posedge clk) begin
-    valid_stage <= {valid_stage[3:1], issue};
+    valid_stage <= {valid_stage[4:1], issue};
     first_stage <= {first_stage[4:1], issue & first};
-    conjugate_stage <= conjugate;
-    negate_stage <= negate;
-    align_stage <= {align_stage[3:1], align};
-    mode_stage <= {mode_stage[6:1], mode};
-    scale_stage <= {scale_stage[6:1], mode == MODE_NORMALIZE ? exponent : {{6{shift[6]}}, shift}};
-    destination_stage <= {destination_stage[6:1], destination};
-    tag_stage <= {tag_stage[6:1], tag};
+    align_stage <= {align_stage[3:2], operand_align};
   end
 
   always_ff @(posedge clk) begin
@@ -80,12 +82,50 @@ module mac_lane (
       last_stage <= {last_stage[6:1], issue & last};
   end
 
+  // result control
+  // Mode, scale, destination and tag are read only with the last term of an accumulation, so each stage
+  // loads only when a last term moves into it, and stage 7 loads with the write register. A fixed
+  // write-back needs its shift and a normalizing one its exponent, never both, so the two share one field.
+  logic [6:1]       last_entering;
+  logic [7:1][1:0]  mode_stage;
+  logic [7:1][12:0] scale_stage;
+  logic [7:1][6:0]  destination_stage;
+  logic [7:1][7:0]  tag_stage;
+  logic [6:1][29:0] control_in;
+
+  assign last_entering = {last_stage[5:1], issue & last};
+  assign control_in[1] = {mode, mode == MODE_NORMALIZE ? exponent : {{6{shift[6]}}, shift}, destination, tag};
+
+  for (genvar s = 1; s <= 6; s++) begin : g_result_stage
+    logic        control_clk;
+    logic [29:0] control;
+
+    if (s > 1) begin : g_shift
+      assign control_in[s] = {mode_stage[s - 1], scale_stage[s - 1], destination_stage[s - 1], tag_stage[s - 1]};
+    end
+
+    clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (last_entering[s]),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      control <= control_in[s];
+    end
+
+    assign {mode_stage[s], scale_stage[s], destination_stage[s], tag_stage[s]} = control;
+  end
+
   // complex multiply, three stages
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
   complex_multiplier u_multiplier (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (valid_stage[3:1]),
     .a_re       (operand_a[15:0]),
     .a_im       (operand_a[31:16]),
     .b_re       (operand_b[15:0]),
@@ -97,7 +137,10 @@ module mac_lane (
   );
 
   // align
-  // An idle cycle enters the accumulator as a zero term, so a gap inside an accumulation is harmless.
+  // The term and the accumulator load only behind a valid term, so a gap inside an accumulation holds
+  // the sum.
+  logic               term_clk;
+  logic               accumulator_clk;
   logic signed [39:0] extended_re;
   logic signed [39:0] extended_im;
   logic signed [39:0] term_re;
@@ -106,22 +149,30 @@ module mac_lane (
   assign extended_re = 40'(product_re);
   assign extended_im = 40'(product_im);
 
-  always_ff @(posedge clk) begin
-    if (valid_stage[4]) begin
-      term_re <= extended_re >>> align_stage[4];
-      term_im <= extended_im >>> align_stage[4];
-    end
-    else begin
-      term_re <= '0;
-      term_im <= '0;
-    end
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (valid_stage[4]),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_re <= extended_re >>> align_stage[4];
+    term_im <= extended_im >>> align_stage[4];
   end
 
   // accumulate
   logic signed [39:0] accumulator_re;
   logic signed [39:0] accumulator_im;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (valid_stage[5]),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     accumulator_re <= (first_stage[5] ? 40'sd0 : accumulator_re) + term_re;
     accumulator_im <= (first_stage[5] ? 40'sd0 : accumulator_im) + term_im;
   end
@@ -212,17 +263,29 @@ module mac_lane (
 
   // write register
   // In raw mode it holds the whole accumulator. Otherwise its low 16 bits a part hold the write data.
+  logic        held_clk;
   logic [39:0] held_re;
   logic [39:0] held_im;
   logic [5:0]  held_shift;
+  logic [29:0] held_control;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (last_stage[6]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     held_re[39:16] <= accumulator_re[39:16];
     held_im[39:16] <= accumulator_im[39:16];
     held_re[15:0] <= mode_stage[6] == MODE_RAW ? accumulator_re[15:0] : result_re;
     held_im[15:0] <= mode_stage[6] == MODE_RAW ? accumulator_im[15:0] : result_im;
     held_shift <= normal_shift;
+    held_control <= {mode_stage[6], scale_stage[6], destination_stage[6], tag_stage[6]};
   end
+
+  assign {mode_stage[7], scale_stage[7], destination_stage[7], tag_stage[7]} = held_control;
 
   // outputs
   assign write_enable = last_stage[7] & (mode_stage[7] != MODE_RAW);

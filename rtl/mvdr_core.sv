@@ -322,13 +322,28 @@ module mvdr_core #(
     align <= solve_align;
     first <= sequence_first | solve_first;
     last <= sequence_last | solve_last;
-    mode <= solve_mode;
-    shift <= solve_shift;
-    destination <= solve_destination;
-    tag <= sequence_tag | solve_tag;
     read_a <= sequence_read_a | solve_read_a;
     read_b <= sequence_read_b | solve_read_b;
-    exponent <= solve_exponent;
+  end
+
+  // result control, read by a lane only with the last term
+  for (genvar k = 0; k < LANES; k++) begin : g_result_control
+    logic control_clk;
+
+    clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (sequence_last[k] | solve_last[k]),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      mode[k] <= solve_mode[k];
+      shift[k] <= solve_shift[k];
+      destination[k] <= solve_destination[k];
+      tag[k] <= sequence_tag[k] | solve_tag[k];
+      exponent[k] <= solve_exponent[k];
+    end
   end
 
   one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (sequence_issue & solve_issue) == '0);
@@ -415,6 +430,7 @@ module mvdr_core #(
     mac_lane u_lane (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .issue           (issue[k]),
       .a_from_crossbar (a_from_crossbar[k]),
       .b_source        (b_source[k]),

@@ -1,6 +1,7 @@
 module mac_lane_tb;
 
   logic               clk = 1'b0;
+  logic               scan_en = 1'b0;
   logic               rst;
   logic               issue;
   logic               a_from_crossbar;

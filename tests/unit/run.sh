@@ -6,7 +6,8 @@ mkdir -p "$work"
 
 python3 "$root/tests/unit/lane_vectors.py" "$work/mac_lane.vec"
 verilator --binary --timing --assert -j 2 -Wno-fatal --Mdir "$work/mac_lane" --top mac_lane_tb -o mac_lane_tb \
-  "$root/tests/unit/mac_lane_tb.sv" "$root/rtl/mac_lane.sv" "$root/rtl/complex_multiplier.sv" > "$work/mac_lane.build.log"
+  "$root/tests/unit/mac_lane_tb.sv" "$root/rtl/mac_lane.sv" "$root/rtl/complex_multiplier.sv" "$root/rtl/clock_gate.sv" \
+  "$root/tests/unit/ICGx1_ASAP7_75t_L.sv" > "$work/mac_lane.build.log"
 "$work/mac_lane/mac_lane_tb" +vectors="$work/mac_lane.vec"
 
 python3 "$root/tests/unit/recip_vectors.py" "$work/recip_unit.vec"
