@@ -31,14 +31,21 @@ module covariance_store #(
   localparam int WORDS = 2 * LANES;
 
   // holding registers for one pass
+  logic                   holding_clk;
   logic [LANES-1:0][79:0] holding;
   logic [5:0]             pass_base;
   logic [3:0]             word;
   logic                   writing;
 
-  always_ff @(posedge clk) begin
-    if (capture)
-      holding <= capture_data;
+  clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding <= capture_data;
   end
 
   always_ff @(posedge clk) begin
@@ -101,18 +108,27 @@ module covariance_store #(
   end
 
   // the part is registered once and its sign extended at the macro pins
+  logic        part_clk;
   logic [39:0] macro_part;
 
   assign macro_write_data = {{24{macro_part[39]}}, macro_part};
 
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
+    if (entry_valid)
       macro_address <= {entry, imaginary};
-      macro_part <= loaded;
-    end
-    else if (read) begin
+    else if (read)
       macro_address <= read_address;
-    end
+  end
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    macro_part <= loaded;
   end
 
   sram_128x64 u_store (
@@ -137,6 +153,7 @@ module covariance_store #(
   end
 
   // matrix exponent from the largest loaded diagonal
+  logic        largest_clk;
   logic [39:0] largest;
   logic        diagonals_stored;
 
@@ -150,16 +167,24 @@ module covariance_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      largest <= 40'd0;
+    if (rst || start)
       diagonals_stored <= 1'b0;
-    end
-    else if (diagonal_write) begin
-      if (macro_write_data[39:0] > largest)
-        largest <= macro_write_data[39:0];
-      if (last_diagonal)
-        diagonals_stored <= 1'b1;
-    end
+    else if (diagonal_write && last_diagonal)
+      diagonals_stored <= 1'b1;
+  end
+
+  clock_gate u_largest_gate (
+    .clk         (clk),
+    .enable      (rst || start || diagonal_write),
+    .test_enable (scan_en),
+    .gated_clk   (largest_clk)
+  );
+
+  always_ff @(posedge largest_clk) begin
+    if (rst || start)
+      largest <= 40'd0;
+    else if (macro_write_data[39:0] > largest)
+      largest <= macro_write_data[39:0];
   end
 
   logic [5:0] length;

@@ -418,10 +418,20 @@ module mvdr_core #(
 
   logic [2*LANES-1:0][31:0] operand;
 
+  // a crossbar output loads only for a term that takes it in the next cycle
+  logic [2*LANES-1:0] crossbar_load;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_crossbar_load
+    assign crossbar_load[2 * k] = sequence_issue[k];
+    assign crossbar_load[2 * k + 1] = (sequence_issue[k] | solve_issue[k]) && (sequence_b_source[k] | solve_b_source[k]) == 2'd1;
+  end
+
   channel_crossbar #(.OUTPUTS(2 * LANES)) u_crossbar (
     .clk     (clk),
+    .scan_en (scan_en),
     .samples (buffer_data),
     .select  (select),
+    .load    (crossbar_load),
     .operand (operand)
   );
 
