@@ -2,6 +2,7 @@ module exponent_table #(
   parameter int LANES = 3
 ) (
   input  logic                            clk,
+  input  logic                            scan_en,
   input  logic                            clear,
   input  logic [LANES-1:0]                update_valid,
   input  logic [LANES-1:0][2:0]           update_kind,
@@ -33,6 +34,7 @@ module exponent_table #(
   for (genvar s = 0; s < 32; s++) begin : g_element
     logic [LANES-1:0] hit;
     logic [11:0]      next_value;
+    logic             gated_clk;
 
     for (genvar k = 0; k < LANES; k++) begin : g_hit
       assign hit[k] = update_valid[k]
@@ -41,13 +43,20 @@ module exponent_table #(
     end
 
     always_comb begin
-      next_value = element[s];
-      for (int k = 0; k < LANES; k++)
+      next_value = update_value[0];
+      for (int k = 1; k < LANES; k++)
         if (hit[k])
           next_value = update_value[k];
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|hit),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       element[s] <= next_value;
     end
   end
@@ -60,58 +69,115 @@ module exponent_table #(
   for (genvar i = 0; i < 8; i++) begin : g_numerator
     logic [LANES-1:0] hit;
     logic [11:0]      next_value;
+    logic             gated_clk;
 
     for (genvar k = 0; k < LANES; k++) begin : g_hit
       assign hit[k] = update_valid[k] & (update_kind[k] == KIND_NUMERATOR) & (update_index[k] == 3'(i));
     end
 
     always_comb begin
-      next_value = numerator[i];
-      for (int k = 0; k < LANES; k++)
+      next_value = update_value[0];
+      for (int k = 1; k < LANES; k++)
         if (hit[k])
           next_value = update_value[k];
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|hit),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       numerator[i] <= next_value;
     end
   end
 
   // reciprocal exponents
-  always_ff @(posedge clk) begin
-    if (reciprocal_valid && !reciprocal_form)
-      pivot[reciprocal_index] <= reciprocal_exponent;
-    if (reciprocal_valid && reciprocal_form)
-      form[reciprocal_index[1:0]] <= reciprocal_exponent;
+  for (genvar i = 0; i < 8; i++) begin : g_pivot
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reciprocal_valid && !reciprocal_form && reciprocal_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      pivot[i] <= reciprocal_exponent;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_form
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reciprocal_valid && reciprocal_form && reciprocal_index[1:0] == 2'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      form[b] <= reciprocal_exponent;
+    end
   end
 
   // running maxima of the forward and back elements
+  // The enables hold the compare of each write-back exponent with the maximum, behind the exponent adder
+  // of the write-back, so these are the deepest gate enables of the table.
   for (genvar b = 0; b < 4; b++) begin : g_running
-    logic [11:0] next_forward;
-    logic [11:0] next_back;
+    logic [LANES-1:0] forward_hit;
+    logic [LANES-1:0] back_hit;
+    logic [11:0]      next_forward;
+    logic [11:0]      next_back;
+    logic             forward_clk;
+    logic             back_clk;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_hit
+      assign forward_hit[k] = update_valid[k] && update_index[k][1:0] == 2'(b) && update_kind[k] == KIND_FORWARD
+                           && $signed(update_value[k]) > $signed(forward_max[b]);
+      assign back_hit[k] = update_valid[k] && update_index[k][1:0] == 2'(b) && update_kind[k] == KIND_BACK
+                        && $signed(update_value[k]) > $signed(back_max[b]);
+    end
 
     always_comb begin
-      next_forward = forward_max[b];
-      next_back = back_max[b];
-      for (int k = 0; k < LANES; k++) begin
-        if (update_valid[k] && update_index[k][1:0] == 2'(b)) begin
-          if (update_kind[k] == KIND_FORWARD && $signed(update_value[k]) > $signed(forward_max[b]))
-            next_forward = update_value[k];
-          if (update_kind[k] == KIND_BACK && $signed(update_value[k]) > $signed(back_max[b]))
-            next_back = update_value[k];
-        end
+      next_forward = update_value[0];
+      next_back = update_value[0];
+      for (int k = 1; k < LANES; k++) begin
+        if (forward_hit[k])
+          next_forward = update_value[k];
+        if (back_hit[k])
+          next_back = update_value[k];
+      end
+      if (clear) begin
+        next_forward = FLOOR;
+        next_back = FLOOR;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        forward_max[b] <= FLOOR;
-        back_max[b] <= FLOOR;
-      end
-      else begin
-        forward_max[b] <= next_forward;
-        back_max[b] <= next_back;
-      end
+    clock_gate u_forward_gate (
+      .clk         (clk),
+      .enable      (clear || |forward_hit),
+      .test_enable (scan_en),
+      .gated_clk   (forward_clk)
+    );
+
+    clock_gate u_back_gate (
+      .clk         (clk),
+      .enable      (clear || |back_hit),
+      .test_enable (scan_en),
+      .gated_clk   (back_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      forward_max[b] <= next_forward;
+    end
+
+    always_ff @(posedge back_clk) begin
+      back_max[b] <= next_back;
     end
   end
 

@@ -180,6 +180,7 @@ module mvdr_core #(
 
   solve_engine #(.LANES(LANES)) u_solve (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst                   (rst),
     .start                 (segment_begun),
     .enable                (solve_enable),

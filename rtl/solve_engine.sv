@@ -2,6 +2,7 @@ module solve_engine #(
   parameter int LANES = 3
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
   input  logic                        start,
   input  logic                        enable,
@@ -506,30 +507,37 @@ module solve_engine #(
       job_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      job_type <= decoded_type;
-      job_row <= decoded_row;
-      job_column <= decoded_column;
-      job_length <= field_length;
-      job_destination <= field_destination;
-      job_source_0 <= field_source_0;
-      job_source_1 <= field_source_1;
-      job_read_a <= field_read_a;
-      job_read_b <= field_read_b;
-      job_b_source <= field_b_source;
-      job_conjugate <= field_conjugate;
-      job_negate <= field_negate;
-      job_pointer_a <= field_pointer_a;
-      job_pointer_b <= field_pointer_b;
-      job_step <= field_step;
-      job_grow <= field_grow;
-      job_slot <= field_slot;
-      job_lookup <= field_lookup;
-      job_term_conjugate <= field_term_conjugate;
-      job_term_negate <= field_term_negate;
-      job_tag <= field_tag;
-    end
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_type <= decoded_type;
+    job_row <= decoded_row;
+    job_column <= decoded_column;
+    job_length <= field_length;
+    job_destination <= field_destination;
+    job_source_0 <= field_source_0;
+    job_source_1 <= field_source_1;
+    job_read_a <= field_read_a;
+    job_read_b <= field_read_b;
+    job_b_source <= field_b_source;
+    job_conjugate <= field_conjugate;
+    job_negate <= field_negate;
+    job_pointer_a <= field_pointer_a;
+    job_pointer_b <= field_pointer_b;
+    job_step <= field_step;
+    job_grow <= field_grow;
+    job_slot <= field_slot;
+    job_lookup <= field_lookup;
+    job_term_conjugate <= field_term_conjugate;
+    job_term_negate <= field_term_negate;
+    job_tag <= field_tag;
   end
 
   // scoreboard
@@ -541,7 +549,18 @@ module solve_engine #(
   logic [LANES-1:0]   weight_issue;
   logic [LANES-1:0][6:0] weight_destination;
 
-  always_ff @(posedge clk) begin
+  // The flags change only at a start, a clear or a dispatch. The gate opens for those, and a flag
+  // that none of them names holds inside it.
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (start || |clear_valid || dispatch),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (start) begin
       pending <= {4'b0000, {68{1'b1}}};
     end
@@ -584,6 +603,7 @@ module solve_engine #(
 
   exponent_table #(.LANES(LANES)) u_exponents (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .clear               (start),
     .update_valid        (update_valid),
     .update_kind         (update_kind),
@@ -792,26 +812,57 @@ module solve_engine #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (dispatch && target[k]) begin
+    logic load;
+    logic load_clk;
+    logic walk_clk;
+
+    assign load = dispatch && target[k];
+
+    clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      lane_grow[k] <= job_grow;
+      lane_conjugate[k] <= job_term_conjugate;
+      lane_negate[k] <= job_term_negate;
+      lane_term_exponent[k] <= first_exponent;
+      lane_destination[k] <= job_destination;
+      lane_job_tag[k] <= job_tag;
+    end
+
+    // term walk
+    clock_gate u_walk_gate (
+      .clk         (clk),
+      .enable      (load || lane_active[k]),
+      .test_enable (scan_en),
+      .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      if (load) begin
         lane_remaining[k] <= 3'(job_length - 4'd1);
         lane_pointer_a[k] <= job_pointer_a;
         lane_pointer_b[k] <= job_pointer_b;
         lane_step[k] <= job_step;
-        lane_grow[k] <= job_grow;
-        lane_slot[k] <= job_slot + (job_type == JOB_FORWARD_NUMERATOR ? 5'd0 : 5'd1);
-        lane_lookup[k] <= job_lookup;
-        lane_conjugate[k] <= job_term_conjugate;
-        lane_negate[k] <= job_term_negate;
-        lane_term_exponent[k] <= first_exponent;
-        lane_destination[k] <= job_destination;
-        lane_job_tag[k] <= job_tag;
       end
-      else if (lane_active[k]) begin
+      else begin
         lane_remaining[k] <= lane_remaining[k] - 3'd1;
         lane_pointer_a[k] <= lane_pointer_a[k] + 7'd1;
         lane_pointer_b[k] <= lane_pointer_b[k] + 7'(lane_step[k]);
         lane_step[k] <= lane_step[k] + 4'(lane_grow[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        lane_slot[k] <= job_slot + (job_type == JOB_FORWARD_NUMERATOR ? 5'd0 : 5'd1);
+        lane_lookup[k] <= job_lookup;
+      end
+      else if (lane_active[k]) begin
         lane_slot[k] <= lane_slot[k] + 5'd1;
       end
       else begin
@@ -909,10 +960,18 @@ module solve_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weights_started && weight_cycle == 5'd0 && !weights_done)
-      for (int b = 0; b < 4; b++)
-        weight_exponent[b] <= back_max[b] + form_exponent[b];
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weights_started && weight_cycle == 5'd0 && !weights_done),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int b = 0; b < 4; b++)
+      weight_exponent[b] <= back_max[b] + form_exponent[b];
   end
 
   // reciprocal requests from pivot and form write-backs
@@ -956,13 +1015,20 @@ module solve_engine #(
 
   assign request_substitute = request_mantissa[15] || request_mantissa == 16'd0;
 
-  always_ff @(posedge clk) begin
-    if (request_any) begin
-      recip_reciprocal <= request_form;
-      recip_mantissa <= request_substitute ? 15'd16384 : request_mantissa[14:0];
-      recip_exponent <= request_substitute ? (request_form ? 12'sd1 : -12'sd19) : request_exponent;
-      recip_tag <= {request_form, 4'd0, request_index};
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_any),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    recip_reciprocal <= request_form;
+    recip_mantissa <= request_substitute ? 15'd16384 : request_mantissa[14:0];
+    recip_exponent <= request_substitute ? (request_form ? 12'sd1 : -12'sd19) : request_exponent;
+    recip_tag <= {request_form, 4'd0, request_index};
   end
 
   always_ff @(posedge clk) begin
@@ -998,11 +1064,20 @@ module solve_engine #(
       held <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (!held) begin
-      held_address <= done_address;
-      held_data <= {{4{recip_result_exponent[11]}}, recip_result_exponent, recip_result_mantissa};
-    end
+  // The held word is read only while held is set, and held is set only in a cycle with a result, so
+  // the copy is taken in result cycles alone.
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (recip_done && !held),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_address <= done_address;
+    held_data <= {{4{recip_result_exponent[11]}}, recip_result_exponent, recip_result_mantissa};
   end
 
   no_result_lost : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(held && recip_done));
