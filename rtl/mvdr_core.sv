@@ -230,6 +230,7 @@ module mvdr_core #(
 
   recip_unit u_recip (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst             (rst),
     .start           (recip_start),
     .reciprocal      (recip_reciprocal),

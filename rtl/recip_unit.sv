@@ -1,5 +1,6 @@
 module recip_unit (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst,
   input  logic               start,
   input  logic               reciprocal,
@@ -24,9 +25,20 @@ module recip_unit (
       valid_stage <= {valid_stage[8:1], start};
   end
 
-  always_ff @(posedge clk) begin
-    reciprocal_stage <= {reciprocal_stage[8:1], reciprocal};
-    tag_stage <= {tag_stage[8:1], tag};
+  // Each stage loads only with the operation that enters it. The results are read only with done, so
+  // a stage that keeps its last operation in the other cycles changes nothing outside.
+  logic [10:1] stage_load;
+  logic [10:1] stage_clk;
+
+  assign stage_load = {valid_stage, start};
+
+  for (genvar n = 1; n <= 10; n++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[n]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[n])
+    );
   end
 
   // normalize
@@ -47,7 +59,9 @@ module recip_unit (
   logic [13:0]        normal_1;
   logic signed [12:0] difference_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
+    reciprocal_stage[1] <= reciprocal;
+    tag_stage[1] <= tag;
     normal_1 <= normal[13:0];
     difference_1 <= difference;
   end
@@ -136,7 +150,9 @@ module recip_unit (
   logic [14:0]        estimate_2;
   logic signed [11:0] exponent_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
+    reciprocal_stage[2] <= reciprocal_stage[1];
+    tag_stage[2] <= tag_stage[1];
     scale_2 <= odd ? {2'b01, normal_1} : {1'b1, normal_1, 1'b0};
     estimate_2 <= seed;
     exponent_2 <= exponent_base;
@@ -155,7 +171,9 @@ module recip_unit (
 
   assign square_3 = estimate_2 * estimate_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
+    reciprocal_stage[3] <= reciprocal_stage[2];
+    tag_stage[3] <= tag_stage[2];
     product_3 <= square_3[29:14];
     scale_3 <= scale_2;
     estimate_3 <= estimate_2;
@@ -172,7 +190,9 @@ module recip_unit (
   assign scaled_4 = scale_3 * product_3;
   assign deviation_wide_4 = 16'd16384 - scaled_4[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
+    reciprocal_stage[4] <= reciprocal_stage[3];
+    tag_stage[4] <= tag_stage[3];
     deviation_4 <= deviation_wide_4[9:0];
     scale_4 <= scale_3;
     estimate_4 <= estimate_3;
@@ -186,7 +206,9 @@ module recip_unit (
 
   assign correction_5 = signed'({1'b0, estimate_4}) * deviation_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
+    reciprocal_stage[5] <= reciprocal_stage[4];
+    tag_stage[5] <= tag_stage[4];
     estimate_5 <= estimate_4 + 15'(correction_5 >>> 15);
     scale_5 <= scale_4;
     exponent_5 <= exponent_4;
@@ -200,7 +222,9 @@ module recip_unit (
 
   assign square_6 = estimate_5 * estimate_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
+    reciprocal_stage[6] <= reciprocal_stage[5];
+    tag_stage[6] <= tag_stage[5];
     product_6 <= square_6[29:14];
     scale_6 <= scale_5;
     estimate_6 <= estimate_5;
@@ -216,7 +240,9 @@ module recip_unit (
   assign scaled_7 = scale_6 * product_6;
   assign deviation_wide_7 = 16'd16384 - scaled_7[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
+    reciprocal_stage[7] <= reciprocal_stage[6];
+    tag_stage[7] <= tag_stage[6];
     deviation_7 <= deviation_wide_7[3:0];
     estimate_7 <= estimate_6;
     exponent_7 <= exponent_6;
@@ -228,7 +254,9 @@ module recip_unit (
 
   assign correction_8 = signed'({1'b0, estimate_7}) * deviation_7;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
+    reciprocal_stage[8] <= reciprocal_stage[7];
+    tag_stage[8] <= tag_stage[7];
     estimate_8 <= estimate_7 + 15'(correction_8 >>> 15);
     exponent_8 <= exponent_7;
   end
@@ -241,7 +269,9 @@ module recip_unit (
 
   assign square_9 = estimate_8 * estimate_8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
+    reciprocal_stage[9] <= reciprocal_stage[8];
+    tag_stage[9] <= tag_stage[8];
     product_9 <= square_9[29:14];
     estimate_9 <= estimate_8;
     exponent_9 <= exponent_8;
@@ -255,7 +285,7 @@ module recip_unit (
       done <= valid_stage[9];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     result_tag <= tag_stage[9];
     if (!reciprocal_stage[9]) begin
       result_mantissa <= {1'b0, estimate_9};

@@ -1,6 +1,7 @@
 module recip_unit_tb;
 
   logic               clk = 1'b0;
+  logic               scan_en = 1'b0;
   logic               rst;
   logic               start;
   logic               reciprocal;

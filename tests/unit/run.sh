@@ -11,5 +11,6 @@ verilator --binary --timing --assert -j 2 -Wno-fatal --Mdir "$work/mac_lane" --t
 
 python3 "$root/tests/unit/recip_vectors.py" "$work/recip_unit.vec"
 verilator --binary --timing --assert -j 2 -Wno-fatal --Mdir "$work/recip_unit" --top recip_unit_tb -o recip_unit_tb \
-  "$root/tests/unit/recip_unit_tb.sv" "$root/rtl/recip_unit.sv" > "$work/recip_unit.build.log"
+  "$root/tests/unit/recip_unit_tb.sv" "$root/rtl/recip_unit.sv" "$root/rtl/clock_gate.sv" \
+  "$root/tests/unit/ICGx1_ASAP7_75t_L.sv" > "$work/recip_unit.build.log"
 "$work/recip_unit/recip_unit_tb" +vectors="$work/recip_unit.vec"
