@@ -277,6 +277,7 @@ module mvdr_core #(
 
   normalizer u_normalizer (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .start          (segment_begun),
     .stored         (stored),

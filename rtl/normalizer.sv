@@ -1,5 +1,6 @@
 module normalizer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        start,
   input  logic [5:0]  stored,
@@ -162,11 +163,29 @@ module normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (real_arrival[1])
-      real_part <= read_data;
-    if (imaginary_arrival[1])
-      imaginary_part <= read_data;
+  logic real_clk;
+  logic imaginary_clk;
+
+  clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (real_arrival[1]),
+    .test_enable (scan_en),
+    .gated_clk   (real_clk)
+  );
+
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (imaginary_arrival[1]),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    real_part <= read_data;
+  end
+
+  always_ff @(posedge imaginary_clk) begin
+    imaginary_part <= read_data;
   end
 
   logic [5:0]  amount;
@@ -184,18 +203,44 @@ module normalizer (
   assign shift_real = state == STATE_WAIT && imaginary_arrival[1];
   assign shifted = shift_part(shift_real ? real_part : imaginary_part, amount);
 
-  always_ff @(posedge clk) begin
-    if (shift_real)
-      real_shifted <= shifted;
-    if (state == STATE_SHIFT)
-      imaginary_shifted <= shifted;
+  logic real_shifted_clk;
+  logic imaginary_shifted_clk;
+
+  clock_gate u_real_shifted_gate (
+    .clk         (clk),
+    .enable      (shift_real),
+    .test_enable (scan_en),
+    .gated_clk   (real_shifted_clk)
+  );
+
+  clock_gate u_imaginary_shifted_gate (
+    .clk         (clk),
+    .enable      (state == STATE_SHIFT),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_shifted_clk)
+  );
+
+  always_ff @(posedge real_shifted_clk) begin
+    real_shifted <= shifted;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_ROUND) begin
-      write_address <= file_address(entry);
-      write_data <= {finish_part(imaginary_shifted), finish_part(real_shifted)};
-    end
+  always_ff @(posedge imaginary_shifted_clk) begin
+    imaginary_shifted <= shifted;
+  end
+
+  // write word
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (state == STATE_ROUND),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= file_address(entry);
+    write_data <= {finish_part(imaginary_shifted), finish_part(real_shifted)};
   end
 
   assign write = state == STATE_WRITE;
