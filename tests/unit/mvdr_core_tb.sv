@@ -252,6 +252,33 @@ module mvdr_core_tb;
     end
   end
 
+  // the beam exponents change at most once between two weight swaps
+  logic [3:0][11:0] exponent_seen;
+  logic [31:0]      sequence_counted;
+  int               exponent_changes;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      exponent_seen = beam_exponent;
+      sequence_counted = weight_sequence;
+      exponent_changes = 0;
+    end
+    else begin
+      if (weight_sequence != sequence_counted) begin
+        sequence_counted = weight_sequence;
+        exponent_changes = 0;
+      end
+      if (beam_exponent !== exponent_seen) begin
+        exponent_seen = beam_exponent;
+        exponent_changes++;
+        if (exponent_changes == 2) begin
+          other_errors++;
+          $display("%s cycle %0d: beam exponents changed twice between weight swaps", case_name, cycle);
+        end
+      end
+    end
+  end
+
   initial begin
     int substituted;
     if (!$value$plusargs("cases=%s", folder))
