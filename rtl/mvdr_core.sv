@@ -180,6 +180,7 @@ module mvdr_core #(
 
   solve_engine #(.LANES(LANES)) u_solve (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst                   (rst),
     .start                 (segment_begun),
     .enable                (solve_enable),
@@ -229,6 +230,7 @@ module mvdr_core #(
 
   recip_unit u_recip (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst             (rst),
     .start           (recip_start),
     .reciprocal      (recip_reciprocal),
@@ -275,6 +277,7 @@ module mvdr_core #(
 
   normalizer u_normalizer (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .start          (segment_begun),
     .stored         (stored),
