@@ -94,6 +94,7 @@ module mvdr_core #(
   sequencer #(.LANES(LANES)) u_sequencer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .bank_full         (bank_full),
     .bank_release      (bank_release),
     .release_bank      (release_bank),

@@ -3,6 +3,7 @@ module sequencer #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [1:0]                    bank_full,
   output logic                          bank_release,
   output logic                          release_bank,
@@ -155,11 +156,19 @@ module sequencer #(
       segment_begun <= begin_segment;
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && start_count == 3'd4 && !latched) begin
-      segment_loading <= loading;
-      weight_commit_next <= commit_count;
-    end
+  // segment settings, taken once the start is latched
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (busy && start_count == 3'd4 && !latched),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    segment_loading <= loading;
+    weight_commit_next <= commit_count;
   end
 
   always_ff @(posedge clk) begin
@@ -383,9 +392,17 @@ module sequencer #(
     copy_index <= 5'(copy_count - 6'd1);
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_arrival && !copy_index[0])
-      copy_even <= weight_read_data;
+  logic copy_even_clk;
+
+  clock_gate u_copy_even_gate (
+    .clk         (clk),
+    .enable      (copy_arrival && !copy_index[0]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_even_clk)
+  );
+
+  always_ff @(posedge copy_even_clk) begin
+    copy_even <= weight_read_data;
   end
 
   logic       weight_store;
@@ -502,9 +519,17 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (steering_state == STEERING_ARRIVE)
-      steering_data <= store_read_data;
+  logic steering_data_clk;
+
+  clock_gate u_steering_data_gate (
+    .clk         (clk),
+    .enable      (steering_state == STEERING_ARRIVE),
+    .test_enable (scan_en),
+    .gated_clk   (steering_data_clk)
+  );
+
+  always_ff @(posedge steering_data_clk) begin
+    steering_data <= store_read_data;
   end
 
   assign copy_write = steering_state == STEERING_WRITE;
@@ -517,12 +542,65 @@ module sequencer #(
   assign store_address = weight_store ? weight_store_address : {2'b00, running_bank, steering_word[3:0]};
   assign store_write_data = {weight_read_data, copy_even};
 
-  // counters and weight registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // counters
+  logic segment_count_clk;
+  logic no_steering_clk;
+  logic substitute_clk;
+
+  clock_gate u_segment_count_gate (
+    .clk         (clk),
+    .enable      (rst || (busy && segment_end)),
+    .test_enable (scan_en),
+    .gated_clk   (segment_count_clk)
+  );
+
+  always_ff @(posedge segment_count_clk) begin
+    if (rst)
       segment_count <= 32'd0;
+    else
+      segment_count <= segment_count + 32'd1;
+  end
+
+  clock_gate u_no_steering_gate (
+    .clk         (clk),
+    .enable      (rst || abort),
+    .test_enable (scan_en),
+    .gated_clk   (no_steering_clk)
+  );
+
+  always_ff @(posedge no_steering_clk) begin
+    if (rst)
       no_steering_count <= 32'd0;
+    else
+      no_steering_count <= no_steering_count + 32'd1;
+  end
+
+  clock_gate u_substitute_gate (
+    .clk         (clk),
+    .enable      (rst || (weights_swap && substituted)),
+    .test_enable (scan_en),
+    .gated_clk   (substitute_clk)
+  );
+
+  always_ff @(posedge substitute_clk) begin
+    if (rst)
       substitute_count <= 32'd0;
+    else
+      substitute_count <= substitute_count + 32'd1;
+  end
+
+  // weight registers, swapped with the bank
+  logic weights_clk;
+
+  clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      (rst || weights_swap),
+    .test_enable (scan_en),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    if (rst) begin
       matrix_exponent <= 8'd0;
       weight_sequence <= 32'd0;
       weight_commit <= 32'd0;
@@ -530,19 +608,11 @@ module sequencer #(
       weight_bank <= 1'b0;
     end
     else begin
-      if (busy && segment_end)
-        segment_count <= segment_count + 32'd1;
-      if (abort)
-        no_steering_count <= no_steering_count + 32'd1;
-      if (weights_swap) begin
-        weight_bank <= ~weight_bank;
-        weight_sequence <= segment_count + 32'd1;
-        weight_commit <= weight_commit_next;
-        weight_exponent <= solved_exponent;
-        matrix_exponent <= factored_exponent;
-        if (substituted)
-          substitute_count <= substitute_count + 32'd1;
-      end
+      weight_bank <= ~weight_bank;
+      weight_sequence <= segment_count + 32'd1;
+      weight_commit <= weight_commit_next;
+      weight_exponent <= solved_exponent;
+      matrix_exponent <= factored_exponent;
     end
   end
 endmodule

@@ -289,6 +289,10 @@ module mvdr_core_tb;
     fill(0);
     fill(1);
     repeat (5) @(posedge clk);
+
+    // Reset falls between edges, because a register behind a clock gate can otherwise see
+    // the bench's write of the same edge in simulation.
+    @(negedge clk);
     rst = 1'b0;
 
     fork
