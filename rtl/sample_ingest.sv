@@ -35,9 +35,10 @@ module sample_ingest (
     tready_q <= s_axis_tready;
   end
 
+  // The beat is read only after a transfer, so the register loads on transfers alone.
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (s_axis_tready),
+    .enable      (s_axis_tready & s_axis_tvalid),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -108,10 +109,19 @@ module sample_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic framing_clk;
+
+  clock_gate u_framing_gate (
+    .clk         (clk),
+    .enable      (rst | framing_error),
+    .test_enable (scan_en),
+    .gated_clk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk) begin
     if (rst) begin
       framing_errors <= '0;
-    end else if (framing_error) begin
+    end else begin
       framing_errors <= framing_errors + 32'd1;
     end
   end

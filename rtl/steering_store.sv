@@ -106,10 +106,17 @@ module steering_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == MERGE) begin
-      host_word <= merged_word;
-    end
+  logic host_word_clk;
+
+  clock_gate u_host_word_gate (
+    .clk         (clk),
+    .enable      (state == MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (host_word_clk)
+  );
+
+  always_ff @(posedge host_word_clk) begin
+    host_word <= merged_word;
   end
 
   assign host_read_data = host_element[0] ? host_word[63:32] : host_word[31:0];
