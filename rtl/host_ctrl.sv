@@ -2,6 +2,7 @@ module host_ctrl (
   input  logic             clk,
   input  logic             rst,
   input  logic             core_reset,
+  input  logic             scan_en,
 
   input  logic [11:0]      s_axil_awaddr,
   input  logic             s_axil_awvalid,
@@ -99,13 +100,25 @@ module host_ctrl (
     if (s_axil_awready) begin
       aw_word <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wready) begin
-      w_data <= s_axil_wdata;
-      w_strobe <= s_axil_wstrb;
-    end
     if (s_axil_arready) begin
       ar_word <= s_axil_araddr[11:2];
     end
+  end
+
+  // The write ready toggles while the port is idle, so the data register loads only on a
+  // transfer. Nothing reads it until the write has been taken.
+  logic w_clk;
+
+  clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (s_axil_wready & s_axil_wvalid),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_data <= s_axil_wdata;
+    w_strobe <= s_axil_wstrb;
   end
 
   // held requests
@@ -331,11 +344,20 @@ module host_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_response_clk;
+
+  clock_gate u_read_response_gate (
+    .clk         (clk),
+    .enable      (start_read | (phase == STORE)),
+    .test_enable (scan_en),
+    .gated_clk   (read_response_clk)
+  );
+
+  always_ff @(posedge read_response_clk) begin
     if (start_read) begin
       s_axil_rdata <= register_data;
       s_axil_rresp <= register_hit ? OKAY : SLVERR;
-    end else if (phase == STORE) begin
+    end else begin
       s_axil_rdata <= store_done ? store_read_data : '0;
       s_axil_rresp <= store_done ? OKAY : SLVERR;
     end
@@ -347,13 +369,25 @@ module host_ctrl (
       store_write <= 1'b1;
       store_weight <= 1'b0;
       store_element <= aw_word[4:0];
-      store_write_data <= w_data;
-      store_strobe <= w_strobe;
     end else if (start_read) begin
       store_write <= 1'b0;
       store_weight <= ar_word[7];
       store_element <= ar_word[4:0];
     end
+  end
+
+  logic store_data_clk;
+
+  clock_gate u_store_data_gate (
+    .clk         (clk),
+    .enable      (start_write),
+    .test_enable (scan_en),
+    .gated_clk   (store_data_clk)
+  );
+
+  always_ff @(posedge store_data_clk) begin
+    store_write_data <= w_data;
+    store_strobe <= w_strobe;
   end
 
 endmodule

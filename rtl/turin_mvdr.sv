@@ -92,6 +92,7 @@ module turin_mvdr #(
     .clk               (cfg_clk),
     .rst               (cfg_reset),
     .core_reset        (core_reset_cfg),
+    .scan_en           (scan_en),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
