@@ -238,7 +238,18 @@ module beam_output #(
   logic [15:0] round_re;
   logic [15:0] round_im;
 
-  always_ff @(posedge clk) begin
+  // The ring takes the shifted pair only in the cycle after a beam is selected, so the pair
+  // loads only when one is.
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (|shift_select),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
     shifted_re <= shifted(shift_value[39:0], round_shift);
     shifted_im <= shifted(shift_value[79:40], round_shift);
   end
