@@ -412,6 +412,7 @@ module mvdr_core #(
 
   register_file #(.READ_PORTS(2 * LANES), .WRITE_PORTS(LANES)) u_file (
     .clk           (clk),
+    .rst           (rst),
     .scan_en       (scan_en),
     .read_address  (read_address),
     .read_data     (read_data),

@@ -3,6 +3,7 @@ module register_file #(
   parameter int WRITE_PORTS = 3
 ) (
   input  logic                         clk,
+  input  logic                         rst,
   input  logic                         scan_en,
   input  logic [READ_PORTS-1:0][6:0]   read_address,
   output logic [READ_PORTS-1:0][31:0]  read_data,
@@ -74,8 +75,18 @@ module register_file #(
     end
   end
 
-  // compared with !== so that unknown enables before the sequencer leaves reset do not trip it
-  assert property (@(posedge clk) collision !== 1'b1)
+  // The check waits for the first core reset, because the write ports carry arbitrary state
+  // before it. It compares with !== so that unknown enables do not trip it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen) collision !== 1'b1)
     else $error("register_file: two write ports hit one entry");
 
 endmodule
