@@ -52,18 +52,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers port buffers"
 
-# sram clock pins off the tree
-# The SRAM clock pins are taken off the net before the tree is built, because the builder
-# would balance them against the flops that drive them and leave their hold to buffers.
-# They are connected again afterwards, ahead of those flops.
-set sram_clocks {}
+# sram clock gates off the tree
+# Every SRAM is clocked by a gate of its own. The gates' clock pins are taken off the net
+# before the tree is built, because the builder would balance the macros against the
+# flops that drive them and leave their hold to buffers. They are connected again
+# afterwards, ahead of those flops.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $inst [$pin getNet]
-  $pin disconnect
+  set macro_net [[$inst findITerm clk] getNet]
+  set drivers {}
+  foreach iterm [$macro_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set gate [lindex $drivers 0]
+  if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]] ||
+      [llength [$macro_net getITerms]] != 2} {
+    error "[$inst getName] is not clocked by a clock gate of its own"
+  }
+  lappend sram_gates $inst $gate
+  [$gate findITerm CLK] disconnect
 }
 
 # trees
@@ -92,13 +104,29 @@ proc mean_arrival {pins corner clock} {
   expr {$total / $count}
 }
 
-# sram clock pins back on the tree
-# Each macro near the root gets its own buffer, since its 25 fF pin would slow the trunk,
-# fed from the nearest strong core_clk tree net that arrives early enough at the fast
-# corner. The wire to the buffer and the buffer take about 40 ps there.
+proc earliest_driver {inst} {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set earliest ""
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin direction] ne "input" || [string match ICG* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set time [arrival $pin fast core_clk]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+# sram clock gates back on the tree
+# Each gate of a macro near the root stands beside its macro's clock pin, since the
+# 25 fF pin would slow the trunk, and is fed from the nearest strong core_clk tree net
+# that arrives early enough at the fast corner. The wire to the gate and the gate take
+# about 40 ps there.
 set sram_lead 85.0
-set sram_buffer BUFx6f_ASAP7_75t_L
-set sram_buffer_delay 40.0
+set sram_gate_delay 40.0
 set tap_drivers {BUFx10_* BUFx12*_* BUFx16f_* BUFx24_*}
 set taps {}
 foreach net [$block getNets] {
@@ -129,33 +157,30 @@ foreach net [$block getNets] {
 set root [lindex [lsort -real -index 1 $taps] 0]
 lassign $root root_net root_time root_x root_y
 
+proc place_cell {inst xy} {
+  global dbu
+  lassign $xy x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Macros farther than this from the root go on the spine below.
 set spine_reach 60.0
 set spine_macros {}
-foreach {inst net} $sram_clocks {
+foreach {inst gate} $sram_gates {
   set name [$inst getName]
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
   if {abs($x - $root_x) + abs($y - $root_y) > $spine_reach * $dbu} {
-    lappend spine_macros [list $inst $x $y]
+    lappend spine_macros [list $inst $x $y $gate]
     continue
   }
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set earliest ""
-  foreach pin [get_fanin -to $inputs -startpoints_only] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set time [arrival $pin fast core_clk]
-    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
-      set earliest $time
-    }
-  }
+  set earliest [earliest_driver $inst]
   set best ""
   set best_distance ""
   foreach tap $taps {
     lassign $tap tap_net time tap_x tap_y
-    if {$time > $earliest - $sram_lead - $sram_buffer_delay} {
+    if {$time > $earliest - $sram_lead - $sram_gate_delay} {
       continue
     }
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
@@ -167,11 +192,8 @@ foreach {inst net} $sram_clocks {
   if {$best eq ""} {
     error "no core_clk tree net leads the drivers of $name by $sram_lead ps"
   }
-  $clock_pin connect [lindex $best 0]
-  set buffer_xy [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
-  set cell [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $sram_buffer -location $buffer_xy \
-    -buffer_name sram_clock -net_name sram_clock]
-  set_dont_touch $cell
+  [$gate findITerm CLK] connect [lindex $best 0]
+  place_cell $gate [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
   puts [format "%s from %s: %.1f ps, drivers from %.1f ps, %.1f um away" \
     $name [[lindex $best 0] getName] [lindex $best 1] $earliest [expr {$best_distance / $dbu}]]
 }
@@ -191,23 +213,35 @@ foreach macro [lsort -integer -index 1 $spine_macros] {
   lset spine_groups end [concat [lindex $spine_groups end] [list $macro]]
   set last_x $x
 }
+# The spine starts from the net ahead of the root buffer, which saves that buffer's delay
+# (about 15 ps at FF) on every sample macro. The gates made the spine slower than the
+# pair buffers they replace, and the east pair fell short of its lead after routing.
+set root_buffer [[$root_net getFirstOutput] getInst]
+set spine_source ""
+foreach iterm [$root_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    set spine_source [$iterm getNet]
+  }
+}
 set group_pins {}
 foreach group $spine_groups {
   set pins {}
   foreach macro $group {
-    set inst [lindex $macro 0]
-    [$inst findITerm clk] connect $root_net
-    lappend pins [get_pins [$inst getName]/clk]
+    set gate [lindex $macro 3]
+    [$gate findITerm CLK] connect $spine_source
+    lappend pins [get_pins [$gate getName]/CLK]
   }
   lappend group_pins $pins
 }
 
 # The spine runs on M5 to M7 at five times the least width, a fifth of the resistance of
 # the tree's wires, so a repeater is needed only every other pair. The first one is placed
-# beside the root buffer, since the root net is the tree's and keeps its narrow wires. At
-# each pair the spine feeds a driver for the pair's two macros, so that their 25 fF pins
-# load no stage of the spine. The cells are kept from the repairs only once the spine
-# is complete, since a cell under dont_touch takes no buffer ahead of it.
+# beside the root buffer, since the net ahead of it is the tree's and keeps its narrow wires. At
+# each pair the spine feeds the two macros' gates, which stand together in the channel, so
+# that the 25 fF pins load no stage of the spine. The two macros of a pair belong to
+# opposite banks and are selected apart, so each keeps its own gate. The cells are kept
+# from the repairs only once the spine is complete, since a cell under dont_touch takes no
+# buffer ahead of it.
 set spine_step 180.0
 set spine_cells {}
 set spine_nets {}
@@ -234,9 +268,9 @@ spine_repeater [concat {*}$group_pins] $start_xy
 set driver_xy $start_xy
 for {set index 0} {$index < [llength $spine_groups]} {incr index} {
   lassign [lindex $group_points $index] group_x group_y
-  set cell [insert_buffer -load_pins [lindex $group_pins $index] -buffer_cell $spine_buffer \
-    -location [list $group_x $group_y] -buffer_name sram_clock -net_name sram_clock]
-  lappend spine_cells $cell
+  foreach macro [lindex $spine_groups $index] {
+    place_cell [lindex $macro 3] [list $group_x $group_y]
+  }
   if {$index + 1 < [llength $spine_groups]} {
     lassign [lindex $group_points [expr {$index + 1}]] next_x next_y
     lassign $driver_xy driver_x driver_y
@@ -262,9 +296,70 @@ foreach net $spine_nets {
 }
 estimate_parasitics -placement
 puts "sample buffer clock spine: [llength $spine_nets] repeaters"
-foreach macro $spine_macros {
-  set name [[lindex $macro 0] getName]
-  puts [format "%s on the spine: %.1f ps at fast" $name [arrival [get_pins $name/clk] fast core_clk]]
+
+# sram clock gate sizes
+# The wrapper's ICGx1 driving a 25 fF pin is about 40 ps slower at FF than the buffer
+# it replaces, and the DC masters are faster but load the spine with a 6.8 fF clock pin,
+# which delays every pair beyond. Each gate in turn takes the smallest master that keeps
+# the least lead over all macros, and then its own macro's clock, within a picosecond of
+# the best, at the fast corner on the spine as built.
+set driver_times {}
+foreach {inst gate} $sram_gates {
+  lappend driver_times [get_pins [$inst getName]/clk] [earliest_driver $inst]
+}
+proc least_lead {} {
+  global driver_times
+  set least ""
+  foreach {pin driver} $driver_times {
+    set lead [expr {$driver - [arrival $pin fast core_clk]}]
+    if {$least eq "" || $lead < $least} {
+      set least $lead
+    }
+  }
+  return $least
+}
+
+set sram_gate_masters {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+set sram_gate_tolerance 1.0
+set db [ord::get_db]
+# The pair's gates share the spine, so a second pass settles each against the other's size.
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach {inst gate} $sram_gates {
+    set clock_pin [get_pins [$inst getName]/clk]
+    set suffix [regsub {^ICGx\w+?_} [[$gate getMaster] getName] {}]
+    set trials {}
+    foreach size $sram_gate_masters {
+      set master [$db findMaster ${size}_$suffix]
+      $gate swapMaster $master
+      estimate_parasitics -placement
+      lappend trials [list $master [least_lead] [arrival $clock_pin fast core_clk] [$master getWidth]]
+    }
+    set best_lead [lindex [lsort -real -decreasing -index 1 $trials] 0 1]
+    set kept {}
+    foreach trial $trials {
+      if {[lindex $trial 1] >= $best_lead - $sram_gate_tolerance} {
+        lappend kept $trial
+      }
+    }
+    set best_arrival [lindex [lsort -real -index 2 $kept] 0 2]
+    foreach trial [lsort -integer -index 3 $kept] {
+      if {[lindex $trial 2] <= $best_arrival + $sram_gate_tolerance} {
+        $gate swapMaster [lindex $trial 0]
+        break
+      }
+    }
+  }
+}
+foreach {inst gate} $sram_gates {
+  set_dont_touch [get_cells [$gate getName]]
+}
+estimate_parasitics -placement
+detailed_placement
+
+foreach {inst gate} $sram_gates {
+  set name [$inst getName]
+  puts [format "%s by %s (%s): %.1f ps at fast, %.1f at slow" $name [$gate getName] [[$gate getMaster] getName] \
+    [arrival [get_pins $name/clk] fast core_clk] [arrival [get_pins $name/clk] slow core_clk]]
 }
 
 # cfg_clk against core_clk

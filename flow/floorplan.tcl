@@ -18,9 +18,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # scan flop swap
-# Every flip-flop becomes its scan twin here, before the die is sized, so that the
-# outline counts the larger cells. SDFH holds the complement of D like DFFHQN, so
-# the function is kept and only the shift path inverts at every stage.
+# SDFH holds the complement of D like DFFHQN, so the function is kept and only the
+# shift path inverts at every stage.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -52,7 +51,16 @@ foreach inst [$block getInsts] {
 }
 puts "scan flop swap: $swapped flip-flops"
 
-# core size
+# outline
+lassign $die_size die_width die_height
+lassign $core_area margin_x margin_y core_right core_top
+set core_width [expr {$core_right - $margin_x}]
+set core_height [expr {$core_top - $margin_y}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6} {
+  error "core height $core_height um is not a whole number of rows"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,23 +72,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set placed_area [expr {$cell_area * $placed_growth + $macro_area}]
-set core_height [expr {sqrt($placed_area / $target_utilization / $aspect_ratio)}]
-
-set rows [expr {2 * round($core_height / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$aspect_ratio * $core_height}]
-# the side margins are five times the top and bottom ones, so die and core are both 5:1
-set margin_y [expr {$core_margin_rows * $row_height}]
-set margin_x [expr {$aspect_ratio * $margin_y}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.1f um2" \
-  $core_width $core_height $rows $cell_area $macro_area]
+puts [format "core %.3f x %.3f um, %d rows, cells %.1f um2, macros %.1f um2, %.1f%% before placement" \
+  $core_width $core_height $rows $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_y $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 

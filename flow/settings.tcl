@@ -35,11 +35,10 @@ set netlist $build_dir/synth/$design.v
 set flow_sdc constraints/flow.sdc
 
 # floorplan
-set target_utilization 0.48
-set aspect_ratio 5.0
-# timing-driven placement, repair and taps add about 5% to the synthesized cells
-set placed_growth 1.05
-set core_margin_rows 4
+# The SoC abuts four copies of the block, so die and core stay those of release 1.0
+# whatever the netlist's area. Utilization is held by the floorplan check instead.
+set die_size {375.3 75.06}
+set core_area {5.4 1.08 369.9 73.98}
 set channel_width 8.0
 set macro_halo 1.08
 set west_end_space 12.0

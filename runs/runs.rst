@@ -27,6 +27,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 16   f3a7d93  whole sign-off    +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`hold_margin`
 17   6e1e4d1  whole sign-off    +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`closure`
 18   b3ab9b3  release sign-off  +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`release_1_0`
+19   bc94a51  final DEF, GDS    +47.6      0          +3.5    \-           0      9,575       64,331        :doc:`sram_clock_gates`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The

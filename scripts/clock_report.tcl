@@ -197,6 +197,7 @@ foreach corner $corners {
 }
 
 # sram clock lead at the fast corner
+# The macro's own clock gate is a start point of its clock pin's fan-in, not a driver.
 puts ""
 puts [format "%-50s %8s %8s %8s" sram clock drivers lead]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -209,6 +210,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set earliest ""
   foreach pin [get_fanin -to $inputs -startpoints_only] {
     if {[get_property $pin direction] ne "input" || [get_full_name [$pin instance]] eq $name} {
+      continue
+    }
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
       continue
     }
     set time [arrival $pin fast core_clk]
