@@ -10,7 +10,7 @@ SCAN_DIR := $(OWN_DIR)/scan
 RESET_DIR := $(OWN_DIR)/reset
 BOUND_DIR := $(OWN_DIR)/bound
 
-.PHONY: scan-shift reset-x placed-cells bench-assertions
+.PHONY: scan-shift reset-x placed-cells bench-assertions abstract-pins
 
 # cell models
 # The kit models its cells in one flavor only. The copy takes the lvt names, and
@@ -68,3 +68,9 @@ bench-assertions: $(CELL_MODELS)
 # placed standard cells against the planned size
 placed-cells: $(PLACED_DEF)
 	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
+
+# die size and every pin of the abstract against release 1.0, which the SoC abuts
+ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
+
+abstract-pins: $(ABSTRACT_LEF) scripts/abstract_pins.py signoff/abstract_pins.txt
+	python3 scripts/abstract_pins.py check $(ABSTRACT_LEF) signoff/abstract_pins.txt

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+
+def read_abstract(path):
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    in_port = False
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            keyword = words[0]
+            if keyword == "SIZE" and pin is None:
+                size = (microns(words[1]), microns(words[3]))
+            elif keyword == "PIN" and pin is None:
+                pin = words[1]
+                pins[pin] = {"direction": None, "use": None, "shapes": []}
+            elif pin is None:
+                continue
+            elif keyword == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif keyword == "DIRECTION":
+                pins[pin]["direction"] = words[1]
+            elif keyword == "USE":
+                pins[pin]["use"] = words[1]
+            elif keyword == "PORT":
+                in_port = True
+                layer = None
+            elif keyword == "END" and in_port:
+                in_port = False
+            elif keyword == "LAYER" and in_port:
+                layer = words[1]
+            elif keyword == "RECT" and in_port and layer is not None:
+                pins[pin]["shapes"].append((layer, *(microns(value) for value in words[1:5])))
+            elif in_port:
+                raise ValueError(f"{path}:{number}: shape '{keyword}' is not read by this check")
+    if size is None or not pins:
+        raise ValueError(f"{path}: no macro size or no pins")
+    for name, pin in pins.items():
+        if pin["direction"] is None or not pin["shapes"]:
+            raise ValueError(f"{path}: pin {name} has no direction or no shapes")
+        pin["shapes"].sort()
+    return size, pins
+
+
+# coordinates in database units of 1 nm, so that comparisons are exact
+def microns(text):
+    return round(float(text) * 1000)
+
+
+def text(value):
+    return f"{value / 1000:.3f}".rstrip("0").rstrip(".")
+
+
+def lines(size, pins):
+    yield f"size {text(size[0])} {text(size[1])}"
+    for name in sorted(pins):
+        pin = pins[name]
+        for layer, *box in pin["shapes"]:
+            yield " ".join(["pin", name, pin["direction"], pin["use"] or "-", layer, *(text(value) for value in box)])
+
+
+def shape_list(shapes):
+    if not shapes:
+        return "nothing else"
+    return ", ".join(f"{layer} {' '.join(text(value) for value in box)}" for layer, *box in shapes[:3])
+
+
+def read_reference(path):
+    size = None
+    pins = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "size":
+                size = (microns(words[1]), microns(words[2]))
+            elif words[0] == "pin":
+                name, direction, use, layer = words[1:5]
+                pin = pins.setdefault(name, {"direction": direction, "use": None if use == "-" else use, "shapes": []})
+                pin["shapes"].append((layer, *(microns(value) for value in words[5:9])))
+    if size is None or not pins:
+        raise ValueError(f"{path}: no size or no pins")
+    for pin in pins.values():
+        pin["shapes"].sort()
+    return size, pins
+
+
+def compare(built, reference):
+    size, pins = built
+    reference_size, reference_pins = reference
+    faults = []
+    if size != reference_size:
+        faults.append(f"size {text(size[0])} x {text(size[1])} um, release {text(reference_size[0])} x {text(reference_size[1])}")
+    for name in sorted(set(reference_pins) - set(pins)):
+        faults.append(f"pin {name} is missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        faults.append(f"pin {name} is not in the release")
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin = pins[name]
+        expected = reference_pins[name]
+        for key in ("direction", "use"):
+            if pin[key] != expected[key]:
+                faults.append(f"pin {name} {key} {pin[key]}, release {expected[key]}")
+        if pin["shapes"] != expected["shapes"]:
+            built_only = sorted(set(pin["shapes"]) - set(expected["shapes"]))
+            release_only = sorted(set(expected["shapes"]) - set(pin["shapes"]))
+            faults.append(f"pin {name} has {shape_list(built_only)}, release {shape_list(release_only)}")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    write = commands.add_parser("write")
+    write.add_argument("lef")
+    write.add_argument("--source", required=True)
+    check = commands.add_parser("check")
+    check.add_argument("lef")
+    check.add_argument("reference")
+    arguments = parser.parse_args()
+
+    if arguments.command == "write":
+        size, pins = read_abstract(arguments.lef)
+        print(f"# Generated by scripts/abstract_pins.py write from {arguments.source}. Do not edit.")
+        for line in lines(size, pins):
+            print(line)
+        return 0
+
+    try:
+        built = read_abstract(arguments.lef)
+        reference = read_reference(arguments.reference)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL abstract pins: {error}")
+        return 1
+    faults = compare(built, reference)
+    shapes = sum(len(pin["shapes"]) for pin in built[1].values())
+    if faults:
+        for fault in faults[:20]:
+            print(f"  {fault}")
+        noun = "difference" if len(faults) == 1 else "differences"
+        print(f"FAIL abstract pins: {len(faults)} {noun} from release 1.0 in {arguments.lef}")
+        return 1
+    print(f"PASS abstract pins: die {text(built[0][0])} x {text(built[0][1])} um and {len(built[1])} pins "
+          f"({shapes} shapes) as in release 1.0")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
