@@ -55,6 +55,7 @@ module complex_multiplier (
   logic [15:0] y_im;
   logic        conjugate_held;
   logic        negate_held;
+  logic        held_clk;
 
   clock_gate u_held_gate (
     .clk         (clk),

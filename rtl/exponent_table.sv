@@ -2,6 +2,7 @@ module exponent_table #(
   parameter int LANES = 3
 ) (
   input  logic                            clk,
+  input  logic                            rst,
   input  logic                            scan_en,
   input  logic                            clear,
   input  logic [LANES-1:0]                update_valid,
@@ -198,6 +199,16 @@ module exponent_table #(
           collision = 1'b1;
   end
 
-  single_update : assert property (@(posedge clk) collision !== 1'b1);
+  // the check waits for the first reset, because the update ports carry arbitrary state before it
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  single_update : assert property (@(posedge clk) disable iff (!reset_seen) collision !== 1'b1);
 
 endmodule

@@ -1,5 +1,6 @@
 module sample_buffer (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
 
   input  logic         write,
@@ -71,8 +72,19 @@ module sample_buffer (
 
   assign read_data = bank_data[data_bank];
 
-  // the ingest only fills a bank that the core does not hold
-  assert property (@(posedge clk) (write && read_held && write_bank == read_bank_held) !== 1'b1)
+  // The ingest only fills a bank that the core does not hold. The check waits for the first
+  // core reset, because the read request registers hold arbitrary state before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen)
+                   (write && read_held && write_bank == read_bank_held) !== 1'b1)
     else $error("sample_buffer: one bank read and written in one cycle");
 
 endmodule

@@ -603,6 +603,7 @@ module solve_engine #(
 
   exponent_table #(.LANES(LANES)) u_exponents (
     .clk                 (clk),
+    .rst                 (rst),
     .scan_en             (scan_en),
     .clear               (start),
     .update_valid        (update_valid),

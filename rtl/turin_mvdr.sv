@@ -203,6 +203,7 @@ module turin_mvdr #(
 
   sample_buffer u_buffer (
     .clk           (core_clk),
+    .rst           (core_reset),
     .scan_en       (scan_en),
     .write         (buffer_write),
     .write_bank    (buffer_write_bank),
