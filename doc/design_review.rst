@@ -5,7 +5,9 @@ Each serious finding against the plan is listed with the case that showed it,
 its fix and the test or run that covers it. R1 to R12 came from the first
 review of the plan, S1 to S5 from a second reading, and A1 is the change to
 per-element exponents, which was reviewed in the same way. L1 to L3 came from a
-review of the SRAM clock spine and of the changes that cut the cell count. A
+review of the SRAM clock spine and of the changes that cut the cell count. P1
+to P8 came from the review of the clock gating of release 1.1, made on the
+requirements, the specification and the change alone. A
 covering run marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
@@ -232,3 +234,90 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - None. The segment already meets its limit with 72 cycles to spare, and
        a latency of 7 changes the schedule of the model and the frozen RTL.
      - ``test=workload`` ``segment_cycles`` (3,472)
+   * - P1
+     - The steering store's SRAM clock gate takes part of its enable from a
+       ``cfg_clk`` register.
+     - ``host_request`` in host control reaches the gate's enable through the
+       store's abort and host slot logic, and the gate's clock runs about
+       120 ps ahead of the core flip-flops, which no crossing budget covers.
+     - medium
+     - None in the RTL. The clocks are related and timed together, as for the
+       chip enable before, and the gate's enable check is timed with the
+       early clock. On the layout of run 20 the worst setup into any SRAM gate
+       enable at SS is +339 ps (the steering store's, from the sequencer) and
+       hold at FF +159 ps.
+     - sign-off ``crossings`` and ``slack`` (setup at SS, hold at FF, gating
+       checks included), runs 20 to 22
+   * - P2
+     - The sample beat register's gate enable comes straight from
+       ``s_axis_tvalid``, and the host write data gate from
+       ``s_axil_wvalid``.
+     - The port's 470 ps input budget was set for a register at the pin, and
+       one gate clocks 257 flip-flops along the north edge, so its clock
+       leads them by that subtree's insertion delay.
+     - medium
+     - None. The path from the port to the gate is timed under the port
+       budget. On the layout of run 20 it has +399 ps at SS, and the host
+       write gate +846 ps in ``cfg_clk``.
+     - sign-off ``slack`` and ``sdc`` (port budgets), runs 20 to 22
+   * - P3
+     - The specification's SRAM clock plan had no gate in the macro's clock
+       path.
+     - A gate between the spine and the 25 fF clock pin adds its delay to the
+       macro clock, and the east pair's 55 ps lead of release 1.0 would fall
+       under the 40 ps that hold at the macro inputs needs.
+     - medium
+     - Each gate stands where the macro's driver stood, sized by trial for the
+       lead, and the spine starts ahead of the root buffer. The lead is
+       measured at the macro pin, after the gate (*Clock structure*, *SRAM
+       paths*). The least lead of run 20 is 78.4 ps in the flow's final
+       report and 44.7 ps in the stand-alone clock report.
+     - the flow's SRAM lead check in the final stage, ``make clock-report``,
+       sign-off hold at FF (+11.1 ps in run 20)
+   * - P4
+     - The specification understated how long a stopped macro must hold its
+       read data.
+     - Apply sample 0 is read when the covariance passes end and first used
+       about 516 cycles later, and while ``m_axis_tready`` is low the wait has
+       no bound.
+     - low
+     - The specification (*Memories*) and the integration notes require the
+       macro to hold its outputs statically for any time with its clock
+       stopped.
+     - ``test=backpressure`` with the project's macro model, which holds its
+       outputs (L1)
+   * - P5
+     - The pair reads of a grouped pass order were given as 20.
+     - The best grouping of the 36 entries into 12 passes of three needs 23.
+     - low
+     - Corrected in *Memories*.
+     - none (a count)
+   * - P6
+     - Many new gates can be held open with no effect at any port.
+     - An SRAM gate, the pair mask, the crossbar and lane stage gates, the
+       reciprocal stages and the solve engine's held copy change only power
+       when forced open, so a mutant there can only be caught by a proof.
+     - low
+     - None. The mutation check replaces such a mutant when its proof shows
+       no change at the outputs, and the draw of run 20 had no new survivor
+       (30 of 30, control 19 of 20, the one survivor that of release 1.0).
+       A macro model that drives unknown read data on a clock edge without
+       chip enable would catch an SRAM gate held open, and was not built.
+     - sign-off ``mutants``, runs 20 to 22
+   * - P7
+     - Three assertions could fire on a random power-up state before the
+       first core reset.
+     - The register file's write-collision check fired 3 ns into
+       ``test=core_reset`` from random state, and the exponent table's
+       single-update and the sample buffer's read-write checks see the same
+       arbitrary state.
+     - low
+     - Each waits for the first core reset, as the sequencer's do.
+     - the reset tests from random state (``test=core_reset``,
+       ``test=cfg_reset``, ``test=both_resets``, ``test=crossing_resets``)
+   * - P8
+     - The multiplier's held-stage gated clock was an implicit net.
+     - It compiled only while the default net type is a wire.
+     - low
+     - Declared.
+     - sign-off ``design``

@@ -408,13 +408,46 @@ One sample bank fills while the other is read, so no macro is read and written
 in one cycle. The chip enables of every macro are held off while ``scan_en`` is
 high.
 
+Every macro takes its clock through its own clock gate in the wrapper, open in
+exactly the cycles in which the macro is selected, and open during scan shift
+while the chip enable is held off. A covariance pass selects only the sample
+macros of the channel pairs that its three entries use, 30 of the 48 pair reads
+of the twelve passes, and every apply read and every write selects all four.
+
+=====  ====================  ======  ====================
+pass   entries (i j)         pairs   channel pairs read
+=====  ====================  ======  ====================
+0      00, 11, 22            2       0, 1
+1      33, 44, 55            2       1, 2
+2      66, 77, 10            2       0, 3
+3      20, 30, 40            3       0, 1, 2
+4      50, 60, 70            3       0, 2, 3
+5      21, 31, 41            3       0, 1, 2
+6      51, 61, 71            3       0, 2, 3
+7      32, 42, 52            2       1, 2
+8      62, 72, 43            3       1, 2, 3
+9      53, 63, 73            3       1, 2, 3
+10     54, 64, 74            2       2, 3
+11     65, 75, 76            2       2, 3
+=====  ====================  ======  ====================
+
+The passes keep their order, diagonal first and then the lower triangle column
+by column. The best grouping of the entries by channel pairs needs 23 pair
+reads, but it moves entries of the first columns into the last pass, which is
+written into the file while the factor runs. The factor's first jobs would then
+wait for it, and the segment must stay at exactly 3,472 cycles.
+
 A sample vector is read once for the 11 cycles in which the lanes take its
 terms, and the crossbar takes the channels from the macro outputs in every one
-of them. The design therefore requires each macro to hold its read data while
-its chip enable is low, until the next read, as single-port SRAMs usually do.
+of them, while the macros see no clock edge. The first apply sample is read
+when the covariance passes end, about 516 cycles before the lanes first take
+it, and while the beam output is held back by ``m_axis_tready`` the wait has no
+bound. The design therefore requires each macro to hold its read data at its
+outputs, statically and for any time, while its clock is stopped, from a read
+until its next selected cycle, as single-port SRAMs with latched outputs do.
 The kit's view states no function, and the project's model of the macro holds
-its outputs. A macro whose outputs change while it is idle corrupts every
-beam.
+its outputs. A macro whose outputs change or decay while its clock is stopped
+corrupts every beam.
 
 Steering banks
 ~~~~~~~~~~~~~~
@@ -499,7 +532,8 @@ SRAM paths
 ~~~~~~~~~~
 
 The SRAM clock pins are clocked ahead of the flip-flops that drive them, by at
-least 40 ps at FF (about 60 ps at SS). Hold at a macro input needs the lead,
+least 40 ps at FF (about 60 ps at SS). The lead is taken at the macro's clock
+pin, after its clock gate, so the gate's delay is part of the spine's budget. Hold at a macro input needs the lead,
 less the derate on the unshared clock paths (about 14 ps at FF, since the SRAM
 clock spine and the tree share only the root), plus the driver's clock to
 output and wire, to reach 55 ps and the 8 ps uncertainty. The drivers are
@@ -509,7 +543,11 @@ or the macro's own outputs fail hold at the crossbar and holding registers at
 FF. Sign-off's hold check at FF judges both paths. It costs
 setup at the macro inputs, where there is room: 1176 - 35 - 62 - 55 - 60 = 964
 ps for wire and logic. A read leaves 1176 - 35 - 240 - 40 = 861 ps, plus the
-lead, to the crossbar registers or the holding registers.
+lead, to the crossbar registers or the holding registers. A gate's enable
+comes from the same flip-flops as the chip enable and is checked against the
+gate's early clock. It has 1176 - 35 less the lead and the gate's clock path,
+about 1,000 ps at SS, and run 20 leaves at least +339 ps of setup at SS and
++159 ps of hold at FF into any SRAM gate.
 
 Ports
 ~~~~~
@@ -545,10 +583,15 @@ Floorplan
 ---------
 
 The die is a 5:1 rectangle at 48% utilization, counted as placed cells, taps
-and macros over the core. The floorplan sizes the core from the synthesized
-cells' area with the placement growth that the flow's settings give, and
-leaves four rows of margin at the top and bottom and five times that at the
-sides, so that die and core are both 5:1. At RTL freeze (run 16) this gives:
+and macros over the core. The SoC abuts four copies of the block in its
+channel, so the outline is fixed. The die, the core, every pin's position,
+side and layer and the M7 straps are those of release 1.0, whose floorplan
+sized the core from the synthesized cells' area with four rows of margin at the
+top and bottom and five times that at the sides. The floorplan check holds
+utilization within 1.5 points of 48%, and ``make abstract-pins`` compares the
+abstract's die and pins with release 1.0's. At RTL freeze (run 16) the outline
+came out as follows, and the clock gating of release 1.1 placed 47.3% in it
+(run 20).
 
 =====================================  ===================
 item                                   value
@@ -600,18 +643,56 @@ Clock structure
 branches, built on M5 and M6 with double spacing. ``cfg_clk`` serves only the
 west end. The registers at the ports lie within 30 ps of the mean arrival.
 
-The SRAM clock pins are taken off the tree and fed ahead of it to give the
-lead above. The two stores at the west end hang, each behind a buffer, on an
-early tree net near the root. The eight sample macros share a spine from the
-root along the north edge, with a repeater beside the root buffer and one at
-every other pair, and a buffer at each pair that drives the pair's two clock
-pins. The spine is routed on M5 to M7 at five times the least width (0.12 um
-on M5, 0.16 um on M6 and M7, 0.072 um spacing), so that its wires have a fifth
-of the resistance of the tree's. It reaches the east pair about 55 ps before
-that pair's driving flip-flops at FF.
+Each SRAM clock pin is driven by its own clock gate, and the gates' clock
+inputs are taken off the tree and fed ahead of it to give the lead above. The
+gates of the two stores at the west end hang on an early tree net near the
+root. The eight sample macros share a spine that starts ahead of the root
+buffer and runs along the north edge, with a repeater beside the root buffer
+and one at every other pair. The two gates of a pair stand at the pair's point
+on the spine, one for each macro, since the two macros belong to opposite
+banks, so no stage of the spine carries a 25 fF clock pin. The spine is routed
+on M5 to M7 at five times the least width (0.12 um on M5, 0.16 um on M6 and M7,
+0.072 um spacing), so that its wires have a fifth of the resistance of the
+tree's.
+
+Each SRAM gate is sized by trial at FF for the largest least lead. The sample
+gates are ``ICGx4`` and the two store gates ``ICGx6p67DC``. The DC masters are
+faster but their 6.8 fF clock pin slows every pair beyond them on the spine.
+In run 20 the gate and its wire take about 30 ps at FF, and the east pair's
+clock pins lead their driving flip-flops by 78.4 ps at FF in the flow's final
+report (44.7 ps in the stand-alone clock report, whose extraction prices the
+spine's wide wires higher).
 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
-``scan_en``.
+``scan_en``, which the flow resizes like any other cell. Besides the register
+file's 72 entry gates and the SRAM gates, every register group of about a dozen
+flip-flops or more that holds its value in most cycles loads through a gate
+whose enable is the group's whole load condition, the synchronous reset
+included. Lane pipeline stages load only for a valid term, and the lanes'
+result control only for a last term. No gate is inferred by synthesis, since
+such a gate would have no test enable. The table gives the flip-flops behind a
+gate in the final netlist of run 20 (``scripts/power_split.py``).
+
+=====================  ==========  ======
+unit                   flip-flops  gated
+=====================  ==========  ======
+MAC lanes              2,446       95.7%
+register file          2,304       100%
+solve engine           1,231       93.7%
+beam output            900         97.3%
+sequencer              676         71.4%
+reciprocal unit        472         97.9%
+covariance store       358         89.4%
+sample ingest          303         95.4%
+host control           221         48.0%
+channel crossbar       192         100%
+normalizer             174         89.1%
+steering store         133         96.2%
+sample buffer          14          0%
+reset control          6           0%
+=====================  ==========  ======
+
+Registers of a reset synchronizer or a clock-domain crossing stay ungated.
 
 Resets
 ------
@@ -645,13 +726,13 @@ Scan
 
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
-end, so the ``scan_out`` paths that ``func`` times are short. The synthesized
-design holds about 10,800 flip-flops, of which about 220 are in ``cfg_clk``,
-against the 7,000 of the first estimate. One chain serves ``cfg_clk`` and 15
-serve ``core_clk``, which gives about 710 flip-flops a chain. A chain may hold
-at most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The scan
+end, so the ``scan_out`` paths that ``func`` times are short. The final
+netlist holds 9,430 flip-flops (run 20, 9,423 at release 1.0), against the
+7,000 of the first estimate. One chain serves the 223 of ``cfg_clk`` and 15
+serve ``core_clk``, with at most 614 flip-flops a chain. A chain may hold at
+most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The scan
 cells' inverted output is accounted for in the chains. Scan shifts at 100 MHz
-on both clocks.
+on both clocks, and every clock gate is open while ``scan_en`` is high.
 
 Power
 -----
@@ -666,7 +747,31 @@ budgeted at SoC level. The block's figure is taken with ideal sources where the
 SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
 the integration notes state, and not with the whole strap as a source. Every
 SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
-the workload run's activity gives.
+the workload run's activity gives. In run 20 the worst drop was 7.1 mV, 1.01%
+of the supply.
+
+Workload power at TT, over the whole workload run of the testbench, is held to
+at most 52 mW: the 30 mW assumed for the SRAMs and at most 22 mW for the rest,
+half of release 1.0's 43.9 mW. The clock gating of release 1.1 gives the
+following (run 20 against release 1.0's run 18; ``scripts/power_split.py``
+splits the sign-off power report by part and unit, and ``runs/power_1_1.rst``
+records the steps).
+
+===============================================  ==========  ==========
+part                                             1.0, mW     1.1, mW
+===============================================  ==========  ==========
+SRAMs, 3 mW each as assumed                      30.00       30.00
+SRAMs, the macro's view (clock pin, leakage)     24.18       4.26
+sequential cells                                 8.11        3.51
+combinational cells                              7.46        5.94
+clock network                                    4.06        2.11
+clock gates                                      0.08        0.27
+total, as the sign-off command reports it        73.9        46.1
+===============================================  ==========  ==========
+
+A gated SRAM sees a clock edge only in the cycles in which it is selected, so
+its view's clock-pin energy follows the selected cycles rather than every
+edge.
 
 Cell budgets
 ------------
@@ -685,7 +790,10 @@ cells                  104,000 in the     59,338 placed, the built size at RTL
                                           placed-cell script
 =====================  =================  ===========================================
 
-The hold-buffer figures are estimates until the clock tree is built.
+The hold-buffer figures are estimates until the clock tree is built. In run 20,
+with the clock gating of release 1.1, hold buffers took 3.90% of cell area and
+SLVT 4.5% of cells, and 57,163 cells were placed, 3.7% under the plan's 59,338
+and inside its band, so the plan stands.
 
 Verification
 ------------
