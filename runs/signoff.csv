@@ -1,14 +1,14 @@
 name,figure,value
 turin_mvdr,bench_segment_cycles,3472
-turin_mvdr,cell_area_um2,9535.06
+turin_mvdr,cell_area_um2,9382.42
 turin_mvdr,core_area_um2,26572
 turin_mvdr,die_area_um2,28170
 turin_mvdr,excepted_endpoints,0
 turin_mvdr,exceptions,4
-turin_mvdr,hold_slack_ns,0.010824
+turin_mvdr,hold_slack_ns,0.011053
 turin_mvdr,period_ns,1.1764
-turin_mvdr,power_mw,73.8897
-turin_mvdr,setup_slack_ns,0.048779
-turin_mvdr,synth_cells,55625
-turin_mvdr,timed_endpoints,39648
-turin_mvdr,wire_length_um,610103
+turin_mvdr,power_mw,46.0978
+turin_mvdr,setup_slack_ns,0.044933
+turin_mvdr,synth_cells,53498
+turin_mvdr,timed_endpoints,39984
+turin_mvdr,wire_length_um,578267
