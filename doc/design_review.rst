@@ -247,7 +247,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        enable at SS is +339 ps (the steering store's, from the sequencer) and
        hold at FF +159 ps.
      - sign-off ``crossings`` and ``slack`` (setup at SS, hold at FF, gating
-       checks included), runs 20 to 22
+       checks included), runs 20 and 21
    * - P2
      - The sample beat register's gate enable comes straight from
        ``s_axis_tvalid``, and the host write data gate from
@@ -259,7 +259,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - None. The path from the port to the gate is timed under the port
        budget. On the layout of run 20 it has +399 ps at SS, and the host
        write gate +846 ps in ``cfg_clk``.
-     - sign-off ``slack`` and ``sdc`` (port budgets), runs 20 to 22
+     - sign-off ``slack`` and ``sdc`` (port budgets), runs 20 and 21
    * - P3
      - The specification's SRAM clock plan had no gate in the macro's clock
        path.
@@ -303,7 +303,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        (30 of 30, control 19 of 20, the one survivor that of release 1.0).
        A macro model that drives unknown read data on a clock edge without
        chip enable would catch an SRAM gate held open, and was not built.
-     - sign-off ``mutants``, runs 20 to 22
+     - sign-off ``mutants``, runs 20 and 21
    * - P7
      - Three assertions could fire on a random power-up state before the
        first core reset.

@@ -148,8 +148,11 @@ hold on a crossing path in silicon at any clock frequency.
 The insertion delay from each clock pin, in ``func`` at each corner, is given
 below in ps. The mean is taken over the flip-flops and the range runs from the
 earliest to the latest clock pin with the 5% derates. The earliest ``core_clk``
-pins are those of the SRAMs, which are fed ahead of the tree so that they lead
-their driving flip-flops by |sram_lead| ps or more at FF. The Liberty models
+pins are those of the SRAMs, each behind its own clock gate inside the block,
+which are fed ahead of the tree so that they lead their driving flip-flops by
+|sram_lead| ps or more at FF in the final stage's clock report (44.7 ps in
+``make clock-report`` on the same layout, whose extraction prices the wide
+wires of the SRAM clock spine higher). The Liberty models
 hold the same latencies in their arcs.
 
 .. figures: insertion, written by scripts/integration_figures.py
@@ -157,9 +160,9 @@ hold the same latencies in their arcs.
 ======  =============  ==============  ============  ==============
 corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ======  =============  ==============  ============  ==============
-SS      279.5          79.1 to 315.9   290.7         271.0 to 310.8
-TT      212.3          57.1 to 237.6   214.4         199.9 to 228.9
-FF      174.8          44.8 to 195.6   169.4         158.0 to 180.8
+SS      309.3          96.6 to 354.0   320.9         299.3 to 343.0
+TT      232.0          68.6 to 264.2   237.9         221.5 to 254.7
+FF      188.8          53.2 to 216.1   188.8         175.3 to 202.8
 ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -216,8 +219,8 @@ The static drop from the feed points to the cells, at the workload's power, is:
 ====  ===============  ============  ====================
 rail  worst drop (mV)  of 0.7 V (%)  of the 3% budget (%)
 ====  ===============  ============  ====================
-VDD   10.0             1.43          48
-VSS   12.2             1.75          58
+VDD   6.1              0.87          29
+VSS   7.1              1.01          34
 ====  ===============  ============  ====================
 
 .. end of figures
@@ -228,8 +231,13 @@ block's, so where the SoC holds 3% at the cells its own grid may take at most
 |ir_left| above the block.
 
 The workload of the testbench, four segments back to back, draws |power_mw| mW
-at TT, of which the SRAMs draw |sram_power_mw| mW. The SRAMs have a
-typical-only view, so the power and the drop are estimates.
+at TT, of which the SRAMs draw |sram_power_mw| mW: the 3 mW of the
+specification for each of the ten, and the clock pin's energy and leakage of
+the macro's view. Each SRAM's clock passes through a clock gate inside the
+block that opens only in the cycles in which the macro is selected, and the
+register groups that hold their value in most cycles are clock-gated too, so
+the figure follows the workload's activity (73.9 mW at release 1.0). The SRAMs
+have a typical-only view, so the power and the drop are estimates.
 
 Scan
 ----
@@ -248,20 +256,20 @@ domain. The 10 ps limit between the clock pins holds in shift too.
 chain  domain        flip-flops  ``scan_out``
 =====  ============  ==========  =============
 0      ``core_clk``  613         inverted
-1      ``core_clk``  613         inverted
+1      ``core_clk``  614         as shifted in
 2      ``core_clk``  614         as shifted in
-3      ``core_clk``  613         inverted
-4      ``core_clk``  613         inverted
-5      ``core_clk``  614         as shifted in
-6      ``core_clk``  613         inverted
-7      ``core_clk``  613         inverted
+3      ``core_clk``  614         as shifted in
+4      ``core_clk``  614         as shifted in
+5      ``core_clk``  613         inverted
+6      ``core_clk``  614         as shifted in
+7      ``core_clk``  614         as shifted in
 8      ``cfg_clk``   223         inverted
 9      ``core_clk``  614         as shifted in
-10     ``core_clk``  613         inverted
+10     ``core_clk``  614         as shifted in
 11     ``core_clk``  613         inverted
 12     ``core_clk``  614         as shifted in
-13     ``core_clk``  613         inverted
-14     ``core_clk``  613         inverted
+13     ``core_clk``  614         as shifted in
+14     ``core_clk``  614         as shifted in
 15     ``core_clk``  614         as shifted in
 =====  ============  ==========  =============
 
@@ -275,12 +283,16 @@ Production SRAM
 ---------------
 
 The ten ``fakeram7_128x64`` macros stand in for the SoC's production
-single-port SRAM of 128 words of 64 bits. The production macro must hold its
-read data at its outputs while its chip enable is low, until the next read.
+single-port SRAM of 128 words of 64 bits. Each macro's clock is gated inside
+the block and sees an edge only in the cycles in which the macro is selected.
+The production macro must hold its read data at its outputs statically, with
+its clock stopped, from a read until its next selected cycle, for any time.
 The block reads each sample vector once and takes the channels from the idle
-macros' outputs for the next 11 cycles (*Specification*, section Memories), so
-outputs that change or become unknown while the macro is deselected corrupt
-every beam. The covariance phase reads every cycle and is not affected. The
+macros' outputs for the next 11 cycles, the first apply sample about 516
+cycles after its read, and without bound while ``m_axis_tready`` holds the
+beams back (*Specification*, section Memories), so outputs that change, decay
+or become unknown while the macro's clock is stopped corrupt every beam. The
+covariance phase reads every cycle and is not affected. The
 testbench runs only with the project's model of the macro, which holds its
 outputs. The macro's timing must also fit the budgets of *Specification*,
 sections Memories and SRAM paths, and its clock pin must accept the clock lead
@@ -300,11 +312,11 @@ the other figures are for information. Slacks are the worst over both clocks.
 =====  ======  ==========  =========  =======================
 mode   corner  setup (ps)  hold (ps)  report
 =====  ======  ==========  =========  =======================
-func   SS      +37.9       +34.0      ``timing_func_ss.rpt``
-func   TT      +358.7      +19.8      ``timing_func_tt.rpt``
-func   FF      +419.2      +11.4      ``timing_func_ff.rpt``
-shift  SS      +5518.6     +34.0      ``timing_shift_ss.rpt``
-shift  FF      +5703.3     +11.4      ``timing_shift_ff.rpt``
+func   SS      +30.5       +26.3      ``timing_func_ss.rpt``
+func   TT      +340.3      +18.8      ``timing_func_tt.rpt``
+func   FF      +438.9      +11.7      ``timing_func_ff.rpt``
+shift  SS      +5518.2     +26.3      ``timing_shift_ss.rpt``
+shift  FF      +5725.0     +11.7      ``timing_shift_ff.rpt``
 =====  ======  ==========  =========  =======================
 
 .. end of figures
@@ -397,8 +409,8 @@ Known limits of the views:
 Source of the figures
 ---------------------
 
-The figures come from run 18 of ``runs/runs.rst``, the release run of
-release 1.0, which ``make signoff`` with ``--release`` made in a fresh clone
+The figures come from run 21 of ``runs/runs.rst``, the release run of
+release 1.1, which ``make signoff`` with ``--release`` made in a fresh clone
 of commit |views_commit| and which ended in SIGNOFF PASS. Its views were built
 from the final DEF whose SHA-256 begins with |final_def|, as their manifest
 gives, and the other figures come from the final reports and the sign-off
@@ -424,8 +436,8 @@ than one final DEF, or when the sign-off run judged another layout.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: b3ab9b3135b5
-.. |final_def| replace:: a1a84cc2df1d
+.. |views_commit| replace:: b0088c47a09c
+.. |final_def| replace:: 33bc50c130ce
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -445,18 +457,18 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |straps_vss| replace:: 34
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
-.. |port_spread| replace:: 7.1
-.. |crossing_offset_ss| replace:: +14.9
-.. |crossing_offset_ff| replace:: -3.3
-.. |sram_lead| replace:: 54.6
+.. |port_spread| replace:: 11.9
+.. |crossing_offset_ss| replace:: +17.2
+.. |crossing_offset_ff| replace:: +3.4
+.. |sram_lead| replace:: 78.4
 .. |feed_vdd| replace:: 136
 .. |feed_rows_vdd| replace:: 10, 30, 50 and 70
 .. |feed_vss| replace:: 102
 .. |feed_rows_vss| replace:: 20, 40 and 60
-.. |power_mw| replace:: 73.9
-.. |sram_power_mw| replace:: 54.2
-.. |ir_left| replace:: 1.25% (8.7 mV)
+.. |power_mw| replace:: 46.1
+.. |sram_power_mw| replace:: 34.3
+.. |ir_left| replace:: 1.99% (13.9 mV)
 .. |signoff_run| replace:: ``build/signoff/turin_mvdr``
-.. |scan_flops| replace:: 9,423
+.. |scan_flops| replace:: 9,430
 
 .. end of figures

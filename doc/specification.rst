@@ -591,7 +591,7 @@ top and bottom and five times that at the sides. The floorplan check holds
 utilization within 1.5 points of 48%, and ``make abstract-pins`` compares the
 abstract's die and pins with release 1.0's. At RTL freeze (run 16) the outline
 came out as follows, and the clock gating of release 1.1 placed 47.3% in it
-(run 20).
+(run 21, the release run of 1.1).
 
 =====================================  ===================
 item                                   value
@@ -658,10 +658,10 @@ tree's.
 Each SRAM gate is sized by trial at FF for the largest least lead. The sample
 gates are ``ICGx4`` and the two store gates ``ICGx6p67DC``. The DC masters are
 faster but their 6.8 fF clock pin slows every pair beyond them on the spine.
-In run 20 the gate and its wire take about 30 ps at FF, and the east pair's
-clock pins lead their driving flip-flops by 78.4 ps at FF in the flow's final
-report (44.7 ps in the stand-alone clock report, whose extraction prices the
-spine's wide wires higher).
+In runs 20 and 21 the gate and its wire take about 30 ps at FF, and the east
+pair's clock pins lead their driving flip-flops by 78.4 ps at FF in the flow's
+final report (44.7 ps in the stand-alone clock report, whose extraction prices
+the spine's wide wires higher).
 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
 ``scan_en``, which the flow resizes like any other cell. Besides the register
@@ -671,7 +671,7 @@ whose enable is the group's whole load condition, the synchronous reset
 included. Lane pipeline stages load only for a valid term, and the lanes'
 result control only for a last term. No gate is inferred by synthesis, since
 such a gate would have no test enable. The table gives the flip-flops behind a
-gate in the final netlist of run 20 (``scripts/power_split.py``).
+gate in the final netlist of run 21 (``scripts/power_split.py``).
 
 =====================  ==========  ======
 unit                   flip-flops  gated
@@ -727,7 +727,7 @@ Scan
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
 end, so the ``scan_out`` paths that ``func`` times are short. The final
-netlist holds 9,430 flip-flops (run 20, 9,423 at release 1.0), against the
+netlist holds 9,430 flip-flops (run 21, 9,423 at release 1.0), against the
 7,000 of the first estimate. One chain serves the 223 of ``cfg_clk`` and 15
 serve ``core_clk``, with at most 614 flip-flops a chain. A chain may hold at
 most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The scan
@@ -747,13 +747,13 @@ budgeted at SoC level. The block's figure is taken with ideal sources where the
 SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
 the integration notes state, and not with the whole strap as a source. Every
 SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
-the workload run's activity gives. In run 20 the worst drop was 7.1 mV, 1.01%
+the workload run's activity gives. In run 21 the worst drop was 7.1 mV, 1.01%
 of the supply.
 
 Workload power at TT, over the whole workload run of the testbench, is held to
 at most 52 mW: the 30 mW assumed for the SRAMs and at most 22 mW for the rest,
 half of release 1.0's 43.9 mW. The clock gating of release 1.1 gives the
-following (run 20 against release 1.0's run 18; ``scripts/power_split.py``
+following (run 21 against release 1.0's run 18; ``scripts/power_split.py``
 splits the sign-off power report by part and unit, and ``runs/power_1_1.rst``
 records the steps).
 
@@ -790,7 +790,7 @@ cells                  104,000 in the     59,338 placed, the built size at RTL
                                           placed-cell script
 =====================  =================  ===========================================
 
-The hold-buffer figures are estimates until the clock tree is built. In run 20,
+The hold-buffer figures are estimates until the clock tree is built. In run 21,
 with the clock gating of release 1.1, hold buffers took 3.90% of cell area and
 SLVT 4.5% of cells, and 57,163 cells were placed, 3.7% under the plan's 59,338
 and inside its band, so the plan stands.
@@ -838,6 +838,8 @@ hold buffers         under 8% of cell area, at every layout stage from the tree 
 SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
 hand-off views       every view present, of its corner and mode, built from the    ``make views``
                      final DEF, in the manifest with its checksum
+abstract pins        the abstract's die and every pin's shapes and layers, supply  ``make abstract-pins``
+                     straps included, equal to release 1.0's
 ===================  ============================================================  ==========================
 
 The block is flat, so timing across a hierarchy of partitions does not apply
