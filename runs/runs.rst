@@ -29,6 +29,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 18   b3ab9b3  release sign-off  +48.8      0          +10.8   86 tracks    0      9,535       63,962        :doc:`release_1_0`
 19   bc94a51  final DEF, GDS    +47.6      0          +3.5    \-           0      9,575       64,331        :doc:`sram_clock_gates`
 20   c9ab3c3  whole sign-off    +44.9      0          +11.1   \-           0      9,382       63,557        :doc:`power_1_1`
+21   b0088c4  release sign-off  +44.9      0          +11.1   892 tracks   0      9,382       63,557        :doc:`release_1_1`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -42,4 +43,5 @@ routed rows give sign-off's slacks on its own extraction, and their overflow
 is the tracks over the global router's derated capacity after its last
 incremental route, with none over the real capacity.
 
-Run 20's overflow was not read before its build folder was removed.
+Run 20's overflow was not read before its build folder was removed. Run 21
+rebuilt a layout with the same figures.
