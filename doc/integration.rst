@@ -406,6 +406,26 @@ Known limits of the views:
 * The timing reports give five paths of each check and clock, not every
   endpoint.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 gates the clocks of the SRAMs and of most register groups inside
+the block. For the SoC:
+
+* The abstract is the same file as release 1.0's (the same SHA-256): the die,
+  every pin and the M7 straps stand, and so do the feed points.
+* The GDS, the netlist, the SPEF files, the timing models, the SDC files and
+  the timing reports are new and replace release 1.0's. The port budgets are
+  unchanged.
+* The mean insertion delay of ``core_clk`` at SS rose from 279.5 to 309.3 ps
+  and that of ``cfg_clk`` from 290.7 to 320.9 ps. The SoC's clock balancing
+  takes the new figures above.
+* The production SRAM must hold its read data with its clock stopped, for any
+  time (section Production SRAM). Release 1.0 required it only while the chip
+  enable was low.
+* The workload draws 46.1 mW at TT instead of 73.9 mW, and the worst static
+  drop fell from 1.75% to 1.01%.
+
 Source of the figures
 ---------------------
 
