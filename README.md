@@ -89,6 +89,11 @@ and the change alone before it landed (findings P1 to P8 of
 [doc/design_review.rst](doc/design_review.rst), each with its fix and the
 test or run that covers it).
 
+What is closed: everything that release 1.0 closed (listed below), now on
+the 1.1 RTL and layout, the workload power goal of at most 52 mW, the SRAM and
+register clock gating with its design review, and the outline and pins of
+release 1.0.
+
 What is open or weak:
 
 - One mutant survives the sign-off command's mutation check
