@@ -122,6 +122,16 @@ differs only in the reset wait of two assertions, the reset ports that carry
 it, and one net declaration, and the synthesized netlists are the same. Only
 documents and run records changed besides.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``923a427``, the release record's commit, with
+an empty home folder and the locked limits and testbench beside it, passed in
+12 minutes (``make ci``: the model, the unit benches, the sign-off command's
+lock, design, bench, mutants and coverage checks, the bound assertions,
+synthesis, placement, the floorplan and scan check, equivalence and the early
+sign-off of the placed layout). The same run on ``b0088c4`` took 13 minutes.
+
 Not run
 -------
 
