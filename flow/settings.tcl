@@ -1,9 +1,9 @@
 set design turin_mvdr
 set build_dir build/$design
+# The layout's result depends on its thread count, so the count is fixed here and not
+# taken from make. A metal-only change is judged against the base that make rebuilds,
+# which must then be the released database whatever THREADS is.
 set threads 6
-if {[info exists ::env(THREADS)]} {
-  set threads [expr {min($threads, $::env(THREADS))}]
-}
 
 # kit
 set platform $::env(FLOW_HOME)/platforms/asap7
