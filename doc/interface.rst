@@ -160,6 +160,8 @@ offset    name                 access  reset       contents
                                                    signed, other bits 0
 0x038     ``WEIGHT_EXP23``     RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
                                                    other bits 0
+0x03C     ``REVISION``         RO      0x00001200  base release in bits 15:8, metal
+                                                   revision in bits 7:0
 0x100     ``STEER[b][i]``      RW      none        steering element i of beam b at
                                                    0x100 + 32b + 4i, I in bits 15:0,
                                                    Q in 31:16
@@ -184,6 +186,12 @@ The slave takes no transfer while the core is in reset, so CORE_RESET reads as
 1 only in a read that was accepted just before the reset reached the slave.
 Bits that no field names read as 0, in every register, and writes to them are
 ignored. A read of ``COMMIT`` returns 0 with OKAY.
+
+``REVISION`` tells the host which layout it talks to. Bits 15:12 hold the major
+and bits 11:8 the minor number of the base release, 1 and 2 for release 1.2.
+Bits 7:0 hold the metal revision, 0 on the base layers of release 1.2, and are
+raised by each later change that alters only the metal layers. A write to
+``REVISION`` gives SLVERR and changes nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
 and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP`` and
