@@ -36,4 +36,3 @@ report_shares $reports/shares.rpt
 report_corners $reports/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 report_design_area
-source scripts/clock_report.tcl

@@ -25,6 +25,9 @@ if {[[ord::get_db] getChip] eq "NULL"} {
       break
     }
   }
+  # The routed layout is extracted as sign-off extracts it, which gives the same SPEF.
+  # The layout tool's own extraction read the wide spine wires with about 60% more
+  # capacitance, and an SRAM clock lead 34 ps larger (run 21).
   if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file join [file dirname $def] clock_report.spef]

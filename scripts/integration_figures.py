@@ -155,7 +155,7 @@ def read_timing(path, mode, corner):
     return figures
 
 
-# clock report of the final stage
+# clock report of the final layout, on sign-off's extraction
 def read_clock_report(path):
     text = read(path)
     spread = {}
@@ -284,8 +284,8 @@ def figures(args):
                                        (f"{entry[f'mean_{clock}']:.1f}", span(*entry[f"range_{clock}"], digits=1))]))
     regions["insertion"] = table(("corner", "core_clk mean", "core_clk range", "cfg_clk mean", "cfg_clk range"), rows)
 
-    # final stage clock report
-    spread, offsets, lead = read_clock_report(build / "final" / "final.log")
+    # clock report
+    spread, offsets, lead = read_clock_report(build / "final" / "clock_report.log")
     values["port_spread"] = f"{max(spread.values()):.1f}"
     values["crossing_offset_ss"] = f"{offsets['slow']:+.1f}"
     values["crossing_offset_ff"] = f"{offsets['fast']:+.1f}"
