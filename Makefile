@@ -26,7 +26,7 @@ SIGNOFF := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: all ci model units unit-cells synth equivalence bench early check-floorplan signoff feed-points clean FORCE
+.PHONY: all ci model units unit-cells synth equivalence bench early check-floorplan signoff eco-base feed-points clean FORCE
 
 all: ci
 
@@ -118,6 +118,11 @@ signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins clock-report || status=1; \
 	exit $$status
+
+# the released base of metal-only changes: the rebuilt final DEF must be the one in
+# eco/base.sha256, or an ECO build stops here
+eco-base: $(BUILD)/final/$(TOP).def
+	sha256sum --check --strict eco/base.sha256
 
 # supply feed points of the IR drop analysis, where the SoC's M8 straps cross the M7 pins
 feed-points: $(BUILD)/final/$(TOP).def

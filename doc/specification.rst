@@ -238,6 +238,15 @@ reads as the 8-bit exponent sign-extended to 32 bits. ``WEIGHT_EXP01`` and
 ``WEIGHT_EXP23`` hold two 12-bit two's complement fields each, and bits 15:12
 and 31:28 read as 0.
 
+``REVISION`` reads the base release from constants and the metal revision from
+eight tie cells, one a bit, each instantiated through the wrapper ``tie_cell``
+with ``keep`` and ``dont_touch`` on the cell and on its net. The layout places
+the opposite tie of each bit beside it, unconnected, so that a later revision
+moves a bit's net from one tie to the other with wires and vias alone, for any
+value of the eight bits. ``make revision-ties`` finds each bit read from its
+own tie through logic to its read data register, in the synthesized netlist
+and in a layout stage's netlist, with the opposite tie within 5 um.
+
 Phase schedule
 --------------
 
@@ -844,3 +853,35 @@ abstract pins        the abstract's die and every pin's shapes and layers, suppl
 
 The block is flat, so timing across a hierarchy of partitions does not apply
 to it.
+
+Metal-only changes
+------------------
+
+From release 1.2 on, the RTL, the flow's scripts and settings and the
+constraints are frozen. A later change of function is an ECO made on the
+frozen layout with the spare cells and the revision ties, and released on its
+own.
+
+The base of every ECO is the final DEF of release 1.2, whose SHA-256 stands in
+``eco/base.sha256`` and in the release record. An ECO build first rebuilds the
+base from the frozen files and runs ``make eco-base``, which compares the
+rebuilt final DEF with that checksum and stops the build on any difference.
+The layout runs on a fixed number of threads whatever make's ``THREADS``, so a
+rebuild with make's defaults gives the released database.
+
+An ECO consists of the following parts.
+
+- A scripted stage on the routed base database that connects spare cells,
+  moves the revision bits' nets to their other ties, and routes only the nets
+  that it touched.
+- Any change of the RTL or of a test as a patch in ``eco/``, which make
+  applies to a copy of the frozen sources. The frozen files themselves are not
+  edited.
+- A sign-off configuration of its own with the same limits, a ``[frozen]``
+  table that takes the base DEF as its start and keeps its ``base_layers``,
+  pins and outline, and the ECO's own targets.
+
+A metal-only change keeps every cell and its place, the die, the pins and the
+abstract LEF. It alters the metal and via layers of the GDS, the netlist, the
+SPEF and the timing views, and it raises the metal revision that
+``REVISION`` reads.
