@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 source flow/shares.tcl
-set_thread_count $threads
+set_layout_threads
 
 read_corners
 read_db $build_dir/place/$design.odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
-set_thread_count $threads
+set_layout_threads
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
-set_thread_count $threads
+set_layout_threads
 
 read_corners
 read_db $build_dir/global_route/$design.odb

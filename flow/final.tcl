@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/shares.tcl
-set_thread_count $threads
+set_layout_threads
 
 read_corners
 read_db $build_dir/route/$design.odb

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count $threads
+set_layout_threads
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -5,6 +5,15 @@ set build_dir build/$design
 # which must then be the released database whatever THREADS is.
 set threads 6
 
+# The layout tool lowers the count to the CPUs that the process may use, without an
+# error, so a stage that gets fewer stops.
+proc set_layout_threads {} {
+  set_thread_count $::threads
+  if {[thread_count] != $::threads} {
+    error "the layout runs on $::threads threads, and this process may use only [thread_count]"
+  }
+}
+
 # kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
-set_thread_count $threads
+set_layout_threads
 
 # VIEW names the session: a corner (ss, tt, ff), a mode at a corner (func_ss), a mode
 # (func, shift) or the abstract.
