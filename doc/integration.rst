@@ -150,10 +150,10 @@ below in ps. The mean is taken over the flip-flops and the range runs from the
 earliest to the latest clock pin with the 5% derates. The earliest ``core_clk``
 pins are those of the SRAMs, each behind its own clock gate inside the block,
 which are fed ahead of the tree so that they lead their driving flip-flops by
-|sram_lead| ps or more at FF in the final stage's clock report (44.7 ps in
-``make clock-report`` on the same layout, whose extraction prices the wide
-wires of the SRAM clock spine higher). The Liberty models
-hold the same latencies in their arcs.
+|sram_lead| ps or more at FF. The SoC's production macro must accept this
+lead. The figure comes from ``make clock-report``, whose extraction gives the
+same SPEF as sign-off's. The Liberty models hold the same latencies in their
+arcs.
 
 .. figures: insertion, written by scripts/integration_figures.py
 
@@ -442,7 +442,7 @@ figures                                             source
 outline, pins, pitch, supply straps                 ``turin_mvdr.lef`` of the views
 clocks and budgets of the ports, output loads       ``turin_mvdr_func.sdc`` of the views
 slack and insertion delay                           ``timing_*.rpt`` of the views
-port register spread, crossing offset, SRAM lead    clock report in the final stage's log, ``final/final.log``
+port register spread, crossing offset, SRAM lead    ``make clock-report``, ``final/clock_report.log``
 feed points                                         ``signoff/feed_points.toml``, checked against the final DEF
 IR drop and power                                   sign-off run in |signoff_run|, which judged the same final DEF
 scan chains                                         ``make scan-shift``, traced in the placed layout
