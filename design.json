@@ -2,6 +2,7 @@
   "top": "turin_mvdr",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/tie_cell.sv",
     "rtl/sram_128x64.sv",
     "rtl/reset_ctrl.sv",
     "rtl/register_file.sv",

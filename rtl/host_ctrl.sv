@@ -188,6 +188,23 @@ module host_ctrl (
   localparam logic [9:0] WEIGHT_COMMIT_WORD = 10'h00C;
   localparam logic [9:0] WEIGHT_EXP01_WORD = 10'h00D;
   localparam logic [9:0] WEIGHT_EXP23_WORD = 10'h00E;
+  localparam logic [9:0] REVISION_WORD = 10'h00F;
+
+  // revision
+  // Each bit of the metal revision is read from a tie cell of its own, so that a later
+  // revision changes only wires and vias.
+  localparam logic [7:0] BASE_RELEASE = 8'h12;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
+
+  (* keep, dont_touch = "true" *) logic [7:0] metal_revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision_bit
+    tie_cell #(
+      .VALUE (METAL_REVISION[i])
+    ) u_revision_tie (
+      .level (metal_revision[i])
+    );
+  end
 
   logic        pending;
   logic [1:0]  valid;
@@ -225,6 +242,7 @@ module host_ctrl (
       WEIGHT_COMMIT_WORD: register_data = weight_commit;
       WEIGHT_EXP01_WORD: register_data = {4'd0, weight_exponent[1], 4'd0, weight_exponent[0]};
       WEIGHT_EXP23_WORD: register_data = {4'd0, weight_exponent[3], 4'd0, weight_exponent[2]};
+      REVISION_WORD: register_data = {16'd0, BASE_RELEASE, metal_revision};
       default: register_hit = 1'b0;
     endcase
   end
