@@ -74,3 +74,14 @@ ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
 
 abstract-pins: $(ABSTRACT_LEF) scripts/abstract_pins.py signoff/abstract_pins.txt
 	python3 scripts/abstract_pins.py check $(ABSTRACT_LEF) signoff/abstract_pins.txt
+
+# metal revision bits, each read from a tie of its own, in the synthesized netlist and
+# in the netlist of one layout stage, with the opposite ties beside them in its layout
+REVISION_STAGE ?= place
+
+.PHONY: revision-ties
+
+revision-ties: $(NETLIST) $(BUILD)/$(REVISION_STAGE)/$(TOP).def
+	python3 scripts/revision_ties.py $(NETLIST) $(LEF_FILES)
+	python3 scripts/revision_ties.py $(BUILD)/$(REVISION_STAGE)/$(TOP).v $(LEF_FILES) \
+	  --def $(BUILD)/$(REVISION_STAGE)/$(TOP).def
