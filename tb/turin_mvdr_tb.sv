@@ -153,13 +153,13 @@ module turin_mvdr_tb;
   endfunction
 
   // register names for messages
-  string register_names [15] = '{"ID", "CONTROL", "STATUS", "LOADING", "COMMIT", "SEGMENTS", "FRAMING_ERRORS",
+  string register_names [16] = '{"ID", "CONTROL", "STATUS", "LOADING", "COMMIT", "SEGMENTS", "FRAMING_ERRORS",
                                  "NO_STEERING", "SUBSTITUTES", "MATRIX_EXP", "COMMITS", "WEIGHT_SEQ",
-                                 "WEIGHT_COMMIT", "WEIGHT_EXP01", "WEIGHT_EXP23"};
+                                 "WEIGHT_COMMIT", "WEIGHT_EXP01", "WEIGHT_EXP23", "REVISION"};
 
   function automatic string register_name(logic [11:0] address);
     int word = int'(address[11:2]);
-    if (word < 15)
+    if (word < 16)
       return register_names[word];
     if (word >= 64 && word < 96)
       return $sformatf("STEER[%0d][%0d]", (word - 64) / 8, (word - 64) % 8);
@@ -1054,9 +1054,10 @@ module turin_mvdr_tb;
     check_register(WEIGHT_COMMIT, 32'd0);
     check_register(WEIGHT_EXP01, 32'd0);
     check_register(WEIGHT_EXP23, 32'd0);
+    check_register(REVISION, REVISION_VALUE);
 
     // unmapped reads
-    unmapped = '{12'h03C, 12'h040, 12'h0FC, 12'h180, 12'h1FC, 12'h280, 12'h2FC, 12'h3FC, 12'h800, 12'hFFC};
+    unmapped = '{12'h040, 12'h0FC, 12'h180, 12'h1FC, 12'h280, 12'h2FC, 12'h3FC, 12'h800, 12'hFFC};
     foreach (unmapped[k]) begin
       read_register(unmapped[k], value, SLVERR);
       if (value !== '0)
@@ -1073,6 +1074,15 @@ module turin_mvdr_tb;
     end
     foreach (unmapped[k])
       write_register(unmapped[k], 32'hFFFF_FFFF, 4'hF, SLVERR);
+
+    // REVISION with full and partial strobes
+    write_register(REVISION, ~REVISION_VALUE, 4'hF, SLVERR);
+    check_register(REVISION, REVISION_VALUE);
+    write_register(REVISION, 32'h0000_3400, 4'b0010, SLVERR);
+    check_register(REVISION, REVISION_VALUE);
+    write_register(REVISION | 12'h003, 32'hFFFF_00FF, 4'b1101, SLVERR);
+    check_register(REVISION | 12'h001, REVISION_VALUE);
+
     check_register(CONTROL, 32'd0);
     check_register(LOADING, 32'd0);
     check_register(STATUS, 32'd0);
@@ -1384,6 +1394,7 @@ module turin_mvdr_tb;
       check_register(WEIGHT_EXP01, core ? 32'd0 : saved.weight_exponent01);
       check_register(WEIGHT_EXP23, core ? 32'd0 : saved.weight_exponent23);
     end
+    check_register(REVISION, REVISION_VALUE);
     for (int element = 1; element < element_count; element += 10)
       check_register(STEER + 12'(4 * element), bank_content[inactive][element]);
   endtask

@@ -38,10 +38,12 @@ package turin_mvdr_tb_pkg;
   localparam logic [11:0] WEIGHT_COMMIT = 12'h030;
   localparam logic [11:0] WEIGHT_EXP01 = 12'h034;
   localparam logic [11:0] WEIGHT_EXP23 = 12'h038;
+  localparam logic [11:0] REVISION = 12'h03C;
   localparam logic [11:0] STEER = 12'h100;
   localparam logic [11:0] WEIGHT = 12'h200;
 
   localparam logic [31:0] ID_VALUE = 32'h4D564452;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
 
   // STATUS bits
   localparam int VALID0 = 0;
