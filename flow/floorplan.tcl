@@ -17,6 +17,27 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# revision ties
+# The netlist carries no attributes, so the ties of the metal revision and their nets
+# are held here, before any repair can rename, share or duplicate them.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_host\.g_revision_bit\\?\[\d+\\?\]\.u_revision_tie\.} [$inst getName]]} {
+    lappend revision_ties $inst
+  }
+}
+if {[llength $revision_ties] != 8} {
+  error "[llength $revision_ties] revision ties in the netlist, not 8"
+}
+foreach inst $revision_ties {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # scan flop swap
 # SDFH holds the complement of D like DFFHQN, so the function is kept and only the
 # shift path inverts at every stage.
