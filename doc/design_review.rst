@@ -7,7 +7,10 @@ review of the plan, S1 to S5 from a second reading, and A1 is the change to
 per-element exponents, which was reviewed in the same way. L1 to L3 came from a
 review of the SRAM clock spine and of the changes that cut the cell count. P1
 to P8 came from the review of the clock gating of release 1.1, made on the
-requirements, the specification and the change alone. A
+requirements, the specification and the change alone. E1 to E5 came from the
+review of the plan for the ECO-ready base of release 1.2, and V1 to V5 from the
+review of the ``REVISION`` register change on the requirements, the
+specification and the change alone, before its RTL landed. A
 covering run marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
@@ -321,3 +324,116 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - low
      - Declared.
      - sign-off ``design``
+   * - E1
+     - The revision's tie pairs did not survive synthesis.
+     - The opposite tie of a bit has an open output, so synthesis removes it,
+       and a constant passes through a wrapper into the read multiplexer. The
+       register still reads its value, so the bench, equivalence and LVS pass,
+       and the loss shows only at the first metal revision.
+     - high
+     - The live tie and its net carry ``keep`` and ``dont_touch``, the layout
+       creates the opposite tie beside it with the spares, and a check on both
+       netlists finds every bit read from its own tie with its twin near.
+       With the project's synthesis settings the instantiated ties survived
+       even without the keeps; under a setting that rebuilds library cells
+       they were folded away, and the check failed on that netlist.
+     - ``make revision-ties`` on the synthesized netlist and the placed (CI)
+       and final (``make signoff``) layouts, @RUNS@
+   * - E2
+     - The spare flip-flops broke scan in every form the plan allowed.
+     - The stitch traces each flop's clock to a port and stops on a tied
+       clock, the floorplan check fails a flop on no chain, and a chained
+       spare with SE tied loads its D in every shift cycle.
+     - high
+     - Spare ``SDFHx1`` cells are created before the stitch as clock-tree
+       sinks, with SE on ``scan_en``, SI and QN stitched, only D tied, and
+       ``dont_touch`` after the tree (*Spare cells*).
+     - ``make scan-shift`` through all 16 chains, which hold the spare flops,
+       and ``make check-floorplan``, @RUNS@
+   * - E3
+     - No spare flip-flop could serve a fix in the ``cfg_clk`` domain.
+     - Host control holds 221 ``cfg_clk`` flip-flops. Moving a ``core_clk``
+       spare there changes both trees and puts two domains on one chain.
+     - medium
+     - A few ``cfg_clk`` spares stand near host control on its chain, and the
+       spare check reports flip-flops by domain.
+     - ``make check-spares``, @RUNS@
+   * - E4
+     - The SRAM lead check and the handed-off figure came from different
+       extractions.
+     - The integration notes took 78.4 ps from the final stage while the
+       stand-alone report read 44.7 ps on the same layout, so a production
+       macro whose hold needs 68 to 101 ps passes on one and fails on the
+       other.
+     - medium
+     - The stand-alone clock report extracts as sign-off does, and its SPEF of
+       run 21 equals sign-off's byte for byte below the header. The check and
+       every document now take the lead from it. Release 1.0 was released
+       with 31.3 ps on that extraction, against the required 40 ps.
+     - ``make clock-report`` as one of ``make signoff``'s checks, @RUNS@
+   * - E5
+     - The ECO base was not the released layout.
+     - The layout ran min(6, THREADS) threads and make defaults to 4, so
+       ``make signoff`` with its defaults laid out another database than the
+       release run's.
+     - high
+     - The layout's thread count is fixed at six in its settings. The release
+       names its final DEF's SHA-256 as the base, shows a rebuild with make's
+       defaults giving the same checksum, and ``make eco-base`` stops an ECO
+       build on a mismatch.
+     - the rebuild in the release record, ``make eco-base``, @RUNS@
+   * - V1
+     - The fixed thread count was not fixed.
+     - The layout tool lowers the count to the CPUs that the process may use
+       with only an informational message. Under a four-CPU affinity a stage
+       ran on four threads, so a rebuild on a smaller host gives another base
+       without notice.
+     - high
+     - Each stage reads the count back and stops if it is not six. The base
+       checksum also stops an ECO build when a different kit or tool version
+       gives another database.
+     - a floorplan stage under a four-CPU affinity stopped with an error
+       (commit ``a850f57``), ``make eco-base``
+   * - V2
+     - Nothing but the planned check could see a folded tie.
+     - The bench reads 0x00001200 either way, equivalence proves a constant
+       equal to a constant whatever cell drives it, and mutants act on the RTL
+       only, while after the freeze no layout step could be added.
+     - high
+     - The opposite ties, the spares and the check land with the register
+       and are in the release run. The check runs in CI on the synthesized
+       and placed netlists and in ``make signoff`` on the final one.
+     - ``make revision-ties``, @RUNS@
+   * - V3
+     - The keep attributes do not reach the layout.
+     - The synthesized netlist carries no attributes, and a tie repair before
+       global placement, as a stock flow runs it at the floorplan, renamed
+       and duplicated the ties, so the twins could not be found by name.
+     - low
+     - The flow runs no tie repair, and the floorplan stage sets
+       ``dont_touch`` on the eight ties and their nets as soon as it reads the
+       netlist. The check requires exactly one tie a bit, found by its RTL
+       name.
+     - ``make revision-ties`` on the placed layout in CI
+   * - V4
+     - The change carried no test of ``REVISION``.
+     - A mutant that turns the register's word address into another one's, or
+       changes a bit of the base release, is seen only by a read of 0x03C.
+     - medium
+     - The registers run reads ``REVISION`` and checks every bit, writes it
+       with full, partial and empty strobes and an address with bits 1:0 set
+       and expects SLVERR and no change, and the reset runs read it back after
+       each reset and in the first cycle after it ends.
+     - ``test=registers``, ``test=core_reset``, ``test=cfg_reset``,
+       ``test=both_resets``, ``test=crossing_resets``; on the design without
+       the register the first four failed
+   * - V5
+     - The documents had not been updated.
+     - The integration notes still presented release 1.1, the specification
+       did not name ``tie_cell`` or plan the spares, and *Verification* listed
+       neither the register's test nor the check.
+     - low
+     - The specification (*Units*, *Host control*, *Spare cells*, *Scan*,
+       *Cell budgets*, *Verification*, *Metal-only changes*), the interface
+       and the integration notes were renewed from the release run.
+     - none (documents)

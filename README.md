@@ -156,6 +156,14 @@ What is open or weak:
   does not hold its data.
 - Power, IR drop and the SRAM paths rest on the macro's typical-only view.
 - The SoC-level timing with the hand-off views was not run.
+- Release 1.0 was released with an SRAM clock lead of 31.3 ps at FF at the east
+  pair, against the 40 ps that the specification requires. Its release record
+  gives 54.6 ps, read on the layout tool's own extraction in the final stage.
+  The stand-alone clock report, whose extraction gives the same SPEF as
+  sign-off's, read 31.3 ps on 1.0's final DEF, which was found afterwards
+  (run 19, [runs/sram_clock_gates.rst](runs/sram_clock_gates.rst)).
+  Sign-off's hold at FF, which judges the paths into the macros, passed
+  (+10.8 ps).
 
 ## Layout of the repository
 
