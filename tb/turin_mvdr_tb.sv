@@ -1075,8 +1075,10 @@ module turin_mvdr_tb;
     foreach (unmapped[k])
       write_register(unmapped[k], 32'hFFFF_FFFF, 4'hF, SLVERR);
 
-    // REVISION with full and partial strobes
+    // REVISION with full, partial and no strobes
     write_register(REVISION, ~REVISION_VALUE, 4'hF, SLVERR);
+    check_register(REVISION, REVISION_VALUE);
+    write_register(REVISION, ~REVISION_VALUE, 4'b0000, SLVERR);
     check_register(REVISION, REVISION_VALUE);
     write_register(REVISION, 32'h0000_3400, 4'b0010, SLVERR);
     check_register(REVISION, REVISION_VALUE);
@@ -1323,10 +1325,12 @@ module turin_mvdr_tb;
 
   // The resets are asserted right after a shared edge and held for their minimum lengths, which end
   // together. The host offers a LOADING write from the first cfg_clk edge inside the reset and a read
-  // of LOADING in the first cycle after it ends. With release_source set, held sample beats are let
-  // go three cycles into the reset, so their first beat is offered once the core logic is in reset
-  // and before the reset ends, whichever order the source process sees the release in. A held sink
-  // is let go at the same point, so the full beam FIFO meets a ready sink inside the reset.
+  // of LOADING in the first cycle after it ends. The port takes one read address at a time, so a
+  // read of REVISION is offered as soon as that access completes. With release_source set, held
+  // sample beats are let go three cycles into the reset, so their first beat is offered once the core
+  // logic is in reset and before the reset ends, whichever order the source process sees the release
+  // in. A held sink is let go at the same point, so the full beam FIFO meets a ready sink inside the
+  // reset.
   task automatic reset_with_access(input int domain, input logic [31:0] loading_value, input bit release_source,
                                    input bit release_sink);
     bit core = domain != CFG_DOMAIN;
@@ -1371,6 +1375,10 @@ module turin_mvdr_tb;
       first_accept = host_read_accept;
     if (first_accept > start + 6 + 2 * READY_AFTER_RESET)
       fail($sformatf("slave readies rose %0d cycles after the reset ended", first_accept - start - 6));
+
+    read_register(REVISION, read_data);
+    if (read_data !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h right after the reset, expected %h", read_data, REVISION_VALUE));
   endtask
 
   task automatic check_after_reset(input int domain, input snapshot_t saved, input logic [31:0] loading_value,
@@ -1643,6 +1651,7 @@ module turin_mvdr_tb;
 
     // the next accesses work
     check_register(ID, ID_VALUE);
+    check_register(REVISION, REVISION_VALUE);
     read_register(STEER + 12'(4 * element), readback);
     if (kind == STORE_WRITE) begin
       if (response == OKAY && readback !== value)
