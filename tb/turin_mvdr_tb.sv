@@ -1055,6 +1055,7 @@ module turin_mvdr_tb;
     check_register(WEIGHT_EXP01, 32'd0);
     check_register(WEIGHT_EXP23, 32'd0);
     check_register(REVISION, REVISION_VALUE);
+    check_register(COMMIT, 32'd0);
 
     // unmapped reads
     unmapped = '{12'h040, 12'h0FC, 12'h180, 12'h1FC, 12'h280, 12'h2FC, 12'h3FC, 12'h800, 12'hFFC};
@@ -1152,6 +1153,7 @@ module turin_mvdr_tb;
     write_register(LOADING, case_loading(WORKLOAD));
     write_steering(WORKLOAD, 1);
     write_register(COMMIT, 32'd1);
+    check_register(COMMIT, 32'd0);
     check_register(STATUS, 32'(1 << VALID1 | 1 << PENDING));
     check_register(COMMITS, 32'd0);
     write_register(STEER + 12'd8, 32'h1234_5678, 4'hF, SLVERR);
@@ -1176,6 +1178,7 @@ module turin_mvdr_tb;
     for (int element = 0; element < element_count; element += 9)
       check_register(STEER + 12'(4 * element), bank_content[0][element]);
     write_register(COMMIT, 32'd1);
+    check_register(COMMIT | 12'h002, 32'd0);
     check_register(STATUS, 32'(1 << VALID0 | 1 << VALID1 | 1 << PENDING | 1 << ACTIVE), BANK_BITS);
     expect_segment(ZERO_STEERING, 0, 2);
     send_segment(ZERO_STEERING, 0);
