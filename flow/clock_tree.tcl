@@ -83,6 +83,9 @@ set tree_skew 25
 clock_tree_synthesis -max_skew $tree_skew
 estimate_parasitics -placement
 
+# spare flip-flops are sinks of the tree from here on, and kept from the repairs
+set_dont_touch [get_cells spare_*_flop_*]
+
 proc arrival {pin corner clock} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {

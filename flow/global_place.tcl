@@ -22,4 +22,6 @@ check_constrained $build_dir/global_place/unconstrained.rpt
 
 global_placement -timing_driven -density $place_density
 
+source flow/spares.tcl
+
 write_db $build_dir/global_place/$design.odb

@@ -18,7 +18,7 @@ $(POWER_DB): $(FLOORPLAN_DB) $(call hashed,flow/power.tcl $(LAYOUT_SETTINGS))
 	@mkdir -p $(@D)
 	$(call run_layout,power,power)
 
-$(GLOBAL_PLACE_DB): $(POWER_DB) $(call hashed,flow/global_place.tcl $(SDC) $(LAYOUT_SETTINGS))
+$(GLOBAL_PLACE_DB): $(POWER_DB) $(call hashed,flow/global_place.tcl flow/spares.tcl $(SDC) $(LAYOUT_SETTINGS))
 	@mkdir -p $(@D)
 	$(call run_layout,global_place,global_place)
 
