@@ -38,6 +38,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) equivalence
 	$(MAKE) early
 
@@ -116,7 +117,8 @@ signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins || status=1; \
+	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins check-spares \
+	  SPARES_DEF=$(BUILD)/final/$(TOP).def || status=1; \
 	exit $$status
 
 # supply feed points of the IR drop analysis, where the SoC's M8 straps cross the M7 pins

@@ -10,7 +10,7 @@ SCAN_DIR := $(OWN_DIR)/scan
 RESET_DIR := $(OWN_DIR)/reset
 BOUND_DIR := $(OWN_DIR)/bound
 
-.PHONY: scan-shift reset-x placed-cells bench-assertions abstract-pins
+.PHONY: scan-shift reset-x placed-cells check-spares bench-assertions abstract-pins
 
 # cell models
 # The kit models its cells in one flavor only. The copy takes the lvt names, and
@@ -68,6 +68,12 @@ bench-assertions: $(CELL_MODELS)
 # placed standard cells against the planned size
 placed-cells: $(PLACED_DEF)
 	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
+
+# spare cells by kind and clock domain, and how far the logic lies from them
+SPARES_DEF ?= $(PLACED_DEF)
+
+check-spares: $(SPARES_DEF)
+	LAYOUT_DEF=$(SPARES_DEF) openroad -no_splash -exit scripts/check_spares.tcl 2>&1 | grep -v '^\[INFO'
 
 # die size and every pin of the abstract against release 1.0, which the SoC abuts
 ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
