@@ -39,11 +39,10 @@ read_def $layout
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failed 0
+set faults {}
 proc fail {message} {
-  global failed
-  puts "FAIL $message"
-  set failed 1
+  global faults
+  lappend faults "FAIL $message"
 }
 
 proc centre {inst} {
@@ -190,7 +189,7 @@ foreach kind $gate_kinds {
   lappend lines [format "%-20s %6d  %-24s %9.1f  %s" $kind [expr {[llength $places] / 2}] \
     [join [dict keys [dict get $masters $kind]] ,] $reach $cell]
   if {$reach > $spare_reach} {
-    fail "$cell lies $reach um from the nearest $kind spare, over $spare_reach"
+    fail [format "%s lies %.1f um from the nearest %s spare, over %.1f" $cell $reach $kind $spare_reach]
   }
 }
 
@@ -211,7 +210,7 @@ foreach domain $clock_domains {
   lappend lines [format "%-20s %6d  %-24s %9.1f  %s" $kind [expr {[llength $places] / 2}] \
     [join [dict keys [dict get $masters $kind]] ,] $reach $cell]
   if {$reach > $spare_reach} {
-    fail "$cell lies $reach um from the nearest spare flip-flop of $domain, over $spare_reach"
+    fail [format "%s lies %.1f um from the nearest spare flip-flop of %s, over %.1f" $cell $reach $domain $spare_reach]
   }
 }
 foreach kind [dict keys $spares] {
@@ -249,7 +248,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
 }
 
-if {$failed} {
+if {[llength $faults] > 0} {
+  puts [join $faults \n]
   puts "spares: FAIL"
   exit 1
 }
