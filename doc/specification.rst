@@ -730,9 +730,169 @@ end, so the ``scan_out`` paths that ``func`` times are short. The final
 netlist holds 9,430 flip-flops (run 21, 9,423 at release 1.0), against the
 7,000 of the first estimate. One chain serves the 223 of ``cfg_clk`` and 15
 serve ``core_clk``, with at most 614 flip-flops a chain. A chain may hold at
-most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The scan
+most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The 200
+spare flip-flops of *Spare cells* are stitched like any other, and in run 23
+the chains held 9,630 flip-flops, 231 on the ``cfg_clk`` chain and at most 627
+on each of the others. The scan
 cells' inverted output is accounted for in the chains. Scan shifts at 100 MHz
 on both clocks, and every clock gate is open while ``scan_en`` is high.
+
+Spare cells
+-----------
+
+The layout holds spare cells, so that a late change of function can be made
+in the metal layers alone and the base layers of a release are kept. They are
+placed after global placement, ahead of the scan stitch, in clusters over the
+standard-cell area (``flow/spares.tcl``). The detailed placement legalizes them
+with the other cells. Each spare is named ``spare_<cluster>_<kind>_<n>`` so
+that a fix script finds it by query, and the clusters are numbered 0 to 95 for
+``core_clk`` and ``cfg0`` to ``cfg3`` for ``cfg_clk``.
+
+The plan is sized for a fix of up to 40 gates and 8 flip-flops within one
+unit. Such a fix takes its spares from the four clusters nearest to the logic
+that it changes, which hold 56 gates and 8 flip-flops. Every placed cell must
+lie within 30 um of a spare of each kind, and every flip-flop within 30 um of
+a spare flip-flop on its own clock, both measured along the axes between cell
+centres. A wire of 30 um loads a gate with about 5 fF, which slows an x1
+NAND2 at SS by about 22 ps against a local wire, so a fix on a path with less
+slack drives its long wires from the spare inverters and buffers. A fix that
+needs more of one kind than its four clusters hold takes it from the next
+cluster out, or builds it from NAND2 gates and inverters.
+
+Each cluster holds the following. All inputs of the gates and the D input of
+the flip-flops are tied low, each tie cell drives at most 12 pins of its own
+cluster, and the outputs are left open.
+
+=============  ========================  =======  ==============================================
+kind           cell                      number   reason
+=============  ========================  =======  ==============================================
+``inv``        ``INVx2_ASAP7_75t_L``     2        polarity, and drive for a fix's longer wires
+``buf``        ``BUFx2_ASAP7_75t_L``     2        repeating or delaying a moved net
+``nand2``      ``NAND2x1_ASAP7_75t_L``   2        any function, with the inverters
+``nor2``       ``NOR2x1_ASAP7_75t_L``    2        any function, with the inverters
+``aoi21``      ``AOI21x1_ASAP7_75t_L``   1        with an inverter, the AO and OA gates that
+``aoi22``      ``AOI22x1_ASAP7_75t_L``   1        most of the synthesized logic is built from
+``oai21``      ``OAI21x1_ASAP7_75t_L``   1
+``oai22``      ``OAI22x1_ASAP7_75t_L``   1
+``xor2``       ``XOR2x2_ASAP7_75t_L``    1        sums and compares; the x2 cell is smaller than
+``xnor2``      ``XNOR2x2_ASAP7_75t_L``   1        the x1 in this library
+``flop``       ``SDFHx1_ASAP7_75t_L``    2        the scan flip-flop that every register uses
+``tie``        ``TIELOx1_ASAP7_75t_L``   3        32 tied pins
+=============  ========================  =======  ==============================================
+
+A cluster is 19 cells and 2.32 um2. No size that the flow bars from the
+repairs (the ``xp`` and ``x1p`` sizes and the slvt flip-flops) is used.
+The gates, ties and tie nets are kept from the repairs by ``set_dont_touch``,
+and the flip-flops once the clock tree is built.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The floorplan check holds placed utilization at most 1.5 points above 48%,
+which leaves 585 um2 above the 47.3% of release 1.1. The spares take at most
+40% of that (234 um2), so that 351 um2 stay free for the repair buffers, whose
+area follows every change of the netlist or the flow. The placement repair of
+release 1.1 alone placed about 310 um2 of buffers and inverters. A cluster
+takes 2.32 um2, so at most 100 clusters fit. The block has 96 clusters
+of ``core_clk`` and four small ones of ``cfg_clk``, 226 um2 in all, and they
+stand about 15 um apart over the 22,960 um2 of standard-cell area. That gives
+1,836 spare cells, 3.3% of the placed cells and above the floor of 1.5%.
+
+The clusters follow the logic. Their centres come from a k-means of the
+placed cells, counted in 2 um bins, started from a grid of 24 columns by 4
+rows of equal cell count, so that a run repeats exactly. A centre inside a
+macro or its halo moves to the nearest point outside.
+
+Clock of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops are sinks of the clock trees themselves, and are not
+behind a spare clock gate. Their clock pin is on the clock port's net, their
+scan enable on ``scan_en``, and the scan stitch puts each on a chain of its
+own clock. A gate with its enable tied low would pass no edge in ``func``,
+where the sign-off command holds ``scan_en`` at 0, so its flip-flops would
+stand unclocked there, and a fix would have to rewire the gate's enable as
+well. The cost is 200 more sinks on the trees, about 2% of them, and the power
+of their clock pins.
+
+A fix in host control cannot move a flip-flop from one tree to the other in
+metal, so 8 spare flip-flops are on ``cfg_clk``, in four clusters of two with a
+tie each. Their centres come from a k-means of the ``cfg_clk`` flip-flops, and
+they stand at the west end beside host control.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each of the eight bits of the metal revision in ``REVISION`` is read from a
+tie cell of its own. The opposite tie (``revision_twin_<i>``) is placed beside
+each, with its output open, and both cells and the live net are kept from the
+repairs. A metal revision moves a bit's net from one tie to the other.
+
+Measured reach
+~~~~~~~~~~~~~~
+
+``make check-spares`` reports the spares by kind and clock and the largest
+distance from any placed cell to the nearest spare of each kind. It fails
+where that exceeds 30 um, where a kind is missing, or where a spare gate has an
+input off its ties or a load on its output. On the final DEF of run 23:
+
+==========================  ======  =========
+kind                        spares  reach, um
+==========================  ======  =========
+``inv``                     192     24.1
+``buf``                     192     23.8
+``nand2``                   192     23.0
+``nor2``                    192     22.9
+``aoi21``, ``aoi22``        96      23.6, 24.5
+``oai21``, ``oai22``        96      23.8, 22.8
+``xor2``, ``xnor2``         96      22.5, 23.1
+``tie``                     292     21.1
+``flop`` on ``core_clk``    192     20.6
+``flop`` on ``cfg_clk``     8       9.6
+==========================  ======  =========
+
+The farthest gates stand at the north edge in the gap between the second and
+third sample pairs, where the logic is thin, the farthest ``core_clk``
+flip-flop at the south edge in the beam output, and the farthest ``cfg_clk``
+flip-flop in host control. Half of the placed cells lie within 6.7 um
+of the nearest cluster, and 99% within 14 um. The four nearest clusters lie
+within 19.5 um of half of the cells and within 38.5 um of 99%.
+
+Placed utilization was 47.9% (47.1% in run 22, the same netlist without
+spares). At global route the overflow was 279 tracks over derated capacity
+(183 after the incremental route), against 231 (149) in run 22, all of it
+between 200 and 320 um from the west edge and 15 to 45 um up, and none over
+real capacity. Nine of the 170 overfull gcell edges carry a spare net. The
+router left no violation, and the final timing of the sign-off command gave +61.7 ps
+of setup and +11.1 ps of hold (run 23).
+
+A planned fix
+~~~~~~~~~~~~~
+
+Take a change to the sequencer's segment loading of 40 gates and 8 flip-flops
+around the 32 ``segment_loading`` registers, which stand within 24.5 to 31.8 um
+of the west edge, 37.7 to 44.1 um up (run 23). The nearest clusters are:
+
+=======  ============  ===================  ====================
+cluster  centre, um    from the registers'  from the farthest
+                       centroid, um         register, um
+=======  ============  ===================  ====================
+7        29.6, 45.7    7.0                  10.7
+1        24.8, 30.5    13.0                 17.6
+6        36.5, 33.5    16.3                 22.3
+3        28.6, 59.1    19.4                 23.8
+=======  ============  ===================  ====================
+
+The fix takes the two flip-flops of each of the four clusters and its 40 gates
+from their 56, at most 24 um from the registers that it changes, so every new
+wire loads its driver with less than the 5 fF of the plan. The global route of
+run 23 has no overfull edge west of 200 um, so the new wires meet free tracks.
+In the final timing of run 23, paths into these registers have at least
+818 ps of setup slack at SS and 30 ps of hold at FF, and paths out of them
+560 ps, against the 17 ps that its longest new wire (24 um) costs an x1 NAND2. A fix in
+the MAC lanes, whose worst paths keep about 48 ps in the same report, would
+have to keep to the nearest cluster or drive its wires from the spare
+inverters and buffers.
 
 Power
 -----
@@ -832,7 +992,10 @@ scan shift           a pattern through every chain to its ``scan_out``          
 reset                no control output unknown after each reset, four-state,       ``make reset-x``
                      on the RTL and the netlist
 bound assertions     whole-beam registers load only apply results, in every run    ``make bench-assertions``
-placed cells         at most 65,272 placed cells (59,338 and 10%)                  ``make placed-cells``
+placed cells         at most 65,272 placed cells (59,338 and 10%), spares apart    ``make placed-cells``
+spare cells          every kind present and within the reach of *Spare cells* of   ``make check-spares``
+                     every placed cell, spare flip-flops by clock, tied inputs,
+                     open outputs, the eight revision twins
 SLVT share           at most 35% of cells, after synthesis and every layout stage  ``make synth``, the stages
 hold buffers         under 8% of cell area, at every layout stage from the tree    the stages
 SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
