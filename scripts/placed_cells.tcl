@@ -54,7 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set failed 0
 puts "left out: [join [lmap {type count} $skipped {format "%s %d" $type $count}] {, }]"
 set apart_count [tcl::mathop::+ 0 {*}[dict values $apart]]
-puts "counted apart: $apart_count, [join [lmap {kind count} [lsort -stride 2 -index 0 $apart] {format "%s %d" $kind $count}] {, }]"
+puts "counted apart: $apart_count [join [lmap {kind count} [lsort -stride 2 -index 0 $apart] {format "%s %d" $kind $count}] {, }]"
 
 # the layout's own count
 # The cell usage report gives a total with taps and macros in it, so those rows
