@@ -30,6 +30,8 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 19   bc94a51  final DEF, GDS    +47.6      0          +3.5    \-           0      9,575       64,331        :doc:`sram_clock_gates`
 20   c9ab3c3  whole sign-off    +44.9      0          +11.1   \-           0      9,382       63,557        :doc:`power_1_1`
 21   b0088c4  release sign-off  +44.9      0          +11.1   892 tracks   0      9,382       63,557        :doc:`release_1_1`
+22   714d524  final DEF, GDS    +43.0      0          +9.5    149 tracks   0      9,434       63,882        :doc:`spare_cells`
+23   234a275  final DEF, GDS    +61.7      0          +11.1   183 tracks   0      9,603       64,627        :doc:`spare_cells`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
