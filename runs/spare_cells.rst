@@ -119,7 +119,9 @@ It also failed, with exit status 1, on a path with no file, on a copy of the
 DEF without its NETS section, on run 22's placed DEF (no spare of any kind, no
 revision twin), and on a copy in which one spare NAND2 input was taken off its
 tie. Given run 22's cell report against run 23's DEF, the placed-cell check
-failed on the count of 56,416 cells against 54,553.
+failed on the count of 56,416 cells against 54,553. The spare script stopped
+with "0 live revision ties found, 8 expected" on the global placement database
+of run 21, whose netlist has no REVISION register.
 
 Not checked
 -----------
