@@ -5,7 +5,7 @@ if {[info exists ::env(LAYOUT_DEF)]} {
   set layout $::env(LAYOUT_DEF)
 }
 
-# reach of the specification, centre to centre along the axes
+# largest distance to a spare, centre to centre along the axes
 set spare_reach 30.0
 set gate_kinds {inv buf nand2 nor2 aoi21 aoi22 oai21 oai22 xor2 xnor2 tie}
 set clock_domains {core_clk cfg_clk}
