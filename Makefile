@@ -39,6 +39,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) revision-ties
+	$(MAKE) check-spares
 	$(MAKE) equivalence
 	$(MAKE) early
 
@@ -118,7 +119,8 @@ signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins \
-	  clock-report revision-ties REVISION_STAGE=final || status=1; \
+	  clock-report revision-ties check-spares REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
+	  || status=1; \
 	exit $$status
 
 # the released base of metal-only changes: the rebuilt final DEF must be the one in
