@@ -279,6 +279,30 @@ Every scan flip-flop passes its scan input on inverted, and no inverter lies
 between the flip-flops of a chain, so a chain of odd length delivers the bits
 at ``scan_out`` inverted. The chains hold all |scan_flops| flip-flops.
 
+Spare cells and metal revisions
+-------------------------------
+
+The layout holds clusters of spare cells (*Specification*, section Spare
+cells), so that a later change of function can be made in the metal layers
+alone. The netlist of the views lists them as ``spare_<cluster>_<kind>_<n>``,
+with every input tied low and every output open, and 200 spare flip-flops of
+``SDFHx1`` that are sinks of the clock trees and links of the scan chains,
+192 on ``core_clk`` and 8 on ``cfg_clk``. Their D input is tied low, so they
+hold 0 in operation and shift like any other flip-flop. The SoC's scan
+patterns must count them in the chain lengths given above.
+
+The register ``REVISION`` (*Interface*, section Registers) reads the base
+release in bits 15:8 and the metal revision in bits 7:0. Each bit of the metal
+revision is read from a tie cell of its own, with the opposite tie
+(``revision_twin_<bit>``) placed beside it, unconnected. Release 1.2 reads
+0x00001200.
+
+A metal-only change keeps every cell and its place, the die, the pins and the
+abstract LEF. It replaces the GDS, the netlist, the SPEF files, the timing
+models and reports, and raises the metal revision, so that the host can tell
+the versions apart. The SoC takes such a change with new metal masks, and its
+own timing with the new views.
+
 Production SRAM
 ---------------
 

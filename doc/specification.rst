@@ -44,8 +44,8 @@ Units
 -----
 
 Every unit is one module in ``rtl/``. Internal resets are synchronous and
-active high, and every SRAM and clock gate sits behind its wrapper
-(``sram_128x64`` and ``clock_gate``). L is 3, because the register file has the
+active high, and every SRAM, clock gate and kept tie cell sits behind its
+wrapper (``sram_128x64``, ``clock_gate`` and ``tie_cell``). L is 3, because the register file has the
 six read and three write ports that three lanes use as 2L and L.
 
 The cells of each unit are those of the frozen RTL (``fe1659e``) in a
