@@ -32,6 +32,9 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 21   b0088c4  release sign-off  +44.9      0          +11.1   892 tracks   0      9,382       63,557        :doc:`release_1_1`
 22   714d524  final DEF, GDS    +43.0      0          +9.5    149 tracks   0      9,434       63,882        :doc:`spare_cells`
 23   234a275  final DEF, GDS    +61.7      0          +11.1   183 tracks   0      9,603       64,627        :doc:`spare_cells`
+24   c3068e3  whole sign-off    +61.7      0          +11.1   183 tracks   0      9,603       64,627        :doc:`release_1_2`
+25   f7a8138  release sign-off  +61.7      0          +11.1   183 tracks   0      9,603       64,627        :doc:`release_1_2`
+26   f7a8138  final DEF         +61.7      0          +11.1   183 tracks   0      9,603       64,627        :doc:`release_1_2`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -46,4 +49,6 @@ is the tracks over the global router's derated capacity after its last
 incremental route, with none over the real capacity.
 
 Run 20's overflow was not read before its build folder was removed. Run 21
-rebuilt a layout with the same figures.
+rebuilt a layout with the same figures. Runs 23 to 26 wrote the same final
+DEF, byte for byte; run 26 is the rebuild of release 1.2's layout with make's
+defaults, and its figures are those of the same DEF in run 25.
