@@ -338,7 +338,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        even without the keeps; under a setting that rebuilds library cells
        they were folded away, and the check failed on that netlist.
      - ``make revision-ties`` on the synthesized netlist and the placed (CI)
-       and final (``make signoff``) layouts, @RUNS@
+       and final (``make signoff``) layouts, runs 24 and 25
    * - E2
      - The spare flip-flops broke scan in every form the plan allowed.
      - The stitch traces each flop's clock to a port and stops on a tied
@@ -349,7 +349,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        sinks, with SE on ``scan_en``, SI and QN stitched, only D tied, and
        ``dont_touch`` after the tree (*Spare cells*).
      - ``make scan-shift`` through all 16 chains, which hold the spare flops,
-       and ``make check-floorplan``, @RUNS@
+       and ``make check-floorplan``, runs 24 and 25
    * - E3
      - No spare flip-flop could serve a fix in the ``cfg_clk`` domain.
      - Host control holds 221 ``cfg_clk`` flip-flops. Moving a ``core_clk``
@@ -357,7 +357,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - medium
      - A few ``cfg_clk`` spares stand near host control on its chain, and the
        spare check reports flip-flops by domain.
-     - ``make check-spares``, @RUNS@
+     - ``make check-spares``, runs 24 and 25
    * - E4
      - The SRAM lead check and the handed-off figure came from different
        extractions.
@@ -370,7 +370,8 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        run 21 equals sign-off's byte for byte below the header. The check and
        every document now take the lead from it. Release 1.0 was released
        with 31.3 ps on that extraction, against the required 40 ps.
-     - ``make clock-report`` as one of ``make signoff``'s checks, @RUNS@
+     - ``make clock-report`` as one of ``make signoff``'s checks, 47.8 ps
+       in runs 24 and 25
    * - E5
      - The ECO base was not the released layout.
      - The layout ran min(6, THREADS) threads and make defaults to 4, so
@@ -381,7 +382,8 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        names its final DEF's SHA-256 as the base, shows a rebuild with make's
        defaults giving the same checksum, and ``make eco-base`` stops an ECO
        build on a mismatch.
-     - the rebuild in the release record, ``make eco-base``, @RUNS@
+     - runs 23 to 26 wrote one final DEF, run 26 with make's defaults;
+       ``make eco-base`` (release record)
    * - V1
      - The fixed thread count was not fixed.
      - The layout tool lowers the count to the CPUs that the process may use
@@ -403,7 +405,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - The opposite ties, the spares and the check land with the register
        and are in the release run. The check runs in CI on the synthesized
        and placed netlists and in ``make signoff`` on the final one.
-     - ``make revision-ties``, @RUNS@
+     - ``make revision-ties``, runs 24 and 25
    * - V3
      - The keep attributes do not reach the layout.
      - The synthesized netlist carries no attributes, and a tie repair before

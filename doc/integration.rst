@@ -160,9 +160,9 @@ arcs.
 ======  =============  ==============  ============  ==============
 corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ======  =============  ==============  ============  ==============
-SS      309.3          96.6 to 354.0   320.9         299.3 to 343.0
-TT      232.0          68.6 to 264.2   237.9         221.5 to 254.7
-FF      188.8          53.2 to 216.1   188.8         175.3 to 202.8
+SS      331.5          130.5 to 377.8  350.3         325.9 to 375.0
+TT      249.7          96.9 to 282.3   258.8         241.1 to 276.8
+FF      203.8          78.8 to 230.3   204.7         190.8 to 219.2
 ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -255,22 +255,22 @@ domain. The 10 ps limit between the clock pins holds in shift too.
 =====  ============  ==========  =============
 chain  domain        flip-flops  ``scan_out``
 =====  ============  ==========  =============
-0      ``core_clk``  613         inverted
-1      ``core_clk``  614         as shifted in
-2      ``core_clk``  614         as shifted in
-3      ``core_clk``  614         as shifted in
-4      ``core_clk``  614         as shifted in
-5      ``core_clk``  613         inverted
-6      ``core_clk``  614         as shifted in
-7      ``core_clk``  614         as shifted in
-8      ``cfg_clk``   223         inverted
-9      ``core_clk``  614         as shifted in
-10     ``core_clk``  614         as shifted in
-11     ``core_clk``  613         inverted
-12     ``core_clk``  614         as shifted in
-13     ``core_clk``  614         as shifted in
-14     ``core_clk``  614         as shifted in
-15     ``core_clk``  614         as shifted in
+0      ``core_clk``  626         as shifted in
+1      ``core_clk``  627         inverted
+2      ``core_clk``  626         as shifted in
+3      ``core_clk``  627         inverted
+4      ``core_clk``  627         inverted
+5      ``core_clk``  626         as shifted in
+6      ``core_clk``  627         inverted
+7      ``core_clk``  626         as shifted in
+8      ``cfg_clk``   231         inverted
+9      ``core_clk``  627         inverted
+10     ``core_clk``  627         inverted
+11     ``core_clk``  626         as shifted in
+12     ``core_clk``  627         inverted
+13     ``core_clk``  626         as shifted in
+14     ``core_clk``  627         inverted
+15     ``core_clk``  627         inverted
 =====  ============  ==========  =============
 
 .. end of figures
@@ -336,11 +336,11 @@ the other figures are for information. Slacks are the worst over both clocks.
 =====  ======  ==========  =========  =======================
 mode   corner  setup (ps)  hold (ps)  report
 =====  ======  ==========  =========  =======================
-func   SS      +30.5       +26.3      ``timing_func_ss.rpt``
-func   TT      +340.3      +18.8      ``timing_func_tt.rpt``
-func   FF      +438.9      +11.7      ``timing_func_ff.rpt``
-shift  SS      +5518.2     +26.3      ``timing_shift_ss.rpt``
-shift  FF      +5725.0     +11.7      ``timing_shift_ff.rpt``
+func   SS      +48.1       +30.3      ``timing_func_ss.rpt``
+func   TT      +328.7      +18.7      ``timing_func_tt.rpt``
+func   FF      +404.3      +11.5      ``timing_func_ff.rpt``
+shift  SS      +5469.9     +30.3      ``timing_shift_ss.rpt``
+shift  FF      +5689.3     +11.5      ``timing_shift_ff.rpt``
 =====  ======  ==========  =========  =======================
 
 .. end of figures
@@ -430,8 +430,34 @@ Known limits of the views:
 * The timing reports give five paths of each check and clock, not every
   endpoint.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+Release 1.2 adds the register ``REVISION``, the spare cells and the revision
+ties, and is the base of later metal-only changes. For the SoC:
+
+* The abstract is the same file as releases 1.0 and 1.1 (the same SHA-256):
+  the die, every pin and the M7 straps stand, and so do the feed points.
+* The host can read ``REVISION`` at 0x03C (0x00001200). The address was
+  unmapped before and read SLVERR.
+* The netlist holds 1,836 spare cells and 8 opposite revision ties, with tied
+  inputs and open outputs. The 200 spare flip-flops are on the scan chains,
+  which grew from 9,430 to 9,630 flip-flops (table in section Scan), so the
+  SoC's scan patterns must be made anew.
+* The GDS, the netlist, the SPEF files, the timing models, the SDC files and
+  the timing reports are new and replace release 1.1's. The port budgets are
+  unchanged.
+* The mean insertion delay of ``core_clk`` at SS rose from 309.3 to 331.5 ps
+  and that of ``cfg_clk`` from 320.9 to 350.3 ps. The SoC's clock balancing
+  takes the new figures above.
+* The SRAM clock lead that the production macro must accept is now given on
+  sign-off's extraction, 47.8 ps at FF. Release 1.1's notes gave 78.4 ps from
+  the layout tool's own extraction; on sign-off's it was 44.7 ps.
+* The workload draws 46.6 mW at TT instead of 46.1 mW, for the clock pins of
+  the spare flip-flops and the tree buffers that serve them.
+
+Changes of release 1.1 from release 1.0
+---------------------------------------
 
 Release 1.1 gates the clocks of the SRAMs and of most register groups inside
 the block. For the SoC:
@@ -453,8 +479,8 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures come from run 21 of ``runs/runs.rst``, the release run of
-release 1.1, which ``make signoff`` with ``--release`` made in a fresh clone
+The figures come from run 25 of ``runs/runs.rst``, the release run of
+release 1.2, which ``make signoff`` with ``--release`` made in a fresh clone
 of commit |views_commit| and which ended in SIGNOFF PASS. Its views were built
 from the final DEF whose SHA-256 begins with |final_def|, as their manifest
 gives, and the other figures come from the final reports and the sign-off
@@ -480,8 +506,8 @@ than one final DEF, or when the sign-off run judged another layout.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: b0088c47a09c
-.. |final_def| replace:: 33bc50c130ce
+.. |views_commit| replace:: f7a8138cd519
+.. |final_def| replace:: 92429f525f92
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -501,18 +527,18 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |straps_vss| replace:: 34
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
-.. |port_spread| replace:: 11.9
-.. |crossing_offset_ss| replace:: +17.2
-.. |crossing_offset_ff| replace:: +3.4
-.. |sram_lead| replace:: 78.4
+.. |port_spread| replace:: 12.1
+.. |crossing_offset_ss| replace:: +20.9
+.. |crossing_offset_ff| replace:: +2.4
+.. |sram_lead| replace:: 47.8
 .. |feed_vdd| replace:: 136
 .. |feed_rows_vdd| replace:: 10, 30, 50 and 70
 .. |feed_vss| replace:: 102
 .. |feed_rows_vss| replace:: 20, 40 and 60
-.. |power_mw| replace:: 46.1
+.. |power_mw| replace:: 46.6
 .. |sram_power_mw| replace:: 34.3
 .. |ir_left| replace:: 1.99% (13.9 mV)
 .. |signoff_run| replace:: ``build/signoff/turin_mvdr``
-.. |scan_flops| replace:: 9,430
+.. |scan_flops| replace:: 9,630
 
 .. end of figures

@@ -599,8 +599,8 @@ sized the core from the synthesized cells' area with four rows of margin at the
 top and bottom and five times that at the sides. The floorplan check holds
 utilization within 1.5 points of 48%, and ``make abstract-pins`` compares the
 abstract's die and pins with release 1.0's. At RTL freeze (run 16) the outline
-came out as follows, and the clock gating of release 1.1 placed 47.3% in it
-(run 21, the release run of 1.1).
+came out as follows. The clock gating of release 1.1 placed 47.3% in it (run
+21), and release 1.2 with its spare cells 47.9% (run 25).
 
 =====================================  ===================
 item                                   value
@@ -667,10 +667,13 @@ tree's.
 Each SRAM gate is sized by trial at FF for the largest least lead. The sample
 gates are ``ICGx4`` and the two store gates ``ICGx6p67DC``. The DC masters are
 faster but their 6.8 fF clock pin slows every pair beyond them on the spine.
-In runs 20 and 21 the gate and its wire take about 30 ps at FF, and the east
-pair's clock pins lead their driving flip-flops by 78.4 ps at FF in the flow's
-final report (44.7 ps in the stand-alone clock report, whose extraction prices
-the spine's wide wires higher).
+The gate and its wire take about 30 ps at FF. The lead is judged by ``make
+clock-report``, whose extraction gives the same SPEF as sign-off's. In run 25
+the east pair's clock pins lead their driving flip-flops by 47.8 ps at FF
+there. The clock-tree stage aims at 85 ps on its estimates, because the
+layout tool's own extraction reads the spine's wide wires with about 60% more
+capacitance than sign-off's and gave 78.4 ps where sign-off's gave 44.7 ps
+(run 21).
 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
 ``scan_en``, which the flow resizes like any other cell. Besides the register
@@ -736,15 +739,13 @@ Scan
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
 end, so the ``scan_out`` paths that ``func`` times are short. The final
-netlist holds 9,430 flip-flops (run 21, 9,423 at release 1.0), against the
-7,000 of the first estimate. One chain serves the 223 of ``cfg_clk`` and 15
-serve ``core_clk``, with at most 614 flip-flops a chain. A chain may hold at
-most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The 200
-spare flip-flops of *Spare cells* are stitched like any other, and in run 23
-the chains held 9,630 flip-flops, 231 on the ``cfg_clk`` chain and at most 627
-on each of the others. The scan
-cells' inverted output is accounted for in the chains. Scan shifts at 100 MHz
-on both clocks, and every clock gate is open while ``scan_en`` is high.
+netlist holds 9,630 flip-flops (run 25), of which 200 are spares, against the
+7,000 of the first estimate. One chain serves the 231 of ``cfg_clk`` and 15
+serve ``core_clk``, with at most 627 flip-flops a chain. A chain may hold at
+most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The
+spare flip-flops of *Spare cells* are stitched like any other. The scan cells'
+inverted output is accounted for in the chains. Scan shifts at 100 MHz on both
+clocks, and every clock gate is open while ``scan_en`` is high.
 
 Spare cells
 -----------
@@ -843,7 +844,8 @@ Measured reach
 ``make check-spares`` reports the spares by kind and clock and the largest
 distance from any placed cell to the nearest spare of each kind. It fails
 where that exceeds 30 um, where a kind is missing, or where a spare gate has an
-input off its ties or a load on its output. On the final DEF of run 23:
+input off its ties or a load on its output. On the final DEF of run 25, the
+release run of 1.2, which is the same file as that of runs 23 and 24:
 
 ==========================  ======  =========
 kind                        spares  reach, um
@@ -916,27 +918,28 @@ budgeted at SoC level. The block's figure is taken with ideal sources where the
 SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
 the integration notes state, and not with the whole strap as a source. Every
 SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
-the workload run's activity gives. In run 21 the worst drop was 7.1 mV, 1.01%
+the workload run's activity gives. In run 25 the worst drop was 7.1 mV, 1.02%
 of the supply.
 
 Workload power at TT, over the whole workload run of the testbench, is held to
 at most 52 mW: the 30 mW assumed for the SRAMs and at most 22 mW for the rest,
 half of release 1.0's 43.9 mW. The clock gating of release 1.1 gives the
-following (run 21 against release 1.0's run 18; ``scripts/power_split.py``
-splits the sign-off power report by part and unit, and ``runs/power_1_1.rst``
-records the steps).
+following, and the 200 spare flip-flops of release 1.2 add about 0.5 mW to it
+in their clock pins and the tree buffers that serve them (runs 18, 21 and 25;
+``scripts/power_split.py`` splits the sign-off power report by part and unit,
+and ``runs/power_1_1.rst`` records the steps of release 1.1).
 
-===============================================  ==========  ==========
-part                                             1.0, mW     1.1, mW
-===============================================  ==========  ==========
-SRAMs, 3 mW each as assumed                      30.00       30.00
-SRAMs, the macro's view (clock pin, leakage)     24.18       4.26
-sequential cells                                 8.11        3.51
-combinational cells                              7.46        5.94
-clock network                                    4.06        2.11
-clock gates                                      0.08        0.27
-total, as the sign-off command reports it        73.9        46.1
-===============================================  ==========  ==========
+===============================================  ==========  ==========  ==========
+part                                             1.0, mW     1.1, mW     1.2, mW
+===============================================  ==========  ==========  ==========
+SRAMs, 3 mW each as assumed                      30.00       30.00       30.00
+SRAMs, the macro's view (clock pin, leakage)     24.18       4.26        4.26
+sequential cells                                 8.11        3.51        3.69
+combinational cells                              7.46        5.94        5.90
+clock network                                    4.06        2.11        2.42
+clock gates                                      0.08        0.27        0.31
+total, as the sign-off command reports it        73.9        46.1        46.6
+===============================================  ==========  ==========  ==========
 
 A gated SRAM sees a clock edge only in the cycles in which it is selected, so
 its view's clock-pin energy follows the selected cycles rather than every
@@ -959,10 +962,10 @@ cells                  104,000 in the     59,338 placed, the built size at RTL
                                           placed-cell script
 =====================  =================  ===========================================
 
-The hold-buffer figures are estimates until the clock tree is built. In run 21,
-with the clock gating of release 1.1, hold buffers took 3.90% of cell area and
-SLVT 4.5% of cells, and 57,163 cells were placed, 3.7% under the plan's 59,338
-and inside its band, so the plan stands.
+The hold-buffer figures are estimates until the clock tree is built. In run 25,
+release 1.2, hold buffers took 3.99% of cell area and SLVT 3.6% of cells, and
+56,416 cells were placed besides the 1,836 spare cells and 8 revision ties,
+4.9% under the plan's 59,338 and inside its band, so the plan stands.
 
 Verification
 ------------
@@ -1007,7 +1010,11 @@ spare cells          every kind present and within the reach of *Spare cells* of
                      open outputs, the eight revision twins
 SLVT share           at most 35% of cells, after synthesis and every layout stage  ``make synth``, the stages
 hold buffers         under 8% of cell area, at every layout stage from the tree    the stages
-SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  the stages
+SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mean  ``make clock-report``,
+                     arrival, on sign-off's extraction of the final layout         the stages on estimates
+revision ties        each metal revision bit read from a tie of its own, its       ``make revision-ties``
+                     opposite tie within 5 um
+ECO base             the rebuilt final DEF equal to the released one               ``make eco-base``
 hand-off views       every view present, of its corner and mode, built from the    ``make views``
                      final DEF, in the manifest with its checksum
 abstract pins        the abstract's die and every pin's shapes and layers, supply  ``make abstract-pins``
