@@ -59,15 +59,16 @@ function are made in the metal layers alone: its RTL, scripts and constraints
 are frozen, and a later fix is an ECO on its layout, as the specification's
 *Metal-only changes* describes. One `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` from a fresh clone rebuilt synthesis, the layout, the
-GDS and the hand-off views and ended in **SIGNOFF PASS** (28 checks), with
+GDS and the hand-off views and ended in **SIGNOFF PASS** (29 checks), with
 `signoff/pending` empty, and every project check passed in the same run: feed
 points, floorplan and scan targets, scan shift through all 16 chains (spare
 flip-flops included), four-state reset on RTL and netlist, the bound
 assertions, placed cells, the views, the abstract's die and pins against
 release 1.0, the clock report with the SRAM lead, the revision ties and the
-spare cells. A second build of the layout with make's defaults, in another
-fresh clone, gave the same final DEF, whose SHA-256 (`92429f525f92...`, in
-full in `eco/base.sha256`) is the base of later ECOs. The block is signed off
+spare cells. Builds of the layout with make's defaults, in the same clone
+after the run and in a second fresh clone, gave the same final DEF, whose
+SHA-256 (`92429f525f92...`, in full in `eco/base.sha256`) is the base of later
+ECOs. The block is signed off
 at 1.2, and the views of that run are the hand-off
 ([doc/integration.rst](doc/integration.rst)).
 
