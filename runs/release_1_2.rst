@@ -287,6 +287,18 @@ register and one read of ``COMMIT`` that the interface already specified.
 Every other check stands as released. On the RTL without the register, the
 new checks failed the registers run and the three reset runs.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``b18b01e``, the commit of the release
+documents, with an empty home folder and the locked files beside it, passed in
+12 minutes (``make ci``: the model, the unit benches, the sign-off command's
+lock, design, bench, mutants and coverage checks, the bound assertions,
+synthesis, placement, the floorplan and scan check, the revision ties, the
+spare cells, equivalence and the early sign-off of the placed layout). The
+same run on ``0666f88``, before the recorded figures were renewed, took 13
+minutes.
+
 Not run
 -------
 
