@@ -56,6 +56,7 @@ FORCE:
 -include flow/layout.mk
 -include scripts/own.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # synthesis
 synth: $(NETLIST)

@@ -160,7 +160,7 @@ offset    name                 access  reset       contents
                                                    signed, other bits 0
 0x038     ``WEIGHT_EXP23``     RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
                                                    other bits 0
-0x03C     ``REVISION``         RO      0x00001200  base release in bits 15:8, metal
+0x03C     ``REVISION``         RO      0x00001201  base release in bits 15:8, metal
                                                    revision in bits 7:0
 0x100     ``STEER[b][i]``      RW      none        steering element i of beam b at
                                                    0x100 + 32b + 4i, I in bits 15:0,
@@ -180,6 +180,9 @@ bit  name            meaning
 3    ACTIVE          the active steering bank
 4    BUSY            a segment is in progress
 5    CORE_RESET      the core is in reset
+6    STALL           a beat was offered while the ingest had no free
+                     bank and ``ENABLE`` was set, held until
+                     ``ENABLE`` is cleared
 ===  ==============  ===============================================
 
 The slave takes no transfer while the core is in reset, so CORE_RESET reads as
@@ -187,15 +190,49 @@ The slave takes no transfer while the core is in reset, so CORE_RESET reads as
 Bits that no field names read as 0, in every register, and writes to them are
 ignored. A read of ``COMMIT`` returns 0 with OKAY.
 
+``STALL`` tells the host that the front-end had to wait for room, which a
+front-end with little buffering can't afford. It belongs to the ``core_clk``
+domain, like ``BUSY``, and changes only on ``core_clk`` edges at which the
+core logic is out of reset. At such an edge it is
+
+- set when the edge samples ``s_axis_tvalid`` high while ``ENABLE`` is set and
+  the bank that the ingest fills is full,
+- cleared when the edge samples ``ENABLE`` clear,
+- otherwise kept.
+
+The ingest fills the two sample banks in turn, bank 0 first after a core
+reset. A bank is full from the edge after the one that takes its beat 127 until
+the segment that holds it has read its last sample vector. While the bank being
+filled is full, ``s_axis_tready`` is low, so ``STALL`` is set at the end of
+exactly those cycles in which a beat is offered, ``ENABLE`` is set and ready is
+low because both banks hold segments. Ready is also low for a cycle after each
+core reset, after ``ENABLE`` is set and at the close of a segment while the
+other bank is taken, and it stays low while ``ENABLE`` is clear. None of these
+sets ``STALL`` while the bank being filled has room. Note that ``ENABLE`` set
+again while a segment still holds both banks, as it can after a configuration
+reset alone, sets ``STALL`` at the first edge that sees it if a beat is
+offered. Segments that wait at the input, as in a run that sends them back to
+back, set it, and a front-end at its rate of one segment every 5,440 cycles
+with an always-ready sink never does.
+
+A core reset clears ``STALL`` from the first edge of the core logic's reset, and
+it stays clear after the reset, since the reset also empties both banks. A
+configuration reset alone clears ``ENABLE`` and so clears ``STALL`` at the next
+``core_clk`` edge. A read of ``STATUS`` returns ``STALL`` as it stood before the
+``cfg_clk`` edge that loads the read data, so a read loaded at the edge that
+sets or clears it returns the old value, and the next read the new one.
+
 ``REVISION`` tells the host which layout it talks to. Bits 15:12 hold the major
 and bits 11:8 the minor number of the base release, 1 and 2 for release 1.2.
 Bits 7:0 hold the metal revision, 0 on the base layers of release 1.2, and are
-raised by each later change that alters only the metal layers. A write to
-``REVISION`` gives SLVERR and changes nothing.
+raised by each later change that alters only the metal layers. Release 1.2.1
+is metal revision 1 and reads ``0x00001201``. A write to ``REVISION`` gives
+SLVERR and changes nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
-and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP`` and
-the weight registers belong to the ``core_clk`` domain and count modulo 2^32.
+and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP``,
+the weight registers, BUSY and STALL belong to the ``core_clk`` domain, and the
+counters count modulo 2^32.
 
 Steering banks
 --------------
@@ -258,8 +295,8 @@ register.
 minimum length         4 ``core_clk`` cycles             2 ``cfg_clk`` cycles
 cleared                sample banks, the segment in      ``CONTROL``, ``LOADING``,
                        progress, the beam FIFO, all      ``COMMITS``, ACTIVE, VALID0,
-                       counters, ``MATRIX_EXP``, the     VALID1, PENDING, and the slave
-                       weight registers
+                       counters, ``MATRIX_EXP``, the     VALID1, PENDING, the slave,
+                       weight registers, STALL           and STALL through ``ENABLE``
 kept                   ``CONTROL``, ``LOADING``, the     the store's contents, and the
                        bank bits, ``COMMITS``, the       segment in progress, which
                        steering store                    finishes with the settings it
