@@ -93,3 +93,33 @@ The SoC's timing and IR drop with these views were not run. The one mutant
 that survives the command's mutation check (``rtl/mvdr_core.sv`` line 444) is
 caught only by the bound assertions (see ``closure``). Power, IR drop and the
 SRAM paths rest on the macro's typical-only view.
+
+Release notes
+-------------
+
+The block was signed off at 1.0, and release 1.1 supersedes it.
+
+Closed at 1.0: the specification and its bit-exact model, the RTL at three
+lanes (frozen as of ``fe1659e``), the testbench with exact checks of the
+segment period and latency, coverage and the mutation check, gate-level
+simulation, equivalence, the flow from synthesis to a routed and merged GDS,
+DRC, LVS, timing in both modes at every corner, electrical limits, IR drop at
+the SoC's feed points, the floorplan and scan checks, scan shift, four-state
+reset and the hand-off views.
+
+Open or weak at 1.0, beyond what the previous section lists:
+
+- The surviving mutant is the raw-tag compare held at 1. It loads covariance
+  results into whole-beam registers that are overwritten before rounding, so
+  no port shows it. The sign-off command's mutation check runs the design
+  without the bound assertion that catches it.
+- The beams rely on the SRAM holding its read data while deselected (finding
+  L1 of the *Design review*), which the specification requires of the
+  production macro. No run used a macro that does not hold its data.
+- Release 1.0 was released with an SRAM clock lead of 31.3 ps at FF at the
+  east pair, against the 40 ps that the specification requires. The 54.6 ps
+  in the table above was read on the final stage's own extraction. The
+  stand-alone clock report, whose extraction gives the same SPEF as
+  sign-off's, read 31.3 ps on 1.0's final DEF, which was found afterwards
+  (run 19, :doc:`sram_clock_gates`). Sign-off's hold at FF, which judges the
+  paths into the macros, passed (+10.8 ps).

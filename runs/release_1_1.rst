@@ -141,3 +141,55 @@ raw-tag compare held at 1) is caught only by the bound assertions. Power, IR
 drop and the SRAM paths rest on the macro's typical-only view, and the
 workload's activity comes from a simulation without cell delays. No run used
 an SRAM model whose outputs change or decay while its clock is stopped.
+
+Release notes
+-------------
+
+Release 1.1 recovers workload power without changing the ports, the clocks,
+the outline, the pins or any target of release 1.0. The block was signed off
+at 1.1, and release 1.2 supersedes it. Against release 1.0 it changes the
+following:
+
+- Each SRAM is clocked through a clock gate of its own in the wrapper, with the
+  test enable on ``scan_en``, open exactly in the cycles in which the macro is
+  selected. The layout places each gate where the macro's clock driver stood
+  on the SRAM clock spine, and the spine now starts ahead of the root buffer.
+- A covariance pass selects only the sample macros of the channel pairs that
+  its entries use (30 of 48 pair reads).
+- Every register group of about a dozen flip-flops or more that holds its
+  value in most cycles is loaded through a ``clock_gate``. The share of
+  flip-flops behind a gate rose from 37% to 93%.
+- The floorplan takes release 1.0's die and core instead of sizing them from
+  the synthesized area, and ``make abstract-pins`` checks the abstract against
+  release 1.0's.
+
+Workload power at TT fell from 73.9 mW (run 18) to 46.1 mW (run 21). The
+macros' own view fell from 24.2 to 4.3 mW, the flip-flops from 8.1 to 3.5 mW,
+the logic from 7.5 to 5.9 mW and the clock network from 4.1 to 2.1 mW, while
+the 30 mW that the specification assumes for the ten SRAMs is unchanged.
+:doc:`power_1_1` splits it by part and unit. The clock gating changed the RTL
+after its freeze, for a reason from the power report, and the change was
+reviewed on the requirements, the specification and the change alone before
+it landed (findings P1 to P8 of the *Design review*, each with its fix and the
+test or run that covers it).
+
+Closed at 1.1: everything that release 1.0 closed, now on the 1.1 RTL and
+layout, the workload power goal of at most 52 mW, the SRAM and register clock
+gating with its design review, and the outline and pins of release 1.0.
+
+Open or weak at 1.1, beyond what the previous section lists:
+
+- The surviving mutant loads covariance results into whole-beam registers that
+  are overwritten before rounding, so no port shows it. The sign-off command's
+  mutation check runs the design without the bound assertion that catches it.
+- The beams rely on each SRAM holding its read data statically while its clock
+  is stopped, for an unbounded time while the beam output is held back
+  (findings L1 and P4). The specification and the integration notes require
+  this of the production macro.
+- A clock gate held open changes only power, so such a mutant is caught only
+  by the mutation check's proof (finding P6). No bench fails on it.
+- The saving of the channel-pair reads was not measured apart from the SRAM
+  gates.
+- The extraction of ``make clock-report`` gives the same SPEF as sign-off's,
+  so 44.7 ps, not the final stage's 78.4 ps, is release 1.1's SRAM lead. It is
+  above the required 40 ps.
