@@ -54,213 +54,91 @@ the layout tool's own extraction.
 
 ## Release 1.2
 
-Release 1.2 is commit `f7a8138`. It is the base from which later changes of
-function are made in the metal layers alone: its RTL, scripts and constraints
-are frozen, and a later fix is an ECO on its layout, as the specification's
-*Metal-only changes* describes. One `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` from a fresh clone rebuilt synthesis, the layout, the
-GDS and the hand-off views and ended in **SIGNOFF PASS** (29 checks), with
-`signoff/pending` empty, and every project check passed in the same run: feed
-points, floorplan and scan targets, scan shift through all 16 chains (spare
-flip-flops included), four-state reset on RTL and netlist, the bound
-assertions, placed cells, the views, the abstract's die and pins against
-release 1.0, the clock report with the SRAM lead, the revision ties and the
-spare cells. Builds of the layout with make's defaults, in the same clone
-after the run and in a second fresh clone, gave the same final DEF, whose
-SHA-256 (`92429f525f92...`, in full in `eco/base.sha256`) is the base of later
-ECOs. The block is signed off
-at 1.2, and the views of that run are the hand-off
+Release 1.2 is commit `f7a8138`, and its record is
+[runs/release_1_2.rst](runs/release_1_2.rst). It is the base for later changes
+of function in the metal layers alone. Its RTL, scripts and constraints are
+frozen, and a later fix is an ECO on its layout, as the specification's
+*Metal-only changes* describes. The release run (run 25, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone) ended in **SIGNOFF PASS**
+with 29 checks and an empty `signoff/pending`, and every project check passed
+in the same run. Builds of the layout with make's defaults gave the same final
+DEF, whose SHA-256 is held in `eco/base.sha256` as the base of later ECOs. The
+block is signed off at 1.2, and the views of that run are the hand-off
 ([doc/integration.rst](doc/integration.rst)).
 
-What changed:
+Changes against release 1.1:
 
-- A read-only register `REVISION` at 0x03C reads 0x00001200: the base release
-  in bits 15:8 and the metal revision in bits 7:0. Each metal revision bit is
-  read from a tie cell of its own, kept through synthesis and the layout, and
-  the layout places the opposite tie beside it, so that any later revision is
-  a change of wires and vias. `make revision-ties` checks this on the
-  synthesized, placed and final netlists.
-- 100 clusters of spare cells (1,836 cells, 226 um2) stand over the logic,
-  placed by a k-means of the placed cells after global placement: inverters,
-  buffers, NAND2, NOR2, AOI and OAI of 21 and 22, XOR2, XNOR2, ties and 200
-  spare scan flip-flops on the clock trees and scan chains, 8 of them on
-  `cfg_clk` beside host control. The plan is sized for a fix of 40 gates and
-  8 flip-flops within one unit (*Spare cells* in the specification, with one
-  such fix worked through). `make check-spares` checks kinds, clocks, ties and
-  reach.
-- The layout runs on six threads whatever make's `THREADS`, and a stage stops
-  if it gets fewer, so a build with make's defaults gives the released
-  database. `make eco-base` holds a rebuilt base to the released checksum.
-- The clock checks and figures, the SRAM lead among them, come from `make
-  clock-report`, whose extraction gives the same SPEF as sign-off's, instead
-  of the final stage's own extraction
+- A read-only register `REVISION` at 0x03C reads 0x00001200, the base release
+  in bits 15:8 and the metal revision in bits 7:0. Each revision bit is read
+  from a tie cell of its own with the opposite tie placed beside it, so a later
+  revision is a change of wires and vias (`make revision-ties`).
+- 100 clusters of spare cells (1,836 cells, 226 um2, 200 of them scan
+  flip-flops) are placed over the logic, sized for a fix of 40 gates and 8
+  flip-flops within one unit (*Spare cells* in the specification,
+  `make check-spares`).
+- The layout runs on six threads whatever make's `THREADS`, so a build with
+  make's defaults gives the released database (`make eco-base`).
+- The clock figures, the SRAM lead among them, come from `make clock-report`,
+  whose extraction gives sign-off's SPEF
   ([runs/sram_lead_extraction.rst](runs/sram_lead_extraction.rst)).
-- The testbench checks `REVISION` (value, writes refused with every strobe,
-  reads after each reset) and the read of `COMMIT`; no other check changed.
+- The testbench checks `REVISION` and the read of `COMMIT`. No other check
+  changed.
 
-Both changes of function after the freeze were reviewed before they landed,
-the plan on the requirements and the specification and the register change
-on the requirements, the specification and the change alone (findings E1 to
-E5 and V1 to V5 of [doc/design_review.rst](doc/design_review.rst), each with
-its fix and the test or run that covers it).
+Both changes of function after the freeze were reviewed before they landed
+(findings E1 to E5 and V1 to V5 of
+[doc/design_review.rst](doc/design_review.rst), each with its fix and the test
+or run that covers it).
 
 What is closed: everything that release 1.1 closed, now on the 1.2 RTL and
 layout, the workload power goal, the outline and pins of release 1.0, the
-revision register with its ties, the spare cells and the rebuildable ECO
-base.
+revision register with its ties, the spare cells and the rebuildable ECO base.
 
 What is open or weak:
 
 - No ECO has been made on this base yet, so the procedure of *Metal-only
   changes* and the fix worked on paper in *Spare cells* are untried.
-- The spare check holds the reach of the plan, not the number of clusters:
-  removing one cluster from the middle of the logic leaves every cell within
-  30 um and passes; about 8 of the 96 `core_clk` clusters fail it when
-  removed. A spare flip-flop moved from `cfg_clk` to `core_clk` shows in the
-  count by clock but does not fail the check.
+- The spare check holds the reach of the plan, not the number of clusters.
+  Removing one cluster from the middle of the logic leaves every cell within
+  30 um and passes, and about 8 of the 96 `core_clk` clusters fail it when
+  removed. A spare flip-flop moved from `cfg_clk` to `core_clk` shows in
+  the count by clock but does not fail the check.
 - A fix of the planned size takes four clusters, the fourth of which stands
   within 38.5 um of 99% of the placed cells, beyond the 30 um of one spare.
-- The revision check is structural. No run changed a tie by metal and read
-  the register back.
-- With the project's synthesis settings the revision ties survive even
-  without their keep attributes, so the check was seen to fail only on a
-  netlist from a setting that rebuilds library cells
+- The revision check is structural. No run changed a tie by metal and read the
+  register back.
+- With the project's synthesis settings the revision ties survive even without
+  their keep attributes, so the check was seen to fail only on a netlist from a
+  setting that rebuilds library cells
   ([runs/revision_ties.rst](runs/revision_ties.rst)).
-- No mutant of the sign-off draw fell on the new register logic; the
+- No mutant of the sign-off draw fell on the new register logic. The
   testbench's exact checks of it were each seen to fail on an altered design.
 - One mutant survives the sign-off command's mutation check
   (`rtl/mvdr_core.sv` line 477, the raw-tag compare held at 1), as in 1.1. An
   assertion bound into the core catches it (`make bench-assertions`).
-- The final DEF's utilization, after the tree and repairs, is 50.1%; the
+- The final DEF's utilization, after the tree and repairs, is 50.1%. The
   floorplan check holds the placed layout (47.9%) to its band.
 - Global-route overflow moved between 149 and 892 tracks over derated
   capacity across runs 21 to 24 as the placement changed, always between 200
-  and 320 um from the west edge and never over real capacity, so the spares'
-  own effect on it (183 against 149 tracks in runs 23 and 22) lies within
-  that spread.
-- The beams rely on each SRAM holding its read data statically while its
-  clock is stopped (findings L1 and P4), which no run tested with a failing
-  macro model. Power, IR drop and the SRAM paths rest on the macro's
-  typical-only view and zero-delay activity. The SoC-level timing with the
-  hand-off views was not run.
-
-## Release 1.1
-
-Release 1.1 is commit `b0088c4`, from which it still builds; its record is
-[runs/release_1_1.rst](runs/release_1_1.rst). It recovers workload power without changing
-the ports, the clocks, the outline, the pins or any target of release 1.0,
-and with the testbench and its vectors exactly as released. One `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone rebuilt synthesis, the
-layout, the GDS and the hand-off views and ended in **SIGNOFF PASS** (29
-checks, the power goal among them), with `signoff/pending` empty, and every
-project check passed in the same run: feed points, floorplan and scan targets,
-scan shift through all 16 chains, four-state reset on RTL and netlist, the
-bound assertions, placed cells, the views and the abstract's die and pins
-against release 1.0. The block was signed off at 1.1, and release 1.2
-supersedes it.
-
-What changed:
-
-- Each SRAM takes its clock through its own clock gate in the wrapper, with
-  the test enable on `scan_en`, open exactly in the cycles in which the macro
-  is selected. The layout puts each gate where the macro's clock driver stood
-  on the SRAM clock spine, and the spine now starts ahead of the root buffer.
-- A covariance pass selects only the sample macros of the channel pairs that
-  its entries use (30 of 48 pair reads).
-- Every register group of about a dozen flip-flops or more that holds its
-  value in most cycles loads through a `clock_gate`; the share of flip-flops
-  behind a gate rose from 37% to 93%.
-- The floorplan takes release 1.0's die and core instead of sizing them from
-  the synthesized area, and `make abstract-pins` checks the abstract against
-  release 1.0's.
-
-Power at TT over the whole workload run went from 73.9 mW (run 18) to 46.1 mW
-(run 21): the SRAMs' own view from 24.2 to 4.3 mW, flip-flops from 8.1 to 3.5,
-logic from 7.5 to 5.9 and the clock network from 4.1 to 2.1, with the 30 mW
-that the specification assumes for the ten SRAMs unchanged.
-[runs/power_1_1.rst](runs/power_1_1.rst) splits it by part and unit. The
-clock gating changed the RTL after its freeze, for a reason from the power
-report, and the change was reviewed on the requirements, the specification
-and the change alone before it landed (findings P1 to P8 of
-[doc/design_review.rst](doc/design_review.rst), each with its fix and the
-test or run that covers it).
-
-What is closed: everything that release 1.0 closed (listed below), now on
-the 1.1 RTL and layout, the workload power goal of at most 52 mW, the SRAM and
-register clock gating with its design review, and the outline and pins of
-release 1.0.
-
-What is open or weak:
-
-- One mutant survives the sign-off command's mutation check
-  (`rtl/mvdr_core.sv` line 477, the raw-tag compare held at 1). It loads
-  covariance results into whole-beam registers that are overwritten before
-  rounding, so no port shows it. An assertion bound into the core catches it
-  (`make bench-assertions`), but the command's check runs the design without
-  it.
-- The beams rely on each SRAM holding its read data statically while its
-  clock is stopped, for an unbounded time while the beam output is held back
-  (findings L1 and P4), which the specification and the integration notes
-  require of the production macro. No run used a macro that does not hold its
-  data.
-- A clock gate held open changes only power, so such a mutant is caught only
-  by the mutation check's proof (finding P6); no bench fails on it.
-- The saving of the channel-pair reads was not measured apart from the SRAM
-  gates.
-- The SRAM lead reads 78.4 ps in the final stage's report and 44.7 ps in the
-  stand-alone clock report. The second extraction is the one that gives
-  sign-off's SPEF, so 44.7 ps is release 1.1's lead, above the required 40 ps.
-  Sign-off's hold at FF judges those paths and passes.
-- Power, IR drop and the SRAM paths rest on the macro's typical-only view,
-  and the power's activity comes from a simulation without cell delays.
+  and 320 um from the west edge and never over real capacity. The spares' own
+  effect on it (183 against 149 tracks in runs 23 and 22) lies within that
+  spread.
+- The beams rely on each SRAM holding its read data statically while its clock
+  is stopped (findings L1 and P4), which no run tested with a failing macro
+  model.
+- Power, IR drop and the SRAM paths rest on the macro's typical-only view and
+  zero-delay activity.
 - The SoC-level timing with the hand-off views was not run.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit `b3ab9b3`, from which it still builds; its record is
-[runs/release_1_0.rst](runs/release_1_0.rst). One `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` from a fresh clone of it rebuilt synthesis, the
-layout, the GDS and the hand-off views and ended in **SIGNOFF PASS**, with
-`signoff/pending` and the testbench's pending list empty, and every project
-check passed in the same run: feed points, floorplan and scan targets, the scan
-shift through all 16 chains, four-state reset on RTL and netlist, the bound
-assertions of the testbench, placed cells and the views. The block was signed
-off at 1.0, and release 1.1 supersedes it. The views of 1.0 (GDS, abstract
-LEF, scan-stitched netlist, Liberty and SPEF at SS, TT and FF, SDC of `func`
-and `shift`, timing reports of both modes at SS and FF) come from that run,
-and its manifest is quoted in its release record. The integration notes now
-carry release 1.1's figures.
+Each earlier release still builds from its commit (`git checkout <commit>`,
+then `make signoff THREADS=8`). Its record holds the release run, the views,
+the figures and what was left open.
 
-What is closed: the specification and its bit-exact model, the RTL at three
-lanes (frozen as of `fe1659e`), the testbench with exact checks of the segment
-period and latency, coverage and the mutation check, gate-level simulation,
-equivalence, the flow from synthesis to a routed and merged GDS, DRC, LVS,
-timing in both modes at every corner, electrical limits, IR drop at the SoC's
-feed points, the floorplan and scan checks, scan shift, four-state reset and
-the hand-off views.
-
-What is open or weak:
-
-- One mutant survives the sign-off command's mutation check
-  (`rtl/mvdr_core.sv` line 444, the raw-tag compare held at 1). It loads
-  covariance results into whole-beam registers that are overwritten before
-  rounding, so no port shows it. An assertion bound into the core catches it
-  (`make bench-assertions`), but the command's check runs the design without
-  it.
-- The beams rely on the SRAM holding its read data while deselected (finding
-  L1 of [doc/design_review.rst](doc/design_review.rst)), which the
-  specification requires of the production macro. No run used a macro that
-  does not hold its data.
-- Power, IR drop and the SRAM paths rest on the macro's typical-only view.
-- The SoC-level timing with the hand-off views was not run.
-- Release 1.0 was released with an SRAM clock lead of 31.3 ps at FF at the east
-  pair, against the 40 ps that the specification requires. Its release record
-  gives 54.6 ps, read on the layout tool's own extraction in the final stage.
-  The stand-alone clock report, whose extraction gives the same SPEF as
-  sign-off's, read 31.3 ps on 1.0's final DEF, which was found afterwards
-  (run 19, [runs/sram_clock_gates.rst](runs/sram_clock_gates.rst)).
-  Sign-off's hold at FF, which judges the paths into the macros, passed
-  (+10.8 ps).
+| release | commit | what it brought | record |
+|---|---|---|---|
+| 1.1 | `b0088c4` | SRAM and register clock gating, workload power down from 73.9 to 46.1 mW on the die and pins of 1.0 | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.0 | `b3ab9b3` | first signed-off design at three lanes, released with an SRAM clock lead of 31.3 ps against the required 40 ps | [runs/release_1_0.rst](runs/release_1_0.rst) |
 
 ## Layout of the repository
 
