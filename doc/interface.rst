@@ -81,11 +81,25 @@ beat is beat 0. Each dropped segment adds one to ``FRAMING_ERRORS``. After a
 core reset the next accepted beat is beat 0, so a front-end caught in mid
 segment is dropped once and then framed again.
 
-``s_axis_tready`` is high when a sample bank is free and ``CONTROL.ENABLE`` is
-set. Two banks each hold one segment, and one fills while the other is
-processed. Ready falls when both banks are taken, which happens when segments
-arrive faster than one a segment period or when the beam output is held back.
-At the front-end's rate of one segment every 5,440 cycles it stays high.
+Two banks each hold one segment, and one fills while the other is processed.
+The ingest fills them in turn, bank 0 first after a core reset. The bank being
+filled changes, and becomes full, at the edge after the one that takes beat 127
+of a segment that is complete (``tlast`` on beat 127). A dropped segment leaves
+its bank as it was. A full bank is freed by the segment that holds it once that
+segment has read its last sample vector, or within five cycles of its start
+when it is dropped for want of a valid steering bank.
+
+``s_axis_tready`` is a register. In the cycle after a ``core_clk`` edge it is
+high when ``CONTROL.ENABLE`` was set before that edge and the bank being filled
+is free after it, with one exception. Ready is low for the cycle after an edge
+at which it was high, the next beat to be written is beat 127 and the other bank
+is full, since a beat taken at that edge would close the segment with no free
+bank. Ready is therefore low while both banks are taken, which happens when
+segments arrive faster than one a segment period or when the beam output is
+held back. It is also low for one cycle after ``ENABLE`` is set, since it
+follows ``ENABLE`` one edge late, and after each core reset as section Resets
+states. At the front-end's rate of one segment every 5,440 cycles it stays high
+except for those cycles.
 
 Beam stream
 -----------
@@ -180,9 +194,9 @@ bit  name            meaning
 3    ACTIVE          the active steering bank
 4    BUSY            a segment is in progress
 5    CORE_RESET      the core is in reset
-6    STALL           a beat was offered while the ingest had no free
-                     bank and ``ENABLE`` was set, held until
-                     ``ENABLE`` is cleared
+6    STALL           a beat was offered while both banks were full and
+                     ``ENABLE`` was set, held until ``ENABLE`` is
+                     cleared or the core is reset
 ===  ==============  ===============================================
 
 The slave takes no transfer while the core is in reset, so CORE_RESET reads as
@@ -192,35 +206,40 @@ ignored. A read of ``COMMIT`` returns 0 with OKAY.
 
 ``STALL`` tells the host that the front-end had to wait for room, which a
 front-end with little buffering can't afford. It belongs to the ``core_clk``
-domain, like ``BUSY``, and changes only on ``core_clk`` edges at which the
-core logic is out of reset. At such an edge it is
+domain, like ``BUSY``. At each ``core_clk`` edge at which the core logic is out
+of reset it is
 
 - set when the edge samples ``s_axis_tvalid`` high while ``ENABLE`` is set and
-  the bank that the ingest fills is full,
+  the bank being filled is full (section Sample stream),
 - cleared when the edge samples ``ENABLE`` clear,
 - otherwise kept.
 
-The ingest fills the two sample banks in turn, bank 0 first after a core
-reset. A bank is full from the edge after the one that takes its beat 127 until
-the segment that holds it has read its last sample vector. While the bank being
-filled is full, ``s_axis_tready`` is low, so ``STALL`` is set at the end of
-exactly those cycles in which a beat is offered, ``ENABLE`` is set and ready is
-low because both banks hold segments. Ready is also low for a cycle after each
-core reset, after ``ENABLE`` is set and at the close of a segment while the
-other bank is taken, and it stays low while ``ENABLE`` is clear. None of these
-sets ``STALL`` while the bank being filled has room. Note that ``ENABLE`` set
-again while a segment still holds both banks, as it can after a configuration
-reset alone, sets ``STALL`` at the first edge that sees it if a beat is
-offered. Segments that wait at the input, as in a run that sends them back to
-back, set it, and a front-end at its rate of one segment every 5,440 cycles
-with an always-ready sink never does.
+A core reset clears it at the first edge of the core logic's reset, and it
+stays clear after the reset, since the reset also empties both banks. The bank
+being filled is full, as the edge samples it, from the second edge after the
+one that takes beat 127 of a complete segment while the other bank is full,
+through the edge after which ready rises again. In a run whose segments are
+sent back to back, ``STALL`` is therefore set at the second edge after each
+beat 127 from the second segment on, because the next segment's beat 0 is
+offered at once. The one-cycle drops of ready described in section Sample
+stream never set it, since the bank being filled has room then, and neither
+does a beat offered while ``ENABLE`` is clear. ``ENABLE`` set again while both
+banks are full, as they can be after a configuration reset alone, sets
+``STALL`` at the first edge that samples it set if a beat is offered. A
+front-end at its rate of one segment every 5,440 cycles with an always-ready
+sink never sets it.
 
-A core reset clears ``STALL`` from the first edge of the core logic's reset, and
-it stays clear after the reset, since the reset also empties both banks. A
-configuration reset alone clears ``ENABLE`` and so clears ``STALL`` at the next
-``core_clk`` edge. A read of ``STATUS`` returns ``STALL`` as it stood before the
-``cfg_clk`` edge that loads the read data, so a read loaded at the edge that
-sets or clears it returns the old value, and the next read the new one.
+A configuration reset alone clears ``ENABLE`` and so clears ``STALL`` at the
+next ``core_clk`` edge. To clear the flag in operation the host writes
+``CONTROL`` with ``ENABLE`` 0 and then 1. Note that ready is low from the edge
+that takes the first write until one cycle after the second, so a beat offered
+in that window waits without setting the flag, because the bank being filled
+has room.
+
+The read data of a register is loaded at the ``cfg_clk`` edge at which
+``s_axil_rvalid`` rises. A read of ``STATUS`` returns ``STALL`` as it stood
+before that edge, so a read loaded at the edge that sets or clears the flag
+returns the old value.
 
 ``REVISION`` tells the host which layout it talks to. Bits 15:12 hold the major
 and bits 11:8 the minor number of the base release, 1 and 2 for release 1.2.
