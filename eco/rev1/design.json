@@ -71,7 +71,8 @@
       "+test=cfg_reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=extremes",
-      "+test=crossing_resets +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=crossing_resets +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=front_end"
     ]
   },
   "spec": "doc/specification.rst",
