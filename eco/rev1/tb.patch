@@ -75,7 +75,7 @@
      load_case(WORKLOAD);
      start_run(1'b0);
      write_register(CONTROL, 32'd1);
-@@ -978,6 +1004,50 @@
+@@ -978,6 +1004,52 @@
      source_gap_percent = 0;
      check_register(SEGMENTS, 32'd3);
      check_weights(3);
@@ -121,12 +121,14 @@
 +    check_register(SEGMENTS, 32'd6);
 +    check_weights(6);
 +    check_stall(1'b1, "after the sink resumed");
++    write_register(CONTROL, 32'd1);
++    check_stall(1'b1, "after CONTROL was written with ENABLE kept set");
 +    write_register(CONTROL, 32'd0);
 +    check_stall(1'b0, "after ENABLE was cleared");
    endtask
  
    task automatic test_framing();
-@@ -1056,6 +1126,8 @@
+@@ -1056,6 +1128,8 @@
      check_register(WEIGHT_EXP23, 32'd0);
      check_register(REVISION, REVISION_VALUE);
      check_register(COMMIT, 32'd0);
@@ -135,7 +137,7 @@
  
      // unmapped reads
      unmapped = '{12'h040, 12'h0FC, 12'h180, 12'h1FC, 12'h280, 12'h2FC, 12'h3FC, 12'h800, 12'hFFC};
-@@ -1188,6 +1260,7 @@
+@@ -1188,6 +1262,7 @@
      check_register(COMMITS, 32'd2);
      for (int element = 0; element < element_count; element += 5)
        check_register(STEER + 12'(4 * element), bank_content[1][element]);
@@ -143,7 +145,7 @@
    endtask
  
    task automatic test_loading();
-@@ -1228,6 +1301,7 @@
+@@ -1228,6 +1303,7 @@
      repeat (64) @(posedge core_clk);
      if (source_accepted != 0)
        fail($sformatf("%0d sample beats taken with CONTROL.ENABLE clear", source_accepted));
@@ -151,7 +153,7 @@
  
      // two segments before the first commit are dropped
      write_register(CONTROL, 32'd1);
-@@ -1245,6 +1319,7 @@
+@@ -1245,6 +1321,7 @@
      check_segment_status(1);
      check_register(NO_STEERING, 32'd2);
      check_register(COMMITS, 32'd1);
@@ -159,7 +161,7 @@
    endtask
  
    task automatic test_extremes();
-@@ -1557,10 +1632,150 @@
+@@ -1557,10 +1634,151 @@
      wait_idle();
      check_segment_status(completed.size());
  
@@ -258,7 +260,7 @@
 +  task automatic test_front_end();
 +    int index = WORKLOAD;
 +    int count = 6;
-+    int reset_beat = 2 * SAMPLES + SAMPLES / 2;
++    int reset_beat = SAMPLES + SAMPLES / 2;
 +    longint start;
 +
 +    load_case(index);
@@ -280,8 +282,9 @@
 +      pace_segments(index, count, start, 1);
 +    join_none
 +
-+    // A core reset alone lands in mid segment while the previous one is processed. The next beat is
-+    // held until the reset is under way, so that it is offered in the first cycle after the reset.
++    // A core reset alone lands in the middle of the second segment, which fills bank 1 while the first
++    // is processed, so that the ingest goes back to bank 0 out of turn. The next beat is held until the
++    // reset is under way, so that it is offered in the first cycle after the reset.
 +    wait_source(reset_beat, 3 * FRONT_END_CYCLES);
 +    source_hold = 1'b1;
 +    stop_polling();
@@ -303,14 +306,14 @@
 +    check_stall(1'b0, "at the end of the stream");
 +    check_register(CONTROL, 32'd1);
 +    check_register(FRAMING_ERRORS, 32'd1);
-+    check_register(SEGMENTS, 32'(count - 3));
-+    check_segment_status(count - 3);
++    check_register(SEGMENTS, 32'(count - 2));
++    check_segment_status(count - 2);
 +  endtask
 +
    // a reset of one domain or both at each core_clk offset within a transfer
    localparam int STORE_WRITE = 0;
    localparam int STORE_READ = 1;
-@@ -1737,6 +1952,7 @@
+@@ -1737,6 +1955,7 @@
        "core_reset", "cfg_reset", "both_resets": test_resets(domain);
        "extremes": test_extremes();
        "crossing_resets": test_crossing_resets();
