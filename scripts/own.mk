@@ -91,3 +91,17 @@ revision-ties: $(NETLIST) $(BUILD)/$(REVISION_STAGE)/$(TOP).def
 	python3 scripts/revision_ties.py $(NETLIST) $(LEF_FILES)
 	python3 scripts/revision_ties.py $(BUILD)/$(REVISION_STAGE)/$(TOP).v $(LEF_FILES) \
 	  --def $(BUILD)/$(REVISION_STAGE)/$(TOP).def
+
+# routed wiring of an ECO against its base, only the ECO's own nets changed and no
+# clock or supply net among them
+# The ECO's make file sets all three, so no default points at a real layout.
+WIRING_BASE ?=
+WIRING_ECO ?=
+WIRING_TOUCHED ?=
+
+.PHONY: compare-wiring
+
+compare-wiring: $(WIRING_BASE) $(WIRING_ECO) $(WIRING_TOUCHED)
+	@if [ -z "$(WIRING_BASE)" ] || [ -z "$(WIRING_ECO)" ] || [ -z "$(WIRING_TOUCHED)" ]; then \
+	  echo "FAIL compare-wiring needs WIRING_BASE, WIRING_ECO and WIRING_TOUCHED"; exit 1; fi
+	python3 scripts/compare_wiring.py $(WIRING_BASE) $(WIRING_ECO) --touched $(WIRING_TOUCHED)
