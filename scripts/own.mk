@@ -84,13 +84,14 @@ abstract-pins: $(ABSTRACT_LEF) scripts/abstract_pins.py signoff/abstract_pins.tx
 # metal revision bits, each read from a tie of its own, in the synthesized netlist and
 # in the netlist of one layout stage, with the opposite ties beside them in its layout
 REVISION_STAGE ?= place
+REVISION_VALUE ?= 0x00
 
 .PHONY: revision-ties
 
 revision-ties: $(NETLIST) $(BUILD)/$(REVISION_STAGE)/$(TOP).def
-	python3 scripts/revision_ties.py $(NETLIST) $(LEF_FILES)
+	python3 scripts/revision_ties.py $(NETLIST) $(LEF_FILES) --revision $(REVISION_VALUE)
 	python3 scripts/revision_ties.py $(BUILD)/$(REVISION_STAGE)/$(TOP).v $(LEF_FILES) \
-	  --def $(BUILD)/$(REVISION_STAGE)/$(TOP).def
+	  --def $(BUILD)/$(REVISION_STAGE)/$(TOP).def --revision $(REVISION_VALUE)
 
 # routed wiring of an ECO against its base, only the ECO's own nets changed and no
 # clock or supply net among them

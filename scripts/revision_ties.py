@@ -7,6 +7,8 @@ import sys
 BITS = 8
 TWIN_DISTANCE_UM = 5.0
 TIE_NAME = re.compile(r"^u_host\.g_revision_bit\[(\d+)\]\.u_revision_tie\..*u_tie$")
+TWIN_NAME = "revision_twin_{}"
+BIT_NET = "u_host.metal_revision[{}]"
 READ_DATA = re.compile(r"^u_host\.s_axil_rdata\[(\d+)\]")
 OPPOSITE = {"TIEHIx1_ASAP7_75t_L": "TIELOx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L": "TIEHIx1_ASAP7_75t_L"}
 STOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
@@ -62,6 +64,7 @@ def read_netlist(path):
 def read_def(path):
     places = {}
     connected = set()
+    nets = {}
     units = 1000.0
     section = None
     with open(path) as stream:
@@ -89,20 +92,32 @@ def read_def(path):
                     name = unescape(match.group(1))
                     places[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
             else:
+                net = unescape(statement.split()[1])
                 for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
                     connected.add((unescape(component), pin))
+                    nets.setdefault(net, set()).add(unescape(component))
             statement = ""
-    return places, connected
+    return places, connected, nets
+
+
+def take_option(argv, option):
+    if option not in argv:
+        return None, argv
+    index = argv.index(option)
+    if index + 1 >= len(argv):
+        return "", argv[:index]
+    return argv[index + 1], argv[:index] + argv[index + 2:]
 
 
 def main(argv):
-    def_path = None
-    if "--def" in argv:
-        index = argv.index("--def")
-        def_path = argv[index + 1]
-        argv = argv[:index] + argv[index + 2:]
-    if len(argv) < 2:
-        print("usage: revision_ties.py NETLIST LEF... [--def DEF]")
+    def_path, argv = take_option(argv, "--def")
+    expected, argv = take_option(argv, "--revision")
+    try:
+        expected = int(expected, 0) if expected is not None else None
+    except ValueError:
+        expected = -1
+    if len(argv) < 2 or expected is None or not 0 <= expected < 1 << BITS:
+        print("usage: revision_ties.py NETLIST LEF... --revision VALUE [--def DEF]")
         return 2
     netlist_path, lef_paths = argv[0], argv[1:]
 
@@ -112,14 +127,17 @@ def main(argv):
         print(f"FAIL no cells read from {netlist_path}")
         return 1
 
-    # loads of every net
+    # loads and drivers of every net
     loads = {}
+    drivers = {}
     for name, (master, pins) in instances.items():
         if master not in directions:
             continue
         for pin, net in pins.items():
             if directions[master].get(pin) == "INPUT":
                 loads.setdefault(net, []).append((name, pin))
+            elif directions[master].get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append(name)
 
     failures = []
     ties = {}
@@ -128,26 +146,35 @@ def main(argv):
         if match:
             ties.setdefault(int(match.group(1)), []).append(name)
 
-    print(f"{'bit':>3}  {'tie':<60} {'cell':<22} {'loads':>5}  reaches")
-    nets_seen = {}
+    # the live tie of each bit drives its net, and its opposite drives nothing
+    print(f"{'bit':>3}  {'live tie':<60} {'cell':<22} {'loads':>5}  reaches")
+    live_ties = {}
     revision = 0
     for bit in range(BITS):
         names = ties.get(bit, [])
         if len(names) != 1:
             failures.append(f"bit {bit} has {len(names)} tie cells")
             continue
-        name = names[0]
+        net = BIT_NET.format(bit)
+        pair = [names[0], TWIN_NAME.format(bit)]
+        on_net = drivers.get(net, [])
+        if len(on_net) != 1:
+            failures.append(f"net {net} has {len(on_net)} drivers: {', '.join(on_net) or 'none'}")
+            continue
+        name = on_net[0]
+        if name not in pair:
+            failures.append(f"net {net} is driven by {name}, not by {pair[0]} or {pair[1]}")
+            continue
         master, pins = instances[name]
         if master not in OPPOSITE:
             failures.append(f"bit {bit} is driven by {master}, not a tie cell")
             continue
-        net = next(iter(pins.values()), None)
-        if net is None:
-            failures.append(f"tie {name} drives no net")
-            continue
-        if net in nets_seen:
-            failures.append(f"bits {nets_seen[net]} and {bit} share net {net}")
-        nets_seen[net] = bit
+        open_tie = pair[1 - pair.index(name)]
+        if open_tie in instances:
+            for pin, other in instances[open_tie][1].items():
+                if loads.get(other):
+                    failures.append(f"{open_tie} drives {other}, and {name} is the live tie of bit {bit}")
+        live_ties[bit] = (name, open_tie)
         revision |= (1 if master.startswith("TIEHI") else 0) << bit
 
         # forward through logic to the registers
@@ -174,30 +201,32 @@ def main(argv):
         if reached != {bit}:
             failures.append(f"bit {bit} reaches {shown}, not read data bit {bit} alone")
 
-    if not failures:
-        print(f"metal revision in the ties: 0x{revision:02X}")
+    if len(live_ties) == BITS:
+        print(f"metal revision in the ties: 0x{revision:02X}, expected 0x{expected:02X}")
+        if revision != expected:
+            failures.append(f"metal revision 0x{revision:02X} in the ties differs from the expected 0x{expected:02X}")
 
     if def_path:
-        places, connected = read_def(def_path)
-        print(f"\n{'bit':>3}  {'opposite tie':<20} {'cell':<22} {'distance um':>11}")
+        places, connected, def_nets = read_def(def_path)
+        print(f"\n{'bit':>3}  {'open tie':<60} {'cell':<22} {'distance um':>11}")
         for bit in range(BITS):
-            names = ties.get(bit, [])
-            if len(names) != 1:
+            if bit not in live_ties:
                 continue
-            live = names[0]
-            twin = f"revision_twin_{bit}"
-            if live not in places or twin not in places:
-                failures.append(f"bit {bit}: {live if live not in places else twin} is not placed in {def_path}")
+            live, open_tie = live_ties[bit]
+            if live not in places or open_tie not in places:
+                failures.append(f"bit {bit}: {live if live not in places else open_tie} is not placed in {def_path}")
                 continue
             master = places[live][0]
-            if places[twin][0] != OPPOSITE.get(master):
-                failures.append(f"{twin} is {places[twin][0]}, not the opposite of {master}")
-            if any(component == twin for component, _ in connected):
-                failures.append(f"{twin} is connected")
-            distance = math.hypot(places[twin][1] - places[live][1], places[twin][2] - places[live][2])
-            print(f"{bit:>3}  {twin:<20} {places[twin][0]:<22} {distance:>11.2f}")
+            if places[open_tie][0] != OPPOSITE.get(master):
+                failures.append(f"{open_tie} is {places[open_tie][0]}, not the opposite of {master}")
+            if any(component == open_tie for component, _ in connected):
+                failures.append(f"{open_tie} is connected")
+            if live not in def_nets.get(BIT_NET.format(bit), set()):
+                failures.append(f"{live} is not on net {BIT_NET.format(bit)} in {def_path}")
+            distance = math.hypot(places[open_tie][1] - places[live][1], places[open_tie][2] - places[live][2])
+            print(f"{bit:>3}  {open_tie:<60} {places[open_tie][0]:<22} {distance:>11.2f}")
             if distance > TWIN_DISTANCE_UM:
-                failures.append(f"{twin} stands {distance:.2f} um from its live tie, over {TWIN_DISTANCE_UM} um")
+                failures.append(f"{open_tie} stands {distance:.2f} um from its live tie, over {TWIN_DISTANCE_UM} um")
 
     print()
     for failure in failures:
