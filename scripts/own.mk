@@ -69,11 +69,15 @@ bench-assertions: $(CELL_MODELS)
 placed-cells: $(PLACED_DEF)
 	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
 
-# spare cells by kind and clock domain, and how far the logic lies from them
+# spare cells by cluster, kind and clock domain, and how far the logic lies from the
+# unused ones
+# After an ECO, SPARES_USED names its list of the spares that it connected.
 SPARES_DEF ?= $(PLACED_DEF)
+SPARES_USED ?=
 
-check-spares: $(SPARES_DEF)
-	LAYOUT_DEF=$(SPARES_DEF) openroad -no_splash -exit scripts/check_spares.tcl 2>&1 | grep -v '^\[INFO'
+check-spares: $(SPARES_DEF) $(SPARES_USED)
+	LAYOUT_DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_USED) openroad -no_splash -exit scripts/check_spares.tcl 2>&1 \
+	  | grep -v '^\[INFO'
 
 # die size and every pin of the abstract against release 1.0, which the SoC abuts
 ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
