@@ -1,6 +1,17 @@
 include = ["signoff/turin_mvdr.limits.toml", "signoff/feed_points.toml"]
 design = "eco/rev1/design.json"
 
+[files]
+synth = "build/turin_mvdr_rev1/synth/turin_mvdr.v"
+def = "build/turin_mvdr_rev1/final/turin_mvdr.def"
+gds = "build/turin_mvdr_rev1/final/turin_mvdr.gds"
+
+[frozen]
+start = "build/turin_mvdr/final/turin_mvdr.def"
+keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "V5", "V6"]
+reason = "metal revision 1 is wired on M1 to M5 over the final layout of release 1.2, whose cells, pins and clock tree it keeps"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
