@@ -34,6 +34,7 @@ ci:
 	$(MAKE) model
 	$(MAKE) units
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) bench-assertions
 	$(MAKE) synth
 	$(MAKE) place
@@ -113,8 +114,9 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# the whole sign-off, then the project's own checks and the hand-off views, all of which
-# run even when one fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole sign-off, then the project's own checks and the hand-off views, then the same
+# for each metal-only change, all of which run even when one fails (SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv)
 signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
@@ -122,6 +124,7 @@ signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins \
 	  clock-report revision-ties check-spares REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
 	  || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 # the released base of metal-only changes: the rebuilt final DEF must be the one in

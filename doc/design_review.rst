@@ -10,7 +10,10 @@ to P8 came from the review of the clock gating of release 1.1, made on the
 requirements, the specification and the change alone. E1 to E5 came from the
 review of the plan for the ECO-ready base of release 1.2, and V1 to V5 from the
 review of the ``REVISION`` register change on the requirements, the
-specification and the change alone, before its RTL landed. A
+specification and the change alone, before its RTL landed. T1 to T3 came from
+the review of the plan for the first metal-only change (metal revision 1, the
+``STALL`` flag), and M1 to M6 from the review of its RTL patch on the
+requirements, the interface and the patch alone, before the patch landed. A
 covering run marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
@@ -439,3 +442,106 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        *Cell budgets*, *Verification*, *Metal-only changes*), the interface
        and the integration notes were renewed from the release run.
      - none (documents)
+   * - T1
+     - The workload run can never read ``STALL`` as 0.
+     - Its segments are sent back to back so that the period is exactly
+       3,472 cycles, so the second segment's beat 0 waits about 3,200 cycles
+       with ``ENABLE`` set while both banks are taken. A correct flag sets,
+       and a check that it stays 0 could not fail on release 1.2, where bit 6
+       is always 0.
+     - high
+     - The workload run expects 1. A new run at the front-end's rate (128
+       beats every 5,440 cycles, sink ready) expects 0 throughout, and the
+       checks that the flag stays 0 were seen to fail on wrong RTL patches
+       kept in ``eco/rev1/probes``.
+     - ``test=workload``, ``test=front_end``, ``make eco-probes``
+   * - T2
+     - A set rule on ``s_axis_tready`` low flags stalls that are not there
+       and hides one that is.
+     - After a core reset alone in a live stream ready leaves reset low, at a
+       segment's close ready drops for a cycle while the other bank may have
+       room, and after a configuration reset alone ``ENABLE`` set again behind
+       a segment that holds both banks would be taken for start-up.
+     - high
+     - The flag reads the banks: it is set on a beat offered while
+       ``ENABLE`` is set and the bank being filled is full. The runs cover a
+       core reset alone in a stream at the front-end's rate with a beat in
+       the first cycle after it, and ``ENABLE`` rewritten after a
+       configuration reset alone in mid-stall.
+     - ``test=front_end``, ``test=core_reset``, ``test=cfg_reset``; the
+       probe that sets the flag from ready fails four runs
+   * - T3
+     - An incremental route would not route only the touched nets.
+     - The router moves neighbouring wires and clock trunks on a routed
+       database even where they are fixed or dont_touch, and the new long net
+       runs beside the ``core_clk`` trunk and the SRAM spine, whose lead and
+       hold margin are small. ``[frozen] clock_tree`` checks cells, places and
+       sinks, not wires.
+     - high
+     - A scratch session from the change's DEF holds every untouched net as
+       special wiring with its own shapes, routes the 29 touched nets on M1
+       to M5, and their wiring is spliced into the DEF. A project script
+       compares the wiring of every net with the base's and fails on a clock
+       net or an untouched one, and a goal holds ``nets_rerouted`` to 29.
+     - ``make compare-wiring`` in ``make eco-checks``, goal
+       ``nets_rerouted``, ``[frozen] layers`` M6, M7, V5 and V6
+   * - M1
+     - The ready rule stood in two versions.
+     - *Sample stream* said ready is high whenever a bank is free and
+       ``ENABLE`` set, while the text on ``STALL`` listed cycles where it is
+       low with a bank free, so a testbench written from the first fails in
+       those cycles.
+     - low
+     - *Sample stream* gives the ready rule once, with the cycle of each drop,
+       and the text on ``STALL`` refers to it.
+     - none (document)
+   * - M2
+     - "At the close of a segment while the other bank is taken" had two
+       readings a cycle apart.
+     - With segments back to back, the edge after beat 127 is either exempt
+       as a one-cycle drop or the first edge of the stall, and a read loaded
+       there returns 0 or 1.
+     - low
+     - The interface names the edges: the bank being filled is full, as an
+       edge samples it, from the second edge after the one that takes beat
+       127 through the edge after which ready rises again.
+     - none (document); the testbench reads the flag 8 to 64 cycles after
+       each event and is not cycle-exact
+   * - M3
+     - The full-bank rule did not cover a dropped segment.
+     - A beat 127 without ``tlast``, or a segment dropped for want of a
+       valid steering bank, left it open whether the bank is full and when
+       it frees.
+     - low
+     - Only a complete segment fills a bank, a dropped one leaves its bank as
+       it was, and a segment dropped for want of steering frees its bank
+       within five cycles of its start.
+     - ``test=no_steering`` reads 0 at its end
+   * - M4
+     - The text said the flag changes only out of reset, but a core reset
+       clears it.
+     - The core reset clears ``STALL`` at the first edge of the core logic's
+       reset, which the sentence forbade, and the bit table left the core
+       reset out.
+     - low
+     - The rule applies out of reset, the core reset's clear is stated
+       apart, and the bit table names both clears.
+     - ``test=core_reset``, ``test=both_resets``
+   * - M5
+     - The read's sampling edge was not tied to a port event.
+     - "A read loaded at the edge that sets the flag returns the old value"
+       could not be placed by a testbench.
+     - low
+     - Register read data is loaded at the ``cfg_clk`` edge at which
+       ``s_axil_rvalid`` rises.
+     - none (document)
+   * - M6
+     - Clearing the flag costs the front-end a wait that the flag does not
+       record.
+     - ``ENABLE`` written 0 and then 1 holds ready low for at least three
+       cycles, and a beat offered then waits with the bank being filled free.
+     - low
+     - Documented in the interface. A clear of its own would need more logic
+       than the change allows, and the flag is meant to be read and cleared
+       rarely.
+     - none (document)

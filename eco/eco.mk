@@ -18,6 +18,9 @@ ECO_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_LYT := $(ECO_BUILD)/final/$(TOP).lyt
 ECO_REVISION := 0x01
+PYTHON_EXE ?= python3
+# GDS layers that the change may alter: V1, M2, V2, M3, V3, M4, V4 and M5
+ECO_MASKS := 21/0 20/0 25/0 30/0 35/0 40/0 45/0 50/0
 
 .PHONY: eco eco-source eco-synth eco-bench eco-probes eco-checks eco-views eco-signoff
 
@@ -73,7 +76,7 @@ eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): private SYNTH_DIR := $(ECO_BUILD)/synth
 $(ECO_NETLIST): private RTL := $(ECO_RTL)
-$(ECO_NETLIST): $(ECO_STAMP) $(call hashed,$(ECO_RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk scripts/slvt_share.py)
+$(ECO_NETLIST): $(call hashed,$(ECO_RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk scripts/slvt_share.py)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
 	python3 scripts/slvt_share.py $@
@@ -123,7 +126,7 @@ eco-views: $(ECO_DEF) $(ECO_GDS)
 	tclsh scripts/check_views.tcl $(TOP) $(ECO_VIEWS_DIR) $(ECO_BUILD)/final
 
 # the project's own checks on the change's final layout
-eco-checks: $(ECO_DEF) $(ECO_NETLIST) $(CELL_MODELS)
+eco-checks: $(ECO_DEF) $(ECO_GDS) $(FINAL_GDS) $(ECO_NETLIST) $(CELL_MODELS)
 	status=0; \
 	python3 scripts/feed_points.py $(ECO_DEF) signoff/feed_points.toml --check || status=1; \
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_DEF) SIM_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
@@ -139,6 +142,10 @@ eco-checks: $(ECO_DEF) $(ECO_NETLIST) $(CELL_MODELS)
 	  | tee $(ECO_BUILD)/final/clock_report.log || status=1; \
 	$(MAKE) abstract-pins ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(TOP).lef || status=1; \
 	cmp $(ECO_VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef || status=1; \
+	cmp <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(FINAL_DEF)) \
+	  <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO_DEF)) && echo "components: the same as the base's" \
+	  || { echo "FAIL the components differ from the base's"; status=1; }; \
+	$(PYTHON_EXE) scripts/mask_diff.py $(TOP) $(FINAL_GDS) $(ECO_GDS) --may-change $(ECO_MASKS) || status=1; \
 	exit $$status
 
 # no control output unknown after the minimum resets, on the patched rtl and the
@@ -159,11 +166,32 @@ eco-reset-x: $(CELL_MODELS) $(ECO_DEF) $(ECO_STAMP)
 	done; \
 	exit $$status
 
+# every run of the patched testbench with the beam load assertions bound into the core
+ECO_BOUND_DIR := $(ECO_BUILD)/own/bound
+ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))')
+
+.PHONY: eco-bench-assertions
+
+eco-bench-assertions: $(CELL_MODELS) $(ECO_STAMP)
+	@mkdir -p $(ECO_BOUND_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["plusargs"]))' \
+	  > $(ECO_BOUND_DIR)/runs.txt
+	status=0; number=0; \
+	while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  echo "run $$number: $$plusargs"; \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RTL) $(ECO_BENCH_FILES) $(ECO_SRC)/tb/beam_load_check.sv \
+	    $$plusargs > $(ECO_BOUND_DIR)/run$$number.f; \
+	  ( $(call simulate,turin_mvdr_tb,$(ECO_BOUND_DIR)/run$$number.f,$(ECO_BOUND_DIR)/run$$number.log,BENCH PASS) ) \
+	    || status=1; \
+	done < $(ECO_BOUND_DIR)/runs.txt; \
+	exit $$status
+
 # sign-off of the change, then its own checks and views, all of which run even when
 # one fails
 eco-signoff: $(ECO_NETLIST) $(ECO_DEF) $(ECO_GDS) $(ECO_STAMP)
 	status=0; \
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-views || status=1; \
-	$(MAKE) -k eco-checks eco-probes || status=1; \
+	$(MAKE) -k eco-checks eco-bench-assertions eco-probes || status=1; \
 	exit $$status

@@ -38,3 +38,32 @@ reason = "registers are 32-bit words, and the interface ignores bits 1:0 of ever
 [[goal]]
 figure = "power_mw"
 max = 52
+
+[[goal]]
+figure = "bench_revision"
+min = 4609
+max = 4609
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The frozen netlist comparison leaves out a cell that drives nothing, so the revision
+# bit's move from its low tie to the open high twin counts as one cell added and one
+# removed. The base layers' comparison holds every cell and its place.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+min = 32
+max = 32

@@ -215,15 +215,20 @@ set offer_near [new_net eco_offer_blocked_n]
 attach $nand_offer Y $offer_near
 
 # The flag's register stands beside host control, which reads it and holds ENABLE
-# and the core reset, so the one long wire carries the blocked offer west and is
-# driven by a spare buffer.
+# and the core reset, so the one long wire carries the blocked offer west. A spare
+# buffer drives it, and a second one halfway repeats it: driven from one end, its
+# slew at SS reached 341 ps against the library's 320.
+set flag [take_spare flop [midpoint $enable $core_reset $read_data]]
 set buffer_offer [take_spare buf [centre $nand_offer]]
 attach $buffer_offer A $offer_near
+set offer_middle [new_net eco_offer_blocked_n_east]
+attach $buffer_offer Y $offer_middle
+set repeater [take_spare buf [midpoint $buffer_offer $flag]]
+attach $repeater A $offer_middle
 set offer [new_net eco_offer_blocked_n_west]
-attach $buffer_offer Y $offer
+attach $repeater Y $offer
 
 # flag register, on core_clk, kept on its chain and its tree
-set flag [take_spare flop [midpoint $enable $core_reset $read_data]]
 set stall_n [pin_net $flag QN]
 
 set nand_hold [take_spare nand2 [centre $flag]]
@@ -244,11 +249,12 @@ set clear_n [new_net eco_stall_clear_n]
 attach $nand_reset Y $clear_n
 
 # ENABLE comes from a cfg_clk register a few microns away, and its path into the
-# flag missed hold at FF by 8.7 ps with the gate alone, so two spare buffers delay it.
+# flag missed hold at FF by 8.7 ps with the gate alone and kept only 6.7 ps on
+# sign-off's extraction with two buffers, so three spare buffers delay it.
 set nor_next [take_spare nor2 [midpoint $flag $enable]]
 attach $nor_next A $clear_n
 set enable_n [pin_net $enable QN]
-foreach stage {1 2} {
+foreach stage {1 2 3} {
   set delay [take_spare buf [centre $nor_next]]
   attach $delay A $enable_n
   set enable_n [new_net eco_enable_n_delay_$stage]
