@@ -93,11 +93,13 @@ $(ECO_ROUTED_DEF): $(ECO_EDIT_DEF) $(call hashed,eco/route.tcl tools/eco.mk $(LA
 	ECO_DIR=$(ECO_BUILD) $(call run_eco,eco/route.tcl,$(@D)/route.log)
 	test ! -s $(@D)/drc.rpt
 
-# their wiring in the change's DEF, then its database, netlist and timing
+# their wiring in the change's database, then its DEF, netlist and timing, and the same
+# DEF by splicing the router's text, as a cross-check
 $(ECO_DEF): $(ECO_ROUTED_DEF) $(call hashed,eco/splice.py eco/final.tcl constraints/func.sdc $(LAYOUT_SETTINGS) $(CORNER_SETTINGS))
 	@mkdir -p $(@D)
-	python3 eco/splice.py $(ECO_EDIT_DEF) $(ECO_ROUTED_DEF) $(ECO_BUILD)/edit/touched_nets.txt $@
+	python3 eco/splice.py $(ECO_EDIT_DEF) $(ECO_ROUTED_DEF) $(ECO_BUILD)/edit/touched_nets.txt $(@D)/spliced.def
 	ECO_DIR=$(ECO_BUILD) $(call run_eco,eco/final.tcl,$(@D)/final.log)
+	cmp $(@D)/spliced.def $@
 
 $(ECO_LYT): $(FINAL_LYT)
 	@mkdir -p $(@D)
@@ -141,7 +143,8 @@ eco-checks: $(ECO_DEF) $(ECO_GDS) $(FINAL_GDS) $(ECO_NETLIST) $(CELL_MODELS)
 	CLOCK_DEF=$(ECO_DEF) openroad -no_splash -exit scripts/clock_report.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/final/clock_report.log || status=1; \
 	$(MAKE) abstract-pins ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(TOP).lef || status=1; \
-	cmp $(ECO_VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef || status=1; \
+	cmp $(ECO_VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef && echo "abstract: the same file as the base's" \
+	  || { echo "FAIL the abstract differs from the base's"; status=1; }; \
 	cmp <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(FINAL_DEF)) \
 	  <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO_DEF)) && echo "components: the same as the base's" \
 	  || { echo "FAIL the components differ from the base's"; status=1; }; \
