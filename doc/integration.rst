@@ -303,6 +303,14 @@ models and reports, and raises the metal revision, so that the host can tell
 the versions apart. The SoC takes such a change with new metal masks, and its
 own timing with the new views.
 
+Release 1.2.1 is metal revision 1 and reads 0x00001201. It used 15 spare
+gates and one ``core_clk`` spare flip-flop, which now carry logic and are
+listed by ``make check-spares`` apart from the unused ones. Software tells the
+revisions apart by ``REVISION`` bits 7:0 (0 in release 1.2, 1 in release
+1.2.1). ``STATUS`` bit 6 reads 0 on release 1.2 whatever the traffic, so
+software that must run on both reads ``REVISION`` first and takes bit 6 only
+from metal revision 1 on.
+
 Production SRAM
 ---------------
 
@@ -430,8 +438,25 @@ Known limits of the views:
 * The timing reports give five paths of each check and clock, not every
   endpoint.
 
-Changes from release 1.1
-------------------------
+Changes of release 1.2.1 from release 1.2
+------------------------------------------
+
+Release 1.2.1 is a metal-only change of release 1.2. It adds the input-stall
+flag ``STATUS.STALL`` and reads ``REVISION`` as 0x00001201. For the SoC:
+
+* The abstract is the same file as release 1.2's (the same SHA-256), and every
+  cell stands where it stood. The masks of V1, M2, V2, M3, V3, M4, V4 and M5
+  change, and M1, V5, M6, V6, M7 and every layer below M1 are those of release
+  1.2.
+* The netlist, the SPEF files, the timing models, the SDC files and the timing
+  reports are new and replace release 1.2's. The port budgets, the clock
+  insertion delays and the scan chains are unchanged, and the spare
+  flip-flop that holds ``STALL`` stays on its chain.
+* The host can read ``STATUS`` bit 6 (*Interface*, section Registers).
+  Clearing it takes a write of ``CONTROL.ENABLE`` to 0 and back to 1.
+
+Changes of release 1.2 from release 1.1
+---------------------------------------
 
 Release 1.2 adds the register ``REVISION``, the spare cells and the revision
 ties, and is the base of later metal-only changes. For the SoC:
