@@ -15,5 +15,6 @@ read_def $eco_dir/edit/$design.def
 set_routing_layers -signal $min_routing_layer-M5
 global_route -start_incremental
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer M5 -verbose 1
+# one pass is enough to show what the router does to the other nets
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer M5 -droute_end_iter 1 -verbose 1
 write_def $::env(UNHELD_DEF)
