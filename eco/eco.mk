@@ -52,21 +52,19 @@ eco-probes: $(ECO_STAMP)
 	  name=$$(basename $$probe .patch); \
 	  root=build/probes/$$name; \
 	  rm -rf $$root; \
-	  mkdir -p $$root; \
-	  cp -r design.json signoff $$root/; \
 	  mkdir -p $$root/$(ECO_SRC); \
+	  git ls-files | xargs cp --parents -t $$root; \
 	  cp --parents $(RTL) $(BENCH_SOURCES) $$root/$(ECO_SRC); \
 	  patch -d $$root/$(ECO_SRC) -p1 -s < $$probe; \
 	  patch -d $$root/$(ECO_SRC) -p1 -s < $(ECO_DIR)/tb.patch; \
-	  mkdir -p $$root/eco $$root/sim $$root/tests; \
-	  cp -r $(ECO_DIR) $$root/eco/; \
-	  cp -r sim/* $$root/sim/; \
-	  cp -r tests/cases $$root/tests/; \
-	  if (cd $$root && signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out build/bench) \
-	    > $$root/bench.log 2>&1; then \
-	    echo "FAIL the testbench passes on $$name"; status=1; \
+	  (cd $$root && signoff run $(ECO_SIGNOFF) --only design,bench -j $(THREADS) --out build/bench) \
+	    > $$root/bench.log 2>&1 || true; \
+	  if ! grep -q '^PASS  design' $$root/bench.log; then \
+	    echo "FAIL the testbench could not run on $$name"; grep -E '^\s*(FAIL|fail|ERROR|error)' $$root/bench.log; status=1; \
+	  elif grep -q '^FAIL  bench' $$root/bench.log; then \
+	    echo "caught $$name:"; grep -E '^\s*fail run' $$root/bench.log | cut -c1-200; \
 	  else \
-	    echo "caught $$name:"; grep -E '^\s*(FAIL|fail)' $$root/bench.log | head -n 12; \
+	    echo "FAIL the testbench passes on $$name"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

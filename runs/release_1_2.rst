@@ -311,3 +311,51 @@ fell on the new register logic. Power, IR drop and the SRAM paths rest on the
 macro's typical-only view, and the workload's activity comes from a
 simulation without cell delays. No run used an SRAM model whose outputs change
 or decay while its clock is stopped.
+
+Release notes
+-------------
+
+Release 1.2 added, against release 1.1, a read-only register ``REVISION`` at
+0x03C (0x00001200: the base release in bits 15:8 and the metal revision in bits
+7:0, each revision bit read from a tie cell of its own with the opposite tie
+beside it), 100 clusters of spare cells (1,836 cells, 226 um2, 200 of them scan
+flip-flops) sized for a fix of 40 gates and 8 flip-flops within one unit, a
+layout that runs on six threads whatever make's ``THREADS`` so that a build
+with make's defaults gives the released database, and clock figures, the SRAM
+lead among them, taken from ``make clock-report`` on sign-off's extraction
+(``runs/sram_lead_extraction.rst``). The testbench gained the checks of
+``REVISION`` and of a read of ``COMMIT``. Both changes of function after the
+freeze were reviewed before they landed (findings E1 to E5 and V1 to V5 of
+``doc/design_review.rst``). Release 1.2 closed everything that release 1.1
+closed, on the 1.2 RTL and layout, with the workload power goal, the outline
+and pins of release 1.0, the revision register and its ties, the spare cells
+and the rebuildable base.
+
+These were open or weak at release 1.2. Release 1.2.1 made the first
+metal-only change on this base and now holds the count of every spare cluster
+and kind, so the first two points are closed there.
+
+- No ECO had been made on this base, so the procedure of *Metal-only changes*
+  and the fix worked on paper in *Spare cells* were untried.
+- The spare check held the reach of the plan, not the number of clusters.
+  Removing one cluster from the middle of the logic left every cell within
+  30 um and passed, and about 8 of the 96 ``core_clk`` clusters failed it when
+  removed. A spare flip-flop moved from ``cfg_clk`` to ``core_clk`` showed in
+  the count by clock but did not fail the check.
+- A fix of the planned size takes four clusters, the fourth of which stands
+  within 38.5 um of 99% of the placed cells, beyond the 30 um of one spare.
+- The revision check is structural. Release 1.2.1's gate simulation reads the
+  moved bit back from its final netlist, but no silicon or GDS-level read was
+  made.
+- With the project's synthesis settings the revision ties survive even without
+  their keep attributes, so the check was seen to fail only on a netlist from a
+  setting that rebuilds library cells (``runs/revision_ties.rst``).
+- No mutant of the sign-off draw fell on the new register logic. The
+  testbench's exact checks of it were each seen to fail on an altered design.
+- The final DEF's utilization, after the tree and repairs, is 50.1%. The
+  floorplan check holds the placed layout (47.9%) to its band.
+- Global-route overflow moved between 149 and 892 tracks over derated
+  capacity across runs 21 to 24 as the placement changed, always between 200
+  and 320 um from the west edge and never over real capacity. The spares' own
+  effect on it (183 against 149 tracks in runs 23 and 22) lies within that
+  spread.

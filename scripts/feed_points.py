@@ -91,7 +91,12 @@ def main():
                 old = handle.read()
         except OSError as error:
             sys.exit(f"feed_points: {error}")
-        if old != text:
+        # the header names the DEF that the file was generated from, which may be another
+        # build of the same layout
+        def points_of(content):
+            return [line for line in content.splitlines() if not line.startswith("#")]
+
+        if points_of(old) != points_of(text):
             sys.exit(f"feed_points: {args.output} does not match the straps of {args.def_path}")
         print(f"feed_points: {args.output} matches {args.def_path}")
         return
