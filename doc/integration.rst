@@ -160,9 +160,9 @@ arcs.
 ======  =============  ==============  ============  ==============
 corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ======  =============  ==============  ============  ==============
-SS      331.5          130.5 to 377.8  350.3         325.9 to 375.0
+SS      331.6          130.5 to 377.8  350.4         326.0 to 375.0
 TT      249.7          96.9 to 282.3   258.8         241.1 to 276.8
-FF      203.8          78.8 to 230.3   204.7         190.8 to 219.2
+FF      203.8          78.8 to 230.3   204.7         190.9 to 219.2
 ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -345,10 +345,10 @@ the other figures are for information. Slacks are the worst over both clocks.
 mode   corner  setup (ps)  hold (ps)  report
 =====  ======  ==========  =========  =======================
 func   SS      +48.1       +30.3      ``timing_func_ss.rpt``
-func   TT      +328.7      +18.7      ``timing_func_tt.rpt``
-func   FF      +404.3      +11.5      ``timing_func_ff.rpt``
+func   TT      +324.3      +18.7      ``timing_func_tt.rpt``
+func   FF      +405.2      +11.5      ``timing_func_ff.rpt``
 shift  SS      +5469.9     +30.3      ``timing_shift_ss.rpt``
-shift  FF      +5689.3     +11.5      ``timing_shift_ff.rpt``
+shift  FF      +5690.2     +11.5      ``timing_shift_ff.rpt``
 =====  ======  ==========  =========  =======================
 
 .. end of figures
@@ -358,7 +358,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/turin_mvdr/views/``, all from the
 final database of one run, and ends with ``make check-views``. ``make
-signoff`` builds and checks them after the sign-off command.
+eco-views`` writes those of a metal-only change into
+``build/turin_mvdr_rev1/views/`` with the same view script and check, from the
+change's final database. ``make signoff`` builds and checks both after the
+sign-off command. The views of release 1.2.1 are the change's.
 
 ========================  ===============================================  ===========  =========================
 file                      content                                          corner       made by
@@ -449,9 +452,10 @@ flag ``STATUS.STALL`` and reads ``REVISION`` as 0x00001201. For the SoC:
   change, and M1, V5, M6, V6, M7 and every layer below M1 are those of release
   1.2.
 * The netlist, the SPEF files, the timing models, the SDC files and the timing
-  reports are new and replace release 1.2's. The port budgets, the clock
-  insertion delays and the scan chains are unchanged, and the spare
-  flip-flop that holds ``STALL`` stays on its chain.
+  reports are new and replace release 1.2's. The port budgets and the scan
+  chains are unchanged, and the spare flip-flop that holds ``STALL`` stays on
+  its chain. The clock nets keep their wiring, and the mean insertion delays
+  moved by at most 0.1 ps through the coupling of the new wires.
 * The host can read ``STATUS`` bit 6 (*Interface*, section Registers).
   Clearing it takes a write of ``CONTROL.ENABLE`` to 0 and back to 1.
 
@@ -504,12 +508,13 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures come from run 25 of ``runs/runs.rst``, the release run of
-release 1.2, which ``make signoff`` with ``--release`` made in a fresh clone
-of commit |views_commit| and which ended in SIGNOFF PASS. Its views were built
-from the final DEF whose SHA-256 begins with |final_def|, as their manifest
-gives, and the other figures come from the final reports and the sign-off
-report of the same layout.
+The figures come from run 30 of ``runs/runs.rst``, the release run of
+release 1.2.1, which ``make signoff`` with ``--release`` made in a fresh clone
+of commit |views_commit| and which ended in SIGNOFF PASS for release 1.2's
+rebuilt base and for the metal-only change. The views are the change's, in
+``build/turin_mvdr_rev1/views/``. They were built from the change's final DEF,
+whose SHA-256 begins with |final_def|, as their manifest gives, and the other
+figures come from the change's final reports and sign-off report.
 
 ==================================================  ============================================================
 figures                                             source
@@ -531,8 +536,8 @@ than one final DEF, or when the sign-off run judged another layout.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: f7a8138cd519
-.. |final_def| replace:: 92429f525f92
+.. |views_commit| replace:: 3469e5f56d2c
+.. |final_def| replace:: 5e89c179a819
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -553,8 +558,8 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
 .. |port_spread| replace:: 12.1
-.. |crossing_offset_ss| replace:: +20.9
-.. |crossing_offset_ff| replace:: +2.4
+.. |crossing_offset_ss| replace:: +20.8
+.. |crossing_offset_ff| replace:: +2.3
 .. |sram_lead| replace:: 47.8
 .. |feed_vdd| replace:: 136
 .. |feed_rows_vdd| replace:: 10, 30, 50 and 70
@@ -563,7 +568,7 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |power_mw| replace:: 46.6
 .. |sram_power_mw| replace:: 34.3
 .. |ir_left| replace:: 1.99% (13.9 mV)
-.. |signoff_run| replace:: ``build/signoff/turin_mvdr``
+.. |signoff_run| replace:: ``build/signoff/turin_mvdr_rev1``
 .. |scan_flops| replace:: 9,630
 
 .. end of figures

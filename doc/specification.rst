@@ -979,7 +979,10 @@ The top-level testbench is written from this specification and the chapter
 *Interface*. Its runs are ``workload`` (four segments back to back with an
 always-ready sink, printing ``FIGURE segment_cycles``), ``backpressure``,
 ``framing``, ``registers``, ``loading``, ``no_steering``, ``core_reset``,
-``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``.
+``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``. The
+testbench of metal revision 1 (``eco/rev1/tb.patch``) adds ``front_end``,
+which streams segments at the front-end's rate, and checks ``STALL`` in the
+other runs.
 ``segment_cycles`` is the largest interval in ``core_clk`` cycles between the
 last beats of consecutive segments after the first, held to 3,544. The
 workload and extremes runs also require every period to be exactly 3,472
@@ -1158,8 +1161,8 @@ The GDS of the change differs from the base's in V1, M2, V2, M3, V3, M4, V4
 and M5, eight masks. M1, V5, M6, V6 and M7 and every base layer are those of
 release 1.2, and the sign-off command's ``[frozen]`` check holds M6, M7, V5
 and V6 and the base layers. The change's paths met setup and hold at both
-corners (run 28 in ``runs/runs.rst``, release record
-``runs/release_1_2_1.rst``).
+corners, and the block's worst slacks are those of the base (run 30 in
+``runs/runs.rst``, release record ``runs/release_1_2_1.rst``).
 
 Against the fix planned in section Spare cells, which took 40 gates and 8
 flip-flops from the four nearest clusters within 24 um, this change needed

@@ -38,6 +38,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 27   7cec8e4  change, sign-off  +61.7      0          +6.7    0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
 28   f499499  change, sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
 29   12608e3  release sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
+30   3469e5f  release sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -56,8 +57,10 @@ rebuilt a layout with the same figures. Runs 23 to 26 wrote the same final
 DEF, byte for byte; run 26 is the rebuild of release 1.2's layout with make's
 defaults, and its figures are those of the same DEF in run 25.
 
-Runs 27 to 29 are of metal revision 1, a metal-only change on the final layout
+Runs 27 to 30 are of metal revision 1, a metal-only change on the final layout
 of release 1.2. Their overflow is that of the change's own global route of
 the touched nets, with every other net held, and their cell area and cells
-are the base's, since the change adds none. Run 29 signed off the rebuilt base
-of release 1.2 as well, with the figures of run 25.
+are the base's, since the change adds none. Runs 29 and 30 signed off the
+rebuilt base of release 1.2 as well, with the figures of run 25. In run 29
+two of the change's own checks failed (the record says why), and run 30 is
+the release run.

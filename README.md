@@ -11,15 +11,15 @@ the work. The beams match the reference model in `model/` bit for bit.
 
 ![signed-off layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2.1 (run 29, commit
-`12608e3`): cell density in grey, the SRAMs in green, the pins in yellow and
+The picture is the routed layout of release 1.2.1 (run 30, commit
+`3469e5f`): cell density in grey, the SRAMs in green, the pins in yellow and
 the SRAM clock spine in blue, drawn by `make picture` from the final DEF of
 the metal-only change.
 
 ## Targets and results
 
-Every figure comes from run 29 (`make signoff` with `--release` in a fresh
-clone of `12608e3`), which signed off release 1.2's rebuilt base and the
+Every figure comes from run 30 (`make signoff` with `--release` in a fresh
+clone of `3469e5f`), which signed off release 1.2's rebuilt base and the
 metal-only change of release 1.2.1 on it, recorded in
 [runs/release_1_2_1.rst](runs/release_1_2_1.rst). The figures are the
 change's. The last column gives release 1.2's figure from its run 25.
@@ -31,7 +31,7 @@ change's. The last column gives release 1.2's figure from its run 25.
 | setup, core_clk 1176.4 ps at SS, 5% OCV, 35 ps uncertainty | 0 ps or more | +61.7 ps | `slack` | +61.7 ps |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.1 ps FF, +29.1 ps SS | `slack` | +11.1, +29.1 ps |
 | cfg_clk 2352.8 ps, synchronous | timed with core_clk | timed, no exception between the clocks | `sdc`, `crossings` | same |
-| scan shift at 100 MHz | 0 ps or more | +5,527 ps setup, +11.1 ps hold | `slack` | +5,502, +11.1 ps |
+| scan shift at 100 MHz | 0 ps or more | +5,502 ps setup, +11.1 ps hold | `slack` | +5,502, +11.1 ps |
 | port registers against the mean clock arrival | within 30 ps | 12.1 ps | `clocks`, `make clock-report` | 12.1 ps |
 | SRAM clock lead over the driving flip-flops at FF, at the pin behind its clock gate | 40 ps or more | 47.8 ps | `make clock-report` (sign-off's extraction) | 47.8 ps |
 | outline and pins | 5 : 1 at 48% utilization, die at most 28,300 um2; die, pins and straps of release 1.0 | 375.3 x 75.06 um (28,170 um2), 47.9%; abstract LEF the same file as 1.0's | `goals`, `make check-floorplan`, `make abstract-pins` | same |
@@ -59,13 +59,13 @@ finds every cell in its place.
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit `12608e3`, and its record is
+Release 1.2.1 is commit `3469e5f`, and its record is
 [runs/release_1_2_1.rst](runs/release_1_2_1.rst). It is metal revision 1 of
 release 1.2: a change of function made in the metal layers alone, on release
 1.2's final layout, which stays frozen. It adds the sticky input-stall flag
 `STATUS.STALL` (bit 6), which tells the host that the front-end offered a beat
 while both sample banks were full, and `REVISION` reads 0x00001201
-([doc/interface.rst](doc/interface.rst)). The release run (run 29, `make
+([doc/interface.rst](doc/interface.rst)). The release run (run 30, `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone) rebuilt release
 1.2's layout to the same final DEF as `eco/base.sha256` holds, made the change
 on it, and ended in **SIGNOFF PASS** for both with the release bars, and every
