@@ -116,6 +116,10 @@ What is open or weak:
   CI. The mutant survivor of release 1.2 (`rtl/mvdr_core.sv` line 477) is
   still the only one, and no mutant of the draw fell on the new logic. The
   testbench's checks of it were seen to fail on the wrong patches.
+- The first release run of 1.2.1 (run 29) failed two of the change's own
+  checks through faults of the checks themselves, the feed points compared
+  with the generator's header and probes run in an incomplete copy. Both
+  were mended and passed in run 30, and the record gives the details.
 - From release 1.2, still open: the beams rely on each SRAM holding its read
   data while its clock is stopped, which no run tested with a failing macro
   model; power, IR drop and the SRAM paths rest on the macro's typical-only
@@ -162,14 +166,18 @@ sign-off command's lock, design, bench, mutants and coverage checks, the
 testbench with its bound assertions, synthesis, the layout flow through
 detailed placement, the floorplan and scan check, the revision ties in the
 synthesized and placed netlists, the spare cells of the placed layout, the
-equivalence proof of the placed netlist against the RTL, and the early
-sign-off of the placed layout.
+equivalence proof of the placed netlist against the RTL, the early
+sign-off of the placed layout, and the sign-off command's lock, design and
+bench checks of metal revision 1 on the patched copy.
 
     make signoff THREADS=8
 
 rebuilds everything from synthesis to GDS, runs the whole sign-off, then the
-project's own checks and the hand-off views (`SIGNOFF_FLAGS=--release` for a
-release, `--record` to renew `runs/signoff.csv`). `make unit-cells` prints the
+project's own checks and the hand-off views, and then the same for metal
+revision 1 on the rebuilt base (`SIGNOFF_FLAGS=--release` for a release,
+`--record` to renew `runs/signoff.csv`). `make eco` builds the change alone,
+`make eco-signoff` signs it off with its checks and views, and `make
+eco-checks` and `make eco-probes` run its own checks. `make unit-cells` prints the
 cells of each unit, `make abstract-pins` compares the abstract's die and pins
 with release 1.0's, `make clock-report` checks the clock tree and SRAM lead of
 the final layout on sign-off's extraction, `make eco-base` compares the final
@@ -177,8 +185,9 @@ DEF with the released base of metal-only changes, and `make picture` draws the
 layout. The layout runs on six threads whatever `THREADS` is, and needs a host
 that gives it six. Build outputs go to `build/`.
 
-Tools needed: the sign-off command `signoff`, Verilator, Python 3, OpenROAD
-for the picture and the checks on DEF files, KLayout for the GDS merge, the
+Tools needed: the sign-off command `signoff`, Verilator, Python 3, GNU patch, OpenROAD
+for the picture and the checks on DEF files, KLayout for the GDS merge and,
+through its Python module (`PYTHON_EXE`), the mask comparison of a change, the
 ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools listed with their versions and steps
 in [tools/README.rst](tools/README.rst).
