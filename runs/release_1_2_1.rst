@@ -221,7 +221,8 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of the release commit ``3469e5f``, with an empty
 home folder, passed in 15 minutes while the release run shared the machine,
-and in 13 minutes on ``6c56da3``. ``make ci`` now adds the change's lock,
+in 15 minutes alone on ``68176c4``, the commit of the release documents, and
+in 13 minutes on ``6c56da3``. ``make ci`` now adds the change's lock,
 design and bench checks on the patched copy (about a minute). Mutants and
 coverage of the patched design run in ``make signoff`` only.
 
