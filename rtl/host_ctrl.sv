@@ -30,6 +30,7 @@ module host_ctrl (
 
   input  logic             segment_start,
   input  logic             busy,
+  input  logic             stall,
   input  logic             running_bank,
   input  logic [31:0]      segment_count,
   input  logic [31:0]      framing_errors,
@@ -193,7 +194,7 @@ module host_ctrl (
   // revision
   // Each bit of the metal revision is read from a tie cell of its own, so that a later
   // revision changes only wires and vias.
-  localparam logic [7:0] BASE_RELEASE = 8'h12;
+  localparam logic [7:0] BASE_RELEASE = 8'h13;
   localparam logic [7:0] METAL_REVISION = 8'h00;
 
   (* keep, dont_touch = "true" *) logic [7:0] metal_revision;
@@ -221,7 +222,7 @@ module host_ctrl (
   // a running segment still reads the inactive bank after a configuration reset alone
   assign steer_locked = busy & (running_bank == ~active_bank);
 
-  assign status = {26'd0, core_reset, busy, active_bank, pending, valid};
+  assign status = {25'd0, stall, core_reset, busy, active_bank, pending, valid};
 
   always_comb begin
     register_hit = 1'b1;

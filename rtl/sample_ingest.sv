@@ -18,7 +18,8 @@ module sample_ingest (
   output logic [1:0]   bank_full,
   input  logic         bank_release,
   input  logic         release_bank,
-  output logic [31:0]  framing_errors
+  output logic [31:0]  framing_errors,
+  output logic         stall
 );
 
   // beat register
@@ -139,6 +140,17 @@ module sample_ingest (
       ready_reg <= 1'b0;
     end else begin
       ready_reg <= enable & room;
+    end
+  end
+
+  // stall
+  // A beat offered while the bank being filled is full sets the flag, and it holds until
+  // enable is cleared.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= enable & (stall | (s_axis_tvalid & bank_full[fill_bank]));
     end
   end
 

@@ -69,6 +69,7 @@ module turin_mvdr #(
   logic [31:0]      commit_count;
   logic             segment_start;
   logic             busy;
+  logic             stall;
   logic             running_bank;
   logic             weight_bank;
   logic [31:0]      segment_count;
@@ -117,6 +118,7 @@ module turin_mvdr #(
     .commit_count      (commit_count),
     .segment_start     (segment_start),
     .busy              (busy),
+    .stall             (stall),
     .running_bank      (running_bank),
     .segment_count     (segment_count),
     .framing_errors    (framing_errors),
@@ -192,7 +194,8 @@ module turin_mvdr #(
     .bank_full      (bank_full),
     .bank_release   (bank_release),
     .release_bank   (release_bank),
-    .framing_errors (framing_errors)
+    .framing_errors (framing_errors),
+    .stall          (stall)
   );
 
   logic         buffer_read;

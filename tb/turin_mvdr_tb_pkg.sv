@@ -22,6 +22,9 @@ package turin_mvdr_tb_pkg;
   localparam int SECOND_LATENCY = 5427;
   localparam int STREAM_LATENCY = 5433;
 
+  // front-end pace
+  localparam int FRONT_END_CYCLES = 5440;
+
   // register map
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -43,7 +46,7 @@ package turin_mvdr_tb_pkg;
   localparam logic [11:0] WEIGHT = 12'h200;
 
   localparam logic [31:0] ID_VALUE = 32'h4D564452;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1300;
 
   // STATUS bits
   localparam int VALID0 = 0;
@@ -52,6 +55,7 @@ package turin_mvdr_tb_pkg;
   localparam int ACTIVE = 3;
   localparam int BUSY = 4;
   localparam int CORE_RESET = 5;
+  localparam int STALL = 6;
   localparam logic [31:0] BANK_BITS = 32'h0000_000F;
 
   // responses, with two outcomes of the host's own
