@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.1764,
-      "target_ns": 1.1764
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "cfg_clk",
-      "period_ns": 2.3529,
-      "target_ns": 2.3529
+      "period_ns": 2.0,
+      "target_ns": 2.0
     }
   ],
   "reset": {
@@ -71,7 +71,8 @@
       "+test=cfg_reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=extremes",
-      "+test=crossing_resets +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=crossing_resets +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=front_end"
     ]
   },
   "spec": "doc/specification.rst",

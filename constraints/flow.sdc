@@ -1,13 +1,22 @@
 source /opt/signoff/sdc.tcl
 
+# grade
+# The layout is built for the 1 GHz grade. The standard grade's sign-off gives its own
+# core_clk period in ps through CORE_PERIOD, and cfg_clk stays exactly twice core_clk.
+set core_period 1000.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set cfg_period [expr {2.0 * $core_period}]
+
 # core_clk
-create_clock -name core_clk -period 1176.4 -waveform {0 588.2} [get_ports core_clk]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-# 2352.8 ps is exactly twice core_clk, so every cfg_clk rise falls on a core_clk rise as it does at the common source
-create_clock -name cfg_clk -period 2352.8 -waveform {0 1176.4} [get_ports cfg_clk]
+# every cfg_clk rise falls on a core_clk rise, as it does at the common source
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 $core_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 

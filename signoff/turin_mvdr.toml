@@ -29,6 +29,12 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, and the interface ignores bits 1:0 of every address"
 
+# 1 GHz grade
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+# the SRAMs' fixed 30 mW and the rest at the standard grade's energy a segment, 30 + 22 x 1000/850
 [[goal]]
 figure = "power_mw"
-max = 52
+max = 56
