@@ -18,7 +18,7 @@ endif
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-SDC := constraints/flow.sdc
+SDC := constraints/func.sdc constraints/flow.sdc
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST ?= $(EQ_DIR)/placed.v

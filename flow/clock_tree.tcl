@@ -160,6 +160,19 @@ foreach net [$block getNets] {
 set root [lindex [lsort -real -index 1 $taps] 0]
 lassign $root root_net root_time root_x root_y
 
+# The net ahead of the root buffer is the earliest point of the tree. It feeds the spine
+# below, and a macro near the root whose drivers are clocked too early for every tree net.
+set root_buffer [[$root_net getFirstOutput] getInst]
+set spine_source ""
+foreach iterm [$root_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    set spine_source [$iterm getNet]
+    set source_pin [get_pins [$root_buffer getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set source_time [arrival $source_pin fast core_clk]
+lassign [[$root_net getFirstOutput] getAvgXY] found source_x source_y
+
 proc place_cell {inst xy} {
   global dbu
   lassign $xy x y
@@ -192,8 +205,13 @@ foreach {inst gate} $sram_gates {
       set best_distance $distance
     }
   }
+  if {$best eq "" && $source_time <= $earliest - $sram_lead - $sram_gate_delay} {
+    set best [list $spine_source $source_time $source_x $source_y]
+    set best_distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+  }
   if {$best eq ""} {
-    error "no core_clk tree net leads the drivers of $name by $sram_lead ps"
+    error [format "no core_clk tree net leads the drivers of %s (from %.1f ps) by %.1f ps, and the root arrives at %.1f ps" \
+      $name $earliest $sram_lead $root_time]
   }
   [$gate findITerm CLK] connect [lindex $best 0]
   place_cell $gate [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
@@ -205,7 +223,11 @@ foreach {inst gate} $sram_gates {
 # The sample macros are placed in pairs along the north edge, 70 to 340 um east of the
 # root. A bare wire from the root to each of them broke the slew limit at their buffers,
 # so they share one repeated spine from the root.
-set spine_buffer BUFx12f_ASAP7_75t_L
+# The spine's repeaters and the gates on it are slvt. The clock tree of the 1 GHz
+# layout reaches the macros' drivers 14 ps sooner at FF than that of release 1.2, and
+# with lvt cells the farthest pair led them by only 38.2 ps (run 32).
+set spine_buffer BUFx12f_ASAP7_75t_SL
+set spine_gate_flavor ASAP7_75t_SL
 set spine_groups {}
 set last_x ""
 foreach macro [lsort -integer -index 1 $spine_macros] {
@@ -219,13 +241,6 @@ foreach macro [lsort -integer -index 1 $spine_macros] {
 # The spine starts from the net ahead of the root buffer, which saves that buffer's delay
 # (about 15 ps at FF) on every sample macro. The gates made the spine slower than the
 # pair buffers they replace, and the east pair fell short of its lead after routing.
-set root_buffer [[$root_net getFirstOutput] getInst]
-set spine_source ""
-foreach iterm [$root_buffer getITerms] {
-  if {[$iterm isInputSignal]} {
-    set spine_source [$iterm getNet]
-  }
-}
 set group_pins {}
 foreach group $spine_groups {
   set pins {}
@@ -330,6 +345,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach {inst gate} $sram_gates {
     set clock_pin [get_pins [$inst getName]/clk]
     set suffix [regsub {^ICGx\w+?_} [[$gate getMaster] getName] {}]
+    if {[lsearch -exact -index 0 $spine_macros $inst] >= 0} {
+      set suffix $spine_gate_flavor
+    }
     set trials {}
     foreach size $sram_gate_masters {
       set master [$db findMaster ${size}_$suffix]

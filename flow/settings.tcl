@@ -41,7 +41,13 @@ set site_width 0.054
 
 # inputs
 set netlist $build_dir/synth/$design.v
-set flow_sdc constraints/flow.sdc
+# The layout is timed in operation, with scan_en low as the func mode holds it. The
+# shift paths keep their hold checks there, and their setup has the 100 MHz period of
+# the shift mode, whereas with scan_en free its tree and the gates of scan_out were
+# timed to the 1 GHz period (run 31).
+set flow_sdc constraints/func.sdc
+# core_clk period of the standard grade in ps, for its views
+set standard_period 1176.4
 
 # floorplan
 # The SoC abuts four copies of the block, so die and core stay those of release 1.0
