@@ -1,7 +1,7 @@
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func shift
-VIEW_TIMING := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_MODES := func func850 shift
+VIEW_TIMING := func_ss func_tt func_ff func850_ss func850_ff shift_ss shift_ff
 VIEW_SETTINGS := $(call hashed,flow/views.tcl flow/settings.tcl flow/corners.tcl tools/layout.mk)
 
 VIEW_REPORTS := $(foreach timing,$(VIEW_TIMING),$(VIEWS_DIR)/timing_$(timing).rpt)
@@ -48,14 +48,14 @@ $(VIEWS_DIR)/timing_%.rpt: $(FINAL_DEF) $(VIEW_SETTINGS)
 $(filter %_ss.rpt,$(VIEW_REPORTS)): $(VIEWS_DIR)/$(TOP)_ss.spef
 $(filter %_tt.rpt,$(VIEW_REPORTS)): $(VIEWS_DIR)/$(TOP)_tt.spef
 $(filter %_ff.rpt,$(VIEW_REPORTS)): $(VIEWS_DIR)/$(TOP)_ff.spef
-$(filter $(VIEWS_DIR)/timing_func_%,$(VIEW_REPORTS)): $(call hashed,constraints/func.sdc $(SDC))
+$(filter $(VIEWS_DIR)/timing_func_% $(VIEWS_DIR)/timing_func850_%,$(VIEW_REPORTS)): $(call hashed,constraints/func.sdc $(SDC))
 $(filter $(VIEWS_DIR)/timing_shift_%,$(VIEW_REPORTS)): $(call hashed,constraints/shift.sdc)
 
 # constraints of one mode
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef $(VIEW_SETTINGS)
 	$(call view_session,$*,$(TOP)_$*.sdc)
 
-$(VIEWS_DIR)/$(TOP)_func.sdc: $(call hashed,constraints/func.sdc $(SDC))
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func850.sdc: $(call hashed,constraints/func.sdc $(SDC))
 $(VIEWS_DIR)/$(TOP)_shift.sdc: $(call hashed,constraints/shift.sdc)
 
 # abstract and netlist

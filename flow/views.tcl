@@ -3,7 +3,7 @@ source flow/corners.tcl
 set_layout_threads
 
 # VIEW names the session: a corner (ss, tt, ff), a mode at a corner (func_ss), a mode
-# (func, shift) or the abstract.
+# (func, func850, shift) or the abstract. func850 is the func mode of the standard grade.
 set view $::env(VIEW)
 set views $build_dir/views
 set final_db $build_dir/final/$design.odb
@@ -11,6 +11,14 @@ file mkdir $views
 
 # Each corner has a session of its own. With several corners loaded, the fast timing
 # model can take the slow clock-to-output and hide hold misses at the SoC.
+proc mode_constraints {mode} {
+  if {$mode eq "func850"} {
+    set ::env(CORE_PERIOD) $::standard_period
+    return constraints/func.sdc
+  }
+  return constraints/$mode.sdc
+}
+
 proc read_corner {corner} {
   global tech_lef cell_lefs sram_lef sram_lib slow_libs fast_libs
   set libs [dict get [dict create ss $slow_libs tt [string map {_SS_ _TT_} $slow_libs] ff $fast_libs] $corner]
@@ -41,13 +49,13 @@ if {$view in {ss tt ff}} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
-} elseif {[regexp {^(func|shift)_(ss|tt|ff)$} $view -> mode corner]} {
+} elseif {[regexp {^(func|func850|shift)_(ss|tt|ff)$} $view -> mode corner]} {
   # timing of one mode at one corner
   set libs [read_corner $corner]
   read_db $final_db
   read_spef $views/${design}_$corner.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_constraints $mode]
   set_propagated_clock [all_clocks]
 
   set report $views/timing_$view.rpt
@@ -83,7 +91,7 @@ if {$view in {ss tt ff}} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-} elseif {$view in {func shift}} {
+} elseif {$view in {func func850 shift}} {
   # constraints of one mode
   # The mode's SDC places port budgets against the mean clock arrival on the routed tree,
   # with both corners loaded as in the final stage. write_sdc gives the result as plain
@@ -93,7 +101,7 @@ if {$view in {ss tt ff}} {
   read_spef -corner slow $views/${design}_ss.spef
   read_spef -corner fast $views/${design}_ff.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$view.sdc
+  read_sdc [mode_constraints $view]
   write_sdc $views/${design}_$view.sdc
 
 } elseif {$view eq "abstract"} {
@@ -108,5 +116,5 @@ if {$view in {ss tt ff}} {
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
 
 } else {
-  error "VIEW is $view, not one of ss tt ff, func_ss to shift_ff, func shift or abstract"
+  error "VIEW is $view, not one of ss tt ff, func_ss to shift_ff, func func850 shift or abstract"
 }

@@ -16,11 +16,11 @@ proc sha256 {path} {
 # corners by nominal voltage and library name, clock periods of each mode
 set voltages {ss 0.63 tt 0.7 ff 0.77}
 set libraries {ss _SS_ tt _TT_ ff _FF_}
-set periods {func {core_clk 1176.4 cfg_clk 2352.8} shift {core_clk 10000 cfg_clk 10000}}
-set timings {func ss func tt func ff shift ss shift ff}
+set periods {func {core_clk 1000 cfg_clk 2000} func850 {core_clk 1176.4 cfg_clk 2352.8} shift {core_clk 10000 cfg_clk 10000}}
+set timings {func ss func tt func ff func850 ss func850 ff shift ss shift ff}
 
 # presence
-set names [list $design.gds $design.lef $design.v ${design}_func.sdc ${design}_shift.sdc]
+set names [list $design.gds $design.lef $design.v ${design}_func.sdc ${design}_func850.sdc ${design}_shift.sdc]
 foreach corner [dict keys $voltages] {
   lappend names ${design}_$corner.lib ${design}_$corner.spef
 }
