@@ -23,6 +23,7 @@ PLACED_DEF := $(BUILD)/place/$(TOP).def
 EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST ?= $(EQ_DIR)/placed.v
 SIGNOFF := signoff/$(TOP).toml
+STANDARD_SIGNOFF := signoff/$(TOP)_850.toml
 
 include tools/tools.mk
 
@@ -34,7 +35,6 @@ ci:
 	$(MAKE) model
 	$(MAKE) units
 	$(MAKE) bench
-	$(MAKE) eco-bench
 	$(MAKE) bench-assertions
 	$(MAKE) synth
 	$(MAKE) place
@@ -57,7 +57,10 @@ FORCE:
 -include flow/layout.mk
 -include scripts/own.mk
 -include flow/views.mk
--include eco/eco.mk
+# a metal-only change, named by ECO_NAME after its folder in eco/
+ifneq ($(ECO_NAME),)
+include eco/eco.mk
+endif
 
 # synthesis
 synth: $(NETLIST)
@@ -114,17 +117,17 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# the whole sign-off, then the project's own checks and the hand-off views, then the same
-# for each metal-only change, all of which run even when one fails (SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv)
+# the whole sign-off of both grades, then the project's own checks and the hand-off
+# views, all of which run even when one fails (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv)
 signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions placed-cells views abstract-pins \
+	signoff run $(STANDARD_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions stall-probes placed-cells views abstract-pins \
 	  clock-report revision-ties check-spares REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
 	  || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 # the released base of metal-only changes: the rebuilt final DEF must be the one in

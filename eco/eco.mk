@@ -1,8 +1,11 @@
 include tools/eco.mk
 
-# metal revision 1 on the base of release 1.2
-ECO_NAME := rev1
+# a metal-only change on the released base
+# Its folder holds rtl.patch, tb.patch, design.json, eco.tcl, the wrong patches in
+# probes/ and change.mk, which sets ECO_REVISION (its metal revision, such as 0x01) and
+# ECO_MASKS (the GDS layers that it may alter, such as 21/0 for V1).
 ECO_DIR := eco/$(ECO_NAME)
+include $(ECO_DIR)/change.mk
 ECO_BUILD := build/$(TOP)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SIGNOFF := signoff/$(TOP)_$(ECO_NAME).toml
@@ -17,10 +20,7 @@ ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(TOP).def
 ECO_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_GDS := $(ECO_BUILD)/final/$(TOP).gds
 ECO_LYT := $(ECO_BUILD)/final/$(TOP).lyt
-ECO_REVISION := 0x01
 PYTHON_EXE ?= python3
-# GDS layers that the change may alter: V1, M2, V2, M3, V3, M4, V4 and M5
-ECO_MASKS := 21/0 20/0 25/0 30/0 35/0 40/0 45/0 50/0
 
 .PHONY: eco eco-source eco-synth eco-bench eco-probes eco-checks eco-views eco-signoff
 
@@ -110,9 +110,9 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_LYT)
 
 # hand-off views of the change, by the release's own view script on the change's database
 ECO_VIEWS_DIR := $(ECO_BUILD)/views
-ECO_VIEW_SESSIONS := ss tt ff $(VIEW_TIMING) func shift abstract
+ECO_VIEW_SESSIONS := ss tt ff $(VIEW_TIMING) $(VIEW_MODES) abstract
 
-view_outputs = $(if $(filter ss tt ff,$(1)),$(TOP)_$(1).lib $(TOP)_$(1).spef,$(if $(filter func shift,$(1)),$(TOP)_$(1).sdc,$(if $(filter abstract,$(1)),$(TOP).lef $(TOP).v,timing_$(1).rpt)))
+view_outputs = $(if $(filter ss tt ff,$(1)),$(TOP)_$(1).lib $(TOP)_$(1).spef,$(if $(filter $(VIEW_MODES),$(1)),$(TOP)_$(1).sdc,$(if $(filter abstract,$(1)),$(TOP).lef $(TOP).v,timing_$(1).rpt)))
 
 eco-views: $(ECO_DEF) $(ECO_GDS)
 	@mkdir -p $(ECO_VIEWS_DIR)/log/gds
