@@ -13,8 +13,9 @@ review of the ``REVISION`` register change on the requirements, the
 specification and the change alone, before its RTL landed. T1 to T3 came from
 the review of the plan for the first metal-only change (metal revision 1, the
 ``STALL`` flag), and M1 to M6 from the review of its RTL patch on the
-requirements, the interface and the patch alone, before the patch landed. A
-covering run marked planned does not exist yet. Every testbench run named here
+requirements, the interface and the patch alone, before the patch landed. G1
+to G4 came from the review of the plan for the 1 GHz grade of release 1.3,
+signed off at 1 GHz and 850 MHz on one layout. A covering run marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
 .. list-table::
@@ -545,3 +546,59 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        than the change allows, and the flag is meant to be read and cleared
        rarely.
      - none (document)
+   * - G1
+     - The 850 MHz sign-off would run its workload at 1 GHz.
+     - The bench, the gate simulation and the power run take their clock from
+       the design description, which names 1.0 ns for the fast grade, while
+       the power check needs the SDC's period within 1%. A standard grade
+       given its period through the mode's SDC variables alone would fail
+       the power check and never measure its 52 mW.
+     - high
+     - The standard grade has a design description of its own
+       (``design_850.json``, the same files with clocks at 1.1764 and 2.3529
+       ns) beside its SDC at the same periods (``CORE_PERIOD`` = 1176.4 in the
+       mode's variables), in ``signoff/turin_mvdr_850.toml``.
+     - ``signoff/turin_mvdr_850.toml``: ``bench``, ``gatesim``, ``power``
+       and goals ``period_ns`` and ``power_mw`` at 850 MHz, run 34 and the
+       release run
+   * - G2
+     - The lock froze the cycle counts that the plan's fallback would change.
+     - A stage more in the reciprocal unit (10 cycles, 12 times on the
+       serialized factor chain) gives a segment of about 3,484 cycles, within
+       3,544, but the locked testbench fails every workload run on
+       ``SEGMENT_CYCLES`` 3,472. In the lane no stage can be added, since a
+       read in cycle c must give a result readable by c + 7, and the locked
+       bound check ties ``mvdr_core`` signals within one cycle.
+     - high
+     - The package's exact-timing constants change only together with a
+       reviewed change of the interface's cycle figures, each listed with its
+       reason, and lane paths are retimed only within their window. Release
+       1.3 met 1 GHz with no RTL retimed, so no constant and no cycle figure
+       changed.
+     - ``test=workload`` ``segment_cycles`` 3,472 and the bound assertions of
+       ``tb/beam_load_check.sv`` at 1 GHz, run 34 and the release run
+   * - G3
+     - A shorter clock tree gains little setup and breaks the SRAM clock lead.
+     - The 5% derate on the unshared branches is worth about 10 ps of the
+       114.7 ps needed, and the SRAM clock spine starts ahead of the tree's
+       root, so each picosecond taken off the flip-flops' insertion comes off
+       the lead (47.8 ps against at least 40 ps at FF) and off the macros'
+       input hold.
+     - medium
+     - The tree is not a setup lever, and the lead is judged at the same stage
+       as the slack. The 1 GHz layout's tree reached the sample macros'
+       drivers 14 ps sooner than release 1.2's, and the lead of the farthest
+       pair fell to 38.2 ps (run 33). The spine's repeaters and gates were
+       made slvt, which gave 52.4 ps (run 34).
+     - ``make clock-report`` on sign-off's extraction in every layout run and
+       the release run, runs 33 and 34
+   * - G4
+     - The fast grade's power goal scaled the fixed SRAM share.
+     - The 52 mW budget is 30 mW for the ten SRAMs, independent of the clock,
+       and 22 mW for the rest. At the same energy per segment the 1 GHz bound
+       is 30 + 22 x 1000/850 = 55.9 mW, not 61 mW.
+     - low
+     - The goal is 56 mW, derived in the record of release 1.3 and in
+       ``signoff/turin_mvdr.toml``.
+     - goal ``power_mw`` in ``signoff/turin_mvdr.toml``, run 34 and the
+       release run
