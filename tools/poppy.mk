@@ -1,2 +1,3 @@
-# four-state run of one testbench on the cells' logic, without delays or timing checks
-SIMULATE = poppy sim -nospecify --seed $(SIM_SEED) --top $(1) -f $(2)
+# four-state run of one testbench on the cells' logic, without delays or timing checks, on at
+# most THREADS threads
+SIMULATE = poppy sim -nospecify --threads $(THREADS) --seed $(SIM_SEED) --top $(1) -f $(2)
