@@ -47,10 +47,12 @@ reset-x: $(CELL_MODELS) $(PLACED_DEF)
 	done; \
 	exit $$status
 
-# top-level testbench runs with the beam load assertions bound into the core
-# The bind reaches inside the design, so the sign-off bench leaves it out and every run
-# is repeated here with tb/beam_load_check.sv.
+# top-level testbench runs with the bound assertions, the beam loads in the core and the
+# STALL flag cycle by cycle
+# The binds reach inside the design, so the sign-off bench leaves them out and every run
+# is repeated here with them.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BOUND_CHECKS := tb/beam_load_check.sv tb/stall_check.sv
 
 bench-assertions: $(CELL_MODELS)
 	@mkdir -p $(BOUND_DIR)
@@ -59,9 +61,11 @@ bench-assertions: $(CELL_MODELS)
 	while read -r plusargs; do \
 	  number=$$((number + 1)); \
 	  echo "run $$number: $$plusargs"; \
-	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(RTL) $(BENCH_FILES) tb/beam_load_check.sv $$plusargs \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(RTL) $(BENCH_FILES) $(BOUND_CHECKS) $$plusargs \
 	    > $(BOUND_DIR)/run$$number.f; \
-	  ( $(call simulate,turin_mvdr_tb,$(BOUND_DIR)/run$$number.f,$(BOUND_DIR)/run$$number.log,BENCH PASS) ) || status=1; \
+	  ( $(call simulate,turin_mvdr_tb,$(BOUND_DIR)/run$$number.f,$(BOUND_DIR)/run$$number.log,BENCH PASS); \
+	    grep -q '^stall check: [0-9]' $(BOUND_DIR)/run$$number.log \
+	    || { echo "FAIL the stall check gave no summary in run $$number"; exit 1; } ) || status=1; \
 	done < $(BOUND_DIR)/runs.txt; \
 	exit $$status
 
