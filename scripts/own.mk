@@ -69,6 +69,48 @@ bench-assertions: $(CELL_MODELS)
 	done < $(BOUND_DIR)/runs.txt; \
 	exit $$status
 
+# wrong copies of the rtl that the stall check must catch, each named with the testbench
+# runs that must fail on it by the check's own messages (name:test,test)
+# An empty patch stands for the real rtl, on which the target must fail.
+STALL_PATCH_DIR ?= tests/stall
+STALL_PROBES ?= set_late:backpressure,cfg_reset stale_bank:core_reset
+STALL_PROBE_DIR ?= build/stall-probes
+run_plusargs = python3 -c 'import json, sys; runs = [run for run in json.load(open("design.json"))["bench"]["plusargs"] \
+  if run.split()[0] == "+test=" + sys.argv[1]]; print(runs[0]) if runs else sys.exit(1)'
+
+.PHONY: stall-probes
+
+stall-probes: $(CELL_MODELS)
+	status=0; \
+	for probe in $(STALL_PROBES); do \
+	  name=$${probe%%:*}; \
+	  root=$(STALL_PROBE_DIR)/$$name; \
+	  rm -rf $$root; \
+	  mkdir -p $$root; \
+	  cp --parents $(RTL) $$root; \
+	  if ! patch -d $$root -p1 -s --no-backup-if-mismatch < $(STALL_PATCH_DIR)/$$name.patch; then \
+	    echo "FAIL $$name could not be applied"; status=1; continue; \
+	  fi; \
+	  for test in $$(echo $${probe#*:} | tr , ' '); do \
+	    if ! plusargs=$$($(run_plusargs) $$test); then \
+	      echo "FAIL $$name: design.json has no run $$test"; status=1; continue; \
+	    fi; \
+	    log=$$root/$$test.log; \
+	    printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(addprefix $$root/,$(RTL)) $(BENCH_FILES) $(BOUND_CHECKS) \
+	      $$plusargs > $$root/$$test.f; \
+	    result=0; \
+	    timeout $(SIM_TIMEOUT) $(call SIMULATE,turin_mvdr_tb,$$root/$$test.f) > $$log 2>&1 || result=$$?; \
+	    if ! grep -q '^stall check: [0-9]' $$log; then \
+	      echo "FAIL $$name: the $$test run did not finish, exit $$result"; tail -n 5 $$log; status=1; \
+	    elif [ $$result -ne 0 ] && grep -q 'stall check: [^0-9]' $$log; then \
+	      echo "caught $$name in the $$test run:"; grep -m 1 'stall check: [^0-9]' $$log; \
+	    else \
+	      echo "FAIL $$name passes the stall check in the $$test run, exit $$result"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # placed standard cells against the planned size
 placed-cells: $(PLACED_DEF)
 	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
