@@ -993,6 +993,18 @@ from a lane result of the apply kind. The sign-off command's bench may not
 reach inside the design, so ``make bench-assertions`` runs every testbench run
 with it.
 
+A second checker, bound into ``turin_mvdr`` from ``tb/stall_check.sv``, holds
+``STALL`` to the cycle rule of *Interface*, section Registers, at every
+``core_clk`` edge, and every ``STATUS`` read to the flag before its load edge.
+It rebuilds the resets and the state of the bank being filled from the ports,
+and reads only ``ENABLE`` and the flag inside the design, because the interface
+gives neither the edge at which a ``CONTROL`` write takes effect nor the flag
+between reads. In the runs of ``make bench-assertions`` no ``STATUS`` read was
+loaded at an edge that moved the flag, so that case of the read rule is not
+exercised. ``make stall-probes`` applies each wrong copy of the flag logic in
+``tests/stall`` to a copy of the RTL and passes only when the bench runs named
+for it fail on this checker.
+
 The sign-off command judges the testbench on the RTL and the netlists,
 coverage, mutants, equivalence, crossings, timing, the layout and its decks.
 The project's own checks cover the rest of the targets. Each was seen to fail
