@@ -9,17 +9,20 @@ steering vectors and the diagonal loading, and reads status and weights.
 Clocks
 ------
 
-============  =========  ===================================================
-clock         period     notes
-============  =========  ===================================================
-``core_clk``  1176 ps    everything but the AXI4-Lite slave
-``cfg_clk``   2352 ps    divided from the source of ``core_clk`` outside the
-                         block, rising with every other ``core_clk`` rise
-============  =========  ===================================================
+============  ===========  ==============  ==========================================
+clock         1 GHz grade  standard grade  notes
+============  ===========  ==============  ==========================================
+``core_clk``  1000 ps      1176.4 ps       everything but the AXI4-Lite slave
+``cfg_clk``   2000 ps      2352.8 ps       divided from the source of ``core_clk``
+                                           outside the block, rising with every
+                                           other ``core_clk`` rise
+============  ===========  ==============  ==========================================
 
-The two clocks are synchronous, and every path between them is timed. The
-``core_clk`` edges on which ``cfg_clk`` also rises are called shared edges
-below.
+One layout serves both grades, with ``core_clk`` at 1 GHz or at 850 MHz and
+``cfg_clk`` at half of it. Every figure in this chapter that is counted in
+clock cycles is the same at both grades. The two clocks are synchronous, and
+every path between them is timed. The ``core_clk`` edges on which ``cfg_clk``
+also rises are called shared edges below.
 
 Ports
 -----
@@ -174,7 +177,7 @@ offset    name                 access  reset       contents
                                                    signed, other bits 0
 0x038     ``WEIGHT_EXP23``     RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
                                                    other bits 0
-0x03C     ``REVISION``         RO      0x00001201  base release in bits 15:8, metal
+0x03C     ``REVISION``         RO      0x00001300  base release in bits 15:8, metal
                                                    revision in bits 7:0
 0x100     ``STEER[b][i]``      RW      none        steering element i of beam b at
                                                    0x100 + 32b + 4i, I in bits 15:0,
@@ -242,10 +245,11 @@ before that edge, so a read loaded at the edge that sets or clears the flag
 returns the old value.
 
 ``REVISION`` tells the host which layout it talks to. Bits 15:12 hold the major
-and bits 11:8 the minor number of the base release, 1 and 2 for release 1.2.
-Bits 7:0 hold the metal revision, 0 on the base layers of release 1.2, and are
-raised by each later change that alters only the metal layers. Release 1.2.1
-is metal revision 1 and reads ``0x00001201``. A write to ``REVISION`` gives
+and bits 11:8 the minor number of the base release, 1 and 3 for release 1.3.
+Bits 7:0 hold the metal revision, 0 on the base layers of release 1.3, and are
+raised by each later change that alters only the metal layers. Release 1.3
+therefore reads ``0x00001300``. Earlier layouts read their own value, such as
+``0x00001201`` on release 1.2.1. A write to ``REVISION`` gives
 SLVERR and changes nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
