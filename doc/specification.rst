@@ -1,22 +1,24 @@
 Specification
 =============
 
-``turin_mvdr`` is one flat ASAP7 hard macro, closed at 850 MHz, that nulls
-interference across the eight receive channels of a radar front-end. Every
-segment of 128 sample vectors is written into one half of a ping-pong sample
-buffer while the other half is processed. For the segment being processed, the
-MAC lanes accumulate the 36 entries of the 8 x 8 complex covariance from the
-buffer. The entries are loaded on the diagonal, normalized to 16-bit mantissas
-under one exponent and written into a multi-port register file, where the
-matrix is Cholesky-factored in place. The four steering vectors are solved
-against the factor, and the four weight vectors are applied to the same
-segment to give four beams.
+``turin_mvdr`` is one flat ASAP7 hard macro that nulls interference across
+the eight receive channels of a radar front-end. Release 1.3 is built for a
+``core_clk`` of 1 GHz, and the same layout is also signed off at 850 MHz, the
+standard grade. Every segment of 128 sample vectors is written into one half
+of a ping-pong sample buffer while the other half is processed. For the
+segment being processed, the MAC lanes accumulate the 36 entries of the 8 x 8
+complex covariance from the buffer. The entries are loaded on the diagonal,
+normalized to 16-bit mantissas under one exponent and written into a
+multi-port register file, where the matrix is Cholesky-factored in place.
+The four steering vectors are solved against the factor, and the four weight
+vectors are applied to the same segment to give four beams.
 
 The bit-exact arithmetic is fixed in the chapter *Arithmetic*, and the ports,
 registers and resets in the chapter *Interface*. This chapter gives the
 structure that implements them, its schedule and its physical plan. The lane
 count L is the sizing parameter. The block is built at L = 3, and every figure
-below is for L = 3 unless it says otherwise.
+below is for L = 3 unless it says otherwise. Every cycle count is the same at
+both grades.
 
 Data flow
 ---------
@@ -237,6 +239,11 @@ cross to ``core_clk`` by a four-phase request and acknowledge. ``MATRIX_EXP``
 reads as the 8-bit exponent sign-extended to 32 bits. ``WEIGHT_EXP01`` and
 ``WEIGHT_EXP23`` hold two 12-bit two's complement fields each, and bits 15:12
 and 31:28 read as 0.
+
+``STATUS.STALL`` (bit 6) is a ``core_clk`` register of the sample ingest, set
+by a beat offered while ``ENABLE`` is set and the bank being filled is full, and
+cleared with ``ENABLE`` and by the core reset. Host control reads it into bit
+6 like ``BUSY``.
 
 ``REVISION`` reads the base release from constants and the metal revision from
 eight tie cells, one a bit, each instantiated through the wrapper ``tie_cell``
@@ -474,44 +481,69 @@ with that segment.
 Timing
 ------
 
-Both clocks come from one source outside the block and every path between them
-is timed as synchronous, with no synchronizer and no exception.
+Both clocks come from one source outside the block, with ``cfg_clk`` at half
+the frequency of ``core_clk``, and every path between them is timed as
+synchronous, with no synchronizer and no exception. One layout serves two
+grades. It is built and repaired for the 1 GHz grade, and the standard grade
+at 850 MHz is signed off on the same layout.
 
-======  =============  ===============  ==============================
-mode    constraints    clocks (ps)      held
-======  =============  ===============  ==============================
-func    ``func.sdc``   1176 and 2352    ``scan_en`` = 0
-shift   ``shift.sdc``  10000 and 10000  ``scan_en`` = 1, resets inactive
-======  =============  ===============  ==============================
+=====================  ==============================  ==================  ================================
+mode                   constraints                     clocks (ps)         held
+=====================  ==============================  ==================  ================================
+func, 1 GHz grade      ``func.sdc``                    1,000 and 2,000     ``scan_en`` = 0
+func, standard grade   ``func.sdc``, ``CORE_PERIOD``   1,176.4 and         ``scan_en`` = 0
+                       = 1176.4                        2,352.8
+shift                  ``shift.sdc``                   10,000 and 10,000   ``scan_en`` = 1, resets inactive
+=====================  ==============================  ==================  ================================
+
+The standard grade is the func mode itself. ``constraints/flow.sdc`` takes the
+``core_clk`` period in ps from ``CORE_PERIOD`` where it is given, 1,000 ps
+otherwise, and keeps ``cfg_clk`` at exactly twice that period.
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF, with 35 ps setup
 and 8 ps hold uncertainty, 5% derates on cells and nets, and 10% on the SRAMs.
 Power and IR drop use TT.
 
+The layout is timed in operation, with the func constraints of the 1 GHz grade
+and ``scan_en`` held low. The scan inputs of the flip-flops keep their timing
+checks in that mode, so the shift paths still get their hold repair. The
+flow of release 1.2 left ``scan_en`` free. The first 1 GHz layout (run 32)
+kept that, so the scan enable tree and the ``scan_out`` gates were timed to the
+1 GHz period, and the repair after the clock tree stopped at -146.4 ps on
+``scan_en`` to ``scan_out[0]`` and on the enable tree into the clock gates and
+flip-flops.
+
+In run 34 both grades passed every check of the sign-off command on the same
+final layout. The worst setup slack at SS is +53.0 ps at 1 GHz and +229.4 ps
+at 850 MHz, on the same path of the reciprocal unit, and the worst hold slack
+is +10.7 ps at FF at both grades.
+
 One-cycle paths
 ~~~~~~~~~~~~~~~
 
 The requirements make three paths one cycle with no exception. Every
-core_clk path starts from the same allowance at SS, taken from the kit's LVT
-libraries (``DFFHQNx1`` clock to output about 62 ps at a light load and setup
-about 40 ps) and a 5% derate on about 100 ps of unshared clock branch at each
-end.
+core_clk path of the 1 GHz grade starts from the same allowance at SS, taken
+from the kit's LVT libraries (``DFFHQNx1`` clock to output about 62 ps at a
+light load and setup about 40 ps) and a 5% derate on about 100 ps of unshared
+clock branch at each end.
 
 ===================================================  ==========
 item                                                 ps
 ===================================================  ==========
-period                                               1176
+period                                               1000
 setup uncertainty                                    -35
 clock derate on the unshared branches                -10
 flip-flop setup                                      -40
 flip-flop clock to output                            -62
-logic and wire, derated by 5%                        1029
-logic and wire before derate                         980
+logic and wire, derated by 5%                        853
+logic and wire before derate                         812
 ===================================================  ==========
 
-The three paths are budgeted against the 980 ps below. Wire is taken as about
-45 ps per 100 um of buffered M4 or M5 at SS, from the kit's layer resistance
-and capacitance. These are estimates for the first placement to confirm.
+The three paths are budgeted against the 812 ps below. The standard grade
+leaves 980 ps before derate, so its margins are 168 ps larger. Wire is taken
+as about 45 ps per 100 um of buffered M4 or M5 at SS, from the kit's layer
+resistance and capacitance. These are estimates for the first placement to
+confirm.
 
 =======================  =====================================================  ====  ======
 path                     elements                                               ps    margin
@@ -521,21 +553,24 @@ operand register         fan-out to 72 entries
                          72:1 mux, four levels                                  160
                          wire along the file band to the lane, up to 220 um     100
                          operand select (file, crossbar, constant, as real)     40
-                         total                                                  450   530
+                         total                                                  450   362
 lane write-back into     write register to the file band, up to 220 um          100
 the file                 fan-out of each bit to 72 entries                      90
                          entry input select among three ports                   40
-                         total                                                  230   750
+                         total                                                  230   582
 accumulator loop         clear gate                                             20
                          40-bit parallel-prefix adder, about nine levels        300
                          fan-out to the loop and the next stage                 40
-                         total                                                  360   620
+                         total                                                  360   452
 =======================  =====================================================  ====  ======
 
 The write enable of an entry goes to its clock gate, whose clock pin is reached
-earlier than the entry flops. That path has about 60 ps less than the data path
-and is still the easier of the two. The read path is the one at risk, through
-wire, and it sets the floorplan below.
+earlier than the entry flops, so that path has about 60 ps less than the data
+path. The read path is the one at risk, through wire, and it sets the
+floorplan below. In the final layout of run 34, timed at 1 GHz with sign-off's
+extraction, the file read keeps 75.3 ps of setup at SS, the write-back 89.1 ps
+into an entry's gate enable and at least 127.7 ps into the entries' data, and
+the accumulator loop 86.7 ps.
 
 SRAM paths
 ~~~~~~~~~~
@@ -550,13 +585,14 @@ output and wire, to reach 55 ps and the 8 ps uncertainty. The drivers are
 gives about 71 ps against 63 ps. The lead must also stay below about 160 ps,
 or the macro's own outputs fail hold at the crossbar and holding registers at
 FF. Sign-off's hold check at FF judges both paths. It costs
-setup at the macro inputs, where there is room: 1176 - 35 - 62 - 55 - 60 = 964
-ps for wire and logic. A read leaves 1176 - 35 - 240 - 40 = 861 ps, plus the
-lead, to the crossbar registers or the holding registers. A gate's enable
-comes from the same flip-flops as the chip enable and is checked against the
-gate's early clock. It has 1176 - 35 less the lead and the gate's clock path,
-about 1,000 ps at SS, and run 20 leaves at least +339 ps of setup at SS and
-+159 ps of hold at FF into any SRAM gate.
+setup at the macro inputs, where there is room: 1000 - 35 - 62 - 55 - 60 = 788
+ps for wire and logic at the 1 GHz grade. A read leaves 1000 - 35 - 240 - 40 =
+685 ps, plus the lead, to the crossbar registers or the holding registers. A
+gate's enable comes from the same flip-flops as the chip enable and is checked
+against the gate's early clock. It has 1000 - 35 less the lead and the gate's
+clock path, about 820 ps at SS. In the final layout of run 34, timed at 1 GHz
+with sign-off's extraction, every SRAM gate's enable keeps at least 207.7 ps of
+setup at SS and 140.0 ps of hold at FF.
 
 Ports
 ~~~~~
@@ -564,14 +600,17 @@ Ports
 Every data port is registered next to its pin, and the port registers lie
 within 30 ps of the mean clock arrival.
 
-==================  ==========  ========================================  ====
-port group          external    remaining inside the block                ps
-==================  ==========  ========================================  ====
-samples in, north   470         1176 - 470 - 35 - 30 - 40                 601
-beams out, south    470         1176 - 470 - 35 - 30 - 62                 579
-AXI4-Lite, west     1290        2352 - 1290 - 35 - 30 - 40                957
-resets, west        470         1176 - 470 - 35 - 30 - 40                 601
-==================  ==========  ========================================  ====
+==================  ==========  ====================================  ======  ==========
+port group          external    remaining inside the block at 1 GHz   ps      at 850 MHz
+==================  ==========  ====================================  ======  ==========
+samples in, north   470         1000 - 470 - 35 - 30 - 40             425     601
+beams out, south    470         1000 - 470 - 35 - 30 - 62             403     579
+AXI4-Lite, west     1290        2000 - 1290 - 35 - 30 - 40            605     958
+resets, west        470         1000 - 470 - 35 - 30 - 40             425     601
+==================  ==========  ====================================  ======  ==========
+
+The last column starts from the standard grade's 1,176.4 and 2,352.8 ps with
+the same items.
 
 The minimum input delay is 0 ps, so each input register needs about one hold
 buffer at FF, about 400 in all.
@@ -600,7 +639,8 @@ top and bottom and five times that at the sides. The floorplan check holds
 utilization within 1.5 points of 48%, and ``make abstract-pins`` compares the
 abstract's die and pins with release 1.0's. At RTL freeze (run 16) the outline
 came out as follows. The clock gating of release 1.1 placed 47.3% in it (run
-21), and release 1.2 with its spare cells 47.9% (run 25).
+21), release 1.2 with its spare cells 47.9% (run 25), and release 1.3 48.3%
+(run 34).
 
 =====================================  ===================
 item                                   value
@@ -654,26 +694,45 @@ west end. The registers at the ports lie within 30 ps of the mean arrival.
 
 Each SRAM clock pin is driven by its own clock gate, and the gates' clock
 inputs are taken off the tree and fed ahead of it to give the lead above. The
-gates of the two stores at the west end hang on an early tree net near the
-root. The eight sample macros share a spine that starts ahead of the root
-buffer and runs along the north edge, with a repeater beside the root buffer
-and one at every other pair. The two gates of a pair stand at the pair's point
-on the spine, one for each macro, since the two macros belong to opposite
-banks, so no stage of the spine carries a 25 fF clock pin. The spine is routed
-on M5 to M7 at five times the least width (0.12 um on M5, 0.16 um on M6 and M7,
+root is the strong tree buffer that the clock reaches first. A gate whose macro
+lies within 60 um of the root hangs on the nearest strong tree net that arrives
+at FF, on the estimates, at least 125 ps ahead of the macro's earliest driver,
+85 ps of lead and 40 ps for the gate and its wire. Where no tree net is that
+early, the gate is fed from the net ahead of the root buffer. A gate of the
+sample pair nearest the root needed that in run 32, where its macro's drivers
+were clocked from 171.3 ps at FF and the root itself arrived at 47.4 ps. In run 34
+the root buffer stands about 93 um from the west edge, and the gates of the
+first sample pair hang on a tree net that arrives at 50.3 ps at FF on the
+estimates.
+
+The other macros share a spine that starts from the net ahead of the root
+buffer. In run 34 these are the two stores at the west end and the sample
+pairs 1 to 3. The spine has a repeater beside the root buffer, and one more
+at a pair wherever the next pair lies over 180 um from the last repeater (two
+repeaters in run 34). The two gates of a pair stand at the pair's point on
+the spine, one for each macro, since the two macros belong to opposite banks,
+so no stage of the spine carries a 25 fF clock pin. The spine is routed on M5
+to M7 at five times the least width (0.12 um on M5, 0.16 um on M6 and M7,
 0.072 um spacing), so that its wires have a fifth of the resistance of the
 tree's.
 
-Each SRAM gate is sized by trial at FF for the largest least lead. The sample
-gates are ``ICGx4`` and the two store gates ``ICGx6p67DC``. The DC masters are
-faster but their 6.8 fF clock pin slows every pair beyond them on the spine.
-The gate and its wire take about 30 ps at FF. The lead is judged by ``make
-clock-report``, whose extraction gives the same SPEF as sign-off's. In run 25
-the east pair's clock pins lead their driving flip-flops by 47.8 ps at FF
-there. The clock-tree stage aims at 85 ps on its estimates, because the
-layout tool's own extraction reads the spine's wide wires with about 60% more
-capacitance than sign-off's and gave 78.4 ps where sign-off's gave 44.7 ps
-(run 21).
+The spine's repeaters (``BUFx12f``) and the gates on it are slvt. The tree of
+the 1 GHz layout reaches the macros' drivers at 185 ps at FF, 14 ps sooner than
+the 199 ps of release 1.2, while the spine stayed about as fast (147 against
+151 ps). With lvt cells on the spine the farthest sample pair led its drivers
+by only 38.2 ps at FF (run 33), below the 40 ps required.
+
+Each SRAM gate is sized by trial at FF for the largest least lead. In run 34
+the sample gates on the spine are ``ICGx4``, those of the first pair and the
+two store gates ``ICGx6p67DC``. The DC masters are faster but their 6.8 fF
+clock pin slows every pair beyond them on the spine. The gate and its wire
+take about 30 ps at FF. The lead is judged by ``make clock-report``, whose
+extraction gives the same SPEF as sign-off's. In run 34 the least lead at FF
+is 52.4 ps, at the east pair (pair 3 of bank 0), and the largest 107.4 ps, at
+the covariance store, inside the 40 to 160 ps of section SRAM paths. The
+clock-tree stage aims at 85 ps on its estimates, because the layout tool's own
+extraction reads the spine's wide wires with about 60% more capacitance than
+sign-off's and gave 78.4 ps where sign-off's gave 44.7 ps (run 21).
 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test enable on
 ``scan_en``, which the flow resizes like any other cell. Besides the register
@@ -739,7 +798,7 @@ Scan
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
 end, so the ``scan_out`` paths that ``func`` times are short. The final
-netlist holds 9,630 flip-flops (run 25), of which 200 are spares, against the
+netlist holds 9,631 flip-flops (run 34), of which 200 are spares, against the
 7,000 of the first estimate. One chain serves the 231 of ``cfg_clk`` and 15
 serve ``core_clk``, with at most 627 flip-flops a chain. A chain may hold at
 most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The
@@ -918,28 +977,35 @@ budgeted at SoC level. The block's figure is taken with ideal sources where the
 SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
 the integration notes state, and not with the whole strap as a source. Every
 SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
-the workload run's activity gives. In run 25 the worst drop was 7.1 mV, 1.02%
-of the supply.
+the workload run's activity gives. In run 34 the worst drop was 7.1 mV, 1.02%
+of the supply, at either grade.
 
 Workload power at TT, over the whole workload run of the testbench, is held to
-at most 52 mW: the 30 mW assumed for the SRAMs and at most 22 mW for the rest,
-half of release 1.0's 43.9 mW. The clock gating of release 1.1 gives the
-following, and the 200 spare flip-flops of release 1.2 add about 0.5 mW to it
-in their clock pins and the tree buffers that serve them (runs 18, 21 and 25;
-``scripts/power_split.py`` splits the sign-off power report by part and unit,
-and ``runs/power_1_1.rst`` records the steps of release 1.1).
+at most 52 mW at the standard grade: the 30 mW assumed for the SRAMs and at
+most 22 mW for the rest, half of release 1.0's 43.9 mW. At the 1 GHz grade the
+SRAMs keep their fixed 30 mW, and the rest may take the standard grade's
+energy a segment, which gives 30 + 22 x 1000/850 = 55.9, so the goal is
+56 mW. The clock gating of release 1.1 gives the following, and the 200 spare
+flip-flops of release 1.2 add about 0.5 mW to it in their clock pins and the
+tree buffers that serve them. The columns are runs 18, 21 and 25 and the power
+check of each grade in run 34, split by part with ``scripts/power_split.py``.
+The record *Workload power of release 1.1* gives the steps of release 1.1. The
+figures are estimates, because the SRAMs have a typical view only and the
+activity comes from a zero-delay simulation.
 
-===============================================  ==========  ==========  ==========
-part                                             1.0, mW     1.1, mW     1.2, mW
-===============================================  ==========  ==========  ==========
-SRAMs, 3 mW each as assumed                      30.00       30.00       30.00
-SRAMs, the macro's view (clock pin, leakage)     24.18       4.26        4.26
-sequential cells                                 8.11        3.51        3.69
-combinational cells                              7.46        5.94        5.90
-clock network                                    4.06        2.11        2.42
-clock gates                                      0.08        0.27        0.31
-total, as the sign-off command reports it        73.9        46.1        46.6
-===============================================  ==========  ==========  ==========
+===============================================  =======  =======  =======  =========  =======
+part, mW                                         1.0      1.1      1.2      1.3,       1.3,
+                                                                            850 MHz    1 GHz
+===============================================  =======  =======  =======  =========  =======
+SRAMs, 3 mW each as assumed                      30.00    30.00    30.00    30.00      30.00
+SRAMs, the macro's view (clock pin, leakage)     24.18    4.26     4.26     4.26       4.78
+sequential cells                                 8.11     3.51     3.69     3.78       4.45
+combinational cells                              7.46     5.94     5.90     5.91       6.94
+clock network                                    4.06     2.11     2.42     2.51       2.95
+clock gates                                      0.08     0.27     0.31     0.31       0.36
+total, as the sign-off command reports it        73.9     46.1     46.6     46.8       49.5
+goal                                                                        52         56
+===============================================  =======  =======  =======  =========  =======
 
 A gated SRAM sees a clock edge only in the cycles in which it is selected, so
 its view's clock-pin energy follows the selected cycles rather than every
@@ -962,10 +1028,11 @@ cells                  104,000 in the     59,338 placed, the built size at RTL
                                           placed-cell script
 =====================  =================  ===========================================
 
-The hold-buffer figures are estimates until the clock tree is built. In run 25,
-release 1.2, hold buffers took 3.99% of cell area and SLVT 3.6% of cells, and
-56,416 cells were placed besides the 1,836 spare cells and 8 revision ties,
-4.9% under the plan's 59,338 and inside its band, so the plan stands.
+The hold-buffer figures are estimates until the clock tree is built. In run 34,
+release 1.3, the final layout holds 6,253 hold buffers, 399.6 um2 or 4.09% of
+the 9,770.1 um2 of cell area, and 1,984 slvt cells, 3.0% of 65,715. Placement
+placed 56,822 cells besides the 1,836 spare cells and 8 revision ties, 4.2%
+under the plan's 59,338 and inside its band, so the plan stands.
 
 Verification
 ------------
@@ -979,10 +1046,9 @@ The top-level testbench is written from this specification and the chapter
 *Interface*. Its runs are ``workload`` (four segments back to back with an
 always-ready sink, printing ``FIGURE segment_cycles``), ``backpressure``,
 ``framing``, ``registers``, ``loading``, ``no_steering``, ``core_reset``,
-``cfg_reset``, ``both_resets``, ``extremes`` and ``crossing_resets``. The
-testbench of metal revision 1 (``eco/rev1/tb.patch``) adds ``front_end``,
-which streams segments at the front-end's rate, and checks ``STALL`` in the
-other runs.
+``cfg_reset``, ``both_resets``, ``extremes``, ``crossing_resets`` and
+``front_end``, which streams segments at the front-end's rate. The runs also
+check ``STALL`` wherever they read ``STATUS``.
 ``segment_cycles`` is the largest interval in ``core_clk`` cycles between the
 last beats of consecutive segments after the first, held to 3,544. The
 workload and extremes runs also require every period to be exactly 3,472
@@ -1037,10 +1103,11 @@ change's wiring      only the nets that a change touched are rewired, and no    
                      clock net, against the base's final DEF
 change's masks       only the GDS layers that a change may alter differ from the   ``make eco-checks``
                      base's, and its components are the base's
-wrong changes        the change's testbench fails on each wrong RTL patch of        ``make eco-probes``
-                     ``eco/rev1/probes``
-hand-off views       every view present, of its corner and mode, built from the    ``make views``
-                     final DEF, in the manifest with its checksum
+wrong changes        the change's testbench fails on each wrong RTL patch in the    ``make eco-probes``
+                     change's ``probes`` folder
+hand-off views       every view present, of its corner and mode, the func mode at  ``make views``
+                     both grades (``func`` and ``func850``), built from the final
+                     DEF, in the manifest with its checksum
 abstract pins        the abstract's die and every pin's shapes and layers, supply  ``make abstract-pins``
                      straps included, equal to release 1.0's
 ===================  ============================================================  ==========================
@@ -1054,7 +1121,8 @@ comparison on a copy of the base with a clock net and an untouched net moved;
 the mask comparison with M5 left off the layers that the change may alter.
 ``make eco-checks`` runs the project's checks on the change's final layout,
 and ``make eco-bench-assertions`` every run of the patched testbench with the
-bound assertions.
+bound assertions. The targets of a change are defined only when ``ECO_NAME``
+names its folder in ``eco/``.
 
 The block is flat, so timing across a hierarchy of partitions does not apply
 to it.
