@@ -823,10 +823,11 @@ that it changes, which hold 56 gates and 8 flip-flops. Every placed cell must
 lie within 30 um of a spare of each kind, and every flip-flop within 30 um of
 a spare flip-flop on its own clock, both measured along the axes between cell
 centres. A wire of 30 um loads a gate with about 5 fF, which slows an x1
-NAND2 at SS by about 22 ps against a local wire, so a fix on a path with less
-slack drives its long wires from the spare inverters and buffers. A fix that
-needs more of one kind than its four clusters hold takes it from the next
-cluster out, or builds it from NAND2 gates and inverters.
+NAND2 at SS by about 32 ps against a local wire (section A planned fix), so a
+fix on a path with less slack keeps to the nearest cluster or drives its long
+wires from the spare inverters. A fix that needs more of one kind than its
+four clusters hold takes it from the next cluster out, or builds it from NAND2
+gates and inverters.
 
 Each cluster holds the following. All inputs of the gates and the D input of
 the flip-flops are tied low, each tie cell drives at most 12 pins of its own
@@ -903,66 +904,111 @@ Measured reach
 ``make check-spares`` reports the spares by kind and clock and the largest
 distance from any placed cell to the nearest spare of each kind. It fails
 where that exceeds 30 um, where a kind is missing, or where a spare gate has an
-input off its ties or a load on its output. On the final DEF of run 25, the
-release run of 1.2, which is the same file as that of runs 23 and 24:
+input off its ties or a load on its output. On the final DEF of run 34, the
+layout of release 1.3:
 
 ==========================  ======  =========
 kind                        spares  reach, um
 ==========================  ======  =========
-``inv``                     192     24.1
-``buf``                     192     23.8
-``nand2``                   192     23.0
-``nor2``                    192     22.9
-``aoi21``, ``aoi22``        96      23.6, 24.5
-``oai21``, ``oai22``        96      23.8, 22.8
-``xor2``, ``xnor2``         96      22.5, 23.1
-``tie``                     292     21.1
-``flop`` on ``core_clk``    192     20.6
-``flop`` on ``cfg_clk``     8       9.6
+``inv``                     192     30.0
+``buf``                     192     30.5
+``nand2``                   192     30.7
+``nor2``                    192     31.3
+``aoi21``, ``aoi22``        96      32.0, 29.4
+``oai21``, ``oai22``        96      30.1, 30.5
+``xor2``, ``xnor2``         96      31.1, 31.7
+``tie``                     292     28.7
+``flop`` on ``core_clk``    192     29.4
+``flop`` on ``cfg_clk``     8       9.2
 ==========================  ======  =========
 
-The farthest gates stand at the north edge in the gap between the second and
-third sample pairs, where the logic is thin, the farthest ``core_clk``
-flip-flop at the south edge in the beam output, and the farthest ``cfg_clk``
-flip-flop in host control. Half of the placed cells lie within 6.7 um
-of the nearest cluster, and 99% within 14 um. The four nearest clusters lie
-within 19.5 um of half of the cells and within 38.5 um of 99%.
+The check fails on this layout for eight kinds of gate. For every gate kind
+the farthest cell is one hold buffer (``hold7040``) at the north edge, 53 um
+from the west edge in the gap west of the first sample pair, where the logic is
+thin. It is one of three buffers that the hold repair placed after the spares
+on the path from ``scan_in[0]`` to the first flip-flop of chain 0, and it lies
+up to 2.0 um beyond the limit. A change there takes its spares from the next
+cluster out. The farthest ``core_clk`` flip-flop is the ingest's ready
+register, and the farthest ``cfg_clk`` flip-flop is in host control. Half of
+the placed cells lie within 6.7 um of the nearest cluster centre, and 99%
+within 13.6 um. The four nearest clusters lie within 19.8 um of half of the
+cells and within 37.8 um of 99%. On the final DEF of release 1.2 (run 25)
+every reach was 24.5 um or less.
 
-Placed utilization was 47.9% (47.1% in run 22, the same netlist without
-spares). At global route the overflow was 279 tracks over derated capacity
-(183 after the incremental route), against 231 (149) in run 22, all of it
-between 200 and 320 um from the west edge and 15 to 45 um up, and none over
-real capacity. Nine of the 170 overfull gcell edges carry a spare net. The
-router left no violation, and the final timing of the sign-off command gave +61.7 ps
-of setup and +11.1 ps of hold (run 23).
+When the spares were added in release 1.2, placed utilization was 47.9%
+(47.1% in run 22, the same netlist without spares). At global route the
+overflow was 279 tracks over derated capacity (183 after the incremental
+route), against 231 (149) in run 22, all of it between 200 and 320 um from the
+west edge and 15 to 45 um up, and none over real capacity. Nine of the 170
+overfull gcell edges carry a spare net. The router left no violation, and the
+final timing of the sign-off command gave +61.7 ps of setup and +11.1 ps of
+hold (run 23).
 
 A planned fix
 ~~~~~~~~~~~~~
 
 Take a change to the sequencer's segment loading of 40 gates and 8 flip-flops
-around the 32 ``segment_loading`` registers, which stand within 24.5 to 31.8 um
-of the west edge, 37.7 to 44.1 um up (run 23). The nearest clusters are:
+around the 32 ``segment_loading`` registers, whose centres stand 28.2 to
+35.5 um from the west edge and 37.9 to 45.2 um up in run 34. The nearest
+clusters are:
 
 =======  ============  ===================  ====================
 cluster  centre, um    from the registers'  from the farthest
                        centroid, um         register, um
 =======  ============  ===================  ====================
-7        29.6, 45.7    7.0                  10.7
-1        24.8, 30.5    13.0                 17.6
-6        36.5, 33.5    16.3                 22.3
-3        28.6, 59.1    19.4                 23.8
+7        25.4, 43.2    7.7                  12.7
+6        38.0, 39.2    8.9                  15.2
+3        30.3, 54.4    14.0                 19.0
+1        27.8, 29.3    15.3                 21.3
 =======  ============  ===================  ====================
 
 The fix takes the two flip-flops of each of the four clusters and its 40 gates
-from their 56, at most 24 um from the registers that it changes, so every new
-wire loads its driver with less than the 5 fF of the plan. The global route of
-run 23 has no overfull edge west of 200 um, so the new wires meet free tracks.
-In the final timing of run 23, paths into these registers have at least
-818 ps of setup slack at SS and 30 ps of hold at FF, and paths out of them
-560 ps, against the 17 ps that its longest new wire (24 um) costs an x1 NAND2. A fix in
-the MAC lanes, whose worst paths keep about 48 ps in the same report, would
-have to keep to the nearest cluster or drive its wires from the spare
-inverters and buffers.
+from their 56. Every spare of the four clusters lies within 23.0 um of every
+register, so no new wire is longer than about 24 um. Every overfull gcell edge
+that the congestion report of run 34's global route lists lies 243 to 308 um
+from the west edge, so the new wires meet free tracks.
+
+What a spare costs on a path follows from the kit's SS Liberty and the flow's
+wire estimate (0.17 fF and 32 ohm per um, so 24 um adds 4.2 fF and 30 um
+5.2 fF). The table gives the delay from the spare's input through the next x1
+NAND2 that its wire reaches, with the 5% derate, so it includes the slower
+edge that the wire hands on. The slvt NAND2, which the spares do not hold, is
+given for comparison.
+
+=====================  ======  ======  ======  ======  ======
+spare, ps at SS        1 um    6 um    12 um   24 um   30 um
+=====================  ======  ======  ======  ======  ======
+``NAND2x1``, lvt       29.8    35.3    41.7    54.8    61.4
+``NAND2x1``, slvt      27.5    32.1    37.6    48.7    54.6
+``INVx2``, lvt         21.6    24.9    29.1    37.4    41.8
+``BUFx2``, lvt         38.9    42.7    47.4    56.2    60.7
+=====================  ======  ======  ======  ======  ======
+
+A 24 um wire adds 25 ps to an lvt NAND2 and a 30 um wire 32 ps. The slvt cell
+would save 6 to 7 ps a stage at these lengths.
+
+In the final layout of run 34, timed at 1 GHz with sign-off's extraction, the
+paths into the ``segment_loading`` registers keep at least 634.7 ps of setup
+at SS and 28.4 ps of hold at FF, and the paths out of them 440.0 ps and
+27.5 ps. Seven lvt stages with 24 um wires take 384 ps, and added gates only
+raise hold, so the lvt spares serve this fix at 1 GHz as they did at 850 MHz.
+The same holds for the rest of the sequencer, whose registers keep at least
+194.6 ps.
+
+The MAC lanes are the limit. Their worst path, the rounding from the
+accumulator into the write-back register of lane 2, keeps 55.6 ps of setup at SS in the same
+timing, and 165 lane endpoints keep less than 100 ps. The reciprocal unit's
+worst path keeps 53.0 ps. One lvt NAND2 with a 24 um wire takes 54.8 ps, all
+of that, and with 30 um it fails. Each register on the lanes' paths under
+75 ps has a cluster centre within 11.6 um (6.5 um for half of them), where an
+lvt NAND2 takes about 42 ps and leaves about 14 ps. On these paths the lvt
+spares therefore serve a fix of one gate from the nearest cluster, and a long
+wire is driven from a spare inverter where the polarity allows, since a buffer
+adds its own delay. A fix that adds two gates in a row to such a path cannot
+be made in the metal layers alone, and slvt spares, at 6 to 7 ps a stage,
+would not change that. Such a fix needs new base layers, in which the cells
+around it are resized or placed again. The spare mix stays as it is in release
+1.3, because the layout is fixed.
 
 Power
 -----
