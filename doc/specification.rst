@@ -1176,29 +1176,40 @@ to it.
 Metal-only changes
 ------------------
 
-From release 1.2 on, the RTL, the flow's scripts and settings and the
-constraints are frozen. A later change of function is an ECO made on the
-frozen layout with the spare cells and the revision ties, and released on its
-own.
+Release 1.3 is a new base on every layer. From it on, the RTL, the flow's
+scripts and settings and the constraints are frozen again. A later change of
+function is an ECO made on the frozen layout with the spare cells and the
+revision ties, and released on its own.
 
-The base of every ECO is the final DEF of release 1.2, whose SHA-256 stands in
-``eco/base.sha256`` and in the release record. An ECO build first rebuilds the
-base from the frozen files and runs ``make eco-base``, which compares the
-rebuilt final DEF with that checksum and stops the build on any difference.
-The layout runs on a fixed number of threads whatever make's ``THREADS``, so a
-rebuild with make's defaults gives the released database.
+The base of every later ECO is the final DEF of release 1.3, whose SHA-256,
+taken from the release run, stands in ``eco/base.sha256`` and in the release
+record. An ECO build first rebuilds the base from the frozen files and runs
+``make eco-base``, which compares the rebuilt final DEF with that checksum and
+stops the build on any difference. The layout runs on a fixed number of
+threads whatever make's ``THREADS``, so a rebuild with make's defaults gives
+the released database.
 
-An ECO consists of the following parts.
+An ECO has a folder of its own in ``eco/`` and consists of the following
+parts.
 
-- A scripted stage on the routed base database that connects spare cells,
-  moves the revision bits' nets to their other ties, and routes only the nets
-  that it touched.
-- Any change of the RTL or of a test as a patch in ``eco/``, which make
-  applies to a copy of the frozen sources. The frozen files themselves are not
-  edited.
+- A scripted stage (``eco.tcl``) on the routed base database that connects
+  spare cells, moves the revision bits' nets to their other ties, and lists
+  the nets that it touched.
+- Any change of the RTL or of a test as a patch (``rtl.patch``,
+  ``tb.patch``), which make applies to a copy of the frozen sources, and wrong
+  patches in ``probes/`` that the patched testbench must fail. The frozen files
+  themselves are not edited.
+- ``change.mk``, which sets the change's metal revision (``ECO_REVISION``) and
+  the GDS layers that it may alter (``ECO_MASKS``).
 - A sign-off configuration of its own with the same limits, a ``[frozen]``
   table that takes the base DEF as its start and keeps its ``base_layers``,
   pins and outline, and the ECO's own targets.
+
+The stages that every change shares stay in the head: ``eco/route.tcl``
+routes only the touched nets around the base's wiring, ``eco/final.tcl`` and
+``eco/splice.py`` write the change's database and DEF, ``eco/views.tcl`` its
+hand-off views, and ``eco/eco.mk`` holds the make rules. They are enabled by
+naming the folder, as in ``make eco-signoff ECO_NAME=<folder>``.
 
 A metal-only change keeps every cell and its place, the die, the pins and the
 abstract LEF. It alters the metal and via layers of the GDS, the netlist, the
@@ -1208,95 +1219,17 @@ SPEF and the timing views, and it raises the metal revision that
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-Metal revision 1 (release 1.2.1) adds the sticky input-stall flag ``STALL`` in
-bit 6 of ``STATUS`` and raises ``REVISION`` to 0x00001201 (*Interface*,
-section Registers). The change of the RTL is ``eco/rev1/rtl.patch``: a
-register ``stall`` in the sample ingest, set on a beat offered while
-``ENABLE`` is set and the bank being filled is full, cleared with ``ENABLE``
-and by the core reset, and read by host control into bit 6. The testbench's
-change is ``eco/rev1/tb.patch``. ``make eco-source`` applies both to a copy of
-the frozen sources in the change's build folder, from which the reference
-netlist of equivalence is synthesized.
+Metal revision 1 (release 1.2.1) was the first such change, made on the base
+of release 1.2. It added the sticky input-stall flag ``STALL`` in bit 6 of
+``STATUS`` with 15 spare gates and one spare flip-flop from clusters 1, 2, 19
+and 47, routed the 32 nets that it touched on M1 to M5, altered eight masks (V1
+to M5), and raised ``REVISION`` to 0x00001201. It was signed off in run 30.
+Its folder (``eco/rev1``) left the head with release 1.3, and the release is
+built from its own commit, ``3469e5f``. Release 1.3 has the flag as ordinary
+RTL (section Host control) and reads ``REVISION`` 0x00001300, and every spare
+of its layout is unused.
 
-``eco/rev1/eco.tcl`` makes the change on the base's final database. It finds
-the registers by their RTL names and takes, for each new gate, the unused spare
-of its kind nearest to the logic that the gate joins. Synthesis kept no net
-for the read select of ``STATUS``, so the script takes two nets of the base by
-name: ``start_read`` of host control and the decode of the ``STATUS`` word,
-which a search of the base netlist for their logic functions found. The
-inverted core reset is taken from the nearest copy in the reset's buffer tree
-that is wired below M6, because the register's own output runs on M7 and
-would lose that wiring if it were rerouted. All signal names below are those
-of the base, and the register outputs are the inverted ``QN``.
-
-==========================================  ======================  =======
-function                                    spare                   from its
-                                                                    logic, um
-==========================================  ======================  =======
-``fill_bank`` from its ``QN``               ``spare_47_inv_1``      3.2
-``bank_full[fill_bank]``, AOI22 of the      ``spare_47_aoi22_0``    2.3
-three registers' outputs
-blocked offer, NAND2 of ``s_axis_tvalid``   ``spare_47_nand2_1``    8.6
-and the full bank
-``stall`` register (``core_clk``)           ``spare_2_flop_1``      7.2
-drive of the long wire west, and its        ``spare_47_buf_1``,     0.8,
-repeater halfway                            ``spare_19_buf_0``      5.2
-held or set, NAND2 with ``stall``           ``spare_2_nand2_1``     1.1
-NAND2 with the inverted core reset          ``spare_1_nand2_0``     2.0
-next state, NOR2 with the inverted          ``spare_2_nor2_1``      5.2
-``ENABLE``
-three buffers that delay ``ENABLE``         ``spare_2_buf_1``,      1.3, 1.5,
-for hold                                    ``spare_2_buf_0``,      17.7
-                                            ``spare_1_buf_0``
-read select, NAND2 of ``start_read`` and    ``spare_1_nand2_1``     9.8
-the ``STATUS`` decode
-``stall`` in the select, NOR2               ``spare_2_nor2_0``      9.2
-read data bit 6, NOR2 of its old input      ``spare_1_nor2_1``,     18.0,
-and the term, then an inverter              ``spare_2_inv_1``       12.6
-==========================================  ======================  =======
-
-The spare flip-flop keeps its clock pin on the tree and its ``SE`` and ``SI``
-on its chain, and its ``QN`` still feeds the next link. Bit 0 of the metal
-revision moves from its low tie to the high twin beside it. That is 15 gates
-and one flip-flop, from clusters 1, 2, 19 and 47, with every gate within
-18 um of the logic that it joins.
-
-The set logic stands beside the ingest's registers, about 189 um from the west
-edge, and the flag beside host control, about 20 um from it, so one wire of
-about 170 um carries the blocked offer west. The first build drove it from one
-buffer, and sign-off read a slew of 341 ps at SS against the library's
-320 ps, so a second buffer repeats it halfway. ``ENABLE`` comes from a
-``cfg_clk`` register a few microns from the flag, and the gate alone missed
-hold at FF by 8.7 ps, so three spare buffers delay it. With two, sign-off
-kept 6.7 ps.
-
-Only the 32 nets that the change touched are routed: 15 new nets, the 11
-existing nets that gained or lost a pin (the three ingest registers' outputs,
-``ENABLE``'s output, the buffered ``s_axis_tvalid``, ``start_read``, the
-``STATUS`` decode, the old input of read data bit 6, the reset copy, the
-flag's scan net and revision bit 0) and the six tie nets of the used spares.
-``eco/route.tcl`` reads the change's DEF in a scratch session, turns every
-other routed net into special wiring with its own shapes, so that the router
-can't move it, and routes the touched nets on M1 to M5. ``eco/final.tcl``
-encodes their wiring into the change's database, which keeps the base's order
-of objects, and the same DEF is also spliced from the router's text as a
-cross-check. ``make compare-wiring`` lists the nets whose wiring differs from
-the base's and fails on a clock net or an untouched one.
-
-The GDS of the change differs from the base's in V1, M2, V2, M3, V3, M4, V4
-and M5, eight masks. M1, V5, M6, V6 and M7 and every base layer are those of
-release 1.2, and the sign-off command's ``[frozen]`` check holds M6, M7, V5
-and V6 and the base layers. The change's paths met setup and hold at both
-corners, and the block's worst slacks are those of the base (run 30 in
-``runs/runs.rst``, release record ``runs/release_1_2_1.rst``).
-
-Against the fix planned in section Spare cells, which took 40 gates and 8
-flip-flops from the four nearest clusters within 24 um, this change needed
-far fewer cells but reached across the block. The plan's assumption that new
-wires stay under 30 um held for every gate but one, and that wire needed the
-repeater that the plan foresaw for long wires. The plan read hold at FF from
-the paths of one domain, but the flag's path from ``ENABLE`` crosses from
-``cfg_clk`` and needed three buffers. The reach of the unused spares rose to
-29.3 um for buffers and 29.9 um for NOR2 gates near host control, close to
-the 30 um of the plan, so a later change there should take its buffers and
-NOR2 gates from the next clusters out.
+The change showed what a later one must allow for beyond the planned fix. A
+wire across the block (about 170 um there) needed a repeater halfway, because
+one buffer gave a slew of 341 ps at SS against the library's 320 ps, and a path
+from a ``cfg_clk`` register needed three spare buffers to meet hold at FF.
