@@ -225,7 +225,7 @@ foreach {inst gate} $sram_gates {
 # so they share one repeated spine from the root.
 # The spine's repeaters and the gates on it are slvt. The clock tree of the 1 GHz
 # layout reaches the macros' drivers 14 ps sooner at FF than that of release 1.2, and
-# with lvt cells the farthest pair led them by only 38.2 ps (run 32).
+# with lvt cells the farthest pair led them by only 38.2 ps (run 33).
 set spine_buffer BUFx12f_ASAP7_75t_SL
 set spine_gate_flavor ASAP7_75t_SL
 set spine_groups {}

@@ -44,7 +44,7 @@ set netlist $build_dir/synth/$design.v
 # The layout is timed in operation, with scan_en low as the func mode holds it. The
 # shift paths keep their hold checks there, and their setup has the 100 MHz period of
 # the shift mode, whereas with scan_en free its tree and the gates of scan_out were
-# timed to the 1 GHz period (run 31).
+# timed to the 1 GHz period (run 32).
 set flow_sdc constraints/func.sdc
 # core_clk period of the standard grade in ps, for its views
 set standard_period 1176.4

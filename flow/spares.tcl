@@ -189,10 +189,68 @@ if {[llength $cfg_points] == 0} {
   error "no cfg_clk flip-flops found for the spare flops"
 }
 
+# coverage
+# The k-means follows the logic but not its farthest cells, and hold and clock buffers
+# are placed later beside them. A scan input's hold buffers stood 30.5 um from the
+# nearest spare beside the first sample pair (run 34). So each bin of logic that lies
+# farther than spare_cover along the axes from every centre pulls its nearest centre
+# towards it, the worst bin first. Global placement still lets cells overlap the macros,
+# and the legalizer moves them out, so a bin there counts at the macro's nearest edge.
+set spare_cover 25.0
+set logic_bins [lmap point $points {clear_of_macros $point}]
+
+# A centre that the macros push back from a bin leaves it to the next nearest one.
+proc cover_bins {centres bins cover} {
+  for {set pass 0} {$pass < 500} {incr pass} {
+    set worst ""
+    foreach point $bins {
+      lassign $point x y
+      set best ""
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
+      }
+      if {$worst eq "" || $best > [lindex $worst 0]} {
+        set worst [list $best $x $y]
+      }
+    }
+    lassign $worst distance x y
+    if {$distance <= $cover} {
+      return $centres
+    }
+    set order {}
+    set index 0
+    foreach centre $centres {
+      lappend order [list $index [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+      incr index
+    }
+    set moved 0
+    foreach candidate [lsort -real -index 1 $order] {
+      lassign $candidate index away
+      lassign [lindex $centres $index] centre_x centre_y
+      set step [expr {($away - $cover + 0.5) / $away}]
+      set new [clear_of_macros [list [expr {$centre_x + ($x - $centre_x) * $step}] [expr {$centre_y + ($y - $centre_y) * $step}]]]
+      if {abs($x - [lindex $new 0]) + abs($y - [lindex $new 1]) < $distance - 0.1} {
+        lset centres $index $new
+        puts [format "spare cover: bin %.1f %.1f at %.1f um moves centre %d to %.1f %.1f" $x $y $distance $index {*}$new]
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  error "the spare clusters leave a bin of logic $distance um from every centre"
+}
+
 # clusters
 set clusters {}
 set index 0
-foreach centre [weighted_kmeans $points $spare_columns $spare_rows] {
+set centres [lmap centre [weighted_kmeans $points $spare_columns $spare_rows] {clear_of_macros $centre}]
+foreach centre [cover_bins $centres $logic_bins $spare_cover] {
   lappend clusters $index core_clk $spare_mix [clear_of_macros $centre]
   incr index
 }
