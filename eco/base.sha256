@@ -1,1 +1,1 @@
-92429f525f92b8efa8c41da7bc59e0e834c745b796e6a5c7a44b88d0e9a23c8d  build/turin_mvdr/final/turin_mvdr.def
+aca2ba3dab0bae60747cc3092cd7af51ce9f7462756c2cc6460305a8c4163dd8  build/turin_mvdr/final/turin_mvdr.def
