@@ -39,6 +39,11 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 28   f499499  change, sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
 29   12608e3  release sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
 30   3469e5f  release sign-off  +61.7      0          +11.1   0 tracks     0      9,603       64,627        :doc:`release_1_2_1`
+31   3469e5f  timing at 1 GHz   -114.7     -19,212    \-      \-           \-     9,603       64,627        :doc:`one_ghz_plan`
+32   1b69eec  clock tree        -146.4     -4,395     +10.0   \-           \-     \-          \-            :doc:`one_ghz_layout`
+33   1b69eec  final DEF, GDS    +37.5      0          +11.2   \-           0      9,754       65,567        :doc:`one_ghz_layout`
+34   62e03b6  whole sign-off    +53.0      0          +10.7   320 tracks   0      9,770       65,715        :doc:`one_ghz_layout`
+35   816cab3  whole sign-off    +32.2      0          +10.9   196 tracks   0      9,782       65,666        :doc:`one_ghz_layout`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -64,3 +69,11 @@ are the base's, since the change adds none. Runs 29 and 30 signed off the
 rebuilt base of release 1.2 as well, with the figures of run 25. In run 29
 two of the change's own checks failed (the record says why), and run 30 is
 the release run.
+
+Runs 31 to 35 are of release 1.3, whose layout is built for core_clk at 1,000
+ps. Their slacks are at 1 GHz. Run 31 timed run 30's routed layout with the
+1 GHz constraints and made no layout. Runs 32 and 33 were made from the
+working tree on ``1b69eec``, with the changes that ``8854f9b`` and
+``62e03b6`` then committed: run 32's row is the flow's timing after the clock
+tree's repair, and run 33's the sign-off command's slack check. Run 33's
+overflow was not read before its layout was rebuilt.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing setup endpoints of scripts/path_classes.tcl by path class and by unit."""
+"""Endpoints listed by scripts/path_classes.tcl, by path class and by unit."""
 
 import argparse
 import csv

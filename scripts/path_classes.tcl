@@ -1,6 +1,14 @@
 source flow/settings.tcl
 source flow/corners.tcl
 
+# setup at SS unless PATHS_CHECK is hold, which is read at FF
+set check setup
+if {[info exists ::env(PATHS_CHECK)]} {
+  set check $::env(PATHS_CHECK)
+}
+set corner [dict get {setup slow hold fast} $check]
+set path_delay [dict get {setup max hold min} $check]
+
 # design
 # Inside a layout stage the design is loaded and timed already. Alone, the script reads
 # PATHS_DEF with PATHS_SPEF, or with wires estimated from placement where no SPEF is given.
@@ -12,21 +20,21 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
   if {[info exists ::env(PATHS_SPEF)]} {
-    read_spef -corner slow $::env(PATHS_SPEF)
+    read_spef -corner $corner $::env(PATHS_SPEF)
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
 }
 
-# every endpoint below the margin at the slow corner, worst path each
+# every endpoint below the margin, worst path each
 set margin 0.0
 if {[info exists ::env(PATHS_MARGIN)]} {
   set margin $::env(PATHS_MARGIN)
 }
 set out [open $::env(PATHS_OUT) w]
 puts $out "slack_ps\tstart\tend\tstart_clock\tend_clock"
-set ends [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 -endpoint_path_count 1 \
+set ends [find_timing_paths -path_delay $path_delay -scene $corner -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $margin]
 foreach end $ends {
   set start_pin [get_property $end startpoint]
@@ -37,4 +45,4 @@ foreach end $ends {
     [get_full_name $start_pin] [get_full_name $end_pin] $start_clock $end_clock]
 }
 close $out
-puts "[llength $ends] endpoints below $margin ps written to $::env(PATHS_OUT)"
+puts "[llength $ends] $check endpoints below $margin ps written to $::env(PATHS_OUT)"
