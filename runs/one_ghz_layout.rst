@@ -110,9 +110,9 @@ Run 35: the release candidate
 -----------------------------
 
 On the layout of ``816cab3`` every spare kind lies within 27.6 um of every
-placed cell (the farthest is the gate that holds ``scan_out[0]`` low), and
-``make signoff`` with ``--record`` passed both grades and every project
-check:
+placed cell (the farthest is the gate that holds ``scan_out[0]`` low). The
+sign-off command with ``--record`` passed both grades, and every project check
+of ``make signoff`` passed on the same layout, run by hand beside it:
 
 .. code-block:: text
 
