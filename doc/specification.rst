@@ -513,10 +513,10 @@ kept that, so the scan enable tree and the ``scan_out`` gates were timed to the
 ``scan_en`` to ``scan_out[0]`` and on the enable tree into the clock gates and
 flip-flops.
 
-In run 34 both grades passed every check of the sign-off command on the same
-final layout. The worst setup slack at SS is +53.0 ps at 1 GHz and +229.4 ps
-at 850 MHz, on the same path of the reciprocal unit, and the worst hold slack
-is +10.7 ps at FF at both grades.
+In run 35 both grades passed every check of the sign-off command on the same
+final layout. The worst setup slack at SS is +32.2 ps at 1 GHz and +208.6 ps
+at 850 MHz, on the same path from the solve engine's lane slot into the core's
+shift register, and the worst hold slack is +10.9 ps at FF at both grades.
 
 One-cycle paths
 ~~~~~~~~~~~~~~~
@@ -567,10 +567,10 @@ accumulator loop         clear gate                                             
 The write enable of an entry goes to its clock gate, whose clock pin is reached
 earlier than the entry flops, so that path has about 60 ps less than the data
 path. The read path is the one at risk, through wire, and it sets the
-floorplan below. In the final layout of run 34, timed at 1 GHz with sign-off's
-extraction, the file read keeps 75.3 ps of setup at SS, the write-back 89.1 ps
-into an entry's gate enable and at least 127.7 ps into the entries' data, and
-the accumulator loop 86.7 ps.
+floorplan below. In the final layout of run 35, timed at 1 GHz with sign-off's
+extraction, the file read keeps 99.0 ps of setup at SS, the write-back 77.0 ps
+into an entry's gate enable and at least 105.1 ps into the entries' data, and
+the accumulator loop 101.7 ps.
 
 SRAM paths
 ~~~~~~~~~~
@@ -590,9 +590,9 @@ ps for wire and logic at the 1 GHz grade. A read leaves 1000 - 35 - 240 - 40 =
 685 ps, plus the lead, to the crossbar registers or the holding registers. A
 gate's enable comes from the same flip-flops as the chip enable and is checked
 against the gate's early clock. It has 1000 - 35 less the lead and the gate's
-clock path, about 820 ps at SS. In the final layout of run 34, timed at 1 GHz
-with sign-off's extraction, every SRAM gate's enable keeps at least 207.7 ps of
-setup at SS and 140.0 ps of hold at FF.
+clock path, about 820 ps at SS. In the final layout of run 35, timed at 1 GHz
+with sign-off's extraction, every SRAM gate's enable keeps at least 139.3 ps of
+setup at SS and 150.9 ps of hold at FF.
 
 Ports
 ~~~~~
@@ -640,7 +640,7 @@ utilization within 1.5 points of 48%, and ``make abstract-pins`` compares the
 abstract's die and pins with release 1.0's. At RTL freeze (run 16) the outline
 came out as follows. The clock gating of release 1.1 placed 47.3% in it (run
 21), release 1.2 with its spare cells 47.9% (run 25), and release 1.3 48.3%
-(run 34).
+(run 35).
 
 =====================================  ===================
 item                                   value
@@ -700,16 +700,15 @@ at FF, on the estimates, at least 125 ps ahead of the macro's earliest driver,
 85 ps of lead and 40 ps for the gate and its wire. Where no tree net is that
 early, the gate is fed from the net ahead of the root buffer. A gate of the
 sample pair nearest the root needed that in run 32, where its macro's drivers
-were clocked from 171.3 ps at FF and the root itself arrived at 47.4 ps. In run 34
-the root buffer stands about 93 um from the west edge, and the gates of the
-first sample pair hang on a tree net that arrives at 50.3 ps at FF on the
-estimates.
+were clocked from 171.3 ps at FF and the root itself arrived at 47.4 ps. In run 35
+the root buffer stands about 6 um from the west edge, and the gates of the two
+stores at the west end, 30 and 53 um from it, hang on the root's own net, which
+arrives at 18.5 ps at FF on the estimates.
 
 The other macros share a spine that starts from the net ahead of the root
-buffer. In run 34 these are the two stores at the west end and the sample
-pairs 1 to 3. The spine has a repeater beside the root buffer, and one more
-at a pair wherever the next pair lies over 180 um from the last repeater (two
-repeaters in run 34). The two gates of a pair stand at the pair's point on
+buffer. In run 35 these are the four sample pairs. The spine has a repeater beside the root buffer, and one more
+at a pair wherever the next pair lies over 180 um from the last repeater (three
+repeaters in run 35). The two gates of a pair stand at the pair's point on
 the spine, one for each macro, since the two macros belong to opposite banks,
 so no stage of the spine carries a 25 fF clock pin. The spine is routed on M5
 to M7 at five times the least width (0.12 um on M5, 0.16 um on M6 and M7,
@@ -722,14 +721,14 @@ the 199 ps of release 1.2, while the spine stayed about as fast (147 against
 151 ps). With lvt cells on the spine the farthest sample pair led its drivers
 by only 38.2 ps at FF (run 33), below the 40 ps required.
 
-Each SRAM gate is sized by trial at FF for the largest least lead. In run 34
-the sample gates on the spine are ``ICGx4``, those of the first pair and the
-two store gates ``ICGx6p67DC``. The DC masters are faster but their 6.8 fF
+Each SRAM gate is sized by trial at FF for the largest least lead. In run 35
+the gates of bank 1's pairs 0 and 1 are ``ICGx4``, and the other sample gates
+and the two store gates ``ICGx6p67DC``. The DC masters are faster but their 6.8 fF
 clock pin slows every pair beyond them on the spine. The gate and its wire
 take about 30 ps at FF. The lead is judged by ``make clock-report``, whose
-extraction gives the same SPEF as sign-off's. In run 34 the least lead at FF
-is 52.4 ps, at the east pair (pair 3 of bank 0), and the largest 107.4 ps, at
-the covariance store, inside the 40 to 160 ps of section SRAM paths. The
+extraction gives the same SPEF as sign-off's. In run 35 the least lead at FF
+is 60.1 ps, at the east pair (pair 3 of bank 0), and the largest 152.6 ps, at
+the steering store, inside the 40 to 160 ps of section SRAM paths. The
 clock-tree stage aims at 85 ps on its estimates, because the layout tool's own
 extraction reads the spine's wide wires with about 60% more capacitance than
 sign-off's and gave 78.4 ps where sign-off's gave 44.7 ps (run 21).
@@ -798,7 +797,7 @@ Scan
 Every flip-flop is scanned, in 16 chains stitched by location after global
 placement. Each chain lies in one clock domain and starts and ends at the west
 end, so the ``scan_out`` paths that ``func`` times are short. The final
-netlist holds 9,631 flip-flops (run 34), of which 200 are spares, against the
+netlist holds 9,631 flip-flops (run 35), of which 200 are spares, against the
 7,000 of the first estimate. One chain serves the 231 of ``cfg_clk`` and 15
 serve ``core_clk``, with at most 627 flip-flops a chain. A chain may hold at
 most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The
@@ -904,36 +903,44 @@ Measured reach
 ``make check-spares`` reports the spares by kind and clock and the largest
 distance from any placed cell to the nearest spare of each kind. It fails
 where that exceeds 30 um, where a kind is missing, or where a spare gate has an
-input off its ties or a load on its output. On the final DEF of run 34, the
-layout of release 1.3:
+input off its ties or a load on its output. On the final DEF of run 35, the
+layout of release 1.3, the check passes:
 
 ==========================  ======  =========
 kind                        spares  reach, um
 ==========================  ======  =========
-``inv``                     192     30.0
-``buf``                     192     30.5
-``nand2``                   192     30.7
-``nor2``                    192     31.3
-``aoi21``, ``aoi22``        96      32.0, 29.4
-``oai21``, ``oai22``        96      30.1, 30.5
-``xor2``, ``xnor2``         96      31.1, 31.7
-``tie``                     292     28.7
-``flop`` on ``core_clk``    192     29.4
+``inv``                     192     25.2
+``buf``                     192     25.7
+``nand2``                   192     26.2
+``nor2``                    192     26.9
+``aoi21``, ``aoi22``        96      27.6, 25.1
+``oai21``, ``oai22``        96      25.9, 26.1
+``xor2``, ``xnor2``         96      26.6, 27.2
+``tie``                     292     24.4
+``flop`` on ``core_clk``    192     22.7
 ``flop`` on ``cfg_clk``     8       9.2
 ==========================  ======  =========
 
-The check fails on this layout for eight kinds of gate. For every gate kind
-the farthest cell is one hold buffer (``hold7040``) at the north edge, 53 um
-from the west edge in the gap west of the first sample pair, where the logic is
-thin. It is one of three buffers that the hold repair placed after the spares
-on the path from ``scan_in[0]`` to the first flip-flop of chain 0, and it lies
-up to 2.0 um beyond the limit. A change there takes its spares from the next
-cluster out. The farthest ``core_clk`` flip-flop is the ingest's ready
-register, and the farthest ``cfg_clk`` flip-flop is in host control. Half of
-the placed cells lie within 6.7 um of the nearest cluster centre, and 99%
-within 13.6 um. The four nearest clusters lie within 19.8 um of half of the
-cells and within 37.8 um of 99%. On the final DEF of release 1.2 (run 25)
-every reach was 24.5 um or less.
+The k-means alone does not reach the thinnest logic. In run 34 the check
+failed for eight kinds of gate, at a hold buffer that the hold repair placed
+after the spares at the north edge, 53 um from the west edge in the gap west
+of the first sample pair, on the path from ``scan_in[0]`` to chain 0, and up
+to 2.0 um beyond the limit. The centres are therefore moved after the
+k-means. Each 2 um bin of logic that lies farther than 25 um along the axes
+from every centre pulls its nearest centre towards it, the farthest bin first,
+until every bin lies within 25 um. A bin that global placement left over a
+macro counts at the macro's nearest edge, and a centre that the macros push
+back from a bin leaves it to the next nearest. In run 35 this moved clusters 3
+and 15 towards the north edge west of the first sample pair, in twelve steps.
+
+For every gate kind but ``oai21`` the farthest cell is the ``scan_out`` gate
+of chain 0 at the north edge, 23 um from the west edge, and for ``oai21`` a
+port buffer at the south edge. The farthest ``core_clk`` flip-flop is the
+ingest's ready register, and the farthest ``cfg_clk`` flip-flop is in host
+control. Half of the placed cells lie within 6.7 um of the nearest cluster
+centre, and 99% within 14.2 um. The four nearest clusters lie within 19.8 um
+of half of the cells and within 37.5 um of 99%. On the final DEF of release
+1.2 (run 25) every reach was 24.5 um or less.
 
 When the spares were added in release 1.2, placed utilization was 47.9%
 (47.1% in run 22, the same netlist without spares). At global route the
@@ -949,7 +956,7 @@ A planned fix
 
 Take a change to the sequencer's segment loading of 40 gates and 8 flip-flops
 around the 32 ``segment_loading`` registers, whose centres stand 28.2 to
-35.5 um from the west edge and 37.9 to 45.2 um up in run 34. The nearest
+35.5 um from the west edge and 37.9 to 45.2 um up in run 35. The nearest
 clusters are:
 
 =======  ============  ===================  ====================
@@ -958,15 +965,18 @@ cluster  centre, um    from the registers'  from the farthest
 =======  ============  ===================  ====================
 7        25.4, 43.2    7.7                  12.7
 6        38.0, 39.2    8.9                  15.2
-3        30.3, 54.4    14.0                 19.0
 1        27.8, 29.3    15.3                 21.3
+2        10.6, 35.9    25.8                 31.9
 =======  ============  ===================  ====================
 
-The fix takes the two flip-flops of each of the four clusters and its 40 gates
-from their 56. Every spare of the four clusters lies within 23.0 um of every
-register, so no new wire is longer than about 24 um. Every overfull gcell edge
-that the congestion report of run 34's global route lists lies 243 to 308 um
-from the west edge, so the new wires meet free tracks.
+Cluster 3, the third nearest in run 34, now stands at 37.9, 61.7 um, 27.3 um
+from the registers' centroid. The fix takes the two flip-flops of each of the
+four clusters and its 40 gates from the 42 of the three nearest. Every spare of
+those three clusters lies within 23.0 um of every register, so no new gate
+wire is longer than about 24 um, and the flip-flops of cluster 2 lie within
+33.2 um. Every overfull gcell edge that the congestion report of run 35's
+global route lists lies 249 to 308 um from the west edge, so the new wires
+meet free tracks.
 
 What a spare costs on a path follows from the kit's SS Liberty and the flow's
 wire estimate (0.17 fF and 32 ohm per um, so 24 um adds 4.2 fF and 30 um
@@ -987,24 +997,29 @@ spare, ps at SS        1 um    6 um    12 um   24 um   30 um
 A 24 um wire adds 25 ps to an lvt NAND2 and a 30 um wire 32 ps. The slvt cell
 would save 6 to 7 ps a stage at these lengths.
 
-In the final layout of run 34, timed at 1 GHz with sign-off's extraction, the
-paths into the ``segment_loading`` registers keep at least 634.7 ps of setup
-at SS and 28.4 ps of hold at FF, and the paths out of them 440.0 ps and
-27.5 ps. Seven lvt stages with 24 um wires take 384 ps, and added gates only
+In the final layout of run 35, timed at 1 GHz with sign-off's extraction, the
+paths into the ``segment_loading`` registers keep at least 621.0 ps of setup
+at SS and 20.9 ps of hold at FF, and the paths out of them 409.9 ps and
+27.7 ps. Seven lvt stages with 24 um wires take 384 ps, and added gates only
 raise hold, so the lvt spares serve this fix at 1 GHz as they did at 850 MHz.
-The same holds for the rest of the sequencer, whose registers keep at least
-194.6 ps.
+With 30 um wires seven stages would take 430 ps, more than the paths out of
+the registers keep, which is why the gates come from the three nearest
+clusters. The same holds for the rest of the sequencer, whose registers keep
+at least 183.2 ps.
 
-The MAC lanes are the limit. Their worst path, the rounding from the
-accumulator into the write-back register of lane 2, keeps 55.6 ps of setup at SS in the same
-timing, and 165 lane endpoints keep less than 100 ps. The reciprocal unit's
-worst path keeps 53.0 ps. One lvt NAND2 with a 24 um wire takes 54.8 ps, all
-of that, and with 30 um it fails. Each register on the lanes' paths under
-75 ps has a cluster centre within 11.6 um (6.5 um for half of them), where an
-lvt NAND2 takes about 42 ps and leaves about 14 ps. On these paths the lvt
-spares therefore serve a fix of one gate from the nearest cluster, and a long
-wire is driven from a spare inverter where the polarity allows, since a buffer
-adds its own delay. A fix that adds two gates in a row to such a path cannot
+The MAC lanes are the limit. Their worst path, from the multiplier's
+redundant product into its product register in lane 2, keeps 41.7 ps of setup
+at SS in the same timing, the rounding from the accumulator into the
+write-back register of lane 2 keeps 42.4 ps, and 168 lane endpoints keep less
+than 100 ps. The reciprocal unit's worst path keeps 42.6 ps. One lvt NAND2
+with a 12 um wire takes 41.7 ps, all of that, and with 24 um it fails. Each
+register on the lanes' paths under 75 ps has a cluster centre within 11.6 um
+(6.4 um for half of them). The two registers of the worst path lie 7.3 and
+8.3 um from their nearest centres, where an lvt NAND2 takes about 37 ps and
+leaves about 4 ps. On these paths the lvt spares therefore serve a fix of one
+gate only from the nearest cluster and with little margin, and a long wire is
+driven from a spare inverter where the polarity allows, since a buffer adds
+its own delay. A fix that adds two gates in a row to such a path cannot
 be made in the metal layers alone, and slvt spares, at 6 to 7 ps a stage,
 would not change that. Such a fix needs new base layers, in which the cells
 around it are resized or placed again. The spare mix stays as it is in release
@@ -1023,8 +1038,8 @@ budgeted at SoC level. The block's figure is taken with ideal sources where the
 SoC's M8 straps cross the block's M7 straps, with the M8 straps every 20 um as
 the integration notes state, and not with the whole strap as a source. Every
 SRAM draws 3 mW in the analysis, 30 mW for the ten, and the logic draws what
-the workload run's activity gives. In run 34 the worst drop was 7.1 mV, 1.02%
-of the supply, at either grade.
+the workload run's activity gives. In run 35 the worst drop was 7.1 mV at
+either grade, 1.02% of the supply at 1 GHz and 1.01% at 850 MHz.
 
 Workload power at TT, over the whole workload run of the testbench, is held to
 at most 52 mW at the standard grade: the 30 mW assumed for the SRAMs and at
@@ -1034,7 +1049,7 @@ energy a segment, which gives 30 + 22 x 1000/850 = 55.9, so the goal is
 56 mW. The clock gating of release 1.1 gives the following, and the 200 spare
 flip-flops of release 1.2 add about 0.5 mW to it in their clock pins and the
 tree buffers that serve them. The columns are runs 18, 21 and 25 and the power
-check of each grade in run 34, split by part with ``scripts/power_split.py``.
+check of each grade in run 35, split by part with ``scripts/power_split.py``.
 The record *Workload power of release 1.1* gives the steps of release 1.1. The
 figures are estimates, because the SRAMs have a typical view only and the
 activity comes from a zero-delay simulation.
@@ -1045,10 +1060,10 @@ part, mW                                         1.0      1.1      1.2      1.3,
 ===============================================  =======  =======  =======  =========  =======
 SRAMs, 3 mW each as assumed                      30.00    30.00    30.00    30.00      30.00
 SRAMs, the macro's view (clock pin, leakage)     24.18    4.26     4.26     4.26       4.78
-sequential cells                                 8.11     3.51     3.69     3.78       4.45
-combinational cells                              7.46     5.94     5.90     5.91       6.94
-clock network                                    4.06     2.11     2.42     2.51       2.95
-clock gates                                      0.08     0.27     0.31     0.31       0.36
+sequential cells                                 8.11     3.51     3.69     3.78       4.44
+combinational cells                              7.46     5.94     5.90     5.90       6.92
+clock network                                    4.06     2.11     2.42     2.63       3.10
+clock gates                                      0.08     0.27     0.31     0.24       0.28
 total, as the sign-off command reports it        73.9     46.1     46.6     46.8       49.5
 goal                                                                        52         56
 ===============================================  =======  =======  =======  =========  =======
@@ -1074,9 +1089,9 @@ cells                  104,000 in the     59,338 placed, the built size at RTL
                                           placed-cell script
 =====================  =================  ===========================================
 
-The hold-buffer figures are estimates until the clock tree is built. In run 34,
-release 1.3, the final layout holds 6,253 hold buffers, 399.6 um2 or 4.09% of
-the 9,770.1 um2 of cell area, and 1,984 slvt cells, 3.0% of 65,715. Placement
+The hold-buffer figures are estimates until the clock tree is built. In run 35,
+release 1.3, the final layout holds 5,823 hold buffers, 374.2 um2 or 3.82% of
+the 9,782.3 um2 of cell area, and 1,273 slvt cells, 1.9% of 65,666. Placement
 placed 56,822 cells besides the 1,836 spare cells and 8 revision ties, 4.2%
 under the plan's 59,338 and inside its band, so the plan stands.
 
