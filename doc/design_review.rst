@@ -506,8 +506,10 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - The interface names the edges: the bank being filled is full, as an
        edge samples it, from the second edge after the one that takes beat
        127 through the edge after which ready rises again.
-     - none (document); the testbench reads the flag 8 to 64 cycles after
-       each event and is not cycle-exact
+     - ``tb/stall_check.sv`` in every run of ``make bench-assertions``, which
+       holds the flag to the rule at every edge; ``make stall-probes`` shows it
+       failing on a flag set an edge late and on a full-bank view kept through
+       a core reset
    * - M3
      - The full-bank rule did not cover a dropped segment.
      - A beat 127 without ``tlast``, or a segment dropped for want of a
