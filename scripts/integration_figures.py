@@ -9,8 +9,10 @@ import subprocess
 import sys
 
 DESIGN = "turin_mvdr"
-CORNERS = ("ss", "tt", "ff")
-TIMINGS = (("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff"))
+TIMINGS = (("func", "ss"), ("func", "tt"), ("func", "ff"), ("func850", "ss"), ("func850", "ff"),
+           ("shift", "ss"), ("shift", "ff"))
+# grade, its func mode in the views, the suffix of its figures
+GRADES = (("1 GHz", "func", "1ghz"), ("standard", "func850", "850mhz"))
 RAILS = ("VDD", "VSS")
 SUPPLY_VOLTS = 0.7
 IR_LIMIT_PERCENT = 3.0
@@ -141,6 +143,16 @@ def read_budgets(path):
     return budgets
 
 
+def read_periods(path):
+    periods = {clock: float(period) for clock, period in
+               re.findall(r"^create_clock -name (\S+) -period (\S+) ", read(path), re.M)}
+    if set(periods) != {"core_clk", "cfg_clk"}:
+        raise BadSource(f"{path} does not create core_clk and cfg_clk")
+    if abs(periods["cfg_clk"] - 2 * periods["core_clk"]) > 1e-6:
+        raise BadSource(f"{path} gives cfg_clk {periods['cfg_clk']} ps, not twice core_clk's {periods['core_clk']} ps")
+    return periods
+
+
 def read_timing(path, mode, corner):
     text = read(path)
     if not text.startswith(f"{DESIGN}, mode {mode}, corner {corner}\n"):
@@ -169,15 +181,25 @@ def read_clock_report(path):
     leads = [float(lead) for lead in re.findall(r"^u_\S+\.u_macro\s+\S+\s+\S+\s+(\S+)$", text, re.M)]
     if len(leads) != 10:
         raise BadSource(f"{path} gives the clock lead of {len(leads)} SRAMs, not 10")
-    return spread, {corner: float(value) for corner, value in offsets.items()}, min(leads)
+    return spread, {corner: float(value) for corner, value in offsets.items()}, leads
 
 
 # power and static drop of each rail from the sign-off run
-def read_signoff(folder, final_def):
+def read_signoff(folder, final_def, periods):
+    if not folder.is_dir():
+        raise BadSource(f"there is no sign-off run in {folder}")
     judged = folder / "layout" / "final.def"
     if not judged.is_file() or sha256(judged) != final_def:
         raise BadSource(f"the sign-off run in {folder} did not judge the final DEF of the views")
     report = json.loads(read(folder / "report.json"))
+    if report.get("verdict") != "PASS":
+        raise BadSource(f"the sign-off run in {folder} ended in {report.get('verdict')}, not PASS")
+
+    # The two runs judge one layout, so only the periods tell the grades apart.
+    for clock, period in periods.items():
+        judged_ns = report.get("figures", {}).get(f"period_{clock}_ns")
+        if judged_ns is None or abs(judged_ns * 1000 - period) > 0.05:
+            raise BadSource(f"the sign-off run in {folder} timed {clock} at {judged_ns} ns, not the {period} ps of its grade")
     for check in ("power", "ir"):
         status = report.get("checks", {}).get(check, {}).get("status")
         if status != "pass":
@@ -225,7 +247,8 @@ def figures(args):
     width, height, pins = read_lef(views / f"{DESIGN}.lef")
     values.update(die_width=f"{width:.2f}", die_height=f"{height:.2f}", die_area=f"{width * height:,.0f}",
                   die_ratio=f"{width / height:.2f}")
-    budgets = read_budgets(views / f"{DESIGN}_func.sdc")
+    budgets = {mode: read_budgets(views / f"{DESIGN}_{mode}.sdc") for _, mode, _ in GRADES}
+    periods = {mode: read_periods(views / f"{DESIGN}_{mode}.sdc") for _, mode, _ in GRADES}
     rows = []
     for side, port in PORTS:
         names = members(port, pins)
@@ -234,20 +257,26 @@ def figures(args):
             raise BadSource(f"{port} is not wholly on the {side} edge on one layer")
         where = [pins[name]["at"] for name in names]
         direction = {"INPUT": "in", "OUTPUT": "out"}[first["direction"]]
-        constraint = budgets.get(names[0], {})
         kind = "input" if direction == "in" else "output"
-        if port in ("core_clk", "cfg_clk"):
-            clock, budget = f"``{port}``", "\\-"
-        elif (kind, "max") in constraint and (kind, "min") in constraint:
-            delay, clock = constraint[(kind, "max")]
-            minimum, _ = constraint[(kind, "min")]
-            clock = f"``{clock}``"
-            budget = f"{delay:.0f}, {minimum:.0f}"
-        else:
-            raise BadSource(f"the func constraints give {port} no {kind} delay")
+        clocks, grade_budgets = set(), []
+        for _, mode, _ in GRADES:
+            constraint = budgets[mode].get(names[0], {})
+            if port in ("core_clk", "cfg_clk"):
+                clocks.add(port)
+                grade_budgets.append("\\-")
+            elif (kind, "max") in constraint and (kind, "min") in constraint:
+                delay, clock = constraint[(kind, "max")]
+                minimum, _ = constraint[(kind, "min")]
+                clocks.add(clock)
+                grade_budgets.append(f"{delay:.0f}, {minimum:.0f}")
+            else:
+                raise BadSource(f"the {mode} constraints give {port} no {kind} delay")
+        if len(clocks) != 1:
+            raise BadSource(f"the grades time {port} to different clocks")
         rows.append((side, f"``{port}``", direction, len(names), first["layer"], span(min(where), max(where)),
-                     clock, budget))
-    regions["pins"] = table(("edge", "port", "dir", "pins", "layer", "position (um)", "clock", "max, min (ps)"), rows)
+                     f"``{clocks.pop()}``", *grade_budgets))
+    regions["pins"] = table(("edge", "port", "dir", "pins", "layer", "position (um)", "clock",
+                             "max, min at 1 GHz (ps)", "at 850 MHz (ps)"), rows)
     for side in ("north", "south", "west"):
         where = sorted(pin["at"] for name, pin in pins.items() if name not in RAILS and pin["side"] == side)
         steps = [round(b - a, 3) for a, b in zip(where, where[1:])]
@@ -255,8 +284,18 @@ def figures(args):
         values[f"pitch_{side}"] = f"{min(steps):.3f}"
     if any(pin["side"] == "east" for name, pin in pins.items() if name not in RAILS):
         raise BadSource("the abstract has pins on the east edge")
-    loads = sorted({round(entry["load"], 1) for entry in budgets.values() if "load" in entry})
+    loads = sorted({round(entry["load"], 1) for grade in budgets.values() for entry in grade.values() if "load" in entry})
     values["output_loads"] = " and ".join(f"{load:g}" for load in loads)
+
+    # clocks of each grade
+    rows = []
+    for grade, mode, _ in GRADES:
+        core, cfg = periods[mode]["core_clk"], periods[mode]["cfg_clk"]
+        reports = ", ".join(f"``timing_{name}_{corner}.rpt``" for name, corner in TIMINGS if name == mode)
+        rows.append((grade, f"{core:g}", f"{1e6 / core:.0f}", f"{cfg:g}", f"{1e6 / cfg:.0f}",
+                     f"``{DESIGN}_{mode}.sdc``", reports))
+    regions["clocks"] = table(("grade", "core_clk (ps)", "(MHz)", "cfg_clk (ps)", "(MHz)", "constraints",
+                               "timing reports"), rows)
 
     # supply pins
     for rail in RAILS:
@@ -273,23 +312,30 @@ def figures(args):
 
     # timing and insertion delay
     timing = {(mode, corner): read_timing(views / f"timing_{mode}_{corner}.rpt", mode, corner) for mode, corner in TIMINGS}
+    grade_of = {mode: grade for grade, mode, _ in GRADES}
     regions["slack"] = table(
-        ("mode", "corner", "setup (ps)", "hold (ps)", "report"),
-        [(mode, corner.upper(), f"{timing[(mode, corner)]['max']:+.1f}", f"{timing[(mode, corner)]['min']:+.1f}",
-          f"``timing_{mode}_{corner}.rpt``") for mode, corner in TIMINGS])
+        ("grade", "mode", "corner", "setup (ps)", "hold (ps)", "report"),
+        [(grade_of.get(mode, "both"), mode, corner.upper(), f"{timing[(mode, corner)]['max']:+.1f}",
+          f"{timing[(mode, corner)]['min']:+.1f}", f"``timing_{mode}_{corner}.rpt``") for mode, corner in TIMINGS])
     rows = []
-    for corner in CORNERS:
-        entry = timing[("func", corner)]
-        rows.append((corner.upper(), *[value for clock in ("core_clk", "cfg_clk") for value in
-                                       (f"{entry[f'mean_{clock}']:.1f}", span(*entry[f"range_{clock}"], digits=1))]))
-    regions["insertion"] = table(("corner", "core_clk mean", "core_clk range", "cfg_clk mean", "cfg_clk range"), rows)
+    for mode, corner in TIMINGS:
+        if mode in grade_of:
+            entry = timing[(mode, corner)]
+            rows.append((grade_of[mode], corner.upper(),
+                         *[value for clock in ("core_clk", "cfg_clk") for value in
+                           (f"{entry[f'mean_{clock}']:.1f}", span(*entry[f"range_{clock}"], digits=1))]))
+    regions["insertion"] = table(("grade", "corner", "core_clk mean", "core_clk range", "cfg_clk mean",
+                                  "cfg_clk range"), rows)
+    for clock in ("core_clk", "cfg_clk"):
+        values[f"insertion_{clock}_ss"] = f"{timing[('func', 'ss')][f'mean_{clock}']:.1f}"
 
     # clock report
-    spread, offsets, lead = read_clock_report(build / "final" / "clock_report.log")
+    spread, offsets, leads = read_clock_report(build / "final" / "clock_report.log")
     values["port_spread"] = f"{max(spread.values()):.1f}"
     values["crossing_offset_ss"] = f"{offsets['slow']:+.1f}"
     values["crossing_offset_ff"] = f"{offsets['fast']:+.1f}"
-    values["sram_lead"] = f"{lead:.1f}"
+    values["sram_lead"] = f"{min(leads):.1f}"
+    values["sram_lead_most"] = f"{max(leads):.1f}"
 
     # power
     final_def_path = build / "final" / f"{DESIGN}.def"
@@ -302,17 +348,18 @@ def figures(args):
         rows_at = sorted({y for _, y in points[rail]})
         values[f"feed_{rail.lower()}"] = str(len(points[rail]))
         values[f"feed_rows_{rail.lower()}"] = ", ".join(f"{y:g}" for y in rows_at[:-1]) + f" and {rows_at[-1]:g}"
-    power, drops = read_signoff(pathlib.Path(args.signoff), final_def)
-    values["power_mw"] = f"{power[0]:.1f}"
-    values["sram_power_mw"] = f"{power[1]:.1f}"
-    rows = []
-    for rail in RAILS:
-        millivolts, percent = drops[rail]
-        rows.append((rail, f"{millivolts:.1f}", f"{percent:.2f}", f"{100 * percent / IR_LIMIT_PERCENT:.0f}"))
-    regions["drop"] = table(("rail", "worst drop (mV)", "of 0.7 V (%)", "of the 3% budget (%)"), rows)
-    worst = max(percent for _, percent in drops.values())
+    rows, worst = [], 0.0
+    for (grade, mode, suffix), folder in zip(GRADES, (args.signoff, args.signoff_850)):
+        power, drops = read_signoff(pathlib.Path(folder), final_def, periods[mode])
+        values[f"power_mw_{suffix}"] = f"{power[0]:.1f}"
+        values[f"sram_power_mw_{suffix}"] = f"{power[1]:.1f}"
+        values[f"signoff_run_{suffix}"] = f"``{folder}``"
+        for rail in RAILS:
+            millivolts, percent = drops[rail]
+            rows.append((grade, rail, f"{millivolts:.1f}", f"{percent:.2f}", f"{100 * percent / IR_LIMIT_PERCENT:.0f}"))
+            worst = max(worst, percent)
+    regions["drop"] = table(("grade", "rail", "worst drop (mV)", "of 0.7 V (%)", "of the 3% budget (%)"), rows)
     values["ir_left"] = f"{IR_LIMIT_PERCENT - worst:.2f}% ({(IR_LIMIT_PERCENT - worst) / 100 * SUPPLY_VOLTS * 1000:.1f} mV)"
-    values["signoff_run"] = f"``{args.signoff}``"
 
     # scan
     chains, flops = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt")
@@ -352,6 +399,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=f"build/{DESIGN}")
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}")
+    parser.add_argument("--signoff-850", default=f"build/signoff/{DESIGN}_850")
     parser.add_argument("--own", default="build/own")
     parser.add_argument("--update", metavar="RST")
     args = parser.parse_args()
@@ -359,7 +407,7 @@ def main():
         regions = figures(args)
         if args.update:
             update(args.update, regions)
-            print(f"integration_figures: {args.update} renewed from {args.build} and {args.signoff}")
+            print(f"integration_figures: {args.update} renewed from {args.build}, {args.signoff} and {args.signoff_850}")
         else:
             for name, lines in regions.items():
                 print(f"{name}:\n" + "\n".join(lines) + "\n")
