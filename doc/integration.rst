@@ -4,10 +4,11 @@ Integration notes
 ``turin_mvdr`` is a flat ASAP7 hard macro of |die_width| x |die_height| um that
 fills the channel between the digital front-end on its north edge and the
 range-FFT cluster on its south edge. The SoC carries four of them, one for each
-receiver group of eight channels. Its ports, registers and resets are specified
-in *Interface*, and its structure in *Specification*. Every figure in these
-notes is taken from the hand-off views and final reports of one run, which the
-section Source of the figures names.
+receiver group of eight channels. One layout serves two grades, with
+``core_clk`` at 1 GHz or at 850 MHz (the standard grade). Its ports, registers
+and resets are specified in *Interface*, and its structure in *Specification*.
+Every figure in these notes is taken from the hand-off views, final reports
+and sign-off runs of one run, which the section Source of the figures names.
 
 Outline
 -------
@@ -31,51 +32,52 @@ edge, and the east edge has none. The north edge holds |pins_north| pins, the
 south edge |pins_south| and the west edge |pins_west|. Positions are pin
 centers measured from the lower left corner of the block, along the edge (x on
 the north and south edges, y on the west edge). The clock column names the
-clock that a port is timed to, and the last column gives the maximum and
-minimum external delay that the block's constraints leave to the SoC, as input
-delay on inputs and output delay on outputs.
+clock that a port is timed to, and the last two columns give the maximum and
+minimum external delay that the constraints of each grade leave to the SoC, as
+input delay on inputs and output delay on outputs. The budgets are the same
+number of ps at both grades.
 
 .. figures: pins, written by scripts/integration_figures.py
 
-=====  =========================  ===  ====  =====  ==================  ============  =============
-edge   port                       dir  pins  layer  position (um)       clock         max, min (ps)
-=====  =========================  ===  ====  =====  ==================  ============  =============
-north  ``s_axis_tdata[63:0]``     in   64    M5     73.212 to 78.924    ``core_clk``  470, 0
-north  ``s_axis_tdata[127:64]``   in   64    M5     157.164 to 162.924  ``core_clk``  470, 0
-north  ``s_axis_tdata[191:128]``  in   64    M5     241.068 to 246.828  ``core_clk``  470, 0
-north  ``s_axis_tdata[255:192]``  in   64    M5     325.068 to 330.780  ``core_clk``  470, 0
-north  ``s_axis_tvalid``          in   1     M5     200.988             ``core_clk``  470, 0
-north  ``s_axis_tlast``           in   1     M5     201.996             ``core_clk``  470, 0
-north  ``s_axis_tready``          out  1     M5     203.004             ``core_clk``  470, 0
-south  ``m_axis_tdata``           out  128   M5     35.388 to 368.604   ``core_clk``  470, 0
-south  ``m_axis_tvalid``          out  1     M5     199.452             ``core_clk``  470, 0
-south  ``m_axis_tlast``           out  1     M5     201.996             ``core_clk``  470, 0
-south  ``m_axis_tready``          in   1     M5     204.588             ``core_clk``  470, 0
-west   ``core_clk``               in   1     M4     36.492              ``core_clk``  \-
-west   ``cfg_clk``                in   1     M4     35.484              ``cfg_clk``   \-
-west   ``core_rst_n``             in   1     M4     37.020              ``core_clk``  470, 0
-west   ``cfg_rst_n``              in   1     M4     35.004              ``cfg_clk``   470, 0
-west   ``s_axil_awaddr``          in   12    M4     59.964 to 65.580    ``cfg_clk``   1290, 0
-west   ``s_axil_awvalid``         in   1     M4     58.956              ``cfg_clk``   1290, 0
-west   ``s_axil_awready``         out  1     M4     59.436              ``cfg_clk``   1290, 0
-west   ``s_axil_wdata``           in   32    M4     42.636 to 58.428    ``cfg_clk``   1290, 0
-west   ``s_axil_wstrb``           in   4     M4     40.092 to 41.628    ``cfg_clk``   1290, 0
-west   ``s_axil_wvalid``          in   1     M4     39.564              ``cfg_clk``   1290, 0
-west   ``s_axil_wready``          out  1     M4     42.108              ``cfg_clk``   1290, 0
-west   ``s_axil_bresp``           out  2     M4     38.028 to 38.556    ``cfg_clk``   1290, 0
-west   ``s_axil_bvalid``          out  1     M4     37.548              ``cfg_clk``   1290, 0
-west   ``s_axil_bready``          in   1     M4     39.036              ``cfg_clk``   1290, 0
-west   ``s_axil_araddr``          in   12    M4     28.860 to 34.476    ``cfg_clk``   1290, 0
-west   ``s_axil_arvalid``         in   1     M4     27.852              ``cfg_clk``   1290, 0
-west   ``s_axil_arready``         out  1     M4     28.332              ``cfg_clk``   1290, 0
-west   ``s_axil_rdata``           out  32    M4     11.532 to 27.324    ``cfg_clk``   1290, 0
-west   ``s_axil_rresp``           out  2     M4     9.996 to 10.524     ``cfg_clk``   1290, 0
-west   ``s_axil_rvalid``          out  1     M4     9.516               ``cfg_clk``   1290, 0
-west   ``s_axil_rready``          in   1     M4     11.004              ``cfg_clk``   1290, 0
-west   ``scan_en``                in   1     M4     36.012              ``core_clk``  470, 0
-west   ``scan_in``                in   16    M4     1.836 to 73.740     ``core_clk``  470, 0
-west   ``scan_out``               out  16    M4     1.356 to 73.212     ``core_clk``  470, 0
-=====  =========================  ===  ====  =====  ==================  ============  =============
+=====  =========================  ===  ====  =====  ==================  ============  ======================  ===============
+edge   port                       dir  pins  layer  position (um)       clock         max, min at 1 GHz (ps)  at 850 MHz (ps)
+=====  =========================  ===  ====  =====  ==================  ============  ======================  ===============
+north  ``s_axis_tdata[63:0]``     in   64    M5     73.212 to 78.924    ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tdata[127:64]``   in   64    M5     157.164 to 162.924  ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tdata[191:128]``  in   64    M5     241.068 to 246.828  ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tdata[255:192]``  in   64    M5     325.068 to 330.780  ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tvalid``          in   1     M5     200.988             ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tlast``           in   1     M5     201.996             ``core_clk``  470, 0                  470, 0
+north  ``s_axis_tready``          out  1     M5     203.004             ``core_clk``  470, 0                  470, 0
+south  ``m_axis_tdata``           out  128   M5     35.388 to 368.604   ``core_clk``  470, 0                  470, 0
+south  ``m_axis_tvalid``          out  1     M5     199.452             ``core_clk``  470, 0                  470, 0
+south  ``m_axis_tlast``           out  1     M5     201.996             ``core_clk``  470, 0                  470, 0
+south  ``m_axis_tready``          in   1     M5     204.588             ``core_clk``  470, 0                  470, 0
+west   ``core_clk``               in   1     M4     36.492              ``core_clk``  \-                      \-
+west   ``cfg_clk``                in   1     M4     35.484              ``cfg_clk``   \-                      \-
+west   ``core_rst_n``             in   1     M4     37.020              ``core_clk``  470, 0                  470, 0
+west   ``cfg_rst_n``              in   1     M4     35.004              ``cfg_clk``   470, 0                  470, 0
+west   ``s_axil_awaddr``          in   12    M4     59.964 to 65.580    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_awvalid``         in   1     M4     58.956              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_awready``         out  1     M4     59.436              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_wdata``           in   32    M4     42.636 to 58.428    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_wstrb``           in   4     M4     40.092 to 41.628    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_wvalid``          in   1     M4     39.564              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_wready``          out  1     M4     42.108              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_bresp``           out  2     M4     38.028 to 38.556    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_bvalid``          out  1     M4     37.548              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_bready``          in   1     M4     39.036              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_araddr``          in   12    M4     28.860 to 34.476    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_arvalid``         in   1     M4     27.852              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_arready``         out  1     M4     28.332              ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_rdata``           out  32    M4     11.532 to 27.324    ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_rresp``           out  2     M4     9.996 to 10.524     ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_rvalid``          out  1     M4     9.516               ``cfg_clk``   1290, 0                 1290, 0
+west   ``s_axil_rready``          in   1     M4     11.004              ``cfg_clk``   1290, 0                 1290, 0
+west   ``scan_en``                in   1     M4     36.012              ``core_clk``  470, 0                  470, 0
+west   ``scan_in``                in   16    M4     1.836 to 73.740     ``core_clk``  470, 0                  470, 0
+west   ``scan_out``               out  16    M4     1.356 to 73.212     ``core_clk``  470, 0                  470, 0
+=====  =========================  ===  ====  =====  ==================  ============  ======================  ===============
 
 .. end of figures
 
@@ -121,17 +123,27 @@ ports                                   register at the pin                     
 Clocks
 ------
 
-============  =========  =========  ======================================
-clock         period     frequency  source
-============  =========  =========  ======================================
-``core_clk``  1176.4 ps  850 MHz    the SoC's clock source
-``cfg_clk``   2352.8 ps  425 MHz    the same source, divided by two
-============  =========  =========  ======================================
+The SoC sets the clocks of one grade. Each grade has its own constraints and
+timing reports in the views, and the GDS, the abstract, the netlist, the
+Liberty models and the SPEF files are the same for both.
 
-``cfg_clk`` rises with every other rise of ``core_clk``, and both come from one
-source, so the block times every path between them as synchronous, with no
-synchronizer and no exception. The ``core_clk`` edges on which ``cfg_clk`` also
-rises are the shared edges.
+.. figures: clocks, written by scripts/integration_figures.py
+
+========  =============  =====  ============  =====  ==========================  ======================================================================
+grade     core_clk (ps)  (MHz)  cfg_clk (ps)  (MHz)  constraints                 timing reports
+========  =============  =====  ============  =====  ==========================  ======================================================================
+1 GHz     1000           1000   2000          500    ``turin_mvdr_func.sdc``     ``timing_func_ss.rpt``, ``timing_func_tt.rpt``, ``timing_func_ff.rpt``
+standard  1176.4         850    2352.8        425    ``turin_mvdr_func850.sdc``  ``timing_func850_ss.rpt``, ``timing_func850_ff.rpt``
+========  =============  =====  ============  =====  ==========================  ======================================================================
+
+.. end of figures
+
+``cfg_clk`` is divided by two from the source of ``core_clk``, so its period is
+exactly twice that of ``core_clk`` and it rises with every other rise of
+``core_clk``. The block times every path between the two clocks as
+synchronous, with no synchronizer and no exception. The ``core_clk`` edges on
+which ``cfg_clk`` also rises are the shared edges. Every figure of *Interface*
+that is counted in clock cycles holds at both grades.
 
 The SoC must deliver the rising edges of the two clocks to the ``core_clk`` and
 ``cfg_clk`` pins within 10 ps of each other on every shared edge, at every
@@ -145,25 +157,29 @@ nothing that ties the two clock pins together, and the SoC must build and check
 the 10 ps itself, as skew between the two pins. A larger difference can fail
 hold on a crossing path in silicon at any clock frequency.
 
-The insertion delay from each clock pin, in ``func`` at each corner, is given
-below in ps. The mean is taken over the flip-flops and the range runs from the
-earliest to the latest clock pin with the 5% derates. The earliest ``core_clk``
-pins are those of the SRAMs, each behind its own clock gate inside the block,
-which are fed ahead of the tree so that they lead their driving flip-flops by
-|sram_lead| ps or more at FF. The SoC's production macro must accept this
-lead. The figure comes from ``make clock-report``, whose extraction gives the
-same SPEF as sign-off's. The Liberty models hold the same latencies in their
-arcs.
+The insertion delay from each clock pin, in the func mode of each grade at
+each corner, is given below in ps. The layout and the parasitics are the same,
+so the two grades give the same delays. The mean is taken over the flip-flops
+and the range runs from the earliest to the latest clock pin with the 5%
+derates. The earliest ``core_clk`` pins are those of the SRAMs, each behind its
+own clock gate inside the block. They are fed ahead of the tree, and one macro
+near the root from the net ahead of the root buffer, so that each leads its
+driving flip-flops by |sram_lead| to |sram_lead_most| ps at FF. The SoC's
+production macro must accept this lead. The figures come from ``make
+clock-report``, whose extraction gives the same SPEF as sign-off's. The
+Liberty models hold the same latencies in their arcs.
 
 .. figures: insertion, written by scripts/integration_figures.py
 
-======  =============  ==============  ============  ==============
-corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
-======  =============  ==============  ============  ==============
-SS      331.6          130.5 to 377.8  350.4         326.0 to 375.0
-TT      249.7          96.9 to 282.3   258.8         241.1 to 276.8
-FF      203.8          78.8 to 230.3   204.7         190.9 to 219.2
-======  =============  ==============  ============  ==============
+========  ======  =============  ==============  ============  ==============
+grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
+========  ======  =============  ==============  ============  ==============
+1 GHz     SS      341.3          71.1 to 386.3   349.5         325.5 to 373.7
+1 GHz     TT      260.3          52.8 to 292.7   258.0         239.2 to 277.0
+1 GHz     FF      214.6          42.7 to 241.9   203.9         187.8 to 220.0
+standard  SS      341.3          71.1 to 386.3   349.5         325.5 to 373.7
+standard  FF      214.6          42.7 to 241.9   203.9         187.8 to 220.0
+========  ======  =============  ==============  ============  ==============
 
 .. end of figures
 
@@ -212,16 +228,19 @@ points, which ``signoff/feed_points.toml`` lists and ``make signoff`` checks
 against the final layout. A sparser M8 grid, or one whose straps miss those
 rows, invalidates the figures below.
 
-The static drop from the feed points to the cells, at the workload's power, is:
+The static drop from the feed points to the cells, at the workload's power
+of each grade, is:
 
 .. figures: drop, written by scripts/integration_figures.py
 
-====  ===============  ============  ====================
-rail  worst drop (mV)  of 0.7 V (%)  of the 3% budget (%)
-====  ===============  ============  ====================
-VDD   6.1              0.87          29
-VSS   7.1              1.01          34
-====  ===============  ============  ====================
+========  ====  ===============  ============  ====================
+grade     rail  worst drop (mV)  of 0.7 V (%)  of the 3% budget (%)
+========  ====  ===============  ============  ====================
+1 GHz     VDD   6.2              0.89          30
+1 GHz     VSS   7.1              1.02          34
+standard  VDD   6.1              0.87          29
+standard  VSS   7.1              1.01          34
+========  ====  ===============  ============  ====================
 
 .. end of figures
 
@@ -230,10 +249,11 @@ The drop in the SoC grid from the bumps to the feed points adds to the
 block's, so where the SoC holds 3% at the cells its own grid may take at most
 |ir_left| above the block.
 
-The workload of the testbench, four segments back to back, draws |power_mw| mW
-at TT, of which the SRAMs draw |sram_power_mw| mW: the 3 mW of the
-specification for each of the ten, and the clock pin's energy and leakage of
-the macro's view. Each SRAM's clock passes through a clock gate inside the
+The workload of the testbench, four segments back to back, draws
+|power_mw_1ghz| mW at TT at the 1 GHz grade and |power_mw_850mhz| mW at the
+standard grade. The SRAMs draw |sram_power_mw_1ghz| and
+|sram_power_mw_850mhz| mW of these: the 3 mW of the specification for each of
+the ten, and the clock pin's energy and leakage of the macro's view. Each SRAM's clock passes through a clock gate inside the
 block that opens only in the cycles in which the macro is selected, and the
 register groups that hold their value in most cycles are clock-gated too, so
 the figure follows the workload's activity (73.9 mW at release 1.0). The SRAMs
@@ -257,16 +277,16 @@ chain  domain        flip-flops  ``scan_out``
 =====  ============  ==========  =============
 0      ``core_clk``  626         as shifted in
 1      ``core_clk``  627         inverted
-2      ``core_clk``  626         as shifted in
-3      ``core_clk``  627         inverted
+2      ``core_clk``  627         inverted
+3      ``core_clk``  626         as shifted in
 4      ``core_clk``  627         inverted
-5      ``core_clk``  626         as shifted in
-6      ``core_clk``  627         inverted
-7      ``core_clk``  626         as shifted in
+5      ``core_clk``  627         inverted
+6      ``core_clk``  626         as shifted in
+7      ``core_clk``  627         inverted
 8      ``cfg_clk``   231         inverted
 9      ``core_clk``  627         inverted
-10     ``core_clk``  627         inverted
-11     ``core_clk``  626         as shifted in
+10     ``core_clk``  626         as shifted in
+11     ``core_clk``  627         inverted
 12     ``core_clk``  627         inverted
 13     ``core_clk``  626         as shifted in
 14     ``core_clk``  627         inverted
@@ -294,8 +314,9 @@ patterns must count them in the chain lengths given above.
 The register ``REVISION`` (*Interface*, section Registers) reads the base
 release in bits 15:8 and the metal revision in bits 7:0. Each bit of the metal
 revision is read from a tie cell of its own, with the opposite tie
-(``revision_twin_<bit>``) placed beside it, unconnected. Release 1.2 reads
-0x00001200.
+(``revision_twin_<bit>``) placed beside it, unconnected. Release 1.3 reads
+0x00001300, and every spare of its layout is unused. It is the base of later
+metal-only changes.
 
 A metal-only change keeps every cell and its place, the die, the pins and the
 abstract LEF. It replaces the GDS, the netlist, the SPEF files, the timing
@@ -303,13 +324,11 @@ models and reports, and raises the metal revision, so that the host can tell
 the versions apart. The SoC takes such a change with new metal masks, and its
 own timing with the new views.
 
-Release 1.2.1 is metal revision 1 and reads 0x00001201. It used 15 spare
-gates and one ``core_clk`` spare flip-flop, which now carry logic and are
-listed by ``make check-spares`` apart from the unused ones. Software tells the
-revisions apart by ``REVISION`` bits 7:0 (0 in release 1.2, 1 in release
-1.2.1). ``STATUS`` bit 6 reads 0 on release 1.2 whatever the traffic, so
-software that must run on both reads ``REVISION`` first and takes bit 6 only
-from metal revision 1 on.
+Release 1.2.1 was metal revision 1 of release 1.2 and reads 0x00001201. It
+built ``STATUS.STALL`` (bit 6) from 15 spare gates and one spare flip-flop.
+Release 1.3 has the flag in its base logic. ``STATUS`` bit 6 reads 0 on release
+1.2 whatever the traffic, so software that must also run on release 1.2 reads
+``REVISION`` first and takes bit 6 only from 0x00001201 on.
 
 Production SRAM
 ---------------
@@ -336,20 +355,24 @@ Timing
 Each mode is timed at each corner in a session with only that corner's
 libraries and that corner's extracted parasitics loaded, with 5% derates on
 cells and nets, 10% on the SRAMs, and the uncertainties of *Specification*,
-section Timing. Setup at SS and hold at SS and FF are the sign-off checks, and
+section Timing. Mode ``func`` is the 1 GHz grade and ``func850`` the standard
+grade, from the same constraints at 1176.4 ps. The shift mode serves both.
+Setup at SS and hold at SS and FF are the sign-off checks of each grade, and
 the other figures are for information. Slacks are the worst over both clocks.
 
 .. figures: slack, written by scripts/integration_figures.py
 
-=====  ======  ==========  =========  =======================
-mode   corner  setup (ps)  hold (ps)  report
-=====  ======  ==========  =========  =======================
-func   SS      +48.1       +30.3      ``timing_func_ss.rpt``
-func   TT      +324.3      +18.7      ``timing_func_tt.rpt``
-func   FF      +405.2      +11.5      ``timing_func_ff.rpt``
-shift  SS      +5469.9     +30.3      ``timing_shift_ss.rpt``
-shift  FF      +5690.2     +11.5      ``timing_shift_ff.rpt``
-=====  ======  ==========  =========  =======================
+========  =======  ======  ==========  =========  =========================
+grade     mode     corner  setup (ps)  hold (ps)  report
+========  =======  ======  ==========  =========  =========================
+1 GHz     func     SS      +22.4       +26.4      ``timing_func_ss.rpt``
+1 GHz     func     TT      +186.6      +16.1      ``timing_func_tt.rpt``
+1 GHz     func     FF      +250.7      +11.9      ``timing_func_ff.rpt``
+standard  func850  SS      +198.8      +26.4      ``timing_func850_ss.rpt``
+standard  func850  FF      +427.1      +11.9      ``timing_func850_ff.rpt``
+both      shift    SS      +5536.4     +26.4      ``timing_shift_ss.rpt``
+both      shift    FF      +5720.7     +11.9      ``timing_shift_ff.rpt``
+========  =======  ======  ==========  =========  =========================
 
 .. end of figures
 
@@ -357,38 +380,45 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/turin_mvdr/views/``, all from the
-final database of one run, and ends with ``make check-views``. ``make
-eco-views`` writes those of a metal-only change into
-``build/turin_mvdr_rev1/views/`` with the same view script and check, from the
-change's final database. ``make signoff`` builds and checks both after the
-sign-off command. The views of release 1.2.1 are the change's.
+final database of one run, and ends with ``make check-views``. ``make signoff``
+builds and checks them after the sign-off of both grades. One GDS, abstract,
+netlist and set of Liberty and SPEF files serve both grades, and only the
+constraints and timing reports are written for each. ``make eco-views
+ECO_NAME=<folder>`` writes the views of a metal-only change into
+``build/turin_mvdr_<folder>/views/`` with the same view script and check, from
+the change's final database.
 
-========================  ===============================================  ===========  =========================
-file                      content                                          corner       made by
-========================  ===============================================  ===========  =========================
-``turin_mvdr.gds``        layout merged with the standard cells                         copy of the final GDS
-``turin_mvdr.lef``        outline, signal pins, VDD and VSS straps on M7                ``write_abstract_lef``
-                          as pins, M1 to M7 obstructed over the block
-``turin_mvdr.v``          scan-stitched routed netlist, without filler                  ``write_verilog``
-                          and tap cells or supply connections
-``turin_mvdr_ss.lib``     timing model of the block as one cell            SS           ``write_timing_model``
-``turin_mvdr_tt.lib``     the same                                         TT           ``write_timing_model``
-``turin_mvdr_ff.lib``     the same                                         FF           ``write_timing_model``
-``turin_mvdr_ss.spef``    resistance and capacitance of every routed net,  SS           ``extract_parasitics``
-                          couplings included
-``turin_mvdr_tt.spef``    the same                                         TT           ``extract_parasitics``
-``turin_mvdr_ff.spef``    the same                                         FF           ``extract_parasitics``
-``turin_mvdr_func.sdc``   constraints of mode ``func`` as plain commands                ``write_sdc``
-``turin_mvdr_shift.sdc``  constraints of mode ``shift`` as plain commands               ``write_sdc``
-``timing_func_ss.rpt``    ``func`` setup and hold, five worst paths of     SS           ``report_checks``
-                          each check and clock, insertion delay
-``timing_func_tt.rpt``    the same                                         TT           ``report_checks``
-``timing_func_ff.rpt``    the same                                         FF           ``report_checks``
-``timing_shift_ss.rpt``   the same in ``shift``                            SS           ``report_checks``
-``timing_shift_ff.rpt``   the same in ``shift``                            FF           ``report_checks``
-``manifest.txt``          every view with its size, SHA-256, the commit                 ``views_manifest.py``
-                          it was built at and the final DEF it came from
-========================  ===============================================  ===========  =========================
+==========================  ===============================================  ======  ======================
+file                        content                                          corner  made by
+==========================  ===============================================  ======  ======================
+``turin_mvdr.gds``          layout merged with the standard cells                    copy of the final GDS
+``turin_mvdr.lef``          outline, signal pins, VDD and VSS straps on M7           ``write_abstract_lef``
+                            as pins, M1 to M7 obstructed over the block
+``turin_mvdr.v``            scan-stitched routed netlist, without filler             ``write_verilog``
+                            and tap cells or supply connections
+``turin_mvdr_ss.lib``       timing model of the block as one cell            SS      ``write_timing_model``
+``turin_mvdr_tt.lib``       the same                                         TT      ``write_timing_model``
+``turin_mvdr_ff.lib``       the same                                         FF      ``write_timing_model``
+``turin_mvdr_ss.spef``      resistance and capacitance of every routed net,  SS      ``extract_parasitics``
+                            couplings included
+``turin_mvdr_tt.spef``      the same                                         TT      ``extract_parasitics``
+``turin_mvdr_ff.spef``      the same                                         FF      ``extract_parasitics``
+``turin_mvdr_func.sdc``     constraints of mode ``func`` as plain commands,          ``write_sdc``
+                            1 GHz grade
+``turin_mvdr_func850.sdc``  constraints of mode ``func850`` as plain                 ``write_sdc``
+                            commands, standard grade
+``turin_mvdr_shift.sdc``    constraints of mode ``shift`` as plain commands          ``write_sdc``
+``timing_func_ss.rpt``      ``func`` setup and hold, five worst paths of     SS      ``report_checks``
+                            each check and clock, insertion delay
+``timing_func_tt.rpt``      the same                                         TT      ``report_checks``
+``timing_func_ff.rpt``      the same                                         FF      ``report_checks``
+``timing_func850_ss.rpt``   the same in ``func850``                          SS      ``report_checks``
+``timing_func850_ff.rpt``   the same in ``func850``                          FF      ``report_checks``
+``timing_shift_ss.rpt``     the same in ``shift``                            SS      ``report_checks``
+``timing_shift_ff.rpt``     the same in ``shift``                            FF      ``report_checks``
+``manifest.txt``            every view with its size, SHA-256, the commit            ``views_manifest.py``
+                            it was built at and the final DEF it came from
+==========================  ===============================================  ======  ======================
 
 The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
 Each corner is read in a session of its own, because with several corners
@@ -426,20 +456,55 @@ Known limits of the views:
   Every figure that rests on them, in the timing models too, is an estimate.
 * The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics and differ only in the last digit of some values.
-* The timing models are written from the flow constraints without the driving
-  cell of the inputs, so that no driving cell on the clock pins counts into
+* The timing models are written from the flow constraints of the 1 GHz grade
+  without the driving cell of the inputs, so that no driving cell on the clock pins counts into
   every arc. ``scan_en`` is left free in them, so they also hold the
   ``scan_in`` and ``scan_en`` checks and the arcs to ``scan_out``, and the SoC
   sets ``scan_en`` in its own modes. Their arcs include the block's 5% derate
   and the SRAM derate but no clock uncertainty, which appears only in the
-  minimum period of each clock. The SoC should leave the block's cell out of
-  its own derate.
+  minimum period of each clock. Their arcs don't depend on the clock
+  period, so the same models serve the standard grade. The SoC should leave
+  the block's cell out of its own derate.
 * The mode constraints place the port budgets against the clock pin of the
   register whose arrival lies nearest the mean of its clock, and name that pin
   with ``-reference_pin``. They apply to the block's netlist in flat timing
   and budgeting, not to its Liberty view.
 * The timing reports give five paths of each check and clock, not every
   endpoint.
+
+Changes of release 1.3 from release 1.2.1
+------------------------------------------
+
+Release 1.3 is a new layout of every layer, built for ``core_clk`` at 1 GHz and
+signed off at 1 GHz and at 850 MHz. No cycle figure at the ports changed. For
+the SoC:
+
+* The die, every pin and the M7 straps are those of release 1.0, and so are
+  the feed points. In run 35 the abstract was the same file as release
+  1.2.1's (the same SHA-256, beginning with a98b315d0191), and ``make
+  abstract-pins`` found its die and pins equal to release 1.0's.
+* Every mask is new, base layers included, and the GDS, the netlist, the SPEF
+  files, the timing models, the SDC files and the timing reports replace
+  release 1.2.1's. The constraints and timing reports of the standard grade
+  (``func850``) are new views beside those of the 1 GHz grade (``func``). The
+  port budgets in ps are unchanged.
+* ``STATUS.STALL`` (bit 6) is ordinary logic of the base, with the behavior of
+  release 1.2.1, and ``REVISION`` reads 0x00001300. Every spare cell is unused.
+  The flag's register is a flip-flop of the logic and no longer a spare, so the
+  chains hold |scan_flops| flip-flops (table in section Scan) and the SoC's
+  scan patterns must be made anew.
+* The SRAM clock lead that the production macro must accept is now
+  |sram_lead| to |sram_lead_most| ps at FF, where release 1.2.1 gave 47.8 ps
+  as the least. One macro near the root is fed from the net ahead of the root
+  buffer, so the earliest ``core_clk`` pin moved earlier (table in section
+  Clocks).
+* The mean insertion delay at SS is now |insertion_core_clk_ss| ps for
+  ``core_clk`` and |insertion_cfg_clk_ss| ps for ``cfg_clk``, where release
+  1.2.1 gave 331.6 and 350.4 ps. The SoC's clock balancing takes the new
+  figures.
+* The workload draws |power_mw_850mhz| mW at TT at the standard grade, against
+  46.6 mW in release 1.2.1, and |power_mw_1ghz| mW at the 1 GHz grade. The
+  static drop of each grade is given in section Power.
 
 Changes of release 1.2.1 from release 1.2
 ------------------------------------------
@@ -508,36 +573,43 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures come from run 30 of ``runs/runs.rst``, the release run of
-release 1.2.1, which ``make signoff`` with ``--release`` made in a fresh clone
-of commit |views_commit| and which ended in SIGNOFF PASS for release 1.2's
-rebuilt base and for the metal-only change. The views are the change's, in
-``build/turin_mvdr_rev1/views/``. They were built from the change's final DEF,
-whose SHA-256 begins with |final_def|, as their manifest gives, and the other
-figures come from the change's final reports and sign-off report.
+The figures come from the release run of release 1.3, which ``make signoff``
+with ``--release`` makes in a fresh clone. Its views were built at commit
+|views_commit| from the final DEF whose SHA-256 begins with |final_def|, as
+their manifest gives. The sign-off runs of the 1 GHz grade in
+|signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
+that DEF and ended in SIGNOFF PASS. The release candidate is the final DEF of
+run 35 of ``runs/runs.rst``, which ``eco/base.sha256`` names.
 
 ==================================================  ============================================================
 figures                                             source
 ==================================================  ============================================================
 outline, pins, pitch, supply straps                 ``turin_mvdr.lef`` of the views
-clocks and budgets of the ports, output loads       ``turin_mvdr_func.sdc`` of the views
+clocks and budgets of the ports, output loads       ``turin_mvdr_func.sdc`` and ``turin_mvdr_func850.sdc`` of
+                                                    the views
 slack and insertion delay                           ``timing_*.rpt`` of the views
 port register spread, crossing offset, SRAM lead    ``make clock-report``, ``final/clock_report.log``
 feed points                                         ``signoff/feed_points.toml``, checked against the final DEF
-IR drop and power                                   sign-off run in |signoff_run|, which judged the same final DEF
+IR drop and power                                   the sign-off run of each grade, which judged the same final
+                                                    DEF
 scan chains                                         ``make scan-shift``, traced in the placed layout
 ==================================================  ============================================================
 
 ``python3 scripts/integration_figures.py --update doc/integration.rst``
-renews every figure of these notes from the build folder, and ``--signoff``
-names the folder of the sign-off run. Without ``--update`` it prints them. It
-stops without a change when a source is missing, when the views come from more
-than one final DEF, or when the sign-off run judged another layout.
+renews every figure of these notes from the build folder. ``--signoff`` and
+``--signoff-850`` name the folders of the sign-off runs of the 1 GHz and the
+standard grade (``build/signoff/turin_mvdr`` and
+``build/signoff/turin_mvdr_850`` by default). Without ``--update`` it prints
+the figures. It stops without a change when a source is missing, when the
+views come from more than one final DEF, when a mode's ``cfg_clk`` period is
+not twice its ``core_clk`` period, when a sign-off run did not pass, judged
+another layout or timed other periods than its grade's constraints, or when
+the two grades time a port to different clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 3469e5f56d2c
-.. |final_def| replace:: 5e89c179a819
+.. |views_commit| replace:: 816cab338ffb
+.. |final_def| replace:: aca2ba3dab0b
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -557,18 +629,24 @@ than one final DEF, or when the sign-off run judged another layout.
 .. |straps_vss| replace:: 34
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
-.. |port_spread| replace:: 12.1
-.. |crossing_offset_ss| replace:: +20.8
-.. |crossing_offset_ff| replace:: +2.3
-.. |sram_lead| replace:: 47.8
+.. |insertion_core_clk_ss| replace:: 341.3
+.. |insertion_cfg_clk_ss| replace:: 349.5
+.. |port_spread| replace:: 14.0
+.. |crossing_offset_ss| replace:: +5.6
+.. |crossing_offset_ff| replace:: -8.8
+.. |sram_lead| replace:: 60.1
+.. |sram_lead_most| replace:: 152.6
 .. |feed_vdd| replace:: 136
 .. |feed_rows_vdd| replace:: 10, 30, 50 and 70
 .. |feed_vss| replace:: 102
 .. |feed_rows_vss| replace:: 20, 40 and 60
-.. |power_mw| replace:: 46.6
-.. |sram_power_mw| replace:: 34.3
-.. |ir_left| replace:: 1.99% (13.9 mV)
-.. |signoff_run| replace:: ``build/signoff/turin_mvdr_rev1``
-.. |scan_flops| replace:: 9,630
+.. |power_mw_1ghz| replace:: 49.5
+.. |sram_power_mw_1ghz| replace:: 34.8
+.. |signoff_run_1ghz| replace:: ``/var/cache/turin_mvdr/r35``
+.. |power_mw_850mhz| replace:: 46.8
+.. |sram_power_mw_850mhz| replace:: 34.3
+.. |signoff_run_850mhz| replace:: ``/var/cache/turin_mvdr/r35_850``
+.. |ir_left| replace:: 1.98% (13.9 mV)
+.. |scan_flops| replace:: 9,631
 
 .. end of figures
