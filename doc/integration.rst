@@ -480,7 +480,7 @@ signed off at 1 GHz and at 850 MHz. No cycle figure at the ports changed. For
 the SoC:
 
 * The die, every pin and the M7 straps are those of release 1.0, and so are
-  the feed points. In run 35 the abstract was the same file as release
+  the feed points. In run 36, the release run, the abstract was the same file as release
   1.2.1's (the same SHA-256, beginning with a98b315d0191), and ``make
   abstract-pins`` found its die and pins equal to release 1.0's.
 * Every mask is new, base layers included, and the GDS, the netlist, the SPEF
@@ -573,13 +573,13 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures come from the release run of release 1.3, which ``make signoff``
-with ``--release`` makes in a fresh clone. Its views were built at commit
+The figures come from run 36 of ``runs/runs.rst``, the release run of release
+1.3, which ``make signoff`` with ``--release`` made in a fresh clone. Its views were built at commit
 |views_commit| from the final DEF whose SHA-256 begins with |final_def|, as
 their manifest gives. The sign-off runs of the 1 GHz grade in
 |signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
-that DEF and ended in SIGNOFF PASS. The release candidate is the final DEF of
-run 35 of ``runs/runs.rst``, which ``eco/base.sha256`` names.
+that DEF and ended in SIGNOFF PASS. It is the final DEF of run 35 as well, and
+``eco/base.sha256`` names it.
 
 ==================================================  ============================================================
 figures                                             source
@@ -608,7 +608,7 @@ the two grades time a port to different clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 816cab338ffb
+.. |views_commit| replace:: e6f4f80b6c14
 .. |final_def| replace:: aca2ba3dab0b
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
@@ -642,10 +642,10 @@ the two grades time a port to different clocks.
 .. |feed_rows_vss| replace:: 20, 40 and 60
 .. |power_mw_1ghz| replace:: 49.5
 .. |sram_power_mw_1ghz| replace:: 34.8
-.. |signoff_run_1ghz| replace:: ``/var/cache/turin_mvdr/r35``
+.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr``
 .. |power_mw_850mhz| replace:: 46.8
 .. |sram_power_mw_850mhz| replace:: 34.3
-.. |signoff_run_850mhz| replace:: ``/var/cache/turin_mvdr/r35_850``
+.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_850``
 .. |ir_left| replace:: 1.98% (13.9 mV)
 .. |scan_flops| replace:: 9,631
 
