@@ -44,6 +44,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 33   1b69eec  final DEF, GDS    +37.5      0          +11.2   \-           0      9,754       65,567        :doc:`one_ghz_layout`
 34   62e03b6  whole sign-off    +53.0      0          +10.7   320 tracks   0      9,770       65,715        :doc:`one_ghz_layout`
 35   816cab3  whole sign-off    +32.2      0          +10.9   196 tracks   0      9,782       65,666        :doc:`one_ghz_layout`
+36   e6f4f80  release sign-off  +32.2      0          +10.9   196 tracks   0      9,782       65,666        :doc:`release_1_3`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -76,4 +77,7 @@ ps. Their slacks are at 1 GHz. Run 31 timed run 30's routed layout with the
 working tree on ``1b69eec``, with the changes that ``8854f9b`` and
 ``62e03b6`` then committed: run 32's row is the flow's timing after the clock
 tree's repair, and run 33's the sign-off command's slack check. Run 33's
-overflow was not read before its layout was rebuilt.
+overflow was not read before its layout was rebuilt. Run 36 is the release
+run of release 1.3, which gave the same final DEF as run 35, and its figures
+are those of the 1 GHz grade. The 850 MHz grade's setup on the same layout is
++208.6 ps.
