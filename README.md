@@ -40,7 +40,7 @@ gives release 1.2.1's figure from its run 30, at 850 MHz.
 | router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` | same |
 | coverage | 90% of lines and branches | 99.6%, 99.05% | the same | `coverage` | 99.6%, 99.05% |
 | mutants | 85% of all, 70% of control | 100%, 95% | the same | `mutants` | 100%, 95% |
-| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 3.3%, within 27.6 um | the same | `make check-spares` | within 29.9 um |
+| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 3.2% of the 56,822 placed cells, within 27.6 um | the same | `make check-spares` | within 29.9 um |
 | REVISION | metal revision 0 of release 1.3 | 0x00001300 on the RTL and the netlists | the same | goal `bench_revision`, `make revision-ties` | 0x00001201 |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
