@@ -220,7 +220,8 @@ What was not run or stays open
 - The mutant survivor at ``rtl/mvdr_core.sv`` line 477 remains (100% of all
   mutants and 95% of control caught).
 - CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 12
-  minutes at ``6e8bd56``, the same RTL, flow and checks as the release commit.
+  minutes at ``6e8bd56``, with the same RTL, flow and checks as the release
+  commit, and in 11 minutes at ``aee1e34``, after the release documents.
 - From earlier releases: SRAM static hold with a failing macro model, the
   typical-only SRAM view and zero-delay activity, and the final utilization
   (51.0%) after the tree and repairs.

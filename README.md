@@ -152,8 +152,8 @@ testbench with its bound assertions (the beam load and `STALL` checkers),
 synthesis, the layout flow at 1 GHz through detailed placement, the floorplan
 and scan check, the revision ties in the synthesized and placed netlists, the
 spare cells of the placed layout, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off of the placed layout. It took 12
-minutes at `6e8bd56`.
+against the RTL, and the early sign-off of the placed layout. It passed in
+11 minutes at `aee1e34`, in a fresh clone with an empty `HOME`.
 
     make signoff THREADS=8
 
