@@ -4,8 +4,23 @@ SHELL := bash
 .SUFFIXES:
 
 TOP := turin_mvdr
-BUILD := build/$(TOP)
 THREADS ?= 4
+
+# OUTLINE selects the layout: the released 5:1 block, or the 2:1 derivative, whose
+# build folder and sign-off configurations carry its name.
+OUTLINE ?= 5to1
+export OUTLINE
+ifeq ($(OUTLINE),5to1)
+LAYOUT := $(TOP)
+OUTLINE_SUFFIX :=
+else
+LAYOUT := $(TOP)_$(OUTLINE)
+OUTLINE_SUFFIX := _$(OUTLINE)
+endif
+ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
+$(error no outline $(OUTLINE) in flow/)
+endif
+BUILD := build/$(LAYOUT)
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -16,18 +31,20 @@ ifeq ($(RTL),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
 
-SYNTH_DIR := $(BUILD)/synth
+# one synthesis serves both outlines
+SYNTH_DIR := build/$(TOP)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SDC := constraints/func.sdc constraints/flow.sdc
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST ?= $(EQ_DIR)/placed.v
-SIGNOFF := signoff/$(TOP).toml
-STANDARD_SIGNOFF := signoff/$(TOP)_850.toml
+SIGNOFF := signoff/$(LAYOUT).toml
+STANDARD_SIGNOFF := signoff/$(LAYOUT)_850.toml
+FEED_POINTS := signoff/feed_points$(OUTLINE_SUFFIX).toml
 
 include tools/tools.mk
 
-.PHONY: all ci model units unit-cells synth equivalence bench early check-floorplan signoff eco-base feed-points clean FORCE
+.PHONY: all ci ci-layout placed-base model units unit-cells synth equivalence bench early check-floorplan signoff signoff-layout eco-base feed-points clean FORCE
 
 all: ci
 
@@ -37,6 +54,11 @@ ci:
 	$(MAKE) bench
 	$(MAKE) bench-assertions
 	$(MAKE) synth
+	$(MAKE) OUTLINE=5to1 ci-layout placed-base
+	$(MAKE) OUTLINE=2to1 ci-layout
+
+# one outline through global placement, its checks, equivalence and the early sign-off
+ci-layout:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) revision-ties
@@ -115,29 +137,48 @@ check-floorplan: $(PLACED_DEF)
 	$(if $(CHECK_FLOORPLAN),$(CHECK_FLOORPLAN),$(error CHECK_FLOORPLAN is not set by flow/layout.mk))
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/$(LAYOUT)/early
 
-# the whole sign-off of both grades, then the project's own checks and the hand-off
-# views, all of which run even when one fails (SIGNOFF_FLAGS=--record renews
+# the whole sign-off of both outlines at both grades, then each layout's own checks and
+# hand-off views, all of which run even when one fails (SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv)
-signoff: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+# SIGNOFF_FLAGS_<configuration>, where it is defined, replaces SIGNOFF_FLAGS for that
+# one configuration, for example to run a grade that stays open without --release.
+signoff_flags = $(if $(filter undefined,$(origin SIGNOFF_FLAGS_$(1))),$(SIGNOFF_FLAGS),$(SIGNOFF_FLAGS_$(1)))
+
+signoff:
 	status=0; \
-	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def signoff/feed_points.toml --check || status=1; \
-	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(STANDARD_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for outline in 5to1 2to1; do \
+	  $(MAKE) OUTLINE=$$outline signoff-layout || status=1; \
+	done; \
+	exit $$status
+
+signoff-layout: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	status=0; \
+	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def $(FEED_POINTS) --check || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)) || status=1; \
+	signoff run $(STANDARD_SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)_850) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions stall-probes placed-cells views abstract-pins \
-	  clock-report revision-ties check-spares REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
+	  clock-report revision-ties check-spares eco-base REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
 	  || status=1; \
 	exit $$status
 
 # the released base of metal-only changes: the rebuilt final DEF must be the one in
-# eco/base.sha256, or an ECO build stops here
+# eco/base.sha256 (eco/base_2to1.sha256 for the derivative), or an ECO build stops here
+ECO_BASE := eco/base$(OUTLINE_SUFFIX).sha256
+
 eco-base: $(BUILD)/final/$(TOP).def
-	sha256sum --check --strict eco/base.sha256
+	sha256sum --check --strict $(ECO_BASE)
+
+# The placed DEF of the 5:1 block is held to release 1.3's in every run of CI, so that a
+# change of the shared stage scripts that moves or renames one of its objects is found
+# at placement.
+placed-base: $(PLACED_DEF)
+	sha256sum --check --strict eco/placed.sha256
 
 # supply feed points of the IR drop analysis, where the SoC's M8 straps cross the M7 pins
 feed-points: $(BUILD)/final/$(TOP).def
-	python3 scripts/feed_points.py $< signoff/feed_points.toml
+	python3 scripts/feed_points.py $< $(FEED_POINTS)
 
 clean:
-	rm -rf $(BUILD) $(HASH_DIR) build/signoff
+	rm -rf build/$(TOP) build/$(TOP)_2to1 $(HASH_DIR) build/signoff

@@ -220,23 +220,25 @@ foreach {inst gate} $sram_gates {
 }
 
 # sample buffer clock spine
-# The sample macros are placed in pairs along the north edge, 70 to 340 um east of the
-# root. A bare wire from the root to each of them broke the slew limit at their buffers,
-# so they share one repeated spine from the root.
+# The sample macros are placed in pairs, in the 5:1 block along the north edge 70 to
+# 340 um east of the root. A bare wire from the root to each of them broke the slew
+# limit at their buffers, so they share one repeated spine from the root, along the
+# axis of the outline's arrangement.
 # The spine's repeaters and the gates on it are slvt. The clock tree of the 1 GHz
 # layout reaches the macros' drivers 14 ps sooner at FF than that of release 1.2, and
 # with lvt cells the farthest pair led them by only 38.2 ps (run 33).
 set spine_buffer BUFx12f_ASAP7_75t_SL
 set spine_gate_flavor ASAP7_75t_SL
+set spine_index [dict get {x 1 y 2} $spine_axis]
 set spine_groups {}
-set last_x ""
-foreach macro [lsort -integer -index 1 $spine_macros] {
-  lassign $macro inst x y
-  if {$last_x eq "" || $x - $last_x > 20.0 * $dbu} {
+set last ""
+foreach macro [lsort -integer -index $spine_index $spine_macros] {
+  set position [lindex $macro $spine_index]
+  if {$last eq "" || $position - $last > 20.0 * $dbu} {
     lappend spine_groups {}
   }
   lset spine_groups end [concat [lindex $spine_groups end] [list $macro]]
-  set last_x $x
+  set last $position
 }
 # The spine starts from the net ahead of the root buffer, which saves that buffer's delay
 # (about 15 ps at FF) on every sample macro. The gates made the spine slower than the

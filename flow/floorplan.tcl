@@ -184,26 +184,52 @@ set track [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
 set north_y [expr {$track * floor(($core_uy - $macro_height) / $track + 1e-6)}]
 set south_y [expr {$track * ceil($core_ly / $track - 1e-6)}]
 
-# west end, pin edges facing east
-place_macro -macro_name [$covariance_macro getName] -orientation MY -location [list $core_lx $north_y]
-place_macro -macro_name [$steering_macro getName] -orientation MY -location [list $core_lx $south_y]
+if {$macro_arrangement eq "north_row"} {
+  # west end, pin edges facing east
+  place_macro -macro_name [$covariance_macro getName] -orientation MY -location [list $core_lx $north_y]
+  place_macro -macro_name [$steering_macro getName] -orientation MY -location [list $core_lx $south_y]
 
-# north row of facing pairs
-set pair_width [expr {2 * $macro_width + $channel_width}]
-set row_start [expr {$core_lx + $macro_width + $west_end_space}]
-set pair_gap [expr {($core_ux - $row_start - 4 * $pair_width) / 4}]
-set channel_centers {}
-foreach {pair} {0 1 2 3} {
-  set banks [lsort -index 1 [lsearch -all -inline -index 0 $sample_macros $pair]]
-  if {[llength $banks] != 2} {
-    error "sample pair $pair has [llength $banks] macros"
+  # north row of facing pairs
+  set pair_width [expr {2 * $macro_width + $channel_width}]
+  set row_start [expr {$core_lx + $macro_width + $west_end_space}]
+  set pair_gap [expr {($core_ux - $row_start - 4 * $pair_width) / 4}]
+  set channel_centers {}
+  foreach {pair} {0 1 2 3} {
+    set banks [lsort -index 1 [lsearch -all -inline -index 0 $sample_macros $pair]]
+    if {[llength $banks] != 2} {
+      error "sample pair $pair has [llength $banks] macros"
+    }
+    set left [snap [expr {$row_start + $pair_gap / 2 + $pair * ($pair_width + $pair_gap) - $core_lx}] $site_width]
+    set left [expr {$core_lx + $left}]
+    set right [expr {$left + $macro_width + $channel_width}]
+    place_macro -macro_name [lindex $banks 0 1] -orientation MY -location [list $left $north_y]
+    place_macro -macro_name [lindex $banks 1 1] -orientation R0 -location [list $right $north_y]
+    lappend channel_centers [expr {$left + $macro_width + $channel_width / 2}]
   }
-  set left [snap [expr {$row_start + $pair_gap / 2 + $pair * ($pair_width + $pair_gap) - $core_lx}] $site_width]
-  set left [expr {$core_lx + $left}]
-  set right [expr {$left + $macro_width + $channel_width}]
-  place_macro -macro_name [lindex $banks 0 1] -orientation MY -location [list $left $north_y]
-  place_macro -macro_name [lindex $banks 1 1] -orientation R0 -location [list $right $north_y]
-  lappend channel_centers [expr {$left + $macro_width + $channel_width / 2}]
+} elseif {$macro_arrangement eq "west_column"} {
+  # column of facing pairs along the west edge, pair 0 at the north
+  set pair_width [expr {2 * $macro_width + $channel_width}]
+  set pair_rows {}
+  foreach {pair} {0 1 2 3} {
+    set banks [lsort -index 1 [lsearch -all -inline -index 0 $sample_macros $pair]]
+    if {[llength $banks] != 2} {
+      error "sample pair $pair has [llength $banks] macros"
+    }
+    set bottom [expr {$north_y - $pair * $track * ceil(($macro_height + $pair_gap) / $track - 1e-6)}]
+    set right [expr {$core_lx + $macro_width + $channel_width}]
+    place_macro -macro_name [lindex $banks 0 1] -orientation MY -location [list $core_lx $bottom]
+    place_macro -macro_name [lindex $banks 1 1] -orientation R0 -location [list $right $bottom]
+    lappend pair_rows [list $bottom [expr {$bottom + $macro_height}]]
+  }
+
+  # stores stacked at the south edge east of the column, pin edges facing east
+  set store_x [expr {$core_lx + [snap [expr {$pair_width + $store_offset}] $site_width]}]
+  set store_pitch [expr {$track * ceil(($macro_height + $pair_gap) / $track - 1e-6)}]
+  place_macro -macro_name [$steering_macro getName] -orientation MY -location [list $store_x $south_y]
+  place_macro -macro_name [$covariance_macro getName] -orientation MY \
+    -location [list $store_x [expr {$south_y + $store_pitch}]]
+} else {
+  error "unknown macro arrangement $macro_arrangement"
 }
 
 # macro legality
@@ -226,7 +252,8 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-proc spread {ports layer edge from to} {
+# Where an edge has two layers, neighbouring pins alternate between them.
+proc spread {ports layers edge from to} {
   global die_width die_height
   set count [llength $ports]
   set step [expr {($to - $from) / $count}]
@@ -237,7 +264,9 @@ proc spread {ports layer edge from to} {
       north {set location [list $position $die_height]}
       south {set location [list $position 0]}
       west {set location [list 0 $position]}
+      east {set location [list $die_width $position]}
     }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
     place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
     incr index
   }
@@ -251,41 +280,71 @@ proc ports {pattern} {
   }
   return [lsort -dictionary $names]
 }
-
-# samples over their channels
-foreach pair {0 1 2 3} center $channel_centers {
+proc pair_bits {pair} {
   set bits {}
   for {set bit [expr {64 * $pair}]} {$bit < 64 * ($pair + 1)} {incr bit} {
     lappend bits "s_axis_tdata\[$bit\]"
   }
-  set half [expr {$channel_width / 2 - $macro_halo}]
-  spread $bits $pin_layer_north_south north [expr {$center - $half}] [expr {$center + $half}]
+  return $bits
 }
-set middle [expr {([lindex $channel_centers 1] + [lindex $channel_centers 2]) / 2}]
-spread {s_axis_tvalid s_axis_tlast s_axis_tready} $pin_layer_north_south north [expr {$middle - 1.5}] [expr {$middle + 1.5}]
-
-# beams along the south edge
 set beam_ports [concat [lrange [ports m_axis_tdata*] 0 63] m_axis_tvalid m_axis_tlast m_axis_tready \
   [lrange [ports m_axis_tdata*] 64 end]]
-spread $beam_ports $pin_layer_north_south south $row_start $core_ux
+set sample_layers [dict get $pin_layers $sample_pin_edge]
+set beam_layers [dict get $pin_layers $beam_pin_edge]
+set control_layers [dict get $pin_layers $control_pin_edge]
 
-# control, clocks and scan at the west end
-set scan_north {}
-set scan_south {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  if {$chain < $scan_chains / 2} {
-    lappend scan_north "scan_in\[$chain\]" "scan_out\[$chain\]"
-  } else {
-    lappend scan_south "scan_in\[$chain\]" "scan_out\[$chain\]"
+if {$macro_arrangement eq "north_row"} {
+  # samples over their channels
+  foreach pair {0 1 2 3} center $channel_centers {
+    set half [expr {$channel_width / 2 - $macro_halo}]
+    spread [pair_bits $pair] $sample_layers north [expr {$center - $half}] [expr {$center + $half}]
   }
+  set middle [expr {([lindex $channel_centers 1] + [lindex $channel_centers 2]) / 2}]
+  spread {s_axis_tvalid s_axis_tlast s_axis_tready} $sample_layers north [expr {$middle - 1.5}] [expr {$middle + 1.5}]
+
+  # beams along the south edge
+  spread $beam_ports $beam_layers south $row_start $core_ux
+
+  # control, clocks and scan at the west end
+  set scan_north {}
+  set scan_south {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain < $scan_chains / 2} {
+      lappend scan_north "scan_in\[$chain\]" "scan_out\[$chain\]"
+    } else {
+      lappend scan_south "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  set west_ports [concat \
+    $scan_north \
+    [ports s_axil_aw*] [ports s_axil_w*] [ports s_axil_b*] \
+    core_rst_n core_clk scan_en cfg_clk cfg_rst_n \
+    [ports s_axil_ar*] [ports s_axil_r*] \
+    $scan_south]
+  spread [lreverse $west_ports] $control_layers west $margin_y [expr {$die_height - $margin_y}]
+} else {
+  # samples beside their pairs, each pair's bits rising with the macros' write data
+  foreach pair {0 1 2 3} rows $pair_rows {
+    spread [pair_bits $pair] $sample_layers west {*}$rows
+  }
+  set middle [expr {([lindex $pair_rows 1 0] + [lindex $pair_rows 2 1]) / 2}]
+  spread {s_axis_tvalid s_axis_tlast s_axis_tready} $sample_layers west [expr {$middle - 0.75}] [expr {$middle + 0.75}]
+
+  # beams along the east edge, north to south
+  spread [lreverse $beam_ports] $beam_layers east $margin_y [expr {$die_height - $margin_y}]
+
+  # clocks and resets at the west end of the south edge, then the AXI4-Lite and scan
+  set scan_ports {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set south_ports [concat \
+    core_rst_n core_clk scan_en cfg_clk cfg_rst_n \
+    [ports s_axil_aw*] [ports s_axil_w*] [ports s_axil_b*] \
+    [ports s_axil_ar*] [ports s_axil_r*] \
+    $scan_ports]
+  spread $south_ports $control_layers south $core_lx [expr {$store_x - $macro_halo}]
 }
-set west_ports [concat \
-  $scan_north \
-  [ports s_axil_aw*] [ports s_axil_w*] [ports s_axil_b*] \
-  core_rst_n core_clk scan_en cfg_clk cfg_rst_n \
-  [ports s_axil_ar*] [ports s_axil_r*] \
-  $scan_south]
-spread [lreverse $west_ports] $pin_layer_west west $margin_y [expr {$die_height - $margin_y}]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

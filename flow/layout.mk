@@ -1,6 +1,6 @@
 include tools/layout.mk
 
-LAYOUT_SETTINGS := flow/settings.tcl flow/checks.tcl tools/layout.mk tools/layout_hooks.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/checks.tcl tools/layout.mk tools/layout_hooks.tcl
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 POWER_DB := $(BUILD)/power/$(TOP).odb
 GLOBAL_PLACE_DB := $(BUILD)/global_place/$(TOP).odb

@@ -80,15 +80,29 @@ if {[dict size $share] > $scan_chains} {
 
 # chain ends
 # Each domain, the smallest first, takes the free scan_in pins nearest the mean
-# height of its flops, and its bands follow those pins from north to south.
+# position of its flops along the scan pins' edge, and its bands follow those pins,
+# from north to south on a west edge and from east to west on a south edge.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+switch $scan_pin_edge {
+  west {
+    set along 1
+    set across 0
+  }
+  south {
+    set along 0
+    set across 1
+  }
+  default {
+    error "scan pins on the $scan_pin_edge edge"
+  }
+}
 set free {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  lappend free [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set pin_centre [centre [$block findBTerm "scan_in\[$chain\]"]]
+  lappend free [list $chain [lindex $pin_centre $along]]
 }
 
 set pins {}
@@ -96,7 +110,7 @@ foreach entry [lsort -integer -index 1 [lmap {domain count} $share {list $domain
   lassign $entry domain count
   set sum 0.0
   foreach inst [dict get $flops $domain] {
-    set sum [expr {$sum + [lindex [centre $inst] 1]}]
+    set sum [expr {$sum + [lindex [centre $inst] $along]}]
   }
   set mean [expr {$sum / [llength [dict get $flops $domain]]}]
   set nearest [lsort -real -index 2 [lmap pin $free {list {*}$pin [expr {abs([lindex $pin 1] - $mean)}]}]]
@@ -113,7 +127,7 @@ dict for {domain count} $share {
   foreach inst [dict get $flops $domain] {
     lappend members [concat [list $inst] [centre $inst]]
   }
-  set members [lsort -integer -decreasing -index 2 $members]
+  set members [lsort -integer -decreasing -index [expr {$along + 1}] $members]
   set total [llength $members]
 
   for {set band 0} {$band < $count} {incr band} {
@@ -122,13 +136,13 @@ dict for {domain count} $share {
     set last [expr {($band + 1) * $total / $count - 1}]
     set cells [lrange $members $first $last]
 
-    # East along the upper flop of each neighbouring pair and back along the lower,
-    # so that both ends lie at the west end of the band.
+    # Away from the edge along the upper (eastern) flop of each neighbouring pair and
+    # back along the other, so that both ends lie at the band's end at the edge.
     set outward {}
     set back {}
-    set cells [lsort -integer -increasing -index 1 $cells]
+    set cells [lsort -integer -increasing -index [expr {$across + 1}] $cells]
     for {set index 0} {$index < [llength $cells]} {incr index 2} {
-      set pair [lsort -integer -decreasing -index 2 [lrange $cells $index [expr {$index + 1}]]]
+      set pair [lsort -integer -decreasing -index [expr {$along + 1}] [lrange $cells $index [expr {$index + 1}]]]
       lappend outward [lindex $pair 0]
       if {[llength $pair] > 1} {
         set back [linsert $back 0 [lindex $pair 1]]
@@ -183,7 +197,11 @@ dict for {domain count} $share {
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect $port_net
     set box [$scan_out getBBox]
-    $gate setLocation [[$block getCoreArea] xMin] [$box yMin]
+    if {$scan_pin_edge eq "west"} {
+      $gate setLocation [[$block getCoreArea] xMin] [$box yMin]
+    } else {
+      $gate setLocation [$box xMin] [[$block getCoreArea] yMin]
+    }
     $gate setPlacementStatus PLACED
 
     set head [[lindex $order 0 0] getName]

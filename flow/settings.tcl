@@ -1,5 +1,4 @@
 set design turin_mvdr
-set build_dir build/$design
 # The layout's result depends on its thread count, so the count is fixed here and not
 # taken from make. A metal-only change is judged against the base that make rebuilds,
 # which must then be the released database whatever THREADS is.
@@ -40,7 +39,8 @@ set row_height 0.27
 set site_width 0.054
 
 # inputs
-set netlist $build_dir/synth/$design.v
+# Both outlines start from the one synthesized netlist.
+set netlist build/$design/synth/$design.v
 # The layout is timed in operation, with scan_en low as the func mode holds it. The
 # shift paths keep their hold checks there, and their setup has the 100 MHz period of
 # the shift mode, whereas with scan_en free its tree and the gates of scan_out were
@@ -49,18 +49,17 @@ set flow_sdc constraints/func.sdc
 # core_clk period of the standard grade in ps, for its views
 set standard_period 1176.4
 
-# floorplan
-# The SoC abuts four copies of the block, so die and core stay those of release 1.0
-# whatever the netlist's area. Utilization is held by the floorplan check instead.
-set die_size {375.3 75.06}
-set core_area {5.4 1.08 369.9 73.98}
-set channel_width 8.0
-set macro_halo 1.08
-set west_end_space 12.0
-
-# pins
-set pin_layer_west M4
-set pin_layer_north_south M5
+# outline
+# OUTLINE names the layout: the released 5:1 block or the 2:1 derivative. Its own
+# settings give the die, the macro arrangement, the pin edges and the spare grid.
+set outline 5to1
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set outline $::env(OUTLINE)
+}
+if {![file exists flow/outline_$outline.tcl]} {
+  error "no settings for the outline $outline"
+}
+source flow/outline_$outline.tcl
 
 # routing
 # per-net layer ranges come from the layout tool's own command

@@ -148,10 +148,8 @@ dict for {key count} $counts {
 # cluster contents
 # Each cluster carries what a small fix needs in one place. Every gate input and
 # the flip-flops' D are tied low, and a tie drives at most 12 pins of its cluster.
-# A fix draws on the four clusters nearest its logic, and 24 columns of 4 rows give
-# clusters about 15 um apart over the standard-cell area.
-set spare_columns 24
-set spare_rows 4
+# A fix draws on the four clusters nearest its logic. The outline's settings give the
+# columns and rows of clusters, about 15 um apart over the standard-cell area.
 set spare_tie_loads 12
 set spare_mix {
   inv   INVx2_ASAP7_75t_L   2
