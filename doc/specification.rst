@@ -4,7 +4,9 @@ Specification
 ``turin_mvdr`` is one flat ASAP7 hard macro that nulls interference across
 the eight receive channels of a radar front-end. Release 1.3 is built for a
 ``core_clk`` of 1 GHz, and the same layout is also signed off at 850 MHz, the
-standard grade. Every segment of 128 sample vectors is written into one half
+standard grade. Release 1.4 adds a derivative for a second SoC, the same
+netlist laid out in a 2:1 outline and signed off at both grades (section
+Floorplan). Every segment of 128 sample vectors is written into one half
 of a ping-pong sample buffer while the other half is processed. For the
 segment being processed, the MAC lanes accumulate the 36 entries of the 8 x 8
 complex covariance from the buffer. The entries are loaded on the diagonal,
@@ -684,6 +686,124 @@ east   none                                                          0
 The 143 west pins need 0.46 um each along a 66 um edge, well above the M4
 pitch of 0.048 um. Signals route on M1 to M7, and M8 and M9 stay empty for the
 SoC grid.
+
+Derivative in the 2:1 outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays out the same netlist a second time, for a slot of a second
+SoC, in a 2:1 rectangle at 48% utilization. The front-end abuts its west edge
+and the range-FFT cluster its east edge. The SoC's control bridge and clock
+source lie to the south, and the north edge abuts other logic and carries no
+pins. The RTL, the netlist, the function, every cycle count and ``REVISION``
+(0x00001300) are those of release 1.3. The derivative has its own floorplan,
+pins, grid, clock structure and layout, and it is signed off at both grades
+against the same targets, each at its corner and with its margin. The 5:1
+block stays the layout of the first SoC and is rebuilt unchanged.
+
+One set of stage scripts serves both outlines, with a short settings file for
+each (``flow/outline_5to1.tcl`` and ``flow/outline_2to1.tcl``).
+``make OUTLINE=2to1`` builds the derivative in ``build/turin_mvdr_2to1``, and
+its sign-off configurations are ``signoff/turin_mvdr_2to1.toml`` at 1 GHz and
+``signoff/turin_mvdr_2to1_850.toml`` at 850 MHz.
+
+The core is sized from the cells of release 1.3. In run 35 the placed cells
+and taps took about 9,220 um2 and the ten macros 3,612 um2, 12,832 um2 in all,
+so 48% needs a core of about 26,740 um2. Release 1.0's margin rule, four rows
+at the top and bottom and five times that at the sides, would put that core in
+a die of about 238.8 x 119.4 um, or 28,510 um2, which is over the limit of
+28,300 um2. The derivative's margins are therefore derived edge by edge. No
+edge carries a supply ring, because the grid is fed from above through the M7
+straps, and a pin on M4, M5 or M6 needs no more than four rows (1.08 um) to
+reach the core. Every edge gets those four rows. A west margin of 5.4 um would
+still fit, at about 28,000 um2, but nothing on that edge needs it.
+
+=====================================  ===================
+item                                   plan
+=====================================  ===================
+placed cells and taps, release 1.3     9,220 um2 (run 35)
+macros, 10 x 16.72 x 21.6 um           3,612 um2
+core, 232.2 x 115.02 um                26,708 um2
+utilization                            48.0%
+die, 234.36 x 117.18 um                27,462 um2
+=====================================  ===================
+
+The core is 426 rows of 0.27 um by 4,300 sites of 0.054 um, and the die adds
+1.08 um on every side, which makes it exactly twice as wide as it is tall. The
+die area is held to at most 28,300 um2, as for the 5:1 block. The
+derivative's taps and repair buffers follow its own rows and wires, so its
+placed area and utilization come from its first placement (table below).
+
+=====  ============================================================  =====  ======  ==============
+edge   ports                                                         pins   layer   edge a pin, um
+=====  ============================================================  =====  ======  ==============
+west   ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,        259    M4, M6  0.45
+       ``s_axis_tready``
+east   ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,        131    M4, M6  0.89
+       ``m_axis_tready``
+south  AXI4-Lite (106), ``core_clk``, ``cfg_clk``, ``core_rst_n``,   143    M5      0.55
+       ``cfg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+north  none                                                          0
+=====  ============================================================  =====  ======  ==============
+
+The south pins start at the west end and take about 80 um of the edge. On the
+west edge the bits of channel pair p (``s_axis_tdata[64p+63:64p]``) lie in bit
+order within the rows of sample pair p, on M4 and M6 in turn. The 64 pins of
+a pair are spread over its own 21.6 um, 0.34 um apart and 0.68 um apart on one
+layer, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tready`` stand in
+the gap between pairs 1 and 2. Every spacing is well above the M4 to M6
+pitches.
+
+The macro is 16.72 x 21.6 um, with every signal pin on M4 along its x = 0
+edge and its supply on horizontal M4 bars, which the core's vertical M5 straps
+cross and connect to. The macros therefore stay in R0 and MY, as on the 5:1
+block. Turned by 90 degrees, a macro's bars would run parallel to the M5
+straps and never meet them.
+
+The eight sample macros stand in a column of four facing pairs, flush with the
+core's west and north edges, with pair 0 at the north. In each pair the western
+macro is placed in MY and the eastern one in R0, so that both pin edges face
+an 8 um channel between them, and the pair is 41.44 um wide. The pairs are
+2.16 um apart, the halos of two macros, so the column is
+4 x 21.6 + 3 x 2.16 = 92.9 um tall and leaves 22.1 um of the core's height
+under it. A pair's channel runs north to south and is open only at its ends,
+so it cannot face the sample pins. The sample bits of a pair reach its channel
+over the pair's western macro on M6. About 300 M6 tracks over the macro's
+21.6 um are free of the grid, and a pair needs 66 of them.
+
+The logic is expected to follow the data from west to east. The crossbar lies
+east of the sample macros. The register file is a band that runs east from
+the crossbar, at most about 190 um long (the core's width east of the column),
+which is inside the 220 um that the file read's budget allows for wire
+(section One-cycle paths). The three lanes lie beside the band, so each lane
+reaches every read port across the band rather than along it. The beam
+assembly and its FIFO lie along the east edge at the beam pins. The covariance
+and steering macros are stacked one above the other with their pin edges
+facing east, flush with the south edge about 40 um east of the column. The
+control logic, the clock and reset entry, host control, the sequencer and the
+reciprocal unit take the south-west corner under the column and the strip
+between the column and the stores, next to the south pins.
+
+The floorplan check follows the outline. For the derivative it requires the 2:1
+die and core, the sample pins on the west edge, the beam pins on the east edge,
+every other pin on the south edge, macros in R0 or MY only, the stores facing
+east and flush with the south edge, and chains whose ends lie toward the south
+edge. Its sample-pin rule holds the 64 pins of each pair on the west edge
+within that pair's rows, where the 5:1 block's rule holds them over the pair's
+channel on the north edge. A pair whose pins are split fails in either form.
+
+This plan is refined from the derivative's first placement, with its
+congestion map, wire length and worst paths.
+
+==============================================  ======================
+first placement                                 figure
+==============================================  ======================
+placed cells and taps                           *(first placement)*
+utilization after placement                     *(first placement)*
+global-route overflow                           *(first placement)*
+wire length                                     *(first placement)*
+worst setup at SS on the estimates, 1 GHz       *(first placement)*
+worst file read to lane operand register        *(first placement)*
+==============================================  ======================
 
 Clock structure
 ---------------
