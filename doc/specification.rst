@@ -884,6 +884,16 @@ reset control          6           0%
 
 Registers of a reset synchronizer or a clock-domain crossing stay ungated.
 
+In the derivative ``core_clk`` and ``cfg_clk`` enter on the south edge near
+its west end, and ``cfg_clk`` serves host control in the south-west strip. The
+tree and the SRAM clock spine are planned again for the sample column and the
+two stores, by the same method and rules as above. Every SRAM gate is fed
+ahead of the tree, and the spine's repeaters and gates are slvt where the lead
+needs them. Every macro's lead at FF must lie within 40 to 160 ps, and the
+port registers on the three signal edges within 30 ps of the mean arrival. The
+leads, the spread of the port registers and the insertion delays come from
+the derivative's release run *(release run)*.
+
 Resets
 ------
 
@@ -924,6 +934,12 @@ most 750, and shifting a full pattern then takes 7.5 us at 100 MHz. The
 spare flip-flops of *Spare cells* are stitched like any other. The scan cells'
 inverted output is accounted for in the chains. Scan shifts at 100 MHz on both
 clocks, and every clock gate is open while ``scan_en`` is high.
+
+The derivative's 16 chains are stitched by location in the same way, each in
+one clock domain, and both ends of every chain lie toward the south edge,
+where its ``scan_in`` and ``scan_out`` pins are. The limit of 750 flip-flops a
+chain holds there too, and the chain lengths come from the derivative's layout
+*(first placement)*.
 
 Spare cells
 -----------
@@ -992,6 +1008,13 @@ placed cells, counted in 2 um bins, started from a grid of 24 columns by 4
 rows of equal cell count, so that a run repeats exactly. A centre inside a
 macro or its halo moves to the nearest point outside.
 
+The derivative holds the same clusters with the same cells, 96 on
+``core_clk`` and four on ``cfg_clk``, 1,836 spare cells in all, which must stay
+at least 1.5% of its placed cells. Their centres come from the same k-means and
+pull over its own placed cells, started from a grid that follows the 2:1
+outline, and every kind must again lie within 30 um of every placed cell. The
+reach is that of its final layout *(release run)*.
+
 Clock of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1016,6 +1039,9 @@ Each of the eight bits of the metal revision in ``REVISION`` is read from a
 tie cell of its own. The opposite tie (``revision_twin_<i>``) is placed beside
 each, with its output open, and both cells and the live net are kept from the
 repairs. A metal revision moves a bit's net from one tie to the other.
+
+The derivative has the same eight tie pairs, and its live ties read metal
+revision 0.
 
 Measured reach
 ~~~~~~~~~~~~~~
@@ -1191,6 +1217,14 @@ goal                                                                        52  
 A gated SRAM sees a clock edge only in the cycles in which it is selected, so
 its view's clock-pin energy follows the selected cycles rather than every
 edge.
+
+The derivative's grid is built in the same way. Its rails and its M5, M6 and
+M7 straps keep the 5:1 block's pitches and widths, and the vertical M7 straps
+are its supply pins, where the SoC's M8 and M9 grid lands. Its static drop is
+held to 3% per rail at the workload power of the 1 GHz grade, which is the
+larger, with the feed points taken as for the 5:1 block where the SoC's M8
+straps cross the M7 straps. Its workload power is held to the same goals. The
+drop and the power come from its release run *(release run)*.
 
 Cell budgets
 ------------
