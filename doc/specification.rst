@@ -1294,8 +1294,9 @@ once on a bad input.
 ===================  ============================================================  ==========================
 check                what it holds                                                 run by
 ===================  ============================================================  ==========================
-floorplan and scan   utilization within 1.5 points of 48%, the 5:1 die and core,   ``make check-floorplan``
-                     macro keep-outs and sides, pin sides, chains, routing layers
+floorplan and scan   utilization within 1.5 points of 48%, the outline's die and   ``make check-floorplan``
+                     core, macro keep-outs and sides, pin sides, sample pins,
+                     chains, routing layers
 scan shift           a pattern through every chain to its ``scan_out``             ``make scan-shift``
 reset                no control output unknown after each reset, four-state,       ``make reset-x``
                      on the RTL and the netlist
@@ -1313,7 +1314,7 @@ SRAM clock lead      40 ps or more at FF, port registers within 30 ps of the mea
 revision ties        each metal revision bit read from a tie of its own or its     ``make revision-ties``
                      twin, the other open and within 5 um, the metal revision
                      read equal to the expected one
-ECO base             the rebuilt final DEF equal to the released one               ``make eco-base``
+ECO base             the rebuilt final DEF equal to its outline's released one     ``make eco-base``
 change's wiring      only the nets that a change touched are rewired, and no       ``make compare-wiring``
                      clock net, against the base's final DEF
 change's masks       only the GDS layers that a change may alter differ from the   ``make eco-checks``
@@ -1324,7 +1325,8 @@ hand-off views       every view present, of its corner and mode, the func mode a
                      both grades (``func`` and ``func850``), built from the final
                      DEF, in the manifest with its checksum
 abstract pins        the abstract's die and every pin's shapes and layers, supply  ``make abstract-pins``
-                     straps included, equal to release 1.0's
+                     straps included, equal to release 1.0's for the 5:1 block
+                     and to the derivative's own plan
 ===================  ============================================================  ==========================
 
 The new checks were each seen to fail on a bad input: the spare check on a
@@ -1350,9 +1352,9 @@ scripts and settings and the constraints are frozen again. A later change of
 function is an ECO made on the frozen layout with the spare cells and the
 revision ties, and released on its own.
 
-The base of every later ECO is the final DEF of release 1.3, whose SHA-256,
-taken from the release run, stands in ``eco/base.sha256`` and in the release
-record. An ECO build first rebuilds the base from the frozen files and runs
+The base of every later ECO of the 5:1 block is the final DEF of release 1.3,
+whose SHA-256, taken from the release run, stands in ``eco/base.sha256`` and in
+the release record. An ECO build first rebuilds the base from the frozen files and runs
 ``make eco-base``, which compares the rebuilt final DEF with that checksum and
 stops the build on any difference. The layout runs on a fixed number of
 threads whatever make's ``THREADS``, so a rebuild with make's defaults gives
@@ -1384,6 +1386,31 @@ A metal-only change keeps every cell and its place, the die, the pins and the
 abstract LEF. It alters the metal and via layers of the GDS, the netlist, the
 SPEF and the timing views, and it raises the metal revision that
 ``REVISION`` reads.
+
+Two outlines
+~~~~~~~~~~~~
+
+The derivative of release 1.4 is a base of its own. Its base is its final DEF
+of release 1.4, whose SHA-256 stands in ``eco/base_2to1.sha256`` beside
+``eco/base.sha256``, and the release shows a rebuild with make's defaults giving
+the same bytes. An ECO is made on one outline, and its build rebuilds and
+compares that outline's base.
+
+Each outline counts its metal revisions from 0. ``REVISION`` orders the
+changes of one outline only, and each SoC carries one outline, so the
+software of an SoC reads one sequence. A sequence shared by both outlines
+would mislead it. Both bases read 0x00001300, and if a fix on the 5:1 block
+became metal revision 1 and a fix on the derivative metal revision 2,
+software that enables a feature from a value on, as it reads ``STALL`` from
+0x00001201 on, would take the derivative at revision 2 to hold the 5:1
+block's fix as well.
+
+The stage scripts now serve both outlines, and a change to them must leave the
+5:1 block's layout as released. The SHA-256 of its placed DEF is therefore
+committed, CI compares the placed DEF of every landing with it, and
+``make eco-base`` runs on the 5:1 block before any change of the flow lands,
+since a difference that only the final DEF shows would otherwise first appear
+in a release run.
 
 Metal revision 1
 ~~~~~~~~~~~~~~~~
