@@ -15,7 +15,9 @@ the review of the plan for the first metal-only change (metal revision 1, the
 ``STALL`` flag), and M1 to M6 from the review of its RTL patch on the
 requirements, the interface and the patch alone, before the patch landed. G1
 to G4 came from the review of the plan for the 1 GHz grade of release 1.3,
-signed off at 1 GHz and 850 MHz on one layout. A covering run marked planned does not exist yet. Every testbench run named here
+signed off at 1 GHz and 850 MHz on one layout, and D1 to D4 from the review of
+the plan for the derivative of release 1.4 in a 2:1 outline. A covering run
+marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
 .. list-table::
@@ -604,3 +606,61 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        ``signoff/turin_mvdr.toml``.
      - goal ``power_mw`` in ``signoff/turin_mvdr.toml``, run 34 and the
        release run
+   * - D1
+     - The derivative's planned macro arrangement could not be built.
+     - The plan turned the macros by 90 degrees for a column of four pairs
+       165.6 um tall. A turned macro's M4 supply bars run parallel to the
+       core's vertical M5 straps and never connect, so the grid check fails,
+       and its pin edge faces north or south, which the floorplan check
+       rejects. In R0 and MY a pair's channel runs north to south, open only
+       at its ends, so no channel faces the west-edge sample pins.
+     - high
+     - The macros stay in R0 and MY, in a column of four pairs
+       4 x 21.6 + 3 x 2.16 = 92.9 um tall, which fits the core's height. The
+       sample bits reach each pair's channel over its western macro on M6
+       (about 300 free tracks for 66 nets), and each pair's 64 pins lie within
+       its own rows of the west edge (*Specification*, section Floorplan).
+     - ``make check-floorplan`` on the derivative with its sample-pin rule,
+       sign-off ``grid`` and ``macros`` (planned)
+   * - D2
+     - The fallback for a missed 1 GHz could not be released.
+     - With ``--release`` a pending row counts as failed, and ``make signoff``
+       passed one flag to every configuration. A derivative that ended at,
+       for example, -15 ps at 1 GHz would fail the whole release run, the 5:1
+       block's included, and no configuration existed for a frequency between
+       the two grades.
+     - high
+     - ``make signoff`` takes the flag for each configuration. In that case
+       the derivative's 1 GHz configuration runs without ``--release`` and
+       reports SIGNOFF OPEN with its row, and the README says which grade is
+       not signed off. A frequency between the grades is claimed only through
+       a further configuration at that period that passes with
+       ``--release``.
+     - the flags of each configuration in ``make signoff`` (planned)
+   * - D3
+     - One metal revision sequence across both outlines misleads software.
+     - Both bases read 0x00001300. With a fix on the 5:1 block as metal
+       revision 1 and one on the derivative as revision 2, software that
+       enables a feature from a value on, as it reads ``STALL`` from
+       0x00001201 on, takes the derivative to hold the 5:1 block's fix.
+     - medium
+     - Each outline counts its metal revisions from 0, ``REVISION`` orders the
+       changes of one outline only, and each SoC carries one outline. The
+       derivative's final DEF has its own base checksum
+       (``eco/base_2to1.sha256``).
+     - the derivative's base checksum (planned), the integration notes
+       (section Derivative in the 2:1 outline)
+   * - D4
+     - The 5:1 block's byte identity would first be found wrong in the
+       release run.
+     - CI placed the 5:1 layout but recorded no checksum, while the
+       clock-tree stage was generalized for both outlines. An insertion in
+       another order renames the spine's buffers, and the final DEF no longer
+       equals release 1.3's, which only the release run of about 100 minutes
+       would show.
+     - low
+     - The SHA-256 of the 5:1 block's placed DEF is committed and CI compares
+       the placed DEF with it. ``make eco-base`` runs before any change of the
+       flow lands.
+     - CI's comparison of the placed DEF, to be seen failing once on a
+       changed input (planned)
