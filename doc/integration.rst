@@ -7,8 +7,11 @@ range-FFT cluster on its south edge. The SoC carries four of them, one for each
 receiver group of eight channels. One layout serves two grades, with
 ``core_clk`` at 1 GHz or at 850 MHz (the standard grade). Its ports, registers
 and resets are specified in *Interface*, and its structure in *Specification*.
-Every figure in these notes is taken from the hand-off views, final reports
-and sign-off runs of one run, which the section Source of the figures names.
+Release 1.4 adds a derivative of the same netlist in a 2:1 outline for a
+second SoC, and the section Derivative in the 2:1 outline gives what differs
+for it. Every figure of the other sections is taken from the hand-off views,
+final reports and sign-off runs of one run, which the section Source of the
+figures names.
 
 Outline
 -------
@@ -471,6 +474,133 @@ Known limits of the views:
   and budgeting, not to its Liberty view.
 * The timing reports give five paths of each check and clock, not every
   endpoint.
+
+Derivative in the 2:1 outline
+-----------------------------
+
+Release 1.4 adds a second layout of the same netlist, in a 2:1 outline, for a
+slot of a second SoC. Its ports, registers, resets, cycle figures and
+``REVISION`` (0x00001300) are those of the 5:1 block, which stays the block
+of the first SoC and is rebuilt unchanged. What the other sections require of
+the SoC holds for the derivative as well, the clock pins' 10 ps limit, scan
+shift and the production SRAM included, and this section gives what differs.
+Its figures are planned, and those that only the derivative's layout can give
+are marked as left to its release run.
+
+The planned die is 234.36 um wide and 117.18 um tall (27,462 um2, exactly 2 to
+1). The views describe it in orientation N, with the sample pins on the west
+edge toward the front-end. The abstract obstructs M1 to M7 over the whole
+block, so the SoC crosses it on M8 and M9 only, as for the 5:1 block.
+
+=====  ====================================  =====================================  ====
+edge   abuts                                 ports                                  pins
+=====  ====================================  =====================================  ====
+west   digital front-end                     samples in                             259
+east   range-FFT cluster                     beams out                              131
+south  control bridge, clock source          AXI4-Lite, clocks, resets, scan        143
+north  other logic                           none                                   0
+=====  ====================================  =====================================  ====
+
+Edges and pins
+~~~~~~~~~~~~~~
+
+The pins on the west and east edges are on M4 and M6 in turn, and those on the
+south edge on M5. The budgets are the maximum and minimum external delay that
+the constraints leave to the SoC, the same number of ps at both grades and the
+same as for the 5:1 block. They are placed against the mean clock arrival, at
+the clock pin of the register whose arrival lies nearest the mean of its
+clock. The sample and beam budgets assume abutted neighbors, and the
+AXI4-Lite budget a bridge across the die.
+
+=====  ==============================================  ====  ======  ============  ===========  ==========================================
+edge   port                                            pins  layer   clock         max, min     planned position
+                                                                                   (ps)
+=====  ==============================================  ====  ======  ============  ===========  ==========================================
+west   ``s_axis_tdata[64p+63:64p]``, p = 0 to 3        256   M4, M6  ``core_clk``  470, 0       within the rows of sample pair p, pair 0
+                                                                                                at the north, in bit order
+west   ``s_axis_tvalid``, ``s_axis_tlast``,            3     M4, M6  ``core_clk``  470, 0       between sample pairs 1 and 2
+       ``s_axis_tready``
+east   ``m_axis_tdata``, ``m_axis_tvalid``,            131   M4, M6  ``core_clk``  470, 0       along the edge
+       ``m_axis_tlast``, ``m_axis_tready``
+south  ``core_clk``                                    1     M5      ``core_clk``  \-           near the west end
+south  ``cfg_clk``                                     1     M5      ``cfg_clk``   \-           near the west end
+south  ``core_rst_n``                                  1     M5      ``core_clk``  470, 0       within about 80 um of the west end
+south  ``cfg_rst_n``                                   1     M5      ``cfg_clk``   470, 0       within about 80 um of the west end
+south  AXI4-Lite (``s_axil_*``)                        106   M5      ``cfg_clk``   1290, 0      within about 80 um of the west end
+south  ``scan_en``, ``scan_in``, ``scan_out``          33    M5      ``core_clk``  470, 0       within about 80 um of the west end
+north  none                                            0
+=====  ==============================================  ====  ======  ============  ===========  ==========================================
+
+The pins of a sample pair are about 0.34 um apart, the beam pins about
+0.89 um and the south pins about 0.55 um. The exact positions are those of the
+derivative's abstract *(release run)*. Every data port is registered next to
+its pin, by the registers listed in section Pins.
+
+Clocks and supply
+~~~~~~~~~~~~~~~~~
+
+The SoC sets the clocks of one grade, as for the 5:1 block, and the 10 ps
+limit between the arrivals at the two clock pins holds here too.
+
+========  =============  ============  ==========================  ==============================================
+grade     core_clk (ps)  cfg_clk (ps)  constraints                 timing reports
+========  =============  ============  ==========================  ==============================================
+1 GHz     1000           2000          ``turin_mvdr_func.sdc``     ``timing_func_ss.rpt``, ``timing_func_ff.rpt``
+standard  1176.4         2352.8        ``turin_mvdr_func850.sdc``  ``timing_func850_ss.rpt``,
+                                                                   ``timing_func850_ff.rpt``
+========  =============  ============  ==========================  ==============================================
+
+The supply pins are VDD and VSS straps on M7 that run the full height of the
+block, at the 5:1 block's pitch (10.8 um between straps of one rail) and width
+(0.544 um). The SoC's M8 and M9 grid lands on these vertical straps. The
+block's IR drop is taken with ideal sources where the SoC's M8 straps cross
+them, one strap of each rail every 20 um across the block's height, as for the
+5:1 block. The drop is held to the block's 3% per rail at the workload power
+of the 1 GHz grade. A sparser M8 grid, or one whose straps miss those rows,
+invalidates the drop given below.
+
+Views and figures
+~~~~~~~~~~~~~~~~~
+
+``make OUTLINE=2to1 views`` writes the derivative's views into
+``build/turin_mvdr_2to1/views/`` from its final database, with the file names,
+corners and checks of section Hand-off views. The SoC gets the GDS, the
+abstract LEF, the scan-stitched netlist, the SPEF files and Liberty models of
+each corner, the constraints of each grade and the SS and FF timing reports of
+each grade. None of them can stand in for the 5:1 block's, although the names
+are the same.
+
+The figures that only the derivative's layout can give are left to its release
+run.
+
+==================================================  ========================
+figure                                              value
+==================================================  ========================
+mean insertion delay at SS, ``core_clk``            *(release run)*
+mean insertion delay at SS, ``cfg_clk``             *(release run)*
+spread of the port registers' clock arrival         *(release run)*
+SRAM clock lead at FF, least and largest            *(release run)*
+worst setup at SS and hold at FF, 1 GHz             *(release run)*
+worst setup at SS and hold at FF, 850 MHz           *(release run)*
+workload power at TT, 1 GHz and 850 MHz             *(release run)*
+worst static drop, each rail and grade              *(release run)*
+M7 straps and feed points of each rail              *(release run)*
+flip-flops of each scan chain                       *(release run)*
+==================================================  ========================
+
+Metal revisions of two outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's base reads ``REVISION`` 0x00001300, metal revision 0, as the
+5:1 block's base does, and the two outlines count their metal revisions apart,
+each from 0. A metal-only change is made on one outline, raises that
+outline's metal revision only, and is based on that outline's final DEF
+(``eco/base.sha256`` for the 5:1 block, ``eco/base_2to1.sha256`` for the
+derivative). ``REVISION`` therefore orders the releases of one outline, and
+each SoC carries one outline. Software that enables a feature from a metal
+revision on must take that value from its own outline's sequence, and must
+never assume a change of one outline on the other, because the same value
+names different changes on the two.
 
 Changes of release 1.3 from release 1.2.1
 ------------------------------------------
