@@ -612,7 +612,8 @@ resets, west        470         1000 - 470 - 35 - 30 - 40             425     60
 ==================  ==========  ====================================  ======  ==========
 
 The last column starts from the standard grade's 1,176.4 and 2,352.8 ps with
-the same items.
+the same items. The derivative has the same budgets, with its ports on the
+edges of section Floorplan.
 
 The minimum input delay is 0 ps, so each input register needs about one hold
 buffer at FF, about 400 in all.
@@ -784,7 +785,7 @@ reciprocal unit take the south-west corner under the column and the strip
 between the column and the stores, next to the south pins.
 
 The floorplan check follows the outline. For the derivative it requires the 2:1
-die and core, the sample pins on the west edge, the beam pins on the east edge,
+die, the sample pins on the west edge, the beam pins on the east edge,
 every other pin on the south edge, macros in R0 or MY only, the stores facing
 east and flush with the south edge, and chains whose ends lie toward the south
 edge. Its sample-pin rule holds the 64 pins of each pair on the west edge
@@ -794,16 +795,16 @@ channel on the north edge. A pair whose pins are split fails in either form.
 This plan is refined from the derivative's first placement, with its
 congestion map, wire length and worst paths.
 
-==============================================  ======================
-first placement                                 figure
-==============================================  ======================
-placed cells and taps                           *(first placement)*
-utilization after placement                     *(first placement)*
-global-route overflow                           *(first placement)*
-wire length                                     *(first placement)*
-worst setup at SS on the estimates, 1 GHz       *(first placement)*
-worst file read to lane operand register        *(first placement)*
-==============================================  ======================
+=================================================  ======================
+first placement                                    figure
+=================================================  ======================
+placed cells and taps                              *(first placement)*
+utilization after placement                        *(first placement)*
+global-route overflow                              *(first placement)*
+wire length                                        *(first placement)*
+worst setup at SS on the estimates, 1 GHz          *(first placement)*
+worst setup, file read to lane operand register    *(first placement)*
+=================================================  ======================
 
 Clock structure
 ---------------
