@@ -34,7 +34,7 @@ $(3)
 mv $(VIEWS_DIR)/log/$(1)/source.new $(VIEWS_DIR)/log/$(1)/source.txt
 endef
 
-view_session = $(call view_step,$(1),$(2),VIEW=$(1) $(call run_layout,views,views/log/$(1)))
+view_session = $(call view_step,$(1),$(2),VIEW=$(1) THREADS=$(THREADS) $(call run_layout,views,views/log/$(1)))
 
 # parasitics and timing model of one corner
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) $(VIEW_SETTINGS) \

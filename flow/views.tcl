@@ -1,6 +1,12 @@
 source flow/settings.tcl
 source flow/corners.tcl
-set_layout_threads
+
+# No view depends on the thread count, so the sessions that make starts take its own.
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_layout_threads
+}
 
 # VIEW names the session: a corner (ss, tt, ff), a mode at a corner (func_ss), a mode
 # (func, func850, shift) or the abstract. func850 is the func mode of the standard grade.
