@@ -12,7 +12,7 @@ VIEW_MANIFEST := $(VIEWS_DIR)/manifest.txt
 
 .PHONY: views check-views
 
-# hand-off views, all from the final database
+# hand-off views, all from the final layout
 CHECK_VIEWS = tclsh scripts/check_views.tcl $(TOP) $(VIEWS_DIR) $(BUILD)/final
 
 views: $(VIEW_MANIFEST)
@@ -38,7 +38,7 @@ view_session = $(call view_step,$(1),$(2),VIEW=$(1) THREADS=$(THREADS) $(call ru
 
 # parasitics and timing model of one corner
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) $(VIEW_SETTINGS) \
-  $(call hashed,constraints/views.sdc $(SDC))
+  $(call hashed,scripts/extract_parasitics.tcl constraints/views.sdc $(SDC))
 	$(call view_session,$*,$(TOP)_$*.lib $(TOP)_$*.spef)
 
 # timing of one mode at one corner

@@ -42,11 +42,18 @@ proc read_corner {corner} {
 
 if {$view in {ss tt ff}} {
   # parasitics
+  # OpenROAD extracts the final DEF as sign-off does, so an SoC timed with the views sees
+  # the signed-off block. The layout tool's own extraction of the database gave release
+  # 1.3 a setup slack at SS 9.8 ps below sign-off's.
+  set spef $views/${design}_$view.spef
+  file delete $spef
+  set ::env(EXTRACT_DEF) $build_dir/final/$design.def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(THREADS) [thread_count]
+  exec openroad -no_splash -exit scripts/extract_parasitics.tcl >@ stdout 2>@ stderr
+
   read_corner $view
   read_db $final_db
-  set spef $views/${design}_$view.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
   read_spef $spef
 
   # timing model

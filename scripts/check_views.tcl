@@ -86,7 +86,7 @@ foreach name $names {
 
 # final layout
 # Die, signal pins with their shapes, M7 straps that span the die, cells without fill
-# and taps, and the nets that have wires or reach a pin, which the extraction writes.
+# and taps, and the nets that have wires, which the extraction writes.
 set def_pins {}
 set straps {VDD 0 VSS 0}
 set cells 0
@@ -135,7 +135,7 @@ while {[gets $file line] >= 0} {
         incr nets
         set wired 0
       }
-      if {[string first "ROUTED" $line] >= 0 || [string first "( PIN " $line] >= 0} {
+      if {[string first "ROUTED" $line] >= 0} {
         set wired 1
       }
       if {[string index [string trimright $line] end] eq ";" && $wired} {
@@ -200,7 +200,7 @@ foreach corner [dict keys $voltages] {
     set count 0
   }
   if {$count != $extracted} {
-    fault "$name has $count nets, the final DEF $extracted with wires or pins"
+    fault "$name has $count nets, the final DEF $extracted with wires"
   }
 }
 
