@@ -183,8 +183,10 @@ foreach {corner voltage} $voltages {
 }
 
 # spef
-# The kit has one set of extraction rules, so the corners' files can only be told from
-# other layouts, not from each other.
+# Every corner must be OpenROAD's extraction of the final DEF, the one that sign-off
+# times. The kit has one set of extraction rules, so the corners' files differ only in
+# their date line.
+set first_spef ""
 foreach corner [dict keys $voltages] {
   set name ${design}_$corner.spef
   if {![present $name]} {
@@ -196,11 +198,20 @@ foreach corner [dict keys $voltages] {
   if {![regexp "\\*DESIGN \"$design\"" $head]} {
     fault "$name is not of $design"
   }
+  if {![regexp {\*PROGRAM "([^"]*)"} $head -> program] || $program ne "OpenROAD"} {
+    fault "$name was not written by OpenROAD's extraction"
+  }
   if {[catch {exec grep -c {^\*D_NET } $views/$name} count]} {
     set count 0
   }
   if {$count != $extracted} {
     fault "$name has $count nets, the final DEF $extracted with wires"
+  }
+  set body [lindex [exec grep -v {^\*DATE } $views/$name | sha256sum] 0]
+  if {$first_spef eq ""} {
+    set first_spef [list $name $body]
+  } elseif {$body ne [lindex $first_spef 1]} {
+    fault "$name is another extraction than [lindex $first_spef 0]"
   }
 }
 
