@@ -8,7 +8,6 @@ if {[info exists ::env(LAYOUT_DEF)]} {
 # targets of the specification
 set utilization_target 0.48
 set utilization_band 0.015
-set outline_ratio 5.0
 set outline_tolerance 0.01
 set chain_count 16
 set chain_length_limit 750
@@ -109,25 +108,52 @@ proc pin_edge {inst} {
     return other
   }
 }
+proc pair_index {inst} {
+  if {[regexp {g_pair\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    return $index
+  }
+  return ""
+}
 set sample_macros {}
+set stores {}
 set wrong {}
 foreach macro $macros {
   set name [$macro getName]
   set edge [pin_edge $macro]
+  if {[$macro getOrient] ni {R0 MY}} {
+    lappend wrong "$name is [$macro getOrient]"
+  }
   if {[string match $sample_buffer_macros $name]} {
     lappend sample_macros $macro
   } elseif {[string match $covariance_store_macro $name] || [string match $steering_store_macro $name]} {
-    if {$edge ne "east" || [[$macro getBBox] xMin] != [$core xMin]} {
+    lappend stores $macro
+    if {$edge ne "east" || ($macro_arrangement eq "north_row" && [[$macro getBBox] xMin] != [$core xMin])} {
       lappend wrong "$name faces $edge"
     }
   } else {
     lappend wrong "$name has no role"
   }
 }
-verdict [expr {[llength $wrong] == 0 && [llength $macros] == 10}] "west macros" \
-  "[llength $macros] macros, covariance and steering stores at the west edge facing east [join $wrong {, }]"
+if {$macro_arrangement eq "north_row"} {
+  set store_name "west macros"
+  set store_rule "at the west edge facing east"
+} else {
+  set store_name "store macros"
+  set store_rule "stacked at the south edge facing east"
+  set lowest [lindex [lsort -integer [lmap store $stores {[$store getBBox] yMin}]] 0]
+  if {[llength $stores] > 0 && $lowest - [$core yMin] > $row_height * $dbu} {
+    lappend wrong [format "the stores stand %.3f um above the south edge" [um [expr {$lowest - [$core yMin]}]]]
+  }
+  if {[llength [lsort -unique [lmap store $stores {[$store getBBox] xMin}]]] > 1} {
+    lappend wrong "the stores are not stacked"
+  }
+}
+verdict [expr {[llength $wrong] == 0 && [llength $macros] == 10}] $store_name \
+  "[llength $macros] macros, covariance and steering stores $store_rule [join $wrong {, }]"
 
+# A pair is an east-facing macro and a west-facing one on the same rows across a channel.
 set channels {}
+set pairs {}
 foreach macro $sample_macros {
   if {[pin_edge $macro] ne "east"} {
     continue
@@ -138,19 +164,54 @@ foreach macro $sample_macros {
     set gap [um [expr {[$facing xMin] - [$box xMax]}]]
     if {[pin_edge $other] eq "west" && [$facing yMin] == [$box yMin] && abs($gap - $channel_width) <= $channel_tolerance} {
       lappend channels [list [$box xMax] [$facing xMin]]
+      set index [pair_index $macro]
+      if {$index eq "" || $index ne [pair_index $other]} {
+        set index "[$macro getName]"
+      }
+      dict set pairs $index [list [$box xMin] [expr {min([$box yMin], [$facing yMin])}] \
+        [$facing xMax] [expr {max([$box yMax], [$facing yMax])}]]
     }
   }
 }
-set north_row 1
-foreach macro $sample_macros {
-  if {[$core yMax] - [[$macro getBBox] yMax] > $row_height * $dbu} {
-    set north_row 0
+if {$macro_arrangement eq "north_row"} {
+  set north_row 1
+  foreach macro $sample_macros {
+    if {[$core yMax] - [[$macro getBBox] yMax] > $row_height * $dbu} {
+      set north_row 0
+    }
   }
+  verdict [expr {[llength $sample_macros] == 8 && [llength $channels] == 4 && $north_row}] "sample macros" \
+    "[llength $sample_macros] macros along the north edge in [llength $channels] facing pairs"
+} else {
+  # column flush with the core's west and north edges, pair 0 at the north
+  set column_faults {}
+  set tops {}
+  foreach macro $sample_macros {
+    lappend tops [[$macro getBBox] yMax]
+    if {[pin_edge $macro] eq "east" && [[$macro getBBox] xMin] - [$core xMin] > $row_height * $dbu} {
+      lappend column_faults "[$macro getName] off the west edge"
+    }
+  }
+  if {[llength $tops] > 0 && [$core yMax] - [lindex [lsort -integer $tops] end] > $row_height * $dbu} {
+    lappend column_faults "the column stands off the north edge"
+  }
+  set above ""
+  for {set pair 0} {$pair < 4} {incr pair} {
+    if {![dict exists $pairs $pair]} {
+      lappend column_faults "pair $pair is not a facing pair"
+      continue
+    }
+    set rows [dict get $pairs $pair]
+    if {$above ne "" && [lindex $rows 3] > [lindex $above 1]} {
+      lappend column_faults "pair $pair is not below pair [expr {$pair - 1}]"
+    }
+    set above $rows
+  }
+  verdict [expr {[llength $sample_macros] == 8 && [llength $channels] == 4 && [llength $column_faults] == 0}] \
+    "sample macros" "[llength $sample_macros] macros in a column at the west edge, pair 0 at the north, in [llength $channels] facing pairs [join $column_faults {, }]"
 }
-verdict [expr {[llength $sample_macros] == 8 && [llength $channels] == 4 && $north_row}] "sample macros" \
-  "[llength $sample_macros] macros along the north edge in [llength $channels] facing pairs"
 
-# pin sides
+# pin sides and layers
 proc side {bterm} {
   global die
   set box [$bterm getBBox]
@@ -163,9 +224,13 @@ proc side {bterm} {
   if {[$box xMin] == [$die xMin]} {
     return west
   }
-  return east
+  if {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return inside
 }
 set misplaced {}
+set wrong_layers {}
 set strays {}
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -174,39 +239,75 @@ foreach bterm [$block getBTerms] {
   }
   incr ports
   set name [$bterm getName]
-  set expected west
+  set edge [side $bterm]
+  set expected $control_pin_edge
   if {[string match s_axis_* $name]} {
-    set expected north
+    set expected $sample_pin_edge
   } elseif {[string match m_axis_* $name]} {
-    set expected south
+    set expected $beam_pin_edge
+  } elseif {[string match scan_* $name]} {
+    set expected $scan_pin_edge
   }
-  if {[side $bterm] ne $expected} {
-    lappend misplaced "$name [side $bterm]"
+  if {$edge ne $expected} {
+    lappend misplaced "$name $edge"
+  }
+  set layers [expr {[dict exists $pin_layers $edge] ? [dict get $pin_layers $edge] : {}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $layers} {
+        lappend wrong_layers "$name $edge $layer"
+      }
+    }
   }
   if {[regexp {^s_axis_tdata\[(\d+)\]$} $name -> bit]} {
     set box [$bterm getBBox]
+    set group [expr {$bit / 64}]
     set over ""
-    foreach channel $channels {
-      if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
-        set over [lindex $channel 0]
+    if {$macro_arrangement eq "north_row"} {
+      foreach channel $channels {
+        if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
+          set over [lindex $channel 0]
+        }
+      }
+    } else {
+      # beside the rows of one pair, which must be the pair of the bits
+      dict for {pair rows} $pairs {
+        if {$edge eq $sample_pin_edge && [$box yMin] >= [lindex $rows 1] && [$box yMax] <= [lindex $rows 3]} {
+          set over $pair
+        }
+      }
+      if {$over ne $group} {
+        set over ""
       }
     }
-    dict lappend over_channel [expr {$bit / 64}] $over
+    dict lappend over_channel $group $over
     if {$over eq ""} {
       lappend strays $name
     }
   }
 }
+set rest "the rest $control_pin_edge"
+if {$scan_pin_edge ne $control_pin_edge} {
+  set rest "scan $scan_pin_edge, $rest"
+}
 verdict [expr {[llength $misplaced] == 0}] "pin sides" \
-  "$ports ports, samples north, beams south, the rest west [lrange $misplaced 0 3]"
+  "$ports ports, samples $sample_pin_edge, beams $beam_pin_edge, $rest [lrange $misplaced 0 3]"
+verdict [expr {[llength $wrong_layers] == 0}] "pin layers" \
+  "$ports ports, [join [lmap {edge layers} $pin_layers {format "%s on %s" $edge [join $layers " or "]}] {, }] [lrange $wrong_layers 0 3]"
 set split 0
 dict for {group places} $over_channel {
   if {[llength [lsort -unique $places]] != 1} {
     incr split
   }
 }
-verdict [expr {[llength $strays] == 0 && $split == 0}] "sample pins" \
-  "[llength $strays] s_axis_tdata pins outside a channel, $split channel pairs split [lrange $strays 0 3]"
+if {$macro_arrangement eq "north_row"} {
+  verdict [expr {[llength $strays] == 0 && $split == 0}] "sample pins" \
+    "[llength $strays] s_axis_tdata pins outside a channel, $split channel pairs split [lrange $strays 0 3]"
+} else {
+  verdict [expr {[llength $strays] == 0 && $split == 0 && [dict size $over_channel] == 4}] "sample pins" \
+    "[llength $strays] s_axis_tdata pins off the $sample_pin_edge edge beside their own pair's rows, $split pairs split [lrange $strays 0 3]"
+}
 
 # scan chains
 proc clock_port {net} {
@@ -266,6 +367,19 @@ proc scan_fanout {net} {
   return [list $inputs $seen]
 }
 
+# distance of a cell from the scan pins' edge, in database units
+proc depth {inst} {
+  global scan_pin_edge
+  set box [$inst getBBox]
+  switch $scan_pin_edge {
+    west {return [$box xMin]}
+    east {return [expr {-[$box xMax]}]}
+    south {return [$box yMin]}
+    north {return [expr {-[$box yMax]}]}
+  }
+  error "no scan pin edge $scan_pin_edge"
+}
+
 set on_chain {}
 set chain_faults {}
 set lengths {}
@@ -304,11 +418,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_faults "$chain holds [llength $members] flops"
     continue
   }
-  set xs [lsort -integer [lmap member $members {[$member getBBox] xMin}]]
-  set west_limit [expr {[lindex $xs 0] + $end_share * ([lindex $xs end] - [lindex $xs 0])}]
+  set places [lsort -integer [lmap member $members {depth $member}]]
+  set limit [expr {[lindex $places 0] + $end_share * ([lindex $places end] - [lindex $places 0])}]
   foreach end [list [lindex $members 0] [lindex $members end]] {
-    if {[[$end getBBox] xMin] > $west_limit} {
-      lappend chain_faults "$chain ends at [$end getName], away from its west end"
+    if {[depth $end] > $limit} {
+      lappend chain_faults "$chain ends at [$end getName], away from its $scan_pin_edge end"
     }
   }
   foreach member $members {
@@ -333,7 +447,7 @@ if {$off_chain > 0} {
   lappend chain_faults "$off_chain scan flops on no chain or on several"
 }
 verdict [expr {[llength $chain_faults] == 0}] "scan chains" \
-  "$scan_flops flops in $chain_count chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], each in one domain and ending at its west end [join [lrange $chain_faults 0 3] {; }]"
+  "$scan_flops flops in $chain_count chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], each in one domain and ending at its $scan_pin_edge end [join [lrange $chain_faults 0 3] {; }]"
 
 # routing layers
 # Wires, vias and pins are read from the DEF's text, where every layer is named.
