@@ -19,8 +19,10 @@ set kind_masters {
   aoi21 AOI21x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L
   xor2 XOR2x2_ASAP7_75t_L xnor2 XNOR2x2_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L
 }
+# The outline's settings give the grid of core_clk clusters, and the cfg_clk flops keep
+# a grid of their own.
 set cluster_table {}
-for {set cluster 0} {$cluster < 96} {incr cluster} {
+for {set cluster 0} {$cluster < $spare_columns * $spare_rows} {incr cluster} {
   dict set cluster_table $cluster [dict create domain core_clk kinds $core_cluster]
 }
 for {set cluster 0} {$cluster < 4} {incr cluster} {
