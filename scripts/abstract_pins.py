@@ -48,6 +48,84 @@ def read_abstract(path):
     return size, pins
 
 
+# A pin's shapes in the DEF are given from its placement point, turned by its orientation.
+TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_plan(path):
+    units = None
+    die = None
+    pins = {}
+    with open(path) as stream:
+        text = stream.read()
+    for line in text.splitlines():
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            die = [int(value) for value in words[1:] if value.lstrip("-").isdigit()]
+    if units is None or die is None or len(die) != 4:
+        raise ValueError(f"{path}: no UNITS or no rectangular DIEAREA")
+    if die[:2] != [0, 0]:
+        raise ValueError(f"{path}: the die does not start at 0 0")
+
+    def nanometres(value):
+        scaled = int(value) * 1000
+        if scaled % units:
+            raise ValueError(f"{path}: {value} is off the 1 nm grid")
+        return scaled // units
+
+    start = text.find("\nPINS ")
+    end = text.find("\nEND PINS", start)
+    if start < 0 or end < 0:
+        raise ValueError(f"{path}: no PINS section")
+    for statement in text[text.index(";", start) + 1:end].split(";"):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ValueError(f"{path}: pin statement '{' '.join(words[:4])}' is not read by this check")
+        pin = pins.setdefault(words[1], {"direction": None, "use": None, "shapes": []})
+        waiting = []
+        index = 2
+        while index < len(words):
+            if words[index] != "+":
+                raise ValueError(f"{path}: pin {words[1]} has '{words[index]}' where a '+' was expected")
+            keyword = words[index + 1]
+            if keyword in ("NET", "DIRECTION", "USE"):
+                if keyword != "NET":
+                    pin[keyword.lower()] = words[index + 2]
+                index += 3
+            elif keyword in ("SPECIAL", "PORT"):
+                index += 2
+            elif keyword == "LAYER":
+                waiting.append((words[index + 2], *(nanometres(value) for value in words[index + 3:index + 7])))
+                index += 7
+            elif keyword in ("FIXED", "PLACED", "COVER"):
+                x, y = nanometres(words[index + 2]), nanometres(words[index + 3])
+                turn = TURNS[words[index + 4]]
+                for layer, x0, y0, x1, y1 in waiting:
+                    corners = [turn(x0, y0), turn(x1, y1)]
+                    pin["shapes"].append((layer, x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+                                          x + max(c[0] for c in corners), y + max(c[1] for c in corners)))
+                waiting = []
+                index += 5
+            else:
+                raise ValueError(f"{path}: pin {words[1]} has '+ {keyword}', which this check does not read")
+        if waiting:
+            raise ValueError(f"{path}: pin {words[1]} has shapes without a placement")
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    for name, pin in pins.items():
+        if pin["direction"] is None or not pin["shapes"]:
+            raise ValueError(f"{path}: pin {name} has no direction or no shapes")
+        pin["shapes"].sort()
+    return (nanometres(die[2]), nanometres(die[3])), pins
+
+
 # coordinates in database units of 1 nm, so that comparisons are exact
 def microns(text):
     return round(float(text) * 1000)
@@ -92,26 +170,26 @@ def read_reference(path):
     return size, pins
 
 
-def compare(built, reference):
+def compare(built, reference, word):
     size, pins = built
     reference_size, reference_pins = reference
     faults = []
     if size != reference_size:
-        faults.append(f"size {text(size[0])} x {text(size[1])} um, release {text(reference_size[0])} x {text(reference_size[1])}")
+        faults.append(f"size {text(size[0])} x {text(size[1])} um, {word} {text(reference_size[0])} x {text(reference_size[1])}")
     for name in sorted(set(reference_pins) - set(pins)):
         faults.append(f"pin {name} is missing")
     for name in sorted(set(pins) - set(reference_pins)):
-        faults.append(f"pin {name} is not in the release")
+        faults.append(f"pin {name} is not in the {word}")
     for name in sorted(set(pins) & set(reference_pins)):
         pin = pins[name]
         expected = reference_pins[name]
         for key in ("direction", "use"):
             if pin[key] != expected[key]:
-                faults.append(f"pin {name} {key} {pin[key]}, release {expected[key]}")
+                faults.append(f"pin {name} {key} {pin[key]}, {word} {expected[key]}")
         if pin["shapes"] != expected["shapes"]:
             built_only = sorted(set(pin["shapes"]) - set(expected["shapes"]))
-            release_only = sorted(set(expected["shapes"]) - set(pin["shapes"]))
-            faults.append(f"pin {name} has {shape_list(built_only)}, release {shape_list(release_only)}")
+            reference_only = sorted(set(expected["shapes"]) - set(pin["shapes"]))
+            faults.append(f"pin {name} has {shape_list(built_only)}, {word} {shape_list(reference_only)}")
     return faults
 
 
@@ -121,17 +199,26 @@ def main():
     write = commands.add_parser("write")
     write.add_argument("lef")
     write.add_argument("--source", required=True)
+    plan = commands.add_parser("plan")
+    plan.add_argument("def_path")
+    plan.add_argument("--source", required=True)
     check = commands.add_parser("check")
     check.add_argument("lef")
     check.add_argument("reference")
+    check.add_argument("--plan", action="store_true", help="the reference was written from a DEF by plan")
     arguments = parser.parse_args()
 
-    if arguments.command == "write":
-        size, pins = read_abstract(arguments.lef)
-        print(f"# Generated by scripts/abstract_pins.py write from {arguments.source}. Do not edit.")
+    if arguments.command in ("write", "plan"):
+        try:
+            size, pins = read_abstract(arguments.lef) if arguments.command == "write" else read_plan(arguments.def_path)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            sys.exit(f"abstract_pins: {error}")
+        print(f"# Generated by scripts/abstract_pins.py {arguments.command} from {arguments.source}. Do not edit.")
         for line in lines(size, pins):
             print(line)
         return 0
+
+    word, name = ("plan", f"the plan in {arguments.reference}") if arguments.plan else ("release", "release 1.0")
 
     try:
         built = read_abstract(arguments.lef)
@@ -139,16 +226,16 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL abstract pins: {error}")
         return 1
-    faults = compare(built, reference)
+    faults = compare(built, reference, word)
     shapes = sum(len(pin["shapes"]) for pin in built[1].values())
     if faults:
         for fault in faults[:20]:
             print(f"  {fault}")
         noun = "difference" if len(faults) == 1 else "differences"
-        print(f"FAIL abstract pins: {len(faults)} {noun} from release 1.0 in {arguments.lef}")
+        print(f"FAIL abstract pins: {len(faults)} {noun} from {name} in {arguments.lef}")
         return 1
     print(f"PASS abstract pins: die {text(built[0][0])} x {text(built[0][1])} um and {len(built[1])} pins "
-          f"({shapes} shapes) as in release 1.0")
+          f"({shapes} shapes) as in {name}")
     return 0
 
 
