@@ -125,11 +125,19 @@ check-spares: $(SPARES_DEF) $(SPARES_USED)
 	LAYOUT_DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_USED) openroad -no_splash -exit scripts/check_spares.tcl 2>&1 \
 	  | grep -v '^\[INFO'
 
-# die size and every pin of the abstract against release 1.0, which the SoC abuts
+# die size and every pin of the abstract against release 1.0, which the SoC abuts, or
+# for the 2:1 derivative against the table written from its placed DEF
 ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef
+ifeq ($(OUTLINE),2to1)
+ABSTRACT_PINS := signoff/abstract_pins_2to1.txt
+ABSTRACT_AGAINST := --plan
+else
+ABSTRACT_PINS := signoff/abstract_pins.txt
+ABSTRACT_AGAINST :=
+endif
 
-abstract-pins: $(ABSTRACT_LEF) scripts/abstract_pins.py signoff/abstract_pins.txt
-	python3 scripts/abstract_pins.py check $(ABSTRACT_LEF) signoff/abstract_pins.txt
+abstract-pins: $(ABSTRACT_LEF) scripts/abstract_pins.py $(ABSTRACT_PINS)
+	python3 scripts/abstract_pins.py check $(ABSTRACT_LEF) $(ABSTRACT_PINS) $(ABSTRACT_AGAINST)
 
 # metal revision bits, each read from a tie of its own, in the synthesized netlist and
 # in the netlist of one layout stage, with the opposite ties beside them in its layout
