@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -17,22 +18,24 @@ RAILS = ("VDD", "VSS")
 SUPPLY_VOLTS = 0.7
 IR_LIMIT_PERCENT = 3.0
 
-# ports in the order of the pin table, s_axis_tdata by channel pair
+# ports in the order of the pin table, s_axis_tdata by channel pair, each with the
+# setting that names its edge
 PORTS = (
-    ("north", "s_axis_tdata[63:0]"), ("north", "s_axis_tdata[127:64]"),
-    ("north", "s_axis_tdata[191:128]"), ("north", "s_axis_tdata[255:192]"),
-    ("north", "s_axis_tvalid"), ("north", "s_axis_tlast"), ("north", "s_axis_tready"),
-    ("south", "m_axis_tdata"), ("south", "m_axis_tvalid"), ("south", "m_axis_tlast"),
-    ("south", "m_axis_tready"),
-    ("west", "core_clk"), ("west", "cfg_clk"), ("west", "core_rst_n"), ("west", "cfg_rst_n"),
-    ("west", "s_axil_awaddr"), ("west", "s_axil_awvalid"), ("west", "s_axil_awready"),
-    ("west", "s_axil_wdata"), ("west", "s_axil_wstrb"), ("west", "s_axil_wvalid"),
-    ("west", "s_axil_wready"), ("west", "s_axil_bresp"), ("west", "s_axil_bvalid"),
-    ("west", "s_axil_bready"), ("west", "s_axil_araddr"), ("west", "s_axil_arvalid"),
-    ("west", "s_axil_arready"), ("west", "s_axil_rdata"), ("west", "s_axil_rresp"),
-    ("west", "s_axil_rvalid"), ("west", "s_axil_rready"),
-    ("west", "scan_en"), ("west", "scan_in"), ("west", "scan_out"),
+    ("sample", "s_axis_tdata[63:0]"), ("sample", "s_axis_tdata[127:64]"),
+    ("sample", "s_axis_tdata[191:128]"), ("sample", "s_axis_tdata[255:192]"),
+    ("sample", "s_axis_tvalid"), ("sample", "s_axis_tlast"), ("sample", "s_axis_tready"),
+    ("beam", "m_axis_tdata"), ("beam", "m_axis_tvalid"), ("beam", "m_axis_tlast"),
+    ("beam", "m_axis_tready"),
+    ("control", "core_clk"), ("control", "cfg_clk"), ("control", "core_rst_n"), ("control", "cfg_rst_n"),
+    ("control", "s_axil_awaddr"), ("control", "s_axil_awvalid"), ("control", "s_axil_awready"),
+    ("control", "s_axil_wdata"), ("control", "s_axil_wstrb"), ("control", "s_axil_wvalid"),
+    ("control", "s_axil_wready"), ("control", "s_axil_bresp"), ("control", "s_axil_bvalid"),
+    ("control", "s_axil_bready"), ("control", "s_axil_araddr"), ("control", "s_axil_arvalid"),
+    ("control", "s_axil_arready"), ("control", "s_axil_rdata"), ("control", "s_axil_rresp"),
+    ("control", "s_axil_rvalid"), ("control", "s_axil_rready"),
+    ("scan", "scan_en"), ("scan", "scan_in"), ("scan", "scan_out"),
 )
+SIDES = ("north", "south", "west", "east")
 
 
 class BadSource(Exception):
@@ -59,6 +62,23 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+# pin edges and layers of the outline, from its settings
+def read_edges(outline):
+    path = f"flow/outline_{outline}.tcl"
+    text = read(path)
+    settings = dict(re.findall(r"^set (\w+) (\S+)$", text, re.M))
+    edges = {}
+    for role in ("sample", "beam", "control", "scan"):
+        edge = settings.get(f"{role}_pin_edge")
+        if edge not in SIDES:
+            raise BadSource(f"{path} gives no {role}_pin_edge")
+        edges[role] = edge
+    words = [group or word for group, word in
+             re.findall(r"\{([^{}]*)\}|([^\s{}]+)", find(r"^set pin_layers \{(.*)\}$", text, path).group(1))]
+    layers = {edge: set(names.split()) for edge, names in zip(words[::2], words[1::2])}
+    return edges, layers
 
 
 def table(header, rows):
@@ -95,18 +115,20 @@ def read_lef(path):
         match = re.match(r"^  PIN (\S+)$", line)
         if match:
             name = match.group(1)
-            pins[name] = {"rects": []}
+            pins[name] = {"rects": [], "layers": set()}
         elif name and line == f"  END {name}":
             name = None
         elif name:
-            for key, pattern in (("direction", r"DIRECTION (\S+) ;"), ("layer", r"LAYER (\S+) ;")):
-                match = re.search(pattern, line)
-                if match:
-                    pins[name][key] = match.group(1)
+            match = re.search(r"DIRECTION (\S+) ;", line)
+            if match:
+                pins[name]["direction"] = match.group(1)
+            match = re.search(r"LAYER (\S+) ;", line)
+            if match:
+                pins[name]["layers"].add(match.group(1))
             match = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
             if match:
                 pins[name]["rects"].append(tuple(map(float, match.groups())))
-    for pin in pins.values():
+    for name, pin in pins.items():
         x0, y0, x1, y1 = pin["rects"][0]
         if x0 == 0:
             pin["side"], pin["at"] = "west", (y0 + y1) / 2
@@ -114,8 +136,10 @@ def read_lef(path):
             pin["side"], pin["at"] = "south", (x0 + x1) / 2
         elif abs(y1 - height) < 1e-6:
             pin["side"], pin["at"] = "north", (x0 + x1) / 2
-        else:
+        elif abs(x1 - width) < 1e-6:
             pin["side"], pin["at"] = "east", (y0 + y1) / 2
+        else:
+            raise BadSource(f"pin {name} of {path} lies on no edge")
     return width, height, pins
 
 
@@ -244,17 +268,21 @@ def figures(args):
     values["final_def"] = final_def[:12]
 
     # outline and pins
+    edges, edge_layers = read_edges(args.outline)
     width, height, pins = read_lef(views / f"{DESIGN}.lef")
     values.update(die_width=f"{width:.2f}", die_height=f"{height:.2f}", die_area=f"{width * height:,.0f}",
                   die_ratio=f"{width / height:.2f}")
     budgets = {mode: read_budgets(views / f"{DESIGN}_{mode}.sdc") for _, mode, _ in GRADES}
     periods = {mode: read_periods(views / f"{DESIGN}_{mode}.sdc") for _, mode, _ in GRADES}
     rows = []
-    for side, port in PORTS:
+    for role, port in PORTS:
+        side = edges[role]
         names = members(port, pins)
         first = pins[names[0]]
-        if any(pins[name]["side"] != side or pins[name]["layer"] != first["layer"] for name in names):
-            raise BadSource(f"{port} is not wholly on the {side} edge on one layer")
+        layers = set().union(*(pins[name]["layers"] for name in names))
+        if any(pins[name]["side"] != side for name in names) or not layers <= edge_layers.get(side, set()):
+            raise BadSource(f"{port} is not wholly on the {side} edge on its layers")
+        layers = " and ".join(sorted(layers))
         where = [pins[name]["at"] for name in names]
         direction = {"INPUT": "in", "OUTPUT": "out"}[first["direction"]]
         kind = "input" if direction == "in" else "output"
@@ -273,17 +301,19 @@ def figures(args):
                 raise BadSource(f"the {mode} constraints give {port} no {kind} delay")
         if len(clocks) != 1:
             raise BadSource(f"the grades time {port} to different clocks")
-        rows.append((side, f"``{port}``", direction, len(names), first["layer"], span(min(where), max(where)),
+        rows.append((side, f"``{port}``", direction, len(names), layers, span(min(where), max(where)),
                      f"``{clocks.pop()}``", *grade_budgets))
     regions["pins"] = table(("edge", "port", "dir", "pins", "layer", "position (um)", "clock",
                              "max, min at 1 GHz (ps)", "at 850 MHz (ps)"), rows)
-    for side in ("north", "south", "west"):
+    for side in SIDES:
         where = sorted(pin["at"] for name, pin in pins.items() if name not in RAILS and pin["side"] == side)
+        if side not in edges.values():
+            if where:
+                raise BadSource(f"the abstract has pins on the {side} edge")
+            continue
         steps = [round(b - a, 3) for a, b in zip(where, where[1:])]
         values[f"pins_{side}"] = str(len(where))
         values[f"pitch_{side}"] = f"{min(steps):.3f}"
-    if any(pin["side"] == "east" for name, pin in pins.items() if name not in RAILS):
-        raise BadSource("the abstract has pins on the east edge")
     loads = sorted({round(entry["load"], 1) for grade in budgets.values() for entry in grade.values() if "load" in entry})
     values["output_loads"] = " and ".join(f"{load:g}" for load in loads)
 
@@ -339,11 +369,11 @@ def figures(args):
 
     # power
     final_def_path = build / "final" / f"{DESIGN}.def"
-    check = subprocess.run([sys.executable, "scripts/feed_points.py", str(final_def_path), "signoff/feed_points.toml",
+    check = subprocess.run([sys.executable, "scripts/feed_points.py", str(final_def_path), args.feed_points,
                             "--check"], capture_output=True, text=True)
     if check.returncode != 0:
         raise BadSource(check.stderr.strip() or check.stdout.strip())
-    points = read_feed_points("signoff/feed_points.toml")
+    points = read_feed_points(args.feed_points)
     for rail in RAILS:
         rows_at = sorted({y for _, y in points[rail]})
         values[f"feed_{rail.lower()}"] = str(len(points[rail]))
@@ -397,12 +427,21 @@ def update(path, regions):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=f"build/{DESIGN}")
-    parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}")
-    parser.add_argument("--signoff-850", default=f"build/signoff/{DESIGN}_850")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE") or "5to1")
+    parser.add_argument("--build")
+    parser.add_argument("--signoff")
+    parser.add_argument("--signoff-850")
+    parser.add_argument("--feed-points")
     parser.add_argument("--own", default="build/own")
     parser.add_argument("--update", metavar="RST")
     args = parser.parse_args()
+
+    # The 5:1 block keeps the design's own names, and the derivative's carry its outline.
+    suffix = "" if args.outline == "5to1" else f"_{args.outline}"
+    args.build = args.build or f"build/{DESIGN}{suffix}"
+    args.signoff = args.signoff or f"build/signoff/{DESIGN}{suffix}"
+    args.signoff_850 = args.signoff_850 or f"build/signoff/{DESIGN}{suffix}_850"
+    args.feed_points = args.feed_points or f"signoff/feed_points{suffix}.toml"
     try:
         regions = figures(args)
         if args.update:
