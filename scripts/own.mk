@@ -113,7 +113,7 @@ stall-probes: $(CELL_MODELS)
 
 # placed standard cells against the planned size
 placed-cells: $(PLACED_DEF)
-	openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
+	LAYOUT_DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/placed_cells.tcl 2>&1 | grep -v '^\[INFO'
 
 # spare cells by cluster, kind and clock domain, and how far the logic lies from the
 # unused ones
