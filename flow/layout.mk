@@ -39,9 +39,9 @@ $(BUILD)/place/congestion.rpt: $(PLACED_DEF) $(call hashed,flow/congestion.tcl $
 # floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# the picture in the readme, of the routed layout
+# the picture in the readme, of the routed layout of each outline
 picture: $(BUILD)/final/$(TOP).def $(call hashed,scripts/picture.tcl)
-	openroad -no_splash -exit scripts/picture.tcl
+	LAYOUT_PNG=doc/layout$(OUTLINE_SUFFIX).png openroad -no_splash -exit scripts/picture.tcl
 
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 CORNER_SETTINGS := flow/corners.tcl flow/shares.tcl scripts/clock_report.tcl

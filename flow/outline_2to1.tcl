@@ -28,3 +28,7 @@ set spine_axis y
 # spare cell clusters
 set spare_columns 12
 set spare_rows 8
+# The cfg_clk flops lie in a band along the south edge, so their four clusters
+# form one row.
+set cfg_spare_columns 4
+set cfg_spare_rows 1

@@ -27,3 +27,5 @@ set spine_axis x
 # spare cell clusters
 set spare_columns 24
 set spare_rows 4
+set cfg_spare_columns 2
+set cfg_spare_rows 2

@@ -171,8 +171,6 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # that clock, since metal alone cannot move a flop between trees. They get clusters
 # of flops of their own, placed by a k-means of the cfg_clk flops.
 set cfg_spare_mix {flop SDFHx1_ASAP7_75t_L 2}
-set cfg_spare_columns 2
-set cfg_spare_rows 2
 set cfg_points {}
 foreach cell [all_registers -clock cfg_clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -197,8 +195,22 @@ if {[llength $cfg_points] == 0} {
 set spare_cover 25.0
 set logic_bins [lmap point $points {clear_of_macros $point}]
 
-# A centre that the macros push back from a bin leaves it to the next nearest one.
-proc cover_bins {centres bins cover} {
+# The tree builder puts the root buffer of each clock beside its pin after the spares
+# are placed, so the clock pins count as logic too. In the 2:1 derivative the root of
+# core_clk stood 30.4 um from the nearest gate spares at the south-west corner.
+foreach clock {core_clk cfg_clk} {
+  set box [[$block findBTerm $clock] getBBox]
+  lappend logic_bins [clear_of_macros [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+}
+
+# A bin too far from every centre pulls the nearest centre that comes closer to it.
+# Where a macro stands between them, that rule can move one centre back and forth
+# between two bins, as the stores of the 2:1 derivative made it do. The clusters then
+# start again from the k-means, and a bin pulls the nearest centre that reaches it,
+# the others being pushed back by the macros. The 5:1 block keeps the first rule,
+# which its released layout was built with.
+proc cover_bins {centres bins cover rule} {
   for {set pass 0} {$pass < 500} {incr pass} {
     set worst ""
     foreach point $bins {
@@ -224,36 +236,59 @@ proc cover_bins {centres bins cover} {
       lappend order [list $index [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
       incr index
     }
-    set moved 0
+    set closer ""
     foreach candidate [lsort -real -index 1 $order] {
       lassign $candidate index away
       lassign [lindex $centres $index] centre_x centre_y
       set step [expr {($away - $cover + 0.5) / $away}]
       set new [clear_of_macros [list [expr {$centre_x + ($x - $centre_x) * $step}] [expr {$centre_y + ($y - $centre_y) * $step}]]]
-      if {abs($x - [lindex $new 0]) + abs($y - [lindex $new 1]) < $distance - 0.1} {
-        lset centres $index $new
-        puts [format "spare cover: bin %.1f %.1f at %.1f um moves centre %d to %.1f %.1f" $x $y $distance $index {*}$new]
-        set moved 1
+      set reach [expr {abs($x - [lindex $new 0]) + abs($y - [lindex $new 1])}]
+      if {$rule eq "reaching" && $reach <= $cover} {
+        set closer [list $index $new]
         break
       }
+      if {$closer eq "" && $reach < $distance - 0.1} {
+        set closer [list $index $new]
+        if {$rule eq "closer"} {
+          break
+        }
+      }
     }
-    if {!$moved} {
+    if {$closer eq ""} {
       break
     }
+    lassign $closer index new
+    lset centres $index $new
+    puts [format "spare cover: bin %.1f %.1f at %.1f um moves centre %d to %.1f %.1f" $x $y $distance $index {*}$new]
   }
-  error "the spare clusters leave a bin of logic $distance um from every centre"
+  puts [format "spare cover: the %s rule leaves a bin of logic %.1f um from every centre" $rule $distance]
+  return ""
+}
+
+proc cover_all {centres bins cover} {
+  foreach rule {closer reaching} {
+    set covered [cover_bins $centres $bins $cover $rule]
+    if {$covered ne ""} {
+      return $covered
+    }
+  }
+  error "the spare clusters leave a bin of logic farther than $cover um from every centre"
 }
 
 # clusters
 set clusters {}
 set index 0
 set centres [lmap centre [weighted_kmeans $points $spare_columns $spare_rows] {clear_of_macros $centre}]
-foreach centre [cover_bins $centres $logic_bins $spare_cover] {
+foreach centre [cover_all $centres $logic_bins $spare_cover] {
   lappend clusters $index core_clk $spare_mix [clear_of_macros $centre]
   incr index
 }
+# The cfg_clk clusters cover the cfg_clk flops in the same way. In the 2:1 derivative
+# a host control flop stood 41.3 um from the nearest spare flop of its clock.
 set index 0
-foreach centre [weighted_kmeans $cfg_points $cfg_spare_columns $cfg_spare_rows] {
+set cfg_centres [lmap centre [weighted_kmeans $cfg_points $cfg_spare_columns $cfg_spare_rows] {clear_of_macros $centre}]
+set cfg_bins [lmap point $cfg_points {clear_of_macros $point}]
+foreach centre [cover_all $cfg_centres $cfg_bins $spare_cover] {
   lappend clusters cfg$index cfg_clk $cfg_spare_mix [clear_of_macros $centre]
   incr index
 }

@@ -2,7 +2,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func func850 shift
 VIEW_TIMING := func_ss func_tt func_ff func850_ss func850_ff shift_ss shift_ff
-VIEW_SETTINGS := $(call hashed,flow/views.tcl flow/settings.tcl flow/corners.tcl tools/layout.mk)
+VIEW_SETTINGS := $(call hashed,flow/views.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/corners.tcl tools/layout.mk)
 
 VIEW_REPORTS := $(foreach timing,$(VIEW_TIMING),$(VIEWS_DIR)/timing_$(timing).rpt)
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
