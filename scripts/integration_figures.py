@@ -249,12 +249,18 @@ def read_feed_points(path):
     return points
 
 
-def read_chains(path):
+def read_chains(path, layout):
     rows = re.findall(r"^(\d+)\s+(core_clk|cfg_clk)\s+(\d+)\s+(yes|no)$", read(path), re.M)
     if len(rows) != 16:
         raise BadSource(f"{path} lists {len(rows)} chains, not 16")
-    total = find(r"^(\d+) of (\d+) scan flops in 16 chains", read(path), path)
-    return rows, int(total.group(1))
+    total = find(r"^(\d+) of (\d+) scan flops in 16 chains, from (\S+)$", read(path), path)
+
+    # Both outlines write the report into the same folder and count the same flip-flops,
+    # so only the layout it names tells them apart.
+    traced = pathlib.Path(total.group(3))
+    if traced.parent.parent.name != layout:
+        raise BadSource(f"{path} traced the chains in {traced}, not in a layout of {layout}")
+    return rows, int(total.group(1)), str(traced)
 
 
 def figures(args):
@@ -392,7 +398,7 @@ def figures(args):
     values["ir_left"] = f"{IR_LIMIT_PERCENT - worst:.2f}% ({(IR_LIMIT_PERCENT - worst) / 100 * SUPPLY_VOLTS * 1000:.1f} mV)"
 
     # scan
-    chains, flops = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt")
+    chains, flops, traced = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt", args.layout)
     if read(views / f"{DESIGN}.v").count(".SI(") != flops:
         raise BadSource(f"the chain report of {args.own} counts {flops} scan flip-flops, and the netlist of the views others")
     regions["chains"] = table(("chain", "domain", "flip-flops", "``scan_out``"),
@@ -438,9 +444,10 @@ def main():
 
     # The 5:1 block keeps the design's own names, and the derivative's carry its outline.
     suffix = "" if args.outline == "5to1" else f"_{args.outline}"
-    args.build = args.build or f"build/{DESIGN}{suffix}"
-    args.signoff = args.signoff or f"build/signoff/{DESIGN}{suffix}"
-    args.signoff_850 = args.signoff_850 or f"build/signoff/{DESIGN}{suffix}_850"
+    args.layout = f"{DESIGN}{suffix}"
+    args.build = args.build or f"build/{args.layout}"
+    args.signoff = args.signoff or f"build/signoff/{args.layout}"
+    args.signoff_850 = args.signoff_850 or f"build/signoff/{args.layout}_850"
     args.feed_points = args.feed_points or f"signoff/feed_points{suffix}.toml"
     try:
         regions = figures(args)
