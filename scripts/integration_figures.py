@@ -406,22 +406,64 @@ def figures(args):
                                for chain, domain, length, inverted in chains])
     values["scan_flops"] = f"{flops:,}"
 
-    regions["values"] = [f".. |{name}| replace:: {value}" for name, value in values.items()]
-    return regions
+    if args.outline == "5to1":
+        regions["values"] = [f".. |{name}| replace:: {value}" for name, value in values.items()]
+        return regions
+
+    # derivative tables
+    # The derivative's figures go into tables and not into substitutions, because a
+    # substitution name can be defined only once in the document.
+    rows = [("die", f"{values['die_width']} x {values['die_height']} um ({values['die_area']} um2, "
+                    f"{values['die_ratio']} to 1)")]
+    for side in SIDES:
+        if f"pins_{side}" in values:
+            rows.append((f"{side} edge", f"{values[f'pins_{side}']} signal pins, at least {values[f'pitch_{side}']} um apart"))
+        else:
+            rows.append((f"{side} edge", "no pins"))
+    rows.append(("output loads", f"{values['output_loads']} fF"))
+    regions["outline"] = table(("figure", "value"), rows)
+
+    rows = [(f"``{clock}`` port registers from the mean", f"{spread[(clock, 'slow')]:.1f}", f"{spread[(clock, 'fast')]:.1f}")
+            for clock in ("core_clk", "cfg_clk")]
+    rows.append(("``cfg_clk`` less ``core_clk`` at the crossing registers", f"{offsets['slow']:+.1f}", f"{offsets['fast']:+.1f}"))
+    rows.append(("SRAM clock lead, least to largest", "\\-", span(min(leads), max(leads), digits=1)))
+    regions["arrival"] = table(("figure", "SS (ps)", "FF (ps)"), rows)
+
+    regions["supply"] = table(
+        ("rail", "M7 straps", "first and last x (um)", "pitch (um)", "width (um)", "feed points", "M8 rows at y (um)"),
+        [(rail, values[f"straps_{rail.lower()}"], f"{values[f'strap_first_{rail.lower()}']} and {values[f'strap_last_{rail.lower()}']}",
+          values["strap_pitch"], values["strap_width"], values[f"feed_{rail.lower()}"], values[f"feed_rows_{rail.lower()}"])
+         for rail in RAILS])
+
+    regions["power"] = table(("grade", "workload at TT (mW)", "SRAMs (mW)"),
+                             [(grade, values[f"power_mw_{suffix}"], values[f"sram_power_mw_{suffix}"]) for grade, _, suffix in GRADES])
+
+    regions["source"] = table(("figures", "source"), [
+        ("outline, pins, constraints, slack, insertion delay, straps",
+         f"views of commit {values['views_commit']}, from the final DEF whose SHA-256 begins with {values['final_def']}"),
+        ("port registers, crossing offset, SRAM lead", f"``{build / 'final' / 'clock_report.log'}``"),
+        ("feed points", f"``{args.feed_points}``, checked against the final DEF"),
+        *[(f"power and drop, {grade} grade", f"sign-off run {values[f'signoff_run_{suffix}']}") for grade, _, suffix in GRADES],
+        ("scan chains", f"``make OUTLINE={args.outline} scan-shift``, traced in ``{traced}``")])
+    return {f"{args.outline} {name}": lines for name, lines in regions.items()}
 
 
-REGION = re.compile(r"^\.\. figures: (\w+), written by scripts/integration_figures\.py\n(.*?)^\.\. end of figures\n",
+# The 5:1 block's regions carry bare names, and the derivative's begin with its outline.
+REGION = re.compile(r"^\.\. figures: ((?:(\w+) )?\w+), written by scripts/integration_figures\.py\n(.*?)^\.\. end of figures\n",
                     re.M | re.S)
 
 
-def update(path, regions):
+def update(path, regions, outline):
     text = pathlib.Path(path).read_text()
     found = set()
+    others = {settings.stem.removeprefix("outline_") for settings in pathlib.Path("flow").glob("outline_*.tcl")} - {outline}
 
     def replace(match):
-        name = match.group(1)
+        name, owner = match.group(1), match.group(2) or "5to1"
+        if name not in regions and owner in others:
+            return match.group(0)
         if name not in regions:
-            raise BadSource(f"{path} has a region {name} that the script does not write")
+            raise BadSource(f"{path} has a region {name} that the script does not write for outline {outline}")
         found.add(name)
         return f"{match.group(0).splitlines()[0]}\n\n" + "\n".join(regions[name]) + "\n\n.. end of figures\n"
 
@@ -452,7 +494,7 @@ def main():
     try:
         regions = figures(args)
         if args.update:
-            update(args.update, regions)
+            update(args.update, regions, args.outline)
             print(f"integration_figures: {args.update} renewed from {args.build}, {args.signoff} and {args.signoff_850}")
         else:
             for name, lines in regions.items():
