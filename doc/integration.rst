@@ -484,13 +484,20 @@ slot of a second SoC. Its ports, registers, resets, cycle figures and
 of the first SoC and is rebuilt unchanged. What the other sections require of
 the SoC holds for the derivative as well, the clock pins' 10 ps limit, scan
 shift and the production SRAM included, and this section gives what differs.
-Its figures are planned, and those that only the derivative's layout can give
-are marked as left to its release run.
+The figures in its text are planned. The measured figures stand in tables that
+are written from the derivative's own release run, and each table reads
+*(release run)* until then.
 
 The planned die is 234.36 um wide and 117.18 um tall (27,462 um2, exactly 2 to
 1). The views describe it in orientation N, with the sample pins on the west
 edge toward the front-end. The abstract obstructs M1 to M7 over the whole
 block, so the SoC crosses it on M8 and M9 only, as for the 5:1 block.
+
+.. figures: 2to1 outline, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
 
 =====  ====================================  =====================================  ====
 edge   abuts                                 ports                                  pins
@@ -533,8 +540,14 @@ north  none                                            0
 
 The pins of a sample pair are about 0.34 um apart, the beam pins about
 0.89 um and the south pins about 0.55 um. The exact positions are those of the
-derivative's abstract *(release run)*. Every data port is registered next to
-its pin, by the registers listed in section Pins.
+derivative's abstract, given below with the budgets of each grade. Every data
+port is registered next to its pin, by the registers listed in section Pins.
+
+.. figures: 2to1 pins, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
 
 Clocks and supply
 ~~~~~~~~~~~~~~~~~
@@ -542,22 +555,64 @@ Clocks and supply
 The SoC sets the clocks of one grade, as for the 5:1 block, and the 10 ps
 limit between the arrivals at the two clock pins holds here too.
 
-========  =============  ============  ==========================  ==============================================
-grade     core_clk (ps)  cfg_clk (ps)  constraints                 timing reports
-========  =============  ============  ==========================  ==============================================
-1 GHz     1000           2000          ``turin_mvdr_func.sdc``     ``timing_func_ss.rpt``, ``timing_func_ff.rpt``
-standard  1176.4         2352.8        ``turin_mvdr_func850.sdc``  ``timing_func850_ss.rpt``,
-                                                                   ``timing_func850_ff.rpt``
-========  =============  ============  ==========================  ==============================================
+.. figures: 2to1 clocks, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+The insertion delay from each clock pin is given in ps as in section Clocks,
+from the derivative's timing reports.
+
+.. figures: 2to1 insertion, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+The spread of the port registers from their clock's mean arrival, the offset
+of ``cfg_clk`` against ``core_clk`` at the crossing registers and the clock
+lead of the SRAMs over their driving flip-flops come from ``make OUTLINE=2to1
+clock-report`` on sign-off's extraction.
+
+.. figures: 2to1 arrival, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
 
 The supply pins are VDD and VSS straps on M7 that run the full height of the
 block, at the 5:1 block's pitch (10.8 um between straps of one rail) and width
 (0.544 um). The SoC's M8 and M9 grid lands on these vertical straps. The
 block's IR drop is taken with ideal sources where the SoC's M8 straps cross
 them, one strap of each rail every 20 um across the block's height, as for the
-5:1 block. The drop is held to the block's 3% per rail at the workload power
-of the 1 GHz grade. A sparser M8 grid, or one whose straps miss those rows,
-invalidates the drop given below.
+5:1 block. The feed points are listed in ``signoff/feed_points_2to1.toml``,
+which ``make signoff`` checks against the derivative's final layout.
+
+.. figures: 2to1 supply, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+The drop is held to the block's 3% per rail at the workload power of the 1 GHz
+grade. A sparser M8 grid, or one whose straps miss those rows, invalidates the
+drop given below.
+
+.. figures: 2to1 drop, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+The workload of section Power draws at TT, with the SRAMs' share given apart.
+The SRAMs have a typical-only view, so the power and the drop are estimates.
+
+.. figures: 2to1 power, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
 
 Views and figures
 ~~~~~~~~~~~~~~~~~
@@ -570,23 +625,35 @@ each corner, the constraints of each grade and the SS and FF timing reports of
 each grade. None of them can stand in for the 5:1 block's, although the names
 are the same.
 
-The figures that only the derivative's layout can give are left to its release
-run.
+The derivative's slack in each mode and corner is timed as in section Timing.
 
-==================================================  ========================
-figure                                              value
-==================================================  ========================
-mean insertion delay at SS, ``core_clk``            *(release run)*
-mean insertion delay at SS, ``cfg_clk``             *(release run)*
-spread of the port registers' clock arrival         *(release run)*
-SRAM clock lead at FF, least and largest            *(release run)*
-worst setup at SS and hold at FF, 1 GHz             *(release run)*
-worst setup at SS and hold at FF, 850 MHz           *(release run)*
-workload power at TT, 1 GHz and 850 MHz             *(release run)*
-worst static drop, each rail and grade              *(release run)*
-M7 straps and feed points of each rail              *(release run)*
-flip-flops of each scan chain                       *(release run)*
-==================================================  ========================
+.. figures: 2to1 slack, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+Its 16 chains follow the rules of section Scan, with the scan pins on the
+south edge. The chain lengths are traced in its placed layout by ``make
+OUTLINE=2to1 scan-shift``.
+
+.. figures: 2to1 chains, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
+
+``python3 scripts/integration_figures.py --outline 2to1 --update
+doc/integration.rst`` writes the tables of this section from the derivative's
+views, clock report, feed points, chain report and the sign-off runs of both
+grades, which ``--signoff`` and ``--signoff-850`` name. The sources are listed
+below.
+
+.. figures: 2to1 source, written by scripts/integration_figures.py
+
+*(release run)*
+
+.. end of figures
 
 Metal revisions of two outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,15 +793,21 @@ scan chains                                         ``make scan-shift``, traced 
 ==================================================  ============================================================
 
 ``python3 scripts/integration_figures.py --update doc/integration.rst``
-renews every figure of these notes from the build folder. ``--signoff`` and
-``--signoff-850`` name the folders of the sign-off runs of the 1 GHz and the
-standard grade (``build/signoff/turin_mvdr`` and
-``build/signoff/turin_mvdr_850`` by default). Without ``--update`` it prints
-the figures. It stops without a change when a source is missing, when the
-views come from more than one final DEF, when a mode's ``cfg_clk`` period is
-not twice its ``core_clk`` period, when a sign-off run did not pass, judged
-another layout or timed other periods than its grade's constraints, or when
-the two grades time a port to different clocks.
+renews every figure of these notes from the build folder, apart from the tables
+of section Derivative in the 2:1 outline, which a run with ``--outline 2to1``
+renews from the derivative's build folder. Each run leaves the other outline's
+tables as they are. ``--signoff`` and ``--signoff-850`` name the folders of the
+sign-off runs of the 1 GHz and the standard grade (``build/signoff/turin_mvdr``
+and ``build/signoff/turin_mvdr_850`` by default, and
+``build/signoff/turin_mvdr_2to1`` and ``build/signoff/turin_mvdr_2to1_850`` for
+the derivative). Without ``--update`` it prints the figures. It stops without a
+change when a source is missing, when the views come from more than one final
+DEF, when the scan chains were traced in another outline's layout, when the
+document lacks a table of the outline or has one that the script does not
+write, when a mode's ``cfg_clk`` period is not twice its ``core_clk`` period,
+when a sign-off run did not pass, judged another layout or timed other periods
+than its grade's constraints, or when the two grades time a port to different
+clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
