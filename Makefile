@@ -140,8 +140,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/$(LAYOUT)/early
 
 # the whole sign-off of both outlines at both grades, then each layout's own checks and
-# hand-off views, all of which run even when one fails (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv)
+# hand-off views, and last the testbench's bound checks, all of which run even when one
+# fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 # SIGNOFF_FLAGS_<configuration>, where it is defined, replaces SIGNOFF_FLAGS for that
 # one configuration, for example to run a grade that stays open without --release.
 signoff_flags = $(if $(filter undefined,$(origin SIGNOFF_FLAGS_$(1))),$(SIGNOFF_FLAGS),$(SIGNOFF_FLAGS_$(1)))
@@ -151,6 +151,7 @@ signoff:
 	for outline in 5to1 2to1; do \
 	  $(MAKE) OUTLINE=$$outline signoff-layout || status=1; \
 	done; \
+	$(MAKE) -k bench-assertions stall-probes || status=1; \
 	exit $$status
 
 signoff-layout: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
@@ -158,7 +159,7 @@ signoff-layout: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	python3 scripts/feed_points.py $(BUILD)/final/$(TOP).def $(FEED_POINTS) --check || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)) || status=1; \
 	signoff run $(STANDARD_SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)_850) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift reset-x bench-assertions stall-probes placed-cells views abstract-pins \
+	$(MAKE) -k check-floorplan scan-shift reset-x placed-cells views abstract-pins \
 	  clock-report revision-ties check-spares eco-base REVISION_STAGE=final SPARES_DEF=$(BUILD)/final/$(TOP).def \
 	  || status=1; \
 	exit $$status

@@ -480,7 +480,7 @@ def main():
     parser.add_argument("--signoff")
     parser.add_argument("--signoff-850")
     parser.add_argument("--feed-points")
-    parser.add_argument("--own", default="build/own")
+    parser.add_argument("--own")
     parser.add_argument("--update", metavar="RST")
     args = parser.parse_args()
 
@@ -491,6 +491,7 @@ def main():
     args.signoff = args.signoff or f"build/signoff/{args.layout}"
     args.signoff_850 = args.signoff_850 or f"build/signoff/{args.layout}_850"
     args.feed_points = args.feed_points or f"signoff/feed_points{suffix}.toml"
+    args.own = args.own or f"build/own{suffix}"
     try:
         regions = figures(args)
         if args.update:

@@ -1,4 +1,5 @@
-OWN_DIR := build/own
+# each outline keeps its own scan, reset and bound-check runs
+OWN_DIR := build/own$(OUTLINE_SUFFIX)
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 900
 STDCELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
