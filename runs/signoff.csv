@@ -13,6 +13,34 @@ turin_mvdr,setup_slack_ns,0.032228
 turin_mvdr,synth_cells,53484
 turin_mvdr,timed_endpoints,40388
 turin_mvdr,wire_length_um,581065
+turin_mvdr_2to1,bench_revision,4864
+turin_mvdr_2to1,bench_segment_cycles,3472
+turin_mvdr_2to1,cell_area_um2,9588.06
+turin_mvdr_2to1,core_area_um2,26707.6
+turin_mvdr_2to1,die_area_um2,27462.3
+turin_mvdr_2to1,excepted_endpoints,0
+turin_mvdr_2to1,exceptions,4
+turin_mvdr_2to1,hold_slack_ns,0.011281
+turin_mvdr_2to1,period_ns,1
+turin_mvdr_2to1,power_mw,48.8054
+turin_mvdr_2to1,setup_slack_ns,0.067404
+turin_mvdr_2to1,synth_cells,53484
+turin_mvdr_2to1,timed_endpoints,40388
+turin_mvdr_2to1,wire_length_um,503946
+turin_mvdr_2to1_850,bench_revision,4864
+turin_mvdr_2to1_850,bench_segment_cycles,3472
+turin_mvdr_2to1_850,cell_area_um2,9588.06
+turin_mvdr_2to1_850,core_area_um2,26707.6
+turin_mvdr_2to1_850,die_area_um2,27462.3
+turin_mvdr_2to1_850,excepted_endpoints,0
+turin_mvdr_2to1_850,exceptions,4
+turin_mvdr_2to1_850,hold_slack_ns,0.011281
+turin_mvdr_2to1_850,period_ns,1.1764
+turin_mvdr_2to1_850,power_mw,46.2009
+turin_mvdr_2to1_850,setup_slack_ns,0.243804
+turin_mvdr_2to1_850,synth_cells,53484
+turin_mvdr_2to1_850,timed_endpoints,40388
+turin_mvdr_2to1_850,wire_length_um,503946
 turin_mvdr_850,bench_revision,4864
 turin_mvdr_850,bench_segment_cycles,3472
 turin_mvdr_850,cell_area_um2,9782.35
