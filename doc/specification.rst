@@ -795,16 +795,21 @@ channel on the north edge. A pair whose pins are split fails in either form.
 This plan is refined from the derivative's first placement, with its
 congestion map, wire length and worst paths.
 
-=================================================  ======================
-first placement                                    figure
-=================================================  ======================
-placed cells and taps                              *(first placement)*
-utilization after placement                        *(first placement)*
-global-route overflow                              *(first placement)*
-wire length                                        *(first placement)*
-worst setup at SS on the estimates, 1 GHz          *(first placement)*
-worst setup, file read to lane operand register    *(first placement)*
-=================================================  ======================
+=================================================  ============================
+first placement (run 37)                           figure
+=================================================  ============================
+placed cells and taps                              9,154 um2
+utilization after placement                        47.8%
+global-route overflow after its last pass          1 track on one gcell edge
+wire length of that route                          632,829 um (5:1: 705,700 um)
+worst setup at SS on the estimates, 1 GHz          +53.0 ps
+=================================================  ============================
+
+The congestion map showed one tight area, 104% of what the router can fill,
+just north of the store column, and M4 and M6 were a fifth less used than in
+the 5:1 block. The plan was kept. Once routed (run 38), the worst setup at SS
+at 1 GHz is +67.4 ps on a lane write-back, and the file read to the lane
+operand register keeps +94.3 ps (run record *The 2:1 derivative*).
 
 Clock structure
 ---------------
@@ -886,14 +891,25 @@ reset control          6           0%
 Registers of a reset synchronizer or a clock-domain crossing stay ungated.
 
 In the derivative ``core_clk`` and ``cfg_clk`` enter on the south edge near
-its west end, and ``cfg_clk`` serves host control in the south-west strip. The
+its west end, and ``cfg_clk`` serves host control in the south-west strip and
+its steering-store interface just east of the stores. The
 tree and the SRAM clock spine are planned again for the sample column and the
 two stores, by the same method and rules as above. Every SRAM gate is fed
 ahead of the tree, and the spine's repeaters and gates are slvt where the lead
 needs them. Every macro's lead at FF must lie within 40 to 160 ps, and the
-port registers on the three signal edges within 30 ps of the mean arrival. The
-leads, the spread of the port registers and the insertion delays come from
-the derivative's release run *(release run)*.
+port registers on the three signal edges within 30 ps of the mean arrival.
+The spine starts from the net ahead of the root buffer, with a repeater beside
+it, and runs north up the column's channel, with the two gates of each pair at
+the pair's clock pins, and east to the two stores. The gates of pair 3 of bank 0, 49 um from the root, hang
+on a tree net (run 38). The same axis setting of the outline orders the spine
+by height rather than by x. In run 38 the least lead at FF is 68.9 ps (pair 0
+of bank 0) and the largest 113.1 ps (pair 3 of bank 0), the port registers
+lie within 8.4 ps of the mean arrival, and the mean insertion of the
+``core_clk`` registers at SS is 307.1 ps. The delay chain at the ``cfg_clk``
+root moves the offset at the crossing registers in steps of about 18 ps, and
+in the derivative its last step overshot, so the ``cfg_clk`` registers there
+arrive 22.4 ps after the ``core_clk`` ones at SS and 10.9 ps after at FF once
+routed. The crossing paths are timed with these arrivals and pass.
 
 Resets
 ------
@@ -939,8 +955,9 @@ clocks, and every clock gate is open while ``scan_en`` is high.
 The derivative's 16 chains are stitched by location in the same way, each in
 one clock domain, and both ends of every chain lie toward the south edge,
 where its ``scan_in`` and ``scan_out`` pins are. The limit of 750 flip-flops a
-chain holds there too, and the chain lengths come from the derivative's layout
-*(first placement)*.
+chain holds there too. In run 38 one chain serves the 231 ``cfg_clk``
+flip-flops and 15 serve ``core_clk``, with at most 627 a chain, as in the 5:1
+block.
 
 Spare cells
 -----------
@@ -1014,7 +1031,9 @@ The derivative holds the same clusters with the same cells, 96 on
 at least 1.5% of its placed cells. Their centres come from the same k-means and
 pull over its own placed cells, started from a grid that follows the 2:1
 outline, and every kind must again lie within 30 um of every placed cell. The
-reach is that of its final layout *(release run)*.
+clock pins and the ``cfg_clk`` flip-flops count as logic in the coverage pass,
+and the ``cfg_clk`` clusters start as one row of four along the south edge. In
+the final layout of run 38 every kind lies within 28.8 um of every placed cell.
 
 Clock of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1224,8 +1243,9 @@ M7 straps keep the 5:1 block's pitches and widths, and the vertical M7 straps
 are its supply pins, where the SoC's M8 and M9 grid lands. Its static drop is
 held to 3% per rail at the workload power of the 1 GHz grade, which is the
 larger, with the feed points taken as for the 5:1 block where the SoC's M8
-straps cross the M7 straps. Its workload power is held to the same goals. The
-drop and the power come from its release run *(release run)*.
+straps cross the M7 straps. Its workload power is held to the same goals. In
+run 38 the worst drop is 1.11% at 1 GHz and the workload power 48.8 mW at 1
+GHz and 46.2 mW at 850 MHz.
 
 Cell budgets
 ------------
