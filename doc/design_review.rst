@@ -620,8 +620,10 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        sample bits reach each pair's channel over its western macro on M6
        (about 300 free tracks for 66 nets), and each pair's 64 pins lie within
        its own rows of the west edge (*Specification*, section Floorplan).
-     - ``make check-floorplan`` on the derivative with its sample-pin rule,
-       sign-off ``grid`` and ``macros`` (planned)
+     - ``make OUTLINE=2to1 check-floorplan`` with its sample-pin rule (passes
+       from run 37 on, fails on a pin moved into another pair's rows or a
+       store turned to MX), sign-off ``grid`` and ``macros`` (pass in runs
+       37, 38 and the release run 39)
    * - D2
      - The fallback for a missed 1 GHz could not be released.
      - With ``--release`` a pending row counts as failed, and ``make signoff``
@@ -636,7 +638,11 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        not signed off. A frequency between the grades is claimed only through
        a further configuration at that period that passes with
        ``--release``.
-     - the flags of each configuration in ``make signoff`` (planned)
+     - ``SIGNOFF_FLAGS_<configuration>`` in ``make signoff``: with
+       ``SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_turin_mvdr_2to1=`` the
+       derivative's 1 GHz configuration gets no flag and the other three
+       ``--release``. The release run 39 needed no fallback, since all four
+       configurations passed with ``--release``.
    * - D3
      - One metal revision sequence across both outlines misleads software.
      - Both bases read 0x00001300. With a fix on the 5:1 block as metal
@@ -648,8 +654,10 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        changes of one outline only, and each SoC carries one outline. The
        derivative's final DEF has its own base checksum
        (``eco/base_2to1.sha256``).
-     - the derivative's base checksum (planned), the integration notes
-       (section Derivative in the 2:1 outline)
+     - ``make OUTLINE=2to1 eco-base`` against ``eco/base_2to1.sha256`` (run
+       38 and the release run 39), the integration notes (section
+       Derivative in the 2:1 outline) and the specification's *Metal-only
+       changes*
    * - D4
      - The 5:1 block's byte identity would first be found wrong in the
        release run.
@@ -662,5 +670,6 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - The SHA-256 of the 5:1 block's placed DEF is committed and CI compares
        the placed DEF with it. ``make eco-base`` runs before any change of the
        flow lands.
-     - CI's comparison of the placed DEF, to be seen failing once on a
-       changed input (planned)
+     - ``make placed-base`` in CI against ``eco/placed.sha256`` (passes at
+       ``8319cc2``, and failed on a copy whose 5:1 settings moved the sample
+       row by one site), ``make eco-base`` in the release run 39

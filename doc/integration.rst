@@ -177,11 +177,11 @@ Liberty models hold the same latencies in their arcs.
 ========  ======  =============  ==============  ============  ==============
 grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ========  ======  =============  ==============  ============  ==============
-1 GHz     SS      341.3          71.1 to 386.3   349.5         325.5 to 373.7
-1 GHz     TT      260.3          52.8 to 292.7   258.0         239.2 to 277.0
-1 GHz     FF      214.6          42.7 to 241.9   203.9         187.8 to 220.0
-standard  SS      341.3          71.1 to 386.3   349.5         325.5 to 373.7
-standard  FF      214.6          42.7 to 241.9   203.9         187.8 to 220.0
+1 GHz     SS      348.7          75.6 to 393.7   348.7         324.3 to 373.2
+1 GHz     TT      266.8          59.4 to 299.0   257.6         238.4 to 276.7
+1 GHz     FF      220.6          50.8 to 247.4   203.5         187.2 to 219.8
+standard  SS      348.7          75.6 to 393.7   348.7         324.3 to 373.2
+standard  FF      220.6          50.8 to 247.4   203.5         187.2 to 219.8
 ========  ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -368,13 +368,13 @@ the other figures are for information. Slacks are the worst over both clocks.
 ========  =======  ======  ==========  =========  =========================
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
-1 GHz     func     SS      +22.4       +26.4      ``timing_func_ss.rpt``
-1 GHz     func     TT      +186.6      +16.1      ``timing_func_tt.rpt``
-1 GHz     func     FF      +250.7      +11.9      ``timing_func_ff.rpt``
-standard  func850  SS      +198.8      +26.4      ``timing_func850_ss.rpt``
-standard  func850  FF      +427.1      +11.9      ``timing_func850_ff.rpt``
-both      shift    SS      +5536.4     +26.4      ``timing_shift_ss.rpt``
-both      shift    FF      +5720.7     +11.9      ``timing_shift_ff.rpt``
+1 GHz     func     SS      +32.2       +25.1      ``timing_func_ss.rpt``
+1 GHz     func     TT      +183.4      +16.2      ``timing_func_tt.rpt``
+1 GHz     func     FF      +247.3      +11.0      ``timing_func_ff.rpt``
+standard  func850  SS      +208.6      +25.1      ``timing_func850_ss.rpt``
+standard  func850  FF      +423.7      +11.0      ``timing_func850_ff.rpt``
+both      shift    SS      +5536.1     +25.1      ``timing_shift_ss.rpt``
+both      shift    FF      +5717.3     +11.0      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
 .. end of figures
@@ -495,7 +495,16 @@ block, so the SoC crosses it on M8 and M9 only, as for the 5:1 block.
 
 .. figures: 2to1 outline, written by scripts/integration_figures.py
 
-*(release run)*
+============  ==========================================
+figure        value
+============  ==========================================
+die           234.36 x 117.18 um (27,462 um2, 2.00 to 1)
+north edge    no pins
+south edge    143 signal pins, at least 0.528 um apart
+west edge     259 signal pins, at least 0.284 um apart
+east edge     131 signal pins, at least 0.828 um apart
+output loads  4 and 10 fF
+============  ==========================================
 
 .. end of figures
 
@@ -545,7 +554,45 @@ port is registered next to its pin, by the registers listed in section Pins.
 
 .. figures: 2to1 pins, written by scripts/integration_figures.py
 
-*(release run)*
+=====  =========================  ===  ====  =========  =================  ============  ======================  ===============
+edge   port                       dir  pins  layer      position (um)      clock         max, min at 1 GHz (ps)  at 850 MHz (ps)
+=====  =========================  ===  ====  =========  =================  ============  ======================  ===============
+west   ``s_axis_tdata[63:0]``     in   64    M4 and M6  94.620 to 115.920  ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tdata[127:64]``   in   64    M4 and M6  70.860 to 92.112   ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tdata[191:128]``  in   64    M4 and M6  47.100 to 68.368   ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tdata[255:192]``  in   64    M4 and M6  23.340 to 44.624   ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tvalid``          in   1     M4         69.132             ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tlast``           in   1     M6         69.648             ``core_clk``  470, 0                  470, 0
+west   ``s_axis_tready``          out  1     M4         70.140             ``core_clk``  470, 0                  470, 0
+east   ``m_axis_tdata``           out  128   M4 and M6  1.500 to 115.644   ``core_clk``  470, 0                  470, 0
+east   ``m_axis_tvalid``          out  1     M4         59.484             ``core_clk``  470, 0                  470, 0
+east   ``m_axis_tlast``           out  1     M6         58.576             ``core_clk``  470, 0                  470, 0
+east   ``m_axis_tready``          in   1     M4         57.708             ``core_clk``  470, 0                  470, 0
+south  ``core_clk``               in   1     M5         1.932              ``core_clk``  \-                      \-
+south  ``cfg_clk``                in   1     M5         3.036              ``cfg_clk``   \-                      \-
+south  ``core_rst_n``             in   1     M5         1.356              ``core_clk``  470, 0                  470, 0
+south  ``cfg_rst_n``              in   1     M5         3.612              ``cfg_clk``   470, 0                  470, 0
+south  ``s_axil_awaddr``          in   12    M5         4.188 to 10.332    ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_awvalid``         in   1     M5         11.484             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_awready``         out  1     M5         10.908             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_wdata``           in   32    M5         12.060 to 29.436   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_wstrb``           in   4     M5         30.588 to 32.268   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_wvalid``          in   1     M5         32.844             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_wready``          out  1     M5         30.012             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_bresp``           out  2     M5         33.948 to 34.524   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_bvalid``          out  1     M5         35.052             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_bready``          in   1     M5         33.372             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_araddr``          in   12    M5         35.628 to 41.820   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_arvalid``         in   1     M5         42.924             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_arready``         out  1     M5         42.396             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_rdata``           out  32    M5         43.500 to 60.924   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_rresp``           out  2     M5         62.028 to 62.604   ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_rvalid``          out  1     M5         63.180             ``cfg_clk``   1290, 0                 1290, 0
+south  ``s_axil_rready``          in   1     M5         61.500             ``cfg_clk``   1290, 0                 1290, 0
+south  ``scan_en``                in   1     M5         2.508              ``core_clk``  470, 0                  470, 0
+south  ``scan_in``                in   16    M5         63.756 to 80.604   ``core_clk``  470, 0                  470, 0
+south  ``scan_out``               out  16    M5         64.284 to 81.132   ``core_clk``  470, 0                  470, 0
+=====  =========================  ===  ====  =========  =================  ============  ======================  ===============
 
 .. end of figures
 
@@ -557,7 +604,12 @@ limit between the arrivals at the two clock pins holds here too.
 
 .. figures: 2to1 clocks, written by scripts/integration_figures.py
 
-*(release run)*
+========  =============  =====  ============  =====  ==========================  ======================================================================
+grade     core_clk (ps)  (MHz)  cfg_clk (ps)  (MHz)  constraints                 timing reports
+========  =============  =====  ============  =====  ==========================  ======================================================================
+1 GHz     1000           1000   2000          500    ``turin_mvdr_func.sdc``     ``timing_func_ss.rpt``, ``timing_func_tt.rpt``, ``timing_func_ff.rpt``
+standard  1176.4         850    2352.8        425    ``turin_mvdr_func850.sdc``  ``timing_func850_ss.rpt``, ``timing_func850_ff.rpt``
+========  =============  =====  ============  =====  ==========================  ======================================================================
 
 .. end of figures
 
@@ -566,7 +618,15 @@ from the derivative's timing reports.
 
 .. figures: 2to1 insertion, written by scripts/integration_figures.py
 
-*(release run)*
+========  ======  =============  ==============  ============  ==============
+grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
+========  ======  =============  ==============  ============  ==============
+1 GHz     SS      286.5          97.6 to 323.3   307.1         285.7 to 328.8
+1 GHz     TT      217.8          71.6 to 247.6   229.1         213.1 to 245.5
+1 GHz     FF      180.0          57.0 to 206.0   183.8         170.9 to 197.0
+standard  SS      286.5          97.6 to 323.3   307.1         285.7 to 328.8
+standard  FF      180.0          57.0 to 206.0   183.8         170.9 to 197.0
+========  ======  =============  ==============  ============  ==============
 
 .. end of figures
 
@@ -577,7 +637,14 @@ clock-report`` on sign-off's extraction.
 
 .. figures: 2to1 arrival, written by scripts/integration_figures.py
 
-*(release run)*
+=======================================================  =======  =============
+figure                                                   SS (ps)  FF (ps)
+=======================================================  =======  =============
+``core_clk`` port registers from the mean                7.8      7.2
+``cfg_clk`` port registers from the mean                 0.9      1.4
+``cfg_clk`` less ``core_clk`` at the crossing registers  +22.4    +10.9
+SRAM clock lead, least to largest                        \-       68.9 to 113.1
+=======================================================  =======  =============
 
 .. end of figures
 
@@ -591,7 +658,12 @@ which ``make signoff`` checks against the derivative's final layout.
 
 .. figures: 2to1 supply, written by scripts/integration_figures.py
 
-*(release run)*
+====  =========  =====================  ==========  ==========  ===========  ==========================
+rail  M7 straps  first and last x (um)  pitch (um)  width (um)  feed points  M8 rows at y (um)
+====  =========  =====================  ==========  ==========  ===========  ==========================
+VDD   22         4.264 and 231.064      10.8        0.544       132          10, 30, 50, 70, 90 and 110
+VSS   22         3.080 and 229.880      10.8        0.544       110          20, 40, 60, 80 and 100
+====  =========  =====================  ==========  ==========  ===========  ==========================
 
 .. end of figures
 
@@ -601,7 +673,14 @@ drop given below.
 
 .. figures: 2to1 drop, written by scripts/integration_figures.py
 
-*(release run)*
+========  ====  ===============  ============  ====================
+grade     rail  worst drop (mV)  of 0.7 V (%)  of the 3% budget (%)
+========  ====  ===============  ============  ====================
+1 GHz     VDD   7.0              1.00          33
+1 GHz     VSS   7.8              1.11          37
+standard  VDD   6.9              0.98          33
+standard  VSS   7.7              1.10          37
+========  ====  ===============  ============  ====================
 
 .. end of figures
 
@@ -610,7 +689,12 @@ The SRAMs have a typical-only view, so the power and the drop are estimates.
 
 .. figures: 2to1 power, written by scripts/integration_figures.py
 
-*(release run)*
+========  ===================  ==========
+grade     workload at TT (mW)  SRAMs (mW)
+========  ===================  ==========
+1 GHz     48.8                 34.8
+standard  46.2                 34.3
+========  ===================  ==========
 
 .. end of figures
 
@@ -629,7 +713,17 @@ The derivative's slack in each mode and corner is timed as in section Timing.
 
 .. figures: 2to1 slack, written by scripts/integration_figures.py
 
-*(release run)*
+========  =======  ======  ==========  =========  =========================
+grade     mode     corner  setup (ps)  hold (ps)  report
+========  =======  ======  ==========  =========  =========================
+1 GHz     func     SS      +65.8       +28.1      ``timing_func_ss.rpt``
+1 GHz     func     TT      +221.5      +18.6      ``timing_func_tt.rpt``
+1 GHz     func     FF      +284.2      +11.3      ``timing_func_ff.rpt``
+standard  func850  SS      +242.2      +28.1      ``timing_func850_ss.rpt``
+standard  func850  FF      +460.6      +11.3      ``timing_func850_ff.rpt``
+both      shift    SS      +5579.4     +28.1      ``timing_shift_ss.rpt``
+both      shift    FF      +5754.1     +11.3      ``timing_shift_ff.rpt``
+========  =======  ======  ==========  =========  =========================
 
 .. end of figures
 
@@ -639,7 +733,26 @@ OUTLINE=2to1 scan-shift``.
 
 .. figures: 2to1 chains, written by scripts/integration_figures.py
 
-*(release run)*
+=====  ============  ==========  =============
+chain  domain        flip-flops  ``scan_out``
+=====  ============  ==========  =============
+0      ``core_clk``  627         inverted
+1      ``core_clk``  627         inverted
+2      ``core_clk``  626         as shifted in
+3      ``core_clk``  627         inverted
+4      ``core_clk``  627         inverted
+5      ``core_clk``  626         as shifted in
+6      ``core_clk``  627         inverted
+7      ``core_clk``  627         inverted
+8      ``core_clk``  626         as shifted in
+9      ``core_clk``  627         inverted
+10     ``cfg_clk``   231         inverted
+11     ``core_clk``  627         inverted
+12     ``core_clk``  626         as shifted in
+13     ``core_clk``  627         inverted
+14     ``core_clk``  627         inverted
+15     ``core_clk``  626         as shifted in
+=====  ============  ==========  =============
 
 .. end of figures
 
@@ -651,7 +764,16 @@ below.
 
 .. figures: 2to1 source, written by scripts/integration_figures.py
 
-*(release run)*
+==========================================================  ==========================================================================================
+figures                                                     source
+==========================================================  ==========================================================================================
+outline, pins, constraints, slack, insertion delay, straps  views of commit 94ed8a3382d9, from the final DEF whose SHA-256 begins with 1c52a8d0fa18
+port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1/final/clock_report.log``
+feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
+power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1``
+power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_850``
+scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1/place/turin_mvdr.def``
+==========================================================  ==========================================================================================
 
 .. end of figures
 
@@ -668,6 +790,33 @@ each SoC carries one outline. Software that enables a feature from a metal
 revision on must take that value from its own outline's sequence, and must
 never assume a change of one outline on the other, because the same value
 names different changes on the two.
+
+Changes of release 1.4 from release 1.3
+-----------------------------------------
+
+Release 1.4 adds the derivative in the 2:1 outline (section Derivative in the
+2:1 outline) and keeps the 5:1 block's layout. For an SoC that carries the
+5:1 block:
+
+* The final DEF, the abstract and the netlist are release 1.3's files. The
+  release run (run 39) rebuilt the final DEF to the same SHA-256
+  (|final_def|) and the abstract and netlist to the same bytes, and the GDS is
+  merged from that DEF. ``REVISION`` still reads 0x00001300.
+* The SDC files keep every budget, but their port delays are referred to
+  another register near the mean clock arrival, since the arrivals now come
+  from the new extraction.
+* The SPEF files now come from the same extraction as sign-off's, and the
+  timing models and timing reports are written from them. Release 1.3's
+  views took the layout tool's own extraction, and their ``func`` report at
+  SS gave +22.4 ps where sign-off gave +32.2 ps. The tables of sections Clocks
+  and Timing give the new figures, and the mean insertion delay at SS in the
+  timing models is now |insertion_core_clk_ss| ps for ``core_clk`` and
+  |insertion_cfg_clk_ss| ps for ``cfg_clk``, where release 1.3's views gave
+  341.3 and 349.5 ps. The SoC's clock balancing takes the new figures.
+* The 5:1 block and the derivative each count their metal revisions from 0
+  (section Derivative in the 2:1 outline), so a ``REVISION`` value says which
+  change of its own outline a die carries, and software must know which
+  outline its SoC carries.
 
 Changes of release 1.3 from release 1.2.1
 ------------------------------------------
@@ -688,19 +837,19 @@ the SoC:
 * ``STATUS.STALL`` (bit 6) is ordinary logic of the base, with the behavior of
   release 1.2.1, and ``REVISION`` reads 0x00001300. Every spare cell is unused.
   The flag's register is a flip-flop of the logic and no longer a spare, so the
-  chains hold |scan_flops| flip-flops (table in section Scan) and the SoC's
+  chains hold 9,631 flip-flops (table in section Scan) and the SoC's
   scan patterns must be made anew.
 * The SRAM clock lead that the production macro must accept is now
-  |sram_lead| to |sram_lead_most| ps at FF, where release 1.2.1 gave 47.8 ps
+  60.1 to 152.6 ps at FF, where release 1.2.1 gave 47.8 ps
   as the least. One macro near the root is fed from the net ahead of the root
   buffer, so the earliest ``core_clk`` pin moved earlier (table in section
   Clocks).
-* The mean insertion delay at SS is now |insertion_core_clk_ss| ps for
-  ``core_clk`` and |insertion_cfg_clk_ss| ps for ``cfg_clk``, where release
+* The mean insertion delay at SS is now 341.3 ps for
+  ``core_clk`` and 349.5 ps for ``cfg_clk``, where release
   1.2.1 gave 331.6 and 350.4 ps. The SoC's clock balancing takes the new
   figures.
-* The workload draws |power_mw_850mhz| mW at TT at the standard grade, against
-  46.6 mW in release 1.2.1, and |power_mw_1ghz| mW at the 1 GHz grade. The
+* The workload draws 46.8 mW at TT at the standard grade, against
+  46.6 mW in release 1.2.1, and 49.5 mW at the 1 GHz grade. The
   static drop of each grade is given in section Power.
 
 Changes of release 1.2.1 from release 1.2
@@ -811,7 +960,7 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: e6f4f80b6c14
+.. |views_commit| replace:: 94ed8a3382d9
 .. |final_def| replace:: aca2ba3dab0b
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
@@ -832,8 +981,8 @@ clocks.
 .. |straps_vss| replace:: 34
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
-.. |insertion_core_clk_ss| replace:: 341.3
-.. |insertion_cfg_clk_ss| replace:: 349.5
+.. |insertion_core_clk_ss| replace:: 348.7
+.. |insertion_cfg_clk_ss| replace:: 348.7
 .. |port_spread| replace:: 14.0
 .. |crossing_offset_ss| replace:: +5.6
 .. |crossing_offset_ff| replace:: -8.8
