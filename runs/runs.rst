@@ -45,6 +45,9 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 34   62e03b6  whole sign-off    +53.0      0          +10.7   320 tracks   0      9,770       65,715        :doc:`one_ghz_layout`
 35   816cab3  whole sign-off    +32.2      0          +10.9   196 tracks   0      9,782       65,666        :doc:`one_ghz_layout`
 36   e6f4f80  release sign-off  +32.2      0          +10.9   196 tracks   0      9,782       65,666        :doc:`release_1_3`
+37   08b91cb  whole sign-off    +44.7      0          +11.2   \-           0      9,569       63,906        :doc:`derivative_layout`
+38   94ed8a3  whole sign-off    +67.4      0          +11.3   2 tracks     0      9,588       64,048        :doc:`derivative_layout`
+39   94ed8a3  release sign-off  +67.4      0          +11.3   2 tracks     0      9,588       64,048        :doc:`release_1_4`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -81,3 +84,15 @@ overflow was not read before its layout was rebuilt. Run 36 is the release
 run of release 1.3, which gave the same final DEF as run 35, and its figures
 are those of the 1 GHz grade. The 850 MHz grade's setup on the same layout is
 +208.6 ps.
+
+Runs 37 to 39 are of release 1.4 and give the 2:1 derivative's figures at 1
+GHz, on its own layout from release 1.3's netlist. Run 37 was made from the
+working tree on ``08b91cb``, whose flow it used unchanged, with the
+derivative's sign-off configuration written but not yet committed, and its
+overflow was not read once routed (a global route of its placed layout left
+one track over on one gcell edge). Run 38's layout comes from ``a4d1046``, and
+its sign-off runs at both grades with ``--record`` from ``94ed8a3``; its
+overflow is that of the first global route, since the incremental route after
+the repairs prints no final count. Run 39 is the release run of release 1.4,
+which rebuilt both outlines. Its 5:1 block has release 1.3's final DEF and
+the figures of run 36.

@@ -1,47 +1,53 @@
 # turin_mvdr
 
 `turin_mvdr` is the spatial interference-nulling stage of a 77 GHz imaging
-radar: one flat ASAP7 hard macro, closed at 1 GHz and at 850 MHz on one
-layout, that takes segments of 128 sample vectors from eight receive channels,
-accumulates their 8 x 8 complex covariance, adds diagonal loading,
-Cholesky-factors it in a 72-entry multi-port register file, solves MVDR
-weights for four steering vectors and applies them to the same segment to give
-four nulled beams. Three complex MAC lanes, a reciprocal and
-reciprocal-square-root unit and ten 128 x 64 SRAMs do the work. The beams
-match the reference model in `model/` bit for bit.
+radar: one flat ASAP7 hard macro, closed at 1 GHz and at 850 MHz, that takes
+segments of 128 sample vectors from eight receive channels, accumulates their
+8 x 8 complex covariance, adds diagonal loading, Cholesky-factors it in a
+72-entry multi-port register file, solves MVDR weights for four steering
+vectors and applies them to the same segment to give four nulled beams. Three
+complex MAC lanes, a reciprocal and reciprocal-square-root unit and ten 128 x
+64 SRAMs do the work. The beams match the reference model in `model/` bit for
+bit. The block is built in two outlines from one netlist: the 5:1 block of the
+first SoC, and a 2:1 derivative for a second SoC's slot.
 
-![signed-off layout](doc/layout.png)
+![5:1 block](doc/layout.png)
 
-The picture is the routed layout of release 1.3 (run 36, commit `e6f4f80`):
-cell density in grey, the SRAMs in green, the pins in yellow and the SRAM
-clock spine in blue, drawn by `make picture` from the final DEF.
+![2:1 derivative](doc/layout_2to1.png)
+
+The pictures are the routed layouts of release 1.4 (run 39, commit
+`94ed8a3`), the 5:1 block above and the 2:1 derivative below, at the same
+scale: cell density in grey, the SRAMs in green, the pins in yellow and the
+SRAM clock spine in blue, drawn by `make picture` and `make OUTLINE=2to1
+picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure comes from run 36, `make signoff` with `--release` in a fresh
-clone of `e6f4f80`, which signed off one layout at both speed grades,
-recorded in [runs/release_1_3.rst](runs/release_1_3.rst). The last column
-gives release 1.2.1's figure from its run 30, at 850 MHz.
+Every figure comes from run 39, `make signoff` with `--release` in a fresh
+clone of `94ed8a3`, which signed off both layouts at both speed grades,
+recorded in [runs/release_1_4.rst](runs/release_1_4.rst). The 5:1 block's
+layout is release 1.3's, rebuilt to the same final DEF, so its figures are
+those of release 1.3's run 36.
 
-| target | specification | 1 GHz grade | 850 MHz grade | source | 1.2.1 |
-|---|---|---|---|---|---|
-| core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` | 850 MHz only |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | `slack` | +61.7 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | `slack` | +11.1, +29.1 ps |
-| workload power at TT | 56 mW and 52 mW at most | 49.5 mW, of which SRAMs 34.8 mW (estimate) | 46.8 mW, SRAMs 34.3 mW (estimate) | `power`, goal `power_mw` | 46.6 mW |
-| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 cycles | `goals`, `test=workload` | 3,472 |
-| scan shift at 100 MHz, every chain | passes | +5,536 ps setup, +10.9 ps hold, 16 chains shifted | the same | `slack`, `make scan-shift` | +5,502, +11.1 ps |
-| port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | `clocks`, `make clock-report` | 12.1 ps |
-| SRAM clock lead over the driving flip-flops at FF | 40 ps or more | 60.1 ps (largest 152.6 ps) | the same | `make clock-report` (sign-off's extraction) | 47.8 ps |
-| outline and pins | 5 : 1 at 48% utilization; die, pins and straps of release 1.0 | 375.3 x 75.06 um, 48.3% placed; abstract's die and pins as 1.0's | the same | `goals`, `make check-floorplan`, `make abstract-pins` | same |
-| SLVT share | 35% of cells at most | 1.9% | the same | flow report | 3.6% |
-| hold buffers | under 8% of cell area | 3.82% | the same | flow report | 3.99% |
-| static IR drop at the 1 GHz power | 3% per rail | 1.02% (7.1 mV, estimate) | 1.01% | `ir` | 1.02% |
-| router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` | same |
-| coverage | 90% of lines and branches | 99.6%, 99.05% | the same | `coverage` | 99.6%, 99.05% |
-| mutants | 85% of all, 70% of control | 100%, 95% | the same | `mutants` | 100%, 95% |
-| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 3.2% of the 56,822 placed cells, within 27.6 um | the same | `make check-spares` | within 29.9 um |
-| REVISION | metal revision 0 of release 1.3 | 0x00001300 on the RTL and the netlists | the same | goal `bench_revision`, `make revision-ties` | 0x00001201 |
+| target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
+|---|---|---|---|---|---|---|
+| core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +67.4 ps | +243.8 ps | `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | +11.3 ps FF, +28.1 ps SS | the same | `slack` |
+| workload power at TT | 56 mW and 52 mW at most | 49.5 mW, SRAMs 34.8 mW (estimate) | 46.8 mW, SRAMs 34.3 mW (estimate) | 48.8 mW, SRAMs 34.8 mW (estimate) | 46.2 mW, SRAMs 34.3 mW (estimate) | `power`, goal `power_mw` |
+| segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 | 3,472 | 3,472 | `goals`, `test=workload` |
+| scan shift at 100 MHz, every chain | passes | +5,536 ps setup, 16 chains shifted | the same | +5,580 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
+| port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
+| SRAM clock lead over the driving flip-flops at FF | 40 to 160 ps | 60.1 to 152.6 ps | the same | 68.9 to 113.1 ps | the same | `make clock-report` (sign-off's extraction) |
+| outline at 48% utilization, die at most 28,300 um2 | 5:1, pins of release 1.0; 2:1, samples west, beams east, the rest south | 375.3 x 75.06 um (28,170 um2), 48.3% placed, abstract as 1.0's | the same | 234.36 x 117.18 um (27,462 um2), 47.8% placed, abstract as planned | the same | `goals`, `make check-floorplan`, `make abstract-pins` |
+| SLVT share | 35% of cells at most | 1.9% | the same | 4.8% | the same | flow report |
+| hold buffers | under 8% of cell area | 3.82% | the same | 3.93% | the same | flow report |
+| static IR drop at the grade's power | 3% per rail | 1.02% (estimate) | 1.01% | 1.11% (7.8 mV, estimate) | 1.10% | `ir` |
+| router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.6%, 99.05% | the same | 99.6%, 99.05% | the same | `coverage` |
+| mutants | 85% of all, 70% of control | 100%, 95% | the same | 100%, 95% | the same | `mutants` |
+| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, within 27.6 um | the same | 1,836, within 28.8 um | the same | `make check-spares` |
+| REVISION | metal revision 0 of release 1.3 | 0x00001300 | the same | 0x00001300 | the same | goal `bench_revision`, `make revision-ties` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
@@ -49,66 +55,77 @@ the SRAMs' assumed 30 mW, which does not depend on the clock, plus the rest of
 the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 1000/850 = 55.9 mW.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `e6f4f80`, and its record is
-[runs/release_1_3.rst](runs/release_1_3.rst). It is a new all-layer base on
-the die, pins and straps of release 1.0, built for core_clk at 1 GHz (cfg_clk
-500 MHz), and the same layout is signed off at 850 MHz, the standard grade, so
-one die serves both ([doc/integration.rst](doc/integration.rst)). Every cycle
-count at the ports is that of release 1.2.1, and the input-stall flag
-`STATUS.STALL` of metal revision 1 is now ordinary RTL. `REVISION` reads
-0x00001300. The release run (run 36, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` in a fresh clone) ended in **SIGNOFF PASS** for both
-grades, `signoff/turin_mvdr.toml` at 1 GHz and `signoff/turin_mvdr_850.toml`
-at 850 MHz, and every project check passed on the layout.
+Release 1.4 is commit `94ed8a3`, and its record is
+[runs/release_1_4.rst](runs/release_1_4.rst). It adds a derivative of the
+block in a 2:1 outline for a second SoC, whose front-end abuts the west edge,
+whose range-FFT cluster abuts the east edge and whose control bridge and clock
+source lie to the south. The derivative has release 1.3's RTL, netlist,
+function, cycles and `REVISION` (0x00001300), and a floorplan, pins, power
+grid, clock structure and layout of its own
+([doc/specification.rst](doc/specification.rst), *Floorplan*;
+[doc/integration.rst](doc/integration.rst)). The 5:1 block is release 1.3's,
+rebuilt to the same final DEF. One set of stage scripts builds both, each
+outline with a short settings file of its own (`flow/outline_5to1.tcl`,
+`flow/outline_2to1.tcl`), chosen by `OUTLINE`. The release run (run 39,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone) ended in
+**SIGNOFF PASS** for all four configurations, `signoff/turin_mvdr.toml` and
+`signoff/turin_mvdr_850.toml` for the 5:1 block and
+`signoff/turin_mvdr_2to1.toml` and `signoff/turin_mvdr_2to1_850.toml` for the
+derivative, and every project check passed on both layouts.
 
-How 1 GHz was reached, as [runs/one_ghz_plan.rst](runs/one_ghz_plan.rst) and
-[runs/one_ghz_layout.rst](runs/one_ghz_layout.rst) record:
+How the derivative was built, as [runs/derivative_layout.rst](runs/derivative_layout.rst)
+records:
 
-- Release 1.2.1's layout, timed at 1 GHz, missed by up to 114.7 ps at 393
-  endpoints spread over every unit of the core (run 31). No single stage stood
-  out, so the layout was first rebuilt for the new period with no RTL change.
-- The layout is now timed in operation, with `scan_en` low as the `func` mode
-  holds it. With it free, the scan enable tree and the gates that hold
-  `scan_out` low were repaired to 1 GHz and held the repair at -146 ps.
-  Synthesis and the layout's repairs then met the period with 1.9% SLVT, and
-  no RTL was retimed and no constant of the testbench changed.
-- The shorter clock tree took 14 ps off the SRAM clock lead of the farthest
-  sample pair (38.2 ps). The spine's repeaters and gates are now slvt, which
-  gives 60.1 ps.
-- Spare clusters are pulled over the farthest logic after their k-means,
-  since a scan input's hold buffers lay 30.5 um from the nearest spares.
+- The die is 234.36 x 117.18 um, exactly 2:1, with four rows of margin on
+  every edge, since no edge carries a ring. The sample macros stand in a
+  column of four facing pairs along the west edge, each pair's 64 sample pins
+  beside its own rows, and the bits cross the western macro of their pair on
+  M6 into its channel. The stores are stacked on the south edge east of the
+  column, facing the control logic.
+- The first placement (run 37) needed no change of plan: 10% less wire than
+  the 5:1 block, one gcell edge over capacity, and +53 ps of setup on the
+  estimates at 1 GHz. Its sign-off passed every check at 1 GHz.
+- The spare cells missed their reach in the new outline: a host flip-flop lay
+  41.3 um from the nearest cfg_clk spare flip-flop, and the clock root buffer
+  30.4 um from gate spares. The cfg_clk clusters and the clock pins are now
+  covered like the rest of the logic (run 38), and the 5:1 block's placement
+  is unchanged.
+- The hand-off views of both outlines now take their SPEF from the same
+  extraction as sign-off's, so their timing reports come within 1.6 ps of
+  sign-off's slack (+32.2 ps at SS for the 5:1 block, where release 1.3's
+  views gave +22.4 ps, and +65.8 ps for the derivative against +67.4 ps).
 
-What is closed: both grades at every target of the table, from one layout,
-with the hand-off views of each grade (its SDC and its SS and FF timing
-reports) beside the common GDS, abstract, netlist, SPEF and Liberty; a bound
-checker that holds `STALL` to its cycle rule at every edge (`tb/stall_check.sv`,
-seen to fail on two wrong RTL copies by `make stall-probes`); and release 1.3's
-final DEF as the base of later metal-only changes (`eco/base.sha256`, rebuilt
-to the same bytes with make's defaults).
+What is closed: both outlines at both grades at every target of the table,
+each with its own hand-off views (GDS, abstract, scan-stitched netlist, SPEF
+and Liberty per corner, and per grade its SDC and SS and FF timing reports);
+the derivative's abstract held to its own pin table (`make abstract-pins
+OUTLINE=2to1`); each outline's final DEF as the base of its own metal-only
+changes (`eco/base.sha256`, `eco/base_2to1.sha256`), each with its own metal
+revision sequence from 0; and the 5:1 block's placed DEF held to release
+1.3's in CI (`make placed-base`, seen to fail on a macro moved by one site).
 
 What is open or weak:
 
-- At 1 GHz the lane and reciprocal paths keep about 42 ps of setup. The spare
-  cells are LVT, and a late fix there can take only one gate from the nearest
-  cluster, with about 4 ps to spare. Two gates in series on those paths would
-  need new base layers. The specification's *Spare cells* works this through.
+- In the derivative the cfg_clk registers at the crossings arrive 22.4 ps
+  after the core_clk registers at SS (10.9 ps at FF), against 5.6 ps in the
+  5:1 block. The crossing paths are timed with these arrivals and pass, but
+  the delay chain that balances the trees moves in steps of about 18 ps, and
+  its last step overshot.
+- The 5:1 block keeps release 1.3's weaknesses below: the lane and reciprocal
+  paths at 1 GHz with about 42 ps for a late fix, and the steering store's
+  SRAM lead of 152.6 ps near the 160 ps bound.
 - The STALL checker reads `ENABLE` inside the design, no run loads a `STATUS`
   read at an edge that moves the flag, and its stale-bank probe is caught only
   by the core reset run.
-- The SRAM clock lead of the steering store is 152.6 ps, below the 160 ps at
-  which the macros' outputs would fail hold at FF. Sign-off's hold check at FF
-  judges those paths and passes them.
-- Runs 32 and 33 were made from the working tree before their fixes were
-  committed. Their records give what changed.
 - The mutant survivor at `rtl/mvdr_core.sv` line 477 remains.
 - From earlier releases, still open: the beams rely on each SRAM holding its
   read data while its clock is stopped, which no run tested with a failing
   macro model; power, IR drop and the SRAM paths rest on the macro's
-  typical-only view and zero-delay activity; the final DEF's utilization after
-  the tree and repairs is 51.0%; SoC-level timing with the hand-off views was
-  not run.
+  typical-only view and zero-delay activity; the final DEFs' utilization
+  after the tree and repairs is 50.8% (5:1) and 49.8% (2:1); SoC-level
+  timing with the hand-off views was not run for either outline.
 
 ## Earlier releases
 
@@ -118,6 +135,7 @@ the figures and what was left open.
 
 | release | commit | what it brought | record |
 |---|---|---|---|
+| 1.3 | `e6f4f80` | a new all-layer base for core_clk at 1 GHz on release 1.0's die and pins, signed off at 1 GHz and at 850 MHz on one layout, with `STATUS.STALL` in the RTL and `REVISION` 0x00001300 | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.2.1 | `3469e5f` | metal revision 1 of release 1.2: the sticky input-stall flag `STATUS.STALL`, made in the metal layers alone by a scripted, checked change on release 1.2's layout | [runs/release_1_2_1.rst](runs/release_1_2_1.rst) |
 | 1.2 | `f7a8138` | the `REVISION` register with a tie for each metal revision bit, 100 clusters of spare cells, and a layout that rebuilds to the same final DEF as the base of metal-only changes | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.1 | `b0088c4` | SRAM and register clock gating, workload power down from 73.9 to 46.1 mW on the die and pins of 1.0 | [runs/release_1_1.rst](runs/release_1_1.rst) |
@@ -148,26 +166,33 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test and the vector check, the unit testbenches, the
 sign-off command's lock, design, bench, mutants and coverage checks, the
-testbench with its bound assertions (the beam load and `STALL` checkers),
-synthesis, the layout flow at 1 GHz through detailed placement, the floorplan
-and scan check, the revision ties in the synthesized and placed netlists, the
-spare cells of the placed layout, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off of the placed layout. It passed in
-11 minutes at `aee1e34`, in a fresh clone with an empty `HOME`.
+testbench with its bound assertions (the beam load and `STALL` checkers) and
+synthesis, and then for each outline the layout flow at 1 GHz through detailed
+placement, the floorplan and scan check, the revision ties in the synthesized
+and placed netlists, the spare cells of the placed layout, the equivalence
+proof of the placed netlist against the RTL and the early sign-off of the
+placed layout. For the 5:1 block it also compares the placed DEF with release
+1.3's (`make placed-base`). It passed in 16 minutes at `8319cc2`, in a fresh
+clone with an empty `HOME`.
 
     make signoff THREADS=8
 
-rebuilds everything from synthesis to GDS, runs the whole sign-off of the 1
-GHz grade and then of the 850 MHz grade on the same layout, then the project's
-own checks and the hand-off views of both grades (`SIGNOFF_FLAGS=--release`
-for a release, `--record` to renew `runs/signoff.csv`). `make stall-probes`
-runs the `STALL` checker on its two wrong RTL copies, `make unit-cells` prints
-the cells of each unit, `make abstract-pins` compares the abstract's die and
-pins with release 1.0's, `make clock-report` checks the clock tree and SRAM
-lead of the final layout on sign-off's extraction, `make eco-base` compares
-the final DEF with the released base of metal-only changes, and `make picture`
-draws the layout. A metal-only change on that base is built and signed off by
-`make eco-signoff ECO_NAME=<folder>` from its folder in `eco/`, as the
+rebuilds everything from synthesis to GDS for both outlines, runs the whole
+sign-off of each outline at 1 GHz and at 850 MHz on its layout, then each
+layout's own checks and hand-off views, and last the testbench's bound checks
+(`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
+`runs/signoff.csv`; `SIGNOFF_FLAGS_<configuration>`, where it is set, replaces
+`SIGNOFF_FLAGS` for that configuration alone). `OUTLINE=2to1` on any layout
+target builds or checks the derivative in `build/turin_mvdr_2to1` instead of
+the 5:1 block in `build/turin_mvdr`, from the same synthesized netlist.
+`make stall-probes` runs the `STALL` checker on its two wrong RTL copies,
+`make unit-cells` prints the cells of each unit, `make abstract-pins`
+compares the abstract's die and pins with release 1.0's (the derivative's with
+its own table), `make clock-report` checks the clock tree and SRAM lead of the
+final layout on sign-off's extraction, `make eco-base` compares the final DEF
+with the outline's released base of metal-only changes, and `make picture`
+draws the layout. A metal-only change on the 5:1 base is built and signed off
+by `make eco-signoff ECO_NAME=<folder>` from its folder in `eco/`, as the
 specification's *Metal-only changes* describes; release 1.2.1's change builds
 from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
 layout below a margin, and `scripts/path_classes.py` groups them by path
