@@ -212,7 +212,8 @@ Continuous integration
 CI now places both outlines, checks their floorplans, revision ties and
 spares, proves both placed netlists equal to the RTL, runs the early
 sign-off on both, and holds the 5:1 block's placed DEF to
-``eco/placed.sha256``. It passed in 16 minutes 24 s at ``8319cc2`` in a fresh
+``eco/placed.sha256``. It passed in 16 minutes 24 s at ``8319cc2`` and in 17
+minutes 45 s at ``70fcaec``, after the release documents, each in a fresh
 clone with an empty ``HOME``. The placed-DEF comparison was seen to fail on a
 copy whose 5:1 settings moved the sample row by one site.
 

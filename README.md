@@ -172,8 +172,9 @@ placement, the floorplan and scan check, the revision ties in the synthesized
 and placed netlists, the spare cells of the placed layout, the equivalence
 proof of the placed netlist against the RTL and the early sign-off of the
 placed layout. For the 5:1 block it also compares the placed DEF with release
-1.3's (`make placed-base`). It passed in 16 minutes at `8319cc2`, in a fresh
-clone with an empty `HOME`.
+1.3's (`make placed-base`). It passed in 16 minutes at `8319cc2` and in 18
+minutes at `70fcaec`, after the release documents, each in a fresh clone with
+an empty `HOME`.
 
     make signoff THREADS=8
 
