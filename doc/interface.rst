@@ -200,6 +200,9 @@ bit  name            meaning
 6    STALL           a beat was offered while both banks were full and
                      ``ENABLE`` was set, held until ``ENABLE`` is
                      cleared or the core is reset
+7    CLIPPED         a beam part of a computed beat was saturated,
+                     held until ``ENABLE`` falls or the core is reset
+                     (metal revision 1 on, 0 before)
 ===  ==============  ===============================================
 
 The slave takes no transfer while the core is in reset, so CORE_RESET reads as
@@ -239,22 +242,64 @@ that takes the first write until one cycle after the second, so a beat offered
 in that window waits without setting the flag, because the bank being filled
 has room.
 
+``CLIPPED`` tells the host that a beam left the block saturated. A clipped
+sample spreads into every range bin of the range FFT downstream, and the host
+can then lower the scale of the steering vectors or raise ``LOADING``. The flag
+is made in the metal layers, so it exists from metal revision 1 of either
+outline on (``REVISION`` 0x00001301), and the base layouts read bit 7 as 0.
+
+Each part of a beam word is rounded in two steps (Arithmetic, section Beams).
+The first step registers, for each part, whether the quotient
+``q = floor(acc / 2^s)`` lies above 32,767 or below -32,768, the guard bit
+(the first bit below the quotient) and the low 16 bits of q. A part is clipped
+when q lies above or below that range, or when q is 32,767 and the guard bit is
+set, since rounding then carries it to 32,768. A part with q of -32,769 and the
+guard bit set rounds to -32,768, which is representable, but the register
+holds nothing that tells it from a larger magnitude, so it counts as clipped.
+Exact words 0x7FFF and 0x8000 that need no saturation don't count.
+
+``CLIPPED`` belongs to the ``core_clk`` domain. Beats are rounded one beam a
+cycle once the core completes a sample, and each rounded beam enters the beam
+FIFO at the next edge. At each ``core_clk`` edge at which the core logic is out
+of reset the flag is
+
+- set when the edge writes a beam with a clipped part into the FIFO,
+- otherwise cleared when the edge samples ``ENABLE`` clear and the edge before
+  it sampled ``ENABLE`` set,
+- otherwise kept.
+
+A set at the edge that samples ``ENABLE`` falling therefore wins, and the flag
+is not held clear while ``ENABLE`` stays clear. A full bank starts and computes
+its beams whatever ``ENABLE`` is, so the segments that drain after the host
+clears ``ENABLE`` still set it. A beat's clip is in the flag from at least one
+edge before the beat is first offered on ``m_axis_tvalid``, and at the
+earliest two edges after the edge that accepts the fourth beat ahead of it,
+since the FIFO holds four beats. To clear the flag the host writes ``CONTROL``
+with ``ENABLE`` 0, which clears it at the next ``core_clk`` edge, and then 1.
+A core reset clears it at the first edge of the core logic's reset, and it
+stays clear after the reset, which also empties the lanes and the FIFO. A
+configuration reset alone clears ``ENABLE``, so it clears a set flag at the
+next ``core_clk`` edge if ``ENABLE`` was set, and leaves it as it is if
+``ENABLE`` was already clear. A segment that the reset lets finish can then set
+it again.
+
 The read data of a register is loaded at the ``cfg_clk`` edge at which
-``s_axil_rvalid`` rises. A read of ``STATUS`` returns ``STALL`` as it stood
-before that edge, so a read loaded at the edge that sets or clears the flag
-returns the old value.
+``s_axil_rvalid`` rises. A read of ``STATUS`` returns ``STALL`` and
+``CLIPPED`` as they stood before that edge, so a read loaded at the edge that
+sets or clears a flag returns the old value.
 
 ``REVISION`` tells the host which layout it talks to. Bits 15:12 hold the major
 and bits 11:8 the minor number of the base release, 1 and 3 for release 1.3.
 Bits 7:0 hold the metal revision, 0 on the base layers of release 1.3, and are
 raised by each later change that alters only the metal layers. Release 1.3
 therefore reads ``0x00001300``. Earlier layouts read their own value, such as
-``0x00001201`` on release 1.2.1. A write to ``REVISION`` gives
+``0x00001201`` on release 1.2.1, and metal revision 1 of either outline of
+release 1.4 reads ``0x00001301``. A write to ``REVISION`` gives
 SLVERR and changes nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
 and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP``,
-the weight registers, BUSY and STALL belong to the ``core_clk`` domain, and the
+the weight registers, BUSY, STALL and CLIPPED belong to the ``core_clk`` domain, and the
 counters count modulo 2^32.
 
 Steering banks
@@ -319,7 +364,9 @@ minimum length         4 ``core_clk`` cycles             2 ``cfg_clk`` cycles
 cleared                sample banks, the segment in      ``CONTROL``, ``LOADING``,
                        progress, the beam FIFO, all      ``COMMITS``, ACTIVE, VALID0,
                        counters, ``MATRIX_EXP``, the     VALID1, PENDING, the slave,
-                       weight registers, STALL           and STALL through ``ENABLE``
+                       weight registers, STALL,          STALL through ``ENABLE``, and
+                       CLIPPED                           CLIPPED at the edge that samples
+                                                         ``ENABLE`` falling
 kept                   ``CONTROL``, ``LOADING``, the     the store's contents, and the
                        bank bits, ``COMMITS``, the       segment in progress, which
                        steering store                    finishes with the settings it
