@@ -4,17 +4,21 @@ include tools/eco.mk
 # Its folder holds rtl.patch, tb.patch, design.json, eco.tcl, the wrong patches in
 # probes/ and change.mk, which sets ECO_REVISION (its metal revision, such as 0x01) and
 # ECO_MASKS (the GDS layers that it may alter, such as 21/0 for V1).
+# The patched sources and their synthesis serve both outlines, and each outline's change
+# builds in its own folder beside its base.
 ECO_DIR := eco/$(ECO_NAME)
 include $(ECO_DIR)/change.mk
-ECO_BUILD := build/$(TOP)_$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_SIGNOFF := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_COMMON := build/$(ECO_NAME)
+ECO_BUILD := build/$(LAYOUT)_$(ECO_NAME)
+ECO_SRC := $(ECO_COMMON)/src
+ECO_SIGNOFF := signoff/$(LAYOUT)_$(ECO_NAME).toml
+ECO_STANDARD_SIGNOFF := signoff/$(LAYOUT)_$(ECO_NAME)_850.toml
 ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 BENCH_SOURCES := tb/turin_mvdr_tb_pkg.sv tb/turin_mvdr_tb.sv tb/beam_load_check.sv
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_STAMP := $(ECO_SRC)/patched
-ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_NETLIST := $(ECO_COMMON)/synth/$(TOP).v
 ECO_EDIT_DEF := $(ECO_BUILD)/edit/$(TOP).def
 ECO_ROUTED_DEF := $(ECO_BUILD)/route/$(TOP).def
 ECO_DEF := $(ECO_BUILD)/final/$(TOP).def
@@ -72,7 +76,7 @@ eco-probes: $(ECO_STAMP)
 # the patched rtl, synthesized as the release was, is the reference of equivalence
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): private SYNTH_DIR := $(ECO_BUILD)/synth
+$(ECO_NETLIST): private SYNTH_DIR := $(ECO_COMMON)/synth
 $(ECO_NETLIST): private RTL := $(ECO_RTL)
 $(ECO_NETLIST): $(call hashed,$(ECO_RTL) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl tools/tools.mk scripts/slvt_share.py)
 	@mkdir -p $(SYNTH_DIR)
@@ -81,7 +85,7 @@ $(ECO_NETLIST): $(call hashed,$(ECO_RTL) constraints/func.sdc constraints/flow.s
 
 # the change on the base's final database, which must be the released one
 $(ECO_EDIT_DEF): $(FINAL_DEF) $(call hashed,$(ECO_DIR)/eco.tcl tools/eco.mk $(LAYOUT_SETTINGS))
-	sha256sum --check --strict eco/base.sha256
+	sha256sum --check --strict $(ECO_BASE)
 	@mkdir -p $(@D)
 	ECO_DIR=$(ECO_BUILD) $(call run_eco,$(ECO_DIR)/eco.tcl,$(@D)/eco.log)
 
@@ -128,7 +132,7 @@ eco-views: $(ECO_DEF) $(ECO_GDS)
 # the project's own checks on the change's final layout
 eco-checks: $(ECO_DEF) $(ECO_GDS) $(FINAL_GDS) $(ECO_NETLIST) $(CELL_MODELS)
 	status=0; \
-	python3 scripts/feed_points.py $(ECO_DEF) signoff/feed_points.toml --check || status=1; \
+	python3 scripts/feed_points.py $(ECO_DEF) $(FEED_POINTS) --check || status=1; \
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_DEF) SIM_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
 	  SCAN_DIR=$(ECO_BUILD)/own/scan || status=1; \
 	$(MAKE) eco-reset-x || status=1; \
