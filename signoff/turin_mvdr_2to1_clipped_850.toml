@@ -43,8 +43,8 @@ max = 52
 [frozen]
 start = "build/turin_mvdr_2to1/final/turin_mvdr.def"
 keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "metal revision 1 is wired on M1 to M5 over the final layout of the 2:1 derivative of release 1.4, whose cells, pins and clock tree it keeps"
+layers = ["M7", "V6"]
+reason = "metal revision 1 is wired on M1 to M5 over the final layout of the 2:1 derivative of release 1.4, whose cells, pins and clock tree it keeps; one net that it reroutes, the read mux's output ahead of the inverter into bit 7 of the read data, had a segment on M6, so M6 and V5 are not held"
 
 [[goal]]
 figure = "bench_revision"
