@@ -399,6 +399,39 @@ def beam_words(parts, weight_exponents, ranges=RANGES):
     return words
 
 
+def first_step(part, shift):
+    """Quotient and guard bit of the first rounding step, at the clamped shift."""
+    shift = clamp_shift(shift)
+    if shift <= 0:
+        return part << (-shift), 0
+    return part >> shift, (part >> (shift - 1)) & 1
+
+
+def clips(part, shift):
+    quotient, guard = first_step(part, shift)
+    return quotient > 32767 or quotient < -32768 or (quotient == 32767 and guard == 1)
+
+
+def beam_totals(parts):
+    totals = []
+    for beam in parts:
+        total = (0, 0)
+        for part in beam:
+            total = (total[0] + part[0], total[1] + part[1])
+        totals.append(total)
+    return totals
+
+
+def clip_mask(parts, weight_exponents):
+    """Bit 2b is the I part of beam b, bit 2b + 1 its Q part."""
+    mask = 0
+    for b, total in enumerate(beam_totals(parts)):
+        for index, value in enumerate(total):
+            if clips(value, 15 - weight_exponents[b]):
+                mask |= 1 << (2 * b + index)
+    return mask
+
+
 class SegmentResult:
     pass
 
@@ -412,6 +445,7 @@ def process_segment(samples, loading, steering, lanes=LANES, ranges=RANGES):
     exponents = result.solution.weight_exponents
     result.parts = [beam_parts(x, weights, lanes, ranges) for x in samples]
     result.beams = [beam_words(parts, exponents, ranges) for parts in result.parts]
+    result.clips = [clip_mask(parts, exponents) for parts in result.parts]
     return result
 
 
@@ -720,6 +754,21 @@ def self_test():
     _check(nbits((0, 0)) == 1 and nbits((-1, 0)) == 1 and nbits((1, 0)) == 2 and nbits((-32768, 32767)) == 16,
            "nbits")
     _check(product((-32768, -32768), (-32768, -32768), True) == (1 << 31, 0), "full-scale conjugate product")
+
+    # clip rule at its edges
+    edges = [
+        (32767 * 16 + 8, 4, True), (32767 * 16 + 7, 4, False), (-32768 * 16 + 8, 4, False),
+        (-32769 * 16 + 8, 4, True), (-32769 * 16 + 7, 4, True), (32768 * 16, 4, True), (-32769 * 16 + 15, 4, True),
+        (32767, 0, False), (32768, 0, True), (-32768, 0, False), (-32769, 0, True),
+        (8191, -2, False), (8192, -2, True), (-8192, -2, False), (-8193, -2, True),
+        (1, -30, True), (-(1 << 39), 69, False), ((1 << 39) - 1, 69, False),
+    ]
+    for value, shift, clipped in edges:
+        _check(clips(value, shift) == clipped, f"clip rule at {value}, shift {shift}")
+    _check(first_step(32767 * 16 + 8, 4) == (32767, 1) and sat16(rne(32767 * 16 + 8, 4)) == 32767, "round-up edge")
+    _check(first_step(-32769 * 16 + 8, 4) == (-32769, 1) and sat16(rne(-32769 * 16 + 8, 4)) == -32768,
+           "near-minimum edge")
+    _check(first_step(32767, -3) == (32767 << 3, 0), "left shift has no guard bit")
 
     # seed tables against floating point
     for index in range(32):
