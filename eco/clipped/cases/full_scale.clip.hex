@@ -1,0 +1,256 @@
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+00
+08
+00
+00
+08
+00
+00
+08
+00
+00
+08
+00
+00
+00
+00
+08
+08
+08
+00
+00
+00
+08
+00
+00
+00
+00
+08
+00
+08
+00
+08
+00
+08
+08
+08
+00
+00
+08
+00
+00
+00
+00
+08
+08
+00
+08
+00
+00
+00
+08
+00
+00
+00
+00
+08
+00
+00
+08
+00
+00
+08
+08
+00
+08
+00
+00
+00
+08
+00
+08
+08
+08
+08
+00
+00
+00
+00
+00
+08
+08
+08
+00
+08
+00
+00
+00
+08
+00
+08
+08
+08
+00
+08
+08
+00
+08
+00
+08
+00
+00
+00
+00
+08
+08
+00
+08
+00
+00
+00
+08
+00
+00
+00
+08
+08
+00
+00
+00
+00
+08
+08
+08
+00
+08
+00
+00
+00
+00
+00
