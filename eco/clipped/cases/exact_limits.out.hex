@@ -1,0 +1,128 @@
+00360003FFCF000200100033FF7CFF89
+FFF3FFE100150013FFD4000E0021FFFB
+FFF50010FFEBFFD6FFD4FFFC0018007E
+00000006FFF7000C00410009001BFFDD
+0014FFEE00210004FFF600120012FFA1
+002D000FFFB2FFE500100015000BFFC1
+FFE0FFF60008002B0015FFCEFF85FFB8
+003FFFF2FFED002CFFD3FFCA0057009E
+0052000C0008FFC4000A0002FFD9FFED
+0009FFF200130003FFF80027002E002A
+FFFD0013FFDF0029FFE20022003FFFEF
+0030FFF3FFDF0038001FFFF40025001A
+0014001AFFDF0000FFD1003F00120005
+000700000011003B0015000900750048
+FFD2003CFFF4FFE60022FFE0FF650084
+0001002DFFECFFDAFFC00028007FFF9D
+00170037FFC8FFDAFFF6FFD3FFDF000D
+00050006FFBBFFFCFFF2FFC2001DFFE8
+FFE7FFEBFFFC0005001900230037FFCD
+FFDCFFFD0004001C0030FFF90056FFAD
+001A00070013003FFFF4FFF900380001
+0000FFFF0000FFFF0000000100007FFF
+FFF9FFD7001C000BFFCAFFE5FEEFFFFB
+0008FFEDFFCF0007002C0016005F000F
+FFE5FFFAFFC6FFF1FFDEFFE90048FF92
+FFDEFFE3000C001CFFC3001DFFDF0016
+0005002AFFD1FFE6002300120004003C
+001FFFD80002000700020046FFFF0042
+0032FFF2FFF2002EFFFCFFECFFD0000C
+FFF2FFFB006600340002000BFFB2000A
+FFC1FFFC0049002FFFDFFFCEFFC80023
+FFF8FFF200370022FFE0FFEC0005005A
+002AFFE3FFF7FFDFFFCB0010FFF7FF86
+FFCFFFF30008001200040020FFDDFFFF
+FFFDFFE2FFE10001FFD5FFF5FFD2FF9B
+FFEAFFE40018002C0005FFEEFFEF001E
+00060003FFFC0012FFCAFFF4FFE9003C
+FFDDFFD6FFD50003004FFFE5FF8DFFE9
+0002001200070028FFDB00490040FFD7
+0038000FFFFDFFD9FFE6FFDB006EFFFF
+001DFFDEFFFB0000FFF4FFE9FFBF000C
+FFE8FFF2FFF2FFF60009FFFF000D0071
+FFF5FFB9FF91FFF8FFF6FFCBFF6A0075
+0015FFD4FFFDFFEB0036FFFBFF61002D
+FFEFFFFBFFD8001F0010FFED000CFFF7
+FFFA00120007FFF70008002100430016
+FFE9FFED0026FFDE002C0011FFACFFE6
+001000490005000900180003002CFFBA
+0017002F003FFFDFFFFCFFE4FFEAFFC7
+FFFFFFE4FFFD003800140006FFC1003D
+0029FFBFFFE5002E0011FFF00011FFA3
+FFFE0002FFF2FFD8FFEE0018004F0031
+0005FFB3FFEB00150008FFE8FFE9FF38
+0007001200210052FFF20044000EFFE4
+0002FFE5FFF50027FFCAFFF6FFFEFFE6
+001AFFFC0012FFDCFFEBFFE400C6001E
+003FFFEB00060006FFF0FFFF000CFFF1
+0027FFBE003CFFC7000D00180032009A
+0017FFE3FFFF002DFFF2FFCEFFE20030
+FFE3000FFFB3FFCEFFCD00090002FFDB
+FFED003C00450015FFEDFFBF001F002B
+FFF70019001FFFD6000E0016FF93FF99
+FFC4FFCA0012FFD3FFC100170044FFED
+001E002CFFF0FFE4000EFFC3FFC2003B
+0009FFB30016FFE9FFF10018004DFFA7
+001D001CFFCFFFA1003C0020007AFF7F
+0023FFFF0008FFEAFFCBFFCCFFC5FFCD
+0000FFE1002AFFAEFFFC0007FFFF000E
+000FFFF7FFE1FFD7FFD1FFE5FFD9FF8F
+0009FFE8FFFAFFF9003DFFF40052FFD1
+00010020FFFCFFB900550027006CFFB9
+FFE9FFC90002FFE7FFF20012FFAF0006
+002400140022000EFFEEFFF80014002D
+000300320017FFDBFFE6FFE1001EFF71
+FFF9001C0003FFD8FFE8FFFDFFBD0018
+FFEAFFFFFFFA005C001FFFE701470041
+0047FFE5001EFFF1FFDEFFFE0041FFAA
+FFFFFFFC0033FFC40017FFE80021FF6D
+FFFFFFD6FFB9FFF6FFF1FFECFFD6FF91
+FFC50008FFD8FFEA00190012FFB20029
+00030025001CFFCDFFEA004E0024FFEE
+0013FFECFFDBFFD1FFF00022FFCCFFF6
+00160020FFBB000EFFF20000FFEFFFF7
+0015FFDA001EFFD10010FFF7FFCA00A8
+001FFFC00026FFEC00620028FFCBFFE8
+0018FFFA001D00000017FFBE004D0076
+001F000700160012FFE2FFF600040021
+0024001A0013FFDF002EFFE7002A0024
+00000000000000000000000000008000
+0000FFDF0022000DFFFF0045FF91FFBD
+FFF7FFF70042002EFFDFFFF2002EFFDE
+FFF8FFF9FFF7FFCC0044FFF9FFA4FF79
+000FFFFD0017FFFBFFCDFFED001FFFAC
+002EFFF2FFDFFFBD000EFFF0FFFA0031
+FFE00054002BFFE1004CFFF1FFAEFFCC
+FF9FFFF8001F0019FFFFFFF0FFDC0009
+000EFFFB004BFFF60013FFE00053004D
+0046FFE3003900190021002CFFB1004C
+002300280012FFEF0035FFD7FFA0FFE5
+0017FFDFFFC1FFFA0005002CFFA9FFB7
+FFF3FFDAFFD5FFFD001A0009002EFFFA
+00030000FFEBFFE0FFFD00070011FFD8
+FFE3FFEB001D0004000700250050FFE8
+000A000EFFF0FFF0FFE30017FF980011
+000B0033FFC4FFD0FF950010FFF3FFC1
+003D0053FFE6000DFFF3001F00250047
+FFCEFFE60015004EFFCD003200110004
+FFF1FFE300010000FFEAFFDBFF56FF9A
+0016FFF20011FFFDFFEDFFEB00550080
+0002001E0001FFF00048000E002CFFD8
+FFDC003DFFDD002CFFE4FFF7FFFB003D
+FFDB00350018000D0020001AFFBEFFCA
+00070016FFF6002A00230031FFF6FFF6
+0002FFF2000B003800050025FFB70014
+0026FFF2FFF6003F00050021000FFFA2
+FFF9FFECFFEFFFEC0001FFF50011FFE9
+FFEA003C0012FFEDFFD5FFB90037FF97
+002CFFBBFFBF00090027FFF6FFD2FFDE
+FFF0FFD800000024001F0017FFE6FFE1
+FFF00023FFC0FFFBFFC00009FFE80057
+FFEBFFE6FFDAFFFBFFE2FFF80021FFFB
+FFF8FFDD0001FFE1FFAA001BFFBB003A
+0052003BFFFB000CFFF9FFE8FFC40033
+002BFFB8FFE8FFE60048004E00150056
+000600220021FFFAFFF60029FFCE0024
+0008FFE50017FFC500340016FFB1000E
+FFEBFFFE000DFF96FFFE0005002CFFF7
+FFF1001900320029FFECFFFC009F0070

@@ -1,0 +1,128 @@
+FFF30033FFFA0016FFFBFFBD0016002F
+FFF4FFF4000F002A00090025FFED006A
+FFF20031002FFFE9004E00390060FF7D
+000FFFED0008FF99FFC6FFC4FFF9FFD2
+FFF4FFE1002000210006FFC9FFADFFA0
+FFEC00480021002D0018001AFFDF002A
+FFDB0019FFE8FFC0FFCBFFDBFF9D0035
+FFDCFFBD0011FFCFFFFF00200036005C
+FFAC001D004DFFDCFFE300620015001C
+FFCDFFF6002400170016FFFBFFCCFFB9
+0000FFCA00210000FFF6FFF100A20010
+000FFFC6FFE6004BFFD6FFFD008B002B
+FFD90012FFEA0005FFEB0012FFC4FFFE
+00050026FFF8000600100043FFB5FFE9
+00130000FFDBFFFFFFDE0052FFB7FFC9
+001C001CFFCAFFE5FFF8FFE40000000B
+FFEFFFFD0012FFE70011FFC9000C0015
+FFF20000FFF40028002BFFF20018FFD8
+00410017FFBF0004FFDBFFEE0008006C
+FFDF0023000E0025FFE600110078FFD4
+FFED00010011FFE60014FFF000260060
+FFFFFFF60005FFE3FFF3003F00120010
+FFFA00300039FFFAFFC1FFFC000A0052
+001000490011003D0022FFF4FFEEFFC3
+FFF1FFDA000EFFF8FFFA0010002BFF9B
+FFFA001500180034FFFA00540036FFEE
+00280014000BFFF2FFE4000CFF9C0017
+FFF9FFD1001DFFEF00120046FFDA000B
+FFE60020FFF9001000000025003CFFAD
+003EFFD8004F00430028FFDEFFB60075
+0003FFEAFFF8FFE9000F0000006CFFAA
+FFE6002B001D0009002AFFC7FFE8FFD6
+FFBE0000FFCBFFE9FFF80031FF9E0039
+0017FFFFFFD2FFF0FFC1001AFFF1000B
+00180019FFF80015FFD7FFF9000BFFEF
+0042FFE0FFE1002BFFDD0008001BFFC2
+FFECFFF700340004FFDE001200070020
+005500170021FFEAFFE3FFD4FFBFFFDA
+0053FFB5FFE300170014FFEBFFDB000B
+FFE9001AFFEB002CFFEE000E006D004D
+0013FFE2002F0016001E0022FFD8001D
+FFDCFFF1FFC50003FFEA0038005EFFB8
+FFF30022FFCBFFEDFFFE0006003DFFCF
+FFEA0002FFFF001EFFE3002FFFF1FF93
+0013FFF6003D0011FFFFFFE5FFC10000
+FFFD0014FFF3FFFF0029FFF6FFF7FFEF
+FFFFFFE2FFC60025FFCEFFAAFFB6FFCC
+FFD1FFE4FFFE0006FFF5FFE7FFCFFF64
+00170003FFD00007FFE4FFF5000C002A
+FFDB0007FFF900270003FFF50003FFB9
+FFF8FFBDFFC1000CFFFE00060088FFCC
+FFBEFFF80001000A0007FFDFFFB9009E
+FFE500150027FFBC00210009FFC10065
+00000000000000000000000000008000
+0010FFFFFFE5FFF1000C003AFFF8FFF2
+FFC3FFFEFFFE0023FFE9FFF0004C002B
+FFE8FFC80029FFE40015000500390024
+0032000900440022001400360043002E
+FFFF000FFFFC00200029FFF6FFB2003E
+0037FFEDFFF0FFF6FFE10006FFD0FFF0
+0031001BFFF0FFCFFFEAFFC1FFA1FFE8
+000BFFCB0043FFF70017002EFFB5003C
+0008FFB8000700280001002AFFE7000E
+000DFFC6FFEEFFCBFFE9001C00170058
+001BFFD50025FFD30001FFFD00720029
+FFF7FFC300010005001B0008FFE8FF90
+0002FFFEFFE700050031000D00100020
+FFEB002800200002002B0019FFFF000B
+FFBF001E001FFFEBFFD3FFCF00140055
+000EFFCDFFE9FFEA0013FFF60008FFB6
+0009FFE5FFFB0025FFFF002F0002FFE7
+FFD6000DFFF8FFFBFFFE0017FFFAFF98
+FFC50001FFF0FFF90015FFF0FFF50012
+FFF50027FFE9FFED003E00500081001F
+FFE1FFD0000BFFB70006002AFFD7FFEA
+001FFFAEFFE2002DFFF6002C000C002D
+FFE3FFF7000300090039FFE3FFE6002B
+0014FFF1FFDFFFEB00420057FFBDFFEB
+00210049000AFFC10042FFE3FFACFFF1
+002A0014001100450017FFE7002D0050
+FFFC0013FFF2FFF00031FFFDFFE9FFD1
+0025FFC40028FFFBFFDC000CFFE20002
+0037FFCAFFFE0001FFC1FFEFFFDA0007
+FFE8FFF70026000A002B002DFFE5FFC4
+FFBDFFE0003FFFF3FFF3002A00300030
+0015FFF0FFE2FFF6000B005BFFD20086
+FFE90004000100080011001DFFA9FFD3
+FFF0FFBBFFFEFFFFFFF9FFE9FFAFFFF6
+FFE8002A000C000600080013001CFFB3
+0009FFEC0018000F001D0010FFCAFFE5
+FFE1FFEE0026002A00140014FF970013
+004FFFFEFFD2FFB1005EFFD9FFFA0001
+0051001E0022FFC6FFD5FFFAFFC0FFC3
+002EFFDC0000FFF9FFD00024002EFFB2
+FFCFFFE9000C00610012001000200020
+FFDF0005FFE3FFF8FFF5FFF6001CFFEF
+FFC1000300330011FFE2000C000F007A
+FFF7001AFFFC00080014FFD9002A0029
+002FFFB9FFF6FFE10021FFF8000E0037
+0051FFDEFFE9FFD60015002AFFC6FF90
+003D002F0002000CFFD2FFEEFFB3FFFE
+FFDCFFFE00010000FFE1FFE3FFE0004B
+0024FFD6FFEF002FFFDDFFEA0052002E
+0048FFEE001AFFE8FFD4FFE30024FFB8
+FFE6FFD80002FFD300060013FF96003C
+0031FFF1FFF0001BFFE90016FF93FFDB
+FFC6FFF70021001E00080033FFC7FFC4
+00070015003DFFDBFFD2002B001FFFB3
+FFE2FFF40002000D002FFFE9FFFE0033
+001C003AFFF1FFFC0026FFDFFFDAFFD9
+007C005B000E0035FFF8FFF5FFF60051
+0033FFE20009FFF9FFFC0015FF7DFFC4
+FFEEFFF60011FFD5FFD80012FFF3FF86
+FFC20032FFFFFFFA00170008FF4BFFE3
+001EFFE8FFEC0064FFE7FFEB001DFFB2
+000D0028FFE40004004DFFECFFBBFFC8
+FFD90004FFCDFFF7003BFFC1FFBC0022
+003B00170026FFF9001BFFF40037005C
+FFD2FFFEFFF7FFFE0027FFDF000DFFED
+0016FFB90018FFDE0007FFDFFFAE0081
+FFFD0016FFF30037FFC0003A004F0006
+FFFAFFD800050051FFCD002800420055
+FFB4FFF3FFF50015000200300006FFED
+0016FFF4FFCF003C004EFFF7000EFFDE
+000C001F004DFFDC0013FFFA005D0010
+001D000F0012FFFF000AFFCA0087FF97
+0002000FFFE0001A000DFFE2FFFAFFDC
+0005003A001D00060014FFE7FF51FFDC

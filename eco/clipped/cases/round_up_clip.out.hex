@@ -1,0 +1,128 @@
+0000FFF7001E00400021FFC30087FFAB
+FFEEFFBF001E0015FFE3FFFD003E0006
+FFD2FFD8FFF3001F00030020FFD6006C
+FF98FFBEFFFAFFCF0017001EFFD40025
+FFE1FFB90013FFE8FFE1005B0046002A
+FFDAFFFB0012FFE8FFDBFFF8FFEFFFC0
+FFD9FFD2000D0015FFAB0026FFFB0044
+00260008FFDBFFF1001E004BFFFBFFDE
+FFFBFFDDFFD00020FFE3FFE9001B001E
+FFD6FFBE000A0019FFFF000100250024
+FFE000050048FFF8FFEA001B0043FFB7
+0016FFF1FFE3FFC6002700110038FFA6
+0014FFBDFFC0FFEAFFD700400029FFAE
+FFA6FFFF00340006FFFB002E0016FFB7
+FFFD0048FFF40002000FFFE9FFD0FFE8
+0060FFE5FFFFFFE8FFE9FFD3FFD00006
+00210018FFECFFF0FFED00250038FF61
+00020011FFCB0013FFDCFFE000BB0047
+00100029FFEEFFE0FFF5FFC7FF9AFFDC
+FFEB0026FFEB0019FFEDFFFFFF8AFFD9
+FFF2FFFF0004FFEA0000FFEDFFF2FF8D
+FFED002400340016FFFE0010FFBC0034
+FFF70004FFFEFFF8FFD60000002A0022
+002AFFD50028002200280030000C0018
+FFD00004FFE900160025001B001D0058
+FFA2FFE9FFF4FFFEFFE20040FFF4FFCE
+002EFFEA0008002EFFFB0017FF8DFFF8
+0039FFE5001A0022FFD80004FFD60028
+00290024FFF8FFCB00100017FFEEFFBB
+FFFEFFDEFFDF003AFFF6FFF20023FFFA
+FFBD0036FFEF00310064FFDCFFEEFFF9
+00090038FFC70021001E0006FF850015
+FFF1FFDAFFBE001FFFF9FFFCFFC4FFC3
+FFF60011004A0038FFDBFFF700620042
+0005FFF40029000FFFD1FFC1FF97FFE5
+0006FFE9FFEE0033000BFFD40077FF76
+FFDE006BFFF2FFF2FFF6FFEB006AFFF3
+00000001000000010000000000007FFF
+FFF6FFFD0021FFF40007FFE2000B0022
+0001FFFC0003FFCF00360015FFCCFF7B
+002A000E00170013FFF9001FFFCB0064
+0013FFD000170011000E000B0008FFF3
+FFD40053FFC5001BFFC2002B0060FFE5
+FFD7002DFFDD001D001900170037FFF1
+000400010039FFF40004FFB4005BFFEC
+FFF8003800160065FFE00019000D003F
+000800040013000A00340023FF5E002F
+FFD300040016FFCD0012000E0041FFA4
+FFCF0003001E0001001EFFB00007FFFC
+0022FFD6FFEAFFFDFFE9FFBB001CFFEA
+FFD40047FFFAFFDAFFF40014FFC1FFAE
+000400240028000800090014FF8FFF61
+FFC50003FFC10036FFC7FF7F00300055
+00030009FFF5005A002CFFEE0018FFF9
+FFF10017002C0012FFF4FFC80027FFE1
+FFFE003400230003000DFFCCFFF20012
+FFF300310013FFF80003FFD600070055
+FFE6FFEF000D0009004400040063FFCD
+FFF9006D0003FFEDFFE10040FFAD007A
+FFE3FFFFFFF0FFF1000B001100350050
+FFD60002FFDFFFF1FFD9FFFD00790012
+FFF40002FFBC0009FFDE0000009E00A1
+FFCCFFF3FFEA003F00270035002A0025
+00110027001DFFF9FFEC003EFF81FFD9
+0017FFFF0004FFE9FFEB0000FFE8004F
+FFDCFFF4005D00360024FFE3FFC40018
+0025FFD4FFECFFE00005FFF3002E0093
+FFEF000BFFF9FFBAFFDFFFD2FFC90028
+002FFFE80002FFF8FFFEFFD80029FFD7
+000B00010005FFFA000CFFF100410063
+FFDAFFE4002EFFF0001E00420009FFCE
+002FFFF1000100140009FFF50007FFAC
+0018FFFAFFE6FF9EFFEE004200120022
+0016000FFFD80024FFF7FFEB0029FFCF
+0013FFDDFFF7FFF0002AFFD9FFE2FFB8
+FFF4000D0027FFD1FFFFFFF9FFD5003F
+FFB9FFE5FFDA000800100031002BFFDF
+003EFFE60039FFD20004000C002BFFE4
+0010FFE9000D001B0007005EFFC1002E
+0007000BFFFB000CFFD60010FFE0FFC1
+00100063FFDCFFD8001A0004003C0000
+0006FFE5FFD6FFAF000EFFA7FFD20004
+0009FFD70023FFC10009FFDDFF99006C
+0033002DFFB7FFF1FFD1FFCC00070035
+FFF6000FFFEBFFE9FFDFFFF9FFB10055
+FFD6FFF60006FFE0000EFFCFFF89FFF9
+0025FFFCFFCD00020011000A009FFFD8
+0004000B0008FFFAFFDC000BFFAD004D
+FFF5002AFFF0FFFDFFE6FFC6006B0050
+001A00140038000AFFDBFFD9000A000D
+000A0018000200300004FFDD0081002C
+0006FFDDFFED0013FFDBFFE3FFD1FFC3
+000CFFBB0009FFECFFD60014FFA50042
+0012FFDC0017FFEA0002001EFF85002F
+0038FFFF0009FFF0FFF60027FFB10018
+FFF1FFE8FFF60023FFCB0024FFAF0049
+FFEEFFC9FFE0FFDF0026FFFD0038FFC0
+0026000500160037FFF3FFFD003D0025
+001EFFDD001800550029000C004DFFDF
+FFF8FFBA000EFFF7000F0049000FFFFA
+0031FFE80006FFEE0008FFEAFFFC003D
+00350010FFF1FFC7FFB4000B0019FFB1
+0011001DFFDDFFEC005BFFFFFFFB0040
+FFA7FFC5FFE6001C00210021001F003E
+FFF7FFF1001FFFF2FFEFFFE5FFD8FFFF
+FFD100040038002300040027FFFFFFDE
+FFD00037FFF2FFE7FFC90001FFD5FF64
+000EFFEFFFD8FFD700080036FF7BFFE1
+FFF0FFF2FFF50017FFE7FFCF0057FFBF
+FFEFFFE0FFE6FFD30019FFC2FFF10068
+FFF60009FFE400220031FFCDFFC9001F
+FFE40013FFFAFFBC0017FFFEFFF60027
+002E0007FFDA0021FFF0FFCFFFE9FF3E
+FFE50017001D001BFFF3000BFFEDFFEF
+FFF5FFF1FFEBFFDAFFE5FFF9004BFFAB
+0008000BFFE4FFE6005E003B00CCFFB0
+FFD90052002F0007FFF100130037FFD4
+000700080038FFF0FFDFFFC3FFECFFBC
+FFBD0002FFFC001BFFF4FFD3FF85FF57
+FFB80027FFE40026FFCF0028FFF80007
+000EFFF7FFE8001BFFD30001FFF6FFC5
+FFE80015FFB80009FFF8FFF6006AFFA6
+003DFFE800140048FFF8FFE8FFDBFFE2
+FFF40054FFF6FFF3001DFFF50053004F
+FFEFFFF20009FFFEFFEEFFEFFFD0FFB8
+FFEEFFA50014FFE70002FFEEFF9CFFFE
+FFED002EFFEB001FFFD500420000FFCB
+FFECFFEFFFD0FFCB0009FFB700360017
