@@ -122,6 +122,7 @@ $(EQ_STAMP): $(EQ_NETLIST) $(NETLIST) $(call hashed,$(RTL) $(EQUIVALENCE_FILES) 
 model:
 	python3 model/mvdr_model.py
 	python3 model/make_cases.py --check
+	python3 model/make_clip_cases.py --check
 
 # unit testbenches of the lane, the reciprocal unit, the beam output and the core
 units:
