@@ -54,8 +54,17 @@ ci:
 	$(MAKE) bench
 	$(MAKE) bench-assertions
 	$(MAKE) synth
+	$(MAKE) -j2 ci-layouts ci-changes
+
+# both outlines, beside the patched testbench of each metal-only change
+.PHONY: ci-layouts ci-changes
+
+ci-layouts:
 	$(MAKE) OUTLINE=5to1 ci-layout placed-base
 	$(MAKE) OUTLINE=2to1 ci-layout
+
+ci-changes:
+	for change in $(ECO_NAMES); do $(MAKE) ECO_NAME=$$change eco-bench; done
 
 # one outline through global placement, its checks, equivalence and the early sign-off
 ci-layout:
@@ -147,12 +156,33 @@ early: $(PLACED_DEF)
 # one configuration, for example to run a grade that stays open without --release.
 signoff_flags = $(if $(filter undefined,$(origin SIGNOFF_FLAGS_$(1))),$(SIGNOFF_FLAGS),$(SIGNOFF_FLAGS_$(1)))
 
+# Each outline's base and then its metal-only changes are signed off in turn, and with
+# SIDE_BY_SIDE=1 the two outlines run at once on THREADS cores each.
+ECO_NAMES := clipped
+SIDE_BY_SIDE ?= 0
+
 signoff:
 	status=0; \
-	for outline in 5to1 2to1; do \
-	  $(MAKE) OUTLINE=$$outline signoff-layout || status=1; \
+	if [ "$(SIDE_BY_SIDE)" = 1 ]; then \
+	  $(MAKE) -k -j2 signoff-5to1 signoff-2to1 || status=1; \
+	else \
+	  $(MAKE) -k signoff-5to1 || status=1; \
+	  $(MAKE) -k signoff-2to1 || status=1; \
+	fi; \
+	for change in $(ECO_NAMES); do \
+	  $(MAKE) ECO_NAME=$$change eco-function || status=1; \
 	done; \
 	$(MAKE) -k bench-assertions stall-probes || status=1; \
+	exit $$status
+
+.PHONY: signoff-5to1 signoff-2to1
+
+signoff-5to1 signoff-2to1: signoff-%:
+	status=0; \
+	$(MAKE) OUTLINE=$* signoff-layout || status=1; \
+	for change in $(ECO_NAMES); do \
+	  $(MAKE) OUTLINE=$* ECO_NAME=$$change eco-signoff || status=1; \
+	done; \
 	exit $$status
 
 signoff-layout: $(NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds

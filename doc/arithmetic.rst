@@ -175,6 +175,15 @@ across lanes, the raw parts are added exactly in 40 bits. The output word is
 ``sat16(rne(acc, 15 - Ew_b))`` for each part, so a signal from a steered
 direction leaves with the amplitude it entered with.
 
+From metal revision 1 on, a part counts as clipped for ``STATUS.CLIPPED``
+(Interface, section Registers) when, with ``s = 15 - Ew_b`` clamped as in
+section Ranges, ``q = floor(acc / 2^s)`` lies outside -32,768 to 32,767, or q
+is 32,767 and the guard bit, the bit of acc just below q, is set. The rule
+reads only what the first rounding step registers, so a part with q of
+-32,769 and the guard bit set counts as clipped although it rounds to
+-32,768, and an exact 32,767 or -32,768 doesn't count. For s of 0 or less the
+guard bit is 0.
+
 Reciprocal square root and reciprocal
 -------------------------------------
 

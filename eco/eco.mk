@@ -192,11 +192,19 @@ eco-bench-assertions: $(CELL_MODELS) $(ECO_STAMP)
 	done < $(ECO_BOUND_DIR)/runs.txt; \
 	exit $$status
 
-# sign-off of the change, then its own checks and views, all of which run even when
-# one fails
+# sign-off of the change at both grades, then its own checks and views on this outline,
+# all of which run even when one fails
 eco-signoff: $(ECO_NETLIST) $(ECO_DEF) $(ECO_GDS) $(ECO_STAMP)
 	status=0; \
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)_$(ECO_NAME)) || status=1; \
+	signoff run $(ECO_STANDARD_SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)_$(ECO_NAME)_850) || status=1; \
 	$(MAKE) -k eco-views || status=1; \
-	$(MAKE) -k eco-checks eco-bench-assertions eco-probes || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+# the patched testbench with its bound assertions and on the wrong patches, once for
+# both outlines, since neither depends on the layout
+.PHONY: eco-function
+
+eco-function: $(ECO_STAMP)
+	$(MAKE) -k eco-bench-assertions eco-probes
