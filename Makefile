@@ -88,6 +88,7 @@ FORCE:
 -include flow/layout.mk
 -include scripts/own.mk
 -include flow/views.mk
+-include scripts/soc.mk
 # a metal-only change, named by ECO_NAME after its folder in eco/
 ifneq ($(ECO_NAME),)
 include eco/eco.mk
