@@ -414,7 +414,7 @@ def read_signoff(path, periods):
         raise Fault(f"{path} ends before its end record")
     for clock, period in periods.items():
         if clock not in clock_periods or abs(clock_periods[clock] - period) > 0.05:
-            raise Fault(f"{path} times {clock} at {clock_periods.get(clock)} ps, the views' constraints at {period}")
+            raise Fault(f"{path} times {clock} at {clock_periods.get(clock, 0):.1f} ps, the views' constraints at {period:.1f}")
     return slacks, ports
 
 
@@ -516,6 +516,12 @@ def compare(args):
         if not tsv.exists():
             raise Fault(f"sign-off has no func timing at {corner.upper()}: {tsv} is missing")
         slacks, ports = read_signoff(tsv, periods)
+        for records in slacks.values():
+            for _, end, start in records:
+                for pin in (start, end):
+                    if base(pin) in UNTIMED and base(pin) not in CLOCKS:
+                        raise Fault(f"sign-off times {pin} at {corner.upper()}, which the check leaves out "
+                                    f"as {UNTIMED[base(pin)]}")
         for group, direction, members in groups:
             signoff = signoff_worst(slacks, ports, group, direction, members)
             for check in ("setup", "hold"):
