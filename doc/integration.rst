@@ -379,6 +379,89 @@ both      shift    FF      +5717.3     +11.0      ``timing_shift_ff.rpt``
 
 .. end of figures
 
+Timing the block at the SoC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing model of each corner refers every arc to the block's clock pin and
+holds the block's own insertion delay. The SoC's clock tree must be balanced
+to the block, so that each SoC register that launches into or captures from a
+port sees its clock later than the block's clock pin by the mean insertion
+delay of the port's clock at that corner. These latencies are the mean columns
+of the insertion table in section Clocks for the 5:1 block
+(|insertion_core_clk_ss| ps for ``core_clk`` and |insertion_cfg_clk_ss| ps for
+``cfg_clk`` at SS) and of the derivative's insertion table in section Clocks
+and supply. Both grades take the same latencies, because the layout and the
+parasitics are the same, and the standard grade at TT takes the 1 GHz row.
+The port budgets of section Pins are then counted from those registers.
+
+The SoC's timing must also meet two conditions of the models:
+
+* The clock must be propagated up to the block's clock pins. On an ideal
+  clock the timer takes the model's own clock tree path off the pin, between
+  64 and 354 ps at SS for the 5:1 block's ``core_clk``, and every check at
+  the block moves by that much.
+* The SoC must apply the 5% derates on cell and net delays of the block's
+  constraints. The models' clock-to-output arcs carry no derate, while their
+  setup and hold arcs already hold it. Without the derates the output slacks
+  at SS came out up to 35 ps higher in setup and 28 ps higher in hold.
+
+``make soc-timing`` times the views in this way and compares them with
+sign-off's flat timing of the same layout. The top holds the block as one
+instance of its timing model and one register for each port on the SoC's
+side, at the mean insertion delay of the port's clock. Each port takes its
+budget from that register, the driving cell and load of the limits, and the
+derates and uncertainties of the grade's constraints. One session is run for
+each corner. The worst setup and hold slack of each group of ports (samples
+in, sample ready, beams out, beam ready, AXI4-Lite inputs and outputs, each
+reset and ``scan_in``) is compared with the worst that sign-off's timing of
+that configuration lists for paths through the same ports. A difference of
+more than 2 ps fails unless ``scripts/soc_expected.toml`` lists it with its
+reason and range.
+
+On the views of release 1.4's release run (run 39) every group differs from
+sign-off by the offset of sign-off's reference register from the mean
+insertion delay. Sign-off counts each budget from the register nearest the
+mean, at that register's late arrival for setup and its early arrival for
+hold, and the mean lies midway between the two. Inputs therefore have that
+much more slack at the SoC than in sign-off, and outputs have that much less,
+because the timer takes the late arrival for the output setup check and the
+early one for the output hold check. The offsets and the differences below,
+the view's slack less sign-off's in ps, are the same at both grades.
+
+=======  ======  ===============  ==============  ===============  ================  ==============  ===============
+outline  corner  offset core_clk  offset cfg_clk  core_clk inputs  core_clk outputs  cfg_clk inputs  cfg_clk outputs
+=======  ======  ===============  ==============  ===============  ================  ==============  ===============
+5:1      SS      27.6             22.5            +25.2 to +27.8   -28.2 to -27.3    +17.3 to +22.5  -23.0 to -22.4
+5:1      TT      21.5             15.9            +20.1 to +21.6   -21.8 to -20.9    +14.4 to +16.4  -16.6 to -16.1
+5:1      FF      17.5             11.6            +16.3 to +17.6   -17.8 to -17.2    +9.6 to +13.3   -13.5 to -11.8
+2:1      SS      24.2             20.5            +19.3 to +27.7   -24.7 to -23.8    +15.1 to +20.5  -21.1 to -20.5
+2:1      TT      18.0             14.9            +15.8 to +22.0   -18.6 to -17.7    +11.6 to +14.9  -15.2 to -14.9
+2:1      FF      14.5             11.8            +12.4 to +18.3   -14.9 to -14.4    +9.6 to +11.8   -12.0 to -11.8
+=======  ======  ===============  ==============  ===============  ================  ==============  ===============
+
+The offsets are the late arrivals at sign-off's reference registers in its
+setup reports less the mean insertion delay. Beyond the offset, the models'
+arcs of a few inputs give up to 5.4 ps less slack than sign-off's listed paths
+(the AXI4-Lite inputs, and the derivative's ``m_axis_tready`` at SS), and those
+of the derivative's ``scan_in`` up to 4.0 ps more in hold. At the standard
+grade the AXI4-Lite setup at SS is not comparable: an internal path of less
+slack ends at ``u_host.phase[1]``, and sign-off's list, which keeps one path
+for each endpoint, leaves out the ``s_axil_bready`` path there. Every slack at
+the SoC is positive. The least setup slacks at 1 GHz are +91.5 ps for the 5:1
+block and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the
+5:1 block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs,
+both at FF, are 13.5 and 14.4 ps below sign-off's figures.
+
+The check is repeated for one outline and grade with, for example::
+
+    make soc-timing OUTLINE=2to1 SOC_GRADE=850
+
+which reads the views in ``build/turin_mvdr_2to1/views`` and the sign-off run
+in ``build/signoff/turin_mvdr_2to1_850``. ``SOC_VIEWS`` and ``SOC_SIGNOFF``
+name other folders. ``make soc-timing-probes`` runs the check on a copy of
+the models with one clock-to-output arc 5 ps later and on one without the
+``s_axil_wvalid`` pin, and passes only when both fail.
+
 Hand-off views
 --------------
 
