@@ -1450,3 +1450,101 @@ The change showed what a later one must allow for beyond the planned fix. A
 wire across the block (about 170 um there) needed a repeater halfway, because
 one buffer gave a slew of 341 ps at SS against the library's 320 ps, and a path
 from a ``cfg_clk`` register needed three spare buffers to meet hold at FF.
+
+The clip flag on both outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 adds ``STATUS.CLIPPED`` (Interface, section Registers) as metal
+revision 1 of each outline, and both read ``REVISION`` 0x00001301. One RTL
+patch, one testbench patch and one set of wrong patches in ``eco/clipped``
+serve both, and one script, ``eco/clipped/eco.tcl``, makes the change on each
+outline's routed base. It finds every object by query, so no spare, net list
+or coordinate of one outline stands in it. The patched RTL is synthesized once
+(``build/clipped/synth``), and that netlist is the reference of equivalence
+for both layouts.
+
+Mapping
+^^^^^^^
+
+The first rounding step's register holds, for each part, the range flags
+``above`` and ``below``, the guard and sticky bits and the low 16 bits of the
+quotient. The synthesized netlist keeps no net for a part's clip, but it has,
+for each part, the carry of the rounding increment (the guard bit and the low
+15 bits of the quotient all set, the AND3 gates ``_067199_`` for I and
+``_091999_`` for Q) and a buffered ``below`` (``_012677_``, ``_012680_``), and
+the register gives the inverted ``above`` and bit 15. These were found by the
+logic function of each net of the synthesized netlist and of both final
+netlists, where they keep their names and polarity. A part's clip is then
+
+   ``clip = NAND2(AOI21(carry, not q15, below), not above)``
+
+two spare gates a part. The script checks that each named net is still driven
+by the gate that synthesis gave it.
+
+============================  ============================================  =====================
+logic                         spares                                        clock
+============================  ============================================  =====================
+clip of I and Q               2 AOI21, 2 NAND2                              \-
+a beam is being rounded       2 NAND2 over the four beam selects, and an    \-
+                              inverter where a select's copy below M6
+                              has the other polarity
+set                           OAI22 (rounding and either clip)              \-
+set wire to host control      INVx2 driver, a BUFx2 repeater about every    \-
+                              90 um
+sampled ``ENABLE``            flip-flop, 3 BUFx2 of hold delay              ``core_clk``
+copy of ``ENABLE``            flip-flop loading the register's next state   ``cfg_clk``
+                              and an inverter
+falling ``ENABLE``, hold      2 NOR2, BUFx2 of hold delay                   \-
+next state with the reset     OAI21 and an inverter                         \-
+flag                          flip-flop                                     ``core_clk``
+read of bit 7                 NAND2 of start_read and the ``STATUS``        ``cfg_clk`` register
+                              decode, then OAI21 and an inverter, or two    of the read data
+                              NOR2 and an inverter, by the polarity of the
+                              cell where it enters
+============================  ============================================  =====================
+
+The fix is 22 gates and 3 flip-flops on each outline, in two units (the beam
+output and host control), within the 40 gates and 8 flip-flops that *Spare
+cells* plans for. The beam output takes its gates from three clusters on
+either outline, and host control from four on the 5:1 block and six on the
+derivative, since the script takes the nearest unused spare of each kind to
+each gate's own logic. Three points of the mapping follow from the layout rather than the
+logic. The router of the change keeps to M2 to M5, and a net whose wiring it
+reroutes loses anything above, so a net that the change joins is taken as the
+copy in its buffer tree, wired below M6, nearest the new logic. On the
+derivative the outputs of the beam selects 1 to 3 and of the ``ENABLE``
+register have no such copy. A select then comes from the D input of the next
+select, which equals it except in a core reset, which clears the flag anyway,
+and ``ENABLE`` from a ``cfg_clk`` spare flip-flop that loads the register's
+next state (a cloned register, which equivalence accepts). The same script
+does this on the 5:1 block, where the copy stands beside host control. The bit
+enters the read data ahead of the buffer or inverter nearest the register whose
+input is wired below M6. On the derivative the read multiplexer's output is
+wired on M6 as far as the inverter before the register, so that one net is
+rerouted from M6, and M6 and V5 change there.
+
+The flag's registers stand beside host control, and one wire carries the set
+from the beam output, 98.5 um on the 5:1 block and 164.7 um on the derivative.
+Bit 0 of the metal revision moves from its low tie to its high twin, as in
+release 1.2.1.
+
+Both outlines side by side
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========================================  ============================  ============================
+                                          5:1 block                     2:1 derivative
+========================================  ============================  ============================
+spares used                               25 (22 gates, 3 flip-flops)   25 (22 gates, 3 flip-flops)
+clusters                                  1, 2, 6, 7, 9, 16, 20, 24,    0, 1, 8, 9, 16, 17, 48, 80,
+                                          cfg3                          81, 89, cfg0
+largest distance to the logic, um         17.2 (a hold buffer)          40.5 (the ``cfg_clk`` copy)
+mean distance, um                         6.4                           6.9
+set wire, um / repeaters                  98.5 / 1                      164.7 / 1
+nets touched and rerouted                 58                            60
+nets rerouted from above M5               0                             1
+========================================  ============================  ============================
+
+The derivative's ``cfg_clk`` spares stand in a row at the south edge, so its
+copy of ``ENABLE`` is 40.5 um from the register. That is beyond the 30 um of
+the plan, which measures a placed cell's reach to the nearest spare, not the
+choice among spares whose outputs can take a load below M6.

@@ -200,6 +200,22 @@ eco-signoff: $(ECO_NETLIST) $(ECO_DEF) $(ECO_GDS) $(ECO_STAMP)
 	signoff run $(ECO_STANDARD_SIGNOFF) -j $(THREADS) $(call signoff_flags,$(LAYOUT)_$(ECO_NAME)_850) || status=1; \
 	$(MAKE) -k eco-views || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k eco-soc-timing || status=1; \
+	exit $$status
+
+# the change's views timed as each SoC will time them, at both grades, against the
+# change's own sign-off
+.PHONY: eco-soc-timing
+
+eco-soc-timing:
+	status=0; \
+	for grade in 1ghz 850; do \
+	  $(MAKE) soc-timing SOC_VIEWS=$(ECO_VIEWS_DIR) SOC_GRADE=$$grade \
+	    SOC_SIGNOFF=build/signoff/$(LAYOUT)_$(ECO_NAME)$$([ $$grade = 850 ] && echo _850) \
+	    SOC_DIR=build/soc/$(LAYOUT)_$(ECO_NAME)_$$grade || status=1; \
+	done; \
+	$(MAKE) soc-timing-probes SOC_VIEWS=$(ECO_VIEWS_DIR) SOC_SIGNOFF=build/signoff/$(LAYOUT)_$(ECO_NAME) \
+	  SOC_DIR=build/soc/$(LAYOUT)_$(ECO_NAME)_1ghz || status=1; \
 	exit $$status
 
 # the patched testbench with its bound assertions and on the wrong patches, once for
