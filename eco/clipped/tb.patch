@@ -357,7 +357,7 @@
    endtask
  
    task automatic test_extremes();
-@@ -1334,11 +1513,14 @@
+@@ -1334,12 +1513,16 @@
      int number;
      int commits = 0;
      longint interval;
@@ -371,9 +371,11 @@
        load_case(order[k]);
 +    load_case(ROUND_UP_CLIP);
      start_run(1'b0);
++    watchdog_cycles = 240000;
      write_register(CONTROL, 32'd1);
  
-@@ -1356,10 +1538,31 @@
+     foreach (order[k]) begin
+@@ -1356,10 +1539,31 @@
          expect_segment(order[k], s % segments, commits);
          send_segment(order[k], s % segments);
        end
@@ -405,7 +407,7 @@
        check_stream_timing(first_input, first_beam, first, count, case_name(order[k]));
        if (count < 2)
          continue;
-@@ -1368,6 +1571,54 @@
+@@ -1368,6 +1572,102 @@
        if (interval > SEGMENT_LIMIT)
          fail($sformatf("%s: segment period %0d cycles, over %0d", case_name(order[k]), interval, SEGMENT_LIMIT));
      end
@@ -413,16 +415,64 @@
 +      clear_clipped("after the extreme cases");
 +
 +    clip_through_fifo(ROUND_UP_CLIP, commits);
++    clip_offer_sweep(ROUND_UP_CLIP, commits + 1);
++  endtask
++
++  // Reads are loaded on cfg_clk edges only, about ten cycles apart. The segment is sent one cycle
++  // later each time, while STATUS is read from a fixed time until the clipped beat has been offered,
++  // so that some read is loaded on each edge next to the offer.
++  task automatic clip_offer_sweep(int index, int commits);
++    int clip_beat = first_clipped_beat(index, 0);
++    longint base;
++    longint target;
++    longint offered;
++    longint start;
++    longint loads[$];
++    logic [31:0] value;
++    int on_offer = 0;
++    int before_offer = 0;
++
++    for (int shift = 0; shift < 12; shift++) begin
++      wait_idle();
++      start = core_cycle;
++      repeat (shift) @(posedge core_clk);
++      base = beats_received;
++      expect_segment(index, 0, commits);
++      target = source_accepted + SAMPLES;
++      send_segment(index, 0);
++      wait_source(target);
++      while (core_cycle < start + SAMPLES + IDLE_LATENCY + APPLY_SAMPLE_CYCLES * clip_beat - 60)
++        @(posedge core_clk);
++      loads.delete();
++      while (beats_received <= base + clip_beat + 1) begin
++        read_register(STATUS, value);
++        loads.push_back(read_load_edge);
++      end
++      offered = clip_sets[clip_sets.size() - 1].last + 1;
++      foreach (loads[k]) begin
++        on_offer += loads[k] == offered;
++        before_offer += loads[k] == offered - 1;
++      end
++      wait_idle();
++      check_segment_status(completed.size());
++      check_clipped(1'b1, $sformatf("after %s sent %0d cycles late", case_name(index), shift));
++      clear_clipped($sformatf("after %s", case_name(index)));
++    end
++    $display("reads loaded on the offer edge of the clipped beat: %0d, on the edge before it: %0d", on_offer,
++             before_offer);
++    if (on_offer == 0)
++      fail("no read was loaded on the offer edge of the clipped beat");
 +  endtask
 +
 +  // The sink takes the beats ahead of the first clipped beat k up to beat k - 5 and holds, so that
-+  // the FIFO holds beats k - 4 to k - 1 and beat k can't enter it. It then takes one beat at a time.
++  // the FIFO holds beats k - 4 to k - 1 and beat k can't enter it. It then takes beat k - 4, and
++  // then three more, so that beat k is offered.
 +  task automatic clip_through_fifo(int index, int commits);
 +    int clip_beat = first_clipped_beat(index, 0);
 +    longint base;
 +    logic [31:0] value;
 +
-+    if (clip_beat < 4 || segment_clips(index, 0) == 1'b0) begin
++    if (clip_beat < 4) begin
 +      fail($sformatf("%s has no clipped beat after beat 3", case_name(index)));
 +      return;
 +    end
@@ -460,7 +510,7 @@
    endtask
  
    // reset runs
-@@ -1538,8 +1789,9 @@
+@@ -1538,8 +1838,9 @@
      longint target;
  
      load_case(index);
@@ -471,7 +521,7 @@
  
      // counters away from zero and a known set in each bank
      write_register(CONTROL, 32'd1);
-@@ -1679,6 +1931,71 @@
+@@ -1679,6 +1980,71 @@
  
      if (domain == CORE_DOMAIN)
        resets_across_sample(index);
@@ -543,7 +593,7 @@
    endtask
  
    // front-end pace with STATUS polled throughout
-@@ -1773,6 +2090,7 @@
+@@ -1773,6 +2139,7 @@
      if (polls < count * FRONT_END_CYCLES / 40)
        fail($sformatf("STATUS read only %0d times during the stream", polls));
      check_stall(1'b0, "at the end of the stream");
