@@ -55,3 +55,17 @@ turin_mvdr_850,setup_slack_ns,0.208628
 turin_mvdr_850,synth_cells,53484
 turin_mvdr_850,timed_endpoints,40388
 turin_mvdr_850,wire_length_um,581065
+turin_mvdr_clipped,bench_revision,4865
+turin_mvdr_clipped,bench_segment_cycles,3472
+turin_mvdr_clipped,cell_area_um2,9782.35
+turin_mvdr_clipped,core_area_um2,26572
+turin_mvdr_clipped,die_area_um2,28170
+turin_mvdr_clipped,excepted_endpoints,0
+turin_mvdr_clipped,exceptions,4
+turin_mvdr_clipped,hold_slack_ns,0.010943
+turin_mvdr_clipped,period_ns,1
+turin_mvdr_clipped,power_mw,49.5145
+turin_mvdr_clipped,setup_slack_ns,0.032228
+turin_mvdr_clipped,synth_cells,53084
+turin_mvdr_clipped,timed_endpoints,40394
+turin_mvdr_clipped,wire_length_um,581488

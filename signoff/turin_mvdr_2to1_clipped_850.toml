@@ -69,3 +69,9 @@ max = 1
 [[goal]]
 figure = "cells_removed"
 max = 1
+
+# every net that the change's script touched, and no other
+[[goal]]
+figure = "nets_rerouted"
+min = 60
+max = 60

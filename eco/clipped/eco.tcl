@@ -339,9 +339,12 @@ foreach stage {1 2 3} {
 attach $seen D $enable_late
 set seen_n [output_net $seen QN eco_enable_seen_n]
 
-# falling ENABLE clears the flag, and a set wins
+# Falling ENABLE clears the flag, and a set wins. The cfg_clk copy stands a few microns
+# from the flag on the 5:1 block, where this path kept 7.7 ps of hold at FF, so one
+# more spare buffer delays ENABLE into it.
 set flag_n [output_net $flag QN eco_clipped_n]
-set falling [gate nor2 [midpoint $seen $flag] eco_enable_falling [list A $seen_n B $enable_true]]
+set enable_held [gate buf [midpoint $seen $flag] eco_enable_delay_4 [list A $enable_true]]
+set falling [gate nor2 [midpoint $seen $flag] eco_enable_falling [list A $seen_n B $enable_held]]
 set hold [gate nor2 [centre $flag] eco_clip_hold [list A $falling B $flag_n]]
 
 # the core reset register's output is wired up to M7, so a copy in its tree serves
