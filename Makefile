@@ -158,12 +158,17 @@ early: $(PLACED_DEF)
 signoff_flags = $(if $(filter undefined,$(origin SIGNOFF_FLAGS_$(1))),$(SIGNOFF_FLAGS),$(SIGNOFF_FLAGS_$(1)))
 
 # Each outline's base and then its metal-only changes are signed off in turn, and with
-# SIDE_BY_SIDE=1 the two outlines run at once on THREADS cores each.
+# SIDE_BY_SIDE=1 the two outlines run at once on THREADS cores each. The netlists that
+# both share are made first.
 ECO_NAMES := clipped
 SIDE_BY_SIDE ?= 0
 
 signoff:
 	status=0; \
+	$(MAKE) synth || exit 1; \
+	for change in $(ECO_NAMES); do \
+	  $(MAKE) ECO_NAME=$$change eco-source eco-synth; \
+	done; \
 	if [ "$(SIDE_BY_SIDE)" = 1 ]; then \
 	  $(MAKE) -k -j2 signoff-5to1 signoff-2to1 || status=1; \
 	else \

@@ -15,8 +15,10 @@ the review of the plan for the first metal-only change (metal revision 1, the
 ``STALL`` flag), and M1 to M6 from the review of its RTL patch on the
 requirements, the interface and the patch alone, before the patch landed. G1
 to G4 came from the review of the plan for the 1 GHz grade of release 1.3,
-signed off at 1 GHz and 850 MHz on one layout, and D1 to D4 from the review of
-the plan for the derivative of release 1.4 in a 2:1 outline. A covering run
+signed off at 1 GHz and 850 MHz on one layout, D1 to D4 from the review of
+the plan for the derivative of release 1.4 in a 2:1 outline, and C1 to C4
+from the review of the plan for metal revision 1 of both outlines, the clip
+flag of release 1.4.1. A covering run
 marked planned does not exist yet. Every testbench run named here
 passes on the RTL, and the sign-off checks named are run with the layout.
 
@@ -673,3 +675,67 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - ``make placed-base`` in CI against ``eco/placed.sha256`` (passes at
        ``8319cc2``, and failed on a copy whose 5:1 settings moved the sample
        row by one site), ``make eco-base`` in the release run 39
+   * - C1
+     - The clip rule could not be built at 0x8000, and its edges went
+       untested.
+     - The rounding register keeps, per part, the range flags, guard, sticky
+       and the low 16 bits of the quotient. With a shift of 2, accumulators
+       of -131,073 (rounds to -32,768) and -393,217 (rounds to -98,304) are
+       registered alike, so a rule on the rounded value needs the shifter's
+       upper bits. 131,070 rounds from 32,767 to 32,768 with neither range
+       flag set. No locked vector gives 0x7FFF, and every clipped part of
+       ``full_scale`` lies below -32,768.
+     - high
+     - The rule is written in the register's terms (above, or below, or
+       quotient 0x7FFF with the guard bit) in the interface and arithmetic
+       documents and the model. The model makes three edge cases
+       (``round_up_clip``, ``near_min_clip``, ``exact_limits``), and a
+       wrong patch drops the round-up term.
+     - the ``extremes`` run of the patched testbench, which plays the three
+       edge cases, and ``make eco-probes`` (``clipped_without_round_up``
+       fails ``core_reset``, ``cfg_reset``, ``both_resets`` and
+       ``extremes``), in the sign-off of each change (runs 40 to 43)
+   * - C2
+     - The SoC-level view check could not agree with sign-off.
+     - The port budgets hold against the block's mean clock arrival and the
+       Liberty arcs include the insertion delay. Registers at the top with an
+       ideal clock launch and capture 348.7 ps (SS) and 220.6 ps (FF) early
+       on the 5:1 block, about a hundred times the 2 ps allowed.
+     - high
+     - The top's registers take each clock's mean insertion delay at the
+       corner as latency, and the ports are driven and loaded as the limits
+       do. No model's latency or arc is removed. The remaining differences,
+       12 to 28 ps, come from sign-off's reference register, whose late and
+       early arrivals lie on either side of the mean, and each is listed with
+       its reason in ``scripts/soc_expected.toml``.
+     - ``make soc-timing`` on each change's views at both grades, and
+       ``make soc-timing-probes``, which fails on a model with a 5 ps late
+       arc and on one without a pin
+   * - C3
+     - A clear held while ``ENABLE`` is clear loses clips in draining
+       segments.
+     - ``ENABLE`` gates only the input's ready and ``STALL``. A segment sent
+       before the host writes ``CONTROL`` 0 is rounded 2,080 to 3,470 cycles
+       later with ``ENABLE`` clear, and a clip there would be cleared at once,
+       as would one in a segment that a configuration reset alone lets
+       finish.
+     - high
+     - A set has priority, and the clear acts only at the edge that samples
+       ``ENABLE`` falling, which takes a spare flip-flop for the sampled
+       ``ENABLE`` and two gates.
+     - the ``extremes`` run (``near_min_clip`` drained with ``ENABLE``
+       clear), the ``cfg_reset`` run (a segment that the reset lets finish),
+       and the wrong patch ``clipped_held_clear_while_disabled``, which fails
+       both
+   * - C4
+     - A probe that differs only inside a reset can't be caught.
+     - A probe that clears the flag at once on a configuration reset differs
+       from the right design only while the slave's readies are low, and the
+       bench can't see inside the design.
+     - low
+     - The wrong patch ``clipped_kept_by_cfg_reset`` keeps the flag through a
+       configuration reset alone, and a run reads 0 after such a reset with
+       ``ENABLE`` set and no clip behind it. A probe counts as caught only
+       where the sign-off command's ``design`` check passes and ``bench``
+       fails.
+     - the ``cfg_reset`` run and ``make eco-probes``

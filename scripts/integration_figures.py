@@ -250,6 +250,7 @@ def read_feed_points(path):
 
 
 def read_chains(path, layout):
+    # layout is the build folder's name: an outline's, or that of a change on it
     rows = re.findall(r"^(\d+)\s+(core_clk|cfg_clk)\s+(\d+)\s+(yes|no)$", read(path), re.M)
     if len(rows) != 16:
         raise BadSource(f"{path} lists {len(rows)} chains, not 16")
@@ -398,7 +399,7 @@ def figures(args):
     values["ir_left"] = f"{IR_LIMIT_PERCENT - worst:.2f}% ({(IR_LIMIT_PERCENT - worst) / 100 * SUPPLY_VOLTS * 1000:.1f} mV)"
 
     # scan
-    chains, flops, traced = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt", args.layout)
+    chains, flops, traced = read_chains(pathlib.Path(args.own) / "scan" / "chains.rpt", build.name)
     if read(views / f"{DESIGN}.v").count(".SI(") != flops:
         raise BadSource(f"the chain report of {args.own} counts {flops} scan flip-flops, and the netlist of the views others")
     regions["chains"] = table(("chain", "domain", "flip-flops", "``scan_out``"),
