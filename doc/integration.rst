@@ -9,9 +9,11 @@ receiver group of eight channels. One layout serves two grades, with
 and resets are specified in *Interface*, and its structure in *Specification*.
 Release 1.4 adds a derivative of the same netlist in a 2:1 outline for a
 second SoC, and the section Derivative in the 2:1 outline gives what differs
-for it. Every figure of the other sections is taken from the hand-off views,
-final reports and sign-off runs of one run, which the section Source of the
-figures names.
+for it. Release 1.4.1 is metal revision 1 of each outline, which adds the clip
+flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4).
+Every figure of the other sections is taken from the hand-off views, final
+reports and sign-off runs of metal revision 1 of each outline, which the
+section Source of the figures names.
 
 Outline
 -------
@@ -177,11 +179,11 @@ Liberty models hold the same latencies in their arcs.
 ========  ======  =============  ==============  ============  ==============
 grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ========  ======  =============  ==============  ============  ==============
-1 GHz     SS      348.7          75.6 to 393.7   348.7         324.3 to 373.2
-1 GHz     TT      266.8          59.4 to 299.0   257.6         238.4 to 276.7
-1 GHz     FF      220.6          50.8 to 247.4   203.5         187.2 to 219.8
-standard  SS      348.7          75.6 to 393.7   348.7         324.3 to 373.2
-standard  FF      220.6          50.8 to 247.4   203.5         187.2 to 219.8
+1 GHz     SS      348.8          75.6 to 393.8   348.9         324.4 to 373.3
+1 GHz     TT      266.9          59.4 to 299.1   257.7         238.5 to 276.8
+1 GHz     FF      220.7          50.8 to 247.4   203.6         187.3 to 219.9
+standard  SS      348.8          75.6 to 393.8   348.9         324.4 to 373.3
+standard  FF      220.7          50.8 to 247.4   203.6         187.3 to 219.9
 ========  ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -452,12 +454,18 @@ block and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the
 5:1 block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs,
 both at FF, are 13.5 and 14.4 ps below sign-off's figures.
 
+On the views of metal revision 1 of each outline (runs 40 to 43) every
+difference lies within 0.7 ps of the same group's on release 1.4, inside its
+listed range, and the check passes at both grades on both outlines.
+
 The check is repeated for one outline and grade with, for example::
 
     make soc-timing OUTLINE=2to1 SOC_GRADE=850
 
 which reads the views in ``build/turin_mvdr_2to1/views`` and the sign-off run
-in ``build/signoff/turin_mvdr_2to1_850``. ``SOC_VIEWS`` and ``SOC_SIGNOFF``
+in ``build/signoff/turin_mvdr_2to1_850``, and for a change's views at both
+grades, with the probes, with ``make eco-soc-timing ECO_NAME=clipped
+OUTLINE=2to1``. ``SOC_VIEWS`` and ``SOC_SIGNOFF``
 name other folders. ``make soc-timing-probes`` runs the check on a copy of
 the models with one clock-to-output arc 5 ps later and on one without the
 ``s_axil_wvalid`` pin, and passes only when both fail.
@@ -704,11 +712,11 @@ from the derivative's timing reports.
 ========  ======  =============  ==============  ============  ==============
 grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ========  ======  =============  ==============  ============  ==============
-1 GHz     SS      286.5          97.6 to 323.3   307.1         285.7 to 328.8
-1 GHz     TT      217.8          71.6 to 247.6   229.1         213.1 to 245.5
-1 GHz     FF      180.0          57.0 to 206.0   183.8         170.9 to 197.0
-standard  SS      286.5          97.6 to 323.3   307.1         285.7 to 328.8
-standard  FF      180.0          57.0 to 206.0   183.8         170.9 to 197.0
+1 GHz     SS      286.6          97.6 to 323.3   307.2         285.8 to 328.9
+1 GHz     TT      217.8          71.6 to 247.6   229.2         213.2 to 245.5
+1 GHz     FF      180.0          57.0 to 206.0   183.9         170.9 to 197.1
+standard  SS      286.6          97.6 to 323.3   307.2         285.8 to 328.9
+standard  FF      180.0          57.0 to 206.0   183.9         170.9 to 197.1
 ========  ======  =============  ==============  ============  ==============
 
 .. end of figures
@@ -723,8 +731,8 @@ clock-report`` on sign-off's extraction.
 =======================================================  =======  =============
 figure                                                   SS (ps)  FF (ps)
 =======================================================  =======  =============
-``core_clk`` port registers from the mean                7.8      7.2
-``cfg_clk`` port registers from the mean                 0.9      1.4
+``core_clk`` port registers from the mean                7.9      7.2
+``cfg_clk`` port registers from the mean                 0.9      1.5
 ``cfg_clk`` less ``core_clk`` at the crossing registers  +22.4    +10.9
 SRAM clock lead, least to largest                        \-       68.9 to 113.1
 =======================================================  =======  =============
@@ -800,11 +808,11 @@ The derivative's slack in each mode and corner is timed as in section Timing.
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
 1 GHz     func     SS      +65.8       +28.1      ``timing_func_ss.rpt``
-1 GHz     func     TT      +221.5      +18.6      ``timing_func_tt.rpt``
+1 GHz     func     TT      +222.6      +18.6      ``timing_func_tt.rpt``
 1 GHz     func     FF      +284.2      +11.3      ``timing_func_ff.rpt``
 standard  func850  SS      +242.2      +28.1      ``timing_func850_ss.rpt``
 standard  func850  FF      +460.6      +11.3      ``timing_func850_ff.rpt``
-both      shift    SS      +5579.4     +28.1      ``timing_shift_ss.rpt``
+both      shift    SS      +5578.3     +28.1      ``timing_shift_ss.rpt``
 both      shift    FF      +5754.1     +11.3      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
@@ -847,16 +855,16 @@ below.
 
 .. figures: 2to1 source, written by scripts/integration_figures.py
 
-==========================================================  ==========================================================================================
+==========================================================  ==================================================================================================
 figures                                                     source
-==========================================================  ==========================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit 94ed8a3382d9, from the final DEF whose SHA-256 begins with 1c52a8d0fa18
-port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1/final/clock_report.log``
+==========================================================  ==================================================================================================
+outline, pins, constraints, slack, insertion delay, straps  views of commit 47de5e054c58-dirty, from the final DEF whose SHA-256 begins with 27f98261b1a0
+port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_clipped/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
-power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1``
-power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_850``
-scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1/place/turin_mvdr.def``
-==========================================================  ==========================================================================================
+power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_clipped``
+power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_clipped_850``
+scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1_clipped/final/turin_mvdr.def``
+==========================================================  ==================================================================================================
 
 .. end of figures
 
@@ -874,6 +882,33 @@ revision on must take that value from its own outline's sequence, and must
 never assume a change of one outline on the other, because the same value
 names different changes on the two.
 
+Changes of release 1.4.1 from release 1.4
+-------------------------------------------
+
+Release 1.4.1 is metal revision 1 of each outline, the same change of
+function made in the metal layers of each outline's release 1.4 layout. For
+an SoC that carries either outline:
+
+* ``STATUS`` bit 7, ``CLIPPED``, is set when a beam part of a computed beat
+  was saturated and held until ``ENABLE`` falls or the core is reset
+  (*Interface*, section Registers). ``REVISION`` reads 0x00001301, metal
+  revision 1 of the SoC's own outline, and software enables its use of the
+  flag from that value on. On release 1.4 the bit reads 0.
+* The abstract LEF is the release 1.4 file of the outline, byte for byte, and
+  the die, pins, power grid and clock tree are unchanged. Every cell stands in
+  its place, so the base layers (and the 5:1 block's M6 and M7) are release
+  1.4's. The netlist, SPEF, Liberty models, SDC files and timing reports are
+  new, and the GDS differs in the metal and via layers that the change
+  rerouted: V1 to M5 on the 5:1 block, and V1 to M6 on the derivative.
+* The new wiring couples onto the clock nets, which moves the mean insertion
+  delays by 0.1 ps (|insertion_core_clk_ss| ps for ``core_clk`` and
+  |insertion_cfg_clk_ss| ps for ``cfg_clk`` at SS on the 5:1 block, where
+  release 1.4 gave 348.7 ps for both), and the SoC's clock balancing takes
+  the new tables of sections Clocks and Clocks and supply. Port budgets,
+  slacks and power are release 1.4's to within 0.5 ps and 0.1 mW.
+* Section Timing the block at the SoC gives the latencies that each SoC
+  applies and what ``make eco-soc-timing`` found on these views.
+
 Changes of release 1.4 from release 1.3
 -----------------------------------------
 
@@ -883,8 +918,8 @@ Release 1.4 adds the derivative in the 2:1 outline (section Derivative in the
 
 * The final DEF, the abstract and the netlist are release 1.3's files. The
   release run (run 39) rebuilt the final DEF to the same SHA-256
-  (|final_def|) and the abstract and netlist to the same bytes, and the GDS is
-  merged from that DEF. ``REVISION`` still reads 0x00001300.
+  (``aca2ba3dab0b``) and the abstract and netlist to the same bytes, and the
+  GDS is merged from that DEF. ``REVISION`` still reads 0x00001300.
 * The SDC files keep every budget, but their port delays are referred to
   another register near the mean clock arrival, since the arrivals now come
   from the new extraction.
@@ -893,9 +928,8 @@ Release 1.4 adds the derivative in the 2:1 outline (section Derivative in the
   views took the layout tool's own extraction, and their ``func`` report at
   SS gave +22.4 ps where sign-off gave +32.2 ps. The tables of sections Clocks
   and Timing give the new figures, and the mean insertion delay at SS in the
-  timing models is now |insertion_core_clk_ss| ps for ``core_clk`` and
-  |insertion_cfg_clk_ss| ps for ``cfg_clk``, where release 1.3's views gave
-  341.3 and 349.5 ps. The SoC's clock balancing takes the new figures.
+  timing models became 348.7 ps for both ``core_clk`` and ``cfg_clk``, where
+  release 1.3's views gave 341.3 and 349.5 ps. The SoC's clock balancing takes the new figures.
 * The 5:1 block and the derivative each count their metal revisions from 0
   (section Derivative in the 2:1 outline), so a ``REVISION`` value says which
   change of its own outline a die carries, and software must know which
@@ -1002,13 +1036,15 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures come from run 36 of ``runs/runs.rst``, the release run of release
-1.3, which ``make signoff`` with ``--release`` made in a fresh clone. Its views were built at commit
-|views_commit| from the final DEF whose SHA-256 begins with |final_def|, as
-their manifest gives. The sign-off runs of the 1 GHz grade in
-|signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
-that DEF and ended in SIGNOFF PASS. It is the final DEF of run 35 as well, and
-``eco/base.sha256`` names it.
+The figures of the 5:1 block come from runs 40 and 41 of ``runs/runs.rst``,
+the sign-off of its metal revision 1 at both grades. Its views were built
+from the working tree at commit |views_commit| from the final DEF whose
+SHA-256 begins with |final_def|, as their manifest gives. The sign-off runs of
+the 1 GHz grade in |signoff_run_1ghz| and of the standard grade in
+|signoff_run_850mhz| judged that DEF and ended in SIGNOFF PASS. The release
+run of release 1.4.1, which will renew them from a fresh clone, has not been
+made. Release 1.4's figures, from the base's final DEF that ``eco/base.sha256``
+names, are those of the record of release 1.4.
 
 ==================================================  ============================================================
 figures                                             source
@@ -1043,8 +1079,8 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 94ed8a3382d9
-.. |final_def| replace:: aca2ba3dab0b
+.. |views_commit| replace:: 1f73bb569914-dirty, b6835c9b57fa-dirty
+.. |final_def| replace:: 16706823b2cf
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -1064,8 +1100,8 @@ clocks.
 .. |straps_vss| replace:: 34
 .. |strap_first_vss| replace:: 7.400
 .. |strap_last_vss| replace:: 363.800
-.. |insertion_core_clk_ss| replace:: 348.7
-.. |insertion_cfg_clk_ss| replace:: 348.7
+.. |insertion_core_clk_ss| replace:: 348.8
+.. |insertion_cfg_clk_ss| replace:: 348.9
 .. |port_spread| replace:: 14.0
 .. |crossing_offset_ss| replace:: +5.6
 .. |crossing_offset_ff| replace:: -8.8
@@ -1077,10 +1113,10 @@ clocks.
 .. |feed_rows_vss| replace:: 20, 40 and 60
 .. |power_mw_1ghz| replace:: 49.5
 .. |sram_power_mw_1ghz| replace:: 34.8
-.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr``
+.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr_clipped``
 .. |power_mw_850mhz| replace:: 46.8
 .. |sram_power_mw_850mhz| replace:: 34.3
-.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_850``
+.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_clipped_850``
 .. |ir_left| replace:: 1.98% (13.9 mV)
 .. |scan_flops| replace:: 9,631
 

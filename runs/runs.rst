@@ -48,6 +48,10 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 37   08b91cb  whole sign-off    +44.7      0          +11.2   \-           0      9,569       63,906        :doc:`derivative_layout`
 38   94ed8a3  whole sign-off    +67.4      0          +11.3   2 tracks     0      9,588       64,048        :doc:`derivative_layout`
 39   94ed8a3  release sign-off  +67.4      0          +11.3   2 tracks     0      9,588       64,048        :doc:`release_1_4`
+40   506870b  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`clip_flag`
+41   47de5e0  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`clip_flag`
+42   47de5e0  change, sign-off  +67.4      0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
+43   47de5e0  change, sign-off  +243.8     0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -96,3 +100,13 @@ overflow is that of the first global route, since the incremental route after
 the repairs prints no final count. Run 39 is the release run of release 1.4,
 which rebuilt both outlines. Its 5:1 block has release 1.3's final DEF and
 the figures of run 36.
+
+Runs 40 to 43 are of metal revision 1 of release 1.4 on both outlines, the clip
+flag: runs 40 and 41 on the 5:1 block at 1 GHz and 850 MHz, runs 42 and 43 on
+the derivative at the same grades, each with ``--record``. Their slacks are the
+sign-off command's at each run's own grade, and their overflow that of the
+change's own global route of the touched nets, with every other net held,
+whose first routes were 60 tracks over before they settled at none. Cell area
+and cells are the bases', since the change adds none. Run 40 was made from the
+working tree on ``506870b`` with the fourth hold buffer of ``47de5e0`` and the
+first version of the testbench patch.

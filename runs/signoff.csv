@@ -41,6 +41,34 @@ turin_mvdr_2to1_850,setup_slack_ns,0.243804
 turin_mvdr_2to1_850,synth_cells,53484
 turin_mvdr_2to1_850,timed_endpoints,40388
 turin_mvdr_2to1_850,wire_length_um,503946
+turin_mvdr_2to1_clipped,bench_revision,4865
+turin_mvdr_2to1_clipped,bench_segment_cycles,3472
+turin_mvdr_2to1_clipped,cell_area_um2,9588.06
+turin_mvdr_2to1_clipped,core_area_um2,26707.6
+turin_mvdr_2to1_clipped,die_area_um2,27462.3
+turin_mvdr_2to1_clipped,excepted_endpoints,0
+turin_mvdr_2to1_clipped,exceptions,4
+turin_mvdr_2to1_clipped,hold_slack_ns,0.011281
+turin_mvdr_2to1_clipped,period_ns,1
+turin_mvdr_2to1_clipped,power_mw,48.7984
+turin_mvdr_2to1_clipped,setup_slack_ns,0.067404
+turin_mvdr_2to1_clipped,synth_cells,53084
+turin_mvdr_2to1_clipped,timed_endpoints,40394
+turin_mvdr_2to1_clipped,wire_length_um,504562
+turin_mvdr_2to1_clipped_850,bench_revision,4865
+turin_mvdr_2to1_clipped_850,bench_segment_cycles,3472
+turin_mvdr_2to1_clipped_850,cell_area_um2,9588.06
+turin_mvdr_2to1_clipped_850,core_area_um2,26707.6
+turin_mvdr_2to1_clipped_850,die_area_um2,27462.3
+turin_mvdr_2to1_clipped_850,excepted_endpoints,0
+turin_mvdr_2to1_clipped_850,exceptions,4
+turin_mvdr_2to1_clipped_850,hold_slack_ns,0.011281
+turin_mvdr_2to1_clipped_850,period_ns,1.1764
+turin_mvdr_2to1_clipped_850,power_mw,46.1949
+turin_mvdr_2to1_clipped_850,setup_slack_ns,0.243804
+turin_mvdr_2to1_clipped_850,synth_cells,53084
+turin_mvdr_2to1_clipped_850,timed_endpoints,40394
+turin_mvdr_2to1_clipped_850,wire_length_um,504562
 turin_mvdr_850,bench_revision,4864
 turin_mvdr_850,bench_segment_cycles,3472
 turin_mvdr_850,cell_area_um2,9782.35
@@ -69,3 +97,17 @@ turin_mvdr_clipped,setup_slack_ns,0.032228
 turin_mvdr_clipped,synth_cells,53084
 turin_mvdr_clipped,timed_endpoints,40394
 turin_mvdr_clipped,wire_length_um,581488
+turin_mvdr_clipped_850,bench_revision,4865
+turin_mvdr_clipped_850,bench_segment_cycles,3472
+turin_mvdr_clipped_850,cell_area_um2,9782.35
+turin_mvdr_clipped_850,core_area_um2,26572
+turin_mvdr_clipped_850,die_area_um2,28170
+turin_mvdr_clipped_850,excepted_endpoints,0
+turin_mvdr_clipped_850,exceptions,4
+turin_mvdr_clipped_850,hold_slack_ns,0.010943
+turin_mvdr_clipped_850,period_ns,1.1764
+turin_mvdr_clipped_850,power_mw,46.8023
+turin_mvdr_clipped_850,setup_slack_ns,0.208628
+turin_mvdr_clipped_850,synth_cells,53084
+turin_mvdr_clipped_850,timed_endpoints,40394
+turin_mvdr_clipped_850,wire_length_um,581488

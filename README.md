@@ -23,18 +23,22 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure comes from run 39, `make signoff` with `--release` in a fresh
-clone of `94ed8a3`, which signed off both layouts at both speed grades,
-recorded in [runs/release_1_4.rst](runs/release_1_4.rst). The 5:1 block's
-layout is release 1.3's, rebuilt to the same final DEF, so its figures are
-those of release 1.3's run 36.
+Every figure of the table comes from runs 40 to 43, the sign-off of metal
+revision 1 of each outline (release 1.4.1, the clip flag) at each grade with
+`--record`, recorded in [runs/clip_flag.rst](runs/clip_flag.rst), on the
+final layouts made by `eco/clipped/eco.tcl` from commit `47de5e0` on each
+outline's release 1.4 base. Run 40 was made from the working tree on
+`506870b`, as its record says. The release run of release 1.4.1 has not been
+made yet. Release 1.4's own figures (run 39) are those of
+[runs/release_1_4.rst](runs/release_1_4.rst), and every target below held
+there too.
 
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
 |---|---|---|---|---|---|---|
 | core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +67.4 ps | +243.8 ps | `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | +11.3 ps FF, +28.1 ps SS | the same | `slack` |
-| workload power at TT | 56 mW and 52 mW at most | 49.5 mW, SRAMs 34.8 mW (estimate) | 46.8 mW, SRAMs 34.3 mW (estimate) | 48.8 mW, SRAMs 34.8 mW (estimate) | 46.2 mW, SRAMs 34.3 mW (estimate) | `power`, goal `power_mw` |
+| workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | 46.2 mW (estimate) | `power`, goal `power_mw` |
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 | 3,472 | 3,472 | `goals`, `test=workload` |
 | scan shift at 100 MHz, every chain | passes | +5,536 ps setup, 16 chains shifted | the same | +5,580 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
 | port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
@@ -46,14 +50,67 @@ those of release 1.3's run 36.
 | router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.6%, 99.05% | the same | 99.6%, 99.05% | the same | `coverage` |
 | mutants | 85% of all, 70% of control | 100%, 95% | the same | 100%, 95% | the same | `mutants` |
-| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, within 27.6 um | the same | 1,836, within 28.8 um | the same | `make check-spares` |
-| REVISION | metal revision 0 of release 1.3 | 0x00001300 | the same | 0x00001300 | the same | goal `bench_revision`, `make revision-ties` |
+| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 25 used | the same | 1,836, 25 used | the same | `make check-spares` |
+| REVISION | metal revision 1 of the outline | 0x00001301 | the same | 0x00001301 | the same | goal `bench_revision`, `make revision-ties` |
+| the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 58 nets, masks V1 to M5 | the same | 60 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
+| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 12 to 28 ps, each listed with its reason | the same | the same | the same | `make eco-soc-timing` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
 the SRAMs' assumed 30 mW, which does not depend on the clock, plus the rest of
 the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 1000/850 = 55.9 mW.
+
+## Release 1.4.1
+
+Release 1.4.1 is metal revision 1 of both outlines: the sticky beam-clip flag
+`STATUS.CLIPPED` (bit 7), set when a beam part of a computed beat was
+saturated, in the rounding register's terms, and held until `ENABLE` falls or
+the core is reset ([doc/interface.rst](doc/interface.rst), *Registers*).
+`REVISION` reads 0x00001301 on both, metal revision 1 of each outline's own
+sequence. One RTL patch, one testbench patch, four wrong patches and one
+scripted change (`eco/clipped/`) serve both outlines, and the change is made
+in the metal layers of each outline's release 1.4 layout, checked against its
+base checksum ([doc/specification.rst](doc/specification.rst), *The clip flag
+on both outlines*). Its four configurations,
+`signoff/turin_mvdr_clipped.toml`, `signoff/turin_mvdr_clipped_850.toml`,
+`signoff/turin_mvdr_2to1_clipped.toml` and
+`signoff/turin_mvdr_2to1_clipped_850.toml`, each ended in **SIGNOFF PASS**
+(runs 40 to 43).
+
+What is closed:
+
+- The change on both outlines at both grades, with every target of the table:
+  25 spares each (22 gates, 3 flip-flops), no cell added, moved or resized
+  beyond the revision tie, the 58 and 60 touched nets alone rerouted, the
+  abstract byte for byte the base's, the frozen base layers and clock tree,
+  and `REVISION` 0x00001301 in both netlists.
+- Every project check on both changes' layouts (`make eco-checks`), the
+  views of both (`make eco-views`), the patched testbench's bound assertions
+  and all four wrong patches caught (`make eco-function`), and the views
+  timed as each SoC will time them at both grades (`make eco-soc-timing`).
+- The model gives the flag and regenerates the locked vectors byte for byte,
+  and its three edge cases (`eco/clipped/cases`) play in the `extremes` run.
+
+What is open or weak:
+
+- The release run of release 1.4.1, one `make signoff THREADS=8
+  SIGNOFF_FLAGS=--release` from a fresh clone that rebuilds both bases and
+  signs off all eight configurations, has not been made, so 1.4.1 has no
+  release commit. The runs of the change were made one configuration at a
+  time, and run 40 from the working tree.
+- The derivative's change reroutes one net of the read multiplexer that ran on
+  M6, so it needs ten new masks (V1 to M6) where the 5:1 block's needs eight.
+  Its `cfg_clk` copy of `ENABLE` stands 40.5 um from the register, beyond the
+  30 um reach of the spare plan.
+- The SoC-level timing of the views agrees with sign-off in no group within 2
+  ps: every group differs by the offset of sign-off's reference register from
+  the mean insertion delay (12 to 28 ps), each difference listed with its
+  reason. The hold side of that offset was inferred, not read from a report.
+- The testbench shows no wrong design that sets the flag one edge late, and
+  only the I part of beam 0 hits the edge cases.
+- The views of the change were written from the working tree.
+- Release 1.4's list below stands for both outlines.
 
 ## Release 1.4
 
@@ -124,8 +181,9 @@ What is open or weak:
   read data while its clock is stopped, which no run tested with a failing
   macro model; power, IR drop and the SRAM paths rest on the macro's
   typical-only view and zero-delay activity; the final DEFs' utilization
-  after the tree and repairs is 50.8% (5:1) and 49.8% (2:1); SoC-level
-  timing with the hand-off views was not run for either outline.
+  after the tree and repairs is 50.8% (5:1) and 49.8% (2:1). The SoC-level
+  timing of the views, first run on release 1.4's views, is in release
+  1.4.1's list above.
 
 ## Earlier releases
 
@@ -172,7 +230,9 @@ placement, the floorplan and scan check, the revision ties in the synthesized
 and placed netlists, the spare cells of the placed layout, the equivalence
 proof of the placed netlist against the RTL and the early sign-off of the
 placed layout. For the 5:1 block it also compares the placed DEF with release
-1.3's (`make placed-base`). It passed in 16 minutes at `8319cc2` and in 18
+1.3's (`make placed-base`). Beside the layouts it runs the patched testbench of
+each metal-only change (`make eco-bench`); the change's probes, bound
+assertions and coverage run in `make signoff`. It passed in 16 minutes at `8319cc2` and in 18
 minutes at `70fcaec`, after the release documents, each in a fresh clone with
 an empty `HOME`.
 
@@ -180,10 +240,15 @@ an empty `HOME`.
 
 rebuilds everything from synthesis to GDS for both outlines, runs the whole
 sign-off of each outline at 1 GHz and at 850 MHz on its layout, then each
-layout's own checks and hand-off views, and last the testbench's bound checks
+layout's own checks and hand-off views, then makes each metal-only change
+(`ECO_NAMES`, now `clipped`) on each outline and does the same for it, with
+the SoC-level timing of its views, then the change's bound assertions and
+wrong patches, and last the testbench's bound checks
 (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
 `runs/signoff.csv`; `SIGNOFF_FLAGS_<configuration>`, where it is set, replaces
-`SIGNOFF_FLAGS` for that configuration alone). `OUTLINE=2to1` on any layout
+`SIGNOFF_FLAGS` for that configuration alone; `SIDE_BY_SIDE=1` runs the two
+outlines at once, which needs about twice the 31 GB that one sign-off at 14
+cores took). `OUTLINE=2to1` on any layout
 target builds or checks the derivative in `build/turin_mvdr_2to1` instead of
 the 5:1 block in `build/turin_mvdr`, from the same synthesized netlist.
 `make stall-probes` runs the `STALL` checker on its two wrong RTL copies,
@@ -192,16 +257,18 @@ compares the abstract's die and pins with release 1.0's (the derivative's with
 its own table), `make clock-report` checks the clock tree and SRAM lead of the
 final layout on sign-off's extraction, `make eco-base` compares the final DEF
 with the outline's released base of metal-only changes, and `make picture`
-draws the layout. A metal-only change on the 5:1 base is built and signed off
-by `make eco-signoff ECO_NAME=<folder>` from its folder in `eco/`, as the
-specification's *Metal-only changes* describes; release 1.2.1's change builds
-from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
+draws the layout. A metal-only change on either base is built and signed off
+by `make eco-signoff ECO_NAME=<folder>` (with `OUTLINE=2to1` for the
+derivative) from its folder in `eco/`, as the specification's *Metal-only
+changes* describes, and `make soc-timing` times an outline's views at one
+grade as its SoC will; release 1.2.1's change builds from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
 layout below a margin, and `scripts/path_classes.py` groups them by path
 class and unit. The layout runs on six threads whatever `THREADS` is, and
 needs a host that gives it six. Build outputs go to `build/`.
 
 Tools needed: the sign-off command `signoff`, Verilator, Python 3, GNU patch, OpenROAD
-for the picture and the checks on DEF files, KLayout for the GDS merge and,
+for the picture and the checks on DEF files, OpenSTA (`sta`) for the SoC-level
+timing of the views, KLayout for the GDS merge and,
 through its Python module (`PYTHON_EXE`), the mask comparison of a metal-only change, the
 ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools listed with their versions and steps
