@@ -694,7 +694,8 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - the ``extremes`` run of the patched testbench, which plays the three
        edge cases, and ``make eco-probes`` (``clipped_without_round_up``
        fails ``core_reset``, ``cfg_reset``, ``both_resets`` and
-       ``extremes``), in the sign-off of each change (runs 40 to 43)
+       ``extremes``), the runs beside the sign-off of each change (runs 40
+       to 43)
    * - C2
      - The SoC-level view check could not agree with sign-off.
      - The port budgets hold against the block's mean clock arrival and the

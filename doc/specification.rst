@@ -1542,7 +1542,15 @@ mean distance, um                         6.4                           6.9
 set wire, um / repeaters                  98.5 / 1                      164.7 / 1
 nets touched and rerouted                 58                            60
 nets rerouted from above M5               0                             1
+masks changed                             8 (V1 to M5)                  10 (V1 to M6)
+flag's setup at SS, 1 GHz / 850 MHz, ps   +208.6 / +385.0               +110.3 / +286.7
+flag's hold at FF, ps                     +27.7                         +44.3
+block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +67.4, +11.3 (the base's)
 ========================================  ============================  ============================
+
+The figures come from the sign-off of each change, runs 40 to 43. The flag's
+setup starts at the rounding register and crosses on the set wire, which is
+longer on the derivative.
 
 The derivative's ``cfg_clk`` spares stand in a row at the south edge, so its
 copy of ``ENABLE`` is 40.5 um from the register. That is beyond the 30 um of
