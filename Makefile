@@ -48,18 +48,22 @@ include tools/tools.mk
 
 all: ci
 
+# The testbenches, the layouts and the patched testbenches run side by side, after the
+# patched sources that share their inputs' checksums are made.
 ci:
 	$(MAKE) model
+	for change in $(ECO_NAMES); do $(MAKE) ECO_NAME=$$change eco-source; done
+	$(MAKE) -j3 ci-function ci-layouts ci-changes
+
+.PHONY: ci-function ci-layouts ci-changes
+
+ci-function:
 	$(MAKE) units
 	$(MAKE) bench
 	$(MAKE) bench-assertions
-	$(MAKE) synth
-	$(MAKE) -j2 ci-layouts ci-changes
-
-# both outlines, beside the patched testbench of each metal-only change
-.PHONY: ci-layouts ci-changes
 
 ci-layouts:
+	$(MAKE) synth
 	$(MAKE) OUTLINE=5to1 ci-layout placed-base
 	$(MAKE) OUTLINE=2to1 ci-layout
 
