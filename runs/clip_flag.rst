@@ -201,6 +201,18 @@ without ``s_axil_wvalid``.
    control_out    FF      hold   +25.8      +39.3          -13.5       listed
    soc timing: PASS, 54 slacks, 54 listed differences beyond 2.0 ps
 
+Continuous integration
+----------------------
+
+CI now runs the patched testbench of the change (``make eco-bench``, the
+sign-off command's lock, design and bench checks of
+``signoff/turin_mvdr_clipped.toml``) beside the layouts. Run one step after
+another, as before, CI passed at ``6c28b4c`` but took 20 minutes 25 seconds,
+over its 20. With the testbenches, the layouts of both outlines and the
+patched testbench side by side it passed at ``364e9da`` in 12 minutes 9
+seconds, in a fresh clone with an empty ``HOME``. The change's wrong patches,
+bound assertions, mutants and coverage run in ``make signoff``.
+
 What was not done
 -----------------
 
