@@ -201,6 +201,15 @@ without ``s_axil_wvalid``.
    control_out    FF      hold   +25.8      +39.3          -13.5       listed
    soc timing: PASS, 54 slacks, 54 listed differences beyond 2.0 ps
 
+Rebuild from a fresh clone
+--------------------------
+
+In the fresh clone of ``364e9da`` that CI had used, both bases were rebuilt
+from their placed layouts and matched their checksums (``make eco-base``),
+and ``make eco ECO_NAME=clipped`` made both changes to the same final DEFs as
+the signed-off ones, SHA-256 beginning ``16706823b2cf`` (5:1) and
+``27f98261b1a0`` (2:1).
+
 Continuous integration
 ----------------------
 
