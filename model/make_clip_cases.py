@@ -36,22 +36,24 @@ def run_case(data, loading, steering):
 
 # edge cases
 
-def edge_scene(seed):
-    # Beam 0 looks broadside with steering elements of 0.5, so a broadside beat of about 16384 on every
-    # channel leaves near full scale. Beams 1 to 3 look where the broadside response of the array is zero.
+def edge_scene(seed, broadside=0):
+    # The broadside beam has steering elements of 0.5, so a broadside beat of about 16384 on every
+    # channel leaves it near full scale. The other beams look where the broadside response of the array
+    # is zero.
     generator = random.Random(seed)
     data = make_cases.scene(generator, EDGE_NOISE, [], 1)
-    steering = [make_cases.steering_vector(0.0, EDGE_STEERING)]
-    steering += [make_cases.steering_vector(math.asin(sine)) for sine in (0.25, 0.5, -0.5)]
+    steering = [make_cases.steering_vector(math.asin(sine)) for sine in (0.25, 0.5, -0.5)]
+    steering.insert(broadside, make_cases.steering_vector(0.0, EDGE_STEERING))
     return data, EDGE_LOADING, steering
 
 
 class Target:
-    def __init__(self, label, beat, value, accept):
+    def __init__(self, label, beat, value, accept, beam=0):
         self.label = label
         self.beat = beat
         self.value = value
         self.accept = accept
+        self.beam = beam
 
 
 def round_up(quotient, guard, word):
@@ -70,16 +72,16 @@ def exact_minimum(quotient, guard, word):
     return quotient == -32768 and word == -32768
 
 
-def edge_part(result, beat):
-    """First rounding step of the I part of beam 0 at one beat."""
-    shift = 15 - result.solution.weight_exponents[0]
-    acc = model.beam_totals(result.parts[beat])[0][0]
+def edge_part(result, beat, beam=0):
+    """First rounding step of the I part of one beam at one beat."""
+    shift = 15 - result.solution.weight_exponents[beam]
+    acc = model.beam_totals(result.parts[beat])[beam][0]
     quotient, guard = model.first_step(acc, shift)
-    return acc, shift, quotient, guard, result.beams[beat][0][0]
+    return acc, shift, quotient, guard, result.beams[beat][beam][0]
 
 
 def hits(result, target):
-    _, _, quotient, guard, word = edge_part(result, target.beat)
+    _, _, quotient, guard, word = edge_part(result, target.beat, target.beam)
     return target.accept(quotient, guard, word)
 
 
@@ -101,8 +103,8 @@ class Search:
     def nudge(self, target, result):
         # While the quantized weights hold, the accumulator moves by the real part of w_bi for each
         # step of x_i, so the candidates are tried in the order of their predicted distance from the goal.
-        acc, shift, _, _, _ = edge_part(result, target.beat)
-        weights = result.solution.weights[0]
+        acc, shift, _, _, _ = edge_part(result, target.beat, target.beam)
+        weights = result.solution.weights[target.beam]
         goal = target.value * (1 << shift)
         candidates = []
         for channel in range(model.CHANNELS):
@@ -117,7 +119,7 @@ class Search:
             re, im = trial[target.beat][channel]
             trial[target.beat][channel] = (re + step, im)
             outcome = self.run(trial)
-            miss = abs(edge_part(outcome, target.beat)[0] - goal)
+            miss = abs(edge_part(outcome, target.beat, target.beam)[0] - goal)
             if best is None or miss < best[0]:
                 best = (miss, trial, outcome)
             if hits(outcome, target):
@@ -149,10 +151,16 @@ def case_exact_limits():
                             Target("q -32768, word 0x8000", 88, -32767.75, exact_minimum)]
 
 
+# the clipped part rounded last in its beat, so that the flag can only just be set before the offer
+def case_last_beam_clip():
+    return edge_scene(34, broadside=3), [Target("q 32767, guard 1", 29, 32767.75, round_up, beam=3)]
+
+
 EDGE_CASES = {
     "round_up_clip": case_round_up_clip,
     "near_min_clip": case_near_min_clip,
     "exact_limits": case_exact_limits,
+    "last_beam_clip": case_last_beam_clip,
 }
 
 
@@ -173,9 +181,9 @@ def summary(name, masks):
 def edge_summary(result, targets):
     lines = []
     for target in targets:
-        acc, shift, quotient, guard, word = edge_part(result, target.beat)
+        acc, shift, quotient, guard, word = edge_part(result, target.beat, target.beam)
         clipped = "clipped" if model.clips(acc, shift) else "not clipped"
-        lines.append(f"  {target.label}: beat {target.beat}, beam 0, I, acc {acc}, shift {shift}, q {quotient}, "
+        lines.append(f"  {target.label}: beat {target.beat}, beam {target.beam}, I, acc {acc}, shift {shift}, q {quotient}, "
                      f"guard {guard}, word {word & 0xFFFF:04X}, {clipped}")
     return lines
 
@@ -185,7 +193,7 @@ def check_edge(name, results, targets):
     if not all(hits(result, target) for target in targets):
         raise AssertionError(f"{name}: a part misses its edge")
     clipped = sum(clip_count(mask) for mask in result.clips)
-    wanted = sum(model.clips(*edge_part(result, target.beat)[:2]) for target in targets)
+    wanted = sum(model.clips(*edge_part(result, target.beat, target.beam)[:2]) for target in targets)
     if clipped != wanted:
         raise AssertionError(f"{name}: {clipped} clipped parts, {wanted} expected")
     if result.solution.substituted:

@@ -1,0 +1,128 @@
+FFB800170002FFEAFFF1FFE6FFFE0017
+FFDEFFF1001900260009FFDE00420004
+FFC70000003AFFD30049000EFFDE0009
+00090024FFE00012FFCAFFFFFFC4FFDF
+FFDCFFB00013FFA100010054FFFB000B
+0002003E00230005FFA7FFBAFFD80008
+FFADFFE8FFE8FFF30025FFF9001FFFC9
+001500310029FFE3FFF9FFF80012FFBF
+FFB1FFA2FFCF002EFFF60002002F0014
+FFB30052001EFFF40007FFEAFFF0002E
+FFD9006BFFF50011FFE8004DFF98FFD2
+FFFF0028000FFFDFFFF3000FFFE4FFEA
+FFCB0019FFD2FFC2FFBF000C002B000C
+002D00130025FFDFFFE30005001D0013
+00220001000CFFFEFFFEFFE9FFEBFFDC
+00160047FFD3FFED0037000B000AFFC1
+FFAA002B001E000C001000100027000E
+FFEB0084FFFB0013FFFCFFD5000CFFEA
+FFFDFFD00007000F001A0032FFF70015
+00020013FFFBFFEB0015FFCE00100046
+FFC2FFE6FFEEFFDF000D000EFFF8FFB9
+0049FFD4FFCF000CFFF1FFA0FFD40016
+00100015001B000F0013001F0033FFE5
+006FFFDB005BFFFCFFE4FFC8FFF0FFF4
+001200420008FFBFFFD00063000C001E
+FFE500160055FFDEFFFEFFD8FFE7FFFE
+FFE3FFE7FFF0FFE8FFF5FFF600310000
+005EFFF500020014FFFF002DFFDFFFE9
+FFCEFFE0FFECFFDDFFC2FFD60004FFF4
+00007FFFFFFF00000000000000010000
+FFD000160005FFFCFFCA0020000BFFD3
+0044FF9EFFDB0006FFECFFE2FFFAFFF8
+FF8BFF4E0008001DFFCD0005FFF7002A
+00390028FFCCFFD9FFFDFFF200110019
+004E0015FFBB00090023001A002A0017
+FF75FFFCFFFC0030FFE9005AFFC5FFEF
+FFDFFF9E000400360009001DFFEBFFD7
+FF9A00150027001F0016FFF6FFF6FFF2
+FF7AFFE00004FFDEFFE4000EFFE0000D
+0054FFEF0038FFFEFFE7FFEC0025000C
+FFF70016FFE4FFBA002E0003FFCDFFCE
+FFFEFFE8FFF6FFD4FFE400300016000C
+00C9FFCF0013FFEB0022FFD400370014
+FFA4FFCEFFBBFFE00005FFBA000BFFDC
+FFD0FFCFFFEE000A0017FFDFFFE9FFFD
+0044FFAB0020000E0025001FFFCDFFE7
+000EFFE9FFF9000DFFF8FFDEFFFC0017
+FF9A0000003A002E001BFFE0FFDFFFD4
+001A0032000300060042002BFFE4FFF7
+0050FFC8FFE80024001D0033FFC9FFD7
+FFB6FFC1FFF0FFF80011FFF100290002
+0050000E0015FFEE0012000FFFFCFFEC
+0067FFCB001CFFE600270048003AFFDF
+FFDA000500060019FFF3FFDDFFFEFFE8
+0013FFB7000BFFE0FFD4000CFFF6FFE4
+FF6F001A0034000DFFD4FFA50042FFF0
+002EFFDCFFB8FFF8FFE50048001EFFF6
+FF9E004E000A002D0000FFD8FFF3FFB8
+FFCF0032FFC10020001C0022FFD7FFEF
+0098FFB7001C00460021002E0002002A
+FFE5001DFFD700300006001800200036
+FF820025FFE1002AFFF600390006FFFB
+0015FF7EFFC700010000FFFE00000011
+FFD50091FFF4FFE3000FFFF2FFF7001F
+FF64FFE1FFF8000C0004FFE7FFCDFFFF
+FFC900AB0021FFF2000B0004FFD3FFFD
+0016FF9A0016FFE3FFF1002E001BFFE6
+0059003A0002FFF0FFFCFFE7FFFCFFF5
+FFDF0021FFF4FFECFFE90001FFE8000E
+FFE1FFE000150009FFEA0010FFE10009
+FFFDFFC4003D0001000C0023FFD6001E
+FFBEFFBC00150008FFEF002CFFC1FFFE
+003D0017FFFAFFBBFFC9FFDD002CFFE6
+FFE0001EFFFB002EFFDDFFDAFFDE0019
+FFCBFFE0FFE700060024FFF9FFF4FFE7
+FFC20063FFF1001CFFE10021FFF80018
+FFBA00270032FFF9FFF8FFEB0017FFD7
+FFAA00B1002D000F004F0040FFFEFFEE
+FFE9FFD8001BFFE5FFD7FFDD0004FFC7
+FFC20014001D001BFFFD003A0028002E
+0061008F001A00280011FFEFFFFAFFEF
+006CFFBEFFE9FFF20014005400020002
+FFCE0051002CFFE2000C000A002EFFFD
+FFD80075FFF30003003200420038FFC2
+FFC5FFDC000B000F0011FFF1FFF5FFF2
+00040001FFFF0034FFF0FFFE000FFFD9
+FFF00015FFF4FFEDFFEDFFFBFFD70012
+FFDEFFCA0059001F00250010FFD7FFF6
+0053FFF0FFF2FFE500000004FFFF0034
+0068FF8BFFB0FFCFFFDC000500210028
+0034FFFFFFD70039FFD7FFEE005DFFFB
+FFDE006BFFD5FFF7001DFFF7FFB3000D
+0072FFB2000600220014000AFFF8000A
+0013FFC9FFEC00270013FFFDFFE10002
+0055001C0000FFCDFFDA0013FFC10032
+FF94FFD9FFE2FFFD000BFFEE00130003
+FFDF002A0028FFD100060042FFFAFFDE
+FFD3FFAE0011002BFFFE0011FFFF000F
+00620003001FFFFAFFFAFFF10020000B
+0011FFCD0020003DFFF4FFF300330020
+007000320014FFE30018003E00070029
+FFE300020031000C000B002FFFF90011
+000400830016FFF3FFE7FFE900480041
+FFA900200047FFD90004FFEBFFDDFFC0
+FFD0FF9700230023FFD20005FFD9FFC3
+000A000CFFEDFFFF000DFFED00170013
+0017FFF1FFD8FFEE0008FFD5FFBEFFE3
+FFFCFFD80010FFFDFFDCFFFEFFDFFFE2
+FFEAFFC4FFDCFFDAFFF0FFBBFFE90035
+00E6FFBDFFF6FFFFFFC00004FFDBFFE6
+FFF2FF79FFEFFFDDFFEB00250025003D
+FFE1FFE8000D001D003EFFF3002E0009
+0006005AFFE80066000E0036FFE0FFA9
+FFFBFFA70031FFE7FFEC001A0004000E
+FFCA00530025FFF30000003100020004
+0047FFA70015001BFFE40018003F0000
+0040FFD1FFF0FFCCFFA4FFF8FFD4002D
+0017FFF3FFFFFFEEFFD1FFDE000B0006
+FF6BFFC700220007FFF40012004DFFFA
+000BFFD9000C0025001E000F00100014
+006400240039FFE1FFFDFFF5FFCA0035
+0022FF92FFF6001600210013FFE4FFEC
+009AFFC6000FFFF700300004FFD8FFD8
+FFCBFF81FFC3FFDEFFD70021FFED0031
+0036005AFFE6000FFFF70005000B0006
+FFD7FFF3FFE2FFF80020FFE60017FFE3
+FFE1FFA2FFD9FFDF000100200026FFF3
+000EFFCEFFEAFFF9000FFFF60026002F
