@@ -24,28 +24,30 @@
 -  // cases in tests/cases
 -  localparam int CASES = 9;
 +  // cases in tests/cases, then the clip edge cases
-+  localparam int CASES = 12;
++  localparam int CASES = 13;
    localparam int WORKLOAD = 0;
    localparam int SPLIT_CARRY = 1;
    localparam int FULL_SCALE = 2;
-@@ -80,6 +81,10 @@
+@@ -80,6 +81,11 @@
    localparam int RISING_POWER = 6;
    localparam int ALL_ZERO = 7;
    localparam int RECIPROCAL_SWEEP = 8;
 +  localparam int ROUND_UP_CLIP = 9;
 +  localparam int NEAR_MIN_CLIP = 10;
 +  localparam int EXACT_LIMITS = 11;
++  localparam int LAST_BEAM_CLIP = 12;
 +  localparam int LOCKED_CASES = 9;
  
    function automatic string case_name(int index);
      case (index)
-@@ -92,8 +97,17 @@
+@@ -92,8 +98,18 @@
        RISING_POWER: return "rising_power";
        ALL_ZERO: return "all_zero";
        RECIPROCAL_SWEEP: return "reciprocal_sweep";
 +      ROUND_UP_CLIP: return "round_up_clip";
 +      NEAR_MIN_CLIP: return "near_min_clip";
 +      EXACT_LIMITS: return "exact_limits";
++      LAST_BEAM_CLIP: return "last_beam_clip";
        default: return "unknown";
      endcase
    endfunction
@@ -126,15 +128,16 @@
    // reset timing seen at the ports
    logic [2:0] core_low_history = '0;
    logic cfg_low_history = 1'b0;
-@@ -463,9 +491,127 @@
+@@ -463,9 +491,128 @@
      end
    endfunction
  
 +  // CLIPPED bounds
 +  // Every clip and every clear is known only to lie within a window of core_clk edges, numbered as
 +  // core_cycle reads at that edge. A clip is set no earlier than two edges after the beat four ahead
-+  // of it was taken, and no later than the edge before its first offer. A read loaded at edge L
-+  // returns the flag as it stood after edge L - 1.
++  // of it was taken, and no later than the edge before its first offer. The offer edge is the one
++  // that raises m_axis_tvalid with the beat, one before the first edge that samples it high. A read
++  // loaded at edge L returns the flag as it stood after edge L - 1.
 +  typedef struct packed {
 +    longint first;
 +    longint last;
@@ -232,8 +235,7 @@
 +  end
 +
 +  // a core reset clears the flag and empties the FIFO
-   always @(posedge core_clk) begin
--    if (m_axis_tvalid && m_axis_tready)
++  always @(posedge core_clk) begin
 +    if (core_rst_n === 1'b0 && !core_low_history[0])
 +      clip_clears.push_back('{core_cycle, core_cycle + CORE_RESET_CYCLES});
 +    if (core_in_reset) begin
@@ -243,9 +245,10 @@
 +    end
 +  end
 +
-+  always @(posedge core_clk) begin
+   always @(posedge core_clk) begin
+-    if (m_axis_tvalid && m_axis_tready)
 +    if (m_axis_tvalid === 1'b1 && head_offered < 0 && !core_in_reset)
-+      head_offered = core_cycle;
++      head_offered = core_cycle - 1;
 +    if (m_axis_tvalid && m_axis_tready) begin
 +      note_beat_taken();
        check_beat(m_axis_tdata, m_axis_tlast);
@@ -255,7 +258,7 @@
  
      if (started) begin
        if (beam_stalled && !beam_stalled_in_reset && !core_in_reset
-@@ -476,7 +622,7 @@
+@@ -476,7 +623,7 @@
        beam_stalled_in_reset = core_in_reset;
      end
  
@@ -264,7 +267,7 @@
        m_axis_tready_next = 1'b0;
      else if (sink_ready_percent >= 100)
        m_axis_tready_next = 1'b1;
-@@ -730,6 +876,11 @@
+@@ -730,6 +877,11 @@
                       register_name(address), response, expected));
      if (address[11:2] == CONTROL[11:2] && strobe[0] && !data[0] && response == OKAY)
        beat_refused = 1'b0;
@@ -276,7 +279,7 @@
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data, input int expected = OKAY);
-@@ -740,6 +891,8 @@
+@@ -740,6 +892,8 @@
        fail($sformatf("read of %s: response %0d, expected %0d", register_name(address), response, expected));
      if (address[11:2] == STATUS[11:2] && response == OKAY && data[STALL] === 1'b1 && !beat_refused)
        fail($sformatf("STATUS reads %h with STALL set, but no beat was refused since the last clear", data));
@@ -285,7 +288,7 @@
    endtask
  
    task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
-@@ -767,6 +920,26 @@
+@@ -767,6 +921,26 @@
        fail($sformatf("STATUS.STALL reads %b %s, expected %b (STATUS %h)", value[STALL], situation, expected, value));
    endtask
  
@@ -312,7 +315,7 @@
    // Loop bounds are kept in variables so that the simulator does not unroll the loops around host
    // calls, which multiplies its build time.
    int element_count = ELEMENTS;
-@@ -971,6 +1144,7 @@
+@@ -971,6 +1145,7 @@
        check_segment_status(k);
      end
      check_stall(1'b1, "after segments waited at the input");
@@ -320,7 +323,7 @@
  
      interval = largest_interval(first, count);
      $display("segment periods:");
-@@ -1046,10 +1220,12 @@
+@@ -1046,10 +1221,12 @@
      check_register(SEGMENTS, 32'd6);
      check_weights(6);
      check_stall(1'b1, "after the sink resumed");
@@ -333,7 +336,7 @@
    endtask
  
    task automatic test_framing();
-@@ -1095,6 +1271,7 @@
+@@ -1095,6 +1272,7 @@
      check_register(FRAMING_ERRORS, 32'd4);
      check_register(SEGMENTS, 32'd4);
      check_weights(4);
@@ -341,7 +344,7 @@
    endtask
  
    task automatic test_registers();
-@@ -1292,6 +1469,7 @@
+@@ -1292,6 +1470,7 @@
      check_segment_status(1);
      wait_segments(2);
      check_segment_status(2);
@@ -349,7 +352,7 @@
    endtask
  
    task automatic test_no_steering();
-@@ -1322,6 +1500,7 @@
+@@ -1322,6 +1501,7 @@
      check_register(NO_STEERING, 32'd2);
      check_register(COMMITS, 32'd1);
      check_stall(1'b0, "after segments that found a free bank");
@@ -357,7 +360,7 @@
    endtask
  
    task automatic test_extremes();
-@@ -1334,12 +1513,16 @@
+@@ -1334,12 +1514,17 @@
      int number;
      int commits = 0;
      longint interval;
@@ -370,12 +373,13 @@
      foreach (order[k])
        load_case(order[k]);
 +    load_case(ROUND_UP_CLIP);
++    load_case(LAST_BEAM_CLIP);
      start_run(1'b0);
-+    watchdog_cycles = 240000;
++    watchdog_cycles = 300000;
      write_register(CONTROL, 32'd1);
  
      foreach (order[k]) begin
-@@ -1356,10 +1539,31 @@
+@@ -1356,10 +1541,31 @@
          expect_segment(order[k], s % segments, commits);
          send_segment(order[k], s % segments);
        end
@@ -407,7 +411,7 @@
        check_stream_timing(first_input, first_beam, first, count, case_name(order[k]));
        if (count < 2)
          continue;
-@@ -1368,6 +1572,102 @@
+@@ -1368,6 +1574,108 @@
        if (interval > SEGMENT_LIMIT)
          fail($sformatf("%s: segment period %0d cycles, over %0d", case_name(order[k]), interval, SEGMENT_LIMIT));
      end
@@ -416,6 +420,12 @@
 +
 +    clip_through_fifo(ROUND_UP_CLIP, commits);
 +    clip_offer_sweep(ROUND_UP_CLIP, commits + 1);
++
++    // The clipped part of last_beam_clip is in beam 3, which is rounded last, so with the FIFO empty
++    // the flag can only just be set before the offer. A read loaded on the offer edge must see it.
++    wait_idle();
++    program_case(LAST_BEAM_CLIP, commits % 2 == 0 ? 0 : 1);
++    clip_offer_sweep(LAST_BEAM_CLIP, commits + 2);
 +  endtask
 +
 +  // Reads are loaded on cfg_clk edges only, about ten cycles apart. The segment is sent one cycle
@@ -458,10 +468,10 @@
 +      check_clipped(1'b1, $sformatf("after %s sent %0d cycles late", case_name(index), shift));
 +      clear_clipped($sformatf("after %s", case_name(index)));
 +    end
-+    $display("reads loaded on the offer edge of the clipped beat: %0d, on the edge before it: %0d", on_offer,
-+             before_offer);
++    $display("%s: reads loaded on the offer edge of the clipped beat: %0d, on the edge before it: %0d",
++             case_name(index), on_offer, before_offer);
 +    if (on_offer == 0)
-+      fail("no read was loaded on the offer edge of the clipped beat");
++      fail($sformatf("%s: no read was loaded on the offer edge of the clipped beat", case_name(index)));
 +  endtask
 +
 +  // The sink takes the beats ahead of the first clipped beat k up to beat k - 5 and holds, so that
@@ -510,7 +520,7 @@
    endtask
  
    // reset runs
-@@ -1538,8 +1838,9 @@
+@@ -1538,8 +1846,9 @@
      longint target;
  
      load_case(index);
@@ -521,7 +531,7 @@
  
      // counters away from zero and a known set in each bank
      write_register(CONTROL, 32'd1);
-@@ -1679,6 +1980,71 @@
+@@ -1679,6 +1988,71 @@
  
      if (domain == CORE_DOMAIN)
        resets_across_sample(index);
@@ -593,7 +603,7 @@
    endtask
  
    // front-end pace with STATUS polled throughout
-@@ -1773,6 +2139,7 @@
+@@ -1773,6 +2147,7 @@
      if (polls < count * FRONT_END_CYCLES / 40)
        fail($sformatf("STATUS read only %0d times during the stream", polls));
      check_stall(1'b0, "at the end of the stream");

@@ -90,7 +90,7 @@ What is closed:
   and all four wrong patches caught (`make eco-function`), and the views
   timed as each SoC will time them at both grades (`make eco-soc-timing`).
 - The model gives the flag and regenerates the locked vectors byte for byte,
-  and its three edge cases (`eco/clipped/cases`) play in the `extremes` run.
+  and its four edge cases (`eco/clipped/cases`) play in the `extremes` run.
 
 What is open or weak:
 
