@@ -688,7 +688,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - high
      - The rule is written in the register's terms (above, or below, or
        quotient 0x7FFF with the guard bit) in the interface and arithmetic
-       documents and the model. The model makes three edge cases
+       documents and the model. The model makes edge cases
        (``round_up_clip``, ``near_min_clip``, ``exact_limits``), and a
        wrong patch drops the round-up term.
      - the ``extremes`` run of the patched testbench, which plays the three

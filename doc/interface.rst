@@ -272,7 +272,8 @@ A set at the edge that samples ``ENABLE`` falling therefore wins, and the flag
 is not held clear while ``ENABLE`` stays clear. A full bank starts and computes
 its beams whatever ``ENABLE`` is, so the segments that drain after the host
 clears ``ENABLE`` still set it. A beat's clip is in the flag from at least one
-edge before the beat is first offered on ``m_axis_tvalid``, and at the
+edge before the edge that raises ``m_axis_tvalid`` with the beat, that is two
+edges before the first edge that samples the beat offered, and at the
 earliest two edges after the edge that accepts the fourth beat ahead of it,
 since the FIFO holds four beats. To clear the flag the host writes ``CONTROL``
 with ``ENABLE`` 0, which clears it at the next ``core_clk`` edge, and then 1.

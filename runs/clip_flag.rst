@@ -172,6 +172,8 @@ wrong patch                                runs that fail
 ``clipped_held_clear_while_disabled``      ``cfg_reset``, ``extremes`` (the drained
                                            ``near_min_clip``)
 ``clipped_kept_by_cfg_reset``              ``cfg_reset``
+``clipped_set_late``                       ``extremes`` (with the later testbench patch,
+                                           below; the patch of runs 40 to 43 passed it)
 =========================================  =============================================
 
 On the frozen RTL the patched testbench fails seven runs: ``registers``,
@@ -233,5 +235,12 @@ What was not done
 - The offset behind the SoC-level differences was read from sign-off's setup
   reports for the late arrival; the early arrival of the hold side was
   inferred, not read.
-- The testbench shows no wrong design that sets the flag one edge late; the
-  sweep loads one read on the offer edge of one clipped beat.
+- A fifth wrong patch, ``clipped_set_late``, which sets the flag one edge
+  late, passed the testbench of runs 40 to 43. The testbench patch then gained
+  the case ``last_beam_clip`` (the only clipped part in the last beam of its
+  beat) and a set window that counts a beat's offer from the edge that raises
+  ``m_axis_tvalid`` with it, as the interface specification now states; the
+  ``extremes`` run fails on that patch with ``STATUS reads 00000013, loaded at
+  core cycle 209324, where CLIPPED can only be 1``. ``make eco-bench`` and
+  ``make eco-function`` passed with it, but no sign-off run has judged the
+  new patch's bench, coverage and mutants.

@@ -68,7 +68,7 @@ Release 1.4.1 is metal revision 1 of both outlines: the sticky beam-clip flag
 saturated, in the rounding register's terms, and held until `ENABLE` falls or
 the core is reset ([doc/interface.rst](doc/interface.rst), *Registers*).
 `REVISION` reads 0x00001301 on both, metal revision 1 of each outline's own
-sequence. One RTL patch, one testbench patch, four wrong patches and one
+sequence. One RTL patch, one testbench patch, five wrong patches and one
 scripted change (`eco/clipped/`) serve both outlines, and the change is made
 in the metal layers of each outline's release 1.4 layout, checked against its
 base checksum ([doc/specification.rst](doc/specification.rst), *The clip flag
@@ -87,7 +87,7 @@ What is closed:
   and `REVISION` 0x00001301 in both netlists.
 - Every project check on both changes' layouts (`make eco-checks`), the
   views of both (`make eco-views`), the patched testbench's bound assertions
-  and all four wrong patches caught (`make eco-function`), and the views
+  and all five wrong patches caught (`make eco-function`, after runs 40 to 43), and the views
   timed as each SoC will time them at both grades (`make eco-soc-timing`).
 - The model gives the flag and regenerates the locked vectors byte for byte,
   and its four edge cases (`eco/clipped/cases`) play in the `extremes` run.
@@ -107,8 +107,12 @@ What is open or weak:
   ps: every group differs by the offset of sign-off's reference register from
   the mean insertion delay (12 to 28 ps), each difference listed with its
   reason. The hold side of that offset was inferred, not read from a report.
-- The testbench shows no wrong design that sets the flag one edge late, and
-  only the I part of beam 0 hits the edge cases.
+- The testbench patch changed after runs 40 to 43: a fourth edge case
+  (`last_beam_clip`, a clip in the last beam of its beat) and a tighter set
+  window, with which a flag set one edge late is caught. Its `make eco-bench`
+  and `make eco-function` passed on the signed-off RTL, but the sign-off
+  command's bench, coverage and mutants have not yet judged it; the release
+  run will. The edge cases put only I parts on an edge.
 - The views of the change were written from the working tree.
 - Release 1.4's list below stands for both outlines.
 
