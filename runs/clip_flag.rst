@@ -221,7 +221,8 @@ sign-off command's lock, design and bench checks of
 another, as before, CI passed at ``6c28b4c`` but took 20 minutes 25 seconds,
 over its 20. With the testbenches, the layouts of both outlines and the
 patched testbench side by side it passed at ``364e9da`` in 12 minutes 9
-seconds, in a fresh clone with an empty ``HOME``. The change's wrong patches,
+seconds, in a fresh clone with an empty ``HOME``, and at ``b5ca2b1``, with the
+later testbench patch, in 10 minutes 54 seconds. The change's wrong patches,
 bound assertions, mutants and coverage run in ``make signoff``.
 
 What was not done
