@@ -218,6 +218,18 @@ eco-soc-timing:
 	  SOC_DIR=build/soc/$(LAYOUT)_$(ECO_NAME)_1ghz || status=1; \
 	exit $$status
 
+# the arrivals at sign-off's reference registers behind the differences that
+# eco-soc-timing lists, read from the change's own sign-off at both grades
+.PHONY: eco-soc-reference
+
+eco-soc-reference:
+	status=0; \
+	for grade in 1ghz 850; do \
+	  $(MAKE) soc-reference SOC_GRADE=$$grade \
+	    SOC_SIGNOFF=build/signoff/$(LAYOUT)_$(ECO_NAME)$$([ $$grade = 850 ] && echo _850) || status=1; \
+	done; \
+	exit $$status
+
 # the patched testbench with its bound assertions and on the wrong patches, once for
 # both outlines, since neither depends on the layout
 .PHONY: eco-function

@@ -9,7 +9,7 @@ SOC_DIR ?= build/soc/$(LAYOUT)_$(SOC_GRADE)
 SOC_PROBES := build/soc/probes/$(LAYOUT)_$(SOC_GRADE)
 SOC_TIMING = python3 scripts/soc_timing.py
 
-.PHONY: soc-timing soc-timing-probes
+.PHONY: soc-timing soc-timing-probes soc-reference
 
 # one sta session per corner, since several corners in one session mix the delays
 soc-timing:
@@ -42,3 +42,13 @@ soc-timing-probes:
 	  fi; \
 	done; \
 	exit $$status
+
+# Late and early clock arrival at sign-off's reference registers of the port budgets, against
+# the mean insertion of the integration notes, read at each corner from sign-off's own
+# database, parasitics and constraints: the offsets that scripts/soc_expected.toml lists.
+SOC_REFERENCE_DIR ?= build/soc/reference/$(notdir $(SOC_SIGNOFF))
+
+soc-reference:
+	rm -rf $(SOC_REFERENCE_DIR)
+	python3 scripts/reference_arrival.py --signoff $(SOC_SIGNOFF) --outline $(OUTLINE) --grade $(SOC_GRADE) \
+	  --notes $(SOC_NOTES) --out $(SOC_REFERENCE_DIR)
