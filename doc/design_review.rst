@@ -709,9 +709,10 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        12 to 28 ps, come from sign-off's reference register, whose late and
        early arrivals lie on either side of the mean, and each is listed with
        its reason in ``scripts/soc_expected.toml``.
-     - ``make soc-timing`` on each change's views at both grades, and
+     - ``make soc-timing`` on each change's views at both grades,
        ``make soc-timing-probes``, which fails on a model with a 5 ps late
-       arc and on one without a pin
+       arc and on one without a pin, and ``make eco-soc-reference``, which
+       reads both arrivals of the reference registers at each corner
    * - C3
      - A clear held while ``ENABLE`` is clear loses clips in draining
        segments.

@@ -433,26 +433,33 @@ the view's slack less sign-off's in ps, are the same at both grades.
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 outline  corner  offset core_clk  offset cfg_clk  core_clk inputs  core_clk outputs  cfg_clk inputs  cfg_clk outputs
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
-5:1      SS      27.6             22.5            +25.2 to +27.8   -28.2 to -27.3    +17.3 to +22.5  -23.0 to -22.4
-5:1      TT      21.5             15.9            +20.1 to +21.6   -21.8 to -20.9    +14.4 to +16.4  -16.6 to -16.1
-5:1      FF      17.5             11.6            +16.3 to +17.6   -17.8 to -17.2    +9.6 to +13.3   -13.5 to -11.8
-2:1      SS      24.2             20.5            +19.3 to +27.7   -24.7 to -23.8    +15.1 to +20.5  -21.1 to -20.5
-2:1      TT      18.0             14.9            +15.8 to +22.0   -18.6 to -17.7    +11.6 to +14.9  -15.2 to -14.9
-2:1      FF      14.5             11.8            +12.4 to +18.3   -14.9 to -14.4    +9.6 to +11.8   -12.0 to -11.8
+5:1      SS      28.2, 28.0       22.5, 22.4      +25.2 to +27.8   -28.2 to -27.3    +17.3 to +22.5  -23.0 to -22.4
+5:1      TT      21.5, 21.2       15.9, 16.4      +20.1 to +21.6   -21.8 to -20.9    +14.4 to +16.4  -16.6 to -16.1
+5:1      FF      17.5, 17.2       11.6, 13.4      +16.3 to +17.6   -17.8 to -17.2    +9.6 to +13.3   -13.5 to -11.8
+2:1      SS      24.0, 23.7       20.2, 20.1      +19.3 to +27.7   -24.7 to -23.8    +15.1 to +20.5  -21.1 to -20.5
+2:1      TT      18.5, 18.2       14.8, 14.8      +15.8 to +22.0   -18.6 to -17.7    +11.6 to +14.9  -15.2 to -14.9
+2:1      FF      14.5, 14.4       11.5, 11.6      +12.4 to +18.3   -14.9 to -14.4    +9.6 to +11.8   -12.0 to -11.8
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 
-The offsets are the late arrivals at sign-off's reference registers in its
-setup reports less the mean insertion delay. Beyond the offset, the models'
-arcs of a few inputs give up to 5.4 ps less slack than sign-off's listed paths
-(the AXI4-Lite inputs, and the derivative's ``m_axis_tready`` at SS), and those
-of the derivative's ``scan_in`` up to 4.0 ps more in hold. At the standard
-grade the AXI4-Lite setup at SS is not comparable: an internal path of less
-slack ends at ``u_host.phase[1]``, and sign-off's list, which keeps one path
-for each endpoint, leaves out the ``s_axil_bready`` path there. Every slack at
-the SoC is positive. The least setup slacks at 1 GHz are +91.5 ps for the 5:1
-block and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the
-5:1 block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs,
-both at FF, are 13.5 and 14.4 ps below sign-off's figures.
+Each offset gives first the late arrival at sign-off's reference register less
+the mean insertion delay, which sets the setup differences, and then the mean
+less the early arrival, which sets the hold differences. ``make
+soc-reference`` (``make eco-soc-reference ECO_NAME=clipped`` for a change, at
+both grades) reads both arrivals from a timer session on sign-off's own
+database, parasitics, libraries and resolved constraints of each corner, one
+session a corner. They were read on the sign-off runs of metal revision 1
+(runs 40 to 43), whose clock trees are their bases' unchanged, and are the
+same at both grades. Beyond the offset, the models' arcs of a few inputs give
+up to 5.4 ps less slack than sign-off's listed paths (the AXI4-Lite inputs,
+and the derivative's ``m_axis_tready`` at SS), and those of the derivative's
+``scan_in`` up to 4.0 ps more in hold. At the standard grade the AXI4-Lite
+setup at SS is not comparable: an internal path of less slack ends at
+``u_host.phase[1]``, and sign-off's list, which keeps one path for each
+endpoint, leaves out the ``s_axil_bready`` path there. Every slack at the SoC
+is positive. The least setup slacks at 1 GHz are +91.5 ps for the 5:1 block
+and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the 5:1
+block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs, both
+at FF, are 13.5 and 14.4 ps below sign-off's figures.
 
 On the views of metal revision 1 of each outline (runs 40 to 43) every
 difference lies within 0.7 ps of the same group's on release 1.4, inside its
