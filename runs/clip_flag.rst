@@ -238,7 +238,7 @@ What was not done
   inferred. ``make soc-reference`` now reads both from sign-off's own timing
   of each corner (integration notes, *Timing the block at the SoC*): the
   early arrival lies as far before the mean as the late one after it, within
-  0.4 ps except at FF on the 5:1 block's ``cfg_clk`` (11.6 and 13.4 ps).
+  0.5 ps except at FF on the 5:1 block's ``cfg_clk`` (11.6 and 13.4 ps).
 - A fifth wrong patch, ``clipped_set_late``, which sets the flag one edge
   late, passed the testbench of runs 40 to 43. The testbench patch then gained
   the case ``last_beam_clip`` (the only clipped part in the last beam of its
