@@ -692,10 +692,10 @@ passes on the RTL, and the sign-off checks named are run with the layout.
        (``round_up_clip``, ``near_min_clip``, ``exact_limits``), and a
        wrong patch drops the round-up term.
      - the ``extremes`` run of the patched testbench, which plays the three
-       edge cases, and ``make eco-probes`` (``clipped_without_round_up``
-       fails ``core_reset``, ``cfg_reset``, ``both_resets`` and
-       ``extremes``), the runs beside the sign-off of each change (runs 40
-       to 43)
+       edge cases and ``last_beam_clip``, and ``make eco-probes``
+       (``clipped_without_round_up`` fails ``core_reset``, ``cfg_reset``,
+       ``both_resets`` and ``extremes``), the runs beside the sign-off of
+       each change (runs 40 to 43) and in the release run 44
    * - C2
      - The SoC-level view check could not agree with sign-off.
      - The port budgets hold against the block's mean clock arrival and the
@@ -706,7 +706,7 @@ passes on the RTL, and the sign-off checks named are run with the layout.
      - The top's registers take each clock's mean insertion delay at the
        corner as latency, and the ports are driven and loaded as the limits
        do. No model's latency or arc is removed. The remaining differences,
-       12 to 28 ps, come from sign-off's reference register, whose late and
+       up to 28.8 ps, come from sign-off's reference register, whose late and
        early arrivals lie on either side of the mean, and each is listed with
        its reason in ``scripts/soc_expected.toml``.
      - ``make soc-timing`` on each change's views at both grades,

@@ -461,9 +461,10 @@ and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the 5:1
 block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs, both
 at FF, are 13.5 and 14.4 ps below sign-off's figures.
 
-On the views of metal revision 1 of each outline (runs 40 to 43) every
-difference lies within 0.7 ps of the same group's on release 1.4, inside its
-listed range, and the check passes at both grades on both outlines.
+On the views of metal revision 1 of each outline (runs 40 to 43, and again
+in the release run 44, to the digit) every difference lies within 0.7 ps of
+the same group's on release 1.4, inside its listed range, and the check
+passes at both grades on both outlines.
 
 The check is repeated for one outline and grade with, for example::
 
@@ -865,7 +866,7 @@ below.
 ==========================================================  ==================================================================================================
 figures                                                     source
 ==========================================================  ==================================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit 47de5e054c58-dirty, from the final DEF whose SHA-256 begins with 27f98261b1a0
+outline, pins, constraints, slack, insertion delay, straps  views of commit 18eec0f2c90e, from the final DEF whose SHA-256 begins with 27f98261b1a0
 port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_clipped/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
 power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_clipped``
@@ -1043,14 +1044,14 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures of the 5:1 block come from runs 40 and 41 of ``runs/runs.rst``,
-the sign-off of its metal revision 1 at both grades. Its views were built
-from the working tree at commit |views_commit| from the final DEF whose
-SHA-256 begins with |final_def|, as their manifest gives. The sign-off runs of
-the 1 GHz grade in |signoff_run_1ghz| and of the standard grade in
-|signoff_run_850mhz| judged that DEF and ended in SIGNOFF PASS. The release
-run of release 1.4.1, which will renew them from a fresh clone, has not been
-made. Release 1.4's figures, from the base's final DEF that ``eco/base.sha256``
+The figures of the 5:1 block come from run 44 of ``runs/runs.rst``, the
+release run of release 1.4.1, which signed off its metal revision 1 at both
+grades. Its views were built in a fresh clone of commit |views_commit| from
+the final DEF whose SHA-256 begins with |final_def|, as their manifest gives.
+The sign-off runs of the 1 GHz grade in |signoff_run_1ghz| and of the
+standard grade in |signoff_run_850mhz| judged that DEF and ended in SIGNOFF
+PASS. They are the figures of runs 40 and 41, which judged the same DEF.
+Release 1.4's figures, from the base's final DEF that ``eco/base.sha256``
 names, are those of the record of release 1.4.
 
 ==================================================  ============================================================
@@ -1086,7 +1087,7 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 1f73bb569914-dirty, b6835c9b57fa-dirty
+.. |views_commit| replace:: 18eec0f2c90e
 .. |final_def| replace:: 16706823b2cf
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06

@@ -1548,7 +1548,8 @@ flag's hold at FF, ps                     +27.7                         +44.3
 block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +67.4, +11.3 (the base's)
 ========================================  ============================  ============================
 
-The figures come from the sign-off of each change, runs 40 to 43. The flag's
+The figures come from the sign-off of each change, runs 40 to 43, and the
+release run 44 gave the same on the same final DEFs. The flag's
 setup starts at the rounding register and crosses on the set wire, which is
 longer on the derivative.
 

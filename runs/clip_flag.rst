@@ -5,8 +5,8 @@ Runs 40 to 43 made the clip flag ``STATUS.CLIPPED`` as metal revision 1 of
 each outline (specification, *The clip flag on both outlines*) and signed off
 each change at both grades with ``--record``. Every run ended in SIGNOFF PASS.
 The release run of release 1.4.1, ``make signoff`` in a fresh clone with
-``--release``, which rebuilds both bases and makes and signs off both changes
-in one run, has not been made yet.
+``--release``, which rebuilt both bases and made and signed off both changes in
+one run, is run 44 (:doc:`release_1_4_1`).
 
 ===  ==============================================  ========================  ======  =======
 run  configuration                                   commit                    wall    verdict
@@ -189,8 +189,8 @@ registers take each clock's mean insertion delay at the corner as latency
 (integration notes, *Timing the block at the SoC*), at both grades, against the
 change's own sign-off on the same SPEF. No port group agrees with sign-off
 within 2 ps. Every group differs by the offset of sign-off's reference
-register from the mean insertion delay, 12 to 28 ps, inputs with more slack
-and outputs with less, and a few control groups by up to 5 ps more. Each
+register from the mean insertion delay, 11.5 to 28.2 ps, inputs with more
+slack and outputs with less, and a few control groups by up to 5.4 ps beyond it. Each
 difference is listed with its reason in ``scripts/soc_expected.toml`` and lies
 within its listed range, so the check passes on both outlines at both grades.
 It failed on a model whose ``m_axis_tvalid`` arc was 5 ps late and on one
@@ -228,11 +228,11 @@ bound assertions, mutants and coverage run in ``make signoff``.
 What was not done
 -----------------
 
-- The release run of release 1.4.1 has not been made, so the change is
-  signed off configuration by configuration, not in one run from a fresh
-  clone, and no ``--release`` bar has been applied to it.
-- The views of both changes were written from the working tree, and their
-  manifests name the commits with ``-dirty``.
+- These runs signed off the change configuration by configuration, and their
+  views were written from the working tree. Run 44, the release run of
+  release 1.4.1 (:doc:`release_1_4_1`), then signed off all eight
+  configurations from a fresh clone with ``--release`` and wrote the views
+  from the release commit.
 - The offset behind the SoC-level differences was read from sign-off's setup
   reports for the late arrival, and the early arrival of the hold side was
   inferred. ``make soc-reference`` now reads both from sign-off's own timing
@@ -246,5 +246,5 @@ What was not done
   ``m_axis_tvalid`` with it, as the interface specification now states; the
   ``extremes`` run fails on that patch with ``STATUS reads 00000013, loaded at
   core cycle 209324, where CLIPPED can only be 1``. ``make eco-bench`` and
-  ``make eco-function`` passed with it, but no sign-off run has judged the
-  new patch's bench, coverage and mutants.
+  ``make eco-function`` passed with it, and run 44 judged the new patch's
+  bench, coverage and mutants in all four of the change's configurations.

@@ -52,6 +52,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 41   47de5e0  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`clip_flag`
 42   47de5e0  change, sign-off  +67.4      0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
 43   47de5e0  change, sign-off  +243.8     0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
+44   18eec0f  release sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`release_1_4_1`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -110,3 +111,9 @@ whose first routes were 60 tracks over before they settled at none. Cell area
 and cells are the bases', since the change adds none. Run 40 was made from the
 working tree on ``506870b`` with the fourth hold buffer of ``47de5e0`` and the
 first version of the testbench patch.
+
+Run 44 is the release run of release 1.4.1. It rebuilt both release 1.4 bases
+and both changes to the same final DEFs and signed off all eight
+configurations. Its row gives the 5:1 block's change at 1 GHz, with the
+figures of run 40; the derivative's change has those of run 42, and the bases
+those of runs 36 and 39.

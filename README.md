@@ -23,14 +23,12 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure of the table comes from runs 40 to 43, the sign-off of metal
-revision 1 of each outline (release 1.4.1, the clip flag) at each grade with
-`--record`, recorded in [runs/clip_flag.rst](runs/clip_flag.rst), on the
-final layouts made by `eco/clipped/eco.tcl` from commit `47de5e0` on each
-outline's release 1.4 base. Run 40 was made from the working tree on
-`506870b`, as its record says. The release run of release 1.4.1 has not been
-made yet. Release 1.4's own figures (run 39) are those of
-[runs/release_1_4.rst](runs/release_1_4.rst), and every target below held
+Every figure of the table comes from run 44, the release run of release
+1.4.1 (commit `18eec0f`), on the final layouts of metal revision 1 of each
+outline (the clip flag), recorded in
+[runs/release_1_4_1.rst](runs/release_1_4_1.rst). The same run signed off
+both release 1.4 bases again with release 1.4's figures (run 39,
+[runs/release_1_4.rst](runs/release_1_4.rst)), and every target below held
 there too.
 
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
@@ -53,7 +51,7 @@ there too.
 | spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 25 used | the same | 1,836, 25 used | the same | `make check-spares` |
 | REVISION | metal revision 1 of the outline | 0x00001301 | the same | 0x00001301 | the same | goal `bench_revision`, `make revision-ties` |
 | the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 58 nets, masks V1 to M5 | the same | 60 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
-| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 12 to 28 ps, each listed with its reason | the same | the same | the same | `make eco-soc-timing` |
+| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.8 ps, each listed with its reason | 3.5 to 28.8 ps, each listed | 9.3 to 27.7 ps, each listed | the same | `make eco-soc-timing` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
@@ -63,131 +61,71 @@ the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 
 ## Release 1.4.1
 
-Release 1.4.1 is metal revision 1 of both outlines: the sticky beam-clip flag
-`STATUS.CLIPPED` (bit 7), set when a beam part of a computed beat was
-saturated, in the rounding register's terms, and held until `ENABLE` falls or
-the core is reset ([doc/interface.rst](doc/interface.rst), *Registers*).
-`REVISION` reads 0x00001301 on both, metal revision 1 of each outline's own
-sequence. One RTL patch, one testbench patch, five wrong patches and one
-scripted change (`eco/clipped/`) serve both outlines, and the change is made
-in the metal layers of each outline's release 1.4 layout, checked against its
-base checksum ([doc/specification.rst](doc/specification.rst), *The clip flag
-on both outlines*). Its four configurations,
-`signoff/turin_mvdr_clipped.toml`, `signoff/turin_mvdr_clipped_850.toml`,
-`signoff/turin_mvdr_2to1_clipped.toml` and
-`signoff/turin_mvdr_2to1_clipped_850.toml`, each ended in **SIGNOFF PASS**
-(runs 40 to 43).
+Release 1.4.1 is commit `18eec0f`, and its record is
+[runs/release_1_4_1.rst](runs/release_1_4_1.rst). It is metal revision 1 of
+both outlines: the sticky beam-clip flag `STATUS.CLIPPED` (bit 7), set when a
+beam part of a computed beat was saturated, in the rounding register's terms,
+and held until `ENABLE` falls or the core is reset
+([doc/interface.rst](doc/interface.rst), *Registers*). `REVISION` reads
+0x00001301 on both, metal revision 1 of each outline's own sequence. One RTL
+patch, one testbench patch, five wrong patches and one scripted change
+(`eco/clipped/`) serve both outlines, and the change is made in the metal
+layers of each outline's release 1.4 layout, checked against its base
+checksum ([doc/specification.rst](doc/specification.rst), *The clip flag on
+both outlines*). The release run (run 44, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone) rebuilt both bases, signed them
+off, made both changes and ended in **SIGNOFF PASS** for all eight
+configurations and every project check on all four layouts, in 4 hours 48
+minutes on 8 cores.
 
 What is closed:
 
-- The change on both outlines at both grades, with every target of the table:
-  25 spares each (22 gates, 3 flip-flops), no cell added, moved or resized
-  beyond the revision tie, the 58 and 60 touched nets alone rerouted, the
-  abstract byte for byte the base's, the frozen base layers and clock tree,
-  and `REVISION` 0x00001301 in both netlists.
-- Every project check on both changes' layouts (`make eco-checks`), the
-  views of both (`make eco-views`), the patched testbench's bound assertions
-  and all five wrong patches caught (`make eco-function`, after runs 40 to 43), and the views
-  timed as each SoC will time them at both grades (`make eco-soc-timing`).
+- Both bases rebuilt to their checksums and signed off again at both grades,
+  and the change on both outlines at both grades, with every target of the
+  table: 25 spares each (22 gates, 3 flip-flops), no cell added, moved or
+  resized beyond the revision tie, the 58 and 60 touched nets alone rerouted,
+  the abstract byte for byte the base's, the frozen base layers and clock
+  tree, and `REVISION` 0x00001301 in both netlists.
+- Every project check on all four layouts, each change's views written from
+  the release commit, the patched testbench's bench, coverage and mutants at
+  each change's configurations, its bound assertions, all five wrong patches
+  caught (`make eco-function`), and the views timed as each SoC will time them
+  at both grades (`make eco-soc-timing`).
+- The SoC-level differences from sign-off, 3.5 to 28.8 ps in size, are
+  each listed with its reason, and both arrivals of sign-off's reference
+  registers behind them are read at each corner (`make eco-soc-reference`).
 - The model gives the flag and regenerates the locked vectors byte for byte,
   and its four edge cases (`eco/clipped/cases`) play in the `extremes` run.
 
 What is open or weak:
 
-- The release run of release 1.4.1, one `make signoff THREADS=8
-  SIGNOFF_FLAGS=--release` from a fresh clone that rebuilds both bases and
-  signs off all eight configurations, has not been made, so 1.4.1 has no
-  release commit. The runs of the change were made one configuration at a
-  time, and run 40 from the working tree.
 - The derivative's change reroutes one net of the read multiplexer that ran on
   M6, so it needs ten new masks (V1 to M6) where the 5:1 block's needs eight.
   Its `cfg_clk` copy of `ENABLE` stands 40.5 um from the register, beyond the
   30 um reach of the spare plan.
-- The SoC-level timing of the views agrees with sign-off in no group within 2
-  ps: every group differs by the offset of sign-off's reference register from
-  the mean insertion delay (12 to 28 ps), each difference listed with its
-  reason. The hold side of that offset was inferred, not read from a report.
-- The testbench patch changed after runs 40 to 43: a fourth edge case
-  (`last_beam_clip`, a clip in the last beam of its beat) and a tighter set
-  window, with which a flag set one edge late is caught. Its `make eco-bench`
-  and `make eco-function` passed on the signed-off RTL, but the sign-off
-  command's bench, coverage and mutants have not yet judged it; the release
-  run will. The edge cases put only I parts on an edge.
-- The views of the change were written from the working tree.
-- Release 1.4's list below stands for both outlines.
-
-## Release 1.4
-
-Release 1.4 is commit `94ed8a3`, and its record is
-[runs/release_1_4.rst](runs/release_1_4.rst). It adds a derivative of the
-block in a 2:1 outline for a second SoC, whose front-end abuts the west edge,
-whose range-FFT cluster abuts the east edge and whose control bridge and clock
-source lie to the south. The derivative has release 1.3's RTL, netlist,
-function, cycles and `REVISION` (0x00001300), and a floorplan, pins, power
-grid, clock structure and layout of its own
-([doc/specification.rst](doc/specification.rst), *Floorplan*;
-[doc/integration.rst](doc/integration.rst)). The 5:1 block is release 1.3's,
-rebuilt to the same final DEF. One set of stage scripts builds both, each
-outline with a short settings file of its own (`flow/outline_5to1.tcl`,
-`flow/outline_2to1.tcl`), chosen by `OUTLINE`. The release run (run 39,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone) ended in
-**SIGNOFF PASS** for all four configurations, `signoff/turin_mvdr.toml` and
-`signoff/turin_mvdr_850.toml` for the 5:1 block and
-`signoff/turin_mvdr_2to1.toml` and `signoff/turin_mvdr_2to1_850.toml` for the
-derivative, and every project check passed on both layouts.
-
-How the derivative was built, as [runs/derivative_layout.rst](runs/derivative_layout.rst)
-records:
-
-- The die is 234.36 x 117.18 um, exactly 2:1, with four rows of margin on
-  every edge, since no edge carries a ring. The sample macros stand in a
-  column of four facing pairs along the west edge, each pair's 64 sample pins
-  beside its own rows, and the bits cross the western macro of their pair on
-  M6 into its channel. The stores are stacked on the south edge east of the
-  column, facing the control logic.
-- The first placement (run 37) needed no change of plan: 10% less wire than
-  the 5:1 block, one gcell edge over capacity, and +53 ps of setup on the
-  estimates at 1 GHz. Its sign-off passed every check at 1 GHz.
-- The spare cells missed their reach in the new outline: a host flip-flop lay
-  41.3 um from the nearest cfg_clk spare flip-flop, and the clock root buffer
-  30.4 um from gate spares. The cfg_clk clusters and the clock pins are now
-  covered like the rest of the logic (run 38), and the 5:1 block's placement
-  is unchanged.
-- The hand-off views of both outlines now take their SPEF from the same
-  extraction as sign-off's, so their timing reports come within 1.6 ps of
-  sign-off's slack (+32.2 ps at SS for the 5:1 block, where release 1.3's
-  views gave +22.4 ps, and +65.8 ps for the derivative against +67.4 ps).
-
-What is closed: both outlines at both grades at every target of the table,
-each with its own hand-off views (GDS, abstract, scan-stitched netlist, SPEF
-and Liberty per corner, and per grade its SDC and SS and FF timing reports);
-the derivative's abstract held to its own pin table (`make abstract-pins
-OUTLINE=2to1`); each outline's final DEF as the base of its own metal-only
-changes (`eco/base.sha256`, `eco/base_2to1.sha256`), each with its own metal
-revision sequence from 0; and the 5:1 block's placed DEF held to release
-1.3's in CI (`make placed-base`, seen to fail on a macro moved by one site).
-
-What is open or weak:
-
+- No group of the SoC-level timing agrees with sign-off within 2 ps: each
+  differs by the offset of sign-off's reference register from the mean
+  insertion delay, with the model's arcs of a few inputs up to 5.4 ps beyond
+  it.
+- The edge cases put only I parts of beam 0 on an edge of the rule.
+- The release run took 4 hours 48 minutes, one configuration after another;
+  two sign-offs at once (`SIDE_BY_SIDE=1`) would need about twice the 27 GB
+  that one at 8 cores took, of the machine's 47 GB.
 - In the derivative the cfg_clk registers at the crossings arrive 22.4 ps
   after the core_clk registers at SS (10.9 ps at FF), against 5.6 ps in the
-  5:1 block. The crossing paths are timed with these arrivals and pass, but
-  the delay chain that balances the trees moves in steps of about 18 ps, and
-  its last step overshot.
-- The 5:1 block keeps release 1.3's weaknesses below: the lane and reciprocal
-  paths at 1 GHz with about 42 ps for a late fix, and the steering store's
-  SRAM lead of 152.6 ps near the 160 ps bound.
+  5:1 block; the crossing paths pass with these arrivals.
+- The 5:1 block keeps release 1.3's weaknesses: the lane and reciprocal paths
+  at 1 GHz with about 42 ps for a late fix, and the steering store's SRAM lead
+  of 152.6 ps near the 160 ps bound.
 - The STALL checker reads `ENABLE` inside the design, no run loads a `STATUS`
-  read at an edge that moves the flag, and its stale-bank probe is caught only
+  read at an edge that moves `STALL`, and its stale-bank probe is caught only
   by the core reset run.
 - The mutant survivor at `rtl/mvdr_core.sv` line 477 remains.
 - From earlier releases, still open: the beams rely on each SRAM holding its
   read data while its clock is stopped, which no run tested with a failing
   macro model; power, IR drop and the SRAM paths rest on the macro's
-  typical-only view and zero-delay activity; the final DEFs' utilization
-  after the tree and repairs is 50.8% (5:1) and 49.8% (2:1). The SoC-level
-  timing of the views, first run on release 1.4's views, is in release
-  1.4.1's list above.
+  typical-only view and zero-delay activity; the final DEFs' utilization after
+  the tree and repairs is 50.8% (5:1) and 49.8% (2:1).
 
 ## Earlier releases
 
@@ -197,6 +135,7 @@ the figures and what was left open.
 
 | release | commit | what it brought | record |
 |---|---|---|---|
+| 1.4 | `94ed8a3` | the 2:1 derivative for a second SoC, from release 1.3's netlist with its own floorplan, pins, grid and clock structure, and the 5:1 block rebuilt to release 1.3's final DEF, each the base of its own metal revisions | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.3 | `e6f4f80` | a new all-layer base for core_clk at 1 GHz on release 1.0's die and pins, signed off at 1 GHz and at 850 MHz on one layout, with `STATUS.STALL` in the RTL and `REVISION` 0x00001300 | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.2.1 | `3469e5f` | metal revision 1 of release 1.2: the sticky input-stall flag `STATUS.STALL`, made in the metal layers alone by a scripted, checked change on release 1.2's layout | [runs/release_1_2_1.rst](runs/release_1_2_1.rst) |
 | 1.2 | `f7a8138` | the `REVISION` register with a tie for each metal revision bit, 100 clusters of spare cells, and a layout that rebuilds to the same final DEF as the base of metal-only changes | [runs/release_1_2.rst](runs/release_1_2.rst) |
@@ -266,13 +205,15 @@ draws the layout. A metal-only change on either base is built and signed off
 by `make eco-signoff ECO_NAME=<folder>` (with `OUTLINE=2to1` for the
 derivative) from its folder in `eco/`, as the specification's *Metal-only
 changes* describes, and `make soc-timing` times an outline's views at one
-grade as its SoC will; release 1.2.1's change builds from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
+grade as its SoC will, and `make soc-reference` reads the late and early clock
+arrival at sign-off's reference registers, which set the differences that it
+lists; release 1.2.1's change builds from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
 layout below a margin, and `scripts/path_classes.py` groups them by path
 class and unit. The layout runs on six threads whatever `THREADS` is, and
 needs a host that gives it six. Build outputs go to `build/`.
 
 Tools needed: the sign-off command `signoff`, Verilator, Python 3, GNU patch, OpenROAD
-for the picture and the checks on DEF files, OpenSTA (`sta`) for the SoC-level
+for the picture, the checks on DEF files and `make soc-reference`, OpenSTA (`sta`) for the SoC-level
 timing of the views, KLayout for the GDS merge and,
 through its Python module (`PYTHON_EXE`), the mask comparison of a metal-only change, the
 ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`, and the synthesis,
