@@ -315,6 +315,12 @@ The probes failed as they must: a model whose ``m_axis_tvalid`` arc is 5 ps
 late fails ``beams_out`` at SS in setup (-33.6 ps against the listed -29.2 to
 -26.3 ps), and a model without ``s_axil_wvalid`` fails on the missing pin.
 
+Continuous integration
+----------------------
+
+CI passed in 10 minutes 10 seconds at ``e088541``, the commit of this record,
+in a fresh clone with an empty ``HOME``.
+
 What was not run or stays open
 ------------------------------
 

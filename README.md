@@ -175,10 +175,11 @@ proof of the placed netlist against the RTL and the early sign-off of the
 placed layout. For the 5:1 block it also compares the placed DEF with release
 1.3's (`make placed-base`). Beside the layouts it runs the patched testbench of
 each metal-only change (`make eco-bench`); the change's probes, bound
-assertions and coverage run in `make signoff`. It passed in 10 minutes 54 seconds at `b5ca2b1` and in 12 minutes 9 seconds at `364e9da`, each
-in a fresh clone with an empty `HOME`, with the testbenches, the layouts and
-the patched testbench side by side. One after another, as before, it had
-taken 20 minutes 25 seconds at `6c28b4c` with the patched testbench added.
+assertions and coverage run in `make signoff`. It passed in 10 minutes 10
+seconds at `e088541`, the record of the release run of 1.4.1, in a fresh clone
+with an empty `HOME`, with the testbenches, the layouts and the patched
+testbench side by side. One after another, as before, it had taken 20 minutes
+25 seconds at `6c28b4c` with the patched testbench added.
 
     make signoff THREADS=8
 
