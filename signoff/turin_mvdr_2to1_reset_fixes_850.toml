@@ -73,5 +73,5 @@ max = 1
 # every net that the change's script touched, and no other
 [[goal]]
 figure = "nets_rerouted"
-min = 60
-max = 60
+min = 79
+max = 79

@@ -73,5 +73,5 @@ max = 1
 # every net that the change's script touched, and no other
 [[goal]]
 figure = "nets_rerouted"
-min = 58
-max = 58
+min = 78
+max = 78

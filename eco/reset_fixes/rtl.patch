@@ -91,42 +91,47 @@
      register_hit = 1'b1;
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -117,9 +117,11 @@
- 
-   logic [31:0] weight_commit_next;
+@@ -119,7 +119,7 @@
    logic        begin_segment;
-+  logic        take_settings;
  
    assign begin_segment = !busy && bank_full[bank_pointer];
 -  assign abort = busy && start_count == 3'd4 && !latched && !active_valid;
-+  assign take_settings = busy && start_count == 3'd2 && !latched;
-+  assign abort = take_settings && !active_valid;
++  assign abort = busy && start_count == 3'd2 && !latched && !active_valid;
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -156,12 +158,14 @@
+@@ -138,7 +138,7 @@
+       end
+       else if (busy && !latched) begin
+         start_count <= start_count + 3'd1;
+-        if (start_count == 3'd4)
++        if (start_count == 3'd2)
+           latched <= 1'b1;
+       end
+       if (abort || (busy && segment_end))
+@@ -156,12 +156,14 @@
        segment_begun <= begin_segment;
    end
  
 -  // segment settings, taken once the start is latched
-+  // Segment settings, taken three edges after the start. The swap of the start lands at the
-+  // second edge at the latest, and a configuration reset first sampled after the start clears
-+  // the host's registers at the third edge at the earliest, after they are taken.
++  // Segment settings, taken as the start is latched, three edges after the start. The swap of
++  // the start lands by the second edge, and a configuration reset first sampled after the start
++  // clears the host's registers from the third edge on, after they are taken.
    logic settings_clk;
  
    clock_gate u_settings_gate (
      .clk         (clk),
 -    .enable      (busy && start_count == 3'd4 && !latched),
-+    .enable      (take_settings),
++    .enable      (busy && start_count == 3'd2 && !latched),
      .test_enable (scan_en),
      .gated_clk   (settings_clk)
    );
-@@ -174,7 +178,7 @@
+@@ -174,7 +176,7 @@
    always_ff @(posedge clk) begin
      if (rst)
        running_bank <= 1'b0;
 -    else if (busy && start_count == 3'd4 && !latched)
-+    else if (take_settings)
++    else if (busy && start_count == 3'd2 && !latched)
        running_bank <= active_bank;
    end
  
