@@ -270,10 +270,10 @@ Scan
 Scan shifts at 100 MHz on both clocks, in phase, with ``scan_en`` high and
 both resets held inactive. ``scan_en`` selects the scan input of every
 flip-flop, opens every clock gate through its test enable, holds the chip
-enables of every SRAM off so that their contents stay as they are, and opens
-the gates that drive ``scan_out``, which is held low in operation. Each of the 16
-chains runs from ``scan_in[n]`` to ``scan_out[n]`` and lies in one clock
-domain. The 10 ps limit between the clock pins holds in shift too.
+enables of every SRAM off and opens the gates that drive ``scan_out``, which is
+held low in operation. Each of the 16 chains runs from ``scan_in[n]`` to
+``scan_out[n]`` and lies in one clock domain. The 10 ps limit between the clock
+pins holds in shift too.
 
 .. figures: chains, written by scripts/integration_figures.py
 
@@ -303,6 +303,12 @@ chain  domain        flip-flops  ``scan_out``
 Every scan flip-flop passes its scan input on inverted, and no inverter lies
 between the flip-flops of a chain, so a chain of odd length delivers the bits
 at ``scan_out`` inverted. The chains hold all |scan_flops| flip-flops.
+
+A scan session can change any SRAM word. The chip enables are held off only
+while ``scan_en`` is high, and the capture cycles of a pattern and the cycles
+after ``scan_en`` falls, until both resets have acted, run the store and buffer
+control from the state shifted in. The host must therefore write and commit the
+steering banks again after scan.
 
 Spare cells and metal revisions
 -------------------------------

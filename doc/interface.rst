@@ -90,19 +90,22 @@ filled changes, and becomes full, at the edge after the one that takes beat 127
 of a segment that is complete (``tlast`` on beat 127). A dropped segment leaves
 its bank as it was. A full bank is freed by the segment that holds it once that
 segment has read its last sample vector, or within five cycles of its start
-when it is dropped for want of a valid steering bank.
+when it is dropped for want of a valid steering bank. A segment in a full bank
+behind one so dropped starts at most 8 cycles after the dropped segment's
+start.
 
 ``s_axis_tready`` is a register. In the cycle after a ``core_clk`` edge it is
 high when ``CONTROL.ENABLE`` was set before that edge and the bank being filled
 is free after it, with one exception. Ready is low for the cycle after an edge
 at which it was high, the next beat to be written is beat 127 and the other bank
 is full, since a beat taken at that edge would close the segment with no free
-bank. Ready is therefore low while both banks are taken, which happens when
-segments arrive faster than one a segment period or when the beam output is
-held back. It is also low for one cycle after ``ENABLE`` is set, since it
-follows ``ENABLE`` one edge late, and after each core reset as section Resets
-states. At the front-end's rate of one segment every 5,440 cycles it stays high
-except for those cycles.
+bank. The exception never applies while the beats after a beat 127 without
+``tlast`` are dropped, because none of them is written. Ready is therefore low
+while both banks are taken, which happens when segments arrive faster than one
+a segment period or when the beam output is held back. It is also low for one
+cycle after ``ENABLE`` is set, since it follows ``ENABLE`` one edge late, and
+after each core reset as section Resets states. At the front-end's rate of one
+segment every 5,440 cycles it stays high except for those cycles.
 
 Beam stream
 -----------
@@ -127,6 +130,10 @@ cycle, in this order:
 2. The segment takes the active bank, its valid bit, the commit count and
    ``LOADING``. It uses these to its end, whatever the host writes later.
 
+The bank bits are ``cfg_clk`` registers, so the swap lands at the edge that
+ends the start cycle if it is a shared edge, and otherwise at the shared edge
+after it.
+
 The segment period is the number of ``core_clk`` cycles between the last beam
 beats of two consecutive segments. When segments wait at the input and the sink
 is always ready, it is exactly 3,472 cycles, within the specification's limit
@@ -138,11 +145,13 @@ A segment finds the core idle when, at the edge that takes its beat 127, no
 segment is in progress and the other bank holds no segment. It then starts two
 cycles after that edge, its first apply term follows 2,056 cycles after the
 start, and the first sample takes 25 cycles through the lanes, the rounding and
-the FIFO. The first beam beat is therefore offered (``m_axis_tvalid`` high)
-exactly 2,083 cycles after the edge that took beat 127. When segments are sent
-back to back to an idle block with an always-ready sink, the first has this
-latency, the second 5,427 cycles and every later one 5,433 cycles, because each
-of these waits for a free bank and for the segment ahead.
+the FIFO. ``m_axis_tvalid`` therefore rises with the first beam beat at the
+2,082nd ``core_clk`` edge after the edge that took beat 127, and the first edge
+that can take the beat is the 2,083rd, a latency of 2,083 cycles. When segments
+are sent back to back to an idle block with an always-ready sink, the first has
+this latency, the second 5,427 cycles and every later one 5,433 cycles, counted
+in the same way, because each of these waits for a free bank and for the
+segment ahead.
 
 Registers
 ---------
@@ -161,7 +170,11 @@ offset    name                 access  reset       contents
 0x00C     ``LOADING``          RW      0           diagonal loading, unsigned
 0x010     ``COMMIT``           WO      \-          bit 0 written as 1: commit the
                                                    inactive steering bank
-0x014     ``SEGMENTS``         RO      0           segments whose beams are complete
+0x014     ``SEGMENTS``         RO      0           segments whose beams are computed,
+                                                   each counted at the edge at which
+                                                   its last result leaves the lanes,
+                                                   before its last beats are rounded
+                                                   and offered
 0x018     ``FRAMING_ERRORS``   RO      0           segments dropped by framing
 0x01C     ``NO_STEERING``      RO      0           segments dropped with no valid bank
 0x020     ``SUBSTITUTES``      RO      0           segments with a substitute pivot or
@@ -169,15 +182,17 @@ offset    name                 access  reset       contents
 0x024     ``MATRIX_EXP``       RO      0           matrix exponent e of the last
                                                    factored segment, signed
 0x028     ``COMMITS``          RO      0           bank swaps since reset
-0x02C     ``WEIGHT_SEQ``       RO      0           ``SEGMENTS`` number of the segment
-                                                   that solved the readable weights,
-                                                   0 for none
+0x02C     ``WEIGHT_SEQ``       RO      0           the value that ``SEGMENTS`` takes
+                                                   when the segment that solved the
+                                                   readable weights is counted (1 for
+                                                   the first segment after a core
+                                                   reset), 0 for none
 0x030     ``WEIGHT_COMMIT``    RO      0           ``COMMITS`` at that segment's start
 0x034     ``WEIGHT_EXP01``     RO      0           Ew_0 in bits 11:0, Ew_1 in 27:16,
                                                    signed, other bits 0
 0x038     ``WEIGHT_EXP23``     RO      0           Ew_2 in bits 11:0, Ew_3 in 27:16,
                                                    other bits 0
-0x03C     ``REVISION``         RO      0x00001300  base release in bits 15:8, metal
+0x03C     ``REVISION``         RO      see below   base release in bits 15:8, metal
                                                    revision in bits 7:0
 0x100     ``STEER[b][i]``      RW      none        steering element i of beam b at
                                                    0x100 + 32b + 4i, I in bits 15:0,
@@ -191,11 +206,14 @@ The bits of ``STATUS`` are the following.
 ===  ==============  ===============================================
 bit  name            meaning
 ===  ==============  ===============================================
-0    VALID0          steering bank 0 holds a committed set
-1    VALID1          steering bank 1 holds a committed set
+0    VALID0          steering bank 0 holds a committed set, cleared
+                     only by a configuration reset and left set by
+                     writes into the bank
+1    VALID1          the same for steering bank 1
 2    PENDING         a commit waits for the next segment start
 3    ACTIVE          the active steering bank
-4    BUSY            a segment is in progress
+4    BUSY            a segment is in progress, cleared at the edge
+                     that counts it in ``SEGMENTS``
 5    CORE_RESET      the core is in reset
 6    STALL           a beat was offered while both banks were full and
                      ``ENABLE`` was set, held until ``ENABLE`` is
@@ -339,6 +357,10 @@ write to ``STEER`` while ``PENDING``           SLVERR, no change
                                                before the write takes effect
 write to ``LOADING`` during a segment          the running segment keeps the value it
                                                took at its start
+write to ``LOADING`` and a segment start       a write answered before the start is
+                                               taken by that segment, one accepted
+                                               after it is not, and one in between
+                                               may be either
 host store access and the sequencer in one     the sequencer goes first, and the host
 cycle                                          access waits for a free cycle
 weight read during a weight-bank swap          the read returns the old or the new bank
@@ -348,8 +370,11 @@ two elements of one store word written in      each write is a read-modify-write
 turn                                           second sees the first
 =============================================  ===========================================
 
-The slave serves one transfer at a time, and a store access takes at most 48
-``core_clk`` cycles.
+The slave serves one transfer at a time. A store access takes at most 48
+``core_clk`` cycles, counted from the edge at which the slave has taken the
+request (for a write, the later of address and data), or from the end of the
+transfer ahead of it if that is later, to the edge that raises the response
+valid.
 
 Resets
 ------
@@ -380,10 +405,13 @@ ports held             ``s_axis_tready``,                all AXI4-Lite readies a
 The core's own logic is reset from the third ``core_clk`` edge after the first
 edge that samples ``core_rst_n`` low, so that the slave has lowered its readies
 before it, and leaves reset on the third edge after the first that samples it
-high. The slave is reset from the ``cfg_clk`` edge after the first edge that
-samples ``cfg_rst_n`` low, and leaves reset on the edge after the first that
-samples it high. No port completes a transfer while the logic behind it is in
-reset.
+high. A segment whose start falls on the first or second edge after the first
+that samples ``core_rst_n`` low may or may not start and swap a pending commit,
+and the reset clears it either way. The slave is reset from the ``cfg_clk``
+edge after the first edge that samples ``cfg_rst_n`` low, and leaves reset on
+the edge after the first that samples it high. Its readies and valids are low
+from the first edge that samples ``cfg_rst_n`` low, so a response under way
+ends there. No port completes a transfer while the logic behind it is in reset.
 
 A store access that the slave accepted before a core reset is answered with
 OKAY if the store had served it before the reset reached the slave, and
@@ -391,7 +419,7 @@ otherwise with SLVERR and read data 0, in which case a write changed nothing.
 A transfer that the slave accepted before a configuration reset gets no
 response after it, since the master shares that reset. A core reset leaves the
 store's contents as they were, and ``WEIGHT_SEQ`` reads 0 after it until a new
-weight set is complete.
+weight set is complete. The ``WEIGHT`` words are undefined until then.
 
 Counted from the first edge that samples the reset high, ``s_axis_tready`` can
 rise after at most 4 ``core_clk`` cycles and the slave's readies after at most
