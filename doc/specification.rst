@@ -119,7 +119,8 @@ is:
 The placed count follows from these units as shown below (run 16 of
 ``runs/runs.rst``). The placed count is the plan from RTL freeze on, held to
 within 10% by ``make placed-cells``. It is 14.1% over the first estimate of
-52,000 placed cells.
+52,000 placed cells, which is the size that the requirements give, so the block
+misses that target at the three lanes that the register file's ports require.
 
 ==============================================================  ========
 step                                                            cells

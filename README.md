@@ -42,6 +42,7 @@ there too.
 | port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
 | SRAM clock lead over the driving flip-flops at FF | 40 to 160 ps | 60.1 to 152.6 ps | the same | 68.9 to 113.1 ps | the same | `make clock-report` (sign-off's extraction) |
 | outline at 48% utilization, die at most 28,300 um2 | 5:1, pins of release 1.0; 2:1, samples west, beams east, the rest south | 375.3 x 75.06 um (28,170 um2), 48.3% placed, abstract as 1.0's | the same | 234.36 x 117.18 um (27,462 um2), 47.8% placed, abstract as planned | the same | `goals`, `make check-floorplan`, `make abstract-pins` |
+| placed cells | about 52,000 (requirements) | 58,666 placed (56,822 of logic, 1,836 spares, 8 revision ties), 65,666 in the final layout, target missed at three lanes, which the register file's six read and three write ports require | the same | 57,599 placed (55,755 of logic, 1,836 spares, 8 revision ties), 64,048 in the final layout, target missed | the same | `make placed-cells`, `make check-spares`, run table |
 | SLVT share | 35% of cells at most | 1.9% | the same | 4.8% | the same | flow report |
 | hold buffers | under 8% of cell area | 3.82% | the same | 3.93% | the same | flow report |
 | static IR drop at the grade's power | 3% per rail | 1.02% (estimate) | 1.01% | 1.11% (7.8 mV, estimate) | 1.10% | `ir` |
