@@ -93,8 +93,12 @@ between the pair of SRAMs that stores them. The constraints drive every input
 with ``BUFx2_ASAP7_75t_L`` and load the outputs with |output_loads| fF, the
 larger load on the AXI4-Lite outputs.
 
-Every data port is registered next to its pin. The ready and valid outputs
-are gated by the reset of the logic behind them, so that they fall with it.
+Every data port is registered next to its pin. The stream ready and valid
+outputs are gated by the core reset's hold, the OR of its entry register and
+the two registers behind it, so that they are low from the first edge that
+samples ``core_rst_n`` low until the core logic leaves reset. The AXI4-Lite
+readies are gated by the carried copy of that hold and by the slave's reset, and
+the AXI4-Lite valids by the slave's reset.
 The names are those of the netlist, without the suffix that synthesis adds.
 Hold buffers sit between an input pin and its register where the 0 ps minimum
 input delay needs them.
@@ -104,10 +108,10 @@ ports                                   register at the pin                     
 ======================================  ==============================================  ==========================
 ``s_axis_tdata``, ``s_axis_tlast``      ``u_ingest.write_data``, ``u_ingest.tlast_q``   none, on a gated clock
 ``s_axis_tvalid``                       ``u_ingest.tvalid_q``                           none
-``s_axis_tready``                       ``u_ingest.ready_reg``                          gated by the core reset
+``s_axis_tready``                       ``u_ingest.ready_reg``                          gated by the reset hold
 ``m_axis_tdata``, ``m_axis_tlast``      ``u_beams.m_axis_tdata``,                       none, on a gated clock
                                         ``u_beams.m_axis_tlast``
-``m_axis_tvalid``                       ``u_beams.out_valid``                           gated by the core reset
+``m_axis_tvalid``                       ``u_beams.out_valid``                           gated by the reset hold
 ``m_axis_tready``                       beam FIFO state and output clock gate           the FIFO's pop logic
 ``s_axil_awaddr``, ``s_axil_wdata``,    ``u_host.aw_word``, ``u_host.w_data``,          load enable from the ready
 ``s_axil_wstrb``, ``s_axil_araddr``     ``u_host.w_strobe``, ``u_host.ar_word``

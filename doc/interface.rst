@@ -132,7 +132,9 @@ cycle, in this order:
 
 The bank bits are ``cfg_clk`` registers, so the swap lands at the edge that
 ends the start cycle if it is a shared edge, and otherwise at the shared edge
-after it.
+after it. The segment reads its settings at the third edge after the one that
+begins the start cycle, so it takes the swap and no write that the slave
+accepted after the start cycle began.
 
 The segment period is the number of ``core_clk`` cycles between the last beam
 beats of two consecutive segments. When segments wait at the input and the sink
@@ -313,7 +315,8 @@ Bits 7:0 hold the metal revision, 0 on the base layers of release 1.3, and are
 raised by each later change that alters only the metal layers. Release 1.3
 therefore reads ``0x00001300``. Earlier layouts read their own value, such as
 ``0x00001201`` on release 1.2.1, and metal revision 1 of either outline of
-release 1.4 reads ``0x00001301``. A write to ``REVISION`` gives
+release 1.4 reads ``0x00001301`` (release 1.4.1). Metal revision 2 of either
+outline (release 1.4.2) reads ``0x00001302``. A write to ``REVISION`` gives
 SLVERR and changes nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
@@ -405,13 +408,25 @@ ports held             ``s_axis_tready``,                all AXI4-Lite readies a
 The core's own logic is reset from the third ``core_clk`` edge after the first
 edge that samples ``core_rst_n`` low, so that the slave has lowered its readies
 before it, and leaves reset on the third edge after the first that samples it
-high. A segment whose start falls on the first or second edge after the first
+high. ``m_axis_tvalid`` is low from the first edge that samples ``core_rst_n``
+low until the core logic leaves reset, so no beam beat is taken from the second
+edge on. A beat offered at the first edge keeps its ``m_axis_tdata`` through
+the reset, and its ``m_axis_tlast`` until the core logic's reset clears it. A
+segment whose start falls on the first or second edge after the first
 that samples ``core_rst_n`` low may or may not start and swap a pending commit,
 and the reset clears it either way. The slave is reset from the ``cfg_clk``
 edge after the first edge that samples ``cfg_rst_n`` low, and leaves reset on
 the edge after the first that samples it high. Its readies and valids are low
 from the first edge that samples ``cfg_rst_n`` low, so a response under way
 ends there. No port completes a transfer while the logic behind it is in reset.
+
+A segment in progress keeps its settings through a configuration reset whose
+first low sample falls after the edge that begins its start cycle, because the
+slave's reset clears the host's registers from the third edge after that edge
+on, no earlier than the segment reads them. A configuration reset that is
+asserted at that edge and was first sampled low there or before clears them
+first. The segment then reads no valid steering bank and is dropped, and
+``NO_STEERING`` counts it.
 
 A store access that the slave accepted before a core reset is answered with
 OKAY if the store had served it before the reset reached the slave, and

@@ -473,9 +473,16 @@ Steering banks
 
 The active-bank bit, the two valid bits and ``PENDING`` are ``cfg_clk``
 registers, updated together on the shared edge while ``segment_start`` is high.
-A core reset alone therefore keeps the active bank, and a configuration reset
-alone returns it to bank 0 with both valid bits clear. A segment that is
-running when the configuration is reset keeps the bank it took. The host
+``segment_start`` is high for the two ``core_clk`` cycles after the start
+edge, so exactly one shared edge samples it. A core reset alone therefore keeps
+the active bank, and a configuration reset alone returns it to bank 0 with both
+valid bits clear. The sequencer takes the bank, its valid bit, ``LOADING`` and
+the commit count as the start is latched, at the third ``core_clk`` edge after
+the start edge. The swap has landed by then, and the slave's reset, one
+``cfg_clk`` edge after its first low sample, reaches the host's registers at
+that edge at the earliest when that sample falls after the start edge. A
+segment that is running when the configuration is reset therefore keeps the
+bank it took. The host
 addresses only the inactive bank, and a write to ``STEER`` is refused while
 ``PENDING`` is set or while the running segment took the inactive bank. The
 second refusal can arise only after a configuration reset alone, and it ends
