@@ -5,7 +5,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h4D564452;
 -  localparam logic [31:0] REVISION_VALUE = 32'h0000_1300;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1301;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_1302;
  
    // STATUS bits
    localparam int VALID0 = 0;
@@ -52,7 +52,7 @@
      endcase
    endfunction
  
-+  localparam string CLIP_FOLDER = "eco/clipped/cases/";
++  localparam string CLIP_FOLDER = "eco/reset_fixes/cases/";
 +
 +  function automatic string case_folder(int index);
 +    return index < LOCKED_CASES ? "tests/cases/" : CLIP_FOLDER;
@@ -96,7 +96,7 @@
      case_segments[index] = segments;
      case_loaded[index] = 1'b1;
    endtask
-@@ -268,6 +271,31 @@
+@@ -268,19 +271,47 @@
      return substitute_memory[index * MAX_SEGMENTS + segment] != 0 ? 1 : 0;
    endfunction
  
@@ -128,7 +128,82 @@
    // reset timing seen at the ports
    logic [2:0] core_low_history = '0;
    logic cfg_low_history = 1'b0;
-@@ -463,9 +491,128 @@
+   logic core_in_reset;
+   logic slave_in_reset;
++  logic stream_held;
+   logic core_in_reset_before = 1'b0;
+   longint core_reset_begin = -1;
+   longint core_release_cycle = -1;
+ 
+   // The core logic is reset from the third edge after the first edge that samples core_rst_n low,
+-  // and the slave from the cfg_clk edge after the one that samples cfg_rst_n low.
++  // and the slave from the cfg_clk edge after the one that samples cfg_rst_n low. The stream ports
++  // are held from the entry register until the core logic leaves reset.
+   assign core_in_reset = core_low_history[2];
+   assign slave_in_reset = cfg_low_history;
++  assign stream_held = |core_low_history;
+ 
+   always @(posedge core_clk) begin
+     core_low_history <= {core_low_history[1:0], ~core_rst_n};
+@@ -294,6 +325,49 @@
+   always @(posedge cfg_clk)
+     cfg_low_history <= ~cfg_rst_n;
+ 
++  // cfg_clk edges and the first cfg_clk edge of each cfg reset, in core_clk edges
++  int shared_parity = -1;
++  longint cfg_low_edge = -1;
++
++  always @(posedge cfg_clk) begin
++    shared_parity = int'(core_cycle % 2);
++    if (cfg_rst_n === 1'b0 && !cfg_low_history)
++      cfg_low_edge = core_cycle;
++  end
++
++  // stream ports held through a core reset
++  // Edge 1 is the first edge that samples core_rst_n low. A beat that waits at edge 1 must keep its
++  // data while the valid is held low, and its tlast until the core logic's reset clears the FIFO.
++  int entry_edge = 0;
++  bit entry_waiting = 1'b0;
++  bit entry_sink_ready = 1'b0;
++  logic [128:0] entry_beat;
++
++  always @(posedge core_clk) begin
++    if (core_rst_n === 1'b0 && !core_low_history[0]) begin
++      entry_edge = 1;
++      entry_waiting = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
++      entry_sink_ready = 1'b0;
++      entry_beat = {m_axis_tlast, m_axis_tdata};
++    end else if (stream_held)
++      entry_edge++;
++    else
++      entry_edge = 0;
++
++    if (stream_held) begin
++      if (m_axis_tvalid !== 1'b0)
++        fail($sformatf("m_axis_tvalid is %b at edge %0d of a core reset", m_axis_tvalid, entry_edge));
++      if (s_axis_tready !== 1'b0)
++        fail($sformatf("s_axis_tready is %b at edge %0d of a core reset", s_axis_tready, entry_edge));
++      if (entry_edge == 2)
++        entry_sink_ready = m_axis_tready === 1'b1;
++      if (entry_waiting && m_axis_tdata !== entry_beat[127:0])
++        fail($sformatf("m_axis_tdata of the beat that waited at the reset's entry changed before edge %0d", entry_edge));
++      if (entry_waiting && entry_edge <= CORE_RESET_CYCLES && m_axis_tlast !== entry_beat[128])
++        fail($sformatf("m_axis_tlast of the beat that waited at the reset's entry changed before edge %0d", entry_edge));
++    end
++  end
++
+   // no transfer while the logic behind a port is in reset
+   always @(posedge core_clk) begin
+     assert (!(s_axis_tvalid && s_axis_tready && core_in_reset))
+@@ -408,6 +482,7 @@
+   int sink_stall = 0;
+   bit beam_stalled = 1'b0;
+   bit beam_stalled_in_reset = 1'b0;
++  bit sink_ready_at_power_up = 1'b0;
+   logic [128:0] beam_stalled_value;
+ 
+   task automatic expect_segment(int index, int segment, int commits);
+@@ -463,20 +538,139 @@
      end
    endfunction
  
@@ -235,7 +310,8 @@
 +  end
 +
 +  // a core reset clears the flag and empties the FIFO
-+  always @(posedge core_clk) begin
+   always @(posedge core_clk) begin
+-    if (m_axis_tvalid && m_axis_tready)
 +    if (core_rst_n === 1'b0 && !core_low_history[0])
 +      clip_clears.push_back('{core_cycle, core_cycle + CORE_RESET_CYCLES});
 +    if (core_in_reset) begin
@@ -245,8 +321,7 @@
 +    end
 +  end
 +
-   always @(posedge core_clk) begin
--    if (m_axis_tvalid && m_axis_tready)
++  always @(posedge core_clk) begin
 +    if (m_axis_tvalid === 1'b1 && head_offered < 0 && !core_in_reset)
 +      head_offered = core_cycle - 1;
 +    if (m_axis_tvalid && m_axis_tready) begin
@@ -257,17 +332,22 @@
 +    end
  
      if (started) begin
-       if (beam_stalled && !beam_stalled_in_reset && !core_in_reset
-@@ -476,7 +623,7 @@
-       beam_stalled_in_reset = core_in_reset;
+-      if (beam_stalled && !beam_stalled_in_reset && !core_in_reset
++      if (beam_stalled && !beam_stalled_in_reset && !stream_held
+           && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== beam_stalled_value))
+         fail("m_axis beat withdrawn or changed before it was taken");
+       beam_stalled = m_axis_tvalid && !m_axis_tready;
+       beam_stalled_value = {m_axis_tlast, m_axis_tdata};
+-      beam_stalled_in_reset = core_in_reset;
++      beam_stalled_in_reset = stream_held;
      end
  
 -    if (!started || sink_hold)
-+    if (!started || (sink_hold && sink_credit == 0))
++    if ((!started && !sink_ready_at_power_up) || (sink_hold && sink_credit == 0))
        m_axis_tready_next = 1'b0;
      else if (sink_ready_percent >= 100)
        m_axis_tready_next = 1'b1;
-@@ -730,6 +877,11 @@
+@@ -730,6 +924,11 @@
                       register_name(address), response, expected));
      if (address[11:2] == CONTROL[11:2] && strobe[0] && !data[0] && response == OKAY)
        beat_refused = 1'b0;
@@ -279,7 +359,7 @@
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data, input int expected = OKAY);
-@@ -740,6 +892,8 @@
+@@ -740,6 +939,8 @@
        fail($sformatf("read of %s: response %0d, expected %0d", register_name(address), response, expected));
      if (address[11:2] == STATUS[11:2] && response == OKAY && data[STALL] === 1'b1 && !beat_refused)
        fail($sformatf("STATUS reads %h with STALL set, but no beat was refused since the last clear", data));
@@ -288,7 +368,7 @@
    endtask
  
    task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
-@@ -767,6 +921,26 @@
+@@ -767,6 +968,26 @@
        fail($sformatf("STATUS.STALL reads %b %s, expected %b (STATUS %h)", value[STALL], situation, expected, value));
    endtask
  
@@ -315,7 +395,26 @@
    // Loop bounds are kept in variables so that the simulator does not unroll the loops around host
    // calls, which multiplies its build time.
    int element_count = ELEMENTS;
-@@ -971,6 +1145,7 @@
+@@ -930,13 +1151,18 @@
+     end
+   endtask
+ 
++  // The reset runs start from the minimum reset with the sink ready from edge 2 on, so that any beat
++  // offered in the reset is taken.
+   task automatic start_run(bit minimum_reset);
+     logic [31:0] value;
++    sink_ready_at_power_up = minimum_reset;
+     repeat (minimum_reset ? CORE_RESET_CYCLES : 4 * CORE_RESET_CYCLES)
+       @(posedge core_clk);
+     core_rst_n_next = 1'b1;
+     cfg_rst_n_next = 1'b1;
+     started = 1'b1;
++    if (beats_received != 0)
++      fail($sformatf("%0d beam beats taken in the reset at power-up", beats_received));
+     read_register(ID, value);
+     if (value !== ID_VALUE)
+       fail($sformatf("ID reads %h after reset", value));
+@@ -971,6 +1197,7 @@
        check_segment_status(k);
      end
      check_stall(1'b1, "after segments waited at the input");
@@ -323,7 +422,7 @@
  
      interval = largest_interval(first, count);
      $display("segment periods:");
-@@ -1046,10 +1221,12 @@
+@@ -1046,10 +1273,12 @@
      check_register(SEGMENTS, 32'd6);
      check_weights(6);
      check_stall(1'b1, "after the sink resumed");
@@ -336,7 +435,7 @@
    endtask
  
    task automatic test_framing();
-@@ -1095,6 +1272,7 @@
+@@ -1095,6 +1324,7 @@
      check_register(FRAMING_ERRORS, 32'd4);
      check_register(SEGMENTS, 32'd4);
      check_weights(4);
@@ -344,7 +443,7 @@
    endtask
  
    task automatic test_registers();
-@@ -1292,6 +1470,7 @@
+@@ -1292,6 +1522,7 @@
      check_segment_status(1);
      wait_segments(2);
      check_segment_status(2);
@@ -352,7 +451,7 @@
    endtask
  
    task automatic test_no_steering();
-@@ -1322,6 +1501,7 @@
+@@ -1322,6 +1553,7 @@
      check_register(NO_STEERING, 32'd2);
      check_register(COMMITS, 32'd1);
      check_stall(1'b0, "after segments that found a free bank");
@@ -360,7 +459,7 @@
    endtask
  
    task automatic test_extremes();
-@@ -1334,12 +1514,17 @@
+@@ -1334,12 +1566,17 @@
      int number;
      int commits = 0;
      longint interval;
@@ -379,7 +478,7 @@
      write_register(CONTROL, 32'd1);
  
      foreach (order[k]) begin
-@@ -1356,10 +1541,31 @@
+@@ -1356,10 +1593,31 @@
          expect_segment(order[k], s % segments, commits);
          send_segment(order[k], s % segments);
        end
@@ -411,7 +510,7 @@
        check_stream_timing(first_input, first_beam, first, count, case_name(order[k]));
        if (count < 2)
          continue;
-@@ -1368,6 +1574,108 @@
+@@ -1368,6 +1626,108 @@
        if (interval > SEGMENT_LIMIT)
          fail($sformatf("%s: segment period %0d cycles, over %0d", case_name(order[k]), interval, SEGMENT_LIMIT));
      end
@@ -520,22 +619,28 @@
    endtask
  
    // reset runs
-@@ -1538,8 +1846,9 @@
+@@ -1538,8 +1898,11 @@
      longint target;
  
      load_case(index);
 +    load_case(ROUND_UP_CLIP);
++    load_case(WORKLOAD);
++    load_case(SPLIT_CARRY);
      start_run(1'b1);
 -    watchdog_cycles = 120000;
 +    watchdog_cycles = 160000;
  
      // counters away from zero and a known set in each bank
      write_register(CONTROL, 32'd1);
-@@ -1679,6 +1988,71 @@
+@@ -1679,6 +2042,260 @@
  
      if (domain == CORE_DOMAIN)
        resets_across_sample(index);
 +    clip_across_resets(domain);
++    if (domain == CORE_DOMAIN)
++      core_reset_entries();
++    if (domain == CFG_DOMAIN)
++      cfg_reset_trials();
 +  endtask
 +
 +  // The resets are held for their minimum lengths, which end together, and a read of STATUS is offered
@@ -600,10 +705,195 @@
 +    end
 +    repeat (64) @(posedge core_clk);
 +    check_clipped(1'b0, "64 cycles after the last reset");
++  endtask
++
++  function automatic int inactive_bank_of(logic [31:0] status);
++    return status[ACTIVE] ? 0 : 1;
++  endfunction
++
++  task automatic read_inactive_bank(output int bank);
++    logic [31:0] value;
++    read_register(STATUS, value);
++    bank = inactive_bank_of(value);
++  endtask
++
++  // The sink takes the first beats of a segment and holds with the next one offered. The core reset
++  // is entered the given number of cycles after that offer, and the sink turns ready just after
++  // edge 1, so that any beat offered from edge 2 on is taken.
++  task automatic entry_with_waiting_beat(int index, int taken, int delay, int commits);
++    string label = $sformatf("core reset entered with beat %0d waiting %0d cycles", taken, delay);
++    longint base;
++
++    wait_idle();
++    base = beats_received;
++    sink_hold = 1'b1;
++    sink_credit = taken;
++    expect_segment(index, 0, commits);
++    send_segment(index, 0);
++    wait_beats(base + taken);
++    @(negedge core_clk);
++    while (m_axis_tvalid !== 1'b1)
++      @(negedge core_clk);
++    repeat (delay) @(negedge core_clk);
++
++    @(posedge core_clk);
++    core_rst_n_next = 1'b0;
++    @(negedge core_clk);
++    sink_hold = 1'b0;
++    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
++    core_rst_n_next = 1'b1;
++    while (entry_edge != 0)
++      @(posedge core_clk);
++
++    if (!entry_waiting)
++      fail({label, ": no beat waited at edge 1"});
++    if (!entry_sink_ready)
++      fail({label, ": the sink was not ready at edge 2"});
++    if (beats_received != base + taken)
++      fail({label, $sformatf(": %0d beats taken, expected %0d", beats_received - base, taken)});
++  endtask
++
++  task automatic core_reset_entries();
++    int index = WORKLOAD;
++    int taken[$] = '{0, 1, 40, 64, 126, 127};
++    int delays[$] = '{0, 2, 1, 60, 3, 0};
++    logic [31:0] commits;
++    int bank;
++
++    wait_idle();
++    write_register(CONTROL, 32'd1);
++    read_register(COMMITS, commits);
++    read_inactive_bank(bank);
++    program_case(index, bank);
++    foreach (taken[k])
++      entry_with_waiting_beat(index, taken[k], delays[k], int'(commits) + 1);
++
++    // the next segment is exact
++    wait_idle();
++    expect_segment(index, 0, int'(commits) + 1);
++    send_segment(index, 0);
++    wait_idle();
++    check_segment_status(completed.size());
++  endtask
++
++  // the workload's set committed and taken by one segment, so that no commit is pending
++  task automatic settle_settings();
++    logic [31:0] commits;
++    int bank;
++
++    wait_idle();
++    read_register(COMMITS, commits);
++    read_inactive_bank(bank);
++    write_register(LOADING, case_loading(WORKLOAD));
++    write_steering(WORKLOAD, bank);
++    write_register(COMMIT, 32'd1);
++    write_register(CONTROL, 32'd1);
++    expect_segment(WORKLOAD, 0, int'(commits) + 1);
++    send_segment(WORKLOAD, 0);
++    wait_idle();
++    check_segment_status(completed.size());
++  endtask
++
++  // A segment whose beat 127 is taken at edge T finds the core idle and starts at T + 2. The cfg
++  // reset is held for its minimum length, first sampled at T + first_low. From T + 3 on the segment
++  // finishes with the settings it took, and up to T + 2 the reset clears them first, so that it is
++  // dropped for want of a valid steering bank. A pending commit is taken by the start's swap.
++  int trial_count = 0;
++
++  task automatic cfg_reset_trial(int first_low, bit pending);
++    int index = pending ? SPLIT_CARRY : WORKLOAD;
++    int segment = trial_count % case_segments[index];
++    bit kept = first_low > 2;
++    string label = $sformatf("cfg reset first sampled at T + %0d", first_low);
++    logic [31:0] commits;
++    logic [31:0] no_steering;
++    logic [31:0] segment_count;
++    longint beats_before;
++    longint take;
++    longint beams_end = IDLE_LATENCY + SAMPLES * APPLY_SAMPLE_CYCLES + 200;
++    int ends;
++    int bank;
++
++    trial_count++;
++    if (pending)
++      label = {label, " with a commit pending"};
++    else
++      settle_settings();
++    wait_idle();
++    read_register(COMMITS, commits);
++    read_register(NO_STEERING, no_steering);
++    read_register(SEGMENTS, segment_count);
++    if (pending) begin
++      read_inactive_bank(bank);
++      write_register(LOADING, case_loading(index));
++      write_steering(index, bank);
++      write_register(COMMIT, 32'd1);
++      write_register(CONTROL, 32'd1);
++      commits++;
++    end
++    check_register(STATUS, 32'(pending) << PENDING, 32'd1 << PENDING);
++    if (kept)
++      expect_segment(index, segment, int'(commits));
++
++    // beat 127 is offered alone, at the cycle that puts T + first_low on a cfg_clk edge
++    beats_before = beats_received;
++    ends = input_end_cycle.size();
++    send_beats(index, segment, 0, SAMPLES - 1, 1'b0);
++    wait_source(source_pushed);
++    @(negedge core_clk);
++    while ((core_cycle + 1 + first_low) % 2 != shared_parity)
++      @(negedge core_clk);
++    send_beats(index, segment, SAMPLES - 1, 1, 1'b1);
++    wait (input_end_cycle.size() > ends);
++    take = input_end_cycle[ends];
++
++    repeat (first_low - 1) @(posedge core_clk);
++    cfg_rst_n_next = 1'b0;
++    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
++    cfg_rst_n_next = 1'b1;
++    if (cfg_low_edge != take + first_low)
++      fail({label, $sformatf(": the reset was first sampled at T + %0d", cfg_low_edge - take)});
++
++    if (kept) begin
++      while (beats_received < beats_before + SAMPLES && core_cycle < take + beams_end)
++        @(posedge core_clk);
++      if (beats_received < beats_before + SAMPLES) begin
++        fail({label, $sformatf(": %0d of %0d beam beats", beats_received - beats_before, SAMPLES)});
++        expected_queue.delete();
++        beat_index = 0;
++      end else begin
++        if (beam_start_cycle[beam_start_cycle.size() - 1] - take != IDLE_LATENCY)
++          fail({label, $sformatf(": first beam %0d cycles after beat 127, expected %0d",
++                                 beam_start_cycle[beam_start_cycle.size() - 1] - take, IDLE_LATENCY)});
++        check_segment_status(completed.size());
++      end
++      check_register(NO_STEERING, no_steering);
++    end else begin
++      while (core_cycle < take + beams_end)
++        @(posedge core_clk);
++      if (beats_received != beats_before)
++        fail({label, $sformatf(": %0d beam beats from a segment that had no valid steering bank",
++                               beats_received - beats_before)});
++      check_register(NO_STEERING, no_steering + 1);
++      check_register(SEGMENTS, segment_count);
++    end
++    check_register(STATUS, 32'd0, BANK_BITS);
++    check_register(COMMITS, 32'd0);
++    check_register(LOADING, 32'd0);
++  endtask
++
++  // Both phases of cfg_clk against the start, T + 3 and T + 4, with and without a pending commit,
++  // then the later and the earlier edges.
++  task automatic cfg_reset_trials();
++    int first_lows[$] = '{3, 3, 4, 4, 5, 6, 1, 2};
++    bit pendings[$] = '{0, 1, 1, 0, 0, 0, 0, 0};
++
++    foreach (first_lows[k])
++      cfg_reset_trial(first_lows[k], pendings[k]);
    endtask
  
    // front-end pace with STATUS polled throughout
-@@ -1773,6 +2147,7 @@
+@@ -1773,6 +2390,7 @@
      if (polls < count * FRONT_END_CYCLES / 40)
        fail($sformatf("STATUS read only %0d times during the stream", polls));
      check_stall(1'b0, "at the end of the stream");
