@@ -145,7 +145,7 @@
  
    always @(posedge core_clk) begin
      core_low_history <= {core_low_history[1:0], ~core_rst_n};
-@@ -294,6 +325,49 @@
+@@ -294,6 +325,51 @@
    always @(posedge cfg_clk)
      cfg_low_history <= ~cfg_rst_n;
  
@@ -162,6 +162,8 @@
 +  // stream ports held through a core reset
 +  // Edge 1 is the first edge that samples core_rst_n low. A beat that waits at edge 1 must keep its
 +  // data while the valid is held low, and its tlast until the core logic's reset clears the FIFO.
++  // At power-up the reset registers start unknown, so the core logic may be reset sooner and only
++  // the held ports are checked.
 +  int entry_edge = 0;
 +  bit entry_waiting = 1'b0;
 +  bit entry_sink_ready = 1'b0;
@@ -170,7 +172,7 @@
 +  always @(posedge core_clk) begin
 +    if (core_rst_n === 1'b0 && !core_low_history[0]) begin
 +      entry_edge = 1;
-+      entry_waiting = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
++      entry_waiting = started && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
 +      entry_sink_ready = 1'b0;
 +      entry_beat = {m_axis_tlast, m_axis_tdata};
 +    end else if (stream_held)
@@ -195,7 +197,7 @@
    // no transfer while the logic behind a port is in reset
    always @(posedge core_clk) begin
      assert (!(s_axis_tvalid && s_axis_tready && core_in_reset))
-@@ -408,6 +482,7 @@
+@@ -408,6 +484,7 @@
    int sink_stall = 0;
    bit beam_stalled = 1'b0;
    bit beam_stalled_in_reset = 1'b0;
@@ -203,7 +205,7 @@
    logic [128:0] beam_stalled_value;
  
    task automatic expect_segment(int index, int segment, int commits);
-@@ -463,20 +538,139 @@
+@@ -463,20 +540,139 @@
      end
    endfunction
  
@@ -310,8 +312,7 @@
 +  end
 +
 +  // a core reset clears the flag and empties the FIFO
-   always @(posedge core_clk) begin
--    if (m_axis_tvalid && m_axis_tready)
++  always @(posedge core_clk) begin
 +    if (core_rst_n === 1'b0 && !core_low_history[0])
 +      clip_clears.push_back('{core_cycle, core_cycle + CORE_RESET_CYCLES});
 +    if (core_in_reset) begin
@@ -321,7 +322,8 @@
 +    end
 +  end
 +
-+  always @(posedge core_clk) begin
+   always @(posedge core_clk) begin
+-    if (m_axis_tvalid && m_axis_tready)
 +    if (m_axis_tvalid === 1'b1 && head_offered < 0 && !core_in_reset)
 +      head_offered = core_cycle - 1;
 +    if (m_axis_tvalid && m_axis_tready) begin
@@ -347,7 +349,7 @@
        m_axis_tready_next = 1'b0;
      else if (sink_ready_percent >= 100)
        m_axis_tready_next = 1'b1;
-@@ -730,6 +924,11 @@
+@@ -730,6 +926,11 @@
                       register_name(address), response, expected));
      if (address[11:2] == CONTROL[11:2] && strobe[0] && !data[0] && response == OKAY)
        beat_refused = 1'b0;
@@ -359,7 +361,7 @@
    endtask
  
    task automatic read_register(input logic [11:0] address, output logic [31:0] data, input int expected = OKAY);
-@@ -740,6 +939,8 @@
+@@ -740,6 +941,8 @@
        fail($sformatf("read of %s: response %0d, expected %0d", register_name(address), response, expected));
      if (address[11:2] == STATUS[11:2] && response == OKAY && data[STALL] === 1'b1 && !beat_refused)
        fail($sformatf("STATUS reads %h with STALL set, but no beat was refused since the last clear", data));
@@ -368,7 +370,7 @@
    endtask
  
    task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
-@@ -767,6 +968,26 @@
+@@ -767,6 +970,26 @@
        fail($sformatf("STATUS.STALL reads %b %s, expected %b (STATUS %h)", value[STALL], situation, expected, value));
    endtask
  
@@ -395,7 +397,7 @@
    // Loop bounds are kept in variables so that the simulator does not unroll the loops around host
    // calls, which multiplies its build time.
    int element_count = ELEMENTS;
-@@ -930,13 +1151,18 @@
+@@ -930,13 +1153,18 @@
      end
    endtask
  
@@ -414,7 +416,7 @@
      read_register(ID, value);
      if (value !== ID_VALUE)
        fail($sformatf("ID reads %h after reset", value));
-@@ -971,6 +1197,7 @@
+@@ -971,6 +1199,7 @@
        check_segment_status(k);
      end
      check_stall(1'b1, "after segments waited at the input");
@@ -422,7 +424,7 @@
  
      interval = largest_interval(first, count);
      $display("segment periods:");
-@@ -1046,10 +1273,12 @@
+@@ -1046,10 +1275,12 @@
      check_register(SEGMENTS, 32'd6);
      check_weights(6);
      check_stall(1'b1, "after the sink resumed");
@@ -435,7 +437,7 @@
    endtask
  
    task automatic test_framing();
-@@ -1095,6 +1324,7 @@
+@@ -1095,6 +1326,7 @@
      check_register(FRAMING_ERRORS, 32'd4);
      check_register(SEGMENTS, 32'd4);
      check_weights(4);
@@ -443,7 +445,7 @@
    endtask
  
    task automatic test_registers();
-@@ -1292,6 +1522,7 @@
+@@ -1292,6 +1524,7 @@
      check_segment_status(1);
      wait_segments(2);
      check_segment_status(2);
@@ -451,7 +453,7 @@
    endtask
  
    task automatic test_no_steering();
-@@ -1322,6 +1553,7 @@
+@@ -1322,6 +1555,7 @@
      check_register(NO_STEERING, 32'd2);
      check_register(COMMITS, 32'd1);
      check_stall(1'b0, "after segments that found a free bank");
@@ -459,7 +461,7 @@
    endtask
  
    task automatic test_extremes();
-@@ -1334,12 +1566,17 @@
+@@ -1334,12 +1568,17 @@
      int number;
      int commits = 0;
      longint interval;
@@ -478,7 +480,7 @@
      write_register(CONTROL, 32'd1);
  
      foreach (order[k]) begin
-@@ -1356,10 +1593,31 @@
+@@ -1356,10 +1595,31 @@
          expect_segment(order[k], s % segments, commits);
          send_segment(order[k], s % segments);
        end
@@ -510,7 +512,7 @@
        check_stream_timing(first_input, first_beam, first, count, case_name(order[k]));
        if (count < 2)
          continue;
-@@ -1368,6 +1626,108 @@
+@@ -1368,6 +1628,108 @@
        if (interval > SEGMENT_LIMIT)
          fail($sformatf("%s: segment period %0d cycles, over %0d", case_name(order[k]), interval, SEGMENT_LIMIT));
      end
@@ -619,7 +621,7 @@
    endtask
  
    // reset runs
-@@ -1538,8 +1898,11 @@
+@@ -1538,8 +1900,11 @@
      longint target;
  
      load_case(index);
@@ -632,7 +634,7 @@
  
      // counters away from zero and a known set in each bank
      write_register(CONTROL, 32'd1);
-@@ -1679,6 +2042,260 @@
+@@ -1679,6 +2044,256 @@
  
      if (domain == CORE_DOMAIN)
        resets_across_sample(index);
@@ -707,14 +709,10 @@
 +    check_clipped(1'b0, "64 cycles after the last reset");
 +  endtask
 +
-+  function automatic int inactive_bank_of(logic [31:0] status);
-+    return status[ACTIVE] ? 0 : 1;
-+  endfunction
-+
 +  task automatic read_inactive_bank(output int bank);
 +    logic [31:0] value;
 +    read_register(STATUS, value);
-+    bank = inactive_bank_of(value);
++    bank = value[ACTIVE] ? 0 : 1;
 +  endtask
 +
 +  // The sink takes the first beats of a segment and holds with the next one offered. The core reset
@@ -893,7 +891,7 @@
    endtask
  
    // front-end pace with STATUS polled throughout
-@@ -1773,6 +2390,7 @@
+@@ -1773,6 +2388,7 @@
      if (polls < count * FRONT_END_CYCLES / 40)
        fail($sformatf("STATUS read only %0d times during the stream", polls));
      check_stall(1'b0, "at the end of the stream");
