@@ -10,9 +10,11 @@ and resets are specified in *Interface*, and its structure in *Specification*.
 Release 1.4 adds a derivative of the same netlist in a 2:1 outline for a
 second SoC, and the section Derivative in the 2:1 outline gives what differs
 for it. Release 1.4.1 is metal revision 1 of each outline, which adds the clip
-flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4).
+flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4),
+and release 1.4.2 is metal revision 2, which keeps the flag and mends two
+faults of the resets (section Changes of release 1.4.2 from release 1.4.1).
 Every figure of the other sections is taken from the hand-off views, final
-reports and sign-off runs of metal revision 1 of each outline, which the
+reports and sign-off runs of metal revision 2 of each outline, which the
 section Source of the figures names.
 
 Outline
@@ -381,11 +383,11 @@ the other figures are for information. Slacks are the worst over both clocks.
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
 1 GHz     func     SS      +32.2       +25.1      ``timing_func_ss.rpt``
-1 GHz     func     TT      +183.4      +16.2      ``timing_func_tt.rpt``
+1 GHz     func     TT      +181.5      +16.2      ``timing_func_tt.rpt``
 1 GHz     func     FF      +247.3      +11.0      ``timing_func_ff.rpt``
 standard  func850  SS      +208.6      +25.1      ``timing_func850_ss.rpt``
 standard  func850  FF      +423.7      +11.0      ``timing_func850_ff.rpt``
-both      shift    SS      +5536.1     +25.1      ``timing_shift_ss.rpt``
+both      shift    SS      +5494.2     +25.1      ``timing_shift_ss.rpt``
 both      shift    FF      +5717.3     +11.0      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
@@ -454,7 +456,7 @@ outline  corner  offset core_clk  offset cfg_clk  core_clk inputs  core_clk outp
 Each offset gives first the late arrival at sign-off's reference register less
 the mean insertion delay, which sets the setup differences, and then the mean
 less the early arrival, which sets the hold differences. ``make
-soc-reference`` (``make eco-soc-reference ECO_NAME=clipped`` for a change, at
+soc-reference`` (``make eco-soc-reference ECO_NAME=reset_fixes`` for a change, at
 both grades) reads both arrivals from a timer session on sign-off's own
 database, parasitics, libraries and resolved constraints of each corner, one
 session a corner. They were read on the sign-off runs of metal revision 1
@@ -471,10 +473,12 @@ and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the 5:1
 block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs, both
 at FF, are 13.5 and 14.4 ps below sign-off's figures.
 
-On the views of metal revision 1 of each outline (runs 40 to 43, and again
-in the release run 44, to the digit) every difference lies within 0.7 ps of
-the same group's on release 1.4, inside its listed range, and the check
-passes at both grades on both outlines.
+On the views of metal revision 2 the check passes at both grades on the 5:1
+block. On the derivative at 1 GHz three groups of hold at SS
+(``beams_ready``, ``core_reset``, ``scan_in``) lie 0.1 ps beyond their listed
+ranges, since sign-off's reference register at SS moved with the change, and
+the check fails there until the derivative's ranges are renewed. The offsets
+above are those of metal revision 1.
 
 The check is repeated for one outline and grade with, for example::
 
@@ -482,7 +486,7 @@ The check is repeated for one outline and grade with, for example::
 
 which reads the views in ``build/turin_mvdr_2to1/views`` and the sign-off run
 in ``build/signoff/turin_mvdr_2to1_850``, and for a change's views at both
-grades, with the probes, with ``make eco-soc-timing ECO_NAME=clipped
+grades, with the probes, with ``make eco-soc-timing ECO_NAME=reset_fixes
 OUTLINE=2to1``. ``SOC_VIEWS`` and ``SOC_SIGNOFF``
 name other folders. ``make soc-timing-probes`` runs the check on a copy of
 the models with one clock-to-output arc 5 ps later and on one without the
@@ -900,6 +904,33 @@ revision on must take that value from its own outline's sequence, and must
 never assume a change of one outline on the other, because the same value
 names different changes on the two.
 
+Changes of release 1.4.2 from release 1.4.1
+---------------------------------------------
+
+Release 1.4.2 is metal revision 2 of each outline, made in the metal layers of
+each outline's release 1.4 layout like metal revision 1, and it keeps the clip
+flag. For an SoC that carries either outline:
+
+* ``m_axis_tvalid`` is low from the first ``core_clk`` edge that samples
+  ``core_rst_n`` low until the core logic leaves reset, as ``s_axis_tready``
+  is, so the range FFT takes no beat during a core reset (*Interface*, section
+  Resets). On release 1.4.1 a beat could be taken at the second and third
+  edges.
+* A segment keeps its settings through a configuration reset first sampled
+  after its start (*Interface*, section Resets). On release 1.4.1 such a reset
+  one or two edges after the start dropped the segment.
+* ``REVISION`` reads 0x00001302, metal revision 2 of the SoC's own outline.
+* The abstract LEF is still the release 1.4 file of the outline, and the die,
+  pins, power grid and clock tree are unchanged. The GDS differs from release
+  1.4's in the same layers as release 1.4.1's: V1 to M5 on the 5:1 block, and
+  V1 to M6 on the derivative. The netlist, SPEF, Liberty models, SDC files and
+  timing reports are new.
+* Slacks and power are release 1.4.1's to within 0.1 mW, except the setup of
+  ``m_axis_tvalid``, which now starts at the reset's entry and delay registers
+  at the west end: +69.2 ps at SS at 1 GHz on the 5:1 block, and +63.6 ps on
+  the derivative, where it is the least setup slack of the layout. Its hold at
+  FF is +64.3 and +61.2 ps.
+
 Changes of release 1.4.1 from release 1.4
 -------------------------------------------
 
@@ -1054,13 +1085,12 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures of the 5:1 block come from run 44 of ``runs/runs.rst``, the
-release run of release 1.4.1, which signed off its metal revision 1 at both
-grades. Its views were built in a fresh clone of commit |views_commit| from
-the final DEF whose SHA-256 begins with |final_def|, as their manifest gives.
-The sign-off runs of the 1 GHz grade in |signoff_run_1ghz| and of the
-standard grade in |signoff_run_850mhz| judged that DEF and ended in SIGNOFF
-PASS. They are the figures of runs 40 and 41, which judged the same DEF.
+The figures of the 5:1 block come from runs 48 and 50 of ``runs/runs.rst``,
+the sign-off of its metal revision 2 at both grades. Its views were built in
+a clone of commit |views_commit| from the final DEF whose SHA-256 begins with
+|final_def|, as their manifest gives. The sign-off runs of the 1 GHz grade in
+|signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
+that DEF and ended in SIGNOFF PASS.
 Release 1.4's figures, from the base's final DEF that ``eco/base.sha256``
 names, are those of the record of release 1.4.
 
@@ -1097,8 +1127,8 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 18eec0f2c90e
-.. |final_def| replace:: 16706823b2cf
+.. |views_commit| replace:: e2059f4199c7
+.. |final_def| replace:: 5beb60c302f8
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -1121,7 +1151,7 @@ clocks.
 .. |insertion_core_clk_ss| replace:: 348.8
 .. |insertion_cfg_clk_ss| replace:: 348.9
 .. |port_spread| replace:: 14.0
-.. |crossing_offset_ss| replace:: +5.6
+.. |crossing_offset_ss| replace:: +5.7
 .. |crossing_offset_ff| replace:: -8.8
 .. |sram_lead| replace:: 60.1
 .. |sram_lead_most| replace:: 152.6
@@ -1131,10 +1161,10 @@ clocks.
 .. |feed_rows_vss| replace:: 20, 40 and 60
 .. |power_mw_1ghz| replace:: 49.5
 .. |sram_power_mw_1ghz| replace:: 34.8
-.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr_clipped``
+.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr_reset_fixes``
 .. |power_mw_850mhz| replace:: 46.8
 .. |sram_power_mw_850mhz| replace:: 34.3
-.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_clipped_850``
+.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_reset_fixes_850``
 .. |ir_left| replace:: 1.98% (13.9 mV)
 .. |scan_flops| replace:: 9,631
 

@@ -1469,7 +1469,10 @@ serve both, and one script, ``eco/clipped/eco.tcl``, makes the change on each
 outline's routed base. It finds every object by query, so no spare, net list
 or coordinate of one outline stands in it. The patched RTL is synthesized once
 (``build/clipped/synth``), and that netlist is the reference of equivalence
-for both layouts.
+for both layouts. Metal revision 2 carries the flag with the same mapping, so
+``eco/clipped`` stays in the tree outside the build and CI, and release 1.4.1
+builds from its own commit, ``18eec0f``. The flag's edge cases are now in
+``eco/reset_fixes/cases``.
 
 Mapping
 ^^^^^^^
@@ -1565,3 +1568,94 @@ The derivative's ``cfg_clk`` spares stand in a row at the south edge, so its
 copy of ``ENABLE`` is 40.5 um from the register. That is beyond the 30 um of
 the plan, which measures a placed cell's reach to the nearest spare, not the
 choice among spares whose outputs can take a load below M6.
+
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Release 1.4.2 is metal revision 2 of each outline, made on the same release
+1.4 bases as metal revision 1, and both outlines read ``REVISION`` 0x00001302.
+It keeps the clip flag and mends two faults of the resets (Interface, section
+Resets).
+
+- ``m_axis_tvalid``, and with it the beam FIFO's pop, which reads the port's
+  valid, is gated by the OR of the core reset's entry register and the two
+  registers behind it, as ``s_axis_tready`` is, so no beat leaves while the
+  core enters reset.
+- The sequencer latches the start, and takes the active bank, its valid bit,
+  ``LOADING`` and the commit count, at a start count of 2, the third edge after
+  the start edge. The swap has landed by then, and the slave's reset has not
+  yet cleared the host's registers when its first low sample falls after the
+  start edge (section Steering banks).
+
+One RTL patch, which holds the clip flag as well and applies to the frozen
+sources, one testbench patch and one set of wrong patches in
+``eco/reset_fixes`` serve both outlines. ``eco/reset_fixes/eco.tcl`` makes the
+whole change on each outline's routed base: the clip flag as metal revision 1
+made it, then the two mends, and last bit 1 of the metal revision moves from
+its low tie to its high twin. Bit 0 stays on its low tie, since the change is
+made on the base.
+
+=============================  ===================================================
+logic                          spares
+=============================  ===================================================
+clip flag                      22 gates and 3 flip-flops, as in metal revision 1
+OR of entry and delay          NAND2 of the two registers' outputs, beside them
+carried to the beam output     INVx2 15 um after the NAND2, then about every
+                               70 um, in the polarity that the valid's gate needs
+valid gated by the OR          5:1, NOR2 of the valid's QN and the OR, into the
+                               AND2 ahead of the port buffer; 2:1, NAND2 of the
+                               valid and the inverted OR, into the NOR2 there
+start count of 2               NOR2 of ~start_count[1] and start_count[2]
+=============================  ===================================================
+
+The valid's output gate keeps its copy of the delayed core reset, which the OR
+covers, and its other input takes the gated valid. The OR is made from the
+entry and delay registers' own outputs beside them, which leaves the port more
+setup slack than the carried reset's hold gate, two inverters further on.
+
+The decode of the start count keeps its AND3 gate and output net, whose loads
+are the settings' clock gate, the running bank, the drop and the latch of the
+start. On the 5:1 block that net is wired above M5, where the change's router
+does not reach, so the latch moves with the settings rather than the other
+loads moving to a new net. The AND3 now takes ``busy & ~latched``,
+``~start_count[0]`` and the NOR2. The latch two edges earlier also starts the segment's
+copy of the steering vectors two cycles earlier, within the covariance phase,
+and with it the cycles in which a host store access waits for the sequencer.
+
+The change's testbench patch checks in every run that ``m_axis_tvalid`` and
+``s_axis_tready`` are low from the second edge of a core reset until the core
+logic leaves it. The ``core_reset`` run enters the reset with a beat waiting
+after 0, 1, 40, 64, 126 and 127 beats of a segment, with the sink turning ready
+just after the first edge, and requires the waiting beat's data to hold. The
+reset runs start with the sink ready, so a beat offered in a reset at power-up
+is taken and fails. The ``cfg_reset`` run first samples a configuration reset of
+minimum length 1 to 6 edges after the edge that took beat 127, on both
+``cfg_clk`` phases and twice with a commit pending, and requires the segment's
+128 beams, ``NO_STEERING`` unchanged and ``WEIGHT_COMMIT`` of its start from
+the third edge on, and the segment dropped at the first and second. Thirteen
+wrong patches in ``eco/reset_fixes/probes`` are each caught, among them release
+1.4.1's RTL, each mend alone and the five of the clip flag. A valid held from
+the entry register alone has no probe, since with resets of the minimum length
+the core logic's reset empties the FIFO before that register falls, so no port
+tells it from the mend.
+
+========================================  ============================  ============================
+                                          5:1 block                     2:1 derivative
+========================================  ============================  ============================
+spares used                               32 (29 gates, 3 flip-flops)   31 (28 gates, 3 flip-flops)
+of which for the two mends                7 gates                       6 gates
+clusters                                  1, 2, 6, 7, 9, 10, 13, 16,    0, 1, 8, 9, 10, 16, 17, 34,
+                                          20, 24, 25, 36, 44, cfg3      43, 48, 74, 80, 81, 89, 92,
+                                                                        cfg0
+largest distance to the logic, um         17.2 (a hold buffer)          40.5 (the ``cfg_clk`` copy)
+mean distance, um                         6.5                           7.1
+wire of the entry OR, um / inverters      198.8 / 4                     208.0 / 3
+nets touched and rerouted                 78                            79
+nets rerouted from above M5               0                             1
+masks changed                             8 (V1 to M5)                  10 (V1 to M6)
+``m_axis_tvalid`` setup at SS, 1 GHz, ps  +69.2                         +63.6
+``m_axis_tvalid`` hold at FF, ps          +64.3                         +61.2
+block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +63.6 (the valid), +11.3
+========================================  ============================  ============================
+
+The figures come from the sign-off of each change, runs 48 to 51.
