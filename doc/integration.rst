@@ -14,8 +14,8 @@ flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4),
 and release 1.4.2 is metal revision 2, which keeps the flag and mends two
 faults of the resets (section Changes of release 1.4.2 from release 1.4.1).
 Every figure of the other sections is taken from the hand-off views, final
-reports and sign-off runs of metal revision 2 of each outline, which the
-section Source of the figures names.
+reports and sign-off runs of metal revision 2 of the 5:1 block and of metal
+revision 1 of the derivative, which the section Source of the figures names.
 
 Outline
 -------

@@ -1658,4 +1658,4 @@ masks changed                             8 (V1 to M5)                  10 (V1 t
 block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +63.6 (the valid), +11.3
 ========================================  ============================  ============================
 
-The figures come from the sign-off of each change, runs 48 to 51.
+The figures come from the sign-off of each change at 1 GHz, runs 48 and 49.

@@ -53,6 +53,13 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 42   47de5e0  change, sign-off  +67.4      0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
 43   47de5e0  change, sign-off  +243.8     0          +11.3   0 tracks     0      9,588       64,048        :doc:`clip_flag`
 44   18eec0f  release sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`release_1_4_1`
+45   fda1dfe  sign-off, bases   +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
+46   3c602f4  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
+47   3c602f4  change, sign-off  +63.6      0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
+48   3c602f4  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
+49   3c602f4  change, sign-off  +63.6      0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
+50   3c602f4  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
+51   3c602f4  change, sign-off  \-         0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -117,3 +124,14 @@ and both changes to the same final DEFs and signed off all eight
 configurations. Its row gives the 5:1 block's change at 1 GHz, with the
 figures of run 40; the derivative's change has those of run 42, and the bases
 those of runs 36 and 39.
+
+Runs 45 to 51 are of metal revision 2 of both outlines, which keeps the clip
+flag and mends two reset faults. Run 45 signed off the four configurations of
+the two release 1.4 bases again with ``--release``, one after another, with
+release 1.4's figures (its row gives the 5:1 block at 1 GHz). Runs 46 and 47
+signed off the change at 1 GHz on the 5:1 block and the derivative side by
+side and failed the ``rtl`` check alone, whose partner search for the spare
+flip-flops depends on the load; runs 48 to 51 signed off the change at both
+grades on each outline one at a time, each with ``--record``. Their overflow
+is that of the change's own global route of the touched nets, and cell area
+and cells are the bases', since the change adds none.

@@ -23,22 +23,21 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure of the table comes from run 44, the release run of release
-1.4.1 (commit `18eec0f`), on the final layouts of metal revision 1 of each
-outline (the clip flag), recorded in
-[runs/release_1_4_1.rst](runs/release_1_4_1.rst). The same run signed off
-both release 1.4 bases again with release 1.4's figures (run 39,
+Every figure of the table comes from the sign-off of metal revision 2 of each
+outline (runs 48 to 51, commit `3c602f4`, recorded in
+[runs/reset_fixes.rst](runs/reset_fixes.rst)). Run 45 signed off both release 1.4 bases again at both
+grades with the release bars, with release 1.4's figures (run 39,
 [runs/release_1_4.rst](runs/release_1_4.rst)), and every target below held
 there too.
 
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
 |---|---|---|---|---|---|---|
 | core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +67.4 ps | +243.8 ps | `slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +63.6 ps (`m_axis_tvalid`) | run 51 not ended | `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | +11.3 ps FF, +28.1 ps SS | the same | `slack` |
-| workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | 46.2 mW (estimate) | `power`, goal `power_mw` |
+| workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | run 51 not ended | `power`, goal `power_mw` |
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 | 3,472 | 3,472 | `goals`, `test=workload` |
-| scan shift at 100 MHz, every chain | passes | +5,536 ps setup, 16 chains shifted | the same | +5,580 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
+| scan shift at 100 MHz, every chain | passes | +5,526 ps setup, 16 chains shifted | the same | +5,520 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
 | port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
 | SRAM clock lead over the driving flip-flops at FF | 40 to 160 ps | 60.1 to 152.6 ps | the same | 68.9 to 113.1 ps | the same | `make clock-report` (sign-off's extraction) |
 | outline at 48% utilization, die at most 28,300 um2 | 5:1, pins of release 1.0; 2:1, samples west, beams east, the rest south | 375.3 x 75.06 um (28,170 um2), 48.3% placed, abstract as 1.0's | the same | 234.36 x 117.18 um (27,462 um2), 47.8% placed, abstract as planned | the same | `goals`, `make check-floorplan`, `make abstract-pins` |
@@ -49,10 +48,10 @@ there too.
 | router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.6%, 99.05% | the same | 99.6%, 99.05% | the same | `coverage` |
 | mutants | 85% of all, 70% of control | 100%, 95% | the same | 100%, 95% | the same | `mutants` |
-| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 25 used | the same | 1,836, 25 used | the same | `make check-spares` |
-| REVISION | metal revision 1 of the outline | 0x00001301 | the same | 0x00001301 | the same | goal `bench_revision`, `make revision-ties` |
-| the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 58 nets, masks V1 to M5 | the same | 60 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
-| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.8 ps, each listed with its reason | 3.5 to 28.8 ps, each listed | 9.3 to 27.7 ps, each listed | the same | `make eco-soc-timing` |
+| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 32 used | the same | 1,836, 31 used | the same | `make check-spares` |
+| REVISION | metal revision 2 of the outline | 0x00001302 | the same | 0x00001302 | the same | goal `bench_revision`, `make revision-ties` |
+| the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 78 nets, masks V1 to M5 | the same | 79 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
+| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.1 ps, each listed with its reason | 3.5 to 28.1 ps, each listed | 9.3 to 28.8 ps, three SS hold groups 0.1 ps beyond their listed ranges (check fails) | not run | `make eco-soc-timing` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
@@ -60,60 +59,102 @@ the SRAMs' assumed 30 mW, which does not depend on the clock, plus the rest of
 the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 1000/850 = 55.9 mW.
 
-## Release 1.4.1
+## Release 1.4.2
 
-Release 1.4.1 is commit `18eec0f`, and its record is
-[runs/release_1_4_1.rst](runs/release_1_4_1.rst). It is metal revision 1 of
-both outlines: the sticky beam-clip flag `STATUS.CLIPPED` (bit 7), set when a
-beam part of a computed beat was saturated, in the rounding register's terms,
-and held until `ENABLE` falls or the core is reset
-([doc/interface.rst](doc/interface.rst), *Registers*). `REVISION` reads
-0x00001301 on both, metal revision 1 of each outline's own sequence. One RTL
-patch, one testbench patch, five wrong patches and one scripted change
-(`eco/clipped/`) serve both outlines, and the change is made in the metal
-layers of each outline's release 1.4 layout, checked against its base
-checksum ([doc/specification.rst](doc/specification.rst), *The clip flag on
-both outlines*). The release run (run 44, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` in a fresh clone) rebuilt both bases, signed them
-off, made both changes and ended in **SIGNOFF PASS** for all eight
-configurations and every project check on all four layouts, in 4 hours 48
-minutes on 8 cores.
+Release 1.4.2 is metal revision 2 of both outlines, made on the release 1.4
+bases like metal revision 1, and its record is
+[runs/reset_fixes.rst](runs/reset_fixes.rst). It keeps the beam-clip flag
+of release 1.4.1 and mends two faults of the resets
+([doc/interface.rst](doc/interface.rst), *Resets*):
+
+- `m_axis_tvalid`, and the beam FIFO's pop with it, is held low from the core
+  reset's entry register, so no beat is taken while the core enters reset.
+- A segment takes its settings (the active bank and its valid bit, `LOADING`
+  and the commit count) three edges after its start, so it keeps them through
+  a configuration reset first sampled after the start.
+
+`REVISION` reads 0x00001302 on both. One RTL patch, one testbench patch with a
+test of each fault, thirteen wrong patches and one scripted change
+(`eco/reset_fixes/`) serve both outlines
+([doc/specification.rst](doc/specification.rst), *Metal revision 2*).
+
+The change is made in the metal layers of each outline's release 1.4 layout,
+checked against its base checksum, with 32 spares on the 5:1 block and 31 on
+the derivative (the clip flag's 25 and 7 or 6 for the mends). Metal revision
+1's folder, `eco/clipped/`, and its four sign-off configurations
+(`signoff/*_clipped*.toml`) stay in the tree outside the build and CI; they run
+at release 1.4.1's commit, `18eec0f`.
+
+No release run has been made for 1.4.2. Each configuration was signed off on
+its own from a clone of the commits named below, and one `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone, which would take about
+five hours, is still to run.
 
 What is closed:
 
-- Both bases rebuilt to their checksums and signed off again at both grades,
-  and the change on both outlines at both grades, with every target of the
-  table: 25 spares each (22 gates, 3 flip-flops), no cell added, moved or
-  resized beyond the revision tie, the 58 and 60 touched nets alone rerouted,
-  the abstract byte for byte the base's, the frozen base layers and clock
-  tree, and `REVISION` 0x00001301 in both netlists.
-- Every project check on all four layouts, each change's views written from
-  the release commit, the patched testbench's bench, coverage and mutants at
-  each change's configurations, its bound assertions, all five wrong patches
-  caught (`make eco-function`), and the views timed as each SoC will time them
-  at both grades (`make eco-soc-timing`).
-- The SoC-level differences from sign-off, 3.5 to 28.8 ps in size, are
-  each listed with its reason, and both arrivals of sign-off's reference
-  registers behind them are read at each corner (`make eco-soc-reference`).
-- The model gives the flag and regenerates the locked vectors byte for byte,
-  and its four edge cases (`eco/clipped/cases`) play in the `extremes` run.
+- Both bases rebuilt to their checksums and signed off again at both grades
+  with the release bars (run 45, from a clone of `fda1dfe` that moved to
+  `3c602f4` during the run; the two differ only in the change's testbench
+  patch), with every project check and their views.
+- Metal revision 2 signed off with every target of the table on the 5:1 block
+  at both grades and on the derivative at 1 GHz (runs 48 to 50, commit
+  `3c602f4`, each with `--record`): SIGNOFF PASS, with the equivalence of
+  each final netlist to the patched RTL's synthesis and to the patched RTL
+  itself.
+- Both faults are tested by the change's testbench patch, and release 1.4.1's
+  RTL fails both tests (`reset_faults_unmended` among the probes). The patched
+  testbench passes its bench, coverage and mutants at each change
+  configuration, its bound assertions pass, and all thirteen wrong patches are
+  caught (`make eco-function`, run on the same patches in a worktree of its
+  own, not in the sign-off clone).
+- On each change's final layout: no cell added, moved or resized beyond the
+  revision tie, the 78 and 79 touched nets alone rerouted, the abstract byte
+  for byte the base's, the frozen base layers and clock tree, the masks V1 to
+  M5 (5:1) and V1 to M6 (2:1) as for metal revision 1, `REVISION` 0x00001302
+  in both netlists, and the scan shift, reset, spare, wiring, feed-point and
+  clock checks (`make eco-checks`).
+- The 5:1 block's views timed as its SoC will at both grades (`make
+  eco-soc-timing`), with every difference from sign-off listed and both
+  probes caught.
 
 What is open or weak:
 
-- The derivative's change reroutes one net of the read multiplexer that ran on
-  M6, so it needs ten new masks (V1 to M6) where the 5:1 block's needs eight.
-  Its `cfg_clk` copy of `ENABLE` stands 40.5 um from the register, beyond the
-  30 um reach of the spare plan.
+- The change's first sign-offs at 1 GHz (runs 46 and 47), run side by side
+  under load, failed the `rtl` check: it found no partner for the spare
+  flip-flops of the clip flag, so bit 7 of the read data went unproved. The
+  same check passed alone on the same netlists and in runs 48 to 51, which ran
+  at most two at a time beside lighter jobs only.
+- On the derivative's views at 1 GHz, `make eco-soc-timing` fails: three
+  groups of hold at SS differ from sign-off by 0.1 ps more than their listed
+  ranges. Sign-off's reference register at SS moved with metal revision 2,
+  and the derivative's ranges and reasons were not renewed from the new
+  reading; its standard grade was not timed at the SoC level.
+- The derivative's change at 850 MHz (run 51) had passed every check it had
+  reached but had not ended when this commit was made, so that configuration
+  is not yet signed off. The derivative's figures in the integration notes are
+  still those of metal revision 1.
+- The release run of 1.4.2 has not been made, so no single run has rebuilt
+  both bases and both changes and signed off all eight configurations.
+- A valid held from the reset's entry register alone, a plausible wrong mend,
+  cannot be told from the mend at the ports with resets of the minimum length,
+  so it has no probe. The power-up case of the core reset test depends on the
+  random start state in the sign-off's simulator (it caught release 1.4.1 with
+  the bench's seeds, and every time in the four-state simulator); the entry
+  trials catch the fault whatever the seed.
+- The drop of a segment by a configuration reset first sampled at or before
+  its start is tested without a pending commit only.
+- The start latch moved two edges earlier with the settings, so the segment's
+  steering copy starts two cycles earlier; no figure of the interface moves,
+  and no run measured the host store access latency in that window.
+- The derivative's change needs ten new masks (V1 to M6) where the 5:1 block's
+  needs eight, and its `cfg_clk` copy of `ENABLE` stands 40.5 um from the
+  register, beyond the 30 um reach of the spare plan.
 - No group of the SoC-level timing agrees with sign-off within 2 ps: each
   differs by the offset of sign-off's reference register from the mean
-  insertion delay, with the model's arcs of a few inputs up to 5.4 ps beyond
-  it.
-- The edge cases put only I parts of beam 0 on an edge of the rule.
-- The release run took 4 hours 48 minutes, one configuration after another;
-  two sign-offs at once (`SIDE_BY_SIDE=1`) would need about twice the 27 GB
-  that one at 8 cores took, of the machine's 47 GB.
+  insertion delay, with the model's arcs of a few inputs beyond it.
+- The clip flag's edge cases put only I parts of beam 0 on an edge of the rule.
 - In the derivative the cfg_clk registers at the crossings arrive 22.4 ps
-  after the core_clk registers at SS (10.9 ps at FF), against 5.6 ps in the
+  after the core_clk registers at SS (10.9 ps at FF), against 5.7 ps in the
   5:1 block; the crossing paths pass with these arrivals.
 - The 5:1 block keeps release 1.3's weaknesses: the lane and reciprocal paths
   at 1 GHz with about 42 ps for a late fix, and the steering store's SRAM lead
@@ -136,6 +177,7 @@ the figures and what was left open.
 
 | release | commit | what it brought | record |
 |---|---|---|---|
+| 1.4.1 | `18eec0f` | metal revision 1 of both outlines: the sticky beam-clip flag `STATUS.CLIPPED`, made by one scripted change (`eco/clipped/`) on each outline's release 1.4 layout | [runs/release_1_4_1.rst](runs/release_1_4_1.rst) |
 | 1.4 | `94ed8a3` | the 2:1 derivative for a second SoC, from release 1.3's netlist with its own floorplan, pins, grid and clock structure, and the 5:1 block rebuilt to release 1.3's final DEF, each the base of its own metal revisions | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.3 | `e6f4f80` | a new all-layer base for core_clk at 1 GHz on release 1.0's die and pins, signed off at 1 GHz and at 850 MHz on one layout, with `STATUS.STALL` in the RTL and `REVISION` 0x00001300 | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.2.1 | `3469e5f` | metal revision 1 of release 1.2: the sticky input-stall flag `STATUS.STALL`, made in the metal layers alone by a scripted, checked change on release 1.2's layout | [runs/release_1_2_1.rst](runs/release_1_2_1.rst) |
@@ -176,18 +218,17 @@ proof of the placed netlist against the RTL and the early sign-off of the
 placed layout. For the 5:1 block it also compares the placed DEF with release
 1.3's (`make placed-base`). Beside the layouts it runs the patched testbench of
 each metal-only change (`make eco-bench`); the change's probes, bound
-assertions and coverage run in `make signoff`. It passed in 10 minutes 10
-seconds at `e088541`, the record of the release run of 1.4.1, in a fresh clone
-with an empty `HOME`, with the testbenches, the layouts and the patched
-testbench side by side. One after another, as before, it had taken 20 minutes
-25 seconds at `6c28b4c` with the patched testbench added.
+assertions and coverage run in `make signoff`. It passed in 11 minutes 45
+seconds at `b2a9214`, the last commit of metal revision 2's sources and tests,
+in a fresh clone with an empty `HOME`, with the testbenches, the layouts and the
+patched testbench side by side, while two sign-offs ran beside it.
 
     make signoff THREADS=8
 
 rebuilds everything from synthesis to GDS for both outlines, runs the whole
 sign-off of each outline at 1 GHz and at 850 MHz on its layout, then each
 layout's own checks and hand-off views, then makes each metal-only change
-(`ECO_NAMES`, now `clipped`) on each outline and does the same for it, with
+(`ECO_NAMES`, now `reset_fixes`) on each outline and does the same for it, with
 the SoC-level timing of its views, then the change's bound assertions and
 wrong patches, and last the testbench's bound checks
 (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
@@ -209,7 +250,8 @@ derivative) from its folder in `eco/`, as the specification's *Metal-only
 changes* describes, and `make soc-timing` times an outline's views at one
 grade as its SoC will, and `make soc-reference` reads the late and early clock
 arrival at sign-off's reference registers, which set the differences that it
-lists; release 1.2.1's change builds from its own commit. `scripts/path_classes.tcl` lists the endpoints of a
+lists; release 1.2.1's change builds from its own commit, and release 1.4.1's
+(`eco/clipped/`) from `18eec0f`. `scripts/path_classes.tcl` lists the endpoints of a
 layout below a margin, and `scripts/path_classes.py` groups them by path
 class and unit. The layout runs on six threads whatever `THREADS` is, and
 needs a host that gives it six. Build outputs go to `build/`.
