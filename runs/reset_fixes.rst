@@ -36,7 +36,7 @@ run  configuration                                           commit       flags 
 48   ``signoff/turin_mvdr_reset_fixes.toml``                 ``3c602f4``  record   12, paired  PASS
 49   ``signoff/turin_mvdr_2to1_reset_fixes.toml``            ``3c602f4``  record   9, paired   PASS
 50   ``signoff/turin_mvdr_reset_fixes_850.toml``             ``3c602f4``  record   6, paired   PASS
-51   ``signoff/turin_mvdr_2to1_reset_fixes_850.toml``        ``3c602f4``  record   6, paired   running
+51   ``signoff/turin_mvdr_2to1_reset_fixes_850.toml``        ``3c602f4``  record   6, paired   PASS
 ===  ======================================================  ===========  =======  ==========  ===========
 
 Each ran in a clone of the commit named, with the locked files beside it. The
@@ -100,8 +100,13 @@ Runs 49 and 50, the derivative's change at 1 GHz and the 5:1 block's at 850 MHz:
            figures: ... power_mw=46.802 period_ns=1.1764 setup_slack_ns=0.20863 hold_slack_ns=0.010943 ...
            SIGNOFF PASS turin_mvdr_reset_fixes_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Run 51 had passed every check that it had reached, and had not ended, when
-this record was written.
+Run 51, the derivative's change at 850 MHz:
+
+.. code-block:: text
+
+   run 51  PASS  rtl          7 of 7 items passed, 2284 s
+           figures: ... power_mw=46.195 period_ns=1.1764 setup_slack_ns=0.23997 hold_slack_ns=0.011281 ...
+           SIGNOFF PASS turin_mvdr_2to1_reset_fixes_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen bases
 ----------------
@@ -144,7 +149,7 @@ Before and after
 figure                           5:1 rev. 1    5:1 rev. 2    2:1 rev. 1    2:1 rev. 2
 ===============================  ============  ============  ============  ============
 setup at SS, 1 GHz, ps           +32.2         +32.2         +67.4         +63.6
-setup at SS, 850 MHz, ps         +208.6        +208.6        +243.8        \-       
+setup at SS, 850 MHz, ps         +208.6        +208.6        +243.8        +240.0   
 hold at FF, ps                   +10.9         +10.9         +11.3         +11.3
 workload power at TT, 1 GHz, mW  49.5          49.5          48.8          48.8
 spares used                      25            32            25            31

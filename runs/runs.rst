@@ -59,7 +59,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 48   3c602f4  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
 49   3c602f4  change, sign-off  +63.6      0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
 50   3c602f4  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
-51   3c602f4  change, sign-off  \-         0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
+51   3c602f4  change, sign-off  +240.0     0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The

@@ -83,6 +83,20 @@ turin_mvdr_2to1_reset_fixes,setup_slack_ns,0.06357
 turin_mvdr_2to1_reset_fixes,synth_cells,53154
 turin_mvdr_2to1_reset_fixes,timed_endpoints,40394
 turin_mvdr_2to1_reset_fixes,wire_length_um,504843
+turin_mvdr_2to1_reset_fixes_850,bench_revision,4866
+turin_mvdr_2to1_reset_fixes_850,bench_segment_cycles,3472
+turin_mvdr_2to1_reset_fixes_850,cell_area_um2,9588.06
+turin_mvdr_2to1_reset_fixes_850,core_area_um2,26707.6
+turin_mvdr_2to1_reset_fixes_850,die_area_um2,27462.3
+turin_mvdr_2to1_reset_fixes_850,excepted_endpoints,0
+turin_mvdr_2to1_reset_fixes_850,exceptions,4
+turin_mvdr_2to1_reset_fixes_850,hold_slack_ns,0.011281
+turin_mvdr_2to1_reset_fixes_850,period_ns,1.1764
+turin_mvdr_2to1_reset_fixes_850,power_mw,46.1952
+turin_mvdr_2to1_reset_fixes_850,setup_slack_ns,0.23997
+turin_mvdr_2to1_reset_fixes_850,synth_cells,53154
+turin_mvdr_2to1_reset_fixes_850,timed_endpoints,40394
+turin_mvdr_2to1_reset_fixes_850,wire_length_um,504843
 turin_mvdr_850,bench_revision,4864
 turin_mvdr_850,bench_segment_cycles,3472
 turin_mvdr_850,cell_area_um2,9782.35

@@ -33,9 +33,9 @@ there too.
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
 |---|---|---|---|---|---|---|
 | core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +63.6 ps (`m_axis_tvalid`) | run 51 not ended | `slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +63.6 ps (`m_axis_tvalid`) | +240.0 ps | `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | +11.3 ps FF, +28.1 ps SS | the same | `slack` |
-| workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | run 51 not ended | `power`, goal `power_mw` |
+| workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | 46.2 mW (estimate) | `power`, goal `power_mw` |
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 | 3,472 | 3,472 | `goals`, `test=workload` |
 | scan shift at 100 MHz, every chain | passes | +5,526 ps setup, 16 chains shifted | the same | +5,520 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
 | port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
@@ -96,11 +96,10 @@ What is closed:
   with the release bars (run 45, from a clone of `fda1dfe` that moved to
   `3c602f4` during the run; the two differ only in the change's testbench
   patch), with every project check and their views.
-- Metal revision 2 signed off with every target of the table on the 5:1 block
-  at both grades and on the derivative at 1 GHz (runs 48 to 50, commit
-  `3c602f4`, each with `--record`): SIGNOFF PASS, with the equivalence of
-  each final netlist to the patched RTL's synthesis and to the patched RTL
-  itself.
+- Metal revision 2 of each outline signed off at both grades with every
+  target of the table (runs 48 to 51, commit `3c602f4`, each with `--record`):
+  SIGNOFF PASS in all four configurations, with the equivalence of each final
+  netlist to the patched RTL's synthesis and to the patched RTL itself.
 - Both faults are tested by the change's testbench patch, and release 1.4.1's
   RTL fails both tests (`reset_faults_unmended` among the probes). The patched
   testbench passes its bench, coverage and mutants at each change
@@ -129,10 +128,8 @@ What is open or weak:
   ranges. Sign-off's reference register at SS moved with metal revision 2,
   and the derivative's ranges and reasons were not renewed from the new
   reading; its standard grade was not timed at the SoC level.
-- The derivative's change at 850 MHz (run 51) had passed every check it had
-  reached but had not ended when this commit was made, so that configuration
-  is not yet signed off. The derivative's figures in the integration notes are
-  still those of metal revision 1.
+- The derivative's figures in the integration notes are still those of metal
+  revision 1; they were not renewed from runs 49 and 51.
 - The release run of 1.4.2 has not been made, so no single run has rebuilt
   both bases and both changes and signed off all eight configurations.
 - A valid held from the reset's entry register alone, a plausible wrong mend,
