@@ -14,8 +14,8 @@ flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4),
 and release 1.4.2 is metal revision 2, which keeps the flag and mends two
 faults of the resets (section Changes of release 1.4.2 from release 1.4.1).
 Every figure of the other sections is taken from the hand-off views, final
-reports and sign-off runs of metal revision 2 of the 5:1 block and of metal
-revision 1 of the derivative, which the section Source of the figures names.
+reports and sign-off runs of metal revision 2 of each outline, which the
+sections Source of the figures and Views and figures name.
 
 Outline
 -------
@@ -432,7 +432,7 @@ that configuration lists for paths through the same ports. A difference of
 more than 2 ps fails unless ``scripts/soc_expected.toml`` lists it with its
 reason and range.
 
-On the views of release 1.4's release run (run 39) every group differs from
+On the views of metal revision 2 (runs 48 to 51) every group differs from
 sign-off by the offset of sign-off's reference register from the mean
 insertion delay. Sign-off counts each budget from the register nearest the
 mean, at that register's late arrival for setup and its early arrival for
@@ -445,12 +445,12 @@ the view's slack less sign-off's in ps, are the same at both grades.
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 outline  corner  offset core_clk  offset cfg_clk  core_clk inputs  core_clk outputs  cfg_clk inputs  cfg_clk outputs
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
-5:1      SS      28.2, 28.0       22.5, 22.4      +25.2 to +27.8   -28.2 to -27.3    +17.3 to +22.5  -23.0 to -22.4
-5:1      TT      21.5, 21.2       15.9, 16.4      +20.1 to +21.6   -21.8 to -20.9    +14.4 to +16.4  -16.6 to -16.1
-5:1      FF      17.5, 17.2       11.6, 13.4      +16.3 to +17.6   -17.8 to -17.2    +9.6 to +13.3   -13.5 to -11.8
-2:1      SS      24.0, 23.7       20.2, 20.1      +19.3 to +27.7   -24.7 to -23.8    +15.1 to +20.5  -21.1 to -20.5
-2:1      TT      18.5, 18.2       14.8, 14.8      +15.8 to +22.0   -18.6 to -17.7    +11.6 to +14.9  -15.2 to -14.9
-2:1      FF      14.5, 14.4       11.5, 11.6      +12.4 to +18.3   -14.9 to -14.4    +9.6 to +11.8   -12.0 to -11.8
+5:1      SS      27.5, 27.4       22.5, 22.3      +25.0 to +27.7   -28.1 to -27.2    +17.4 to +22.5  -22.9 to -22.5
+5:1      TT      21.5, 21.2       15.9, 16.4      +20.1 to +21.7   -21.7 to -20.9    +14.4 to +16.4  -16.6 to -16.1
+5:1      FF      17.5, 17.2       11.6, 13.4      +16.3 to +17.6   -17.7 to -17.2    +9.5 to +13.3   -13.5 to -11.7
+2:1      SS      25.1, 24.8       20.2, 20.1      +20.2 to +28.8   -25.4 to -24.9    +14.8 to +20.2  -20.7 to -20.2
+2:1      TT      17.7, 17.4       14.8, 14.8      +15.5 to +21.6   -18.2 to -17.4    +11.5 to +14.8  -15.2 to -14.8
+2:1      FF      15.1, 15.0       11.5, 11.6      +13.0 to +18.8   -15.4 to -15.0    +9.3 to +11.6   -11.8 to -11.5
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 
 Each offset gives first the late arrival at sign-off's reference register less
@@ -459,26 +459,25 @@ less the early arrival, which sets the hold differences. ``make
 soc-reference`` (``make eco-soc-reference ECO_NAME=reset_fixes`` for a change, at
 both grades) reads both arrivals from a timer session on sign-off's own
 database, parasitics, libraries and resolved constraints of each corner, one
-session a corner. They were read on the sign-off runs of metal revision 1
-(runs 40 to 43), whose clock trees are their bases' unchanged, and are the
-same at both grades. Beyond the offset, the models' arcs of a few inputs give
+session a corner. They were read on the sign-off runs of metal revision 2
+(runs 48 to 51), whose clock trees are their bases' unchanged, and are the
+same at both grades; the register nearest the mean moved with the change at
+SS on both outlines and at TT and FF on the derivative, which moved the
+offsets by up to 1.1 ps. Beyond the offset, the models' arcs of a few inputs give
 up to 5.4 ps less slack than sign-off's listed paths (the AXI4-Lite inputs,
 and the derivative's ``m_axis_tready`` at SS), and those of the derivative's
-``scan_in`` up to 4.0 ps more in hold. At the standard grade the AXI4-Lite
+``scan_in`` up to 4.2 ps more in hold. At the standard grade the AXI4-Lite
 setup at SS is not comparable: an internal path of less slack ends at
 ``u_host.phase[1]``, and sign-off's list, which keeps one path for each
 endpoint, leaves out the ``s_axil_bready`` path there. Every slack at the SoC
-is positive. The least setup slacks at 1 GHz are +91.5 ps for the 5:1 block
-and +129.1 ps for the derivative. The least hold slacks, +25.8 ps on the 5:1
-block's AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs, both
-at FF, are 13.5 and 14.4 ps below sign-off's figures.
+is positive. The least setup slacks at 1 GHz are +41.4 ps for the 5:1 block
+and +38.3 ps for the derivative, both on ``m_axis_tvalid`` at SS. The least
+hold slacks, +25.8 ps on the 5:1 block's AXI4-Lite outputs and +23.1 ps on
+the derivative's beam outputs, both at FF, are 13.5 and 15.0 ps below
+sign-off's figures.
 
-On the views of metal revision 2 the check passes at both grades on the 5:1
-block. On the derivative at 1 GHz three groups of hold at SS
-(``beams_ready``, ``core_reset``, ``scan_in``) lie 0.1 ps beyond their listed
-ranges, since sign-off's reference register at SS moved with the change, and
-the check fails there until the derivative's ranges are renewed. The offsets
-above are those of metal revision 1.
+On the views of metal revision 2 the check passes on both outlines at both
+grades.
 
 The check is repeated for one outline and grade with, for example::
 
@@ -829,13 +828,13 @@ The derivative's slack in each mode and corner is timed as in section Timing.
 ========  =======  ======  ==========  =========  =========================
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
-1 GHz     func     SS      +65.8       +28.1      ``timing_func_ss.rpt``
-1 GHz     func     TT      +222.6      +18.6      ``timing_func_tt.rpt``
-1 GHz     func     FF      +284.2      +11.3      ``timing_func_ff.rpt``
-standard  func850  SS      +242.2      +28.1      ``timing_func850_ss.rpt``
-standard  func850  FF      +460.6      +11.3      ``timing_func850_ff.rpt``
-both      shift    SS      +5578.3     +28.1      ``timing_shift_ss.rpt``
-both      shift    FF      +5754.1     +11.3      ``timing_shift_ff.rpt``
+1 GHz     func     SS      +34.6       +28.1      ``timing_func_ss.rpt``
+1 GHz     func     TT      +172.6      +18.6      ``timing_func_tt.rpt``
+1 GHz     func     FF      +254.3      +11.3      ``timing_func_ff.rpt``
+standard  func850  SS      +211.0      +28.1      ``timing_func850_ss.rpt``
+standard  func850  FF      +430.7      +11.3      ``timing_func850_ff.rpt``
+both      shift    SS      +5491.2     +28.1      ``timing_shift_ss.rpt``
+both      shift    FF      +5716.9     +11.3      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
 .. end of figures
@@ -877,16 +876,16 @@ below.
 
 .. figures: 2to1 source, written by scripts/integration_figures.py
 
-==========================================================  ==================================================================================================
+==========================================================  ======================================================================================================
 figures                                                     source
-==========================================================  ==================================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit 18eec0f2c90e, from the final DEF whose SHA-256 begins with 27f98261b1a0
-port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_clipped/final/clock_report.log``
+==========================================================  ======================================================================================================
+outline, pins, constraints, slack, insertion delay, straps  views of commit 3c602f457849-dirty, from the final DEF whose SHA-256 begins with 53ad87946729
+port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_reset_fixes/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
-power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_clipped``
-power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_clipped_850``
-scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1_clipped/final/turin_mvdr.def``
-==========================================================  ==================================================================================================
+power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_reset_fixes``
+power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_reset_fixes_850``
+scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1_reset_fixes/final/turin_mvdr.def``
+==========================================================  ======================================================================================================
 
 .. end of figures
 
@@ -929,7 +928,11 @@ flag. For an SoC that carries either outline:
   ``m_axis_tvalid``, which now starts at the reset's entry and delay registers
   at the west end: +69.2 ps at SS at 1 GHz on the 5:1 block, and +63.6 ps on
   the derivative, where it is the least setup slack of the layout. Its hold at
-  FF is +64.3 and +61.2 ps.
+  FF is +64.3 and +61.2 ps. The derivative's own ``func`` report at SS
+  (section Views and figures) gives +34.6 ps for it, since the view's
+  constraints count the output budget from the early arrival at their
+  reference register, less the clock reconvergence pessimism, and at the SoC
+  it gives +41.4 and +38.3 ps (section Timing the block at the SoC).
 
 Changes of release 1.4.1 from release 1.4
 -------------------------------------------

@@ -179,9 +179,34 @@ GHz it failed by 0.1 ps on three groups of hold at SS:
 ``u_core.u_file.g_entry[0].word[4]``, late 311.7 ps and early 261.8 ps around
 a mean of 286.6 ps (+25.1 and +24.8 ps), where metal revision 1 gave
 ``product_im[32]`` of lane 1 at +24.0 and +23.7 ps. The ranges and reasons of
-``scripts/soc_expected.toml`` for the derivative were not renewed from that
-reading, so the check stays failed. The derivative's standard grade was not
-timed at the SoC level.
+``scripts/soc_expected.toml`` for the derivative had not been renewed from
+that reading.
+
+``make eco-soc-reference`` then read both changes' sign-off runs (48 to 51) at
+both grades, with the same registers and arrivals at both. Against metal
+revision 1 the register at SS moved on both outlines (the 5:1 block's to
+``u_beams.m_axis_tdata[41]``, +27.5 and +27.4 ps where metal revision 1 gave
++28.2 and +28.0 ps), and on the derivative also at TT (``product_im[1]`` of
+lane 1, +17.7 and +17.4 ps against +18.5 and +18.2 ps) and at FF
+(``u_core.u_normalizer.write_address[3]``, +15.1 and +15.0 ps against +14.5
+and +14.4 ps). Every difference of the derivative's ``core_clk`` groups moved
+with its corner's offset, so each of its listed ranges moved by the change of
+the offset, with the same spread for the models' arcs; the 5:1 block's ranges
+still held every difference and only their reasons were renewed. The 850 MHz
+reasons of the AXI4-Lite setup at SS were renewed from the new 1 GHz figures.
+With these, the check passes on the derivative's views at both grades as on
+the 5:1 block's:
+
+.. code-block:: text
+
+   make OUTLINE=2to1 ECO_NAME=reset_fixes eco-soc-timing
+   soc timing: PASS, 54 slacks, 54 listed differences beyond 2.0 ps    (1 GHz)
+   soc timing: PASS, 54 slacks, 54 listed differences beyond 2.0 ps    (850 MHz)
+   probe arc: failed as it must
+   probe pin: failed as it must
+
+The least margin of a difference to its listed range is 0.3 ps, the
+derivative's ``core_reset`` hold at TT (+18.1 ps in +14.0 to +18.4 ps).
 
 What was not run or stays open
 ------------------------------

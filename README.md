@@ -51,7 +51,7 @@ there too.
 | spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 32 used | the same | 1,836, 31 used | the same | `make check-spares` |
 | REVISION | metal revision 2 of the outline | 0x00001302 | the same | 0x00001302 | the same | goal `bench_revision`, `make revision-ties` |
 | the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 78 nets, masks V1 to M5 | the same | 79 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
-| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.1 ps, each listed with its reason | 3.5 to 28.1 ps, each listed | 9.3 to 28.8 ps, three SS hold groups 0.1 ps beyond their listed ranges (check fails) | not run | `make eco-soc-timing` |
+| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.1 ps, each listed with its reason | 3.5 to 28.1 ps, each listed | 9.3 to 28.8 ps, each listed | 9.3 to 28.8 ps, each listed | `make eco-soc-timing` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
@@ -112,9 +112,15 @@ What is closed:
   M5 (5:1) and V1 to M6 (2:1) as for metal revision 1, `REVISION` 0x00001302
   in both netlists, and the scan shift, reset, spare, wiring, feed-point and
   clock checks (`make eco-checks`).
-- The 5:1 block's views timed as its SoC will at both grades (`make
-  eco-soc-timing`), with every difference from sign-off listed and both
-  probes caught.
+- Each change's views timed as its SoC will at both grades (`make
+  eco-soc-timing`, on the views and sign-off runs of runs 48 to 51), with
+  every difference from sign-off listed with its reason and both probes
+  caught. The listed offsets and reasons were renewed from `make
+  eco-soc-reference` on those runs, since sign-off's reference register moved
+  with the change.
+- The integration notes' figures of both outlines are those of metal
+  revision 2, written by `scripts/integration_figures.py` from the views and
+  sign-off runs of runs 48 to 51.
 
 What is open or weak:
 
@@ -123,13 +129,6 @@ What is open or weak:
   flip-flops of the clip flag, so bit 7 of the read data went unproved. The
   same check passed alone on the same netlists and in runs 48 to 51, which ran
   at most two at a time beside lighter jobs only.
-- On the derivative's views at 1 GHz, `make eco-soc-timing` fails: three
-  groups of hold at SS differ from sign-off by 0.1 ps more than their listed
-  ranges. Sign-off's reference register at SS moved with metal revision 2,
-  and the derivative's ranges and reasons were not renewed from the new
-  reading; its standard grade was not timed at the SoC level.
-- The derivative's figures in the integration notes are still those of metal
-  revision 1; they were not renewed from runs 49 and 51.
 - The release run of 1.4.2 has not been made, so no single run has rebuilt
   both bases and both changes and signed off all eight configurations.
 - A valid held from the reset's entry register alone, a plausible wrong mend,
