@@ -596,9 +596,9 @@ slot of a second SoC. Its ports, registers, resets, cycle figures and
 of the first SoC and is rebuilt unchanged. What the other sections require of
 the SoC holds for the derivative as well, the clock pins' 10 ps limit, scan
 shift and the production SRAM included, and this section gives what differs.
-The figures in its text are planned. The measured figures stand in tables that
-are written from the derivative's own release run, and each table reads
-*(release run)* until then.
+The figures in its text are planned. The measured figures stand in tables
+written from the views and sign-off runs that section Views and figures
+names, those of the release run of 1.4.2.
 
 The planned die is 234.36 um wide and 117.18 um tall (27,462 um2, exactly 2 to
 1). The views describe it in orientation N, with the sample pins on the west
@@ -879,7 +879,7 @@ below.
 ==========================================================  ======================================================================================================
 figures                                                     source
 ==========================================================  ======================================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit 3c602f457849-dirty, from the final DEF whose SHA-256 begins with 53ad87946729
+outline, pins, constraints, slack, insertion delay, straps  views of commit c56a0a0b2917, from the final DEF whose SHA-256 begins with 53ad87946729
 port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_reset_fixes/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
 power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_reset_fixes``
@@ -1088,9 +1088,10 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures of the 5:1 block come from runs 48 and 50 of ``runs/runs.rst``,
-the sign-off of its metal revision 2 at both grades. Its views were built in
-a clone of commit |views_commit| from the final DEF whose SHA-256 begins with
+The figures of the 5:1 block come from run 52 of ``runs/runs.rst``, the
+release run of 1.4.2, which signed off its metal revision 2 at both grades
+with the figures of runs 48 and 50. Its views were built in a clone of commit
+|views_commit| from the final DEF whose SHA-256 begins with
 |final_def|, as their manifest gives. The sign-off runs of the 1 GHz grade in
 |signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
 that DEF and ended in SIGNOFF PASS.
@@ -1130,7 +1131,7 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: e2059f4199c7
+.. |views_commit| replace:: c56a0a0b2917
 .. |final_def| replace:: 5beb60c302f8
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06

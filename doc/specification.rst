@@ -1658,4 +1658,5 @@ masks changed                             8 (V1 to M5)                  10 (V1 t
 block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +63.6 (the valid), +11.3
 ========================================  ============================  ============================
 
-The figures come from the sign-off of each change at 1 GHz, runs 48 and 49.
+The figures come from the sign-off of each change at 1 GHz, runs 48 and 49,
+which the release run of 1.4.2, run 52, gave again.

@@ -211,16 +211,14 @@ derivative's ``core_reset`` hold at TT (+18.1 ps in +14.0 to +18.4 ps).
 What was not run or stays open
 ------------------------------
 
-- No release run of 1.4.2: no single ``make signoff THREADS=8
-  SIGNOFF_FLAGS=--release`` from a fresh clone has rebuilt both bases and both
-  changes and signed off all eight configurations. The change's four
-  configurations ran with ``--record`` and not with ``--release``, since one
-  run can't do both.
-- ``make eco-function`` (the bound assertions and the wrong patches) ran on
-  the same patches in a worktree of its own, not in the sign-off clone.
+- The change's four configurations ran here with ``--record``, not with
+  ``--release``, since one run can't do both; the release run of 1.4.2 (run
+  52, :doc:`release_1_4_2`) then signed off all eight configurations with
+  the release bars, from a fresh clone to the same final DEFs, and ran ``make
+  eco-function`` in its own clone.
 - The ``rtl`` check's partner search failed under load in runs 46 and 47, and
-  passed alone and in runs 48 to 51. A release run that runs configurations
-  side by side may meet the same failure.
+  passed alone, in runs 48 to 51 and in all eight configurations of run 52,
+  which ran two at a time on 7 cores each. Its cause is not known.
 - A valid held from the entry register alone has no probe (specification,
   *Metal revision 2*), and the drop of a segment by a configuration reset at
   or before its start is tested without a pending commit only.

@@ -60,6 +60,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 49   3c602f4  change, sign-off  +63.6      0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
 50   3c602f4  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
 51   3c602f4  change, sign-off  +240.0     0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
+52   c56a0a0  release sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`release_1_4_2`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The

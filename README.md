@@ -23,9 +23,10 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure of the table comes from the sign-off of metal revision 2 of each
-outline (runs 48 to 51, commit `3c602f4`, recorded in
-[runs/reset_fixes.rst](runs/reset_fixes.rst)). Run 45 signed off both release 1.4 bases again at both
+Every figure of the table comes from the release run of 1.4.2 (run 52, commit
+`c56a0a0`, recorded in [runs/release_1_4_2.rst](runs/release_1_4_2.rst)),
+which signed off metal revision 2 of each outline at both grades with the
+figures of runs 48 to 51 ([runs/reset_fixes.rst](runs/reset_fixes.rst)). Run 45 signed off both release 1.4 bases again at both
 grades with the release bars, with release 1.4's figures (run 39,
 [runs/release_1_4.rst](runs/release_1_4.rst)), and every target below held
 there too.
@@ -61,8 +62,9 @@ the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 
 ## Release 1.4.2
 
-Release 1.4.2 is metal revision 2 of both outlines, made on the release 1.4
-bases like metal revision 1, and its record is
+Release 1.4.2 is commit `c56a0a0`, metal revision 2 of both outlines, made on
+the release 1.4 bases like metal revision 1. Its release run is recorded in
+[runs/release_1_4_2.rst](runs/release_1_4_2.rst) and the change's making in
 [runs/reset_fixes.rst](runs/reset_fixes.rst). It keeps the beam-clip flag
 of release 1.4.1 and mends two faults of the resets
 ([doc/interface.rst](doc/interface.rst), *Resets*):
@@ -85,27 +87,27 @@ the derivative (the clip flag's 25 and 7 or 6 for the mends). Metal revision
 (`signoff/*_clipped*.toml`) stay in the tree outside the build and CI; they run
 at release 1.4.1's commit, `18eec0f`.
 
-No release run has been made for 1.4.2. Each configuration was signed off on
-its own from a clone of the commits named below, and one `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` from a fresh clone, which would take about
-five hours, is still to run.
+In a fresh clone, `make signoff THREADS=7 SIDE_BY_SIDE=1
+SIGNOFF_FLAGS=--release` (run 52, 3 hours 12 minutes, the two outlines side
+by side on 7 cores each) rebuilt both bases to their checksums, made both
+changes, signed off all eight configurations with the release bars and ran
+every project check; each ended in SIGNOFF PASS, and every figure is that of
+the runs before it.
 
 What is closed:
 
-- Both bases rebuilt to their checksums and signed off again at both grades
-  with the release bars (run 45, from a clone of `fda1dfe` that moved to
-  `3c602f4` during the run; the two differ only in the change's testbench
-  patch), with every project check and their views.
-- Metal revision 2 of each outline signed off at both grades with every
-  target of the table (runs 48 to 51, commit `3c602f4`, each with `--record`):
-  SIGNOFF PASS in all four configurations, with the equivalence of each final
-  netlist to the patched RTL's synthesis and to the patched RTL itself.
+- The release run (run 52, commit `c56a0a0`): both bases rebuilt to their
+  checksums and signed off again at both grades, and metal revision 2 of each
+  outline signed off at both grades with every target of the table, all eight
+  configurations in SIGNOFF PASS with the release bars, with the equivalence
+  of each change's final netlist to the patched RTL's synthesis and to the
+  patched RTL itself. Runs 45 and 48 to 51 gave the same figures
+  ([runs/reset_fixes.rst](runs/reset_fixes.rst)).
 - Both faults are tested by the change's testbench patch, and release 1.4.1's
   RTL fails both tests (`reset_faults_unmended` among the probes). The patched
   testbench passes its bench, coverage and mutants at each change
   configuration, its bound assertions pass, and all thirteen wrong patches are
-  caught (`make eco-function`, run on the same patches in a worktree of its
-  own, not in the sign-off clone).
+  caught (`make eco-function`, in run 52).
 - On each change's final layout: no cell added, moved or resized beyond the
   revision tie, the 78 and 79 touched nets alone rerouted, the abstract byte
   for byte the base's, the frozen base layers and clock tree, the masks V1 to
@@ -113,24 +115,24 @@ What is closed:
   in both netlists, and the scan shift, reset, spare, wiring, feed-point and
   clock checks (`make eco-checks`).
 - Each change's views timed as its SoC will at both grades (`make
-  eco-soc-timing`, on the views and sign-off runs of runs 48 to 51), with
-  every difference from sign-off listed with its reason and both probes
-  caught. The listed offsets and reasons were renewed from `make
-  eco-soc-reference` on those runs, since sign-off's reference register moved
-  with the change.
+  eco-soc-timing`), with every difference from sign-off listed with its
+  reason and both probes caught. The listed offsets and reasons were renewed
+  from `make eco-soc-reference` on runs 48 to 51, since sign-off's reference
+  register moved with the change.
 - The integration notes' figures of both outlines are those of metal
   revision 2, written by `scripts/integration_figures.py` from the views and
-  sign-off runs of runs 48 to 51.
+  sign-off runs of run 52.
 
 What is open or weak:
 
 - The change's first sign-offs at 1 GHz (runs 46 and 47), run side by side
   under load, failed the `rtl` check: it found no partner for the spare
   flip-flops of the clip flag, so bit 7 of the read data went unproved. The
-  same check passed alone on the same netlists and in runs 48 to 51, which ran
-  at most two at a time beside lighter jobs only.
-- The release run of 1.4.2 has not been made, so no single run has rebuilt
-  both bases and both changes and signed off all eight configurations.
+  same check passed alone on the same netlists, in runs 48 to 51 and in all
+  eight configurations of run 52, which ran two at a time with nothing else
+  heavy beside them; its cause under load is not known.
+- Run 52 peaked at 45,989 MB of the machine's 48,327 MB of memory, so the
+  release run has little room for more threads or jobs beside it.
 - A valid held from the reset's entry register alone, a plausible wrong mend,
   cannot be told from the mend at the ports with resets of the minimum length,
   so it has no probe. The power-up case of the core reset test depends on the
