@@ -164,7 +164,7 @@ signoff_flags = $(if $(filter undefined,$(origin SIGNOFF_FLAGS_$(1))),$(SIGNOFF_
 # Each outline's base and then its metal-only changes are signed off in turn, and with
 # SIDE_BY_SIDE=1 the two outlines run at once on THREADS cores each. The netlists that
 # both share are made first.
-ECO_NAMES := reset_fixes
+ECO_NAMES := steer_refusal
 SIDE_BY_SIDE ?= 0
 
 signoff:

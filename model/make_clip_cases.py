@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases  # noqa: E402
 import mvdr_model as model  # noqa: E402
 
-CLIP_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "eco", "reset_fixes", "cases")
+CLIP_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "eco", "steer_refusal", "cases")
 
 EDGE_NOISE = 100
 EDGE_LOADING = 0xFFFFFFFF
