@@ -59,16 +59,16 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The frozen netlist comparison leaves out a cell that drives nothing, so the revision
-# bit's move from its low tie to the open high twin counts as one cell added and one
-# removed. The base layers' comparison holds every cell and its place.
+# The frozen netlist comparison leaves out a cell that drives nothing, so the move of
+# revision bits 0 and 1 from their low ties to the open high twins counts as two cells
+# added and two removed. The base layers' comparison holds every cell and its place.
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 2
 
 # every net that the change's script touched, and no other
 [[goal]]
