@@ -88,10 +88,53 @@ proc synthesized_net {name gate} {
   return $net
 }
 
+# centres of the placed logic, which the spares of each kind must reach
+set logic_centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+      || [regexp {^(spare_|revision_twin_)} [$inst getName]]} {
+    continue
+  }
+  lappend logic_centres {*}[centre $inst]
+}
+set spare_reach [expr {30 * $dbu}]
+
+# Every placed cell must keep an unused gate spare of each kind within 30 um, so that
+# a later change finds one, and a spare that is the last of its kind within reach of
+# some cell is passed over.
+proc keeps_reach {spare kind} {
+  lassign [centre $spare] sx sy
+  set others {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^spare_\[^_\]+_${kind}_\\d+\$" $name] && $name ni $::used && $inst ne $spare} {
+      lappend others {*}[centre $inst]
+    }
+  }
+  foreach {x y} $::logic_centres {
+    if {abs($x - $sx) + abs($y - $sy) > $::spare_reach} {
+      continue
+    }
+    set reached 0
+    foreach {ox oy} $others {
+      if {abs($x - $ox) + abs($y - $oy) <= $::spare_reach} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the unused spare of a kind nearest to a point, of a core_clk cluster unless named
 proc take_spare {kind point {cluster {\d+}}} {
   lassign $point x y
-  set best ""
+  set candidates {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![regexp "^spare_${cluster}_${kind}_\\d+\$" $name] || $name in $::used} {
@@ -103,11 +146,17 @@ proc take_spare {kind point {cluster {\d+}}} {
       continue
     }
     lassign [centre $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list $inst [expr {abs($sx - $x) + abs($sy - $y)}]]
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate inst distance
+    if {$kind eq "flop" || [keeps_reach $inst $kind]} {
       set best $inst
       set best_distance $distance
+      break
     }
+    puts "[$inst getName] passed over, the last $kind spare within 30 um of some cell"
   }
   if {$best eq ""} {
     error "no unused $kind spare"
