@@ -11,11 +11,13 @@ Release 1.4 adds a derivative of the same netlist in a 2:1 outline for a
 second SoC, and the section Derivative in the 2:1 outline gives what differs
 for it. Release 1.4.1 is metal revision 1 of each outline, which adds the clip
 flag ``STATUS.CLIPPED`` (section Changes of release 1.4.1 from release 1.4),
-and release 1.4.2 is metal revision 2, which keeps the flag and mends two
-faults of the resets (section Changes of release 1.4.2 from release 1.4.1).
-Every figure of the other sections is taken from the hand-off views, final
-reports and sign-off runs of metal revision 2 of each outline, which the
-sections Source of the figures and Views and figures name.
+release 1.4.2 is metal revision 2, which keeps the flag and mends two faults
+of the resets (section Changes of release 1.4.2 from release 1.4.1), and
+release 1.4.3 is metal revision 3, which keeps both and mends the refusal of
+steering writes (section Changes of release 1.4.3 from release 1.4.2). Every
+figure of the other sections is taken from the hand-off views, final reports
+and sign-off runs of metal revision 3 of each outline, which the sections
+Source of the figures and Views and figures name.
 
 Outline
 -------
@@ -383,12 +385,12 @@ the other figures are for information. Slacks are the worst over both clocks.
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
 1 GHz     func     SS      +32.2       +25.1      ``timing_func_ss.rpt``
-1 GHz     func     TT      +181.5      +16.2      ``timing_func_tt.rpt``
-1 GHz     func     FF      +247.3      +11.0      ``timing_func_ff.rpt``
+1 GHz     func     TT      +179.0      +16.2      ``timing_func_tt.rpt``
+1 GHz     func     FF      +247.6      +11.0      ``timing_func_ff.rpt``
 standard  func850  SS      +208.6      +25.1      ``timing_func850_ss.rpt``
-standard  func850  FF      +423.7      +11.0      ``timing_func850_ff.rpt``
-both      shift    SS      +5494.2     +25.1      ``timing_shift_ss.rpt``
-both      shift    FF      +5717.3     +11.0      ``timing_shift_ff.rpt``
+standard  func850  FF      +424.0      +11.0      ``timing_func850_ff.rpt``
+both      shift    SS      +5498.4     +25.1      ``timing_shift_ss.rpt``
+both      shift    FF      +5717.6     +11.0      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
 .. end of figures
@@ -432,7 +434,7 @@ that configuration lists for paths through the same ports. A difference of
 more than 2 ps fails unless ``scripts/soc_expected.toml`` lists it with its
 reason and range.
 
-On the views of metal revision 2 (runs 48 to 51) every group differs from
+On the views of metal revision 3 (runs 57 to 60) every group differs from
 sign-off by the offset of sign-off's reference register from the mean
 insertion delay. Sign-off counts each budget from the register nearest the
 mean, at that register's late arrival for setup and its early arrival for
@@ -445,38 +447,40 @@ the view's slack less sign-off's in ps, are the same at both grades.
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 outline  corner  offset core_clk  offset cfg_clk  core_clk inputs  core_clk outputs  cfg_clk inputs  cfg_clk outputs
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
-5:1      SS      27.5, 27.4       22.5, 22.3      +25.0 to +27.7   -28.1 to -27.2    +17.4 to +22.5  -22.9 to -22.5
-5:1      TT      21.5, 21.2       15.9, 16.4      +20.1 to +21.7   -21.7 to -20.9    +14.4 to +16.4  -16.6 to -16.1
-5:1      FF      17.5, 17.2       11.6, 13.4      +16.3 to +17.6   -17.7 to -17.2    +9.5 to +13.3   -13.5 to -11.7
-2:1      SS      25.1, 24.8       20.2, 20.1      +20.2 to +28.8   -25.4 to -24.9    +14.8 to +20.2  -20.7 to -20.2
-2:1      TT      17.7, 17.4       14.8, 14.8      +15.5 to +21.6   -18.2 to -17.4    +11.5 to +14.8  -15.2 to -14.8
-2:1      FF      15.1, 15.0       11.5, 11.6      +13.0 to +18.8   -15.4 to -15.0    +9.3 to +11.6   -11.8 to -11.5
+5:1      SS      29.2, 29.0       22.5, 22.4      +26.7 to +29.4   -29.7 to -28.8    +17.4 to +22.5  -22.9 to -22.5
+5:1      TT      20.9, 20.5       15.9, 16.4      +19.5 to +21.1   -21.1 to -20.3    +14.5 to +16.5  -16.6 to -16.1
+5:1      FF      17.5, 17.2       11.6, 13.4      +16.3 to +17.6   -17.8 to -17.2    +9.5 to +13.4   -13.6 to -11.7
+2:1      SS      24.0, 23.7       20.5, 20.5      +19.2 to +27.7   -24.4 to -23.8    +15.1 to +20.5  -21.1 to -20.5
+2:1      TT      19.1, 18.8       14.8, 14.8      +16.9 to +23.0   -19.6 to -18.8    +11.5 to +14.7  -15.1 to -14.9
+2:1      FF      15.1, 15.0       11.7, 11.8      +13.0 to +18.8   -15.4 to -15.0    +9.5 to +11.8   -12.0 to -11.8
 =======  ======  ===============  ==============  ===============  ================  ==============  ===============
 
 Each offset gives first the late arrival at sign-off's reference register less
 the mean insertion delay, which sets the setup differences, and then the mean
 less the early arrival, which sets the hold differences. ``make
-soc-reference`` (``make eco-soc-reference ECO_NAME=reset_fixes`` for a change, at
+soc-reference`` (``make eco-soc-reference ECO_NAME=steer_refusal`` for a change, at
 both grades) reads both arrivals from a timer session on sign-off's own
 database, parasitics, libraries and resolved constraints of each corner, one
-session a corner. They were read on the sign-off runs of metal revision 2
-(runs 48 to 51), whose clock trees are their bases' unchanged, and are the
-same at both grades; the register nearest the mean moved with the change at
-SS on both outlines and at TT and FF on the derivative, which moved the
-offsets by up to 1.1 ps. Beyond the offset, the models' arcs of a few inputs give
+session a corner. They were read on the sign-off runs of metal revision 3
+(runs 57 to 60), whose clock trees are their bases' unchanged, and are the
+same at both grades. On the derivative the register nearest the mean moved
+with the change at SS and TT for ``core_clk`` and at SS and FF for
+``cfg_clk``, which moved the offsets by up to 1.4 ps against metal revision
+2. On the 5:1 block the ``core_clk`` register moved at SS and TT, which moved
+the offsets by +1.7 and -0.6 ps. Beyond the offset, the models' arcs of a few inputs give
 up to 5.4 ps less slack than sign-off's listed paths (the AXI4-Lite inputs,
 and the derivative's ``m_axis_tready`` at SS), and those of the derivative's
 ``scan_in`` up to 4.2 ps more in hold. At the standard grade the AXI4-Lite
-setup at SS is not comparable: an internal path of less slack ends at
-``u_host.phase[1]``, and sign-off's list, which keeps one path for each
-endpoint, leaves out the ``s_axil_bready`` path there. Every slack at the SoC
-is positive. The least setup slacks at 1 GHz are +41.4 ps for the 5:1 block
-and +38.3 ps for the derivative, both on ``m_axis_tvalid`` at SS. The least
-hold slacks, +25.8 ps on the 5:1 block's AXI4-Lite outputs and +23.1 ps on
-the derivative's beam outputs, both at FF, are 13.5 and 15.0 ps below
-sign-off's figures.
+setup at SS, and on the 5:1 block at TT too, is not comparable: an internal
+path of less slack ends at ``u_host.phase[1]``, and sign-off's list, which
+keeps one path for each endpoint, leaves out the ``s_axil_bready`` path
+there. Every slack at the SoC is positive. The least setup slacks at 1 GHz are
++45.6 ps for the 5:1 block and +38.3 ps for the derivative, both on
+``m_axis_tvalid`` at SS. The least hold slacks, +25.7 ps on the 5:1 block's
+AXI4-Lite outputs and +23.1 ps on the derivative's beam outputs, both at FF,
+are 13.6 and 15.0 ps below sign-off's figures.
 
-On the views of metal revision 2 the check passes on both outlines at both
+On the views of metal revision 3 the check passes on both outlines at both
 grades.
 
 The check is repeated for one outline and grade with, for example::
@@ -485,7 +489,7 @@ The check is repeated for one outline and grade with, for example::
 
 which reads the views in ``build/turin_mvdr_2to1/views`` and the sign-off run
 in ``build/signoff/turin_mvdr_2to1_850``, and for a change's views at both
-grades, with the probes, with ``make eco-soc-timing ECO_NAME=reset_fixes
+grades, with the probes, with ``make eco-soc-timing ECO_NAME=steer_refusal
 OUTLINE=2to1``. ``SOC_VIEWS`` and ``SOC_SIGNOFF``
 name other folders. ``make soc-timing-probes`` runs the check on a copy of
 the models with one clock-to-output arc 5 ps later and on one without the
@@ -733,10 +737,10 @@ from the derivative's timing reports.
 ========  ======  =============  ==============  ============  ==============
 grade     corner  core_clk mean  core_clk range  cfg_clk mean  cfg_clk range
 ========  ======  =============  ==============  ============  ==============
-1 GHz     SS      286.6          97.6 to 323.3   307.2         285.8 to 328.9
-1 GHz     TT      217.8          71.6 to 247.6   229.2         213.2 to 245.5
+1 GHz     SS      286.6          97.6 to 323.3   307.2         285.8 to 329.0
+1 GHz     TT      217.8          71.6 to 247.6   229.2         213.2 to 245.6
 1 GHz     FF      180.0          57.0 to 206.0   183.9         170.9 to 197.1
-standard  SS      286.6          97.6 to 323.3   307.2         285.8 to 328.9
+standard  SS      286.6          97.6 to 323.3   307.2         285.8 to 329.0
 standard  FF      180.0          57.0 to 206.0   183.9         170.9 to 197.1
 ========  ======  =============  ==============  ============  ==============
 
@@ -828,12 +832,12 @@ The derivative's slack in each mode and corner is timed as in section Timing.
 ========  =======  ======  ==========  =========  =========================
 grade     mode     corner  setup (ps)  hold (ps)  report
 ========  =======  ======  ==========  =========  =========================
-1 GHz     func     SS      +34.6       +28.1      ``timing_func_ss.rpt``
+1 GHz     func     SS      +35.7       +28.1      ``timing_func_ss.rpt``
 1 GHz     func     TT      +172.6      +18.6      ``timing_func_tt.rpt``
 1 GHz     func     FF      +254.3      +11.3      ``timing_func_ff.rpt``
-standard  func850  SS      +211.0      +28.1      ``timing_func850_ss.rpt``
+standard  func850  SS      +212.1      +28.1      ``timing_func850_ss.rpt``
 standard  func850  FF      +430.7      +11.3      ``timing_func850_ff.rpt``
-both      shift    SS      +5491.2     +28.1      ``timing_shift_ss.rpt``
+both      shift    SS      +5492.2     +28.1      ``timing_shift_ss.rpt``
 both      shift    FF      +5716.9     +11.3      ``timing_shift_ff.rpt``
 ========  =======  ======  ==========  =========  =========================
 
@@ -876,16 +880,16 @@ below.
 
 .. figures: 2to1 source, written by scripts/integration_figures.py
 
-==========================================================  ======================================================================================================
+==========================================================  ========================================================================================================
 figures                                                     source
-==========================================================  ======================================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit c56a0a0b2917, from the final DEF whose SHA-256 begins with 53ad87946729
-port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_reset_fixes/final/clock_report.log``
+==========================================================  ========================================================================================================
+outline, pins, constraints, slack, insertion delay, straps  views of commit 2611f9c8a5cf, from the final DEF whose SHA-256 begins with 321ed5d5b6cf
+port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_steer_refusal/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
-power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_reset_fixes``
-power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_reset_fixes_850``
-scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1_reset_fixes/final/turin_mvdr.def``
-==========================================================  ======================================================================================================
+power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_steer_refusal``
+power and drop, standard grade                              sign-off run ``build/signoff/turin_mvdr_2to1_steer_refusal_850``
+scan chains                                                 ``make OUTLINE=2to1 scan-shift``, traced in ``build/turin_mvdr_2to1_steer_refusal/final/turin_mvdr.def``
+==========================================================  ========================================================================================================
 
 .. end of figures
 
@@ -902,6 +906,33 @@ each SoC carries one outline. Software that enables a feature from a metal
 revision on must take that value from its own outline's sequence, and must
 never assume a change of one outline on the other, because the same value
 names different changes on the two.
+
+Changes of release 1.4.3 from release 1.4.2
+---------------------------------------------
+
+Release 1.4.3 is metal revision 3 of each outline, made in the metal layers of
+each outline's release 1.4 layout like the revisions before it, and it keeps
+the clip flag and both mends of release 1.4.2. For an SoC that carries either
+outline:
+
+* A write to ``STEER`` is refused only while ``PENDING`` is set or while the
+  running segment took the inactive bank (*Interface*, section Steering
+  banks). On release 1.4.2 the refusal read the previous segment's bank in the
+  first three cycles of a segment, so after a configuration reset alone a
+  write into the inactive bank that the slave decided in those cycles was
+  answered with SLVERR and not written.
+* ``REVISION`` reads 0x00001303, metal revision 3 of the SoC's own outline.
+* The abstract LEF is still the release 1.4 file of the outline, and the die,
+  pins, power grid and clock tree are unchanged. The GDS differs from release
+  1.4's in the same layers as release 1.4.2's: V1 to M5 on the 5:1 block, and
+  V1 to M6 on the derivative. The netlist, SPEF, Liberty models, SDC files and
+  timing reports are new.
+* Slacks and power are release 1.4.2's to within 0.1 mW, except the
+  derivative's least setup, on ``m_axis_tvalid``, which is 1.1 ps lower at
+  +62.5 ps at SS at 1 GHz (its own ``func`` SS report gives +35.7 ps, section
+  Views and figures), and the differences that the SoC-level check lists,
+  whose offsets moved with sign-off's reference registers (section Timing the
+  block at the SoC).
 
 Changes of release 1.4.2 from release 1.4.1
 ---------------------------------------------
@@ -1131,8 +1162,8 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: c56a0a0b2917
-.. |final_def| replace:: 5beb60c302f8
+.. |views_commit| replace:: 2611f9c8a5cf
+.. |final_def| replace:: 08f01da36b62
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06
 .. |die_area| replace:: 28,170
@@ -1155,7 +1186,7 @@ clocks.
 .. |insertion_core_clk_ss| replace:: 348.8
 .. |insertion_cfg_clk_ss| replace:: 348.9
 .. |port_spread| replace:: 14.0
-.. |crossing_offset_ss| replace:: +5.7
+.. |crossing_offset_ss| replace:: +5.6
 .. |crossing_offset_ff| replace:: -8.8
 .. |sram_lead| replace:: 60.1
 .. |sram_lead_most| replace:: 152.6
@@ -1165,10 +1196,10 @@ clocks.
 .. |feed_rows_vss| replace:: 20, 40 and 60
 .. |power_mw_1ghz| replace:: 49.5
 .. |sram_power_mw_1ghz| replace:: 34.8
-.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr_reset_fixes``
+.. |signoff_run_1ghz| replace:: ``build/signoff/turin_mvdr_steer_refusal``
 .. |power_mw_850mhz| replace:: 46.8
 .. |sram_power_mw_850mhz| replace:: 34.3
-.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_reset_fixes_850``
+.. |signoff_run_850mhz| replace:: ``build/signoff/turin_mvdr_steer_refusal_850``
 .. |ir_left| replace:: 1.98% (13.9 mV)
 .. |scan_flops| replace:: 9,631
 

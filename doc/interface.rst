@@ -316,8 +316,9 @@ raised by each later change that alters only the metal layers. Release 1.3
 therefore reads ``0x00001300``. Earlier layouts read their own value, such as
 ``0x00001201`` on release 1.2.1, and metal revision 1 of either outline of
 release 1.4 reads ``0x00001301`` (release 1.4.1). Metal revision 2 of either
-outline (release 1.4.2) reads ``0x00001302``. A write to ``REVISION`` gives
-SLVERR and changes nothing.
+outline (release 1.4.2) reads ``0x00001302``, and metal revision 3 (release
+1.4.3) reads ``0x00001303``. A write to ``REVISION`` gives SLVERR and changes
+nothing.
 
 ``CONTROL``, ``LOADING``, ``COMMITS`` and the bank bits ACTIVE, VALID0, VALID1
 and PENDING belong to the ``cfg_clk`` domain. The counters, ``MATRIX_EXP``,
@@ -332,7 +333,9 @@ only the inactive bank. Writing 1 to ``COMMIT`` sets the inactive bank's valid
 bit and ``PENDING``, and the banks swap at the next segment start. While
 ``PENDING`` is set, a write to ``STEER`` or ``COMMIT`` is refused. A write to
 ``STEER`` is also refused while a running segment took the inactive bank, which
-can happen only after a configuration reset alone.
+can happen only after a configuration reset alone. A segment holds the active
+bank from its start, after the swap of its start, so until it reads its
+settings it never holds the inactive bank, whatever an earlier segment took.
 
 The store has no write mask. A host write reads the 64-bit word that holds two
 elements, merges the enabled bytes and writes it back, so neither element is
@@ -360,6 +363,10 @@ write to ``STEER`` while ``PENDING``           SLVERR, no change
                                                before the write takes effect
 write to ``LOADING`` during a segment          the running segment keeps the value it
                                                took at its start
+write to ``STEER`` at a segment start, with    OKAY and written, since the starting
+``PENDING`` clear                              segment takes the active bank, even when
+                                               the segment before the last configuration
+                                               reset took the bank that is now inactive
 write to ``LOADING`` and a segment start       a write answered before the start is
                                                taken by that segment, one accepted
                                                after it is not, and one in between

@@ -482,11 +482,15 @@ the start edge. The swap has landed by then, and the slave's reset, one
 ``cfg_clk`` edge after its first low sample, reaches the host's registers at
 that edge at the earliest when that sample falls after the start edge. A
 segment that is running when the configuration is reset therefore keeps the
-bank it took. The host
-addresses only the inactive bank, and a write to ``STEER`` is refused while
-``PENDING`` is set or while the running segment took the inactive bank. The
-second refusal can arise only after a configuration reset alone, and it ends
-with that segment.
+bank it took. The host addresses only the inactive bank, and a write to
+``STEER`` is refused while ``PENDING`` is set or while the running segment took
+the inactive bank. The second refusal can arise only after a configuration
+reset alone, and it ends with that segment. The slave judges it by the bank
+that the sequencer reports, which is the running bank once the start is latched
+and the active bank before, since that is the bank the segment will take. The
+running bank itself still holds the previous segment's bank until the latch,
+and it addresses only the segment's copy of the steering vectors, which starts
+after the latch.
 
 Timing
 ------
@@ -1469,10 +1473,10 @@ serve both, and one script, ``eco/clipped/eco.tcl``, makes the change on each
 outline's routed base. It finds every object by query, so no spare, net list
 or coordinate of one outline stands in it. The patched RTL is synthesized once
 (``build/clipped/synth``), and that netlist is the reference of equivalence
-for both layouts. Metal revision 2 carries the flag with the same mapping, so
-``eco/clipped`` stays in the tree outside the build and CI, and release 1.4.1
-builds from its own commit, ``18eec0f``. The flag's edge cases are now in
-``eco/reset_fixes/cases``.
+for both layouts. Metal revisions 2 and 3 carry the flag with the same
+mapping, so ``eco/clipped`` stays in the tree outside the build and CI, and
+release 1.4.1 builds from its own commit, ``18eec0f``. The flag's edge cases
+are now in ``eco/steer_refusal/cases``.
 
 Mapping
 ^^^^^^^
@@ -1659,4 +1663,87 @@ block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +63.6 (t
 ========================================  ============================  ============================
 
 The figures come from the sign-off of each change at 1 GHz, runs 48 and 49,
-which the release run of 1.4.2, run 52, gave again.
+which the release run of 1.4.2, run 52, gave again. Metal revision 3 carries
+both mends with the same mapping, so ``eco/reset_fixes`` and its four sign-off
+configurations (``signoff/*_reset_fixes*.toml``) stay in the tree outside the
+build and CI, and release 1.4.2 builds from its own commit, ``c56a0a0``.
+
+Metal revision 3
+~~~~~~~~~~~~~~~~
+
+Release 1.4.3 is metal revision 3 of each outline, made on the same release
+1.4 bases, and both outlines read ``REVISION`` 0x00001303. It keeps the clip
+flag and both mends of metal revision 2, and the slave judges its refusal of
+``STEER`` writes by the bank that the segment has taken, and before its start
+is latched by the active bank (section Steering banks), since the running
+bank holds the previous segment's bank until the latch.
+
+One RTL patch, which holds metal revision 2 as well, one testbench patch and
+one set of wrong patches in ``eco/steer_refusal`` serve both outlines.
+``eco/steer_refusal/eco.tcl`` makes metal revision 2 as its own script did,
+then the mend, and last moves bits 0 and 1 of the metal revision to their high
+twins.
+
+Synthesis folds the comparison of the running and active banks into one AO331
+gate (``_079633_``), whose two products are busy with the running bank and the
+inverted active bank, and busy with the inverted running bank and the active
+bank, and whose third input is ``PENDING`` or an address outside ``STEER``, so
+that its output is high for a write that the store does not serve. The busy net
+is wired up to M7 on the 5:1 block, so the gate keeps its busy inputs, and the
+running bank in each product is replaced by its AND with ``latched``:
+
+=============================  ===================================================
+logic                          spares
+=============================  ===================================================
+latched and running bank       NOR2 of ``latched``'s QN and the running bank's QN,
+                               into A2
+latched and not running bank   NOR2 of ``latched``'s QN and the inverted running
+                               bank, into B2
+=============================  ===================================================
+
+The RTL states the same logic as the sequencer reporting
+``latched ? running_bank : active_bank``, which equals the active bank until the
+latch, so that the comparison with the inverted active bank is false there.
+Equivalence proves the two forms the same.
+
+The script passes over a spare gate whose use would leave some placed cell
+farther than 30 um from every unused spare of its kind, so that the reach of
+section Spare cells holds after the change. On the 5:1 block the nearest
+second NOR2, in cluster 2, was the last within reach of one cell, so both
+NOR2 gates come from cluster 1.
+
+The change's testbench patch adds ten trials to the ``cfg_reset`` run. In each,
+a segment takes bank 1 and ends, a configuration reset of minimum length makes
+bank 0 active with no valid bank, and a segment is sent that starts at S on
+bank 0 and is dropped. A write to a ``STEER`` element is offered so that the
+slave takes it at S − 7 to S + 2, one position a trial, on both ``cfg_clk``
+phases, and every write must be answered with OKAY and read back. The positions
+are aimed by the edges at which ``s_axil_awready`` is seen high, and a position
+that a trial misses is tried again, so the run fails if any of the ten goes
+unjudged. Release 1.4.2's RTL is refused at S − 3, S − 2 and S − 1. Four new
+wrong patches are caught with the thirteen of metal revision 2, which carry the
+mend: release 1.4.2's RTL with the new revision value, a refusal that never
+applies, a mend that reports the active bank at a start count of 0 alone, and
+a running bank taken at the start edge, before the swap.
+
+========================================  ============================  ============================
+                                          5:1 block                     2:1 derivative
+========================================  ============================  ============================
+spares used                               34 (31 gates, 3 flip-flops)   33 (30 gates, 3 flip-flops)
+of which for the refusal                  2 NOR2, cluster 1             2 NOR2, cluster 33
+largest distance to the logic, um         17.2 (a hold buffer)          40.5 (the ``cfg_clk`` copy)
+mean distance, um                         7.0                           6.9
+nets touched and rerouted                 84                            86
+nets rerouted from above M5               0                             1
+masks changed                             8 (V1 to M5)                  10 (V1 to M6)
+block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +62.5 (the valid), +11.3
+========================================  ============================  ============================
+
+The figures come from the sign-off of each change at 1 GHz, runs 58 and 57.
+The derivative's least setup, on ``m_axis_tvalid`` from the core reset's
+entry register, is 1.1 ps below metal revision 2's, since the change reroutes
+that wire again. On the 5:1 block the path from the running bank through the
+new gates is now the worst into the slave's transfer state (``u_host.phase``)
+at SS and TT at 850 MHz, with +730.0 ps at SS. In metal revision 2 the path
+from ``busy`` was the worst there at SS, and the ``s_axil_bready`` input at
+TT, so the SoC-level timing now lists the TT difference too.

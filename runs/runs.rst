@@ -61,6 +61,14 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 50   3c602f4  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`reset_fixes`
 51   3c602f4  change, sign-off  +240.0     0          +11.3   0 tracks     0      9,588       64,048        :doc:`reset_fixes`
 52   c56a0a0  release sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`release_1_4_2`
+53   deeffe3  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
+54   deeffe3  change, sign-off  +62.5      0          +11.3   0 tracks     0      9,588       64,048        :doc:`steer_refusal`
+55   deeffe3  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
+56   deeffe3  change, sign-off  +238.9     0          +11.3   0 tracks     0      9,588       64,048        :doc:`steer_refusal`
+57   deeffe3  change, sign-off  +62.5      0          +11.3   0 tracks     0      9,588       64,048        :doc:`steer_refusal`
+58   2611f9c  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
+59   2611f9c  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
+60   2611f9c  change, sign-off  +238.9     0          +11.3   0 tracks     0      9,588       64,048        :doc:`steer_refusal`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -136,3 +144,11 @@ flip-flops depends on the load; runs 48 to 51 signed off the change at both
 grades on each outline one at a time, each with ``--record``. Their overflow
 is that of the change's own global route of the touched nets, and cell area
 and cells are the bases', since the change adds none.
+
+Runs 53 to 60 are of metal revision 3 of both outlines, which keeps metal
+revision 2 and mends the refusal of steering writes, each with ``--record``.
+Runs 53 and 55 judged the 5:1 block's first layout of the change, which the
+spare check then failed, and runs 58 and 59 its second. Runs 54 and 56, the
+derivative beside the 5:1 block's runs, failed the ``rtl`` check alone, and
+run 57 passed with no other sign-off beside it and run 60 beside the 5:1
+block's runs 59 and 58.

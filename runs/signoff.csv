@@ -97,6 +97,34 @@ turin_mvdr_2to1_reset_fixes_850,setup_slack_ns,0.23997
 turin_mvdr_2to1_reset_fixes_850,synth_cells,53154
 turin_mvdr_2to1_reset_fixes_850,timed_endpoints,40394
 turin_mvdr_2to1_reset_fixes_850,wire_length_um,504843
+turin_mvdr_2to1_steer_refusal,bench_revision,4867
+turin_mvdr_2to1_steer_refusal,bench_segment_cycles,3472
+turin_mvdr_2to1_steer_refusal,cell_area_um2,9588.06
+turin_mvdr_2to1_steer_refusal,core_area_um2,26707.6
+turin_mvdr_2to1_steer_refusal,die_area_um2,27462.3
+turin_mvdr_2to1_steer_refusal,excepted_endpoints,0
+turin_mvdr_2to1_steer_refusal,exceptions,4
+turin_mvdr_2to1_steer_refusal,hold_slack_ns,0.011281
+turin_mvdr_2to1_steer_refusal,period_ns,1
+turin_mvdr_2to1_steer_refusal,power_mw,48.7988
+turin_mvdr_2to1_steer_refusal,setup_slack_ns,0.062536
+turin_mvdr_2to1_steer_refusal,synth_cells,53048
+turin_mvdr_2to1_steer_refusal,timed_endpoints,40394
+turin_mvdr_2to1_steer_refusal,wire_length_um,504887
+turin_mvdr_2to1_steer_refusal_850,bench_revision,4867
+turin_mvdr_2to1_steer_refusal_850,bench_segment_cycles,3472
+turin_mvdr_2to1_steer_refusal_850,cell_area_um2,9588.06
+turin_mvdr_2to1_steer_refusal_850,core_area_um2,26707.6
+turin_mvdr_2to1_steer_refusal_850,die_area_um2,27462.3
+turin_mvdr_2to1_steer_refusal_850,excepted_endpoints,0
+turin_mvdr_2to1_steer_refusal_850,exceptions,4
+turin_mvdr_2to1_steer_refusal_850,hold_slack_ns,0.011281
+turin_mvdr_2to1_steer_refusal_850,period_ns,1.1764
+turin_mvdr_2to1_steer_refusal_850,power_mw,46.1952
+turin_mvdr_2to1_steer_refusal_850,setup_slack_ns,0.238936
+turin_mvdr_2to1_steer_refusal_850,synth_cells,53048
+turin_mvdr_2to1_steer_refusal_850,timed_endpoints,40394
+turin_mvdr_2to1_steer_refusal_850,wire_length_um,504887
 turin_mvdr_850,bench_revision,4864
 turin_mvdr_850,bench_segment_cycles,3472
 turin_mvdr_850,cell_area_um2,9782.35
@@ -167,3 +195,31 @@ turin_mvdr_reset_fixes_850,setup_slack_ns,0.20863
 turin_mvdr_reset_fixes_850,synth_cells,53154
 turin_mvdr_reset_fixes_850,timed_endpoints,40394
 turin_mvdr_reset_fixes_850,wire_length_um,581710
+turin_mvdr_steer_refusal,bench_revision,4867
+turin_mvdr_steer_refusal,bench_segment_cycles,3472
+turin_mvdr_steer_refusal,cell_area_um2,9782.35
+turin_mvdr_steer_refusal,core_area_um2,26572
+turin_mvdr_steer_refusal,die_area_um2,28170
+turin_mvdr_steer_refusal,excepted_endpoints,0
+turin_mvdr_steer_refusal,exceptions,4
+turin_mvdr_steer_refusal,hold_slack_ns,0.010943
+turin_mvdr_steer_refusal,period_ns,1
+turin_mvdr_steer_refusal,power_mw,49.5148
+turin_mvdr_steer_refusal,setup_slack_ns,0.03223
+turin_mvdr_steer_refusal,synth_cells,53048
+turin_mvdr_steer_refusal,timed_endpoints,40394
+turin_mvdr_steer_refusal,wire_length_um,581801
+turin_mvdr_steer_refusal_850,bench_revision,4867
+turin_mvdr_steer_refusal_850,bench_segment_cycles,3472
+turin_mvdr_steer_refusal_850,cell_area_um2,9782.35
+turin_mvdr_steer_refusal_850,core_area_um2,26572
+turin_mvdr_steer_refusal_850,die_area_um2,28170
+turin_mvdr_steer_refusal_850,excepted_endpoints,0
+turin_mvdr_steer_refusal_850,exceptions,4
+turin_mvdr_steer_refusal_850,hold_slack_ns,0.010943
+turin_mvdr_steer_refusal_850,period_ns,1.1764
+turin_mvdr_steer_refusal_850,power_mw,46.8026
+turin_mvdr_steer_refusal_850,setup_slack_ns,0.20863
+turin_mvdr_steer_refusal_850,synth_cells,53048
+turin_mvdr_steer_refusal_850,timed_endpoints,40394
+turin_mvdr_steer_refusal_850,wire_length_um,581801

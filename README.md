@@ -23,22 +23,22 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure of the table comes from the release run of 1.4.2 (run 52, commit
-`c56a0a0`, recorded in [runs/release_1_4_2.rst](runs/release_1_4_2.rst)),
-which signed off metal revision 2 of each outline at both grades with the
-figures of runs 48 to 51 ([runs/reset_fixes.rst](runs/reset_fixes.rst)). Run 45 signed off both release 1.4 bases again at both
-grades with the release bars, with release 1.4's figures (run 39,
-[runs/release_1_4.rst](runs/release_1_4.rst)), and every target below held
-there too.
+Every figure of the table comes from the sign-off of metal revision 3 of each
+outline at both grades (runs 57 to 60 at commit `2611f9c`, run 57 at
+`deeffe3`, whose derivative layout is the same file, recorded in
+[runs/steer_refusal.rst](runs/steer_refusal.rst)), and from the views and own
+checks of those layouts. The release 1.4 bases were last signed off in the release
+run of 1.4.2 (run 52, [runs/release_1_4_2.rst](runs/release_1_4_2.rst)) from
+the same frozen sources and flow, with the figures of release 1.4.
 
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
 |---|---|---|---|---|---|---|
 | core_clk / cfg_clk period | 1,000 / 2,000 ps; 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | 1,000 / 2,000 ps | 1,176.4 / 2,352.8 ps | `sdc`, goal `period_ns` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +63.6 ps (`m_axis_tvalid`) | +240.0 ps | `slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps or more | +32.2 ps | +208.6 ps | +62.5 ps (`m_axis_tvalid`) | +238.9 ps | `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +10.9 ps FF, +25.1 ps SS | the same | +11.3 ps FF, +28.1 ps SS | the same | `slack` |
 | workload power at TT | 56 mW and 52 mW at most | 49.5 mW (estimate) | 46.8 mW (estimate) | 48.8 mW (estimate) | 46.2 mW (estimate) | `power`, goal `power_mw` |
 | segment period, workload (L = 3) | 3,544 cycles at most | 3,472 cycles, exactly | 3,472 | 3,472 | 3,472 | `goals`, `test=workload` |
-| scan shift at 100 MHz, every chain | passes | +5,526 ps setup, 16 chains shifted | the same | +5,520 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
+| scan shift at 100 MHz, every chain | passes | +5,532 ps setup, 16 chains shifted | the same | +5,519 ps setup, 16 chains shifted | the same | `slack`, `make scan-shift` |
 | port registers against the mean clock arrival | within 30 ps | 14.0 ps | the same | 8.4 ps | the same | `clocks`, `make clock-report` |
 | SRAM clock lead over the driving flip-flops at FF | 40 to 160 ps | 60.1 to 152.6 ps | the same | 68.9 to 113.1 ps | the same | `make clock-report` (sign-off's extraction) |
 | outline at 48% utilization, die at most 28,300 um2 | 5:1, pins of release 1.0; 2:1, samples west, beams east, the rest south | 375.3 x 75.06 um (28,170 um2), 48.3% placed, abstract as 1.0's | the same | 234.36 x 117.18 um (27,462 um2), 47.8% placed, abstract as planned | the same | `goals`, `make check-floorplan`, `make abstract-pins` |
@@ -49,10 +49,10 @@ there too.
 | router DRC, LVS, signals on M1 to M7 | none, pass, nothing above M7 | 0, pass, nothing above M7 | the same | 0, pass, nothing above M7 | the same | `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.6%, 99.05% | the same | 99.6%, 99.05% | the same | `coverage` |
 | mutants | 85% of all, 70% of control | 100%, 95% | the same | 100%, 95% | the same | `mutants` |
-| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 32 used | the same | 1,836, 31 used | the same | `make check-spares` |
-| REVISION | metal revision 2 of the outline | 0x00001302 | the same | 0x00001302 | the same | goal `bench_revision`, `make revision-ties` |
-| the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 78 nets, masks V1 to M5 | the same | 79 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
-| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 28.1 ps, each listed with its reason | 3.5 to 28.1 ps, each listed | 9.3 to 28.8 ps, each listed | 9.3 to 28.8 ps, each listed | `make eco-soc-timing` |
+| spare cells | at least 1.5%, every kind within 30 um, counts of the table | 1,836, 34 used | the same | 1,836, 33 used | the same | `make check-spares` |
+| REVISION | metal revision 3 of the outline | 0x00001303 | the same | 0x00001303 | the same | goal `bench_revision`, `make revision-ties` |
+| the change on the frozen base | no cell added, moved or resized, the touched nets alone rerouted, abstract unchanged | 84 nets, masks V1 to M5 | the same | 86 nets, masks V1 to M6 | the same | `frozen`, goals, `make eco-checks` |
+| SoC-level timing of the views | within 2 ps of sign-off, or explained | every group off by 9.5 to 29.7 ps, each listed with its reason | 2.3 to 29.7 ps, each listed | 9.5 to 27.7 ps, each listed | 9.5 to 27.7 ps, each listed | `make eco-soc-timing` |
 
 Power, IR drop and the SRAM paths rest on the SRAM's typical-only view and
 zero-delay activity, and are estimates. The 56 mW goal of the 1 GHz grade is
@@ -60,99 +60,98 @@ the SRAMs' assumed 30 mW, which does not depend on the clock, plus the rest of
 the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 1000/850 = 55.9 mW.
 
-## Release 1.4.2
+## Metal revision 3 (release 1.4.3)
 
-Release 1.4.2 is commit `c56a0a0`, metal revision 2 of both outlines, made on
-the release 1.4 bases like metal revision 1. Its release run is recorded in
-[runs/release_1_4_2.rst](runs/release_1_4_2.rst) and the change's making in
-[runs/reset_fixes.rst](runs/reset_fixes.rst). It keeps the beam-clip flag
-of release 1.4.1 and mends two faults of the resets
-([doc/interface.rst](doc/interface.rst), *Resets*):
+Metal revision 3 of both outlines is made on the release 1.4 bases like the
+revisions before it. It keeps the beam-clip flag of release 1.4.1 and both
+reset mends of release 1.4.2, and mends the refusal of `STEER` writes
+([doc/interface.rst](doc/interface.rst), *Steering banks*): the slave now
+judges the refusal by the bank that the running segment has taken, and before
+its start is latched by the active bank, which it will take, so that a write
+into the inactive bank is taken whenever no running segment holds that bank,
+also in the first cycles of a segment after a configuration reset alone.
 
-- `m_axis_tvalid`, and the beam FIFO's pop with it, is held low from the core
-  reset's entry register, so no beat is taken while the core enters reset.
-- A segment takes its settings (the active bank and its valid bit, `LOADING`
-  and the commit count) three edges after its start, so it keeps them through
-  a configuration reset first sampled after the start.
-
-`REVISION` reads 0x00001302 on both. One RTL patch, one testbench patch with a
-test of each fault, thirteen wrong patches and one scripted change
-(`eco/reset_fixes/`) serve both outlines
-([doc/specification.rst](doc/specification.rst), *Metal revision 2*).
-
-The change is made in the metal layers of each outline's release 1.4 layout,
-checked against its base checksum, with 32 spares on the 5:1 block and 31 on
-the derivative (the clip flag's 25 and 7 or 6 for the mends). Metal revision
-1's folder, `eco/clipped/`, and its four sign-off configurations
-(`signoff/*_clipped*.toml`) stay in the tree outside the build and CI; they run
-at release 1.4.1's commit, `18eec0f`.
-
-In a fresh clone, `make signoff THREADS=7 SIDE_BY_SIDE=1
-SIGNOFF_FLAGS=--release` (run 52, 3 hours 12 minutes, the two outlines side
-by side on 7 cores each) rebuilt both bases to their checksums, made both
-changes, signed off all eight configurations with the release bars and ran
-every project check; each ended in SIGNOFF PASS, and every figure is that of
-the runs before it.
+`REVISION` reads 0x00001303 on both. One RTL patch, one testbench patch with
+ten new trials in the `cfg_reset` run, seventeen wrong patches and one
+scripted change (`eco/steer_refusal/`) serve both outlines
+([doc/specification.rst](doc/specification.rst), *Metal revision 3*). The
+mend takes two spare NOR2 gates on each outline, so the change uses 34 spares
+on the 5:1 block and 33 on the derivative. Metal revision 2's folder,
+`eco/reset_fixes/`, and its four sign-off configurations
+(`signoff/*_reset_fixes*.toml`) stay in the tree outside the build and CI;
+they run at release 1.4.2's commit, `c56a0a0`, and metal revision 1's
+(`eco/clipped/`) at release 1.4.1's, `18eec0f`. The making and sign-off of
+the change are recorded in [runs/steer_refusal.rst](runs/steer_refusal.rst).
 
 What is closed:
 
-- The release run (run 52, commit `c56a0a0`): both bases rebuilt to their
-  checksums and signed off again at both grades, and metal revision 2 of each
-  outline signed off at both grades with every target of the table, all eight
-  configurations in SIGNOFF PASS with the release bars, with the equivalence
-  of each change's final netlist to the patched RTL's synthesis and to the
-  patched RTL itself. Runs 45 and 48 to 51 gave the same figures
-  ([runs/reset_fixes.rst](runs/reset_fixes.rst)).
-- Both faults are tested by the change's testbench patch, and release 1.4.1's
-  RTL fails both tests (`reset_faults_unmended` among the probes). The patched
-  testbench passes its bench, coverage and mutants at each change
-  configuration, its bound assertions pass, and all thirteen wrong patches are
-  caught (`make eco-function`, in run 52).
-- On each change's final layout: no cell added, moved or resized beyond the
-  revision tie, the 78 and 79 touched nets alone rerouted, the abstract byte
+- The change's sign-off: each of its four configurations ended in SIGNOFF PASS
+  (runs 57 to 60, with `--record`), with every target of the table, the
+  equivalence of each final netlist to the patched RTL's synthesis and to the
+  patched RTL itself, and the setup, hold and power of metal revision 2, but
+  for the derivative's least setup, on `m_axis_tvalid`, which is 1.1 ps lower
+  at +62.5 ps.
+- The fault is tested by the ten new trials of the `cfg_reset` run, and
+  release 1.4.2's RTL fails them at S − 3, S − 2 and S − 1
+  (`steer_refusal_unmended` among the probes). The patched testbench passes
+  its bench, coverage and mutants at each change configuration, its bound
+  assertions pass (`make eco-bench-assertions`), and all seventeen wrong
+  patches are caught, each run as `make eco-probes` runs it.
+- On each change's final layout: no cell added, moved or resized beyond the two
+  revision ties, the 84 and 86 touched nets alone rerouted, the abstract byte
   for byte the base's, the frozen base layers and clock tree, the masks V1 to
-  M5 (5:1) and V1 to M6 (2:1) as for metal revision 1, `REVISION` 0x00001302
-  in both netlists, and the scan shift, reset, spare, wiring, feed-point and
-  clock checks (`make eco-checks`).
+  M5 (5:1) and V1 to M6 (2:1) as for metal revisions 1 and 2, `REVISION`
+  0x00001303 in both netlists, and the scan shift, reset, spare, wiring,
+  feed-point and clock checks (`make eco-checks`).
 - Each change's views timed as its SoC will at both grades (`make
   eco-soc-timing`), with every difference from sign-off listed with its
   reason and both probes caught. The listed offsets and reasons were renewed
-  from `make eco-soc-reference` on runs 48 to 51, since sign-off's reference
-  register moved with the change.
+  from `make eco-soc-reference` on runs 57 to 60, since sign-off's reference
+  registers moved with the change, and the 5:1 block's standard grade lists one
+  more difference, the AXI4-Lite setup at TT, where the refusal's path now
+  hides the `s_axil_bready` path from sign-off's list.
 - The integration notes' figures of both outlines are those of metal
-  revision 2, written by `scripts/integration_figures.py` from the views and
-  sign-off runs of run 52.
+  revision 3, written by `scripts/integration_figures.py` from the views and
+  sign-off runs of runs 57 to 60.
 
 What is open or weak:
 
-- The change's first sign-offs at 1 GHz (runs 46 and 47), run side by side
-  under load, failed the `rtl` check: it found no partner for the spare
-  flip-flops of the clip flag, so bit 7 of the read data went unproved. The
-  same check passed alone on the same netlists, in runs 48 to 51 and in all
-  eight configurations of run 52, which ran two at a time with nothing else
-  heavy beside them; its cause under load is not known.
-- Run 52 peaked at 45,989 MB of the machine's 48,327 MB of memory, so the
-  release run has little room for more threads or jobs beside it.
-- A valid held from the reset's entry register alone, a plausible wrong mend,
-  cannot be told from the mend at the ports with resets of the minimum length,
-  so it has no probe. The power-up case of the core reset test depends on the
-  random start state in the sign-off's simulator (it caught release 1.4.1 with
-  the bench's seeds, and every time in the four-state simulator); the entry
-  trials catch the fault whatever the seed.
-- The drop of a segment by a configuration reset first sampled at or before
-  its start is tested without a pending commit only.
-- The start latch moved two edges earlier with the settings, so the segment's
-  steering copy starts two cycles earlier; no figure of the interface moves,
-  and no run measured the host store access latency in that window.
-- The derivative's change needs ten new masks (V1 to M6) where the 5:1 block's
-  needs eight, and its `cfg_clk` copy of `ENABLE` stands 40.5 um from the
-  register, beyond the 30 um reach of the spare plan.
+- No release run of 1.4.3 has been made: a fresh clone's `make signoff
+  SIGNOFF_FLAGS=--release`, which would rebuild both bases, make both changes
+  and sign off all eight configurations with the release bars, has not run on
+  this commit. The bases' own four configurations last passed in the release
+  run of 1.4.2 (run 52), from the same frozen sources and flow, and
+  `make eco-function` ran its two parts separately (above).
+- The `rtl` check's partner search for the spare flip-flops of the clip flag
+  failed again under load, in the derivative's first sign-offs at both grades
+  (runs 54 and 56), which ran beside the 5:1 block's: it found no partner for
+  them, so bit 7 of the read data went unproved. The same check passed alone on
+  the same netlist, and so did runs 57 and 60 of the same configurations, with
+  no other sign-off or one beside them. It also failed so in runs 46 and 47
+  and passed in runs 48 to 52; its cause is not known.
+- The `cfg_reset` run's ten new trials each need a segment that takes bank 1,
+  so the testbench's twelve runs simulate 714 us where they simulated 662 us,
+  about 8% longer. Beside the sign-offs they took 47.9 s of wall time
+  together, where the sign-off command's guidance is 40 s, and the bench,
+  gate simulation and mutants of each sign-off take longer with them.
+- Release 1.4.2's weaknesses stand: a valid held from the reset's entry
+  register alone has no probe; the drop of a segment by a configuration reset
+  first sampled at or before its start is tested without a pending commit
+  only; the segment's steering copy starts two cycles earlier than on release
+  1.4.1, and no run measured the host store access latency in that window;
+  the derivative's change needs ten new masks (V1 to M6) where the 5:1
+  block's needs eight, and its `cfg_clk` copy of `ENABLE` stands 40.5 um from
+  the register, beyond the 30 um reach of the spare plan.
+- Run 52 peaked at 45,989 MB of the machine's 48,327 MB of memory, so a
+  release run has little room for more threads or jobs beside it. The first
+  start of run 58, beside another sign-off and the views and checks of both
+  outlines, was killed by the kernel's out-of-memory handler.
 - No group of the SoC-level timing agrees with sign-off within 2 ps: each
   differs by the offset of sign-off's reference register from the mean
   insertion delay, with the model's arcs of a few inputs beyond it.
 - The clip flag's edge cases put only I parts of beam 0 on an edge of the rule.
 - In the derivative the cfg_clk registers at the crossings arrive 22.4 ps
-  after the core_clk registers at SS (10.9 ps at FF), against 5.7 ps in the
+  after the core_clk registers at SS (10.9 ps at FF), against 5.6 ps in the
   5:1 block; the crossing paths pass with these arrivals.
 - The 5:1 block keeps release 1.3's weaknesses: the lane and reciprocal paths
   at 1 GHz with about 42 ps for a late fix, and the steering store's SRAM lead
@@ -175,6 +174,7 @@ the figures and what was left open.
 
 | release | commit | what it brought | record |
 |---|---|---|---|
+| 1.4.2 | `c56a0a0` | metal revision 2 of both outlines: the beam valid held from the core reset's entry, and a segment's settings taken before a configuration reset can clear them, with the clip flag, made by one scripted change (`eco/reset_fixes/`) on each outline's release 1.4 layout | [runs/release_1_4_2.rst](runs/release_1_4_2.rst) |
 | 1.4.1 | `18eec0f` | metal revision 1 of both outlines: the sticky beam-clip flag `STATUS.CLIPPED`, made by one scripted change (`eco/clipped/`) on each outline's release 1.4 layout | [runs/release_1_4_1.rst](runs/release_1_4_1.rst) |
 | 1.4 | `94ed8a3` | the 2:1 derivative for a second SoC, from release 1.3's netlist with its own floorplan, pins, grid and clock structure, and the 5:1 block rebuilt to release 1.3's final DEF, each the base of its own metal revisions | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.3 | `e6f4f80` | a new all-layer base for core_clk at 1 GHz on release 1.0's die and pins, signed off at 1 GHz and at 850 MHz on one layout, with `STATUS.STALL` in the RTL and `REVISION` 0x00001300 | [runs/release_1_3.rst](runs/release_1_3.rst) |
@@ -226,7 +226,7 @@ patched testbench side by side, while two sign-offs ran beside it.
 rebuilds everything from synthesis to GDS for both outlines, runs the whole
 sign-off of each outline at 1 GHz and at 850 MHz on its layout, then each
 layout's own checks and hand-off views, then makes each metal-only change
-(`ECO_NAMES`, now `reset_fixes`) on each outline and does the same for it, with
+(`ECO_NAMES`, now `steer_refusal`) on each outline and does the same for it, with
 the SoC-level timing of its views, then the change's bound assertions and
 wrong patches, and last the testbench's bound checks
 (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew
@@ -248,8 +248,9 @@ derivative) from its folder in `eco/`, as the specification's *Metal-only
 changes* describes, and `make soc-timing` times an outline's views at one
 grade as its SoC will, and `make soc-reference` reads the late and early clock
 arrival at sign-off's reference registers, which set the differences that it
-lists; release 1.2.1's change builds from its own commit, and release 1.4.1's
-(`eco/clipped/`) from `18eec0f`. `scripts/path_classes.tcl` lists the endpoints of a
+lists; release 1.2.1's change builds from its own commit, release 1.4.1's
+(`eco/clipped/`) from `18eec0f` and release 1.4.2's (`eco/reset_fixes/`) from
+`c56a0a0`. `scripts/path_classes.tcl` lists the endpoints of a
 layout below a margin, and `scripts/path_classes.py` groups them by path
 class and unit. The layout runs on six threads whatever `THREADS` is, and
 needs a host that gives it six. Build outputs go to `build/`.
