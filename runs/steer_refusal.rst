@@ -40,7 +40,7 @@ run  configuration                                        commit       flags   c
 
 Each ran in a clone of the commit named, with the locked files beside it and
 the bases and the change's layouts copied from the working build, whose final
-DEFs matched their checksums. Runs 53 to 56 judged the first layout of the
+DEFs matched their checksums. Runs 53 and 55 judged the first layout of the
 5:1 block's change, which ``make eco-checks`` then failed (section Spare
 reach), and runs 58 and 59 the second. The derivative's layout is the same
 file at both commits. Runs 53 and 55 passed every check on the first layout:
@@ -51,8 +51,9 @@ file at both commits. Runs 53 and 55 passed every check on the first layout:
            figures: ... power_mw=49.515 period_ns=1 setup_slack_ns=0.03223 hold_slack_ns=0.010943 ...
    run 55  SIGNOFF PASS turin_mvdr_steer_refusal_850: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Runs 54 and 56, the derivative beside the 5:1 block's runs, failed the ``rtl``
-check alone, as runs 46 and 47 of metal revision 2 did:
+Runs 54 and 56, the derivative beside the 5:1 block's runs and, for part of
+their time, the wrong patches and bound assertions of the testbench, failed the
+``rtl`` check alone, as runs 46 and 47 of metal revision 2 did:
 
 .. code-block:: text
 
@@ -80,11 +81,11 @@ cores and beside the derivative's views, checks and SoC-level timing, passed:
    figures: ... power_mw=48.799 period_ns=1 setup_slack_ns=0.062536 hold_slack_ns=0.011281 ...
    SIGNOFF PASS turin_mvdr_2to1_steer_refusal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Runs 58 and 59 signed off the 5:1 block's second layout side by side with
-the derivative's run 60 for part of their time, and run 58 was first started
-beside the views and checks of both outlines and killed at 348 s by the
-kernel's out-of-memory handler; it was started again with nothing heavy beside
-it but run 60:
+Runs 58 and 59 signed off the 5:1 block's second layout, each beside the
+derivative's run 60 for part of its time. Run 58 was first started beside run
+59 and the views and checks of both outlines, and was killed at 348 s by the
+kernel's out-of-memory handler. It was started again once the views were
+built, beside runs 60 and 59 and then lighter jobs:
 
 .. code-block:: text
 

@@ -216,10 +216,10 @@ proof of the placed netlist against the RTL and the early sign-off of the
 placed layout. For the 5:1 block it also compares the placed DEF with release
 1.3's (`make placed-base`). Beside the layouts it runs the patched testbench of
 each metal-only change (`make eco-bench`); the change's probes, bound
-assertions and coverage run in `make signoff`. It passed in 11 minutes 45
-seconds at `b2a9214`, the last commit of metal revision 2's sources and tests,
-in a fresh clone with an empty `HOME`, with the testbenches, the layouts and the
-patched testbench side by side, while two sign-offs ran beside it.
+assertions and coverage run in `make signoff`. It passed in 11 minutes 21
+seconds at `b1031ef`, the commit that records metal revision 3's sign-off, in
+a fresh clone with an empty `HOME`, with the testbenches, the layouts and the
+patched testbench side by side.
 
     make signoff THREADS=8
 
