@@ -291,10 +291,11 @@ What was not run or stays open
   signoff SIGNOFF_FLAGS=--release`` would rebuild both bases and both changes
   and sign off all eight configurations with the release bars. The bases'
   configurations last passed in run 52.
-- ``make eco-function`` did not run as one target. Its bound assertions ran as
-  ``make eco-bench-assertions`` (all twelve runs passed), and its wrong patches
-  through a script that does what ``make eco-probes`` does, one patch at a
-  time, beside the first sign-offs.
+- The wrong patches listed above first ran through a script that does what
+  ``make eco-probes`` does, beside the first sign-offs. ``make eco-function``
+  then ran as one target in a fresh clone of ``d6d983f`` (53 min on 14 cores):
+  all twelve runs with the bound assertions passed and all seventeen wrong
+  patches were caught.
 - The ``rtl`` check's partner search failed again under load (runs 54 and 56)
   and passed alone, as in runs 46 and 47. Its cause is not known.
 - The new trials lengthen the testbench's runs by about 8% of simulated time.

@@ -94,9 +94,9 @@ What is closed:
 - The fault is tested by the ten new trials of the `cfg_reset` run, and
   release 1.4.2's RTL fails them at S − 3, S − 2 and S − 1
   (`steer_refusal_unmended` among the probes). The patched testbench passes
-  its bench, coverage and mutants at each change configuration, its bound
-  assertions pass (`make eco-bench-assertions`), and all seventeen wrong
-  patches are caught, each run as `make eco-probes` runs it.
+  its bench, coverage and mutants at each change configuration, and `make
+  eco-function` passed in a fresh clone of `d6d983f`: every run with the bound
+  assertions passed and all seventeen wrong patches were caught.
 - On each change's final layout: no cell added, moved or resized beyond the two
   revision ties, the 84 and 86 touched nets alone rerouted, the abstract byte
   for byte the base's, the frozen base layers and clock tree, the masks V1 to
@@ -120,8 +120,7 @@ What is open or weak:
   SIGNOFF_FLAGS=--release`, which would rebuild both bases, make both changes
   and sign off all eight configurations with the release bars, has not run on
   this commit. The bases' own four configurations last passed in the release
-  run of 1.4.2 (run 52), from the same frozen sources and flow, and
-  `make eco-function` ran its two parts separately (above).
+  run of 1.4.2 (run 52), from the same frozen sources and flow.
 - The `rtl` check's partner search for the spare flip-flops of the clip flag
   failed again under load, in the derivative's first sign-offs at both grades
   (runs 54 and 56), which ran beside the 5:1 block's: it found no partner for
