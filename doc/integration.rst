@@ -602,7 +602,7 @@ the SoC holds for the derivative as well, the clock pins' 10 ps limit, scan
 shift and the production SRAM included, and this section gives what differs.
 The figures in its text are planned. The measured figures stand in tables
 written from the views and sign-off runs that section Views and figures
-names, those of the release run of 1.4.2.
+names, those of the release run of 1.4.3.
 
 The planned die is 234.36 um wide and 117.18 um tall (27,462 um2, exactly 2 to
 1). The views describe it in orientation N, with the sample pins on the west
@@ -883,7 +883,7 @@ below.
 ==========================================================  ========================================================================================================
 figures                                                     source
 ==========================================================  ========================================================================================================
-outline, pins, constraints, slack, insertion delay, straps  views of commit 2611f9c8a5cf, from the final DEF whose SHA-256 begins with 321ed5d5b6cf
+outline, pins, constraints, slack, insertion delay, straps  views of commit faf06f7712c9, from the final DEF whose SHA-256 begins with 321ed5d5b6cf
 port registers, crossing offset, SRAM lead                  ``build/turin_mvdr_2to1_steer_refusal/final/clock_report.log``
 feed points                                                 ``signoff/feed_points_2to1.toml``, checked against the final DEF
 power and drop, 1 GHz grade                                 sign-off run ``build/signoff/turin_mvdr_2to1_steer_refusal``
@@ -1119,9 +1119,9 @@ the block. For the SoC:
 Source of the figures
 ---------------------
 
-The figures of the 5:1 block come from run 52 of ``runs/runs.rst``, the
-release run of 1.4.2, which signed off its metal revision 2 at both grades
-with the figures of runs 48 and 50. Its views were built in a clone of commit
+The figures of the 5:1 block come from run 61 of ``runs/runs.rst``, the
+release run of 1.4.3, which signed off its metal revision 3 at both grades
+with the figures of runs 58 and 59. Its views were built in a clone of commit
 |views_commit| from the final DEF whose SHA-256 begins with
 |final_def|, as their manifest gives. The sign-off runs of the 1 GHz grade in
 |signoff_run_1ghz| and of the standard grade in |signoff_run_850mhz| judged
@@ -1162,7 +1162,7 @@ clocks.
 
 .. figures: values, written by scripts/integration_figures.py
 
-.. |views_commit| replace:: 2611f9c8a5cf
+.. |views_commit| replace:: faf06f7712c9
 .. |final_def| replace:: 08f01da36b62
 .. |die_width| replace:: 375.30
 .. |die_height| replace:: 75.06

@@ -1739,7 +1739,8 @@ masks changed                             8 (V1 to M5)                  10 (V1 t
 block's setup at 1 GHz, hold at FF, ps    +32.2, +10.9 (the base's)     +62.5 (the valid), +11.3
 ========================================  ============================  ============================
 
-The figures come from the sign-off of each change at 1 GHz, runs 58 and 57.
+The figures come from the sign-off of each change at 1 GHz, runs 58 and 57,
+which the release run of 1.4.3, run 61, gave again.
 The derivative's least setup, on ``m_axis_tvalid`` from the core reset's
 entry register, is 1.1 ps below metal revision 2's, since the change reroutes
 that wire again. On the 5:1 block the path from the running bank through the

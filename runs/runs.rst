@@ -69,6 +69,7 @@ run  commit   stage reached     WNS (ps)   TNS (ps)   hold    overflow     DRC  
 58   2611f9c  change, sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
 59   2611f9c  change, sign-off  +208.6     0          +10.9   0 tracks     0      9,782       65,666        :doc:`steer_refusal`
 60   2611f9c  change, sign-off  +238.9     0          +11.3   0 tracks     0      9,588       64,048        :doc:`steer_refusal`
+61   faf06f7  release sign-off  +32.2      0          +10.9   0 tracks     0      9,782       65,666        :doc:`release_1_4_3`
 ===  =======  ================  =========  =========  ======  ===========  =====  ==========  ============  ======================================
 
 Synthesis slacks are by ideal clocks and fan-out wires before any repair. The
@@ -152,3 +153,9 @@ spare check then failed, and runs 58 and 59 its second. Runs 54 and 56, the
 derivative beside the 5:1 block's runs, failed the ``rtl`` check alone, and
 run 57 passed with no other sign-off beside it and run 60 beside the 5:1
 block's runs 59 and 58.
+
+Runs 52 and 61 are the release runs of releases 1.4.2 and 1.4.3. Each rebuilt
+both release 1.4 bases and both changes to the same final DEFs and signed off
+all eight configurations. Their rows give the 5:1 block's change at 1 GHz,
+with the figures of runs 48 and 58; the derivative's changes have those of
+runs 49 and 57, and the bases those of runs 36 and 39.

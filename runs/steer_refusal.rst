@@ -287,17 +287,18 @@ What was not run or stays open
 ------------------------------
 
 - The change's four configurations ran here with ``--record``, not with
-  ``--release``, and no release run of 1.4.3 was made: a fresh clone's ``make
-  signoff SIGNOFF_FLAGS=--release`` would rebuild both bases and both changes
-  and sign off all eight configurations with the release bars. The bases'
-  configurations last passed in run 52.
+  ``--release``, since one run can't do both; the release run of 1.4.3 (run
+  61, :doc:`release_1_4_3`) then signed off all eight configurations with
+  the release bars, from a fresh clone to the same final DEFs, and ran the
+  bound assertions and wrong patches again.
 - The wrong patches listed above first ran through a script that does what
   ``make eco-probes`` does, beside the first sign-offs. ``make eco-function``
   then ran as one target in a fresh clone of ``d6d983f`` (53 min on 14 cores):
   all twelve runs with the bound assertions passed and all seventeen wrong
   patches were caught.
 - The ``rtl`` check's partner search failed again under load (runs 54 and 56)
-  and passed alone, as in runs 46 and 47. Its cause is not known.
+  and passed alone, as in runs 46 and 47, and in all eight configurations of
+  run 61, which ran two at a time on 7 cores each. Its cause is not known.
 - The new trials lengthen the testbench's runs by about 8% of simulated time.
   Under the load of the sign-offs the bench's twelve runs took 47.9 s of wall
   time together, against the sign-off command's guidance of 40 s on a quiet

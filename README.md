@@ -23,13 +23,13 @@ picture` from the final DEFs.
 
 ## Targets and results
 
-Every figure of the table comes from the sign-off of metal revision 3 of each
-outline at both grades (runs 57 to 60 at commit `2611f9c`, run 57 at
-`deeffe3`, whose derivative layout is the same file, recorded in
-[runs/steer_refusal.rst](runs/steer_refusal.rst)), and from the views and own
-checks of those layouts. The release 1.4 bases were last signed off in the release
-run of 1.4.2 (run 52, [runs/release_1_4_2.rst](runs/release_1_4_2.rst)) from
-the same frozen sources and flow, with the figures of release 1.4.
+Every figure of the table comes from the release run of 1.4.3 (run 61,
+commit `faf06f7`, recorded in [runs/release_1_4_3.rst](runs/release_1_4_3.rst)),
+which signed off metal revision 3 of each outline at both grades with the
+figures of runs 57 to 60 ([runs/steer_refusal.rst](runs/steer_refusal.rst)),
+and from the views and own checks of those layouts. The same run rebuilt both
+release 1.4 bases to their checksums and signed them off again at both grades
+with the release bars, with the figures of release 1.4.
 
 | target | specification | 5:1, 1 GHz | 5:1, 850 MHz | 2:1, 1 GHz | 2:1, 850 MHz | source |
 |---|---|---|---|---|---|---|
@@ -62,9 +62,10 @@ the 52 mW budget at the standard grade's energy per segment: 30 + 22 x
 
 ## Metal revision 3 (release 1.4.3)
 
-Metal revision 3 of both outlines is made on the release 1.4 bases like the
-revisions before it. It keeps the beam-clip flag of release 1.4.1 and both
-reset mends of release 1.4.2, and mends the refusal of `STEER` writes
+Release 1.4.3 is commit `faf06f7`, metal revision 3 of both outlines, made
+on the release 1.4 bases like the revisions before it. It keeps the beam-clip
+flag of release 1.4.1 and both reset mends of release 1.4.2, and mends the
+refusal of `STEER` writes
 ([doc/interface.rst](doc/interface.rst), *Steering banks*): the slave now
 judges the refusal by the bank that the running segment has taken, and before
 its start is latched by the active bank, which it will take, so that a write
@@ -83,20 +84,30 @@ they run at release 1.4.2's commit, `c56a0a0`, and metal revision 1's
 (`eco/clipped/`) at release 1.4.1's, `18eec0f`. The making and sign-off of
 the change are recorded in [runs/steer_refusal.rst](runs/steer_refusal.rst).
 
+In a fresh clone, `make signoff THREADS=7 SIDE_BY_SIDE=1
+SIGNOFF_FLAGS=--release` (run 61, 3 hours 50 minutes, the two outlines side
+by side on 7 cores each) rebuilt both bases to their checksums, made both
+changes, signed off all eight configurations with the release bars and ran
+every project check, the bound assertions and wrong patches of `make
+eco-function` among them. Each configuration ended in SIGNOFF PASS, and every
+figure is that of the runs before it.
+
 What is closed:
 
-- The change's sign-off: each of its four configurations ended in SIGNOFF PASS
-  (runs 57 to 60, with `--record`), with every target of the table, the
-  equivalence of each final netlist to the patched RTL's synthesis and to the
-  patched RTL itself, and the setup, hold and power of metal revision 2, but
-  for the derivative's least setup, on `m_axis_tvalid`, which is 1.1 ps lower
-  at +62.5 ps.
+- The release run (run 61, commit `faf06f7`): both bases rebuilt to their
+  checksums and signed off again at both grades, and metal revision 3 of each
+  outline signed off at both grades with every target of the table, all eight
+  configurations in SIGNOFF PASS with the release bars, with the equivalence
+  of each change's final netlist to the patched RTL's synthesis and to the
+  patched RTL itself. Runs 57 to 60 gave the same figures. The setup, hold and
+  power are those of metal revision 2, but for the derivative's least setup,
+  on `m_axis_tvalid`, which is 1.1 ps lower at +62.5 ps.
 - The fault is tested by the ten new trials of the `cfg_reset` run, and
   release 1.4.2's RTL fails them at S − 3, S − 2 and S − 1
   (`steer_refusal_unmended` among the probes). The patched testbench passes
-  its bench, coverage and mutants at each change configuration, and `make
-  eco-function` passed in a fresh clone of `d6d983f`: every run with the bound
-  assertions passed and all seventeen wrong patches were caught.
+  its bench, coverage and mutants at each change configuration, every run with
+  the bound assertions passes, and all seventeen wrong patches are caught
+  (`make eco-function`, in run 61).
 - On each change's final layout: no cell added, moved or resized beyond the two
   revision ties, the 84 and 86 touched nets alone rerouted, the abstract byte
   for byte the base's, the frozen base layers and clock tree, the masks V1 to
@@ -112,27 +123,25 @@ What is closed:
   hides the `s_axil_bready` path from sign-off's list.
 - The integration notes' figures of both outlines are those of metal
   revision 3, written by `scripts/integration_figures.py` from the views and
-  sign-off runs of runs 57 to 60.
+  sign-off runs of run 61.
 
 What is open or weak:
 
-- No release run of 1.4.3 has been made: a fresh clone's `make signoff
-  SIGNOFF_FLAGS=--release`, which would rebuild both bases, make both changes
-  and sign off all eight configurations with the release bars, has not run on
-  this commit. The bases' own four configurations last passed in the release
-  run of 1.4.2 (run 52), from the same frozen sources and flow.
 - The `rtl` check's partner search for the spare flip-flops of the clip flag
   failed again under load, in the derivative's first sign-offs at both grades
   (runs 54 and 56), which ran beside the 5:1 block's: it found no partner for
   them, so bit 7 of the read data went unproved. The same check passed alone on
   the same netlist, and so did runs 57 and 60 of the same configurations, with
-  no other sign-off or one beside them. It also failed so in runs 46 and 47
-  and passed in runs 48 to 52; its cause is not known.
+  no other sign-off or one beside them. It also failed so in runs 46 and 47,
+  and passed in runs 48 to 52 and in all eight configurations of run 61,
+  which ran two at a time with nothing else heavy beside them; its cause is
+  not known.
 - The `cfg_reset` run's ten new trials each need a segment that takes bank 1,
   so the testbench's twelve runs simulate 714 us where they simulated 662 us,
-  about 8% longer. Beside the sign-offs they took 47.9 s of wall time
-  together, where the sign-off command's guidance is 40 s, and the bench,
-  gate simulation and mutants of each sign-off take longer with them.
+  about 8% longer. In the changes' sign-offs of run 61 they took 35.7 to
+  40.7 s of wall time together, and 47.9 s beside heavier load, where the
+  sign-off command's guidance is 40 s, and the bench, gate simulation and
+  mutants of each sign-off take longer with them.
 - Release 1.4.2's weaknesses stand: a valid held from the reset's entry
   register alone has no probe; the drop of a segment by a configuration reset
   first sampled at or before its start is tested without a pending commit
@@ -141,7 +150,7 @@ What is open or weak:
   the derivative's change needs ten new masks (V1 to M6) where the 5:1
   block's needs eight, and its `cfg_clk` copy of `ENABLE` stands 40.5 um from
   the register, beyond the 30 um reach of the spare plan.
-- Run 52 peaked at 45,989 MB of the machine's 48,327 MB of memory, so a
+- Run 61 peaked at 46,748 MB of the machine's 48,327 MB of memory, so a
   release run has little room for more threads or jobs beside it. The first
   start of run 58, beside another sign-off and the views and checks of both
   outlines, was killed by the kernel's out-of-memory handler.
